@@ -1,0 +1,133 @@
+=========================
+Lanyard-RX: Design Review
+=========================
+
+1 Plan Review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row of the following table gives a failing
+case that was found, its severity, the fix that the specification now
+carries, and the bench run or flow run that covers it. Bench runs are named by
+their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 36 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The host raises spi_cs_n 20 ns after the last SCLK edge of a write. A chip-select reset of the bridge's toggle and held data loses the write, and a reset synchronizer on SCLK loses the first bits after rst_n.
+     - spi_cs_n resets only the bit counter and shift register and is released on its own fall. The toggles and held address and data follow rst_n alone. Reads return data after eight dummy cycles derived from the bridge's round trip.
+     - test=registers, test=resets
+   * - R2
+     - serious
+     - At one word per cycle three consecutive banks are free, and one read port gives about 0.76 words per cycle, so a pass overruns its block.
+     - The correlator reads on both SRAM ports of a free bank into a 16-word reorder window. S is sized at 101.6 cycles per symbol with 10% margin (44 at L = 16).
+     - test=workload
+   * - R3
+     - serious
+     - A flush pattern shifted through the reset synchronizers or the control register resets domains in mid-shift.
+     - In shift mode each domain's reset comes from rst_n through a multiplexer after its synchronizer, and spi_cs_n and CTRL.soft_reset are blocked.
+     - scan flush simulation (after scan insertion)
+   * - R4
+     - serious
+     - A full final pass after the SFD takes 4,572 cycles at L = 16 and 8,636 at L = 8, so both accumulators are still busy when the next preamble starts.
+     - The final pass covers a window of 64 lags, and it and the first-path search end within 4,000 cycles at every L from 8 to 32.
+     - test=workload
+   * - R5
+     - serious
+     - Detection comes 70 to 105 symbols into the preamble, so a 64-symbol preamble is lost.
+     - The specification derives the shortest preamble (section 7.2), and the benches use 128 symbols.
+     - test=workload
+   * - R6
+     - moderate
+     - Clearing capture_en reset the FIFO's write pointer alone, and the read side could see a mixed Gray code.
+     - Only rst_n resets the FIFO pointers. capture_en gates the stream after the chip counter.
+     - test=resets
+   * - R7
+     - moderate
+     - A 127-byte blink lasts about 36,000 cycles, so a 50,000-cycle run always leaves one unreported.
+     - The workload sends two 12-byte blinks and stops in time. A separate run sends 127 and then 12 bytes.
+     - test=workload, test=long_short
+   * - R8
+     - moderate
+     - The SRAM inputs need 0.85 to 1.1 ns of hold at the slow corner, on 792 pins, outside the cell estimate.
+     - The delay cells are counted after the first synthesis, and the pin strips keep room for them.
+     - flow run with hold repair
+   * - R9
+     - minor
+     - A falling-edge flop between rising-edge flops adds no shift cycle, so its chain is one bit short.
+     - The falling-edge MISO flop stands at the head of its chain.
+     - scan flush simulation
+   * - R10
+     - minor
+     - Five soft symbols per word give 12.4 maximum-length blinks in the queue.
+     - Sixteen symbols are packed into three words, which gives 13.3 blinks.
+     - test=long_short
+   * - R11
+     - minor
+     - The plan gave 116.8 cycles per symbol and 1,450 um to the farthest bank pin.
+     - Corrected to 117.03 cycles (101.6 at one word per cycle) and about 1,610 um.
+     - none needed
+   * - R12
+     - minor
+     - The host cannot read a 508-lag channel estimate before the next acquisition overwrites it.
+     - The report carries the first-path, peak and noise figures. P8 serves memory test while the receiver is stopped.
+     - test=workload, test=registers
+   * - R13
+     - minor
+     - Output pads state limits of 2.6 pF or less against 10 pF, and a 4 mA pad misses the IRQ budget.
+     - Outputs use 16 mA pads, and each output pad's outside pin is listed as a macro pin.
+     - signoff electrical check
+
+2 Second Review
+===============
+
+A second reading of the plan gave six more cases, which the following table
+lists with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 36 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - S1
+     - serious
+     - A tag carrier offset above about 11 kHz turns the phase by half a turn or more over a 44-symbol block, so the coherent sum cancels and nothing is detected.
+     - Open. Carrier tracking acts only between detected blocks, and a symbol-to-symbol estimate in the lanes is not built. The specification states the range that is acquired.
+     - test=carrier (small offset only)
+   * - S2
+     - serious
+     - Clearing capture_en or a soft reset stopped or reset the chip counter, so later timestamps lost the time base shared with other anchors.
+     - Fixed. The FIFO, the chip counter and the rotator run whenever rst_n is high, and capture_en and the soft reset act on the stream after the counter.
+     - test=resets
+   * - S3
+     - serious
+     - The first path is measured on a block whose centre lies 22 to 66 symbols before the SFD, so a 20 ppm tag clock moves it by up to 1.3 ns.
+     - Open. The timestamp is not corrected for the tag's clock offset.
+     - none
+   * - S4
+     - moderate
+     - A throughput figure of words counted over words sent reads 1.0 at 0.87 words per cycle and hides a budget that is short at full rate.
+     - Fixed. The workload runs smp_clk at the core_clk period, and the window pass and first-path search are held to 4,000 cycles.
+     - test=workload
+   * - S5
+     - moderate
+     - With scan_en held high in shift mode, capture paths between the three clock trees are never checked for hold.
+     - Fixed. The shift-mode constraints hold test_mode alone, so capture paths between the trees are timed for hold at both corners.
+     - signoff timing, shift mode
+   * - S6
+     - moderate
+     - A soft reset cleared the ring's write pointer alone, so the ring appeared to hold 477 words.
+     - Fixed. Both ring pointers follow rst_n alone, and the write pointer moves only at a complete report.
+     - test=resets

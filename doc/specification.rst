@@ -1,0 +1,486 @@
+==========================================
+Lanyard-RX Blink Receiver: Specification
+==========================================
+
+1 Design
+========
+
+Lanyard-RX is the baseband receiver of the UWB location anchor. It takes the
+RF front end's sample bus, acquires each tag blink on its preamble, timestamps
+the first path to 1/128 chip (15.65 ps), demodulates and decodes the payload,
+and queues a report that the host reads over SPI. The chip is built in IHP
+SG13G2 as one flat level, ``lanyard_rx``, of about 33,000 standard cells,
+eight two-port banks, two report memories and an 81-pad ring in an 88-lead
+QFN. The core runs at 115 MHz.
+
+The data path runs from the south pads to the north pads. Capture takes five
+complex samples per word from the front end, removes the carrier offset and
+stamps each word with a chip count. Five accumulation lanes add the preamble
+symbols coherently into one of two accumulators held in the bank pool. The
+correlator correlates a finished accumulator with the preamble code, detects
+the blink and, after the start-of-frame delimiter (SFD), finds the first path.
+The demodulator searches for the SFD and writes soft decisions into a frame
+queue, also in the bank pool. The decoder runs a Viterbi and a Reed-Solomon
+decoder over each queued frame and writes a report into the report ring,
+which the host interface serves over SPI.
+
+The units and their crossbar ports are listed in the following table.
+
+============  ======================================================  ==========  ==========
+Unit          Function                                                Ports       Instance
+============  ======================================================  ==========  ==========
+Capture       sample FIFO, chip counter, carrier rotator              none        u_capture
+Lanes         five read-add-write lanes into the accumulators         P0 to P4    u_lanes
+Correlator    block correlation, detection, window pass, first path   P5A, P5B    u_corr
+Demodulator   symbol correlation, SFD search, BPM-BPSK soft values    P6          u_demod
+Decoder       Viterbi, Reed-Solomon, report writing, report ring      P7          u_dec
+Bank pool     crossbar, arbitration, eight bank wrappers              serves all  u_pool
+Host          SPI slave, register bridge, register file, IRQ          P8          u_host
+============  ======================================================  ==========  ==========
+
+2 Air Interface
+===============
+
+2.1 Sample bus
+--------------
+
+The front end forwards ``smp_clk`` at 99.84 MHz and sends one word on every
+rising edge. A word holds five consecutive complex samples at the chip rate of
+499.2 MHz, one sample per chip. Each component is a 3-bit two's complement
+value. Sample k (k = 0 to 4) of a word is the k-th chip in time, and its bits
+are placed as follows.
+
+==============  ==================
+Bits            Content
+==============  ==================
+6k+2 to 6k      I of sample k
+6k+5 to 6k+3    Q of sample k
+==============  ==================
+
+``smp_sync`` is sampled with the word. A word with ``smp_sync`` high gives
+its sample 0 the chip count 0.
+
+2.2 Preamble and SFD
+--------------------
+
+The preamble code is the length-127 ternary sequence c[n] given by the
+Legendre symbol modulo 127: c[0] = 0, c[n] = +1 where n is a nonzero square
+modulo 127, and c[n] = -1 otherwise. Its periodic autocorrelation is 126 at
+zero shift and -1 at every other shift. A preamble symbol spreads the code
+by four: chip 4n of the symbol carries c[n] and chips 4n+1 to 4n+3 are zero,
+so a symbol lasts 508 chips (1,017.6 ns, 101.6 sample words).
+
+A blink starts with N_pre preamble symbols, followed by an SFD of eight
+symbols. SFD symbol j is the preamble symbol multiplied by s[j], with
+s = (0, +1, 0, -1, +1, 0, 0, -1).
+
+2.3 PHR and payload
+-------------------
+
+Data symbols use burst position modulation with binary phase (BPM-BPSK). Each
+symbol carries one coded pair (c0, c1). c0 selects the half of the symbol
+that holds the burst (0 for the first half) and c1 sets the burst polarity
+(+1 for c1 = 0, -1 for c1 = 1). Every chip of a burst has that polarity, and
+the burst starts at the first chip of its half.
+
+==========  ==============  ============  ============
+Part        Symbol length   Half          Burst
+==========  ==============  ============  ============
+PHR         512 chips       256 chips     16 chips
+Payload     64 chips        32 chips      8 chips
+==========  ==============  ============  ============
+
+The PHR has 19 bits b0 to b18, sent first to last. b0 and b1 are zero, b2
+to b8 carry the payload length in bytes (12 to 127, LSB first), b9 to b12
+are zero, and b13 to b18 form a SECDED check. Check bit j (j = 0 to 4),
+sent as b13+j, is the exclusive OR of the bits b_i (i = 0 to 12) whose code
+H[i] has bit j set, with H = (3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18).
+b18 is the exclusive OR of b0 to b17. A receiver recomputes the five check
+bits and the overall parity p:
+
+* syndrome 0 and p = 0: the PHR is correct,
+* p = 1 and a syndrome equal to H[i]: bit b_i is inverted back,
+* p = 1 and a syndrome of zero or a single set bit: a check bit is in error
+  and the data bits stand,
+* any other case: the PHR is uncorrectable.
+
+The payload bytes are sent LSB first, byte 0 first. They are protected by a
+systematic Reed-Solomon (63,55) code over GF(64) with the primitive
+polynomial x^6 + x + 1 and the generator g(x) = (x - a)(x - a^2) ... (x - a^8),
+where a is the primitive element. The payload bits are grouped into 6-bit
+symbols, first bit in the symbol's LSB, with the last symbol padded with zero
+bits. Blocks take up to 55 data symbols each, in order, so that a payload of
+B symbols forms ceil(B/55) blocks, the last one shortened. Each block is sent
+as its data bits (the padding is not sent) followed by its eight parity
+symbols (48 bits, LSB first, highest-degree parity symbol first).
+
+The PHR with two tail zeros, and separately the payload bits with their
+parity and two tail zeros, are encoded by a convolutional encoder of
+constraint length 3 and rate 1/2. With input b_n and the register holding
+b_{n-1} and b_{n-2} (zero at the start), the outputs are
+c0 = b_{n-1} and c1 = b_n XOR b_{n-2}. The PHR therefore takes 21 symbols,
+and a payload of P bytes takes N = 8P + 48 ceil(ceil(8P/6)/55) + 2
+symbols: 146 for 12 bytes and 1,210 for 127 bytes.
+
+2.4 Timestamp point
+-------------------
+
+The timestamp marks the arrival, on the first path, of the first chip of the
+PHR. It is a 47-bit value in units of 1/128 chip: the chip count times 128
+plus a 7-bit fraction.
+
+3 Clocks, Resets and Modes
+==========================
+
+The chip has three clocks, which are asynchronous to each other.
+
+==========  ==========  ===================  ==========================================
+Clock       Pad         Period               Domain
+==========  ==========  ===================  ==========================================
+core_clk    north       8.695 ns (115 MHz)   every unit except the two below
+smp_clk     south       10.016 ns            input registers and FIFO write side
+spi_sclk    north       40.0 ns at least     SPI bit counter, shift registers, toggles
+==========  ==========  ===================  ==========================================
+
+In the ``func`` mode (``test_mode`` low) the clocks run as above. In the
+``shift`` mode ``test_mode`` is high, ``core_clk`` runs at 40 ns and the
+clock multiplexers at the roots of the ``smp_clk`` and ``spi_sclk`` trees
+select ``core_clk``, so that every flop shifts on one clock. ``scan_en``
+selects shift or capture. Every flop is a scan flop.
+
+The resets and what each one does alone are listed in the following table.
+"Mid-traffic" means while blinks are being received and the host is reading.
+
+================  ==============================================  ==========================================================
+Reset             Scope                                           Outcome
+================  ==============================================  ==========================================================
+rst_n             every flop, released by a synchronizer in       Everything returns to its reset value. Blinks in flight,
+                  each domain                                     queued frames and reports are lost. MISO is low.
+spi_cs_n high     SPI bit counter and shift registers only,       A transfer cut short is discarded. A write with fewer
+                  released directly on the fall of spi_cs_n       than 40 bits does nothing. A read that was cut after its
+                                                                  command byte has already made its register access.
+CTRL.soft_reset   lanes, correlator, demodulator, decoder         The receiver restarts in the idle state. Frames in the
+                  (except the report ring pointers), the bank     queue and a report being written are dropped. Complete
+                  pool's pipeline registers, for 4 cycles         reports, registers, the SPI bridge, the FIFO and the chip
+                                                                  counter are kept.
+CTRL.capture_en   not a reset: stream enable after the counter    Words are counted and timestamped while it is low, but no
+                                                                  word reaches the lanes or the demodulator.
+================  ==============================================  ==========================================================
+
+The chip counter, the position counter and the FIFO run whenever ``rst_n``
+is high, whatever ``CTRL.capture_en`` and ``CTRL.soft_reset`` do, so that the
+time base shared with other anchors survives a pause or a soft reset.
+
+An access in the first cycle after each reset ends behaves as follows.
+
+* After ``rst_n`` rises, an SPI transfer may start at once. Its bit counter
+  and shift register are released by ``spi_cs_n`` alone, and its request is
+  seen by the core after the core's synchronizer has released (two
+  ``core_clk`` cycles), well before the eighth SCLK edge.
+* After ``spi_cs_n`` falls, the first rising SCLK edge samples bit 7 of the
+  command. ``spi_cs_n`` must fall at least 8 ns before that edge.
+* In the first cycle after a soft reset ends, the bank pool accepts requests
+  and the correlator starts acquisition again if ``CTRL.rx_en`` is set.
+  During the four soft-reset cycles, a memory access through ``MEM_DATA`` is
+  refused: it completes with ``STATUS.refused`` set and changes nothing.
+
+In the ``shift`` mode every domain's reset comes from ``rst_n`` through a
+multiplexer after its synchronizer, and ``spi_cs_n`` and
+``CTRL.soft_reset`` are blocked, so that shifting a pattern through the reset
+synchronizers or the control register resets nothing.
+
+4 Units
+=======
+
+4.1 Capture
+-----------
+
+The input register captures ``smp_data`` and ``smp_sync`` on every rising
+edge of ``smp_clk`` and writes the 31-bit word into an asynchronous FIFO of
+eight words. Its pointers cross in Gray code through two-flop synchronizers,
+and a word is held in the FIFO until the core reads it. The read side takes
+one word in every ``core_clk`` cycle in which the FIFO is not empty, so it
+never fills at either clock rate.
+
+Each word read is stamped with a 40-bit chip count, the count of its
+sample 0, and a position, the chip count modulo 508. Both advance by five per
+word and wrap, and both are zeroed by a word whose SYNC bit is set.
+
+The carrier rotator multiplies sample k of a word by exp(-j theta_k), where
+theta is a 24-bit phase accumulator in units of 2^-24 turn that advances by
+the signed frequency word ``CARRIER`` once per chip. The rotator uses the five
+most significant phase bits and a table of round(7 cos) and round(7 sin) at
+32 steps. The rotated sample is I' = I c + Q s and Q' = Q c - I s, a 7-bit
+signed value whose magnitude never exceeds 40. The phase accumulator runs on
+every word read.
+
+The stream to the lanes and the demodulator carries the valid bit, the chip
+count, the position and the five rotated samples. A word is valid when it was
+read from the FIFO, ``CTRL.capture_en`` is set and no soft reset is active.
+``WORD_COUNT`` counts valid words.
+
+4.2 Accumulation lanes
+----------------------
+
+While the correlator asserts acquisition, the five lanes add the stream into
+the accumulators. Lane k handles sample k of each word at position
+p = (position + k) mod 508. Blocks of S symbols start at position 0: on the
+first sample at position 0 after acquisition is enabled, block 0 starts in
+accumulator 0, and the blocks then alternate between accumulators 0 and 1. In
+the first symbol of a block a lane writes the sample alone, and in every later
+symbol it reads the stored value, adds the sample and writes the sum back.
+Each accumulator word holds the I sum in bits 15 to 0 and the Q sum in bits
+31 to 16, in 16-bit two's complement.
+
+A lane issues its read on SRAM port A in the cycle the word arrives, receives
+the data in its port return register six cycles later, registers the sum one
+cycle later and issues the write on SRAM port B in the next cycle, so the
+write reaches the bank eight cycles after the read. When the last write of a
+block has been issued, the lanes pulse ``block_done`` with the accumulator
+that was finished. When acquisition is removed the lanes stop at once and the
+block in progress is abandoned.
+
+4.3 Correlator
+--------------
+
+When a block is finished, the correlator computes the circular correlation
+
+  C(t) = sum over n = 0..126 of c[n] A[(t + 4n) mod 508],  t = 0..507,
+
+over the accumulator A. The L lags of one pass share a phase t mod 4, so a
+pass reads the 127 words of that phase in order of n' = 0..126, where word n'
+is position (t mod 4) + 4n', and each returned word is applied to all L lag
+sums with the code chip that belongs to it. The code is held in a 127-entry
+circular register that turns once per word, and its L taps give the code
+chips for the L lags. The words of one phase lie in two banks four apart (and
+one word in a third bank at the wrap). The correlator reads them on both SRAM
+ports (P5A and P5B) wherever a bank is free, and a reorder window of 16 words
+puts the returns back into order. L = 16 gives 32 passes of 127 words.
+
+The magnitude of a complex value (I, Q) is max(abs(I), abs(Q)) + min(abs(I), abs(Q))/2.
+Over the 508 lags the correlator keeps the peak (the largest magnitude, its
+lag and its complex value) and the noise level, the sum of all magnitudes
+divided by 512. A block is a detection when
+4 peak > ``DET_THRESH`` noise. A detection is passed to the demodulator only
+while the demodulator is idle, and is then counted.
+
+After the SFD (section 4.4) the correlator stops acquisition and makes a
+window pass over the last finished block: the 64 lags from t_peak - 59 to
+t_peak + 4 (modulo 508), four passes of 16 lags. Their magnitudes are written,
+one word per lag w = 0..63, into the rows of the other accumulator (bank
+w mod 8, row 64 a + w/8 for accumulator a). The first-path search then reads
+the 64 words back, takes the threshold T as the larger of
+peak_w ``FP_THRESH``/32 (peak_w is the window's largest magnitude) and twice
+the noise level, and finds the first w with magnitude m[w] >= T. For w = 0 the
+fraction f is 0. Otherwise
+
+  f = min(127, floor(128 (T - m[w-1]) / (m[w] - m[w-1]))),
+
+and the first path lies D = (60 - w) 128 - f units of 1/128 chip before the
+peak. The timestamp is 128 ``data_start_count`` - D, where
+``data_start_count`` is the chip count, on the peak path, of the first PHR
+chip. The window pass and the first-path search end within 4,000 cycles of
+the SFD decision (section 7.3). The correlator then reports the timestamp and
+the quality figures (first-path amplitude m[w], window peak and noise level,
+each divided by 16 and saturated to 16 bits) to the demodulator, and starts
+acquisition again.
+
+Carrier tracking: after two consecutive detections at lags within two of each
+other, the phase difference of their peak values, measured over S symbols,
+updates ``CARRIER`` by the offset that it gives. The host may write
+``CARRIER`` at any time. A host write and a tracking update in the same cycle
+leave the host's value.
+
+4.4 SFD search and demodulation
+-------------------------------
+
+From a detection on, the demodulator correlates every received symbol at the
+detected lag: for the symbol whose chip 0 lies at position t_peak,
+z = sum of c[n] x[t_peak + 4n]. With the detection's peak value h, it forms
+d = Re(z conj(h)) and searches the last eight values for the SFD: the SFD is
+found when 2 sum(s[j] d_j) > sum abs(d_j). The demodulator gives up and returns
+to idle when no SFD is found within 64 symbols of the detection, and counts
+this as an SFD time-out.
+
+At the SFD, the chip count of the first chip after the last SFD symbol is
+``data_start_count``. The data reference is g = sum of s[j] z_j over the eight
+SFD symbols, reduced to 4-bit signed I and Q by its leading bits. For each
+data symbol and each half h, the demodulator sums the complex samples of the
+burst window and forms y_h = Re(sum conj(g)). With a0 = abs(y0), a1 = abs(y1),
+d = a1 - a0, s = a0 + a1 and the quantizer
+
+  q(v) = 3 if 6v >= 5s, 2 if 2v >= s, 1 if 6v >= s, else 0,
+
+the soft values are v0 = sign(d) q(abs(d)) for c0 and v1 = -sign(y_sel) q(a_sel)
+for c1, where y_sel is the half with the larger magnitude (half 1 on a tie).
+A positive soft value favours a 1. Both are 0 when s = 0.
+
+The PHR's length is read from the hard decisions of c0, since c0 of symbol
+m+1 is b_m. After SECDED correction the demodulator knows the number of
+payload symbols. An uncorrectable PHR drops the frame.
+
+4.5 Frame queue
+---------------
+
+The frame queue is a ring of 3,072 words in the banks: word w sits in bank
+w mod 8, row 128 + w/8. A frame record holds four header words followed by
+the soft values, 16 symbols in three words: symbol i of a group occupies bits
+6i+2 to 6i (v0) and 6i+5 to 6i+3 (v1) of the group's 96 bits, and word j of
+the group holds bits 32j+31 to 32j. The 21 PHR symbols come first, then the
+payload symbols, and the last group is padded with zero.
+
+=======  ======================================================================
+Word     Content
+=======  ======================================================================
+H0       bits 6-0 length in bytes, bit 7 PHR corrected, bits 23-8 symbol count
+H1       timestamp bits 31-0
+H2       bits 14-0 timestamp bits 46-32, bits 31-16 first-path amplitude
+H3       bits 15-0 peak amplitude, bits 31-16 noise level
+=======  ======================================================================
+
+A maximum-length blink takes 4 + 231 words, so the queue holds 13 of them.
+The demodulator checks the free space at the SFD (for the header and the PHR
+groups) and after the PHR (for the whole record), and drops the frame when it
+does not fit. It writes the header last and then commits the record. The
+decoder releases a record's words when it has read them.
+
+4.6 Decoder
+-----------
+
+The decoder takes committed records in order. It reads the header and the
+soft values, runs the Viterbi decoder over the PHR and then over the payload,
+checks the PHR again with SECDED, and decodes each Reed-Solomon block,
+correcting up to four symbol errors. The Viterbi decoder has four states,
+takes one symbol per cycle and keeps its add-compare-select loop in one
+cycle. Its branch metric for the expected pair (c0, c1) is
+(c0 ? v0 : -v0) + (c1 ? v1 : -v1), and the survivor with the largest metric
+wins. Both codes end in state 0.
+
+The report is written into the report ring, 512 words over the two report
+memories (address bit 8 selects the memory). A report holds four header
+words, then the payload bytes, byte 0 in bits 7 to 0 of the first payload
+word.
+
+=======  ==============================================================================================
+Word     Content
+=======  ==============================================================================================
+R0       bits 6-0 length, bit 7 RS uncorrectable, bits 15-8 RS symbols corrected, bit 16 PHR corrected,
+         bit 17 PHR uncorrectable, bit 18 PHR differs from the demodulator's, bits 31-24 report words
+R1       timestamp bits 31-0
+R2       bits 14-0 timestamp bits 46-32, bits 31-16 first-path amplitude
+R3       bits 15-0 peak amplitude, bits 31-16 noise level
+=======  ==============================================================================================
+
+The write pointer moves only when a report is complete, so a reader never
+sees part of a report. Both ring pointers are reset by ``rst_n`` alone. When
+the ring has no room for a report the decoder waits, the frame queue fills,
+and the demodulator then drops new frames.
+
+4.7 Host interface
+------------------
+
+The SPI slave, the register bridge and the register file are specified in
+the interface document.
+
+5 Memories
+==========
+
+The ten macros are listed in the following table.
+
+=================  ===================================  ====================  ==========================================
+Instance           Macro                                Size                  Contents
+=================  ===================================  ====================  ==========================================
+bank0 to bank7     RM_IHPSG13_2P_512x32_c2_bm_bist      685.49 x 219.77 um    accumulators, window, frame queue
+report0, report1   RM_IHPSG13_1P_256x32_c2_bm_bist      416.64 x 118.78 um    report ring of 512 words
+=================  ===================================  ====================  ==========================================
+
+Each bank holds rows 0 to 63 of accumulator 0, rows 64 to 127 of
+accumulator 1 and rows 128 to 511 of the frame queue. Position p of
+accumulator a is stored in bank (p + [p >= 504]) mod 8, row 64 a + floor(p/8).
+Without the correction for p >= 504, the five positions that straddle the
+symbol wrap (for example 506, 507, 0, 1, 2) would meet in one bank, because
+508 is not a multiple of 8. With it, any five cyclically consecutive
+positions fall in five different banks. The SRAMs' ``A_DLY`` and ``B_DLY``
+pins are tied high and their BIST inputs are tied inactive.
+
+6 Bank Pool
+===========
+
+6.1 Latency
+-----------
+
+Every channel reaches every bank. A read has a fixed latency of seven cycles,
+counting the cycle in which the request stands granted in the unit's port
+request register as the first: the crossbar input register at the pool
+centre, the bank request register beside the bank pins, the SRAM access, the
+bank read register at the data pins, the crossbar return register at the
+centre, and the port return register at the unit follow in the next six
+cycles. The SRAM read takes 6.6 ns at the slow corner, so the bank read
+register takes the data pins with no logic in between.
+
+6.2 Arbitration
+---------------
+
+Each lane presents a read on SRAM port A and a write on SRAM port B of the
+banks that its positions map to. The lanes are never refused, and no two
+lanes meet in one bank in one cycle. The other channels (P5A, P5B, P6, P7,
+P8) are served in that order of priority. Each takes port A of its bank if
+port A is free, else port B if it is free, else it is refused. A refused
+request stays in its port register, and the unit sees ``ready`` low in the
+same cycle.
+
+When two requests meet on one word in one cycle, on different SRAM ports,
+the outcome is as follows: two reads return the same data; a read and a
+write return the old data to the read and store the write. No unit writes a
+word that another unit is reading in the same cycle in normal operation,
+because the lanes, the correlator, the demodulator and the decoder each own
+different rows at any time. Host accesses through ``MEM_DATA`` are meant for
+a stopped receiver, and their order against other channels is free.
+
+7 Sizing
+========
+
+7.1 Correlator lags and block length
+------------------------------------
+
+A pass over all 508 lags reads 127 words for each group of L lags of one
+phase, 4 ceil(127/L) groups in all: 4,064 words at L = 16. With the reorder
+window consuming one word per cycle, the pass takes about 4,064 cycles. The
+block length S is set so that one block lasts the pass with 10% margin at one
+word per cycle (101.6 cycles a symbol):
+
+  S = ceil(1.1 x 4 ceil(127/L) x 127 / 101.6),
+
+which gives 44 at L = 16, 88 at L = 8 and 22 at L = 32.
+
+7.2 Shortest preamble
+---------------------
+
+In the worst case a blink starts just after a block begins, so that block
+holds too few preamble symbols, the next block is the first full one, and its
+pass ends one pass after it. Detection therefore comes at most 2S + 41
+symbols into the preamble at L = 16, and the SFD search needs the SFD after
+that. The shortest preamble detected in every alignment is 2S + 41 = 129
+symbols at L = 16. A 128-symbol preamble, the benches' length, is detected in
+every alignment but the worst one.
+
+7.3 Window pass and first path
+------------------------------
+
+After the SFD the lanes are stopped, so the window pass reads on both ports
+of every bank: four passes of 127 words at one word per cycle take about
+510 cycles, writing the window takes 64 cycles and the first-path search
+about 80 more, so the whole takes under 700 cycles at any L from 8 to 32
+(the window always has 16 lags a phase). The budget is 4,000 cycles, the PHR
+and payload time of a 12-byte blink at one word per cycle:
+(21 x 512 + 146 x 64) / 5 = 4,019 cycles. The next blink's acquisition
+therefore finds both accumulators free even with sample words arriving on
+every core cycle.
+
+7.4 Throughput and latency
+--------------------------
+
+The core accepts one word per ``core_clk`` cycle, sustained. The decoder
+takes one symbol per cycle, so a maximum-length frame is decoded in about
+1,300 cycles plus its reads, and a report is queued well within the required
+12,000 cycles of its last payload symbol.

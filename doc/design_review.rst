@@ -131,3 +131,29 @@ lists with their outcome.
      - A soft reset cleared the ring's write pointer alone, so the ring appeared to hold 477 words.
      - Fixed. Both ring pointers follow rst_n alone, and the write pointer moves only at a complete report.
      - test=resets
+
+3 Model Findings
+================
+
+Running the reference model against the specification gave the cases in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 36 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - M1
+     - serious
+     - The reference model received a 12-byte blink with a 128-symbol preamble in only 17 of 44 block alignments. A partly filled block was detected, the SFD search timed out before the SFD arrived, and later detections were not passed while it ran.
+     - Fixed in the specification (section 4.4). A detection during the search restarts it with the new lag and phase reference, and the demodulator is busy only from the SFD on.
+     - test=workload, test=long_short
+   * - M2
+     - minor
+     - At w = 0 the fraction rule placed the first path one chip before the window.
+     - Fixed. For w = 0 the first path is the window's first lag.
+     - none (model check)

@@ -55,7 +55,8 @@ Write       command, 32 data   low
 Read        command, 8 dummy   low for 16 bits, then 32 data bits
 ==========  =================  =================================================
 
-The command byte holds the direction in bit 7 (1 for a read) and the register
+``spi_cs_n`` stays high for at least 40 ns between transfers. The command
+byte holds the direction in bit 7 (1 for a read) and the register
 address in bits 6 to 0. A write takes effect after the 40th rising edge,
 even if ``spi_cs_n`` rises right after it. A read makes its register access
 after the 8th rising edge, and the data leave on MISO from the falling edge

@@ -58,7 +58,8 @@ Bits            Content
 ==============  ==================
 
 ``smp_sync`` is sampled with the word. A word with ``smp_sync`` high gives
-its sample 0 the chip count 0.
+its sample 0 the chip count 0. The first word after ``rst_n`` also has the
+chip count 0.
 
 2.2 Preamble and SFD
 --------------------
@@ -109,7 +110,9 @@ systematic Reed-Solomon (63,55) code over GF(64) with the primitive
 polynomial x^6 + x + 1 and the generator g(x) = (x - a)(x - a^2) ... (x - a^8),
 where a is the primitive element. The payload bits are grouped into 6-bit
 symbols, first bit in the symbol's LSB, with the last symbol padded with zero
-bits. Blocks take up to 55 data symbols each, in order, so that a payload of
+bits. The first data symbol of a block is the highest-degree coefficient of
+the message polynomial, and the parity is the remainder of the message times
+x^8 divided by g(x). Blocks take up to 55 data symbols each, in order, so that a payload of
 B symbols forms ceil(B/55) blocks, the last one shortened. Each block is sent
 as its data bits (the padding is not sent) followed by its eight parity
 symbols (48 bits, LSB first, highest-degree parity symbol first).
@@ -187,7 +190,13 @@ An access in the first cycle after each reset ends behaves as follows.
 In the ``shift`` mode every domain's reset comes from ``rst_n`` through a
 multiplexer after its synchronizer, and ``spi_cs_n`` and
 ``CTRL.soft_reset`` are blocked, so that shifting a pattern through the reset
-synchronizers or the control register resets nothing.
+synchronizers or the control register resets nothing. The clock gates take
+``scan_en`` as their test enable, so they pass the clock while a pattern
+shifts and act as in function during a capture cycle. While ``test_mode`` is
+high the sample and SPI domains run on ``core_clk``, so received blinks and
+SPI transfers in progress are not kept. ``test_mode`` changes only while
+``spi_cs_n`` is high, and ``spi_cs_n`` stays high for at least 40 ns after it
+falls.
 
 4 Units
 =======
@@ -211,8 +220,9 @@ theta is a 24-bit phase accumulator in units of 2^-24 turn that advances by
 the signed frequency word ``CARRIER`` once per chip. The rotator uses the five
 most significant phase bits and a table of round(7 cos) and round(7 sin) at
 32 steps. The rotated sample is I' = I c + Q s and Q' = Q c - I s, a 7-bit
-signed value whose magnitude never exceeds 40. The phase accumulator runs on
-every word read.
+signed value whose magnitude never exceeds 40. The phase accumulator starts
+at 0 after ``rst_n``, runs on every word read and is not zeroed by SYNC. A
+new ``CARRIER`` value takes effect one cycle after it is written.
 
 The stream to the lanes and the demodulator carries the valid bit, the chip
 count, the position and the five rotated samples. A word is valid when it was
@@ -236,7 +246,8 @@ A lane issues its read on SRAM port A in the cycle the word arrives, receives
 the data in its port return register six cycles later, registers the sum one
 cycle later and issues the write on SRAM port B in the next cycle, so the
 write reaches the bank eight cycles after the read. When the last write of a
-block has been issued, the lanes pulse ``block_done`` with the accumulator
+block has been issued, nine cycles after the word that holds position 507 of
+the block's last symbol, the lanes pulse ``block_done`` with the accumulator
 that was finished. When acquisition is removed the lanes stop at once and the
 block in progress is abandoned.
 
@@ -261,8 +272,8 @@ The magnitude of a complex value (I, Q) is max(abs(I), abs(Q)) + min(abs(I), abs
 Over the 508 lags the correlator keeps the peak (the largest magnitude, its
 lag and its complex value) and the noise level, the sum of all magnitudes
 divided by 512. A block is a detection when
-4 peak > ``DET_THRESH`` noise. A detection is passed to the demodulator only
-while the demodulator is idle, and is then counted.
+4 peak > ``DET_THRESH`` noise. A detection is passed to the demodulator, and
+counted, unless the demodulator is busy with a frame.
 
 After the SFD (section 4.4) the correlator stops acquisition and makes a
 window pass over the last finished block: the 64 lags from t_peak - 59 to
@@ -271,18 +282,19 @@ one word per lag w = 0..63, into the rows of the other accumulator (bank
 w mod 8, row 64 a + w/8 for accumulator a). The first-path search then reads
 the 64 words back, takes the threshold T as the larger of
 peak_w ``FP_THRESH``/32 (peak_w is the window's largest magnitude) and twice
-the noise level, and finds the first w with magnitude m[w] >= T. For w = 0 the
+the noise level of the last full pass, but at most peak_w, and finds the first w with magnitude m[w] >= T. For w = 0 the
 fraction f is 0. Otherwise
 
   f = min(127, floor(128 (T - m[w-1]) / (m[w] - m[w-1]))),
 
 and the first path lies D = (60 - w) 128 - f units of 1/128 chip before the
-peak. The timestamp is 128 ``data_start_count`` - D, where
+peak. For w = 0 the first path is the window's first lag, D = 59 x 128. The timestamp is 128 ``data_start_count`` - D, where
 ``data_start_count`` is the chip count, on the peak path, of the first PHR
 chip. The window pass and the first-path search end within 4,000 cycles of
 the SFD decision (section 7.3). The correlator then reports the timestamp and
 the quality figures (first-path amplitude m[w], window peak and noise level,
-each divided by 16 and saturated to 16 bits) to the demodulator, and starts
+each divided by 16 and saturated to 16 bits, with the noise level of the
+last full pass) to the demodulator, and starts
 acquisition again.
 
 Carrier tracking: after two consecutive detections at lags within two of each
@@ -298,13 +310,19 @@ From a detection on, the demodulator correlates every received symbol at the
 detected lag: for the symbol whose chip 0 lies at position t_peak,
 z = sum of c[n] x[t_peak + 4n]. With the detection's peak value h, it forms
 d = Re(z conj(h)) and searches the last eight values for the SFD: the SFD is
-found when 2 sum(s[j] d_j) > sum abs(d_j). The demodulator gives up and returns
-to idle when no SFD is found within 64 symbols of the detection, and counts
-this as an SFD time-out.
+found when 2 sum(s[j] d_j) > sum abs(d_j). A detection that arrives while the
+search runs is passed and counted too. At a lag within two of the search's
+lag it only restarts the time-out, so that symbols already searched are kept.
+At another lag it restarts the search with the new lag and peak value. The
+demodulator gives up and returns to idle when no SFD is found within 64
+symbols of the latest detection, and counts this as an SFD time-out. It is
+busy, and takes no detection, from the SFD until its record is committed or
+dropped.
 
 At the SFD, the chip count of the first chip after the last SFD symbol is
 ``data_start_count``. The data reference is g = sum of s[j] z_j over the eight
-SFD symbols, reduced to 4-bit signed I and Q by its leading bits. For each
+SFD symbols, reduced to 4-bit signed I and Q by the smallest arithmetic right
+shift, common to both parts, that brings both into -8 to 7. For each
 data symbol and each half h, the demodulator sums the complex samples of the
 burst window and forms y_h = Re(sum conj(g)). With a0 = abs(y0), a1 = abs(y1),
 d = a1 - a0, s = a0 + a1 and the quantizer
@@ -315,9 +333,10 @@ the soft values are v0 = sign(d) q(abs(d)) for c0 and v1 = -sign(y_sel) q(a_sel)
 for c1, where y_sel is the half with the larger magnitude (half 1 on a tie).
 A positive soft value favours a 1. Both are 0 when s = 0.
 
-The PHR's length is read from the hard decisions of c0, since c0 of symbol
-m+1 is b_m. After SECDED correction the demodulator knows the number of
-payload symbols. An uncorrectable PHR drops the frame.
+The PHR's length is read from the hard decisions of c0 (1 where
+abs(y1) > abs(y0)), since c0 of symbol m+1 is b_m. After SECDED correction
+the demodulator knows the number of payload symbols. A frame whose PHR is
+uncorrectable or whose length is below 12 bytes is dropped and counted.
 
 4.5 Frame queue
 ---------------
@@ -354,7 +373,22 @@ correcting up to four symbol errors. The Viterbi decoder has four states,
 takes one symbol per cycle and keeps its add-compare-select loop in one
 cycle. Its branch metric for the expected pair (c0, c1) is
 (c0 ? v0 : -v0) + (c1 ? v1 : -v1), and the survivor with the largest metric
-wins. Both codes end in state 0.
+wins. Both codes end in state 0. The decoder keeps every survivor decision
+of a frame and traces the whole frame back from state 0, so its output is the
+maximum-likelihood path at every length. A tie keeps the predecessor whose
+oldest bit is 0. The four decision bits of each symbol are written back into
+the record's own queue words (words 0 and 1 of each group), which the decoder
+owns until it releases the record.
+
+The record's size is taken from the H0 length alone, as
+4 + 3 ceil((21 + N)/16) words. The report uses the demodulator's length, and
+R0 bit 18 is set when the decoder's own PHR gives another one. A block is
+uncorrectable when the error locator's degree exceeds four, when the number of
+roots found differs from the degree, or when a correction would fall on the
+padding of a shortened block. An uncorrectable block keeps the Viterbi output.
+The decoder checks for room in the ring right after reading H0, before it
+writes any word, and releases the record's words when the report is
+committed. A soft reset returns both frame queue pointers to word 0.
 
 The report is written into the report ring, 512 words over the two report
 memories (address bit 8 selects the memory). A report holds four header
@@ -427,7 +461,8 @@ lanes meet in one bank in one cycle. The other channels (P5A, P5B, P6, P7,
 P8) are served in that order of priority. Each takes port A of its bank if
 port A is free, else port B if it is free, else it is refused. A refused
 request stays in its port register, and the unit sees ``ready`` low in the
-same cycle.
+same cycle. ``ready`` is also low while no request is presented and during a
+soft reset, and a soft reset drops every request in flight.
 
 When two requests meet on one word in one cycle, on different SRAM ports,
 the outcome is as follows: two reads return the same data; a read and a
@@ -449,7 +484,7 @@ window consuming one word per cycle, the pass takes about 4,064 cycles. The
 block length S is set so that one block lasts the pass with 10% margin at one
 word per cycle (101.6 cycles a symbol):
 
-  S = ceil(1.1 x 4 ceil(127/L) x 127 / 101.6),
+  S = ceil(11 x 4 ceil(127/L) x 127 / 1016),
 
 which gives 44 at L = 16, 88 at L = 8 and 22 at L = 32.
 

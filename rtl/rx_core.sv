@@ -162,7 +162,7 @@ module rx_core
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
     .soft_reset           (soft_reset),
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .rx_enable            (rx_enable),
     .detect_threshold     (detect_threshold),
     .first_path_threshold (first_path_threshold),
@@ -197,7 +197,7 @@ module rx_core
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
     .soft_reset          (soft_reset),
-    .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .stream              (stream),
     .detect              (detect),
     .detect_lag          (detect_lag),
@@ -225,7 +225,7 @@ module rx_core
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
     .soft_reset          (soft_reset),
-    .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .req                 (channel_req[CH_DEC]),
     .ready               (channel_ready[CH_DEC]),
     .rsp                 (channel_rsp[CH_DEC]),
@@ -284,9 +284,5 @@ module rx_core
     .ready                (channel_ready[CH_HOST]),
     .rsp                  (channel_rsp[CH_HOST])
   );
-
-  // scan_en reaches the flops only once chains are stitched
-  logic unused_scan_en;
-  assign unused_scan_en = scan_en;
 
 endmodule

@@ -1,0 +1,653 @@
+==========================
+Lanyard-RX: Verification
+==========================
+
+1 Reference Model
+=================
+
+1.1 Structure
+-------------
+
+The reference model is a Python package in ``model/``, written from the
+specification and the interface document alone. Its transmitter and channel
+turn a blink description into the sample words of the front end, and its
+receiver runs the specified algorithm over those words to give the reports
+that the chip must deliver over ``REPORT_DATA``. The testbench does not run
+Python. It reads the case files of section 2, which the model writes.
+
+The modules are listed in the following table.
+
+===============  ==========================================================================
+Module           Content
+===============  ==========================================================================
+phy.py           preamble code, SFD, PHR with SECDED, convolutional code, GF(64),
+                 Reed-Solomon (63,55) encoder and decoder, payload framing, record sizes
+channel.py       BPM-BPSK transmitter, multipath channel, carrier offset, noise, AGC,
+                 3-bit quantizer, sample word packing
+receiver.py      capture rotator, accumulation blocks, correlator, SFD search, window
+                 pass, first path, soft values, Viterbi decoder, report words, and the
+                 event timeline that orders them in core_clk cycles
+caseio.py        case file reading and writing, report fields, report comparison, and a
+                 listing of a case (``python3 model/caseio.py tests/cases/workload``)
+gen_cases.py     the cases, their timing sweep and their files
+spec_checks.py   preamble-length and carrier-offset limits of the specified receiver
+===============  ==========================================================================
+
+1.2 Transmitter and Channel
+---------------------------
+
+A blink is described by its payload bytes, its preamble length, its start
+chip in the stream, its channel paths (delay in chips, fractional, and complex
+gain) and its carrier offset in hertz. The transmitter builds the chips of
+sections 2.2 and 2.3 of the specification: the preamble symbols, the SFD, the
+21 PHR symbols and the N payload symbols, with burst chips of +1 or -1.
+
+Each path filters the chips with a raised-cosine pulse of roll-off 0.5,
+truncated at 8 chips on each side and sampled at the path's fractional delay,
+and scales them by the path's gain. The carrier offset rotates the blink by
+exp(j 2 pi f t). Complex Gaussian noise is added with the case's standard
+deviation per component, in units of a chip on a path of gain 1. The AGC is a
+fixed gain per case that brings the strongest blink's preamble power plus the
+noise power to 1.7 LSB rms per component. Each component is then rounded and
+clipped to the 3-bit range -4 to 3, and five samples are packed into each word
+as section 2.1 places them, with ``smp_sync`` in bit 30.
+
+1.3 Receiver
+------------
+
+The receiver follows sections 4.1 to 4.6 of the specification and applies
+every bit-level rule that they give: the rotator table and its five phase
+bits, 16-bit accumulator words, the magnitude max + min/2, the noise level as
+the magnitude sum divided by 512, the detection and first-path thresholds, the
+interpolation fraction, the SFD test, the soft-value quantizer, the branch
+metric, SECDED, the Reed-Solomon code and the report layout.
+
+Whether a blink is received depends on when blocks end, when passes finish
+and when the demodulator is idle, so the model also orders these events in
+``core_clk`` cycles. Sample word i reaches the core at cycle i/r, where r is
+the number of words per core cycle (1.0 with ``smp_clk`` at the ``core_clk``
+period, 0.868 at 10.016 ns). The cycle counts that the specification leaves
+to the RTL are taken from the following table, and every case is checked over
+the swept range (section 2.3).
+
+=============================================  ==========  =====================
+Cycle count                                    Nominal     Swept
+=============================================  ==========  =====================
+last block write to ``block_done``             9           9
+full correlation pass at L = 16                4,100       4,070 to 4,450
+last SFD code chip to the SFD decision         4           2 to 40
+SFD decision to acquisition restart            700         500 to 1,000
+acquisition enable, as a sample word index     0           0 to the case's limit
+=============================================  ==========  =====================
+
+1.4 Open Choices
+----------------
+
+Where the specification states a result without its arithmetic, the model
+makes the choice in the following table, and the case sweep repeats every case
+with the alternative. Every case keeps its R0 and payload words exactly under
+all of them, and its timestamps and amplitudes within the case tolerances.
+
+=========================================  ====================================  ===============================
+Open point                                 Model                                 Alternative swept
+=========================================  ====================================  ===============================
+noise level reported and used in T         last full pass finished before the    pass of the detection given to
+                                           SFD decision                          the demodulator
+carrier tracking update                    round(dphi/2pi x 2^24 / (S x 508))    truncated, and one LSB either
+                                                                                 side
+min/2 in the magnitude                     truncated                             exact
+peak_w FP_THRESH/32                        truncated                             exact
+4-bit data reference g                     smallest arithmetic shift that fits   shift by the bit length of the
+                                           both parts in -8 to 7                 larger part minus 3
+block length after a SYNC                  S position-zero crossings             S x 508 chips
+hard c0 for the PHR length                 1 when abs(y1) > abs(y0)              1 when v0 > 0
+=========================================  ====================================  ===============================
+
+The model also assumes the following without sweeping them. Data symbol 0 of
+a Reed-Solomon block is the highest-degree coefficient. Sample k of a word is
+rotated with the phase accumulator before that chip's own step. A tie for the
+correlation peak goes to the lowest lag. The SFD search correlates the first
+symbol whose chip 0 is read after the detection, tests only once it holds
+eight values, and gives up on the 64th value. ``CTRL.rx_en`` set again
+starts block 0 at the next position 0.
+
+Section 4.6 fixes the Viterbi decoder's traceback (the whole frame from state
+0) and its tie rule (the predecessor whose oldest bit is 0), and the model
+follows both. The sweep still repeats every case with a traceback of 32 and of
+64 symbols and with the other tie rule, so that no case rests on them.
+
+1.5 Timestamp Accuracy
+----------------------
+
+The ground truth of a blink is the arrival, on its first path, of its first
+PHR chip, counted like the timestamp from the last SYNC in units of 1/128
+chip. Over the cases of section 2 the model's timestamps lie 123 to 169 units
+(0.96 to 1.32 chip, 1.9 to 2.6 ns) before the ground truth (``make cases``).
+This is a property of the specified first-path rule. The threshold of a
+quarter of the window peak is crossed on the rising side of the first path's
+pulse, and linear interpolation between lags one chip apart places the
+crossing earlier still. A lone path at an integer delay is timestamped 96
+units early (``tests/model/test_receiver.py``). The error changes with the
+sub-chip delay of the first path and with its strength against the peak, by
+46 units over these cases, so it is not removed by a constant correction.
+
+1.6 Model Tests
+---------------
+
+``make model-test`` runs pytest over ``tests/model``, which takes about 20
+seconds. The test files are listed in the following table.
+
+====================  ======================================================================
+File                  Checks
+====================  ======================================================================
+test_coding.py        code autocorrelation, SFD test alignment, PHR layout, SECDED on every
+                      single and double error, Viterbi, Reed-Solomon roots and correction of
+                      up to four errors, symbol counts, record, queue and ring sizes, block
+                      length formula, bank map
+test_receiver.py      rotator range and direction, soft values, reference reduction, first
+                      path interpolation, a clean blink end to end, word packing
+test_cases.py         committed case files equal a fresh generation, case file structure and
+                      size, the sweep passes on a good case and rejects a lost blink, the
+                      report comparison rejects each wrong field
+test_spec_claims.py   preamble lengths over all 44 block alignments, carrier tracking
+====================  ======================================================================
+
+One test is expected to fail and is marked so (``xfail``, strict): the claim
+of section 7.2 that a 128-symbol preamble is received in every alignment but
+one (finding 1 of section 3).
+
+2 Test Cases
+============
+
+2.1 Files
+---------
+
+Each case is a folder ``tests/cases/<case>/`` with three files in
+``$readmemh`` format. The first line of each is
+``// generated by model/gen_cases.py, do not edit``, and every other line is
+one 32-bit word in hex.
+
+* ``samples.memh``: word i is sent on rising edge i of ``smp_clk``, with
+  ``smp_data`` in bits 29 to 0 and ``smp_sync`` in bit 30. Word 0 carries SYNC
+  in every case.
+* ``expect.memh``: the expected reports in order, each as the chip delivers it
+  over ``REPORT_DATA`` (R0 to R3, then the payload words).
+* ``info.memh``: the words of the following table.
+
+==========  ===================================================================================
+Word        Content
+==========  ===================================================================================
+0           number of sample words
+1           number of expected reports
+2           timestamp tolerance in 1/128 chip
+3           amplitude tolerance in percent
+4           ``smp_clk`` period in ps that the case is meant for (0 for any)
+5, 6, ...   for each blink in order: the sample word that holds its last payload chip, then
+            1 if the blink must be reported or 0 if it is expected lost
+next        0xFFFFFFFF, which ends the blink list
+e0          ``DET_THRESH`` to program, or 0xFFFFFFFF to keep the reset value
+e1          ``FP_THRESH`` to program, or 0xFFFFFFFF to keep the reset value
+e2          ``CARRIER`` to program before the first word, or 0xFFFFFFFF to keep 0
+e3          ``EVENTS`` expected after the last word (detections in bits 15-0, SFD time-outs
+            in bits 31-16)
+e4          frames dropped expected after the last word (``BLINKS`` bits 31-16)
+e5, ...     for each blink in order: the sample word that holds its first preamble chip
+last        acquisition limit: ``CTRL.capture_en`` and ``CTRL.rx_en`` must both be set before
+            this sample word reaches the core (they may be set before word 0)
+==========  ===================================================================================
+
+The acquisition limit assumes that no word reaches the core between the
+setting of ``CTRL.rx_en`` and word 0, because the SYNC of word 0 would then
+fall inside a block.
+
+The last payload chip of a blink is the last chip of its last coded payload
+symbol, which is the second tail symbol with its empty half, on the strongest
+path (transmitted chip plus that path's delay rounded to a whole chip). The
+first preamble chip is taken on the first path, with its delay rounded down.
+
+R0 is expected exactly, reserved bits included. The timestamp in R1 and R2
+must lie within the timestamp tolerance of the expected value, modulo 2^47.
+Each of the first-path amplitude, the peak amplitude and the noise level must
+lie within the amplitude tolerance, as a percentage of the expected value. The
+payload words are expected exactly.
+
+2.2 Cases
+---------
+
+The cases use three two-path channels, given by delay in chips and gain
+magnitude. Channel A has a first path weaker than the second: 0.3 chip at 0.5
+and 2.6 chips at 1.0. Channel B has 0.2 chip at 1.0 and 3.7 chips at 0.45.
+Channel C has 0.4 chip at 1.0 and 2.9 chips at 0.5. Every blink has a
+128-symbol preamble and the default registers (``DET_THRESH`` 0x18,
+``FP_THRESH`` 8, ``CARRIER`` 0). The cases are listed in the following table.
+
+==========  ========  =======  =======  =======  =======  ===================================
+Case        Period    Words    Core     Channel  Noise    Blinks
+            (ps)               cycles
+==========  ========  =======  =======  =======  =======  ===================================
+workload    8,695     38,289   38,289   A        0.3      12 and 12 bytes, 1,858 words apart
+long_short  10,016    50,812   58,532   B        0.3      127 and 12 bytes, 1,169 words apart
+sync_mid    8,695     38,089   38,089   C        0.4      12 and 12 bytes, SYNC between them
+carrier     8,695     18,627   18,627   C        0.4      12 bytes, carrier offset 1,200 Hz
+noisy       8,695     18,627   18,627   C        1.2      12 bytes, two Reed-Solomon corrections
+slow_host   8,695     57,966   57,966   A        0.3      three of 12 bytes, 1,848 words apart
+==========  ========  =======  =======  =======  =======  ===================================
+
+The cases hold 2.0 MB together. Except in noisy, every soft value of every
+blink carries the sign of the pair that was sent, so no Viterbi choice can
+change a report. Notes on each case follow.
+
+* workload: the second blink's last payload chip is in word 38,169, so both
+  reports can be read over SPI well before core cycle 50,000. A separate full
+  rate case is not needed, because workload already runs ``smp_clk`` at the
+  ``core_clk`` period with the blinks as close as the acquisition allows
+  (section 2.4).
+* long_short: runs at the front end's rate. The 127-byte report has 36 words.
+* sync_mid: a second SYNC is on word 19,319, 813 words after the first blink's
+  last payload chip, and the second timestamp counts from it.
+* carrier: carrier tracking sets ``CARRIER`` to 40 (the offset gives 40.3)
+  after the second detection, before the SFD.
+* noisy: the PHR is received without error, and the Reed-Solomon decoder
+  corrects two symbols (R0 bits 15-8).
+* slow_host: four reports wait in the ring for a host that reads late. The
+  ring and the frame queue are far from full with 12-byte blinks.
+
+In the model, carrier tracking changes ``CARRIER`` in every case but
+long_short, by up to 8 LSB where the carrier offset is zero (section 3,
+finding 5). The workload case ends with ``CARRIER`` at 3 after updates of +2
+and +1.
+
+2.3 Tolerances
+--------------
+
+Every case uses a timestamp tolerance of 8 units of 1/128 chip (125 ps) and
+an amplitude tolerance of 15%. The generator runs each case 48 times beside
+its nominal run: 36 runs over the cycle counts of section 1.3, and one run
+for each alternative of section 1.4. It fails when any run changes the number of
+reports, an R0 or payload word, ``EVENTS`` or the dropped count, when a
+timestamp moves by more than half its tolerance, or when an amplitude moves
+by more than 13%. It also fails when a soft value of a case other than noisy
+disagrees with the pair that was sent. In the last ``make cases`` run the
+largest timestamp difference was 1 unit, in every case, and the largest
+amplitude difference was 10.1% (workload).
+
+The timestamp barely moves because ``data_start_count`` and D move together
+when the detected lag changes by a chip, and the window magnitudes follow
+exact rules. The tolerance of 8 units leaves room for a divider or threshold
+computed with a bit more or less than the model. Most of the amplitude
+spread comes from the choice of noise level (finding 4), which moves the
+noise figure by up to 10%. Without that choice the largest difference is
+6.9% (long_short), where the window block ends inside the SFD in the later
+restart settings, so 10% would then suffice.
+
+2.4 Placement of Blinks
+-----------------------
+
+Block 0 starts at the first position 0 after acquisition is enabled, and the
+blocks then follow every 44 symbols. A detection on a block that holds only
+part of a preamble makes the demodulator search for 64 symbols, and the SFD
+of a 128-symbol preamble can fall after that search (finding 1). The SFD is
+found when the first detected block ends 33 to 43 symbols into the preamble at
+one word per cycle, or 37 to about 46 symbols at the front end's rate, where a
+pass covers fewer symbols. Over the sweep, the cases keep that block between
+35 and 42 symbols (39 and 45 in long_short). For the first blink this holds
+when acquisition is enabled before the case's acquisition limit. For later blinks it holds because the
+acquisition restart follows the SFD decision by 500 to 1,000 cycles, which
+sets the gap between blinks (about 18 symbols in workload and slow_host, and
+11.5 symbols in long_short).
+
+A run that replays the workload samples without SYNC after a pause gives the
+expected reports again, shifted by 640 units of timestamp per word of offset,
+only when acquisition starts afresh at the replay. In the model, setting
+``CTRL.rx_en`` again on the replay's first word and writing ``CARRIER`` to 0
+gave the same R0 and payload words, the same timestamps and amplitudes within
+3.5%, for pauses of 1,000, 3,000 and 7,000 words. Without the new start, the
+block boundaries carried over from the first pass lost a blink at pauses of
+3,000 and 7,000 words.
+
+2.5 Regeneration
+----------------
+
+``make cases`` runs ``model/gen_cases.py``, which rebuilds every case from
+fixed seeds, runs the sweep and rewrites ``tests/cases``. It takes about 35
+seconds and prints, for each case, the reports, the first-path lag and
+fraction, the timestamp error against the ground truth and every correlation
+pass. ``test_cases.py`` checks that the committed files equal a fresh
+generation. ``python3 model/spec_checks.py`` prints the figures of findings 1
+and 2 in about two minutes.
+
+3 Specification Findings
+========================
+
+The model was used to check the statements of the specification. The
+following points are wrong or open, and each names the evidence.
+
+**Finding 1, sections 4.4 and 7.2: the SFD time-out loses most blinks.** A
+block that holds only part of a preamble is detected once it holds a few
+preamble symbols (about four on channel A at noise 0.5). Its pass ends about
+40 symbols after the block, the SFD search starts then and gives up 64
+symbols later, and no detection is passed while it runs. A preamble whose SFD
+ends after the time-out is therefore lost, although it was detected. The following table gives the number of the 44 block alignments in
+which a 12-byte blink is received (``python3 model/spec_checks.py``, channel
+A, noise 0.5).
+
+==========  =======================  ==========================
+Preamble    One word per cycle       Front end rate (10.016 ns)
+==========  =======================  ==========================
+64          19                       25
+80          36                       42
+88          44                       44
+92          44                       44
+100         44                       39
+112         33                       27
+128         17                       13
+129         16                       13
+144         13                       18
+176         43                       43
+==========  =======================  ==========================
+
+The claim that a 128-symbol preamble is detected in every alignment but the
+worst one holds for detection alone. Of the lengths tried, only 88 to 92
+symbols are received in every alignment at both rates, and none from 104 to
+160 symbols is. A fix would let a detection during the search restart the
+search with the new lag and peak value, since detections then arrive every
+44 symbols, well within 64. The worst case stated in 7.2 (a
+blink that starts just after a block begins) also assumes that only a full
+block is detected.
+
+**Finding 2, section 4.3: the carrier offset tolerated is about 2 kHz.** The
+phase difference of two blocks 44 symbols apart aliases at plus or minus
+11,167 Hz. The SFD search, however, keeps the peak value of the first
+detection as its phase reference, and the phase that accumulates between that
+block and the first tracking update turns the SFD test over. A 12-byte blink
+with a 128-symbol preamble is received at plus or minus 2,000 Hz and lost at
+2,500, 3,000, 4,000 and 6,000 Hz (``python3 model/spec_checks.py``). It is
+received again at 8,000 and 10,000 Hz, where the drift is close to a whole
+turn. The limit at S = 44 is therefore about plus or minus 2 kHz (0.3 ppm at
+6.5 GHz). Tracking also reads 9% low at 8 kHz, because the first detected
+block is partly filled and its centre is not S symbols from the next one.
+
+**Finding 3, section 4.3: the fraction at w = 0.** With f = 0 at w = 0, D is
+60 x 128, which places the first path a chip before the window's first lag.
+The interpolation implies f = 128 there (D = 59 x 128). The model follows the
+text. It matters only when m[0] reaches the threshold.
+
+**Finding 4, section 4.3: which noise level.** The window pass covers 64
+lags, so the noise level used in T and reported in R3 must come from an
+earlier full pass, either the detection's or the last one finished. The two
+differ by up to 10% in the cases, because the detected block is often only
+partly filled, and this sets most of the amplitude tolerance.
+
+**Finding 5, section 4.3: carrier tracking arithmetic.** The precision and
+rounding of the update are not given. With no offset, noise gives updates of
+a few LSB, and a negative one puts the phase accumulator just below zero,
+where the five truncated bits select step 31 (-11.25 degrees). The rotated
+samples, the accumulators and the amplitudes therefore cannot be matched bit
+for bit. A stated rule, or a dead band of a few LSB, would make them exact.
+
+**Finding 6, section 4.6: Viterbi ties and traceback.** Equal path metrics are
+frequent with 3-bit soft values. In trial noise realizations at the noisy
+case's level, the tie rule alone changed the number of Reed-Solomon
+corrections in R0 for some of them. Section 4.6 now fixes the traceback and
+the tie rule. The noisy case was chosen among realizations that give the same
+R0 under both tie rules and traceback depths of 32, 64 and the whole frame.
+
+**Finding 7, section 2.3: Reed-Solomon symbol order.** Only the parity order
+is stated (highest degree first). The model takes data symbol 0 as the
+highest-degree coefficient, which is the usual systematic order and agrees
+with the parity order.
+
+**Finding 8, section 4.4: the 4-bit reference.** "Reduced to 4-bit signed I
+and Q by its leading bits" gives neither the shift nor the rounding.
+
+**Finding 9, sections 4.2 and 4.4: SYNC during acquisition and the PHR
+decision.** The effect of a SYNC inside a block on the block's length is not
+stated. The hard decision of c0 is not defined when the two halves are equal
+or when q gives 0.
+
+**Finding 10, section 4.4: a second SFD match.** When the true SFD is missed,
+the SFD test can pass four symbols later on SFD symbols 4 to 7 followed by
+PHR values, which gives a frame four symbols late. This needs noise that
+hides the true SFD and was not seen in the cases.
+
+**Finding 11, section 7.1: the block length formula.** 1.1 x 4,064 / 101.6
+is exactly 44, but evaluated in binary floating point it is slightly above 44
+and rounds up to 45. A script that sizes S this way must round first.
+
+The remaining claims checked by the model hold: the periodic autocorrelation
+of the code, the symbol counts of 21, 146 and 1,210, the 16-symbol packing,
+the record of 235 words and 13 records in the queue, 36-word reports and 14
+of them in the ring, SECDED correcting every single error and flagging every
+double error, the Reed-Solomon code correcting four errors, the rotated
+magnitude of at most 40, the block lengths of 44, 88 and 22, the 4,019-cycle
+budget, and the bank map at the symbol wrap.
+
+4 Testbench
+===========
+
+4.1 Structure
+-------------
+
+The testbench ``lanyard_rx_tb`` drives the pins of one ``lanyard_rx`` instance
+(``dut``) and checks what the pins show against the specification, the
+interface document and the case files of section 2. It was written from those
+documents alone, without the RTL. It uses no DPI, no hierarchical reference
+into the design, no parameter override and no file output, so the same bench
+runs on the RTL and on the netlists. The files are listed in the following
+table.
+
+=====================  ====================================================================
+File                   Content
+=====================  ====================================================================
+tb/lanyard_rx_tb.sv    ``core_clk``, ``rst_n``, case loading, report checks, the runs
+tb/front_end.sv        ``smp_clk`` and the sample words of a case, with their send times
+tb/spi_host.sv         SPI mode 0 master with checks of MISO outside the data bits
+=====================  ====================================================================
+
+A run is selected by ``+test=NAME``, and ``+period_ns`` sets the ``core_clk``
+period (8.695 ns when absent). Every run reads its case from
+``tests/cases/<case>/`` relative to the project root, stops with
+``BENCH FAIL`` on a missing or malformed case file, and ends with
+``BENCH PASS`` only when no check has failed. A watchdog stops any run after
+3 ms of simulated time. The bench is run by the sign-off command
+(``signoff run signoff/lanyard_rx.toml --only bench``) from the ``bench`` entry
+of ``design.json``.
+
+4.2 Stimulus
+------------
+
+The front end places each sample word on the falling edge of ``smp_clk`` and
+the chip takes it on the next rising edge. ``smp_clk`` runs through every
+``rst_n`` pulse and for 16 idle words after it, so that the sample domain has
+left reset before the first word of a case, and then stops. The registers of
+a case are written while ``smp_clk`` is stopped, so that every word of the
+case is sent with ``CTRL.capture_en`` set and ``WORD_COUNT`` can be compared
+exactly. ``smp_clk`` also stops after the last word of a case.
+
+The SPI host works in mode 0 at 40.0 ns per bit, MSB first, with the framing
+of the following table. A read is 48 edges (command, 8 dummy bits, 32 data
+bits) and a write 40 edges.
+
+=======================================  ==========  =============================================
+Interval                                 Normal      Variants
+=======================================  ==========  =============================================
+``spi_cs_n`` fall to first rising edge   20 ns       8 ns for the first transfer after a reset
+last rising edge to ``spi_cs_n`` rise    40 ns       20 ns, with the last falling SCLK edge
+``spi_cs_n`` high between transfers      40 ns
+=======================================  ==========  =============================================
+
+Every write therefore ends with ``spi_cs_n`` rising 20 ns after the last SCLK
+edge, the case of finding R1 of the design review. MISO is sampled on each rising edge and must be low during the
+command and dummy bits, during a write, after the last data bit and after a
+complete transfer. A read cut by ``spi_cs_n`` inside its data bits leaves the
+MISO level unspecified, so that check is skipped until the next complete read.
+``test_mode`` and ``scan_en`` are low except in the shift_mode run, and
+``scan_out`` must be 0 on every ``core_clk`` edge after the first reset.
+
+4.3 Report Checks
+-----------------
+
+The host reads ``RING_LEVEL`` when ``irq`` is high, then reads each report
+through ``REPORT_DATA``, R0 first, taking the report's length from R0 bits
+31-24. Each report is compared with the next expected report by the rules of
+section 2.1, with two additions: R2 bit 15, which the specification leaves
+reserved, must equal the expected bit, and an amplitude that differs from the
+expected value by one unit passes whatever its percentage. The i-th expected
+report belongs to the i-th blink marked 1 in ``info.memh``.
+
+At the end of a case the bench waits twice the largest latency seen plus 500
+cycles (at most 12,000), and then requires ``RING_LEVEL`` 0,
+``STATUS.report_ready`` clear, ``irq`` low, ``BLINKS`` bits 15-0 equal to the
+number of reports, ``BLINKS`` bits 31-16 and ``EVENTS`` equal to the case's
+words e4 and e3, and ``WORD_COUNT`` equal to the number of words sent.
+
+4.4 Figures
+-----------
+
+The runs print the figures of the following table. The sign-off command takes
+each figure of the workload run as ``bench_<name>`` and the largest over all
+runs as ``bench_max_<name>``, against the limits ``bench_sample_words_per_cycle``
+(at least 1.0), ``bench_max_report_latency_cycles`` (at most 12,000) and
+``bench_blinks_lost`` (at most 0).
+
+=========================  ====================  =================================================
+Figure                     Runs                  Definition
+=========================  ====================  =================================================
+sample_words_per_cycle     workload, long_short  ``WORD_COUNT`` read after the last word, divided by
+                                                 the words sent
+report_latency_cycles      workload, long_short  largest report latency of the run (below)
+blinks_lost                workload, long_short  blinks marked 1 whose report is not queued within
+                                                 16,000 core cycles of their last payload word
+report_readout_cycles      workload              ``core_clk`` cycles from the release of ``rst_n``
+                                                 to the end of the read of the last report
+=========================  ====================  =================================================
+
+The report latency of a blink is measured from the rising edge of ``smp_clk``
+that sends the word holding its last payload chip (``info.memh``) to the
+rising edge of ``core_clk`` at which ``irq`` rises, divided by the ``core_clk``
+period and rounded up. The host empties the ring after each ``irq``, so
+``irq`` falls before the next report is queued. A report that is queued while
+``irq`` is still high is timed at the ``RING_LEVEL`` read that first counts it,
+which gives an upper bound, and the bench says so in its log. In the workload
+run ``smp_clk`` runs at the ``core_clk`` period, so the front end sends one
+word per core cycle, and every report must be read by core cycle 50,000.
+
+4.5 Runs
+--------
+
+The runs are listed in the following table. Where the table gives the case's
+period, that is word 4 of ``info.memh``.
+
+===========  ==========  ==============  ============================================================
+Run          Case        ``smp_clk``     Checks
+===========  ==========  ==============  ============================================================
+workload     workload    ``core_clk``    both blinks of 128-symbol preambles back to back at one
+                         period          word per core cycle (R2, R4, R5), figures, readout by
+                                         cycle 50,000
+long_short   long_short  10.016 ns       127-byte then 12-byte blink at the front end's rate (R7),
+                                         figures
+registers    none        10.016 ns       first read after ``rst_n`` with an 8 ns lead, reset value and
+                                         access type of every register, reserved bits, writes to read-
+                                         only and unlisted addresses (including aliases 0x21, 0x41,
+                                         0x43, 0x51), empty ring read and ``STATUS.refused``, write
+                                         ended 20 ns after the 40th edge (R1), extra edges, writes cut
+                                         at 39 and 8 edges, ``REPORT_DATA`` read cut after its command,
+                                         soft reset keeping registers, ``MEM_ADDR`` and ``MEM_DATA``
+                                         over all banks and row bits with the receiver stopped, the
+                                         first ``MEM_DATA`` read after a soft reset, first write after
+                                         a second ``rst_n``
+resets_hard  workload    case period     ``rst_n`` in the middle of the first blink and of a read of ID
+                                         (MISO falls, ``irq`` low), a read of ID at once after the
+                                         release, reset values, then the whole case again with writes
+                                         cut at 39, 8 and 33 edges, a read cut in its data bits, a
+                                         full transfer right after each cut, and R1 of the first
+                                         report popped by a read cut after its command byte
+resets_soft  workload    case period     ``CTRL.soft_reset`` half-way between the second blink's last
+                                         payload word and its report, with the first report unread:
+                                         that report, ``RING_LEVEL``, ``irq`` and registers survive,
+                                         the second blink is dropped; then ``capture_en`` and
+                                         ``rx_en`` cleared while idle words stream and set again in
+                                         the replay (section 2.4), with timestamps shifted by 640 per
+                                         word since SYNC (S2, S6)
+slow_host    slow_host   case period     three reports left in the ring with ``CTRL.irq_en`` clear
+                                         (``irq`` stays low, ``STATUS.report_ready`` set), then
+                                         ``irq_en`` set, ``irq`` rises, all reports read
+sync_mid     sync_mid    case period     second timestamp counted from a SYNC between the blinks
+carrier      carrier     case period     carrier offset of 1,200 Hz with tracking
+noisy        noisy       case period     two Reed-Solomon corrections in R0
+shift_mode   workload    ``core_clk``    ``test_mode`` high for 14 core cycles in the first blink's
+                         period          payload with ``spi_cs_n`` pulsed (R3, partly): nothing may
+                                         change
+===========  ==========  ==============  ============================================================
+
+In resets_soft the soft reset is timed from the first report's latency,
+because a frame is in the queue or its report is being written only between
+a blink's last payload word and the rise of ``irq``, and both blinks of the
+case have the same length. In shift_mode ``smp_clk`` follows ``core_clk``
+around the two switches of ``test_mode``, which fall on a falling edge of
+``core_clk`` with SCLK low, so that no clock tree sees an extra edge. The
+last transfer before the window is a read of ID and the window is shorter
+than a transfer, because the SPI slave shifts on ``core_clk`` while
+``test_mode`` is high.
+
+4.6 Results
+-----------
+
+The following table gives the result of
+``signoff run signoff/lanyard_rx.toml --only bench`` on the RTL of this
+change, with the wall time of each run. The ten runs take 7.8 s of simulation
+together, against the 40 s allowed. The latency column is the largest report
+latency of the run, and slow_host does not measure it.
+
+===========  ==========  ==========  ==============  ===============================
+Run          Result      Time (s)    Latency         Other figures
+                                     (cycles)
+===========  ==========  ==========  ==============  ===============================
+workload     pass        0.70        430             sample_words_per_cycle 1.0000,
+                                                     blinks_lost 0,
+                                                     report_readout_cycles 40,624
+long_short   pass        1.11        2,547           sample_words_per_cycle 1.0000,
+                                                     blinks_lost 0
+registers    pass        0.62        none
+resets_hard  pass        0.92        426
+resets_soft  pass        1.29        430
+slow_host    pass        1.08        none
+sync_mid     pass        0.67        430
+carrier      pass        0.27        423
+noisy        pass        0.58        492
+shift_mode   fail        0.91        431             ``CTRL`` reads 0 (section 4.7)
+===========  ==========  ==========  ==============  ===============================
+
+4.7 Limits of the Bench
+-----------------------
+
+The following points are not checked, or are checked only in part, and each
+gives its reason.
+
+* A ``MEM_DATA`` access during a soft reset cannot be made from the pins. The
+  soft reset lasts four ``core_clk`` cycles (35 ns), while the next register
+  access comes at least nine SCLK edges (360 ns) after the write that starts
+  it. The registers run checks the first ``MEM_DATA`` read after a soft reset
+  instead, which must be served.
+* A full report ring and a full frame queue are not reached. The ring holds
+  73 reports of 12 bytes or 14 of 127 bytes, and the frame queue fills only
+  behind a full ring, while each blink takes at least 18,000 words. The
+  largest fill is that of slow_host (21 of 512 words). The ring pointers do not
+  wrap in any run either.
+* The number of words that the sample domain drops after ``rst_n`` rises is
+  not specified, so every case starts 16 words or more after the release.
+* The minimum high time of ``spi_cs_n`` between transfers is not specified.
+  The bench uses 40 ns.
+* ``MEM_ADDR`` past 0xFFF is not specified and is not reached.
+* Whether a frame dropped by a soft reset counts in ``BLINKS`` bits 31-16 is
+  not specified, so the reset runs do not check that field.
+* The behaviour of the SPI slave while ``test_mode`` is high is not
+  specified, so no run writes ``CTRL.soft_reset`` in that mode, and the part
+  of R3 that concerns the soft reset is left to the scan flush simulation.
+* shift_mode fails on the RTL of this change. ``CTRL`` reads 0 after
+  ``test_mode`` was high for 14 cycles, although the first blink is still
+  reported, so the second blink is not received. The run is kept and listed
+  in ``tb/pending``.
+* resets_soft assumes that the second blink's latency is within half of the
+  first's. A report queued before the soft reset would make the run fail on
+  ``RING_LEVEL``.

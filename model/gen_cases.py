@@ -1,0 +1,412 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : testbench case generator
+# ============================================================================
+
+import argparse
+import math
+import sys
+from dataclasses import dataclass, field, replace
+from pathlib import Path
+
+import numpy as np
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+    __package__ = "model"
+
+from model import caseio, channel, phy, receiver
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+CORE_PERIOD_PS    = 8695
+SAMPLE_PERIOD_PS  = 10016
+FULL_RATE         = 1.0
+REAL_RATE         = CORE_PERIOD_PS / SAMPLE_PERIOD_PS
+
+SYMBOL            = phy.SYMBOL_CHIPS
+WORD              = phy.WORD_SAMPLES
+
+# ----------------------------------------------------------------------------
+# Timing sweep
+# ----------------------------------------------------------------------------
+
+# Each case must give the same reports for every RTL timing in this grid.
+PASS_CYCLES       = (4070, 4250, 4450)
+RESTART_CYCLES    = (500, 700, 1000)
+SFD_CYCLES        = (2, 40)
+
+VARIANTS = {
+    "noise from the detection pass":  receiver.Variant(noise_source="detection"),
+    "tracking truncated":             receiver.Variant(tracking="floor"),
+    "tracking one LSB high":          receiver.Variant(tracking_offset=1),
+    "tracking one LSB low":           receiver.Variant(tracking_offset=-1),
+    "magnitude with exact half":      receiver.Variant(magnitude="exact"),
+    "threshold not truncated":        receiver.Variant(threshold="exact"),
+    "reference by leading bit":       receiver.Variant(reference="leading"),
+    "blocks counted in chips":        receiver.Variant(block_mode="chips"),
+    "traceback 32":                   receiver.Variant(traceback=32),
+    "traceback 64":                   receiver.Variant(traceback=64),
+    "ties to the upper survivor":     receiver.Variant(tie="high"),
+    "hard c0 from the soft value":    receiver.Variant(hard_c0="soft"),
+}
+
+# Tolerances written into every case.  The sweep must stay within half the
+# timestamp tolerance and 2 % under the amplitude tolerance.
+TIME_TOLERANCE       = 8      # 1/128 chip
+AMPLITUDE_TOLERANCE  = 15     # percent
+
+
+@dataclass
+class Case:
+    name: str
+    period_ps: int
+    words_per_cycle: float
+    stream: channel.Stream
+    reported: list
+    acquisition_deadline: int
+    summary: str
+    registers: receiver.Registers = field(default_factory=receiver.Registers)
+    clean: bool = True      # every soft value must carry the sent pair
+
+
+# ----------------------------------------------------------------------------
+# Case definitions
+# ----------------------------------------------------------------------------
+
+def payload_bytes(seed, length):
+    return [int(value) for value in np.random.default_rng(seed).integers(0, 256, length)]
+
+
+def two_path(first_delay, first_gain, second_delay, second_gain):
+    return [channel.Path(first_delay, first_gain), channel.Path(second_delay, second_gain)]
+
+
+def stream_words(blinks, tail_chips=600):
+    last = max(blink.start_chip + blink.chips for blink in blinks)
+    return -(-(last + tail_chips) // WORD)
+
+
+def chain(paths, payloads, first_chip, gap_chips, **options):
+    """Blinks one after another, each gap_chips after the end of the last."""
+    blinks = []
+    start = first_chip
+    for payload in payloads:
+        blink = channel.Blink(payload, start, paths, **options)
+        blinks.append(blink)
+        start = blink.start_chip + blink.chips + gap_chips
+    return blinks
+
+
+# The blink starts and gaps below put every preamble where the specified
+# acquisition detects it in every timing of the sweep grid.  Back-to-back
+# blinks need a gap of 10 to 20 symbols for that, because a detection on a
+# partly filled block makes the SFD search time out before the SFD.
+
+WORKLOAD_PATHS = two_path(0.3, 0.5 * np.exp(0.7j), 2.6, 1.0 * np.exp(-1.9j))
+LONG_PATHS     = two_path(0.2, 1.0 * np.exp(0.3j), 3.7, 0.45 * np.exp(2.1j))
+SHORT_PATHS    = two_path(0.4, 1.0 * np.exp(1.1j), 2.9, 0.5 * np.exp(-0.4j))
+
+SYNC_MID_GAP       = 16.0     # symbols between the blinks
+SYNC_MID_AT        = 8.0      # symbols after the first blink
+CARRIER_OFFSET_HZ  = 1200.0
+NOISY_SIGMA        = 1.2
+SLOW_HOST_BLINKS   = 3
+SLOW_HOST_GAP      = 18.2     # symbols, as in workload
+
+# Seed 1 gives two Reed-Solomon corrections that every Viterbi variant of the
+# sweep agrees on.  Other seeds at this noise change R0 with the tie rule.
+NOISY_SEED         = 1
+
+
+def workload():
+    first = channel.Blink(payload_bytes(11, 12), 6 * SYMBOL + 137, WORKLOAD_PATHS)
+    second = channel.Blink(payload_bytes(12, 12), int(200.0 * SYMBOL) + 61, WORKLOAD_PATHS)
+    blinks = [first, second]
+    stream = channel.Stream(stream_words(blinks), blinks, [0], noise_sigma=0.3, seed=101)
+    return Case("workload", CORE_PERIOD_PS, FULL_RATE, stream, [True, True], 300,
+                "two 12-byte blinks, 128-symbol preambles, one word per core cycle")
+
+
+def long_short():
+    blinks = chain(LONG_PATHS, [payload_bytes(21, 127), payload_bytes(22, 12)],
+                   2 * SYMBOL + 137, int(11.5 * SYMBOL))
+    stream = channel.Stream(stream_words(blinks), blinks, [0], noise_sigma=0.3, seed=201)
+    return Case("long_short", SAMPLE_PERIOD_PS, REAL_RATE, stream, [True, True], 200,
+                "a 127-byte blink, then a 12-byte blink, at the front end's rate")
+
+
+def sync_mid():
+    blinks = chain(SHORT_PATHS, [payload_bytes(31, 12), payload_bytes(32, 12)],
+                   6 * SYMBOL + 301, int(SYNC_MID_GAP * SYMBOL))
+    sync_word = (blinks[0].start_chip + blinks[0].chips + int(SYNC_MID_AT * SYMBOL)) // WORD
+    stream = channel.Stream(stream_words(blinks), blinks, [0, sync_word], noise_sigma=0.4, seed=301)
+    return Case("sync_mid", CORE_PERIOD_PS, FULL_RATE, stream, [True, True], 300,
+                "SYNC between two 12-byte blinks, second timestamp from the new zero")
+
+
+def carrier():
+    blink = channel.Blink(payload_bytes(41, 12), 6 * SYMBOL + 301, SHORT_PATHS,
+                          carrier_hz=CARRIER_OFFSET_HZ)
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=0.4, seed=401)
+    return Case("carrier", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                f"one 12-byte blink with a {CARRIER_OFFSET_HZ:.0f} Hz carrier offset")
+
+
+def noisy():
+    blink = channel.Blink(payload_bytes(51, 12), 6 * SYMBOL + 301, SHORT_PATHS)
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=NOISY_SIGMA,
+                            seed=NOISY_SEED)
+    return Case("noisy", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                "one 12-byte blink at high noise, Reed-Solomon corrections", clean=False)
+
+
+def slow_host():
+    payloads = [payload_bytes(61 + index, 12) for index in range(SLOW_HOST_BLINKS)]
+    blinks = chain(WORKLOAD_PATHS, payloads, 6 * SYMBOL + 137, int(SLOW_HOST_GAP * SYMBOL))
+    stream = channel.Stream(stream_words(blinks), blinks, [0], noise_sigma=0.3, seed=601)
+    return Case("slow_host", CORE_PERIOD_PS, FULL_RATE, stream, [True] * len(blinks), 300,
+                f"{len(blinks)} 12-byte blinks back to back for a host that reads late")
+
+
+CASES = {
+    "workload":   workload,
+    "long_short": long_short,
+    "sync_mid":   sync_mid,
+    "carrier":    carrier,
+    "noisy":      noisy,
+    "slow_host":  slow_host,
+}
+
+
+# ----------------------------------------------------------------------------
+# Model runs
+# ----------------------------------------------------------------------------
+
+def case_words(case):
+    in_phase, quadrature, _ = channel.front_end(case.stream)
+    return channel.pack_words(in_phase, quadrature, case.stream.sync_words)
+
+
+def nominal_timing(case, **changes):
+    timing = receiver.Timing(words_per_cycle=case.words_per_cycle)
+    return replace(timing, **changes)
+
+
+def run(case, words, timing=None, variant=None):
+    model = receiver.Receiver(words, case.registers, timing or nominal_timing(case), variant)
+    reports = model.run()
+    return reports, model.trace
+
+
+def ground_truth(case, blink):
+    """First-path arrival of the first PHR chip, in 1/128 chip of the chip count."""
+    sync_chip = max(WORD * word for word in case.stream.sync_words
+                    if WORD * word <= blink.start_chip + blink.phr_chip)
+    arrival = blink.start_chip + blink.phr_chip + blink.first_path().delay - sync_chip
+    return 128 * arrival
+
+
+def first_preamble_word(blink):
+    chip = blink.start_chip + math.floor(blink.first_path().delay)
+    return chip // WORD
+
+
+def last_payload_word(blink):
+    chip = blink.start_chip + blink.chips - 1 + round(blink.strongest_path().delay)
+    return chip // WORD
+
+
+def match_blinks(case, reports):
+    """Blink index of every report, by its data start on the peak path."""
+    owners = []
+    for report in reports:
+        owner = None
+        for index, blink in enumerate(case.stream.blinks):
+            expected = blink.start_chip + blink.phr_chip + round(blink.strongest_path().delay)
+            if abs(report.data_start_chip - expected) <= 2:
+                owner = index
+        owners.append(owner)
+    return owners
+
+
+def soft_errors(case, owner, report):
+    """Soft values whose sign disagrees with the pair that was sent."""
+    phr_stream, payload_stream = phy.frame_bits(case.stream.blinks[owner].payload)
+    sent = phy.convolve(phr_stream) + phy.convolve(payload_stream)
+    errors = 0
+    for (c0, c1), (v0, v1) in zip(sent, report.soft):
+        if (v0 > 0) != bool(c0) or (v1 > 0) != bool(c1):
+            errors += 1
+    return errors
+
+
+def deviation(expected, actual):
+    """(timestamp difference, largest amplitude difference in percent)."""
+    time = actual.timestamp - expected.timestamp
+    percent = 0.0
+    for name in ("first_path", "peak", "noise"):
+        want = getattr(expected, name)
+        have = getattr(actual, name)
+        percent = max(percent, 100.0 * abs(have - want) / max(want, 1))
+    return time, percent
+
+
+def events(trace):
+    """EVENTS and the dropped-frame count that the host reads at the end."""
+    detections = sum(1 for detection in trace.detections if detection.passed)
+    return detections | len(trace.sfd_timeouts) << 16, len(trace.dropped)
+
+
+def sweep_settings(case):
+    settings = []
+    for pass_cycles in PASS_CYCLES:
+        for restart in RESTART_CYCLES:
+            for sfd in SFD_CYCLES:
+                for acquisition in (0, case.acquisition_deadline):
+                    timing = nominal_timing(case, pass_cycles=pass_cycles, restart_cycles=restart,
+                                            sfd_cycles=sfd, acquisition_word=acquisition)
+                    label = f"pass {pass_cycles}, restart {restart}, sfd {sfd}, enable {acquisition}"
+                    settings.append((label, timing, None))
+    for label, variant in VARIANTS.items():
+        settings.append((label, nominal_timing(case), variant))
+    return settings
+
+
+def sweep(case, words, nominal, nominal_trace):
+    """Run the timing grid and the variants against the nominal reports."""
+    failures = []
+    worst_time = 0
+    worst_percent = 0.0
+    events_stable = True
+    settings = sweep_settings(case)
+    for label, timing, variant in settings:
+        reports, trace = run(case, words, timing, variant)
+        if events(trace) != events(nominal_trace):
+            events_stable = False
+        if len(reports) != len(nominal):
+            failures.append(f"{label}: {len(reports)} reports, nominal {len(nominal)}")
+            continue
+        for want, have in zip(nominal, reports):
+            if want.words[0] != have.words[0] or want.words[4:] != have.words[4:]:
+                failures.append(f"{label}: R0 {have.words[0]:08x} or payload differs")
+                continue
+            time, percent = deviation(want, have)
+            worst_time = max(worst_time, abs(time))
+            worst_percent = max(worst_percent, percent)
+    return failures, worst_time, worst_percent, len(settings), events_stable
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+def build(case, check=True):
+    words = case_words(case)
+    reports, trace = run(case, words)
+    owners = match_blinks(case, reports)
+    expected = [index for index, flag in enumerate(case.reported) if flag]
+    problems = []
+    if owners != expected:
+        problems.append(f"reports belong to blinks {owners}, expected {expected}")
+
+    failures, worst_time, worst_percent, runs, events_stable = ([], 0, 0.0, 0, True)
+    if check:
+        failures, worst_time, worst_percent, runs, events_stable = sweep(case, words, reports, trace)
+        problems += failures
+        if not events_stable:
+            problems.append("EVENTS or the dropped count varies over the sweep")
+
+    if worst_time > TIME_TOLERANCE // 2:
+        problems.append(f"timestamp varies by {worst_time} over the sweep")
+    if worst_percent > AMPLITUDE_TOLERANCE - 2:
+        problems.append(f"amplitudes vary by {worst_percent:.1f} % over the sweep")
+    errors = []
+    raw = []
+    for report, owner in zip(reports, owners):
+        if owner is not None:
+            errors.append(report.timestamp - ground_truth(case, case.stream.blinks[owner]))
+            raw.append(soft_errors(case, owner, report))
+    if case.clean and any(raw):
+        problems.append(f"soft values disagree with the sent pairs: {raw}")
+
+    info = [len(words), len(reports), TIME_TOLERANCE, AMPLITUDE_TOLERANCE, case.period_ps]
+    for blink, flag in zip(case.stream.blinks, case.reported):
+        info += [last_payload_word(blink), int(flag)]
+    event_word, dropped = events(trace)
+    defaults = receiver.Registers()
+    registers = case.registers
+    info += [caseio.BLINK_END,
+             registers.det_thresh if registers.det_thresh != defaults.det_thresh else caseio.UNUSED,
+             registers.fp_thresh if registers.fp_thresh != defaults.fp_thresh else caseio.UNUSED,
+             registers.carrier if registers.carrier != defaults.carrier else caseio.UNUSED,
+             event_word,
+             dropped]
+    info += [first_preamble_word(blink) for blink in case.stream.blinks]
+    info.append(case.acquisition_deadline)
+
+    return {
+        "words": words,
+        "reports": reports,
+        "trace": trace,
+        "info": info,
+        "problems": problems,
+        "sweep_runs": runs,
+        "worst_time": worst_time,
+        "worst_percent": worst_percent,
+        "truth_errors": errors,
+        "soft_errors": raw,
+    }
+
+
+def write(case, result, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    caseio.write_memh(folder / "samples.memh", result["words"])
+    caseio.write_memh(folder / "expect.memh",
+                      [word for report in result["reports"] for word in report.words])
+    caseio.write_memh(folder / "info.memh", result["info"])
+
+
+def describe(case, result):
+    lines = [f"{case.name}: {case.summary}"]
+    lines.append(f"  words {len(result['words'])}, reports {len(result['reports'])}, "
+                 f"sweep runs {result['sweep_runs']}, worst timestamp {result['worst_time']}, "
+                 f"worst amplitude {result['worst_percent']:.1f} %")
+    for report in result["reports"]:
+        lines.append("  report " + " ".join(f"{word:08x}" for word in report.words[:4])
+                     + f"  first path w={report.first_lag} f={report.fraction}")
+    errors = ", ".join(f"{error:.1f}" for error in result["truth_errors"])
+    lines.append(f"  timestamp error against ground truth (1/128 chip): {errors}")
+    lines.append(f"  soft values against the sent pairs, disagreeing: {result['soft_errors']}")
+    for detection in result["trace"].detections:
+        lines.append(f"  pass block {detection.block} at word {detection.cycle * case.words_per_cycle:.0f}: "
+                     f"lag {detection.lag} peak {detection.peak} noise {detection.noise} "
+                     f"{'detected' if detection.detected else '-'}{' passed' if detection.passed else ''}")
+    for problem in result["problems"]:
+        lines.append(f"  PROBLEM {problem}")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--case", action="append", help="only this case (repeatable)")
+    parser.add_argument("--no-sweep", action="store_true", help="skip the timing sweep")
+    arguments = parser.parse_args()
+
+    names = arguments.case or list(CASES)
+    status = 0
+    for name in names:
+        case = CASES[name]()
+        result = build(case, check=not arguments.no_sweep)
+        print(describe(case, result))
+        if result["problems"]:
+            status = 1
+        write(case, result, Path(arguments.out) / name)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,14 @@
+# ============================================================================
+# model.mk : reference model cases and tests
+# ============================================================================
+
+PYTHON ?= python3
+
+.PHONY: cases model-test
+
+# The generator fails when a case is not robust over its timing sweep.
+cases:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --out tests/cases
+
+model-test:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/model

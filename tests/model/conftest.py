@@ -1,0 +1,8 @@
+# ============================================================================
+# conftest.py : model test path setup
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))

@@ -1,0 +1,117 @@
+# ============================================================================
+# test_receiver.py : receiver arithmetic and clean blinks
+# ============================================================================
+
+import itertools
+
+import numpy as np
+
+from model import channel, phy, receiver
+
+SYMBOL = phy.SYMBOL_CHIPS
+
+
+# ----------------------------------------------------------------------------
+# Capture rotator
+# ----------------------------------------------------------------------------
+
+def test_rotator_table_has_no_half_steps():
+    angles = 2 * np.pi * np.arange(32) / 32
+    for value in np.concatenate([7 * np.cos(angles), 7 * np.sin(angles)]):
+        assert abs(abs(value - np.floor(value)) - 0.5) > 1e-6
+
+
+def test_rotated_sample_stays_within_40():
+    worst = 0
+    for in_phase, quadrature in itertools.product(range(-4, 4), repeat=2):
+        for step in range(32):
+            phase = np.array([step << 19])
+            rotated = receiver.rotate(np.array([in_phase]), np.array([quadrature]), phase)
+            worst = max(worst, abs(int(rotated[0][0])), abs(int(rotated[1][0])))
+    assert worst == 40
+
+
+def test_rotation_direction():
+    phase = np.array([8 << 19])
+    rotated_i, rotated_q = receiver.rotate(np.array([0]), np.array([1]), phase)
+    assert (int(rotated_i[0]), int(rotated_q[0])) == (7, 0)
+
+
+# ----------------------------------------------------------------------------
+# Soft values, reference and first path
+# ----------------------------------------------------------------------------
+
+def test_soft_values_follow_the_quantizer():
+    assert receiver.soft_values(0, 0) == (0, 0)
+    assert receiver.soft_values(0, 100) == (3, -3)
+    assert receiver.soft_values(0, -100) == (3, 3)
+    assert receiver.soft_values(100, 0) == (-3, -3)
+    assert receiver.soft_values(-40, 60) == (1, -2)
+    assert receiver.soft_values(50, -50) == (0, 2)
+
+
+def test_reference_keeps_four_bits():
+    assert receiver.reduce_reference((7, -8)) == (7, -8)
+    assert receiver.reduce_reference((1000, -300)) == (7, -3)
+    assert receiver.reduce_reference((-1000, 10)) == (-8, 0)
+
+
+def test_first_path_interpolation():
+    window = [10] * 64
+    window[57] = 100
+    window[58] = 300
+    window[59] = 1000
+    w, fraction, distance, threshold = receiver.first_path(window, 5, 8, receiver.Variant())
+    assert (w, threshold) == (58, 250)
+    assert fraction == (128 * (250 - 100)) // (300 - 100)
+    assert distance == 2 * 128 - fraction
+
+
+def test_first_path_at_window_start():
+    window = [600] + [10] * 58 + [1000] + [10] * 4
+    w, fraction, distance, _ = receiver.first_path(window, 5, 8, receiver.Variant())
+    assert (w, fraction, distance) == (0, 0, 59 * 128)
+
+
+# ----------------------------------------------------------------------------
+# Whole receiver
+# ----------------------------------------------------------------------------
+
+def clean_blink(delay, preamble=92):
+    payload = list(range(40, 52))
+    blink = channel.Blink(payload, 50 * SYMBOL + 211, [channel.Path(delay, 1.0)],
+                          preamble_symbols=preamble)
+    words = -(-(blink.start_chip + blink.chips + 600) // 5)
+    stream = channel.Stream(words, [blink], [0], noise_sigma=0.05, seed=2)
+    in_phase, quadrature, _ = channel.front_end(stream)
+    return blink, channel.pack_words(in_phase, quadrature, [0])
+
+
+def test_clean_blink_is_reported():
+    blink, words = clean_blink(0.0)
+    reports, trace = receiver.receive(words)
+    assert len(reports) == 1 and not trace.sfd_timeouts
+    report = reports[0]
+    assert report.payload == blink.payload
+    assert report.words[0] == 12 | 7 << 24
+    expected_start = blink.start_chip + blink.phr_chip
+    assert report.data_start_count == expected_start
+
+
+def test_integer_delay_timestamp_bias():
+    # a lone path at an integer delay crosses a quarter of its peak 0.75 chip early
+    blink, words = clean_blink(0.0)
+    reports, _ = receiver.receive(words)
+    truth = 128 * (blink.start_chip + blink.phr_chip)
+    assert abs(reports[0].timestamp - truth + 96) <= 1
+
+
+def test_word_packing_round_trip():
+    rng = np.random.default_rng(4)
+    in_phase = rng.integers(-4, 4, 500)
+    quadrature = rng.integers(-4, 4, 500)
+    words = channel.pack_words(in_phase, quadrature, [0, 7])
+    back_i, back_q, sync = channel.unpack_words(words)
+    assert (back_i == in_phase).all() and (back_q == quadrature).all()
+    assert list(np.flatnonzero(sync)) == [0, 7]
+    assert int(words.max()) < 1 << 31

@@ -297,9 +297,12 @@ each divided by 16 and saturated to 16 bits, with the noise level of the
 last full pass) to the demodulator, and starts
 acquisition again.
 
-Carrier tracking: after two consecutive detections at lags within two of each
-other, the phase difference of their peak values, measured over S symbols,
-updates ``CARRIER`` by the offset that it gives. The host may write
+Carrier tracking: after two consecutive detected blocks at lags within two
+of each other, neither of which was accumulated while ``CARRIER`` changed,
+``CARRIER`` grows by round(2^24 delta / (508 S)), where delta is the phase of
+h_k conj(h_(k-1)) in turns, in [-1/2, 1/2), from the full 24-bit peak values.
+Pairs that straddle a change are skipped, because an update lands late in the
+next block and the loop would otherwise oscillate. The host may write
 ``CARRIER`` at any time. A host write and a tracking update in the same cycle
 leave the host's value.
 
@@ -519,3 +522,129 @@ The core accepts one word per ``core_clk`` cycle, sustained. The decoder
 takes one symbol per cycle, so a maximum-length frame is decoded in about
 1,300 cycles plus its reads, and a report is queued well within the required
 12,000 cycles of its last payload symbol.
+
+7.5 Cell count and lag count
+----------------------------
+
+The first synthesis of the whole RTL at L = 16 (Yosys with the slow
+Liberty, flat, default mapping) gave 49,171 cells with 10,625 flops. The
+following table gives each unit synthesized alone with the same tool, so the
+parts add up to slightly more than the whole.
+
+==============  =======  =======  ==========
+Unit            Cells    Flops    Plan cells
+==============  =======  =======  ==========
+correlator      18,462   3,767    9,000
+bank pool       10,046   2,190    6,500
+demodulator     8,563    1,474    5,000
+decoder         6,999    1,071    7,000
+capture         3,464    599      2,500
+lanes           2,774    1,524    2,000
+host            1,069    308      1,500
+==============  =======  =======  ==========
+
+At L = 8 the correlator takes 14,006 cells, which brings the chip to about
+44,700, still far above the estimate of 33,000. S would then be 88 and the
+shortest preamble 2 x 88 + 81 + 1 = 258 symbols, so neither a 128-symbol
+preamble nor two back-to-back blinks within a 50,000-cycle workload would be
+received. L = 32 would add about 8,700 cells. L therefore stays at 16. The
+flow's own count after placement, with scan, buffers and repair, is given in
+the run records.
+
+8 Floorplan
+===========
+
+8.1 Die and core
+----------------
+
+The south pad row sets the die's length. Its 32 pads sit at a 100 um pitch
+(80 um pad cells with 20 um I/O fillers), between two 180 um corner cells,
+with the 70 um bond pads and a 70 um seal-ring offset outside them:
+
+  die width = 2 (70 + 70) + 2 x 180 + 32 x 100 = 3,840 um.
+
+The core starts 50 um inside the pad cells, so it is 3,099.84 um wide. Its
+height is set so that the cells and macros cover 52% of it at the first
+placement. The figures of the table come from ``flow/floorplan.py`` on the
+synthesized netlist of the first full flow run, whose record is in
+``runs/``.
+
+=========================================  ==================
+Quantity                                   Value
+=========================================  ==================
+standard-cell area from synthesis          963,893 um2
+ABC buffers removed by the flow            569,903 um2
+scan flop increase (10,691 flops)          155,182 um2
+macros (8 banks, 2 report memories)        1,304,178 um2
+placed area                                2,423,253 um2
+core height (398 rows of 3.78 um)          1,504.44 um
+die height                                 2,245 um
+=========================================  ==================
+
+The die is 3,840 by 2,245 um (8.62 mm2), 1.7:1 rather than the planned 2:1,
+because the logic came out at about twice the estimate of 33,000 cells
+(section 7.5).
+
+8.2 Bands
+---------
+
+The core is arranged in five horizontal bands, listed from south to north in
+the following table.
+
+============  ==========  ===========================================================
+Band          Height      Contents
+============  ==========  ===========================================================
+south logic   230.58 um   capture behind the sample pads, SFD search and demodulation
+south banks   223.02 um   bank0 to bank3, mirrored (MX), pins facing north
+centre        532.98 um   crossbar, lanes and correlator
+north banks   223.02 um   bank4 to bank7, unmirrored, pins facing south
+north logic   294.84 um   decoder, report0 and report1 (pins south), host interface
+============  ==========  ===========================================================
+
+The four banks of a row stand at x = 428.64, 1,184.16, 1,969.92 and
+2,725.44 um, with channels of 70, 100 and 70 um between them. The middle
+channel carries the sample stream from capture to the lanes, and the outer
+ones carry the demodulator, decoder and host buses. Each macro has a halo of
+7.56 um on its pin edge and 10 um on the others, and hard placement
+blockages 20 um deep close the channel mouths. Metal1 to Metal4 are blocked
+over the SRAMs.
+
+8.3 Pads
+--------
+
+The pad ring is listed in ``flow/pad.tcl`` in placement order. The south row
+holds ``smp_data[0]`` to ``smp_data[14]``, ``smp_clk``, ``smp_sync`` and
+``smp_data[15]`` to ``smp_data[29]``, west to east. The north edge holds the
+seven host pads at its centre with six VDD, six VSS, two IOVDD and two IOVSS
+pads around them. The west and east edges hold the test pads and three VDD,
+three VSS, two IOVDD and two IOVSS pads each. The bond and pad table for
+hand-off is written by ``scripts/measure/pad_table.py``.
+
+9 Clock and Power Structure
+===========================
+
+The ``core_clk`` tree starts at the north pad and serves the bank rows, the
+SRAM clock pins and the logic bands. Its skew over every sink, SRAM pins
+included, must stay within 0.6 ns, measured by
+``scripts/measure/clock_skew.tcl``. The ``smp_clk`` tree stays short behind
+the south pads, because the 1.0 ns hold budget of the sample bus allows no
+deep tree. The clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the
+correlator's lag sums, the demodulator and the decoder when they are idle.
+
+The core supply enters through 12 VDD and 12 VSS pads into a core ring of
+10 um TopMetal1 and TopMetal2. Straps of 4 um at a 75.6 um pitch run on both
+top metals, Metal1 follows the cell rows, and Metal5 straps of 3 um at a
+36 um pitch cross each SRAM's Metal4 supply pins. Signals route on Metal2 to
+Metal5.
+
+10 Test
+=======
+
+Every flop is a scan flop. The four chains are stitched by placement after
+global placement, start at ``smp_data[0]`` to ``smp_data[3]`` and end at
+``scan_out[0]`` to ``scan_out[3]``, where an AND gate with ``scan_en`` holds
+the outputs low in function. The falling-edge MISO flop heads chain 3. It
+captures the scan input half a cycle after the rising edge, so chain 3
+shifts one cycle fewer than it has flops. No chain ends on a synchronizer's
+first stage. ``scripts/scan_flush`` traces the chains in the placed netlist
+and flushes a pattern through all four in simulation.

@@ -325,6 +325,12 @@ class Receiver:
             self.rotate_stream()
         self.registers.carrier = value
 
+    def carrier_steady(self, first_chip, last_chip):
+        """No CARRIER change took effect on the chips of the two blocks."""
+        if first_chip is None:
+            return False
+        return not any(first_chip <= chip < last_chip for chip, _ in self.schedule[1:])
+
     def update_carrier(self, cycle, delta):
         value = self.schedule[-1][1] + delta
         value = ((value + (1 << 23)) & 0xFFFFFF) - (1 << 23)
@@ -439,6 +445,7 @@ class Receiver:
         last_finished = None
         last_pass = None
         previous_detection = None
+        previous_block_start = None
 
         demod = "idle"
         search = None
@@ -513,8 +520,10 @@ class Receiver:
                 if (detected and previous_detection is not None
                         and previous_detection.detected
                         and previous_detection.block == detection.block - 1
-                        and circular_distance(previous_detection.lag, lag) <= 2):
+                        and circular_distance(previous_detection.lag, lag) <= 2
+                        and self.carrier_steady(previous_block_start, record["end"])):
                     self.track(previous_detection, detection, cycle)
+                previous_block_start = record["start"]
                 previous_detection = detection
                 if pending:
                     following = pending.pop(0)

@@ -1,0 +1,153 @@
+# ==============================================================================
+# measure.mk : targets that sign-off does not measure
+# ==============================================================================
+
+ifndef CELL_SLOW_LIB
+  include flow/libs.mk
+endif
+
+PYTHON          ?= python3
+MEASURE_BUILD   ?= build/measure
+MEASURE_RESULTS ?= build/flow/results/ihp-sg13g2/lanyard_rx/base
+MEASURE_SIGNOFF ?= build/signoff/lanyard_rx
+MEASURE_SDC     ?= constraints/func.sdc
+MEASURE_CASES   := tests/cases/measure
+MEASURE         := scripts/measure
+
+MEASURE_KIT         = $(FLOW_HOME)/platforms/ihp-sg13g2
+MEASURE_TECH_LEF    = $(MEASURE_KIT)/lef/sg13g2_tech.lef
+MEASURE_LEFS        = $(MEASURE_TECH_LEF) $(MEASURE_KIT)/lef/sg13g2_stdcell.lef \
+                      $(MEASURE_KIT)/lef/sg13g2_io.lef $(MEASURE_KIT)/lef/bondpad_70x70.lef $(SRAM_LEFS)
+MEASURE_RC          = $(MEASURE_KIT)/setRC.tcl
+MEASURE_SLOW_LIBS   = $(CELL_SLOW_LIB) $(PAD_SLOW_LIB) $(SRAM_SLOW_LIBS)
+MEASURE_FAST_LIBS   = $(CELL_FAST_LIB) $(PAD_FAST_LIB) $(SRAM_FAST_LIBS)
+MEASURE_SLOW_CORNER = slow_1p08V_125C
+MEASURE_FAST_CORNER = fast_1p32V_m40C
+MEASURE_OPENROAD    = openroad -no_init -no_splash -threads 2 -exit
+comma              := ,
+
+# Latest layout on disk
+MEASURE_LATEST_ODB = $(lastword $(wildcard $(MEASURE_RESULTS)/3_place.odb $(MEASURE_RESULTS)/4_cts.odb \
+                       $(MEASURE_RESULTS)/5_route.odb $(MEASURE_RESULTS)/6_final.odb))
+
+MEASURE_UTILIZATION_ODB  ?= $(MEASURE_RESULTS)/3_place.odb
+MEASURE_UTILIZATION_BAND ?= 50 54
+MEASURE_PAD_ODB          ?= $(or $(MEASURE_LATEST_ODB),$(MEASURE_RESULTS)/3_place.odb)
+MEASURE_TIMED_ODB        ?= $(or $(MEASURE_LATEST_ODB),$(MEASURE_RESULTS)/3_place.odb)
+MEASURE_GRID_ODB         ?= $(MEASURE_RESULTS)/6_final.odb
+MEASURE_GRID_CURRENTS    ?= $(MEASURE_SIGNOFF)/ir/VDD.current.csv $(MEASURE_SIGNOFF)/ir/VSS.current.csv
+
+# The sign-off parasitics fit only the database that sign-off read. Without
+# them the timer estimates wires from the placement and says so.
+ifeq ($(MEASURE_TIMED_ODB),$(MEASURE_RESULTS)/6_final.odb)
+  MEASURE_SLOW_SPEF ?= $(wildcard $(MEASURE_SIGNOFF)/parasitics/$(MEASURE_SLOW_CORNER).spef)
+  MEASURE_FAST_SPEF ?= $(wildcard $(MEASURE_SIGNOFF)/parasitics/$(MEASURE_FAST_CORNER).spef)
+endif
+
+# Eight banks with two clock pins each, and two report memories with one
+MEASURE_SKEW_MACRO_PINS ?= 18
+
+MEASURE_TIMER_ENV = SDC_FILES="$(MEASURE_SDC)" RC_FILE=$(MEASURE_RC)
+
+.PHONY: measure measure-selftest measure-utilization measure-clock-skew \
+        measure-grid-current measure-bank-slack measure-pad-table
+
+# ------------------------------------------------------------------------------
+# Measurements
+# ------------------------------------------------------------------------------
+
+MEASURE_STEPS = measure-utilization measure-clock-skew measure-grid-current \
+               measure-bank-slack measure-pad-table
+
+# Every measurement runs, and the target fails if any of them failed.
+measure:
+	@failed=""; \
+	for step in $(MEASURE_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "measure: failed:$$failed"; exit 1; fi; \
+	echo "measure: all met"
+
+measure-utilization:
+	$(PYTHON) $(MEASURE)/utilization.py --odb $(MEASURE_UTILIZATION_ODB) \
+	  --band $(MEASURE_UTILIZATION_BAND) --out $(MEASURE_BUILD)/utilization.csv
+
+measure-clock-skew:
+	@status=0; \
+	ODB_FILE=$(MEASURE_TIMED_ODB) LIB_FILES="$(MEASURE_SLOW_LIBS)" SPEF_FILE=$(MEASURE_SLOW_SPEF) $(MEASURE_TIMER_ENV) \
+	  CORNER=$(MEASURE_SLOW_CORNER) SKEW_MACRO_PINS=$(MEASURE_SKEW_MACRO_PINS) \
+	  RESULT_CSV=$(MEASURE_BUILD)/clock_skew_slow.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl || status=1; \
+	ODB_FILE=$(MEASURE_TIMED_ODB) LIB_FILES="$(MEASURE_FAST_LIBS)" SPEF_FILE=$(MEASURE_FAST_SPEF) $(MEASURE_TIMER_ENV) \
+	  CORNER=$(MEASURE_FAST_CORNER) SKEW_MACRO_PINS=$(MEASURE_SKEW_MACRO_PINS) \
+	  RESULT_CSV=$(MEASURE_BUILD)/clock_skew_fast.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl || status=1; \
+	exit $$status
+
+measure-grid-current:
+	$(PYTHON) $(MEASURE)/grid_current.py --odb $(MEASURE_GRID_ODB) --current $(MEASURE_GRID_CURRENTS) \
+	  --tech-lef $(MEASURE_TECH_LEF) --out $(MEASURE_BUILD)/grid_current.csv
+
+measure-bank-slack:
+	ODB_FILE=$(MEASURE_TIMED_ODB) LIB_FILES="$(MEASURE_SLOW_LIBS)" SPEF_FILE=$(MEASURE_SLOW_SPEF) $(MEASURE_TIMER_ENV) \
+	  CORNER=$(MEASURE_SLOW_CORNER) RESULT_TSV=$(MEASURE_BUILD)/bank_slack_slow.tsv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/bank_slack.tcl
+	ODB_FILE=$(MEASURE_TIMED_ODB) LIB_FILES="$(MEASURE_FAST_LIBS)" SPEF_FILE=$(MEASURE_FAST_SPEF) $(MEASURE_TIMER_ENV) \
+	  CORNER=$(MEASURE_FAST_CORNER) RESULT_TSV=$(MEASURE_BUILD)/bank_slack_fast.tsv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/bank_slack.tcl
+	$(PYTHON) $(MEASURE)/bank_slack.py --out $(MEASURE_BUILD)/bank_slack.csv \
+	  --timing $(MEASURE_BUILD)/bank_slack_slow.tsv $(MEASURE_BUILD)/bank_slack_fast.tsv
+
+measure-pad-table:
+	$(PYTHON) $(MEASURE)/pad_table.py --odb $(MEASURE_PAD_ODB) --out $(MEASURE_BUILD)/pad_table.csv
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# $(1) is the command, $(2) a phrase that its failure must print.
+define expect_failure
+	@echo "--- expect failure: $(2)"; \
+	output=$$($(1) 2>&1); status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  printf '%s\n' "$$output"; echo "measure-selftest: a bad input passed"; exit 1; \
+	fi; \
+	if ! printf '%s\n' "$$output" | grep -qF -- "$(2)"; then \
+	  printf '%s\n' "$$output"; echo "measure-selftest: the failure did not say: $(2)"; exit 1; \
+	fi; \
+	printf '%s\n' "$$output" | grep -F -- "$(2)"; echo "    exit $$status as expected"
+endef
+
+MEASURE_SKEWED_TREE = DEF_FILE=$(MEASURE_CASES)/skewed_tree/skewed_tree.def \
+  LEF_FILES="$(MEASURE_TECH_LEF) $(MEASURE_KIT)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+  SDC_FILES=$(MEASURE_CASES)/skewed_tree/skewed_tree.sdc RC_FILE=$(MEASURE_RC) \
+  LIB_FILES="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" CORNER=slow
+
+measure-selftest:
+	$(call expect_failure,$(PYTHON) $(MEASURE)/utilization.py --def $(MEASURE_CASES)/utilization_sparse.def \
+	  --lef $(MEASURE_LEFS) --out $(MEASURE_BUILD)/selftest/utilization.csv,utilization 3.70 % against 50 to 54 %: missed)
+	$(call expect_failure,$(PYTHON) $(MEASURE)/utilization.py --odb $(MEASURE_BUILD)/selftest/absent.odb \
+	  --out $(MEASURE_BUILD)/selftest/utilization.csv,missing database)
+	$(call expect_failure,$(MEASURE_SKEWED_TREE) RESULT_CSV=$(MEASURE_BUILD)/selftest/clock_skew.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl,clock skew slow: missed)
+	$(call expect_failure,$(MEASURE_SKEWED_TREE) SKEW_MACRO_PINS=18 RESULT_CSV=$(MEASURE_BUILD)/selftest/clock_skew.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl,reaches 1 macro clock pins$(comma) not 18)
+	$(call expect_failure,$(MEASURE_SKEWED_TREE) SPEF_FILE=$(MEASURE_CASES)/skewed_tree/partial.spef \
+	  RESULT_CSV=$(MEASURE_BUILD)/selftest/clock_skew.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl,loaded nets have no parasitics)
+	$(call expect_failure,$(PYTHON) $(MEASURE)/grid_current.py --tech-lef $(MEASURE_TECH_LEF) \
+	  --def $(MEASURE_CASES)/grid_current_hot/grid.def --lef $(MEASURE_TECH_LEF) \
+	  --current $(MEASURE_CASES)/grid_current_hot/VDD.current.csv \
+	  --out $(MEASURE_BUILD)/selftest/grid_current.csv,MISSED VDD TopMetal2 at (55.00$(comma) 50.00))
+	$(call expect_failure,$(PYTHON) $(MEASURE)/grid_current.py --tech-lef $(MEASURE_TECH_LEF) \
+	  --def $(MEASURE_CASES)/grid_current_garbled/grid.def --lef $(MEASURE_TECH_LEF) \
+	  --current $(MEASURE_CASES)/grid_current_garbled/VDD.current.csv \
+	  --out $(MEASURE_BUILD)/selftest/grid_current.csv,line 3 is not understood)
+	$(call expect_failure,$(MEASURE_SKEWED_TREE) RESULT_TSV=$(MEASURE_BUILD)/selftest/bank_slack.tsv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/bank_slack.tcl,no register matches)
+	$(call expect_failure,$(PYTHON) $(MEASURE)/bank_slack.py --timing $(MEASURE_CASES)/bank_slack_negative.tsv \
+	  --out $(MEASURE_BUILD)/selftest/bank_slack.csv,MISSED bank 1 return setup -0.120 ns)
+	$(call expect_failure,$(PYTHON) $(MEASURE)/pad_table.py --def $(MEASURE_CASES)/pad_ring_swapped.def \
+	  --lef $(MEASURE_LEFS) --out $(MEASURE_BUILD)/selftest/pad_table.csv,south row position 1 holds smp_data[1])
+	@echo "measure-selftest: every bad input failed"

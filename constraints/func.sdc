@@ -33,6 +33,12 @@ set_case_analysis 0 [get_ports scan_en]
 # times every hop.
 set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
 
+# The case analysis on test_mode does not stop core_clk from propagating
+# through the unselected input of the two clock multiplexers, so the sample
+# and SPI flops would carry core_clk too. Their core_clk input is disabled,
+# because that clock reaches them only in shift mode.
+set_disable_timing -from A1 -to X [get_cells {u_core.u_smp_clk_mux.u_cell u_core.u_spi_clk_mux.u_cell}]
+
 # ----------------------------------------------------------------------------
 # Board drivers and loads
 # ----------------------------------------------------------------------------

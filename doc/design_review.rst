@@ -24,7 +24,7 @@ their plusargs (``test=...``).
      - serious
      - The host raises spi_cs_n 20 ns after the last SCLK edge of a write. A chip-select reset of the bridge's toggle and held data loses the write, and a reset synchronizer on SCLK loses the first bits after rst_n.
      - spi_cs_n resets only the bit counter and shift register and is released on its own fall. The toggles and held address and data follow rst_n alone. Reads return data after eight dummy cycles derived from the bridge's round trip.
-     - test=registers, test=resets
+     - test=registers, test=resets_hard
    * - R2
      - serious
      - At one word per cycle three consecutive banks are free, and one read port gives about 0.76 words per cycle, so a pass overruns its block.
@@ -34,7 +34,7 @@ their plusargs (``test=...``).
      - serious
      - A flush pattern shifted through the reset synchronizers or the control register resets domains in mid-shift.
      - In shift mode each domain's reset comes from rst_n through a multiplexer after its synchronizer, and spi_cs_n and CTRL.soft_reset are blocked.
-     - scan flush simulation (after scan insertion)
+     - scan flush simulation (scripts/scan_flush), test=shift_mode in part
    * - R4
      - serious
      - A full final pass after the SFD takes 4,572 cycles at L = 16 and 8,636 at L = 8, so both accumulators are still busy when the next preamble starts.
@@ -49,7 +49,7 @@ their plusargs (``test=...``).
      - moderate
      - Clearing capture_en reset the FIFO's write pointer alone, and the read side could see a mixed Gray code.
      - Only rst_n resets the FIFO pointers. capture_en gates the stream after the chip counter.
-     - test=resets
+     - test=resets_soft
    * - R7
      - moderate
      - A 127-byte blink lasts about 36,000 cycles, so a 50,000-cycle run always leaves one unreported.
@@ -63,13 +63,13 @@ their plusargs (``test=...``).
    * - R9
      - minor
      - A falling-edge flop between rising-edge flops adds no shift cycle, so its chain is one bit short.
-     - The falling-edge MISO flop stands at the head of its chain.
+     - The falling-edge MISO flop stands at the head of its chain. At the head it still adds no shift cycle, so chain 3 shifts one cycle fewer than its flop count, which the specification (section 10) states.
      - scan flush simulation
    * - R10
      - minor
      - Five soft symbols per word give 12.4 maximum-length blinks in the queue.
      - Sixteen symbols are packed into three words, which gives 13.3 blinks.
-     - test=long_short
+     - packing checked by the model tests. No bench run fills the queue.
    * - R11
      - minor
      - The plan gave 116.8 cycles per symbol and 1,450 um to the farthest bank pin.
@@ -79,7 +79,7 @@ their plusargs (``test=...``).
      - minor
      - The host cannot read a 508-lag channel estimate before the next acquisition overwrites it.
      - The report carries the first-path, peak and noise figures. P8 serves memory test while the receiver is stopped.
-     - test=workload, test=registers
+     - test=workload (report figures), test=registers (MEM_DATA)
    * - R13
      - minor
      - Output pads state limits of 2.6 pF or less against 10 pF, and a 4 mA pad misses the IRQ budget.
@@ -104,13 +104,13 @@ lists with their outcome.
    * - S1
      - serious
      - A tag carrier offset above about 11 kHz turns the phase by half a turn or more over a 44-symbol block, so the coherent sum cancels and nothing is detected.
-     - Open. Carrier tracking acts only between detected blocks, and a symbol-to-symbol estimate in the lanes is not built. The specification states the range that is acquired.
-     - test=carrier (small offset only)
+     - Open. Carrier tracking acts only between detected blocks, and a symbol-to-symbol estimate in the lanes is not built. The reference model acquires offsets up to about 2 kHz (doc/verification.rst), far below the 20 ppm (130 kHz) that tags may have.
+     - test=carrier (1.2 kHz only)
    * - S2
      - serious
      - Clearing capture_en or a soft reset stopped or reset the chip counter, so later timestamps lost the time base shared with other anchors.
      - Fixed. The FIFO, the chip counter and the rotator run whenever rst_n is high, and capture_en and the soft reset act on the stream after the counter.
-     - test=resets
+     - test=resets_soft
    * - S3
      - serious
      - The first path is measured on a block whose centre lies 22 to 66 symbols before the SFD, so a 20 ppm tag clock moves it by up to 1.3 ns.
@@ -125,12 +125,12 @@ lists with their outcome.
      - moderate
      - With scan_en held high in shift mode, capture paths between the three clock trees are never checked for hold.
      - Fixed. The shift-mode constraints hold test_mode alone, so capture paths between the trees are timed for hold at both corners.
-     - signoff timing, shift mode
+     - signoff early run (constraints); hold repair and sign-off timing not run yet
    * - S6
      - moderate
      - A soft reset cleared the ring's write pointer alone, so the ring appeared to hold 477 words.
      - Fixed. Both ring pointers follow rst_n alone, and the write pointer moves only at a complete report.
-     - test=resets
+     - test=resets_soft
 
 3 Model Findings
 ================

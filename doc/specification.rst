@@ -566,22 +566,21 @@ with the 70 um bond pads and a 70 um seal-ring offset outside them:
 The core starts 50 um inside the pad cells, so it is 3,099.84 um wide. Its
 height is set so that the cells and macros cover 52% of it at the first
 placement. The figures of the table come from ``flow/floorplan.py`` on the
-synthesized netlist of the first full flow run, whose record is in
-``runs/``.
+synthesized netlist of the placement run recorded in ``runs/``.
 
 =========================================  ==================
 Quantity                                   Value
 =========================================  ==================
-standard-cell area from synthesis          963,893 um2
-ABC buffers removed by the flow            569,903 um2
-scan flop increase (10,691 flops)          155,182 um2
+standard-cell area from synthesis          958,171 um2
+ABC buffers removed by the flow            574,181 um2
+scan flop increase (10,722 flops)          155,632 um2
 macros (8 banks, 2 report memories)        1,304,178 um2
-placed area                                2,423,253 um2
-core height (398 rows of 3.78 um)          1,504.44 um
-die height                                 2,245 um
+placed area                                2,417,981 um2
+core height (397 rows of 3.78 um)          1,500.66 um
+die height                                 2,242 um
 =========================================  ==================
 
-The die is 3,840 by 2,245 um (8.62 mm2), 1.7:1 rather than the planned 2:1,
+The die is 3,840 by 2,242 um (8.61 mm2), 1.7:1 rather than the planned 2:1,
 because the logic came out at about twice the estimate of 33,000 cells
 (section 7.5).
 
@@ -596,7 +595,7 @@ Band          Height      Contents
 ============  ==========  ===========================================================
 south logic   230.58 um   capture behind the sample pads, SFD search and demodulation
 south banks   223.02 um   bank0 to bank3, mirrored (MX), pins facing north
-centre        532.98 um   crossbar, lanes and correlator
+centre        529.20 um   crossbar, lanes and correlator
 north banks   223.02 um   bank4 to bank7, unmirrored, pins facing south
 north logic   294.84 um   decoder, report0 and report1 (pins south), host interface
 ============  ==========  ===========================================================

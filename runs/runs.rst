@@ -1,0 +1,14 @@
+==================
+Lanyard-RX: Runs
+==================
+
+The following table lists the runs that decided something, newest last.
+Timing is at the slow corner with 5% derates, before the clock tree, so
+clocks are ideal. The commit is the one whose files the run used.
+
+==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
+Run                         Commit      Stage       WNS ns    TNS ns    Hold ns    Overflow     DRC    Cell area     Record
+==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
+function-1                  8c69981     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-1
+place-1                     a5ce3f8     placement   -0.215    -3.706    -0.671     0.194 (GPL)  n/a    1.211 mm2     place-1
+==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========

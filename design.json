@@ -85,7 +85,9 @@
       "+test=sync_mid",
       "+test=carrier",
       "+test=noisy",
-      "+test=shift_mode"
+      "+test=shift_mode",
+      "+test=errors",
+      "+test=queue"
     ]
   },
   "spec": "doc/specification.rst",

@@ -206,7 +206,8 @@ falls.
 
 The input register captures ``smp_data`` and ``smp_sync`` on every rising
 edge of ``smp_clk`` and writes the 31-bit word into an asynchronous FIFO of
-eight words. Its pointers cross in Gray code through two-flop synchronizers,
+eight words on the next edge, so the last word before ``smp_clk`` stops waits
+in the input register until the clock runs again. Its pointers cross in Gray code through two-flop synchronizers,
 and a word is held in the FIFO until the core reads it. The read side takes
 one word in every ``core_clk`` cycle in which the FIFO is not empty, so it
 never fills at either clock rate.
@@ -277,7 +278,9 @@ counted, unless the demodulator is busy with a frame.
 
 After the SFD (section 4.4) the correlator stops acquisition and makes a
 window pass over the last finished block: the 64 lags from t_peak - 59 to
-t_peak + 4 (modulo 508), four passes of 16 lags. Their magnitudes are written,
+t_peak + 4 (modulo 508), four passes of 16 lags. Here t_peak is the lag at
+which the demodulator found the SFD, so that the window and
+``data_start_count`` refer to the same path. Their magnitudes are written,
 one word per lag w = 0..63, into the rows of the other accumulator (bank
 w mod 8, row 64 a + w/8 for accumulator a). The first-path search then reads
 the 64 words back, takes the threshold T as the larger of

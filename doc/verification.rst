@@ -431,10 +431,11 @@ budget, and the bank map at the symbol wrap.
 The testbench ``lanyard_rx_tb`` drives the pins of one ``lanyard_rx`` instance
 (``dut``) and checks what the pins show against the specification, the
 interface document and the case files of section 2. It was written from those
-documents alone, without the RTL. It uses no DPI, no hierarchical reference
-into the design, no parameter override and no file output, so the same bench
-runs on the RTL and on the netlists. The files are listed in the following
-table.
+documents and the top-level port list. The checks that answer surviving mutants (section 4.7) were chosen
+from the mutated lines of the RTL, and each tests only behaviour that the
+documents state. The bench uses no DPI, no hierarchical reference into the
+design, no parameter override and no file output, so the same bench runs on
+the RTL and on the netlists. The files are listed in the following table.
 
 =====================  ====================================================================
 File                   Content
@@ -449,7 +450,7 @@ period (8.695 ns when absent). Every run reads its case from
 ``tests/cases/<case>/`` relative to the project root, stops with
 ``BENCH FAIL`` on a missing or malformed case file, and ends with
 ``BENCH PASS`` only when no check has failed. A watchdog stops any run after
-3 ms of simulated time. The bench is run by the sign-off command
+3 ms of simulated time, and the front end holds up to 262,144 words. The bench is run by the sign-off command
 (``signoff run signoff/lanyard_rx.toml --only bench``) from the ``bench`` entry
 of ``design.json``.
 
@@ -555,7 +556,7 @@ registers    none        10.016 ns       first read after ``rst_n`` with an 8 ns
                                          soft reset keeping registers, ``MEM_ADDR`` and ``MEM_DATA``
                                          over all banks and row bits with the receiver stopped, the
                                          first ``MEM_DATA`` read after a soft reset, first write after
-                                         a second ``rst_n``
+                                         a second ``rst_n``, rotated samples summed in accumulator 0
 resets_hard  workload    case period     ``rst_n`` in the middle of the first blink and of a read of ID
                                          (MISO falls, ``irq`` low), a read of ID at once after the
                                          release, reset values, then the whole case again with writes
@@ -575,9 +576,16 @@ slow_host    slow_host   case period     three reports left in the ring with ``C
 sync_mid     sync_mid    case period     second timestamp counted from a SYNC between the blinks
 carrier      carrier     case period     carrier offset of 1,200 Hz with tracking
 noisy        noisy       case period     two Reed-Solomon corrections in R0
-shift_mode   workload    ``core_clk``    ``test_mode`` high for 14 core cycles in the first blink's
-                         period          payload with ``spi_cs_n`` pulsed (R3, partly): nothing may
-                                         change
+shift_mode   workload    ``core_clk``    ``test_mode`` high for 62 core cycles in the first blink's
+                         period          payload, with a write of ``MEM_ADDR`` shifted on ``core_clk``
+                                         while ``spi_cs_n`` is high, then ``spi_cs_n`` pulsed (R3,
+                                         partly): the write takes effect and nothing else changes
+errors       errors      case period     PHR corrected after a check-bit error (R0 bit 16), four
+                                         Reed-Solomon symbol errors corrected (R0 bits 15-8), first
+                                         path on a weak path
+queue        queue       case period     frame queue past word 1,024, a blink detected while the
+                                         decoder still reads the record before it, an SFD found
+                                         with a 1,600 Hz carrier offset
 ===========  ==========  ==============  ============================================================
 
 In resets_soft the soft reset is timed from the first report's latency,
@@ -586,39 +594,137 @@ a blink's last payload word and the rise of ``irq``, and both blinks of the
 case have the same length. In shift_mode ``smp_clk`` follows ``core_clk``
 around the two switches of ``test_mode``, which fall on a falling edge of
 ``core_clk`` with SCLK low, so that no clock tree sees an extra edge. The
-last transfer before the window is a read of ID and the window is shorter
-than a transfer, because the SPI slave shifts on ``core_clk`` while
-``test_mode`` is high.
+last transfer before the window is a read of ID, because the SPI slave shifts
+on ``core_clk`` while ``test_mode`` is high.
+
+The write in shift_mode rests on two statements of the specification: with
+``test_mode`` high the SPI domain runs on ``core_clk``, and ``spi_cs_n`` is
+blocked, so it cannot clear the bit counter. ``spi_cs_n`` is high since the
+read of ID, MOSI carries bit 7 of the command before the first rising edge of
+``core_clk``, and the next 39 bits follow on the falling edges. ``MEM_ADDR``
+must read 0x5A3 after ``test_mode`` falls.
+
+The check of accumulator 0 closes the registers run. After a ``rst_n`` pulse
+the run writes ``CARRIER`` = 0x0C5B97 and sets ``capture_en`` and ``rx_en``,
+sends 150 random words with SYNC on the first, clears ``CTRL`` and reads
+positions 0 to 63 of accumulator 0 through ``MEM_DATA``. Each word must equal
+the 16-bit sums of the rotated samples of its position (sections 4.1 and 4.2
+of the specification), with the table of round(7 cos) and round(7 sin)
+computed in the bench. With this frequency word every lane meets each of the
+eight first-quadrant table entries, and 25 or more of the 32 steps, within the
+128 chips read back. The input register keeps the last idle word while
+``smp_clk`` is stopped and passes it on ahead of the first word sent, which
+advances the phase by 5 ``CARRIER``. The check therefore accepts a start
+phase of 0 to 3 words and takes the one that fits all 64 positions. The RTL
+fits at one word.
+
+The errors and queue cases are made by ``model/gen_cases.py`` like the others.
+The transmitter of the model can invert PHR bits and XOR chosen code symbols
+of a Reed-Solomon block before convolutional coding (``Blink.phr_errors`` and
+``Blink.symbol_errors`` in ``model/channel.py``), so the receiver sees a
+valid code stream that carries the errors. The cases are listed in the
+following table.
+
+======  =======  =====================================================  ===============================
+Case    Words    Blinks                                                 Channel, noise
+======  =======  =====================================================  ===============================
+errors  38,289   12 bytes with b15 (check bit 2) inverted, then 12      0.5 chip at 0.25, 2.8 chips at
+                 bytes with data symbols 0 and 9 and parity symbols     1.0, noise 0.3
+                 2 and 7 in error
+queue   223,943  five of 127 bytes, 15 symbols apart, then one of 12    B, noise 0.3
+                 bytes at half amplitude with a 220-symbol preamble
+                 that starts 60 symbols before the fifth ends, one
+                 of 12 bytes, and one of 12 bytes with a 1,600 Hz
+                 offset on channel B turned by 45 degrees
+======  =======  =====================================================  ===============================
+
+In errors the weak first path puts the threshold crossing at w = 58, next
+to window magnitudes of a few thousand, where one wrong bit of a stored window
+word (bit 11 or 12) moves the first timestamp by 34 to 55 units. In queue the
+five long records occupy 1,175 words, so the sixth record starts at word
+1,175 and the seventh at word 1,212, both past word 1,024. The sixth blink
+is detected about 600 cycles after the fifth record is committed, while the
+decoder still works on that record for about 2,000 cycles more. At the
+last blink's SFD the carrier offset has turned the symbol values well away
+from the detection's peak value, so the SFD test passes with a small margin
+(finding 2). The overlap puts soft-value errors into the sixth blink, so the
+case is not clean in the sense of section 2.2. Its sweep stays within 1 unit
+of timestamp and 8.3% of amplitude.
 
 4.6 Results
 -----------
 
 The following table gives the result of
-``signoff run signoff/lanyard_rx.toml --only bench`` on the RTL of this
-change, with the wall time of each run. The ten runs take 7.8 s of simulation
-together, against the 40 s allowed. The latency column is the largest report
-latency of the run, and slow_host does not measure it.
+``signoff run signoff/lanyard_rx.toml --only design,bench,coverage,mutants``
+on the RTL of this change, with the wall time of each run. The twelve runs
+take 8.2 s of simulation together, against the 40 s allowed. The latency
+column is the largest report latency of the run, and registers and slow_host
+do not measure it.
 
 ===========  ==========  ==========  ==============  ===============================
 Run          Result      Time (s)    Latency         Other figures
                                      (cycles)
 ===========  ==========  ==========  ==============  ===============================
-workload     pass        0.70        430             sample_words_per_cycle 1.0000,
+workload     pass        0.43        430             sample_words_per_cycle 1.0000,
                                                      blinks_lost 0,
                                                      report_readout_cycles 40,624
-long_short   pass        1.11        2,547           sample_words_per_cycle 1.0000,
+long_short   pass        0.85        2,547           sample_words_per_cycle 1.0000,
                                                      blinks_lost 0
-registers    pass        0.62        none
-resets_hard  pass        0.92        426
-resets_soft  pass        1.29        430
-slow_host    pass        1.08        none
-sync_mid     pass        0.67        430
-carrier      pass        0.27        423
-noisy        pass        0.58        492
-shift_mode   fail        0.91        431             ``CTRL`` reads 0 (section 4.7)
+registers    pass        0.49        none
+resets_hard  pass        0.64        426
+resets_soft  pass        0.89        430
+slow_host    pass        0.76        none
+sync_mid     pass        0.45        430
+carrier      pass        0.24        423
+noisy        pass        0.25        492
+shift_mode   pass        0.40        431
+errors       pass        0.47        512
+queue        pass        2.34        2,660
 ===========  ==========  ==========  ==============  ===============================
 
-4.7 Limits of the Bench
+The same run gives the coverage and mutant results of the following table.
+
+=====================  ===================  =======================================
+Check                  Result               Limit
+=====================  ===================  =======================================
+line coverage          98.7% (2,711/2,747)  90%
+branch coverage        96.8% (1,023/1,057)  90%
+mutants, all           27 of 30 caught      26
+mutants, control       18 of 20 caught      14
+=====================  ===================  =======================================
+
+4.7 Mutants
+-----------
+
+The mutant draw of the sign-off command leaves the five survivors of the
+following table, each with its reason.
+
+====  =================================  ====================================================
+No.   Change                             Reason
+====  =================================  ====================================================
+20    ``multiplier_i[5]`` stuck at 1     The SFD decision value then uses z_i with its low
+      in ``demod_search``                six bits set, an error of at most 63 on values of a
+                                         few thousand. An emulation in the model, not kept
+                                         in the repository, changed no outcome at carrier
+                                         offsets of 1,600 to 2,400 Hz either way and eight
+                                         channel phases, where the SFD margin is small.
+28    ``test_mode`` stuck at 1 in the    The SPI domain reset is then released with
+      SPI reset synchronizer             ``rst_n`` instead of two SCLK edges later. No SPI
+                                         flop can change in those two edges, because the
+                                         bit counter is held by ``rst_n`` itself and starts
+                                         from 0, so no pin shows the difference.
+31    report memory 0 read enable        The macro then drives a written word on its output
+      stuck at 1                         (write-through). The ring samples the output only
+                                         in the cycle after a read, so no pin shows it.
+100   ``search_lag`` loaded while        A detection during the SFD search at a lag one or
+      ``start`` is low                   two away would move the search lag. See
+                                         section 4.8 for why no run has such a detection.
+106   ``phr_bits`` also shifted at       The extra first bit leaves the 19-bit register
+      PHR symbol 0                       before the PHR is checked, so the mutant is
+                                         equivalent.
+====  =================================  ====================================================
+
+4.8 Limits of the Bench
 -----------------------
 
 The following points are not checked, or are checked only in part, and each
@@ -632,22 +738,31 @@ gives its reason.
 * A full report ring and a full frame queue are not reached. The ring holds
   73 reports of 12 bytes or 14 of 127 bytes, and the frame queue fills only
   behind a full ring, while each blink takes at least 18,000 words. The
-  largest fill is that of slow_host (21 of 512 words). The ring pointers do not
-  wrap in any run either.
+  largest queue fill is that of queue (1,249 words), and the largest ring fill
+  that of slow_host (21 of 512 words). Neither ring pointer wraps in any run.
 * The number of words that the sample domain drops after ``rst_n`` rises is
   not specified, so every case starts 16 words or more after the release.
+* The specification does not say that the input register keeps the last word
+  while ``smp_clk`` is stopped and hands it to the FIFO at the next rising
+  edge. ``WORD_COUNT`` still matches in the case runs, because the idle word
+  held before a case is counted and the last word of the case is not.
 * The minimum high time of ``spi_cs_n`` between transfers is not specified.
   The bench uses 40 ns.
 * ``MEM_ADDR`` past 0xFFF is not specified and is not reached.
 * Whether a frame dropped by a soft reset counts in ``BLINKS`` bits 31-16 is
   not specified, so the reset runs do not check that field.
-* The behaviour of the SPI slave while ``test_mode`` is high is not
-  specified, so no run writes ``CTRL.soft_reset`` in that mode, and the part
+* No run writes ``CTRL.soft_reset`` while ``test_mode`` is high. The slave
+  takes one transfer per ``test_mode`` window, because only ``spi_cs_n``
+  clears its bit counter, and shift_mode spends it on ``MEM_ADDR``. The part
   of R3 that concerns the soft reset is left to the scan flush simulation.
-* shift_mode fails on the RTL of this change. ``CTRL`` reads 0 after
-  ``test_mode`` was high for 14 cycles, although the first blink is still
-  reported, so the second blink is not received. The run is kept and listed
-  in ``tb/pending``.
+* A detection during the SFD search at a lag within two of the search's lag,
+  but not equal to it, is in no case. A trial case with detections at lags
+  302 and 303 (channel of 0.5 and 1.5 chips at equal gain, noise 0.4, seed
+  1007) gave an RTL timestamp 128 units below the model's, because the RTL
+  centred the window pass on the latest detection's lag while the data start
+  came from the search lag. The specification now centres the window on the
+  search lag and the RTL follows it, but the case, which also failed the
+  model's timing sweep, was not added, so no run covers it.
 * resets_soft assumes that the second blink's latency is within half of the
   first's. A report queued before the soft reset would make the run fail on
   ``RING_LEVEL``.

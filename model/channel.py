@@ -33,6 +33,8 @@ class Blink:
     paths: list
     preamble_symbols: int = 128
     carrier_hz: float = 0.0
+    phr_errors: tuple = ()         # PHR bits b0 to b18 sent inverted
+    symbol_errors: tuple = ()      # (block, symbol, mask) XORed into sent code symbols
 
     @property
     def length(self):
@@ -84,12 +86,44 @@ def bpm_symbol(pair, length, burst):
     return chips
 
 
+def sent_symbol_bit(length, block, symbol):
+    """Position in the sent payload bits of bit 0 of a block's code symbol.
+
+    Symbols 0 to size - 1 of a block are its data, the next eight its parity.
+    Bits of the padding are not sent, so a mask must leave them clear.
+    """
+    sizes = phy.block_sizes(length)
+    data_bits = 8 * length
+    position = 0
+    for index in range(block):
+        position += min(data_bits - 6 * sum(sizes[:index]), 6 * sizes[index]) + 6 * phy.RS_PARITY
+    first = 6 * sum(sizes[:block])
+    sent = min(data_bits - first, 6 * sizes[block])
+    if symbol < sizes[block]:
+        return position + 6 * symbol, min(6, sent - 6 * symbol)
+    return position + sent + 6 * (symbol - sizes[block]), 6
+
+
+def corrupted_streams(blink):
+    """PHR and payload bit streams with the blink's injected errors."""
+    phr_stream, payload_stream = phy.frame_bits(blink.payload)
+    for bit in blink.phr_errors:
+        phr_stream[bit] ^= 1
+    for block, symbol, mask in blink.symbol_errors:
+        first, width = sent_symbol_bit(blink.length, block, symbol)
+        if mask >> width:
+            raise ValueError(f"error mask {mask:#x} touches padding of block {block}")
+        for bit in range(width):
+            payload_stream[first + bit] ^= (mask >> bit) & 1
+    return phr_stream, payload_stream
+
+
 def blink_chips(blink):
     """Transmitted chip values of one blink, preamble to last payload chip."""
     preamble = phy.preamble_symbol().astype(float)
     parts = [np.tile(preamble, blink.preamble_symbols)]
     parts += [sign * preamble for sign in phy.SFD_SIGNS]
-    phr_stream, payload_stream = phy.frame_bits(blink.payload)
+    phr_stream, payload_stream = corrupted_streams(blink)
     for pair in phy.convolve(phr_stream):
         parts.append(bpm_symbol(pair, phy.PHR_SYMBOL, phy.PHR_BURST))
     for pair in phy.convolve(payload_stream):

@@ -109,6 +109,11 @@ WORKLOAD_PATHS = two_path(0.3, 0.5 * np.exp(0.7j), 2.6, 1.0 * np.exp(-1.9j))
 LONG_PATHS     = two_path(0.2, 1.0 * np.exp(0.3j), 3.7, 0.45 * np.exp(2.1j))
 SHORT_PATHS    = two_path(0.4, 1.0 * np.exp(1.1j), 2.9, 0.5 * np.exp(-0.4j))
 
+# A weak first path puts the threshold crossing among window magnitudes of a
+# few thousand, where one wrong bit of a stored window word moves the
+# timestamp or the first-path amplitude beyond the tolerances.
+WEAK_PATHS     = two_path(0.5, 0.25 * np.exp(0.7j), 2.8, 1.0 * np.exp(-1.9j))
+
 SYNC_MID_GAP       = 16.0     # symbols between the blinks
 SYNC_MID_AT        = 8.0      # symbols after the first blink
 CARRIER_OFFSET_HZ  = 1200.0
@@ -119,6 +124,21 @@ SLOW_HOST_GAP      = 18.2     # symbols, as in workload
 # Seed 1 gives two Reed-Solomon corrections that every Viterbi variant of the
 # sweep agrees on.  Other seeds at this noise change R0 with the tie rule.
 NOISY_SEED         = 1
+
+PHR_CHECK_ERROR    = (15,)    # b15, check bit 2
+RS_ERRORS          = ((0, 0, 0x15), (0, 9, 0x3F), (0, 18, 0x01), (0, 23, 0x2A))
+
+# Five 127-byte records take the frame queue past word 1,024. The sixth blink
+# starts before the fifth ends, so that its first detection comes while the
+# decoder still reads the fifth record. The last blink has a carrier offset
+# near the limit of finding 2, which leaves its SFD test a small margin.
+QUEUE_LONG_BLINKS  = 5
+QUEUE_GAP          = 15.0     # symbols
+QUEUE_OVERLAP      = 60.0     # symbols
+QUEUE_OVERLAP_GAIN = 0.5
+QUEUE_PREAMBLE     = 220
+QUEUE_OFFSET_HZ    = 1600.0
+QUEUE_OFFSET_TURN  = np.pi / 4
 
 
 def workload():
@@ -171,6 +191,36 @@ def slow_host():
                 f"{len(blinks)} 12-byte blinks back to back for a host that reads late")
 
 
+def errors():
+    first = channel.Blink(payload_bytes(71, 12), 6 * SYMBOL + 137, WEAK_PATHS,
+                          phr_errors=PHR_CHECK_ERROR)
+    second = channel.Blink(payload_bytes(72, 12), int(200.0 * SYMBOL) + 61, WEAK_PATHS,
+                           symbol_errors=RS_ERRORS)
+    blinks = [first, second]
+    stream = channel.Stream(stream_words(blinks), blinks, [0], noise_sigma=0.3, seed=701)
+    return Case("errors", CORE_PERIOD_PS, FULL_RATE, stream, [True, True], 300,
+                "a PHR check-bit error, then four Reed-Solomon symbol errors, weak first path")
+
+
+def queue():
+    payloads = [payload_bytes(91 + index, 127) for index in range(QUEUE_LONG_BLINKS)]
+    blinks = chain(LONG_PATHS, payloads, 6 * SYMBOL + 137, int(QUEUE_GAP * SYMBOL))
+    last = blinks[-1]
+    weaker = [channel.Path(path.delay, path.gain * QUEUE_OVERLAP_GAIN) for path in LONG_PATHS]
+    early = channel.Blink(payload_bytes(96, 12), last.start_chip + last.chips - int(QUEUE_OVERLAP * SYMBOL),
+                          weaker, preamble_symbols=QUEUE_PREAMBLE)
+    short = channel.Blink(payload_bytes(97, 12), early.start_chip + early.chips + int(QUEUE_GAP * SYMBOL),
+                          LONG_PATHS)
+    turned = [channel.Path(path.delay, path.gain * np.exp(1j * QUEUE_OFFSET_TURN)) for path in LONG_PATHS]
+    offset = channel.Blink(payload_bytes(98, 12), short.start_chip + short.chips + int(QUEUE_GAP * SYMBOL),
+                           turned, carrier_hz=QUEUE_OFFSET_HZ)
+    blinks += [early, short, offset]
+    stream = channel.Stream(stream_words(blinks), blinks, [0], noise_sigma=0.3, seed=901)
+    return Case("queue", CORE_PERIOD_PS, FULL_RATE, stream, [True] * len(blinks), 300,
+                "five 127-byte blinks, then three 12-byte ones, the first early, the last offset",
+                clean=False)
+
+
 CASES = {
     "workload":   workload,
     "long_short": long_short,
@@ -178,6 +228,8 @@ CASES = {
     "carrier":    carrier,
     "noisy":      noisy,
     "slow_host":  slow_host,
+    "errors":     errors,
+    "queue":      queue,
 }
 
 
@@ -234,7 +286,7 @@ def match_blinks(case, reports):
 
 def soft_errors(case, owner, report):
     """Soft values whose sign disagrees with the pair that was sent."""
-    phr_stream, payload_stream = phy.frame_bits(case.stream.blinks[owner].payload)
+    phr_stream, payload_stream = channel.corrupted_streams(case.stream.blinks[owner])
     sent = phy.convolve(phr_stream) + phy.convolve(payload_stream)
     errors = 0
     for (c0, c1), (v0, v1) in zip(sent, report.soft):

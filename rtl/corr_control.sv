@@ -12,6 +12,7 @@ module corr_control (
   input  logic        block_acc,
   input  logic        demod_busy,
   input  logic        sfd_found,
+  input  logic [8:0]  sfd_lag,
 
   output logic        start_full,
   output logic        start_window,
@@ -63,8 +64,10 @@ module corr_control (
   logic       window_done;
   logic [8:0] first_lag;
 
-  // Window of 64 lags ending four lags after the detected peak
-  assign first_lag = (detect_lag >= 9'd59) ? detect_lag - 9'd59 : detect_lag + 9'd449;
+  // Window of 64 lags ending four lags after the peak. The peak is the lag
+  // that the demodulator searched at, whose symbol timing gave
+  // data_start_count, and not a later detection one or two lags away.
+  assign first_lag = (sfd_lag >= 9'd59) ? sfd_lag - 9'd59 : sfd_lag + 9'd449;
 
   // A block that ends beside sfd_found is the one the window pass takes
   assign finished_acc = (block_done & acq_enable) ? block_acc : last_acc;

@@ -34,6 +34,7 @@ module corr_unit
   output logic [15:0] detect_peak_i,
   output logic [15:0] detect_peak_q,
   input  logic        sfd_found,
+  input  logic [8:0]  sfd_lag,
   input  logic [39:0] data_start_count,
 
   output logic        ts_valid,
@@ -105,6 +106,7 @@ module corr_unit
     .block_acc        (block_acc),
     .demod_busy       (demod_busy),
     .sfd_found        (sfd_found),
+    .sfd_lag          (sfd_lag),
     .start_full       (start_full),
     .start_window     (start_window),
     .start_readback   (start_readback),

@@ -18,6 +18,7 @@ module demod_unit
   input  logic [15:0] detect_peak_q,
   output logic        demod_busy,
   output logic        sfd_found,
+  output logic [8:0]  sfd_lag,
   output logic [39:0] data_start_count,
 
   input  logic        ts_valid,
@@ -406,6 +407,7 @@ module demod_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sfd_found         <= 1'b0;
+      sfd_lag           <= '0;
       data_start_count  <= '0;
       queue_commit      <= 1'b0;
       count_sfd_timeout <= 1'b0;
@@ -421,6 +423,7 @@ module demod_unit
       count_sfd_timeout <= timeout;
       count_drop        <= sfd_drop | frame_drop;
       if (sfd_accept) begin
+        sfd_lag          <= search_lag;
         data_start_count <= next_start;
       end
     end

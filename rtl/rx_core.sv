@@ -105,6 +105,7 @@ module rx_core
   logic [15:0] detect_peak_q;
   logic        demod_busy;
   logic        sfd_found;
+  logic [8:0]  sfd_lag;
   logic [39:0] data_start_count;
 
   logic        ts_valid;
@@ -184,6 +185,7 @@ module rx_core
     .detect_peak_i        (detect_peak_i),
     .detect_peak_q        (detect_peak_q),
     .sfd_found            (sfd_found),
+    .sfd_lag              (sfd_lag),
     .data_start_count     (data_start_count),
     .ts_valid             (ts_valid),
     .timestamp            (timestamp),
@@ -205,6 +207,7 @@ module rx_core
     .detect_peak_q       (detect_peak_q),
     .demod_busy          (demod_busy),
     .sfd_found           (sfd_found),
+    .sfd_lag             (sfd_lag),
     .data_start_count    (data_start_count),
     .ts_valid            (ts_valid),
     .timestamp           (timestamp),

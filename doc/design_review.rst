@@ -132,11 +132,11 @@ lists with their outcome.
      - Fixed. Both ring pointers follow rst_n alone, and the write pointer moves only at a complete report.
      - test=resets_soft
 
-3 Model Findings
-================
+3 Model and Testbench Findings
+==============================
 
-Running the reference model against the specification gave the cases in the
-following table.
+Running the reference model and the testbench against the specification and
+the RTL gave the cases in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -156,4 +156,9 @@ following table.
      - minor
      - At w = 0 the fraction rule placed the first path one chip before the window.
      - Fixed. For w = 0 the first path is the window's first lag.
-     - none (model check)
+     - model test test_first_path_at_window_start
+   * - M3
+     - moderate
+     - A detection one lag away from the SFD search's lag moved the window pass to the new lag while data_start_count kept the search's timing, so the timestamp was one chip early.
+     - Fixed. The demodulator hands its search lag to the correlator with sfd_found, and the window is centred on it.
+     - none: no case re-detects at an adjacent lag (listed)

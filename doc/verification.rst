@@ -231,9 +231,14 @@ sync_mid    8,695     38,089   38,089   C        0.4      12 and 12 bytes, SYNC 
 carrier     8,695     18,627   18,627   C        0.4      12 bytes, carrier offset 1,200 Hz
 noisy       8,695     18,627   18,627   C        1.2      12 bytes, two Reed-Solomon corrections
 slow_host   8,695     57,966   57,966   A        0.3      three of 12 bytes, 1,848 words apart
+errors      8,695     see 4.5  see 4.5  varies   varies   PHR and symbol errors injected
+queue       8,695     see 4.5  see 4.5  varies   varies   five 127-byte blinks, wrap of the queue
 ==========  ========  =======  =======  =======  =======  ===================================
 
-The cases hold 2.0 MB together. Except in noisy, every soft value of every
+The cases hold about 4.5 MB together. The errors and queue cases, which
+inject errors at the transmitter (``Blink.phr_errors``,
+``Blink.symbol_errors``), are described with the runs that use them in
+section 4. Except in noisy, every soft value of every
 blink carries the sign of the pair that was sent, so no Viterbi choice can
 change a report. Notes on each case follow.
 

@@ -18,7 +18,7 @@ module demod_search
   input  stream_t           stream,
 
   output logic [8:0]        search_lag,
-  output logic [8:0]        offset,
+  input  logic [8:0]        offset,
   output logic              word_end,
   output logic [39:0]       next_start,
   output logic              symbol_done,
@@ -42,7 +42,6 @@ module demod_search
   // Offset of sample 0 from the lag. The code chips of a word are the lanes
   // with offset 0 mod 4, the first one below lane 4 and lane 4 when lane 0
   // is one too. Chip 127 stands for chip 0 of the next symbol.
-  logic [9:0]        offset_diff;
   logic [1:0]        first_lane;
   logic [9:0]        first_offset;
   logic [6:0]        first_chip;
@@ -67,13 +66,6 @@ module demod_search
   end
 
   always_comb begin
-    offset_diff = {1'b0, stream.position} - {1'b0, search_lag};
-    if (offset_diff[9]) begin
-      offset = 9'(offset_diff + 10'(SYMBOL_CHIPS));
-    end else begin
-      offset = offset_diff[8:0];
-    end
-
     first_lane   = 2'd0 - offset[1:0];
     first_offset = {1'b0, offset} + {8'd0, first_lane};
     first_chip   = first_offset[8:2];

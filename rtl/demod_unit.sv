@@ -117,6 +117,26 @@ module demod_unit
 
   assign start = (((state == IDLE) & detect) | restart) & ~soft_reset;
 
+  // Stream port register. The offset from the search lag is computed on the
+  // way in, so the search and burst stages start from registers.
+  stream_t           stream_q;
+  logic              search_q;
+  logic [9:0]        offset_diff;
+
+  assign offset_diff = {1'b0, stream.position} - {1'b0, search_lag};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_q      <= '0;
+      search_offset <= '0;
+      search_q      <= 1'b0;
+    end else begin
+      stream_q      <= stream;
+      search_offset <= offset_diff[9] ? 9'(offset_diff + 10'(SYMBOL_CHIPS)) : offset_diff[8:0];
+      search_q      <= (state == SEARCH) & ~start;
+    end
+  end
+
   demod_search u_search (
     .clk         (gclk),
     .rst_n       (rst_n),
@@ -125,8 +145,8 @@ module demod_unit
     .lag         (detect_lag),
     .peak_i      (detect_peak_i),
     .peak_q      (detect_peak_q),
-    .active      (state == SEARCH),
-    .stream      (stream),
+    .active      (search_q),
+    .stream      (stream_q),
     .search_lag  (search_lag),
     .offset      (search_offset),
     .word_end    (search_word_end),
@@ -142,8 +162,8 @@ module demod_unit
     .clk          (gclk),
     .rst_n        (rst_n),
     .clear        (clear),
-    .stream       (stream),
-    .search       (state == SEARCH),
+    .stream       (stream_q),
+    .search       (search_q),
     .offset       (search_offset),
     .word_end     (search_word_end),
     .begin_data   (begin_data),

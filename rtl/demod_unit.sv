@@ -63,6 +63,16 @@ module demod_unit
   // The datapath runs from a detection to the end of its frame. The control
   // below stays on the free clock, because queue releases and the one-cycle
   // pulses must work while the datapath is stopped.
+  // Detection port registers. The detection crosses from the correlator
+  // and the lag comparison follows in a second stage, so the search takes a
+  // detection two cycles after the correlator gives it.
+  logic        detect_q;
+  logic        detect_hit;
+  logic [8:0]  detect_lag_q;
+  logic [15:0] detect_peak_i_q;
+  logic [15:0] detect_peak_q_q;
+  logic        lag_near_q;
+
   logic gclk;
   logic gate_enable;
   logic reset_done;
@@ -77,7 +87,7 @@ module demod_unit
     end
   end
 
-  assign gate_enable = (state != IDLE) | detect | soft_reset | ~reset_done;
+  assign gate_enable = (state != IDLE) | detect_hit | soft_reset | ~reset_done;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -115,7 +125,7 @@ module demod_unit
   logic              overrun;
   logic              written;
 
-  assign start = (((state == IDLE) & detect) | restart) & ~soft_reset;
+  assign start = (((state == IDLE) & detect_hit) | restart) & ~soft_reset;
 
   // Stream port register. The offset from the search lag is computed on the
   // way in, so the search and burst stages start from registers.
@@ -142,9 +152,9 @@ module demod_unit
     .rst_n       (rst_n),
     .clear       (clear),
     .start       (start),
-    .lag         (detect_lag),
-    .peak_i      (detect_peak_i),
-    .peak_q      (detect_peak_q),
+    .lag         (detect_lag_q),
+    .peak_i      (detect_peak_i_q),
+    .peak_q      (detect_peak_q_q),
     .active      (search_q),
     .stream      (stream_q),
     .search_lag  (search_lag),
@@ -369,13 +379,36 @@ module demod_unit
   logic       timeout;
   logic       frame_drop;
 
-  assign lag_distance  = (detect_lag >= search_lag) ? detect_lag - search_lag : 9'(10'(SYMBOL_CHIPS) + 10'(detect_lag) - 10'(search_lag));
+  assign lag_distance  = (detect_lag_q >= search_lag) ? detect_lag_q - search_lag : 9'(10'(SYMBOL_CHIPS) + 10'(detect_lag_q) - 10'(search_lag));
   assign lag_near      = (lag_distance <= 9'd2) || (lag_distance >= 9'(SYMBOL_CHIPS - 2));
   assign sfd_accept    = (state == SEARCH) & decision & found & sfd_fits;
   assign sfd_drop      = (state == SEARCH) & decision & found & ~sfd_fits;
-  assign search_detect = (state == SEARCH) & detect & ~(decision & found);
-  assign restart       = search_detect & ~lag_near;
-  assign timeout       = (state == SEARCH) & decision & ~found & ~detect & (searched == 7'(SFD_TIMEOUT));
+  assign search_detect = (state == SEARCH) & detect_hit & ~(decision & found);
+  assign restart       = search_detect & ~lag_near_q;
+  assign timeout       = (state == SEARCH) & decision & ~found & ~detect_hit & (searched == 7'(SFD_TIMEOUT));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_q        <= 1'b0;
+      detect_hit      <= 1'b0;
+      detect_lag_q    <= '0;
+      detect_peak_i_q <= '0;
+      detect_peak_q_q <= '0;
+      lag_near_q      <= 1'b0;
+    end else if (soft_reset) begin
+      detect_q   <= 1'b0;
+      detect_hit <= 1'b0;
+    end else begin
+      detect_q   <= detect;
+      detect_hit <= detect_q;
+      lag_near_q <= lag_near;
+      if (detect) begin
+        detect_lag_q    <= detect_lag;
+        detect_peak_i_q <= detect_peak_i;
+        detect_peak_q_q <= detect_peak_q;
+      end
+    end
+  end
   assign frame_drop    = (state == FRAME) & (overrun | (phr_check & (phr_failed | ~record_fits)));
   assign begin_data    = sfd_accept;
   assign clear         = soft_reset | sfd_drop | timeout | frame_drop | commit | restart;
@@ -392,7 +425,7 @@ module demod_unit
       case (state)
         IDLE: begin
           searched <= '0;
-          if (detect) begin
+          if (detect_hit) begin
             state <= SEARCH;
           end
         end

@@ -12,4 +12,5 @@ Run                         Commit      Stage       WNS ns    TNS ns    Hold ns 
 function-1                  8c69981     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-1
 place-1                     a5ce3f8     placement   -0.215    -3.706    -0.671     0.194 (GPL)  n/a    1.211 mm2     place-1
 function-2                  e0f1cee     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-2
+place-2                     e0f1cee     placement   -0.675    -22.907   -0.664     0.195 (GPL)  n/a    1.219 mm2     place-2
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========

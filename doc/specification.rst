@@ -312,8 +312,9 @@ leave the host's value.
 4.4 SFD search and demodulation
 -------------------------------
 
-From a detection on, the demodulator correlates every received symbol at the
-detected lag: for the symbol whose chip 0 lies at position t_peak,
+The demodulator registers each detection at its port and takes it two
+cycles later, and it registers the stream on the way in. From a detection on,
+it correlates every received symbol at the detected lag: for the symbol whose chip 0 lies at position t_peak,
 z = sum of c[n] x[t_peak + 4n]. With the detection's peak value h, it forms
 d = Re(z conj(h)) and searches the last eight values for the SFD: the SFD is
 found when 2 sum(s[j] d_j) > sum abs(d_j). A detection that arrives while the
@@ -569,21 +570,23 @@ with the 70 um bond pads and a 70 um seal-ring offset outside them:
 The core starts 50 um inside the pad cells, so it is 3,099.84 um wide. Its
 height is set so that the cells and macros cover 52% of it at the first
 placement. The figures of the table come from ``flow/floorplan.py`` on the
-synthesized netlist of the placement run recorded in ``runs/``.
+synthesized netlist of run place-4 (``runs/``). The height follows the
+synthesized area, so it moves slightly with every RTL change until the
+outline is fixed at RTL freeze.
 
 =========================================  ==================
 Quantity                                   Value
 =========================================  ==================
-standard-cell area from synthesis          958,171 um2
-ABC buffers removed by the flow            574,181 um2
-scan flop increase (10,722 flops)          155,632 um2
+standard-cell area from synthesis          968,974 um2
+ABC buffers removed by the flow            577,892 um2
+scan flop increase (10,896 flops)          158,158 um2
 macros (8 banks, 2 report memories)        1,304,178 um2
-placed area                                2,417,981 um2
-core height (397 rows of 3.78 um)          1,500.66 um
-die height                                 2,242 um
+placed area                                2,431,310 um2
+core height (400 rows of 3.78 um)          1,512.00 um
+die height                                 2,253 um
 =========================================  ==================
 
-The die is 3,840 by 2,242 um (8.61 mm2), 1.7:1 rather than the planned 2:1,
+The die is 3,840 by 2,253 um (8.65 mm2), 1.7:1 rather than the planned 2:1,
 because the logic came out at about twice the estimate of 33,000 cells
 (section 7.5).
 
@@ -596,9 +599,9 @@ the following table.
 ============  ==========  ===========================================================
 Band          Height      Contents
 ============  ==========  ===========================================================
-south logic   230.58 um   capture behind the sample pads, SFD search and demodulation
+south logic   234.36 um   capture behind the sample pads, SFD search and demodulation
 south banks   223.02 um   bank0 to bank3, mirrored (MX), pins facing north
-centre        529.20 um   crossbar, lanes and correlator
+centre        536.76 um   crossbar, lanes and correlator
 north banks   223.02 um   bank4 to bank7, unmirrored, pins facing south
 north logic   294.84 um   decoder, report0 and report1 (pins south), host interface
 ============  ==========  ===========================================================

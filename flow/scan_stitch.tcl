@@ -5,7 +5,9 @@
 # Every flop shifts on core_clk in shift mode, because the RTL switches the
 # smp_clk and spi_sclk trees to core_clk with test_mode. The chains therefore
 # need no lockup latch. A falling-edge flop (the MISO launch) stands at the
-# head of its chain, where it adds one shift cycle like every other flop.
+# head of its chain, fed straight from the scan input. There it takes no
+# shift cycle of its own, and its chain needs one shift cycle fewer than it
+# has flops.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

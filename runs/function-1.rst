@@ -1,6 +1,6 @@
-==========================================
+===========================================
 function-1: testbench, coverage and mutants
-==========================================
+===========================================
 
 The run was ``signoff run signoff/lanyard_rx.toml --only
 lock,design,bench,coverage,mutants`` on commit 8c69981. All ten bench runs

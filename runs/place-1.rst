@@ -1,6 +1,6 @@
-=====================================
+=========================================
 place-1: first placement on the floorplan
-=====================================
+=========================================
 
 The run was ``make place`` on commit a5ce3f8 with four threads: synthesis,
 the generated floorplan, the pad ring, the power grid, scan replacement,

@@ -1,6 +1,6 @@
-==================
+================
 Lanyard-RX: Runs
-==================
+================
 
 The following table lists the runs that decided something, newest last.
 Timing is at the slow corner with 5% derates, before the clock tree, so
@@ -13,4 +13,7 @@ function-1                  8c69981     RTL         n/a       n/a       n/a     
 place-1                     a5ce3f8     placement   -0.215    -3.706    -0.671     0.194 (GPL)  n/a    1.211 mm2     place-1
 function-2                  e0f1cee     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-2
 place-2                     e0f1cee     placement   -0.675    -22.907   -0.664     0.195 (GPL)  n/a    1.219 mm2     place-2
+place-3                     4e37251     placement   -1.084    -156.640  -0.653     0.193 (GPL)  n/a    1.229 mm2     place-3
+function-3                  e120cfd     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-3
+place-4                     e120cfd     placement   +0.19     0.000     -0.655     0.192 (GPL)  n/a    1.235 mm2     place-4
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========

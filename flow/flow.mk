@@ -50,6 +50,7 @@ endef
 # ------------------------------------------------------------------------------
 
 synth:
+	@python3 flow/restore_dates.py
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
 	@test -f $(FLOW_SDC) || { echo "$(FLOW_SDC) is missing"; exit 1; }
 	$(call restart_if_changed,$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil,flow/config.mk flow/synth_keep.tcl $(DESIGN_JSON))

@@ -13,7 +13,6 @@ all: place
 
 include model/model.mk
 include flow/flow.mk
--include flow/backend_targets.mk
 include scripts/checks.mk
 include scripts/measure.mk
 

@@ -16,4 +16,6 @@ place-2                     e0f1cee     placement   -0.675    -22.907   -0.664  
 place-3                     4e37251     placement   -1.084    -156.640  -0.653     0.193 (GPL)  n/a    1.229 mm2     place-3
 function-3                  e120cfd     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-3
 place-4                     e120cfd     placement   +0.19     0.000     -0.655     0.192 (GPL)  n/a    1.235 mm2     place-4
+backend-trial (cts)         a5ce3f8     clock tree  -0.01     -0.01     -0.07      n/a          n/a    58% util.     backend-trial
+backend-trial (route)       a5ce3f8     det. route  n/a       n/a       n/a        0 (GRT)      0      n/a           backend-trial
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========

@@ -13,6 +13,7 @@ all: place
 
 include model/model.mk
 include flow/flow.mk
+include flow/backend_targets.mk
 include scripts/checks.mk
 include scripts/measure.mk
 
@@ -53,8 +54,13 @@ targets: place
 
 own-checks: xcheck xcheck-selftest scan-flush scan-flush-selftest measure measure-selftest
 
-signoff:
-	$(SIGNOFF) --out build/signoff/lanyard_rx
+# The chip is built to its GDS first. Sign-off and every own check then run,
+# and the target fails if any of them failed.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/lanyard_rx || status=1; \
+	$(MAKE) -k --no-print-directory own-checks SCAN_FLUSH_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

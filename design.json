@@ -29,6 +29,7 @@
     "rtl/reset_sync.sv",
     "rtl/rs_decoder.sv",
     "rtl/rx_core.sv",
+    "rtl/sample_delay.sv",
     "rtl/sample_fifo.sv",
     "rtl/secded_check.sv",
     "rtl/spi_bridge.sv",

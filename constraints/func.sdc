@@ -46,6 +46,9 @@ set_disable_timing -from A1 -to X [get_cells {u_core.u_smp_clk_mux.u_cell u_core
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The kit's Liberty limit, stated so that repair holds every net to it.
+set_max_fanout 8 [current_design]
+
 # ----------------------------------------------------------------------------
 # Sample bus (smp_clk)
 # ----------------------------------------------------------------------------
@@ -96,7 +99,8 @@ set core_period [get_property [get_clocks core_clk] period]
 
 # rst_n is asynchronous. It reaches the reset synchronizers and, gated by
 # spi_cs_n, the SPI transfer flops, and must arrive within one core cycle.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] \
+    -comment "asynchronous reset, within one core cycle"
 # Asynchronous reset input, so its hold is not timed against any clock.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -109,9 +113,9 @@ set fifo u_core.u_capture.u_fifo
 # Gray pointers cross through two-flop synchronizers. One core cycle bounds
 # the skew between their bits below either period, so each pointer changes
 # by one code at a time at the far side.
-set_max_delay $core_period -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency -comment "Gray pointer skew below one period" \
     -from [get_cells $fifo.wr_gray*] -to [get_cells $fifo.g_wr_gray*.u_sync_wr_gray.meta*]
-set_max_delay $core_period -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency -comment "Gray pointer skew below one period" \
     -from [get_cells $fifo.rd_gray*] -to [get_cells $fifo.g_rd_gray*.u_sync_rd_gray.meta*]
 # Synchronizer first stages, whose hold against a foreign clock is meaningless.
 set_false_path -hold \
@@ -121,7 +125,7 @@ set_false_path -hold \
 
 # A stored word is read only after its write pointer has crossed, at least two
 # core cycles after the write, so one core cycle bounds the read path.
-set_max_delay $core_period -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency -comment "FIFO word read two cycles after its pointer" \
     -from [get_cells $fifo.storage*] -to [get_cells $fifo.rd_word*]
 # The stored word is held until it is read, so its hold is not timed.
 set_false_path -hold -from [get_cells $fifo.storage*] -to [get_cells $fifo.rd_word*]
@@ -135,9 +139,9 @@ set bridge u_core.u_host.u_bridge
 
 # Request and acknowledge toggles cross through two-flop synchronizers and are
 # bounded by one core cycle.
-set_max_delay $core_period -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency -comment "request toggle into a synchronizer" \
     -from [get_cells $slave.req_toggle*] -to [get_cells $bridge.u_sync_req_toggle.meta*]
-set_max_delay $core_period -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency -comment "acknowledge toggle into a synchronizer" \
     -from [get_cells $bridge.ack_toggle*] -to [get_cells $slave.u_sync_ack_toggle.meta*]
 # Synchronizer first stages, whose hold against a foreign clock is meaningless.
 set_false_path -hold \
@@ -149,10 +153,10 @@ set_false_path -hold \
 # and the read data settle a cycle before the acknowledge toggles. Each side
 # loads them only after the toggle has crossed two flops, so one core cycle
 # bounds them.
-set_max_delay $core_period -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency -comment "held command loaded after the toggle crossed" \
     -from [get_cells "$slave.req_write* $slave.req_addr* $slave.req_data*"] \
     -to [get_cells "$bridge.access_write* $bridge.access_addr* $bridge.access_wdata*"]
-set_max_delay $core_period -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency -comment "read data settled before the toggle crossed" \
     -from [get_cells $bridge.read_data*] -to [get_cells $slave.read_hold*]
 # Held command and data, stable while they are loaded, so hold is not timed.
 set_false_path -hold \

@@ -31,6 +31,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The kit's Liberty limit, stated so that repair holds every net to it.
+set_max_fanout 8 [current_design]
+
 # ----------------------------------------------------------------------------
 # Tester ports (core_clk)
 # ----------------------------------------------------------------------------
@@ -49,7 +52,7 @@ set_output_delay -clock core_clk -min 0.0  $tester_outputs
 # ----------------------------------------------------------------------------
 
 # rst_n is asynchronous and reaches every flop through the reset bypass. The
-# tester holds it high while shifting, and a quarter shift cycle bounds it.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-# Asynchronous reset input, so its hold is not timed against the clock.
-set_false_path -hold -from [get_ports rst_n]
+# tester releases it at most 10 ns after a core_clk edge, so it must reach
+# every flop within the remaining 30 ns of the shift cycle.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n] \
+    -comment "asynchronous reset released 10 ns into the 40 ns shift cycle"

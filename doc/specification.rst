@@ -636,6 +636,16 @@ the south pads, because the 1.0 ns hold budget of the sample bus allows no
 deep tree. The clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the
 correlator's lag sums, the demodulator and the decoder when they are idle.
 
+The tree builder gives the registers a tree of their own and hangs the clock
+gates near the root, so each gated branch arrives as early or as late as its
+own subtree is deep (2.3 to 4.5 ns at the slow corner on the first tree).
+The SRAM clock pins are taken off the tree builder and hung on the register
+tree beside the nearest leaf. Delay cells then go ahead of each early clock
+gate, so that its branch ends within 0.45 ns below the latest sink, with the
+clock nets estimated at the resistance and capacitance of the layers that
+the router gave them. The register tree itself and the widest gated branch
+still span more than the 0.6 ns skew limit (runs/backend-1).
+
 The core supply enters through 12 VDD and 12 VSS pads into a core ring of
 10 um TopMetal1 and TopMetal2. Straps of 4 um at a 75.6 um pitch run on both
 top metals, Metal1 follows the cell rows, and Metal5 straps of 3 um at a
@@ -651,5 +661,16 @@ global placement, start at ``smp_data[0]`` to ``smp_data[3]`` and end at
 the outputs low in function. The falling-edge MISO flop heads chain 3. It
 captures the scan input half a cycle after the rising edge, so chain 3
 shifts one cycle fewer than it has flops. No chain ends on a synchronizer's
-first stage. ``scripts/scan_flush`` traces the chains in the placed netlist
-and flushes a pattern through all four in simulation.
+first stage. ``scripts/scan_flush`` traces the chains in the placed or
+routed netlist and flushes a pattern through all four in simulation.
+
+In ``shift`` mode ``core_clk`` reaches the capture registers through the
+whole tree from the north pad, about 3 ns after the sample pads deliver their
+data, so a capture cycle would miss hold on the sample inputs. ``test_mode``
+therefore routes the 31 sample inputs (``smp_data`` and ``smp_sync``) through
+six ``sg13g2_dlygate4sd3_1`` cells each in ``sample_delay``. The chain adds
+about 1.7 ns at the fast corner, and the functional path passes only the
+multiplexer. The tester drives ``rst_n`` like its other inputs in ``shift``
+mode, with the same 10 ns input budget. Its release is timed by recovery,
+and its removal is not timed, because the tester holds it high through shift
+and capture.

@@ -701,30 +701,37 @@ mutants, control       18 of 20 caught      14
 4.7 Mutants
 -----------
 
-The mutant draw of the sign-off command leaves the five survivors of the
-following table, each with its reason.
+The mutant draw of the sign-off command on the RTL with ``sample_delay``
+(runs/function-4) catches 27 of 30 mutants and 18 of 20 in control logic.
+It leaves the five survivors of the following table, each with its reason.
 
 ====  =================================  ====================================================
 No.   Change                             Reason
 ====  =================================  ====================================================
-20    ``multiplier_i[5]`` stuck at 1     The SFD decision value then uses z_i with its low
+16    bit 14 of the delay chain in       Open. Only the shift_mode run raises ``test_mode``,
+      ``sample_delay`` stuck at 0        for 62 core cycles of the first blink's payload,
+                                         and the words captured then do not change the
+                                         decoded blink or its report. A run that captures
+                                         a whole blink in ``test_mode`` would catch it, but
+                                         the SPI slave shifts on ``core_clk`` in that mode
+                                         and would write ``MOSI`` as register traffic, so
+                                         it needs a held ``MOSI`` pattern that no such run
+                                         has yet.
+21    ``multiplier_i[5]`` stuck at 1     The SFD decision value then uses z_i with its low
       in ``demod_search``                six bits set, an error of at most 63 on values of a
                                          few thousand. An emulation in the model, not kept
                                          in the repository, changed no outcome at carrier
                                          offsets of 1,600 to 2,400 Hz either way and eight
                                          channel phases, where the SFD margin is small.
-28    ``test_mode`` stuck at 1 in the    The SPI domain reset is then released with
+29    ``test_mode`` stuck at 1 in the    The SPI domain reset is then released with
       SPI reset synchronizer             ``rst_n`` instead of two SCLK edges later. No SPI
                                          flop can change in those two edges, because the
                                          bit counter is held by ``rst_n`` itself and starts
                                          from 0, so no pin shows the difference.
-31    report memory 0 read enable        The macro then drives a written word on its output
-      stuck at 1                         (write-through). The ring samples the output only
-                                         in the cycle after a read, so no pin shows it.
 100   ``search_lag`` loaded while        A detection during the SFD search at a lag one or
       ``start`` is low                   two away would move the search lag. See
                                          section 4.8 for why no run has such a detection.
-106   ``phr_bits`` also shifted at       The extra first bit leaves the 19-bit register
+107   ``phr_bits`` also shifted at       The extra first bit leaves the 19-bit register
       PHR symbol 0                       before the PHR is checked, so the mutant is
                                          equivalent.
 ====  =================================  ====================================================

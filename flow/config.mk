@@ -72,3 +72,5 @@ export PLACE_DENSITY         = 0.55
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export HOLD_SLACK_MARGIN     = 0.03
+
+include $(PROJECT_ROOT)/flow/backend.mk

@@ -2,6 +2,14 @@
 # scan_replace.tcl : swaps every flop for its scan twin
 # ==============================================================================
 
+# Release the sample delay cells held through remove_buffers, since the
+# power grid's global connections skip dont_touch instances.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match *u_sample_delay* [$inst getName]] } {
+    $inst setDoNotTouch 0
+  }
+}
+
 # On IHP scan_replace crashes once the power grid exists, so it runs at the
 # end of floorplan initialization. The chains are stitched after placement.
 scan_replace

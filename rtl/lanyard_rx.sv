@@ -38,6 +38,8 @@ module lanyard_rx (
   wire        in_test_mode;
   wire        in_scan_en;
   wire [3:0]  out_scan_out;
+  wire [29:0] core_smp_data;
+  wire        core_smp_sync;
 
   // ------------------------------------------------------------------------
   // South edge: sample bus
@@ -146,6 +148,16 @@ module lanyard_rx (
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e1   ();
 
   // ------------------------------------------------------------------------
+  // Shift-mode hold on the sample inputs
+  // ------------------------------------------------------------------------
+
+  sample_delay u_sample_delay (
+    .test_mode (in_test_mode),
+    .data_in   ({in_smp_sync, in_smp_data}),
+    .data_out  ({core_smp_sync, core_smp_data})
+  );
+
+  // ------------------------------------------------------------------------
   // Core
   // ------------------------------------------------------------------------
 
@@ -156,8 +168,8 @@ module lanyard_rx (
     .rst_n     (in_rst_n),
     .test_mode (in_test_mode),
     .scan_en   (in_scan_en),
-    .smp_data  (in_smp_data),
-    .smp_sync  (in_smp_sync),
+    .smp_data  (core_smp_data),
+    .smp_sync  (core_smp_sync),
     .spi_cs_n  (in_spi_cs_n),
     .spi_mosi  (in_spi_mosi),
     .spi_miso  (out_spi_miso),

@@ -8,12 +8,14 @@ CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/lanyard_rx/base
 
 XCHECK_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
 XCHECK_DESIGN  ?= design.json
-SCAN_FLUSH_ODB ?= $(CHECKS_RESULTS)/3_place.odb
+SCAN_FLUSH_ODB ?= $(or $(lastword $(wildcard $(CHECKS_RESULTS)/3_place.odb $(CHECKS_RESULTS)/4_cts.odb \
+                    $(CHECKS_RESULTS)/5_route.odb $(CHECKS_RESULTS)/6_final.odb)),$(CHECKS_RESULTS)/3_place.odb)
 
 XCHECK     = $(PYTHON) scripts/xcheck/xcheck.py
 SCAN_FLUSH = $(PYTHON) scripts/scan_flush/scan_flush.py
 XCASES     = tests/cases/xcheck
 SCASES     = tests/cases/scan_flush
+SCAN_WORK  = $(CHECKS_BUILD)/scan_flush/$(basename $(notdir $(SCAN_FLUSH_ODB)))
 
 .PHONY: xcheck xcheck-rtl xcheck-selftest scan-flush scan-flush-selftest
 
@@ -53,17 +55,17 @@ xcheck-selftest:
 # ------------------------------------------------------------------------------
 
 scan-flush:
-	$(SCAN_FLUSH) --odb $(SCAN_FLUSH_ODB) --work $(CHECKS_BUILD)/scan_flush/placed
+	$(SCAN_FLUSH) --odb $(SCAN_FLUSH_ODB) --work $(SCAN_WORK)/flush
 
 # The damaged copies are made from the same database as the flush itself.
 scan-flush-selftest:
 	$(SCAN_FLUSH) --odb $(SCAN_FLUSH_ODB) --case $(SCASES)/swap_scan_inputs.json \
-	  --work $(CHECKS_BUILD)/scan_flush/swap_scan_inputs \
+	  --work $(SCAN_WORK)/swap_scan_inputs \
 	  --expect-fail 'chain 0: starts at smp_data\[0\] but ends at scan_out\[1\]'
 	$(SCAN_FLUSH) --odb $(SCAN_FLUSH_ODB) --case $(SCASES)/tie_scan_enable.json \
-	  --work $(CHECKS_BUILD)/scan_flush/tie_scan_enable \
+	  --work $(SCAN_WORK)/tie_scan_enable \
 	  --expect-fail 'did not arrive unchanged'
 	$(SCAN_FLUSH) --odb $(SCAN_FLUSH_ODB) --timeout 30 \
-	  --work $(CHECKS_BUILD)/scan_flush/time_out --expect-fail 'time-out after'
+	  --work $(SCAN_WORK)/time_out --expect-fail 'time-out after'
 	$(SCAN_FLUSH) --netlist $(CHECKS_BUILD)/scan_flush/absent.v \
 	  --work $(CHECKS_BUILD)/scan_flush/absent --expect-fail 'missing netlist'

@@ -30,6 +30,8 @@ comma              := ,
 MEASURE_LATEST_ODB = $(lastword $(wildcard $(MEASURE_RESULTS)/3_place.odb $(MEASURE_RESULTS)/4_cts.odb \
                        $(MEASURE_RESULTS)/5_route.odb $(MEASURE_RESULTS)/6_final.odb))
 
+# Utilization is a starting figure, so it is taken before the tree and
+# hold buffers are added.
 MEASURE_UTILIZATION_ODB  ?= $(MEASURE_RESULTS)/3_place.odb
 MEASURE_UTILIZATION_BAND ?= 50 54
 MEASURE_PAD_ODB          ?= $(or $(MEASURE_LATEST_ODB),$(MEASURE_RESULTS)/3_place.odb)
@@ -37,12 +39,25 @@ MEASURE_TIMED_ODB        ?= $(or $(MEASURE_LATEST_ODB),$(MEASURE_RESULTS)/3_plac
 MEASURE_GRID_ODB         ?= $(MEASURE_RESULTS)/6_final.odb
 MEASURE_GRID_CURRENTS    ?= $(MEASURE_SIGNOFF)/ir/VDD.current.csv $(MEASURE_SIGNOFF)/ir/VSS.current.csv
 
-# The sign-off parasitics fit only the database that sign-off read. Without
-# them the timer estimates wires from the placement and says so.
+# The routed chip is timed with sign-off's extraction of each corner where
+# it exists, else with the flow's nominal SPEF at both corners. Sign-off's
+# files fit only the database that it read, so earlier stages are estimated.
 ifeq ($(MEASURE_TIMED_ODB),$(MEASURE_RESULTS)/6_final.odb)
-  MEASURE_SLOW_SPEF ?= $(wildcard $(MEASURE_SIGNOFF)/parasitics/$(MEASURE_SLOW_CORNER).spef)
-  MEASURE_FAST_SPEF ?= $(wildcard $(MEASURE_SIGNOFF)/parasitics/$(MEASURE_FAST_CORNER).spef)
+ifeq ($(origin MEASURE_SLOW_SPEF)$(origin MEASURE_FAST_SPEF),undefinedundefined)
+  ifeq ($(words $(wildcard $(MEASURE_SIGNOFF)/parasitics/$(MEASURE_SLOW_CORNER).spef \
+                           $(MEASURE_SIGNOFF)/parasitics/$(MEASURE_FAST_CORNER).spef)),2)
+    MEASURE_SLOW_SPEF   = $(MEASURE_SIGNOFF)/parasitics/$(MEASURE_SLOW_CORNER).spef
+    MEASURE_FAST_SPEF   = $(MEASURE_SIGNOFF)/parasitics/$(MEASURE_FAST_CORNER).spef
+    MEASURE_SPEF_SOURCE = sign-off extraction
+  else
+    MEASURE_SLOW_SPEF   = $(MEASURE_RESULTS)/6_final.spef
+    MEASURE_FAST_SPEF   = $(MEASURE_RESULTS)/6_final.spef
+    MEASURE_SPEF_SOURCE = flow extraction at nominal RC$(comma) as $(MEASURE_SIGNOFF) holds no sign-off SPEF
+  endif
 endif
+endif
+MEASURE_PARASITICS = $(if $(MEASURE_SLOW_SPEF),$(or $(MEASURE_SPEF_SOURCE),given SPEF): slow $(MEASURE_SLOW_SPEF)$(comma) \
+                       fast $(MEASURE_FAST_SPEF),estimated from placement)
 
 # Eight banks with two clock pins each, and two report memories with one
 MEASURE_SKEW_MACRO_PINS ?= 18
@@ -74,6 +89,7 @@ measure-utilization:
 	  --band $(MEASURE_UTILIZATION_BAND) --out $(MEASURE_BUILD)/utilization.csv
 
 measure-clock-skew:
+	@echo "parasitics: $(MEASURE_PARASITICS)"
 	@status=0; \
 	ODB_FILE=$(MEASURE_TIMED_ODB) LIB_FILES="$(MEASURE_SLOW_LIBS)" SPEF_FILE=$(MEASURE_SLOW_SPEF) $(MEASURE_TIMER_ENV) \
 	  CORNER=$(MEASURE_SLOW_CORNER) SKEW_MACRO_PINS=$(MEASURE_SKEW_MACRO_PINS) \
@@ -90,6 +106,7 @@ measure-grid-current:
 	  --tech-lef $(MEASURE_TECH_LEF) --out $(MEASURE_BUILD)/grid_current.csv
 
 measure-bank-slack:
+	@echo "parasitics: $(MEASURE_PARASITICS)"
 	ODB_FILE=$(MEASURE_TIMED_ODB) LIB_FILES="$(MEASURE_SLOW_LIBS)" SPEF_FILE=$(MEASURE_SLOW_SPEF) $(MEASURE_TIMER_ENV) \
 	  CORNER=$(MEASURE_SLOW_CORNER) RESULT_TSV=$(MEASURE_BUILD)/bank_slack_slow.tsv \
 	  $(MEASURE_OPENROAD) $(MEASURE)/bank_slack.tcl
@@ -124,6 +141,10 @@ MEASURE_SKEWED_TREE = DEF_FILE=$(MEASURE_CASES)/skewed_tree/skewed_tree.def \
   SDC_FILES=$(MEASURE_CASES)/skewed_tree/skewed_tree.sdc RC_FILE=$(MEASURE_RC) \
   LIB_FILES="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" CORNER=slow
 
+MEASURE_PAD_PORT = LEF_FILES="$(MEASURE_TECH_LEF) $(MEASURE_KIT)/lef/sg13g2_stdcell.lef $(MEASURE_KIT)/lef/sg13g2_io.lef" \
+  SDC_FILES=$(MEASURE_CASES)/pad_port/pad_port.sdc RC_FILE=$(MEASURE_RC) \
+  LIB_FILES="$(CELL_SLOW_LIB) $(PAD_SLOW_LIB)" CORNER=slow
+
 measure-selftest:
 	$(call expect_failure,$(PYTHON) $(MEASURE)/utilization.py --def $(MEASURE_CASES)/utilization_sparse.def \
 	  --lef $(MEASURE_LEFS) --out $(MEASURE_BUILD)/selftest/utilization.csv,utilization 3.70 % against 50 to 54 %: missed)
@@ -136,6 +157,17 @@ measure-selftest:
 	$(call expect_failure,$(MEASURE_SKEWED_TREE) SPEF_FILE=$(MEASURE_CASES)/skewed_tree/partial.spef \
 	  RESULT_CSV=$(MEASURE_BUILD)/selftest/clock_skew.csv \
 	  $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl,loaded nets have no parasitics)
+	$(call expect_failure,$(MEASURE_SKEWED_TREE) SPEF_FILE=$(MEASURE_CASES)/skewed_tree/partly_annotated.spef \
+	  RESULT_CSV=$(MEASURE_BUILD)/selftest/clock_skew.csv $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl,1 nets have \
+	  parasitics that miss some of their pins in $(MEASURE_CASES)/skewed_tree/partly_annotated.spef$(comma) for example root/X)
+	$(call expect_failure,$(MEASURE_PAD_PORT) DEF_FILE=$(MEASURE_CASES)/pad_port/pad_port.def \
+	  SPEF_FILE=$(MEASURE_CASES)/pad_port/pad_port.spef RESULT_CSV=$(MEASURE_BUILD)/selftest/clock_skew.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl,1 loaded nets have no parasitics in \
+	  $(MEASURE_CASES)/pad_port/pad_port.spef$(comma) for example core_clk)
+	$(call expect_failure,$(MEASURE_PAD_PORT) DEF_FILE=$(MEASURE_CASES)/pad_port/port_apart.def \
+	  SPEF_FILE=$(MEASURE_CASES)/pad_port/pad_port.spef RESULT_CSV=$(MEASURE_BUILD)/selftest/clock_skew.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl,1 loaded nets have no parasitics in \
+	  $(MEASURE_CASES)/pad_port/pad_port.spef$(comma) for example core_clk)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/grid_current.py --tech-lef $(MEASURE_TECH_LEF) \
 	  --def $(MEASURE_CASES)/grid_current_hot/grid.def --lef $(MEASURE_TECH_LEF) \
 	  --current $(MEASURE_CASES)/grid_current_hot/VDD.current.csv \

@@ -62,7 +62,7 @@ reason = "the kit's output pads state a 2.6 pF limit or less, below the 10 pF bo
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_core.u_host.u_spi.bit_count*", "u_core.u_host.u_spi.shift*", "u_core.u_host.u_spi.cmd_*", "u_core.u_host.u_spi.miso*"]
+to     = ["u_core.u_host.u_spi.bit_count*", "u_core.u_host.u_spi.shift*", "u_core.u_host.u_spi.cmd_*", "u_core.u_host.u_spi.spi_miso*"]
 modes  = ["func"]
 reason = "rst_n and spi_cs_n clear the SPI bit counter and shift register together, and the fall of spi_cs_n releases them against spi_sclk"
 
@@ -127,5 +127,7 @@ reason = "scan flops and chains are inserted after synthesis, and scan_out is ti
 # Power
 # ----------------------------------------------------------------------------
 
+# The workload runs smp_clk at the core_clk period for its throughput
+# figure. Power and drop are judged with smp_clk at its signed-off period.
 [power]
-workload = "test=workload"
+workload = "test=workload +smp_period_ns=10.016"

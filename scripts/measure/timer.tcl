@@ -46,51 +46,6 @@ foreach sdc [setting SDC_FILES] {
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-    set spef [need_file $::env(SPEF_FILE) SPEF]
-
-    # The SPEF is read with its own hierarchy divider, so that the flat names,
-    # which hold dots, match the netlist.
-    if {[catch {exec grep -m1 {^\*DIVIDER} $spef} header]} { cannot_run "$spef has no DIVIDER line" }
-    sta::set_path_divider [lindex $header 1]
-    read_spef $spef
-    sta::set_path_divider /
-
-    # A driver whose net has loads but no parasitics would be timed as ideal.
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set text [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $text]} { cannot_run "report_parasitic_annotation is not understood" }
-    set missing {}
-    set listing 0
-    foreach line [split $text \n] {
-        if {[regexp {^Found \d+ unannotated} $line]} { set listing 1; continue }
-        if {[regexp {^Found} $line]} { set listing 0; continue }
-        set name [string trim $line]
-        if {!$listing || $name eq ""} { continue }
-        set driver [get_pins -quiet $name]
-        if {$driver eq ""} { set driver [get_ports -quiet $name] }
-        if {$driver eq ""} { cannot_run "unannotated driver $name is not in the design" }
-        set net [get_nets -quiet -of_objects $driver]
-        if {$net eq "" || $net eq "NULL"} { continue }
-        if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-            lappend missing [plain $name]
-        }
-    }
-    if {[llength $missing] > 0} {
-        cannot_run "[llength $missing] loaded nets have no parasitics in $spef, for example [lindex $missing 0]"
-    }
-    set parasitics "extracted ([file tail $spef])"
-} else {
-    source [need_file [setting RC_FILE] "layer RC settings"]
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
-
-# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -114,4 +69,90 @@ if {$tree_built} {
 } else {
     set clocks "ideal (no clock tree)"
 }
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    set spef [need_file $::env(SPEF_FILE) SPEF]
+
+    # The SPEF is read with its own hierarchy divider, so that the flat names,
+    # which hold dots, match the netlist.
+    if {[catch {exec grep -m1 {^\*DIVIDER} $spef} header]} { cannot_run "$spef has no DIVIDER line" }
+    sta::set_path_divider [lindex $header 1]
+    read_spef $spef
+    sta::set_path_divider /
+
+    # A driver whose net has loads but no parasitics would be timed as ideal.
+    # A port placed on its pad's pin joins it without a wire, so its net is
+    # the one kind that may stay unannotated.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {![regexp {Found \d+ unannotated drivers} $text] || ![regexp {Found \d+ partially unannotated drivers} $text]} {
+        cannot_run "report_parasitic_annotation is not understood"
+    }
+    set missing {}
+    set partial {}
+    set pad_ports 0
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} { continue }
+        if {[regexp {^Found} $line]} { set section ""; continue }
+
+        # Partly annotated drivers are listed with their missing loads below
+        # them, indented one step further.
+        if {$section eq "partially"} {
+            if {[regexp {^ (\S+)$} $line -> name]} { lappend partial [plain $name] }
+            continue
+        }
+        set name [string trim $line]
+        if {$section ne "unannotated" || $name eq ""} { continue }
+        set pin [get_pins -quiet $name]
+        set port [get_ports -quiet $name]
+        if {$pin ne ""} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } elseif {$port ne ""} {
+            set net [[sta::sta_to_db_port $port] getNet]
+        } else {
+            cannot_run "unannotated driver $name is not in the design"
+        }
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+        set on_pad [expr {[llength [$net getBTerms]] > 0 && [$net getWire] eq "NULL"}]
+        foreach term [$net getITerms] {
+            if {![regexp {^(PAD|COVER)} [[[$term getInst] getMaster] getType]]} { set on_pad 0 }
+        }
+        foreach port_term [$net getBTerms] {
+            set port_box [$port_term getBBox]
+            set touching 0
+            foreach term [$net getITerms] {
+                set box [$term getBBox]
+                if {[$port_box xMin] <= [$box xMax] && [$box xMin] <= [$port_box xMax]
+                    && [$port_box yMin] <= [$box yMax] && [$box yMin] <= [$port_box yMax]} { set touching 1 }
+            }
+            if {!$touching} { set on_pad 0 }
+        }
+        if {$on_pad} {
+            incr pad_ports
+            continue
+        }
+        lappend missing [plain $name]
+    }
+    if {[llength $missing] > 0} {
+        cannot_run "[llength $missing] loaded nets have no parasitics in $spef, for example [lindex $missing 0]"
+    }
+    if {[llength $partial] > 0} {
+        cannot_run "[llength $partial] nets have parasitics that miss some of their pins in $spef, for example [lindex $partial 0]"
+    }
+    set parasitics "extracted, $spef"
+    if {$pad_ports > 0} { append parasitics " ($pad_ports port nets on pad pins need none)" }
+} else {
+    # The clocks are propagated first, because estimate_parasitics gives the
+    # nets of an ideal clock no wire RC.
+    source [need_file [setting RC_FILE] "layer RC settings"]
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
 puts "timing of $layout_name: parasitics $parasitics, clocks $clocks"

@@ -422,7 +422,7 @@ def check(args):
 
     # Netlist
     if args.odb:
-        require(args.odb, "placed database")
+        require(args.odb, "database")
         netlist_path = os.path.join(work, "scan_netlist.v")
         if os.path.exists(netlist_path):
             os.remove(netlist_path)

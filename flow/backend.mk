@@ -1,0 +1,52 @@
+# ==============================================================================
+# backend.mk : clock tree, routing and finishing settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The kit's Liberty limits every clock net to a fanout of 8, leaves included.
+# CTS_ARGS replaces the stock flags, so they are repeated there.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                          -distance_between_buffers $(CTS_BUF_DISTANCE)
+export PRE_CTS_TCL      = $(PROJECT_ROOT)/flow/cts_macro_detach.tcl
+
+# Port budgets follow the built tree, so the constraints are read again and
+# timing is repaired in the hook rather than by the stock step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export CTS_BALANCE_TCL        = $(PROJECT_ROOT)/flow/cts_balance.tcl
+export CTS_FUNC_SDC           = $(FLOW_SDC)
+
+# Sign-off's slow corner (maximum RC) read 0.5 ns worse than the flow's own
+# timing on the first routed chip, and setup reads worse at global route
+# than after the tree.
+export SETUP_SLACK_MARGIN = 0.30
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/route_macro_diodes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# Decap cells break Metal1 spacing (M1.b) next to some neighbours, so only
+# plain fill cells are used. They go in after routing, since antenna repair
+# after the router needs free sites for its diodes.
+export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+# Metal and active fill are drawn on the GDS with the seal ring.
+export USE_FILL = 0

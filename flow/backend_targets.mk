@@ -1,0 +1,132 @@
+# ==============================================================================
+# backend_targets.mk : clock tree, routing, finishing and hand-off
+# ==============================================================================
+
+BACKEND_CORES   = 8
+ORFS_BACKEND    = $(ORFS) NUM_CORES=$(BACKEND_CORES)
+SHIFT_SDC      ?= constraints/shift.sdc
+HANDOFF_DIR    ?= build/handoff
+
+KIT_DIR         = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DONT_USE    = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+FLOW_SLOW_LIBS  = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB)
+FLOW_FAST_LIBS  = $(CELL_FAST_LIB) $(SRAM_FAST_LIBS) $(PAD_FAST_LIB)
+FLOW_TYP_LIBS   = $(KIT_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIBS) \
+                  $(KIT_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
+.PHONY: cts grt route final gds handoff
+
+# Each public target runs the stages before it, and a stage is run again when
+# its input database or its own scripts changed. The file targets below can
+# be made alone to restart from a stage on the databases that exist.
+cts: place
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_cts.odb
+
+grt: cts
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_1_grt.odb
+
+route: grt
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_route.odb
+
+final: route
+	@$(MAKE) --no-print-directory $(FLOW_LOGS)/6_report.log
+
+gds: final
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/routed.png
+
+handoff: gds
+	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/lanyard_rx.lef
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/backend.mk flow/cts_macro_detach.tcl flow/cts_repair.tcl flow/cts_balance.tcl $(FLOW_SDC)
+	$(ORFS_BACKEND) do-4_1_cts
+
+# The stock step builds the trees and repairs the functional mode. A second
+# session repairs hold with the shift constraints, and its database is the
+# stage result.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/cts_shift_hold.tcl $(SHIFT_SDC)
+	ODB_IN=$< ODB_OUT=$(FLOW_RESULTS)/4_2_cts_shift.odb \
+	  SHIFT_SDC=$(abspath $(SHIFT_SDC)) RC_FILE=$(KIT_DIR)/setRC.tcl \
+	  SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" DONT_USE_CELLS="$(KIT_DONT_USE)" \
+	  HOLD_SLACK_MARGIN=0.03 \
+	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/cts_shift_hold.tcl \
+	  > $(FLOW_LOGS)/4_2_cts_shift.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/4_2_cts_shift.log; exit 1; }
+	cp $(FLOW_RESULTS)/4_2_cts_shift.odb $@
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_macro_diodes.tcl flow/fastroute.tcl
+	$(ORFS_BACKEND) do-5_1_grt
+
+$(FLOW_RESULTS)/5_2_route_raw.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_BACKEND) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@
+
+# The ECO session repairs timing and electrical limits on the extracted
+# wires, routes the touched nets again and writes the stock route result, on
+# which the fill cells then go in.
+ECO_ENV = ODB_IN=$(FLOW_RESULTS)/5_2_route_raw.odb ODB_OUT=$(FLOW_RESULTS)/5_2_route.odb \
+  FUNC_SDC=$(abspath $(FLOW_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) RC_FILE=$(KIT_DIR)/setRC.tcl RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules \
+  SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" DONT_USE_CELLS="$(KIT_DONT_USE)" \
+  SPEF_OUT=$(FLOW_RESULTS)/5_2_route_eco.spef REPORT_DIR=$(FLOW_REPORTS) \
+  ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.05
+
+# The session is left out unless FLOW_ECO=1, and the routed database is then
+# passed on as it is. Its reroute of 5,084 nets on the trial chip opened with
+# 848,403 router violations, so it is not yet part of the chain.
+FLOW_ECO ?= 0
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_raw.odb flow/eco.tcl $(SHIFT_SDC)
+ifeq ($(FLOW_ECO),1)
+	$(ECO_ENV) openroad -exit -no_init -threads $(BACKEND_CORES) flow/eco.tcl \
+	  > $(FLOW_LOGS)/5_2_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1; }
+else
+	cp $(FLOW_RESULTS)/5_2_route_raw.odb $(FLOW_RESULTS)/5_2_route.odb
+endif
+	$(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Final database, GDS with seal ring and fill
+# ------------------------------------------------------------------------------
+
+$(FLOW_LOGS)/6_report.log: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_LOGS)/6_report.log
+	$(ORFS_BACKEND) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_merged.gds flow/seal_fill.sh flow/seal_fill.py
+	bash flow/seal_fill.sh $< $@ $(FLOW_WORK)/seal_fill > $(FLOW_LOGS)/6_2_seal_fill.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/6_2_seal_fill.log; exit 1; }
+
+# The picture leaves the fill out, so it is drawn from the merged GDS.
+$(FLOW_REPORTS)/routed.png: $(FLOW_RESULTS)/6_1_merged.gds flow/routed_picture.py
+	$(PYTHON_EXE) flow/routed_picture.py $< $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# One session a corner, since a session with several corners writes the slow
+# corner's clock-to-output into every view.
+HANDOFF_ENV = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(abspath $(FLOW_SDC)) \
+  RC_FILE=$(KIT_DIR)/setRC.tcl RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules OUT_DIR=$(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/lanyard_rx.lef: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) CORNER=slow LIB_FILES="$(FLOW_SLOW_LIBS)" WRITE_SHARED=1 \
+	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_slow.log 2>&1
+	$(HANDOFF_ENV) CORNER=typ LIB_FILES="$(FLOW_TYP_LIBS)" WRITE_SHARED=0 \
+	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_typ.log 2>&1
+	$(HANDOFF_ENV) CORNER=fast LIB_FILES="$(FLOW_FAST_LIBS)" WRITE_SHARED=0 \
+	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_fast.log 2>&1
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/lanyard_rx.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/lanyard_rx.v
+	cp $(FLOW_SDC) $(HANDOFF_DIR)/lanyard_rx.func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/lanyard_rx.shift.sdc

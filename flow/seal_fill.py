@@ -1,0 +1,149 @@
+# ==============================================================================
+# seal_fill.py : seal ring and density fill on the GDS
+# ==============================================================================
+
+# Run by klayout -b -r with -rd layout, seal and output. Shapes go straight
+# into the design's top cell, because sign-off holds every cell of the GDS to
+# the database.
+
+import klayout.db as db
+
+layout_in = globals()["layout"]
+seal_in = globals()["seal"]
+output = globals()["output"]
+die_width, die_height = (float(value) for value in globals()["die"].split())
+
+design = db.Layout()
+design.read(layout_in)
+top = design.top_cell()
+dbu = design.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer(number, datatype=0):
+    return design.layer(number, datatype)
+
+
+def drawn(number):
+    """Shapes of one layer in the top cell and its via cells."""
+    index = layer(number, 0)
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_all_cells()
+    shapes.select_cells("VIA_*")
+    region = db.Region(shapes)
+    region.insert(top.shapes(index))
+    region.merged_semantics = False
+    return region
+
+
+# ------------------------------------------------------------------------------
+# Seal ring
+# ------------------------------------------------------------------------------
+
+ring = db.Layout()
+ring.read(seal_in)
+ring_top = ring.top_cell()
+ring_top.flatten(True)
+if ring_top.bbox() != db.Box(0, 0, um(die_width), um(die_height)):
+    raise SystemExit(f"seal ring {ring_top.bbox()} does not match the die")
+
+# The ring's text labels are left out, since every label in the top cell
+# is read as a port.
+for index in ring.layer_indexes():
+    info = ring.get_info(index)
+    target = layer(info.layer, info.datatype)
+    for shape in ring_top.shapes(index).each():
+        if not shape.is_text():
+            top.shapes(target).insert(shape)
+
+edge_seal = db.Region(top.shapes(layer(39, 0))).merged()
+frame = db.Region()
+for polygon in edge_seal.each():
+    for hole in range(polygon.holes()):
+        frame.insert(db.Polygon(list(polygon.each_point_hole(hole))))
+if frame.is_empty():
+    raise SystemExit("seal ring has no inner edge")
+frame = frame.merged()
+print(f"seal ring inner frame {frame.bbox()}")
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+# Active and poly fill keep clear of every placed cell, and metal fill of the
+# macros and pads. Standard cells carry no metal above Metal1, whose rails
+# leave no room for a fill square inside a row, so their outlines stand in
+# for their Metal1 shapes.
+cell_outlines = db.Region()
+block_outlines = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_"):
+        continue
+    box = instance.bbox()
+    cell_outlines.insert(box)
+    if name.startswith("RM_IHPSG13") or name.startswith("sg13g2_IOPad") \
+            or name.startswith("sg13g2_Filler") or name.startswith("bondpad"):
+        block_outlines.insert(box)
+cell_outlines.merge()
+block_outlines.merge()
+
+
+def tiles(area, width, height, pitch_x, pitch_y, offset_y=0.0, clear_of=None, margin=0.0):
+    box = area.bbox()
+    candidates = db.Region()
+    x0 = box.left - box.left % um(pitch_x)
+    y0 = box.bottom - box.bottom % um(pitch_y) + um(offset_y)
+    y = y0
+    while y < box.top:
+        x = x0
+        while x < box.right:
+            candidates.insert(db.Box(x, y, x + um(width), y + um(height)))
+            x += um(pitch_x)
+        y += um(pitch_y)
+    candidates = candidates.inside(area)
+    if clear_of is None:
+        return candidates
+    # A square is kept when, grown by the margin, it touches no drawn shape.
+    # This spares sizing and merging millions of wires.
+    grown = candidates.sized(um(margin))
+    grown.merged_semantics = False
+    clear = grown.not_interacting(clear_of)
+    clear.merged_semantics = False
+    return clear.sized(-um(margin))
+
+
+def insert(region, number, name):
+    top.shapes(layer(number, 22)).insert(region)
+    print(f"{name:10s} {region.count():8d} fill shapes, {region.area() * dbu * dbu / 1e6:8.3f} mm2")
+
+
+# ------------------------------------------------------------------------------
+# Active and poly fill
+# ------------------------------------------------------------------------------
+
+# Rows of 4 um active squares alternate with rows of 5 x 1.4 um poly bars, so
+# that neither crosses the other. Device layers lie only inside cells and the
+# seal ring, so the cell outlines are their keep-out.
+device_free = frame - cell_outlines.sized(um(1.5))
+insert(tiles(device_free, 4.0, 4.0, 5.4, 7.4), 1, "Activ")
+insert(tiles(device_free, 5.0, 1.4, 5.8, 7.4, offset_y=5.0), 5, "GatPoly")
+
+# ------------------------------------------------------------------------------
+# Metal fill
+# ------------------------------------------------------------------------------
+
+metal_free = frame - block_outlines.sized(um(2.0))
+insert(tiles(metal_free - cell_outlines.sized(um(1.0)), 4.0, 4.0, 5.0, 5.0, clear_of=drawn(8), margin=1.0),
+       8, "Metal1")
+for number, name in ((10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
+    insert(tiles(metal_free, 4.0, 4.0, 5.0, 5.0, clear_of=drawn(number), margin=1.0), number, name)
+
+for number, name in ((126, "TopMetal1"), (134, "TopMetal2")):
+    insert(tiles(metal_free, 6.0, 6.0, 9.5, 9.5, clear_of=drawn(number), margin=3.5), number, name)
+
+design.write(output)
+print(f"wrote {output}")

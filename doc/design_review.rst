@@ -63,7 +63,7 @@ their plusargs (``test=...``).
    * - R9
      - minor
      - A falling-edge flop between rising-edge flops adds no shift cycle, so its chain is one bit short.
-     - The falling-edge MISO flop stands at the head of its chain. At the head it still adds no shift cycle, so chain 3 shifts one cycle fewer than its flop count, which the specification (section 10) states.
+     - The falling-edge MISO flop stands at the head of its chain. At the head it still adds no shift cycle, so its chain shifts one cycle fewer than its flop count, which the specification (section 10) states.
      - scan flush simulation
    * - R10
      - minor
@@ -162,3 +162,50 @@ the RTL gave the cases in the following table.
      - A detection one lag away from the SFD search's lag moved the window pass to the new lag while data_start_count kept the search's timing, so the timestamp was one chip early.
      - Fixed. The demodulator hands its search lag to the correlator with sfd_found, and the window is centred on it.
      - none: no case re-detects at an adjacent lag (listed)
+
+4 Layout Findings
+=================
+
+The sign-off checks on the trial layout (runs/signoff-trial) and the first
+full pass (runs/backend-1, runs/signoff-1) gave the cases in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 36 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - L1
+     - serious
+     - In shift mode core_clk reaches the sample capture registers through the whole tree from the north pad, about 3 ns after the sample pads deliver their data, so a capture cycle missed hold by 2.2 ns at the slow corner and 1.06 ns at the fast one.
+     - Fixed in the RTL. test_mode routes the 31 sample inputs through six delay cells each (sample_delay), and the functional path passes only the multiplexer.
+     - signoff-1, hold/shift
+   * - L2
+     - serious
+     - The core_clk tree builder hangs the clock gates near the root, so the gated branches arrived 2.3 to 4.5 ns after the pad at the slow corner, and the register and SRAM clock pins spread over 2.1 ns against the 0.6 ns limit.
+     - Open. The SRAM clock pins hang on the register tree, and delay cells ahead of the early gates bring the spread to 1.26 ns (slow) and 0.90 ns (fast) after the tree. The register tree and the demodulator's gated branch each still span more than 0.6 ns on their own.
+     - scripts/measure/clock_skew.tcl on backend-1
+   * - L3
+     - moderate
+     - repair_design skips a net held by case analysis. Both modes hold test_mode, so its pad net and the reset and sample multiplexers behind it kept slews up to 4.8 ns.
+     - Fixed in the flow. The electrical repair after the tree runs with the case released.
+     - signoff-1, electrical
+   * - L4
+     - moderate
+     - MISO is launched on the falling edge and drives the 10 pF board load in half a 40 ns shift cycle against a 10 ns output budget. The trial layout missed it by 1.31 ns.
+     - Fixed in the flow. The shift-mode session after the tree repairs setup as well as hold.
+     - signoff-1, output_setup/shift
+   * - L5
+     - moderate
+     - The shift-mode reset was bound by a 10 ns delay limit to every flop, which the reset tree missed by 1.44 ns, although the tester's 10 ns budget leaves 30 ns of the shift cycle.
+     - Fixed in the constraints. The limit is 30 ns, derived from the budget.
+     - signoff-1, recovery/shift
+   * - L6
+     - serious
+     - The metal fill kept clear of macros, pads and pad fillers but not of the pad ring's corner cells, so fill squares on Metal3 to TopMetal2 overlapped their supply buses, and LVS found VDD shorted to VSS on the trial layout and on the first GDS.
+     - Fixed in the flow. flow/seal_fill.py keeps metal fill off the corner cells too.
+     - LVS on the refilled GDS (runs/signoff-1)

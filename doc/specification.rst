@@ -658,8 +658,8 @@ Metal5.
 Every flop is a scan flop. The four chains are stitched by placement after
 global placement, start at ``smp_data[0]`` to ``smp_data[3]`` and end at
 ``scan_out[0]`` to ``scan_out[3]``, where an AND gate with ``scan_en`` holds
-the outputs low in function. The falling-edge MISO flop heads chain 3. It
-captures the scan input half a cycle after the rising edge, so chain 3
+the outputs low in function. The falling-edge MISO flop heads chain 2. It
+captures the scan input half a cycle after the rising edge, so chain 2
 shifts one cycle fewer than it has flops. No chain ends on a synchronizer's
 first stage. ``scripts/scan_flush`` traces the chains in the placed or
 routed netlist and flushes a pattern through all four in simulation.

@@ -74,7 +74,7 @@ print(f"seal ring inner frame {frame.bbox()}")
 # ------------------------------------------------------------------------------
 
 # Active and poly fill keep clear of every placed cell, and metal fill of the
-# macros and pads. Standard cells carry no metal above Metal1, whose rails
+# macros, pads, pad fillers and corners, whose supply buses fill would join. Standard cells carry no metal above Metal1, whose rails
 # leave no room for a fill square inside a row, so their outlines stand in
 # for their Metal1 shapes.
 cell_outlines = db.Region()
@@ -85,8 +85,7 @@ for instance in top.each_inst():
         continue
     box = instance.bbox()
     cell_outlines.insert(box)
-    if name.startswith("RM_IHPSG13") or name.startswith("sg13g2_IOPad") \
-            or name.startswith("sg13g2_Filler") or name.startswith("bondpad"):
+    if name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
         block_outlines.insert(box)
 cell_outlines.merge()
 block_outlines.merge()

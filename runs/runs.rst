@@ -3,8 +3,10 @@ Lanyard-RX: Runs
 ================
 
 The following table lists the runs that decided something, newest last.
-Timing is at the slow corner with 5% derates, before the clock tree, so
-clocks are ideal. The commit is the one whose files the run used.
+Timing is at the slow corner with 5% derates. Up to placement the clocks are
+ideal, after it they are propagated, and the sign-off rows are sign-off's
+own figures on extracted wires. The commit is the one whose files the run
+used.
 
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
 Run                         Commit      Stage       WNS ns    TNS ns    Hold ns    Overflow     DRC    Cell area     Record
@@ -18,4 +20,11 @@ function-3                  e120cfd     RTL         n/a       n/a       n/a     
 place-4                     e120cfd     placement   +0.19     0.000     -0.655     0.192 (GPL)  n/a    1.235 mm2     place-4
 backend-trial (cts)         a5ce3f8     clock tree  -0.01     -0.01     -0.07      n/a          n/a    58% util.     backend-trial
 backend-trial (route)       a5ce3f8     det. route  n/a       n/a       n/a        0 (GRT)      0      n/a           backend-trial
+signoff-trial               5c99958     sign-off    -1.124    -17.770   -0.053     n/a          n/a    n/a           signoff-trial
+function-4                  8f4780e     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-4
+place-5                     8f4780e     placement   -0.369    -12.510   -0.667     0.193 (GPL)  n/a    54% util.     place-5
+backend-1 (cts)             8f4780e     clock tree  +0.25     0.000     +0.02      n/a          n/a    n/a           backend-1
+backend-1 (grt)             8f4780e     glob. route +0.046    0.000     +0.031     0 (GRT)      n/a    n/a           backend-1
+backend-1 (route)           8f4780e     det. route  n/a       n/a       n/a        n/a          0      58.0% util.   backend-1
+signoff-1                   8f4780e     sign-off    «S1»      «S2»      «S3»       n/a          «S4»   «S5»          signoff-1
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========

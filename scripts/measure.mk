@@ -65,14 +65,14 @@ MEASURE_SKEW_MACRO_PINS ?= 18
 MEASURE_TIMER_ENV = SDC_FILES="$(MEASURE_SDC)" RC_FILE=$(MEASURE_RC)
 
 .PHONY: measure measure-selftest measure-utilization measure-clock-skew \
-        measure-grid-current measure-bank-slack measure-pad-table
+        measure-grid-current measure-bank-slack measure-pad-table measure-top-layer
 
 # ------------------------------------------------------------------------------
 # Measurements
 # ------------------------------------------------------------------------------
 
 MEASURE_STEPS = measure-utilization measure-clock-skew measure-grid-current \
-               measure-bank-slack measure-pad-table
+               measure-bank-slack measure-pad-table measure-top-layer
 
 # Every measurement runs, and the target fails if any of them failed.
 measure:
@@ -118,6 +118,11 @@ measure-bank-slack:
 
 measure-pad-table:
 	$(PYTHON) $(MEASURE)/pad_table.py --odb $(MEASURE_PAD_ODB) --out $(MEASURE_BUILD)/pad_table.csv
+
+# Sign-off's top-layer check counts the bond pads, so the routed wires are
+# read here.
+measure-top-layer:
+	$(PYTHON) $(MEASURE)/top_layer.py --def $(MEASURE_RESULTS)/6_final.def --out $(MEASURE_BUILD)/top_layer.csv
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -182,4 +187,8 @@ measure-selftest:
 	  --out $(MEASURE_BUILD)/selftest/bank_slack.csv,MISSED bank 1 return setup -0.120 ns)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/pad_table.py --def $(MEASURE_CASES)/pad_ring_swapped.def \
 	  --lef $(MEASURE_LEFS) --out $(MEASURE_BUILD)/selftest/pad_table.csv,south row position 1 holds smp_data[1])
+	$(call expect_failure,$(PYTHON) $(MEASURE)/top_layer.py --def $(MEASURE_CASES)/top_layer_wire.def \
+	  --out $(MEASURE_BUILD)/selftest/top_layer.csv,MISSED data_out has wiring on TopMetal1)
+	$(call expect_failure,$(PYTHON) $(MEASURE)/top_layer.py --def $(MEASURE_BUILD)/selftest/absent.def \
+	  --out $(MEASURE_BUILD)/selftest/top_layer.csv,missing DEF)
 	@echo "measure-selftest: every bad input failed"

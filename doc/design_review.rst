@@ -183,7 +183,7 @@ table.
      - serious
      - In shift mode core_clk reaches the sample capture registers through the whole tree from the north pad, about 3 ns after the sample pads deliver their data, so a capture cycle missed hold by 2.2 ns at the slow corner and 1.06 ns at the fast one.
      - Fixed in the RTL. test_mode routes the 31 sample inputs through six delay cells each (sample_delay), and the functional path passes only the multiplexer.
-     - signoff-1, hold/shift
+     - signoff-1, hold/shift (the capture pins meet hold)
    * - L2
      - serious
      - The core_clk tree builder hangs the clock gates near the root, so the gated branches arrived 2.3 to 4.5 ns after the pad at the slow corner, and the register and SRAM clock pins spread over 2.1 ns against the 0.6 ns limit.
@@ -192,7 +192,7 @@ table.
    * - L3
      - moderate
      - repair_design skips a net held by case analysis. Both modes hold test_mode, so its pad net and the reset and sample multiplexers behind it kept slews up to 4.8 ns.
-     - Fixed in the flow. The electrical repair after the tree runs with the case released.
+     - Fixed in the flow. The electrical repair after the tree runs with the case released. The slew misses left on the first GDS lie on functional nets such as the demodulator's burst logic, which no repair after routing reached.
      - signoff-1, electrical
    * - L4
      - moderate
@@ -209,3 +209,13 @@ table.
      - The metal fill kept clear of macros, pads and pad fillers but not of the pad ring's corner cells, so fill squares on Metal3 to TopMetal2 overlapped their supply buses, and LVS found VDD shorted to VSS on the trial layout and on the first GDS.
      - Fixed in the flow. flow/seal_fill.py keeps metal fill off the corner cells too.
      - LVS on the refilled GDS (runs/signoff-1)
+   * - L7
+     - moderate
+     - The active and poly fill reached the seal ring's inner edge, so 708 Activ fill squares abutted the ring's Activ (AFil.c1) and six poly bars stood within 1.1 um of it at its corners (GFil.d) on the first GDS.
+     - Fixed in the flow. The device fill keeps 1.5 um inside the ring's inner edge. Not yet checked by a DRC run.
+     - none yet
+   * - L8
+     - moderate
+     - The density deck reads GatPoly at 13.2% against 15% and Metal2 at 28.4% against 35% over the chip, and 800 um windows under 25% on Metal1 to Metal5, because fill keeps off the macros and pads and finds little room between the Metal2 wires.
+     - Open. Decap cells placed before detailed routing would add poly, and fill over the macros clear of their own metal would lift the windows.
+     - runs/signoff-1, drc

@@ -126,8 +126,9 @@ def insert(region, number, name):
 
 # Rows of 4 um active squares alternate with rows of 5 x 1.4 um poly bars, so
 # that neither crosses the other. Device layers lie only inside cells and the
-# seal ring, so the cell outlines are their keep-out.
-device_free = frame - cell_outlines.sized(um(1.5))
+# seal ring, so the cell outlines and the ring's inner edge are their
+# keep-out.
+device_free = frame.sized(um(-1.5)) - cell_outlines.sized(um(1.5))
 insert(tiles(device_free, 4.0, 4.0, 5.4, 7.4), 1, "Activ")
 insert(tiles(device_free, 5.0, 1.4, 5.8, 7.4, offset_y=5.0), 5, "GatPoly")
 

@@ -26,5 +26,5 @@ place-5                     8f4780e     placement   -0.369    -12.510   -0.667  
 backend-1 (cts)             8f4780e     clock tree  +0.25     0.000     +0.02      n/a          n/a    n/a           backend-1
 backend-1 (grt)             8f4780e     glob. route +0.046    0.000     +0.031     0 (GRT)      n/a    n/a           backend-1
 backend-1 (route)           8f4780e     det. route  n/a       n/a       n/a        n/a          0      58.0% util.   backend-1
-signoff-1                   8f4780e     sign-off    «S1»      «S2»      «S3»       n/a          «S4»   «S5»          signoff-1
+signoff-1                   8f4780e     sign-off    -0.861    -16.700   -0.263     n/a          open   58.0% util.   signoff-1
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========

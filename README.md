@@ -11,12 +11,36 @@ fill cells, eight two-port 512x32 banks, two 256x32 report memories and an
 ![Routed chip, Metal2 to TopMetal2, fill left out](runs/routed.png)
 
 **Status: not signed off.** The chip is routed to a filled GDS with its seal
-ring, and the sign-off command has run on it in full (runs/signoff-1). The
-result is SIGNOFF «VERDICT». Every check that fails stands in
-`signoff/pending` with its figure, and the following table gives every
-target with its latest figure and the run that made it (records in `runs/`).
+ring, and the full sign-off run on it (runs/signoff-1) has given every check
+but DRC, whose two longest decks were still running after two and a half
+hours when this commit was made. Setup, hold, slew and capacitance misses
+remain, LVS found one supply short through fill on the corner cells (fixed
+since), and the density deck reports misses. Every failing item stands in
+`signoff/pending` with its figure, and the following table gives every target
+with its latest figure and the run that made it (records in `runs/`).
 
-«TABLE»
+| Target | Limit | Measured | Run (commit) |
+|---|---|---|---|
+| Sample words per core cycle, sustained | 1.0 | 1.0000 | function-4 (8f4780e), test=workload |
+| Report latency after the last payload symbol | 12,000 cycles | 2,547 cycles | function-4 (8f4780e), test=long_short |
+| Blinks lost in the workload | 0 | 0 | function-4 (8f4780e), test=workload |
+| Bank read latency, every port to every bank | 7 cycles | 7 cycles | function-4 (8f4780e), every run |
+| Coverage, lines and branches (in CI) | 90%, 90% | 98.7%, 96.8% | function-4 (8f4780e) |
+| Mutants caught, all and control | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | function-4 (8f4780e) |
+| Setup WNS at the slow corner after placement | -0.43 ns (5% of the period) | -0.369 ns | place-5 (8f4780e) |
+| Starting utilization | 52% | 54.13% | place-5 (8f4780e), own script |
+| Setup, extracted, slow corner at maximum RC | 0 ns | -0.861 ns, 85 endpoints | signoff-1 (8f4780e) |
+| Hold in `func`, slow, typical and fast | 0 ns | -0.019, -0.061, -0.103 ns at SRAM inputs | signoff-1 (8f4780e) |
+| Hold in `shift`, slow, typical and fast | 0 ns | -0.263, -0.244, -0.229 ns | signoff-1 (8f4780e) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 87 slew and 42 capacitance misses, fanout met | signoff-1 (8f4780e) |
+| `core_clk` skew, SRAM pins included | 0.6 ns | 1.037 ns slow, 0.564 ns fast | signoff-1 (8f4780e), own script |
+| Bank slack, request and return | 0 ns | setup +0.271 ns, hold -0.025 ns; farthest bank 4 at 1,572 um | signoff-1 (8f4780e), own script |
+| Static IR drop per rail | 3% | 0.91% VDD, 0.76% VSS | signoff-1 (8f4780e) |
+| Grid current within the LEF's DC limits | 1.0 of the limit | 0.55 | signoff-1 (8f4780e), own script |
+| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-1 (8f4780e) |
+| LVS | clean | one VDD to VSS short through fill on the corner cells; clean once the fill keeps off them | signoff-1 (8f4780e); LVS-only run on the refilled GDS (d3d1c41) |
+| DRC and density with seal ring and fill | clean | GatPoly 13.2% and Metal2 28.4% global density, 46 windows, fill spacing at the ring and corners, pad exits; two rule decks not ended | signoff-1 (8f4780e) |
+| Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-1 (8f4780e), own script |
 
 The locked limits set the planned size at 66,000 cells, twice the
 requirements' estimate of 33,000. The design needs about 49,000 cells at its

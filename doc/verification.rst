@@ -487,7 +487,8 @@ edge, the case of finding R1 of the design review. MISO is sampled on each risin
 command and dummy bits, during a write, after the last data bit and after a
 complete transfer. A read cut by ``spi_cs_n`` inside its data bits leaves the
 MISO level unspecified, so that check is skipped until the next complete read.
-``test_mode`` and ``scan_en`` are low except in the shift_mode run, and
+``test_mode`` and ``scan_en`` are low except in the shift_mode run and the
+second accumulator check of the registers run, and
 ``scan_out`` must be 0 on every ``core_clk`` edge after the first reset.
 
 4.3 Report Checks
@@ -561,7 +562,12 @@ registers    none        10.016 ns       first read after ``rst_n`` with an 8 ns
                                          soft reset keeping registers, ``MEM_ADDR`` and ``MEM_DATA``
                                          over all banks and row bits with the receiver stopped, the
                                          first ``MEM_DATA`` read after a soft reset, first write after
-                                         a second ``rst_n``, rotated samples summed in accumulator 0
+                                         a second ``rst_n``, rotated samples summed in accumulator 0,
+                                         then the same 150 words sent again with ``test_mode`` high and
+                                         ``scan_en`` low through the delay chains of ``sample_delay``
+                                         (``smp_clk`` locked to ``core_clk`` and MOSI held low, so the
+                                         transfer shifted on ``core_clk`` is a write of ID) and summed
+                                         again, with ID, ``CTRL`` and ``CARRIER`` unchanged after it
 resets_hard  workload    case period     ``rst_n`` in the middle of the first blink and of a read of ID
                                          (MISO falls, ``irq`` low), a read of ID at once after the
                                          release, reset values, then the whole case again with writes
@@ -661,8 +667,9 @@ of timestamp and 8.3% of amplitude.
 
 The following table gives the result of
 ``signoff run signoff/lanyard_rx.toml --only design,bench,coverage,mutants``
-on the RTL of this change, with the wall time of each run. The twelve runs
-take 8.2 s of simulation together, against the 40 s allowed. The latency
+on the RTL of this change (runs/function-5), with the wall time of each run
+on a loaded machine. The twelve runs take 15.8 s of simulation together,
+against the 40 s allowed. The latency
 column is the largest report latency of the run, and registers and slow_host
 do not measure it.
 
@@ -670,21 +677,21 @@ do not measure it.
 Run          Result      Time (s)    Latency         Other figures
                                      (cycles)
 ===========  ==========  ==========  ==============  ===============================
-workload     pass        0.43        430             sample_words_per_cycle 1.0000,
+workload     pass        1.05        430             sample_words_per_cycle 1.0000,
                                                      blinks_lost 0,
                                                      report_readout_cycles 40,624
-long_short   pass        0.85        2,547           sample_words_per_cycle 1.0000,
+long_short   pass        1.60        2,547           sample_words_per_cycle 1.0000,
                                                      blinks_lost 0
-registers    pass        0.49        none
-resets_hard  pass        0.64        426
-resets_soft  pass        0.89        430
-slow_host    pass        0.76        none
-sync_mid     pass        0.45        430
-carrier      pass        0.24        423
-noisy        pass        0.25        492
-shift_mode   pass        0.40        431
-errors       pass        0.47        512
-queue        pass        2.34        2,660
+registers    pass        1.15        none
+resets_hard  pass        1.52        426
+resets_soft  pass        1.59        430
+slow_host    pass        1.22        none
+sync_mid     pass        1.05        430
+carrier      pass        0.37        423
+noisy        pass        0.32        492
+shift_mode   pass        0.81        431
+errors       pass        0.49        512
+queue        pass        4.68        2,660
 ===========  ==========  ==========  ==============  ===============================
 
 The same run gives the coverage and mutant results of the following table.
@@ -692,9 +699,9 @@ The same run gives the coverage and mutant results of the following table.
 =====================  ===================  =======================================
 Check                  Result               Limit
 =====================  ===================  =======================================
-line coverage          98.7% (2,711/2,747)  90%
-branch coverage        96.8% (1,023/1,057)  90%
-mutants, all           27 of 30 caught      26
+line coverage          98.7% (2,736/2,772)  90%
+branch coverage        96.8% (1,030/1,064)  90%
+mutants, all           28 of 30 caught      26
 mutants, control       18 of 20 caught      14
 =====================  ===================  =======================================
 
@@ -702,21 +709,20 @@ mutants, control       18 of 20 caught      14
 -----------
 
 The mutant draw of the sign-off command on the RTL with ``sample_delay``
-(runs/function-4) catches 27 of 30 mutants and 18 of 20 in control logic.
-It leaves the five survivors of the following table, each with its reason.
+(runs/function-5) catches 28 of 30 mutants and 18 of 20 in control logic.
+Survivor 16 of the earlier draw (runs/function-4) is caught since, and the
+other four survivors of the following table stand, each with its reason.
 
 ====  =================================  ====================================================
 No.   Change                             Reason
 ====  =================================  ====================================================
-16    bit 14 of the delay chain in       Open. Only the shift_mode run raises ``test_mode``,
-      ``sample_delay`` stuck at 0        for 62 core cycles of the first blink's payload,
-                                         and the words captured then do not change the
-                                         decoded blink or its report. A run that captures
-                                         a whole blink in ``test_mode`` would catch it, but
-                                         the SPI slave shifts on ``core_clk`` in that mode
-                                         and would write ``MOSI`` as register traffic, so
-                                         it needs a held ``MOSI`` pattern that no such run
-                                         has yet.
+16    bit 14 of the delay chain in       Caught by registers (runs/function-5). Its second
+      ``sample_delay`` stuck at 0        accumulator check sends its words with
+                                         ``test_mode`` high, and fails at 9 of the 64
+                                         positions of accumulator 0. The same check, run
+                                         on its own against copies of the RTL that are not
+                                         kept in the repository, failed for a stuck-at-0
+                                         of each of the 31 chains, at 8 to 64 positions.
 21    ``multiplier_i[5]`` stuck at 1     The SFD decision value then uses z_i with its low
       in ``demod_search``                six bits set, an error of at most 63 on values of a
                                          few thousand. An emulation in the model, not kept

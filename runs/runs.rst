@@ -27,4 +27,11 @@ backend-1 (cts)             8f4780e     clock tree  +0.25     0.000     +0.02   
 backend-1 (grt)             8f4780e     glob. route +0.046    0.000     +0.031     0 (GRT)      n/a    n/a           backend-1
 backend-1 (route)           8f4780e     det. route  n/a       n/a       n/a        n/a          0      58.0% util.   backend-1
 signoff-1                   8f4780e     sign-off    -0.861    -16.700   -0.263     n/a          open   58.0% util.   signoff-1
+function-5                  8f4780e*    RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-5
+signoff-2                   de082bc**   sign-off    -0.861    -16.700   -0.263     n/a          open   58.0% util.   signoff-2
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
+
+\* The frozen RTL with the bench of the commit that adds the record.
+
+\*\* The GDS refilled by the fill script of de082bc, and the extra rule decks
+left out.

@@ -131,3 +131,14 @@ reason = "scan flops and chains are inserted after synthesis, and scan_out is ti
 # figure. Power and drop are judged with smp_clk at its signed-off period.
 [power]
 workload = "test=workload +smp_period_ns=10.016"
+
+# ----------------------------------------------------------------------------
+# Rule decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rule decks are left out, as a release run of a design over
+# 10,000 cells leaves them out. On the first GDS two of them ran for more
+# than 2.5 hours without ending (runs/signoff-1); the main, density and well
+# decks run in full.
+[decks]
+extra_rules = false

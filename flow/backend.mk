@@ -38,15 +38,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# Decap cells break Metal1 spacing (M1.b) next to some neighbours, so only
-# plain fill cells are used. They go in after routing, since antenna repair
-# after the router needs free sites for its diodes.
-export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ------------------------------------------------------------------------------
-# Final
+# Fill cells and final stage
 # ------------------------------------------------------------------------------
 
-# Metal and active fill are drawn on the GDS with the seal ring.
-export USE_FILL = 0
+# Kept apart, so that a change there reruns only the stages after routing.
+include $(PROJECT_ROOT)/flow/finish.mk

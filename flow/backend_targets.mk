@@ -68,27 +68,50 @@ $(FLOW_RESULTS)/5_2_route_raw.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS_BACKEND) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
-# The ECO session repairs timing and electrical limits on the extracted
-# wires, routes the touched nets again and writes the stock route result, on
-# which the fill cells then go in.
-ECO_ENV = ODB_IN=$(FLOW_RESULTS)/5_2_route_raw.odb ODB_OUT=$(FLOW_RESULTS)/5_2_route.odb \
-  FUNC_SDC=$(abspath $(FLOW_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) RC_FILE=$(KIT_DIR)/setRC.tcl RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules \
+# The ECO repairs timing and electrical limits on the extracted wires, routes
+# the touched nets again and writes the stock route result, on which the fill
+# cells then go in. The wires are extracted as sign-off extracts them, in a
+# session of their own. Repaired nets are estimated from the placement, and
+# their new routes came out longer, so a second round repairs what the first
+# one's wires broke, with wider electrical margins. The report reads both
+# modes at the slow and fast corners on the final wires.
+ECO_DIR = $(FLOW_WORK)/eco
+ECO_ENV = FUNC_SDC=$(abspath $(FLOW_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) RC_FILE=$(KIT_DIR)/setRC.tcl \
+  RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" DONT_USE_CELLS="$(KIT_DONT_USE)" \
-  SPEF_OUT=$(FLOW_RESULTS)/5_2_route_eco.spef REPORT_DIR=$(FLOW_REPORTS) \
-  ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.05
+  REPORT_DIR=$(FLOW_REPORTS) ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.05
 
-# The session is left out unless FLOW_ECO=1, and the routed database is then
-# passed on as it is. Its reroute of 5,084 nets on the trial chip opened with
-# 848,403 router violations, so it is not yet part of the chain.
-FLOW_ECO ?= 0
+# FLOW_ECO=0 passes the routed database on as it is.
+FLOW_ECO ?= 1
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_raw.odb flow/eco.tcl $(SHIFT_SDC)
+# $(1) database in, $(2) out, $(3) parasitics folder, $(4) threads, $(5) script, $(6) log
+define eco_session
+	@mkdir -p $(3)
+	$(ECO_ENV) ODB_IN=$(1) ODB_OUT=$(2) SPEF_DIR=$(3) ECO_DESIGN_MARGIN=$(7) \
+	  openroad -exit -no_init -threads $(4) flow/$(5) > $(6) 2>&1 \
+	  || { tail -20 $(6); exit 1; }
+endef
+
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl
+
+$(FLOW_RESULTS)/5_2_route_eco1.odb: $(FLOW_RESULTS)/5_2_route_raw.odb $(ECO_SCRIPTS) $(SHIFT_SDC)
+	$(call eco_session,$<,,$(ECO_DIR)/round1,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco1_extract.log)
+	$(call eco_session,$<,$@,$(ECO_DIR)/round1,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco1.log,10)
+
+$(FLOW_RESULTS)/5_2_route_eco2.odb: $(FLOW_RESULTS)/5_2_route_eco1.odb
+	$(call eco_session,$<,,$(ECO_DIR)/round2,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco2_extract.log)
+	$(call eco_session,$<,$@,$(ECO_DIR)/round2,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco2.log,25)
+	$(call eco_session,$@,,$(ECO_DIR)/after,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_after.log)
+	$(call eco_session,$@,,$(ECO_DIR)/after,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
+
 ifeq ($(FLOW_ECO),1)
-	$(ECO_ENV) openroad -exit -no_init -threads $(BACKEND_CORES) flow/eco.tcl \
-	  > $(FLOW_LOGS)/5_2_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1; }
+ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco2.odb
 else
-	cp $(FLOW_RESULTS)/5_2_route_raw.odb $(FLOW_RESULTS)/5_2_route.odb
+ECO_RESULT = $(FLOW_RESULTS)/5_2_route_raw.odb
 endif
+
+$(FLOW_RESULTS)/5_route.odb: $(ECO_RESULT) flow/finish.mk
+	cp $< $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ------------------------------------------------------------------------------

@@ -21,13 +21,14 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # ------------------------------------------------------------------------------
 
 # Nets that the repair touches are estimated from the placement, and every
-# other net keeps its extracted parasitics.
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SPEF_OUT)
-read_spef -corner slow $::env(SPEF_OUT)
-read_spef -corner fast $::env(SPEF_OUT)
+# other net keeps the parasitics that eco_extract.tcl wrote in a session of
+# its own.
+proc eco_read_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(SPEF_DIR)/slow.spef
+  read_spef -corner fast $::env(SPEF_DIR)/fast.spef
+}
+eco_read_parasitics
 
 report_worst_slack -max
 report_worst_slack -min
@@ -65,26 +66,76 @@ global_route -start_incremental
 # As after the tree, test_mode is released for the electrical repair because
 # both modes hold it.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
+
+# A register clock pin at the end of a long tree wire sees a slow edge, as
+# on the first routed chip, where a level-7 buffer north of the south banks
+# drove flops south of them (396 ps at the typical corner, against the
+# 150 ps limit). Such pins get a buffer of their own at their centroid.
+# The threshold is taken at the slow corner, whose edges are the slowest.
+proc eco_clock_pin_buffers { threshold } {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [get_property $pin direction] ne "input" } { continue }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if { $slew <= $threshold } { continue }
+    set net [get_nets -of_objects $pin]
+    dict lappend groups [get_full_name $net] $pin
+  }
+  set count 0
+  dict for {net_name pins} $groups {
+    set xs 0.0
+    set ys 0.0
+    foreach pin $pins {
+      set inst [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set xs [expr {$xs + [lindex $inst 0]}]
+      set ys [expr {$ys + [lindex $inst 1]}]
+    }
+    set n [llength $pins]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {$xs / $n / $dbu}]
+    set y [expr {$ys / $n / $dbu}]
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_clkpin_$count -net_name eco_clkpin_net_$count
+    puts "eco: clock buffer eco_clkpin_$count at [format {%.1f %.1f} $x $y] for $n pins of $net_name"
+  }
+  return $count
+}
+eco_clock_pin_buffers 0.15
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # The shift constraints replace the functional ones for a setup pass, which
-# only the MISO output into the board load needs. Shift hold was repaired
-# after the tree, and hold buffers here could cost functional setup.
+# only the MISO output into the board load needs, and a hold pass on the
+# scan data pins. Functional mode holds scan_en at 0, so the delay that the
+# hold pass adds on scan data pins does not reach a functional path.
 sta::clear_sta
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-read_spef -corner slow $::env(SPEF_OUT)
-read_spef -corner fast $::env(SPEF_OUT)
+eco_read_parasitics
 report_worst_slack -max
+report_worst_slack -min
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# Cells that the repair left as they were are locked, so that the placer
+# moves only new and resized cells, and their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![info exists before($name)] } { continue }
+  if { [$inst getPlacementStatus] ne "PLACED" } { continue }
+  if { [lrange $before($name) 0 1] ne [lrange [eco_state $inst] 0 1] } { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco: [llength $locked] cells locked for the placer"
 detailed_placement
 check_placement -verbose
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # ------------------------------------------------------------------------------
 # Wires of the touched nets
@@ -164,19 +215,5 @@ if { ![design_is_routed] } {
 # Result
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SPEF_OUT)
-foreach sdc [list $::env(SHIFT_SDC) $::env(FUNC_SDC)] {
-  sta::clear_sta
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  read_spef -corner slow $::env(SPEF_OUT)
-  read_spef -corner fast $::env(SPEF_OUT)
-  puts "eco: timing with [file tail $sdc]"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
+# The routed slack is read from a new extraction by eco_report.tcl.
 write_db $::env(ODB_OUT)

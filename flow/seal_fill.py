@@ -79,6 +79,8 @@ print(f"seal ring inner frame {frame.bbox()}")
 # for their Metal1 shapes.
 cell_outlines = db.Region()
 block_outlines = db.Region()
+filler_outlines = db.Region()
+boundary = layer(189, 4)
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA_"):
@@ -87,8 +89,12 @@ for instance in top.each_inst():
     cell_outlines.insert(box)
     if name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
         block_outlines.insert(box)
+    if name.startswith("sg13g2_fill_"):
+        outline = instance.cell.bbox_per_layer(boundary).transformed(instance.trans)
+        filler_outlines.insert(outline.enlarged(0, -um(0.72)))
 cell_outlines.merge()
 block_outlines.merge()
+filler_outlines.merge()
 
 
 def tiles(area, width, height, pitch_x, pitch_y, offset_y=0.0, clear_of=None, margin=0.0):
@@ -106,13 +112,11 @@ def tiles(area, width, height, pitch_x, pitch_y, offset_y=0.0, clear_of=None, ma
     candidates = candidates.inside(area)
     if clear_of is None:
         return candidates
-    # A square is kept when, grown by the margin, it touches no drawn shape.
-    # This spares sizing and merging millions of wires.
-    grown = candidates.sized(um(margin))
-    grown.merged_semantics = False
-    clear = grown.not_interacting(clear_of)
-    clear.merged_semantics = False
-    return clear.sized(-um(margin))
+    # A square is kept when it touches no drawn shape grown by the margin.
+    # Growing and merging the shapes once is faster than growing each square.
+    blocked = clear_of.sized(um(margin))
+    blocked.merge()
+    return candidates.not_interacting(blocked)
 
 
 def insert(region, number, name):
@@ -136,14 +140,67 @@ insert(tiles(device_free, 5.0, 1.4, 5.8, 7.4, offset_y=5.0), 5, "GatPoly")
 # Metal fill
 # ------------------------------------------------------------------------------
 
-metal_free = frame - block_outlines.sized(um(2.0))
-insert(tiles(metal_free - cell_outlines.sized(um(1.0)), 4.0, 4.0, 5.0, 5.0, clear_of=drawn(8), margin=1.0),
-       8, "Metal1")
-for number, name in ((10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
-    insert(tiles(metal_free, 4.0, 4.0, 5.0, 5.0, clear_of=drawn(number), margin=1.0), number, name)
+# Squares of 4 um go in first. Squares of 1 um then fill the gaps between
+# the wires that the large ones leave in the core, where Metal2 and the
+# 800 um windows of every layer fell short on the first GDS. KLayout packs
+# them into each free polygon on its own grid, 0.5 um from drawn metal and
+# from the fill before them, and at a pitch that keeps the kit's 0.42 um
+# fill spacing. Metal2, whose wires leave the least room, takes no large
+# squares but upright bars along its tracks, 2 and then 1 um wide, before
+# the squares.
+def packed(free, width, height, pitch_x, pitch_y, number, name):
+    template = design.create_cell("FILL_SHAPE")
+    target = design.create_cell("FILL_PACKED")
+    scratch = design.layer(255, 0)
+    template.shapes(scratch).insert(db.Box(0, 0, um(width), um(height)))
+    target.fill_region(free, template.cell_index(), db.Box(0, 0, um(pitch_x), um(pitch_y)),
+                       None, None, db.Vector(0, 0), None, db.Box())
+    # The region reads the packed cell lazily, so it is used before the
+    # cell is deleted.
+    shapes = db.Region(target.begin_shapes_rec(scratch))
+    insert(shapes, number, name)
+    left = free - shapes.sized(um(0.5))
+    design.delete_cell(target.cell_index())
+    design.delete_cell(template.cell_index())
+    design.delete_layer(scratch)
+    return left
 
+
+def metal_fill(area, number, name, pitch=None, large=True, bars=False):
+    drawn_metal = drawn(number)
+    taken = drawn_metal.dup()
+    if large:
+        squares = tiles(area, 4.0, 4.0, 5.0, 5.0, clear_of=drawn_metal, margin=1.0)
+        insert(squares, number, name)
+        taken += squares
+    if pitch is not None:
+        free = area - taken.sized(um(0.5))
+        if bars:
+            free = packed(free, 2.0, 10.0, 2.42, 10.42, number, name + " wide bars")
+            free = packed(free, 1.0, 10.0, 1.42, 10.42, number, name + " bars")
+            free = packed(free, 1.0, 3.0, 1.42, 3.42, number, name + " short bars")
+        packed(free, 1.0, 1.0, pitch, pitch, number, name + " small")
+
+
+metal_free = frame - block_outlines.sized(um(2.0))
+metal_fill(metal_free - cell_outlines.sized(um(1.0)), 8, "Metal1")
+
+# Filler cells carry only their supply rails on Metal1, so small squares go
+# between the rails too. Each filler outline is cut 0.72 um short of the row
+# edges, on which the 0.44 um rails are centred, and a run of fillers keeps
+# 0.5 um from the cells at its ends. The router's and the grid's Metal1 are
+# drawn shapes.
+rows_free = filler_outlines.sized(-um(0.5), 0) & metal_free
+insert(tiles(rows_free, 1.2, 1.2, 1.7, 1.7, clear_of=drawn(8), margin=0.5), 8, "Metal1 rows")
+metal_fill(metal_free, 10, "Metal2", 1.42, large=False, bars=True)
+for number, name in ((30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
+    metal_fill(metal_free, number, name, 1.8)
+
+# The bond pads' top metal reaches their outlines, and top-metal fill keeps
+# 3 um from it, so the keep-out round the blocks is wider here.
+top_metal_free = frame - block_outlines.sized(um(4.0))
 for number, name in ((126, "TopMetal1"), (134, "TopMetal2")):
-    insert(tiles(metal_free, 6.0, 6.0, 9.5, 9.5, clear_of=drawn(number), margin=3.5), number, name)
+    insert(tiles(top_metal_free, 6.0, 6.0, 9.5, 9.5, clear_of=drawn(number), margin=3.5), number, name)
 
 design.write(output)
 print(f"wrote {output}")

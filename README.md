@@ -13,8 +13,9 @@ fill cells, eight two-port 512x32 banks, two 256x32 report memories and an
 **Status: not signed off.** The chip is routed to a filled GDS with its seal
 ring, and the full sign-off run on it (runs/signoff-2) is recorded in
 `runs/signoff.csv`. LVS is clean. Setup, hold, slew and capacitance misses
-remain, since nothing repairs the routed wires yet, and the density deck
-reports misses. Every failing item stands in `signoff/pending` with its
+remain on that layout. Two ECO rounds on the routed wires and denser fill
+have since been added to the flow (runs/backend-2), and their layout awaits
+its sign-off run. Every failing item stands in `signoff/pending` with its
 figure, and the following table gives every target with its latest figure
 and the run that made it (records in `runs/`).
 
@@ -80,16 +81,19 @@ packages and runs `make ci`.
 | `make ci` | the test command: function checks with coverage and mutants, model tests, flow through global placement, early sign-off, floorplan and scan targets |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
-| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route and fill cells |
+| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, two ECO rounds and fill cells |
 | `make final`, `make gds` | final database and extraction, merged GDS with seal ring and fill, routed picture |
 | `make handoff` | GDS, LEF abstract, Liberty at three corners, SPEF, netlist and constraints in `build/handoff` |
 | `make own-checks` | four-state reset check, scan flush and measurements, each with its bad-input case |
 | `make signoff` | the chip from a clean checkout to its GDS, the full sign-off run and every own check |
 
 `build/` holds every result and is never committed. A stage runs again when
-the content of its scripts or constraints changes. The ECO stage on the
-routed database (`flow/eco.tcl`) is written but left out of the chain
-(`FLOW_ECO=0`) until its reroute converges (runs/backend-1).
+the content of its scripts or constraints changes. After detailed routing,
+two ECO rounds (`flow/eco.tcl`) repair setup, hold, slew, capacitance and
+clock-pin slew in both modes on wires extracted as sign-off extracts them
+(`flow/eco_extract.tcl`), and route the touched nets again. The report of
+the final wires is `eco_report.log` among the flow's reports, and
+`FLOW_ECO=0` leaves the rounds out.
 
 The sign-off configuration leaves out the kit's extra rule decks
 (`[decks] extra_rules = false`), as a release run of a design over 10,000

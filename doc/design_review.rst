@@ -166,9 +166,9 @@ the RTL gave the cases in the following table.
 4 Layout Findings
 =================
 
-The sign-off checks on the trial layout (runs/signoff-trial) and the first
-full pass (runs/backend-1, runs/signoff-1) gave the cases in the following
-table.
+The sign-off checks on the trial layout (runs/signoff-trial), the first
+full pass (runs/backend-1, runs/signoff-1, runs/signoff-2) and the ECO
+rounds (runs/backend-2) gave the cases in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -208,14 +208,29 @@ table.
      - serious
      - The metal fill kept clear of macros, pads and pad fillers but not of the pad ring's corner cells, so fill squares on Metal3 to TopMetal2 overlapped their supply buses, and LVS found VDD shorted to VSS on the trial layout and on the first GDS.
      - Fixed in the flow. flow/seal_fill.py keeps metal fill off the corner cells too.
-     - LVS on the refilled GDS (runs/signoff-1)
+     - runs/signoff-2, lvs (clean)
    * - L7
      - moderate
      - The active and poly fill reached the seal ring's inner edge, so 708 Activ fill squares abutted the ring's Activ (AFil.c1) and six poly bars stood within 1.1 um of it at its corners (GFil.d) on the first GDS.
-     - Fixed in the flow. The device fill keeps 1.5 um inside the ring's inner edge. Not yet checked by a DRC run.
-     - none yet
+     - Fixed in the flow. The device fill keeps 1.5 um inside the ring's inner edge.
+     - runs/signoff-2, drc (no AFil.c1 or GFil.d marker)
    * - L8
      - moderate
-     - The density deck reads GatPoly at 13.2% against 15% and Metal2 at 28.4% against 35% over the chip, and 800 um windows under 25% on Metal1 to Metal5, because fill keeps off the macros and pads and finds little room between the Metal2 wires.
-     - Open. Decap cells placed before detailed routing would add poly, and fill over the macros clear of their own metal would lift the windows.
-     - runs/signoff-1, drc
+     - The density deck reads GatPoly at 13.2% against 15% and Metal2 at 28.4% against 35% over the chip, and 800 um windows under 25% on Metal1 to Metal5, because the fill cells carry little poly, fill keeps off the macros and pads, and 4 um squares find little room between the Metal2 wires.
+     - Fixed in the flow for every density but the Metal5 windows. The fill cells are fill_8 to fill_1, wide first, and the GDS fill adds 1 um squares between the wires and upright bars on Metal2: GatPoly 15.50%, Metal2 35.93%. Two misses followed: the first Metal2 bars were 10 um long, over the kit's 5 um fill width (66,505 M2Fil.a2 markers), and ten Metal5 windows over the bank rows stayed under 25%. The bars are 4.8 um long since, and Metal5 fill also covers the SRAMs, which draw nothing on it, which no DRC run has checked yet.
+     - runs/signoff-3, drc
+   * - L9
+     - moderate
+     - Top-metal fill kept 2 um from the pads' outlines, and the bond pads' TopMetal1 reaches theirs, so 344 squares between the bond pads and the seal ring broke the 3 um fill spacing (TM1Fil.c) on the refilled GDS.
+     - Fixed in the flow. Top-metal fill keeps 4 um from the pads.
+     - runs/signoff-3, drc (no TM1Fil.c marker)
+   * - L10
+     - serious
+     - The flow met setup at its global-route estimate, and sign-off read -0.861 ns on 85 endpoints, with 87 slew and 42 capacitance misses. The same timing session read -0.00 ns with the global-route parasitics and -0.86 ns with sign-off's SPEF: nets that cross the bank rows from small drivers routed longer than estimated, and nothing repaired the routed wires. A first ECO, which extracted the wires in the repair session itself, made the router route every net again over the old wires (848,403 violations).
+     - Fixed in the flow, in part. Two ECO rounds repair the routed chip on wires extracted in a session of their own, with the untouched cells locked, and the router converges in each. One setup path (-0.653 ns), one func and one shift hold endpoint and six slew pins remain, because the repair sizes its buffering from the placement's estimate of a net.
+     - runs/backend-2, runs/signoff-3, slack and electrical
+   * - L11
+     - moderate
+     - A few register clock pins hang on upper tree nets whose buffer stands across a bank row from them, so 16 pins saw up to 396 ps of slew at the typical corner against 150 ps.
+     - Fixed in the flow. The ECO gives each register clock pin over 0.15 ns of slew at the slow corner a buffer at its centroid (17 buffers).
+     - runs/signoff-3, clocks (every slew item met)

@@ -79,6 +79,7 @@ print(f"seal ring inner frame {frame.bbox()}")
 # for their Metal1 shapes.
 cell_outlines = db.Region()
 block_outlines = db.Region()
+pad_outlines = db.Region()
 filler_outlines = db.Region()
 boundary = layer(189, 4)
 for instance in top.each_inst():
@@ -89,11 +90,14 @@ for instance in top.each_inst():
     cell_outlines.insert(box)
     if name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
         block_outlines.insert(box)
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+        pad_outlines.insert(box)
     if name.startswith("sg13g2_fill_"):
         outline = instance.cell.bbox_per_layer(boundary).transformed(instance.trans)
         filler_outlines.insert(outline.enlarged(0, -um(0.72)))
 cell_outlines.merge()
 block_outlines.merge()
+pad_outlines.merge()
 filler_outlines.merge()
 
 
@@ -143,11 +147,11 @@ insert(tiles(device_free, 5.0, 1.4, 5.8, 7.4, offset_y=5.0), 5, "GatPoly")
 # Squares of 4 um go in first. Squares of 1 um then fill the gaps between
 # the wires that the large ones leave in the core, where Metal2 and the
 # 800 um windows of every layer fell short on the first GDS. KLayout packs
-# them into each free polygon on its own grid, 0.5 um from drawn metal and
-# from the fill before them, and at a pitch that keeps the kit's 0.42 um
-# fill spacing. Metal2, whose wires leave the least room, takes no large
-# squares but upright bars along its tracks, 2 and then 1 um wide, before
-# the squares.
+# them into each free polygon on its own grid, 0.45 um from drawn metal and
+# 0.5 um from the fill before them, and at a pitch that keeps the kit's
+# 0.42 um fill spacing. Metal2, whose wires leave the least room, takes no
+# large squares but upright bars along its tracks, 2 and then 1 um wide and
+# under the kit's 5 um limit on fill, before the squares.
 def packed(free, width, height, pitch_x, pitch_y, number, name):
     template = design.create_cell("FILL_SHAPE")
     target = design.create_cell("FILL_PACKED")
@@ -174,10 +178,10 @@ def metal_fill(area, number, name, pitch=None, large=True, bars=False):
         insert(squares, number, name)
         taken += squares
     if pitch is not None:
-        free = area - taken.sized(um(0.5))
+        free = area - taken.sized(um(0.45))
         if bars:
-            free = packed(free, 2.0, 10.0, 2.42, 10.42, number, name + " wide bars")
-            free = packed(free, 1.0, 10.0, 1.42, 10.42, number, name + " bars")
+            free = packed(free, 2.0, 4.8, 2.42, 5.22, number, name + " wide bars")
+            free = packed(free, 1.0, 4.8, 1.42, 5.22, number, name + " bars")
             free = packed(free, 1.0, 3.0, 1.42, 3.42, number, name + " short bars")
         packed(free, 1.0, 1.0, pitch, pitch, number, name + " small")
 
@@ -193,8 +197,13 @@ metal_fill(metal_free - cell_outlines.sized(um(1.0)), 8, "Metal1")
 rows_free = filler_outlines.sized(-um(0.5), 0) & metal_free
 insert(tiles(rows_free, 1.2, 1.2, 1.7, 1.7, clear_of=drawn(8), margin=0.5), 8, "Metal1 rows")
 metal_fill(metal_free, 10, "Metal2", 1.42, large=False, bars=True)
-for number, name in ((30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
+for number, name in ((30, "Metal3"), (50, "Metal4")):
     metal_fill(metal_free, number, name, 1.8)
+
+# The SRAMs draw nothing on Metal5, so its fill also covers them, clear of
+# the grid's straps across them. Without it, ten 800 um windows over the
+# bank rows stayed under 25% (runs/signoff-3).
+metal_fill(frame - pad_outlines.sized(um(2.0)), 67, "Metal5", 1.8)
 
 # The bond pads' top metal reaches their outlines, and top-metal fill keeps
 # 3 um from it, so the keep-out round the blocks is wider here.

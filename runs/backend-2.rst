@@ -92,4 +92,7 @@ cells in place of 502,434. ``flow/seal_fill.py`` adds small metal fill
 between the wires: upright bars of 2 x 10, 1 x 10 and 1 x 3 um and 1 um
 squares on Metal2 in place of its 4 um squares, and 1 um squares on Metal3
 to Metal5 and between the rails of the fill cells on Metal1. Top-metal fill
-keeps 4 um from the bond pads.
+keeps 4 um from the bond pads. This GDS is the one of runs/signoff-3, whose
+DRC found the 10 um bars over the kit's 5 um fill width and ten Metal5
+windows under 25%. The bars are 4.8 um long since, and Metal5 fill also
+covers the SRAMs.

@@ -4,20 +4,21 @@ Lanyard-RX is the blink receiver of a UWB location anchor. It takes the RF
 front end's sample bus at 99.84 MHz, acquires each tag blink on its preamble,
 timestamps the first path to 1/128 chip, demodulates and decodes the payload
 (Viterbi and Reed-Solomon), and queues reports that a host reads over SPI. It
-is built flat in IHP SG13G2 at 115 MHz: 80,473 standard cells besides the
-fill cells, eight two-port 512x32 banks, two 256x32 report memories and an
-81-pad ring in an 88-lead QFN, on a die of 3,840 by 2,253 um.
+is built flat in IHP SG13G2 at 115 MHz: 81,119 standard cells besides the
+fill cells (runs/backend-2), eight two-port 512x32 banks, two 256x32 report
+memories and an 81-pad ring in an 88-lead QFN, on a die of 3,840 by
+2,253 um.
 
 ![Routed chip, Metal2 to TopMetal2, fill left out](runs/routed.png)
 
 **Status: not signed off.** The chip is routed to a filled GDS with its seal
-ring, and the full sign-off run on it (runs/signoff-2) is recorded in
-`runs/signoff.csv`. LVS is clean. Setup, hold, slew and capacitance misses
-remain on that layout. Two ECO rounds on the routed wires and denser fill
-have since been added to the flow (runs/backend-2), and their layout awaits
-its sign-off run. Every failing item stands in `signoff/pending` with its
-figure, and the following table gives every target with its latest figure
-and the run that made it (records in `runs/`).
+ring, and the full sign-off run on it after two ECO rounds (runs/signoff-3)
+is recorded in `runs/signoff.csv`. LVS is clean, and every density is met.
+One setup path, a few hold endpoints, six slew and six capacitance pins,
+two DRC rules of the metal fill and the clock skew remain. Every failing
+item stands in `signoff/pending` with its figure, and the following table
+gives every target with its latest figure and the run that made it
+(records in `runs/`).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
@@ -29,18 +30,19 @@ and the run that made it (records in `runs/`).
 | Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 90% (18 of 20) | function-5 (8f4780e, new bench) |
 | Setup WNS at the slow corner after placement | -0.43 ns (5% of the period) | -0.369 ns | place-5 (8f4780e) |
 | Starting utilization | 52% | 54.13% | place-5 (8f4780e), own script |
-| Setup, extracted, slow corner at maximum RC | 0 ns | -0.861 ns, 85 endpoints | signoff-1 (8f4780e) |
-| Hold in `func`, slow, typical and fast | 0 ns | -0.019, -0.061, -0.103 ns at SRAM inputs | signoff-1 (8f4780e) |
-| Hold in `shift`, slow, typical and fast | 0 ns | -0.263, -0.244, -0.229 ns | signoff-1 (8f4780e) |
-| Slew, capacitance, fanout | Liberty and SDC limits | 87 slew and 42 capacitance misses, fanout met | signoff-1 (8f4780e) |
-| `core_clk` skew, SRAM pins included | 0.6 ns | 1.037 ns slow, 0.564 ns fast | signoff-1 (8f4780e), own script |
-| Bank slack, request and return | 0 ns | setup +0.271 ns, hold -0.025 ns; farthest bank 4 at 1,572 um | signoff-1 (8f4780e), own script |
-| Static IR drop per rail | 3% | 0.91% VDD, 0.76% VSS | signoff-1 (8f4780e) |
-| Grid current within the LEF's DC limits | 1.0 of the limit | 0.55 | signoff-1 (8f4780e), own script |
-| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-1 (8f4780e) |
-| LVS | clean | clean | signoff-2 (de082bc) |
-| DRC and density with seal ring and fill | clean | GatPoly 13.2% and Metal2 28.4% global density, 46 windows under 25%, 344 TopMetal1 fill spacings at the bond pads; extra rule decks not run | signoff-2 (de082bc) |
-| Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-1 (8f4780e), own script |
+| Setup, extracted, slow corner at maximum RC | 0 ns | -0.653 ns, 1 endpoint | signoff-3 (b80d1f0) |
+| Hold in `func`, slow, typical and fast | 0 ns | met, met, -0.003 ns (1 endpoint) | signoff-3 (b80d1f0) |
+| Hold in `shift`, slow, typical and fast | 0 ns | -0.205, -0.176, -0.148 ns on one scan data pin | signoff-3 (b80d1f0) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 6 slew misses, 1 capacitance miss in `func` and 5 in `shift`, fanout met | signoff-3 (b80d1f0) |
+| Clock-pin slew at the typical corner | 150 ps | met | signoff-3 (b80d1f0) |
+| `core_clk` skew, SRAM pins included | 0.6 ns | 1.036 ns slow, 0.561 ns fast | signoff-3 (b80d1f0), own script |
+| Bank slack, request and return | 0 ns | setup +0.354 ns, hold +0.052 ns; farthest bank 4 at 1,572 um | signoff-3 (b80d1f0), own script |
+| Static IR drop per rail | 3% | 0.91% VDD, 0.76% VSS | signoff-3 (b80d1f0) |
+| Grid current within the LEF's DC limits | 1.0 of the limit | 0.55 | signoff-3 (b80d1f0), own script |
+| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-3 (b80d1f0) |
+| LVS | clean | clean | signoff-3 (b80d1f0) |
+| DRC and density with seal ring and fill | clean | 66,505 Metal2 fill bars over the 5 um fill width, 10 Metal5 windows under 25%; densities met; extra rule decks not run | signoff-3 (b80d1f0) |
+| Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-3 (b80d1f0), own script |
 
 The locked limits set the planned size at 66,000 cells, twice the
 requirements' estimate of 33,000. The design needs about 49,000 cells at its
@@ -64,9 +66,9 @@ cells and macros (`flow/floorplan.py`, derivation in
 | Die | 3,840.00 um | 2,253.00 um | 8,651,520 um2 |
 | Core | 3,099.84 um | 1,512.00 um | 4,686,958 um2 |
 
-The placed design fills 54.13% of the core (runs/place-5), and the routed
-chip 58.00% with the clock tree, repair buffers and antenna diodes
-(`scripts/measure/utilization.py`).
+The placed design fills 54.13% of the core (runs/place-5,
+`scripts/measure/utilization.py`), and the routed chip 58.2% with the clock
+tree, repair and ECO buffers and antenna diodes (runs/backend-2).
 
 ## Using it
 

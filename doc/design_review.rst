@@ -217,8 +217,8 @@ rounds (runs/backend-2) gave the cases in the following table.
    * - L8
      - moderate
      - The density deck reads GatPoly at 13.2% against 15% and Metal2 at 28.4% against 35% over the chip, and 800 um windows under 25% on Metal1 to Metal5, because the fill cells carry little poly, fill keeps off the macros and pads, and 4 um squares find little room between the Metal2 wires.
-     - Fixed in the flow for every density but the Metal5 windows. The fill cells are fill_8 to fill_1, wide first, and the GDS fill adds 1 um squares between the wires and upright bars on Metal2: GatPoly 15.50%, Metal2 35.93%. Two misses followed: the first Metal2 bars were 10 um long, over the kit's 5 um fill width (66,505 M2Fil.a2 markers), and ten Metal5 windows over the bank rows stayed under 25%. The bars are 4.8 um long since, and Metal5 fill also covers the SRAMs, which draw nothing on it, which no DRC run has checked yet.
-     - runs/signoff-3, drc
+     - Fixed in the flow. The fill cells are fill_8 to fill_1, wide first, and the GDS fill adds 1 um squares between the wires and upright bars on Metal2: GatPoly 15.50%, Metal2 35.93%. Two misses followed: the first Metal2 bars were 10 um long, over the kit's 5 um fill width (66,505 M2Fil.a2 markers), and ten Metal5 windows over the bank rows stayed under 25%. The bars are 4.8 um long since, and Metal5 fill also covers the SRAMs, which draw nothing on it.
+     - runs/drc-4, drc (clean)
    * - L9
      - moderate
      - Top-metal fill kept 2 um from the pads' outlines, and the bond pads' TopMetal1 reaches theirs, so 344 squares between the bond pads and the seal ring broke the 3 um fill spacing (TM1Fil.c) on the refilled GDS.

@@ -99,7 +99,9 @@ M5Fil.h           10      800 um windows over the bank rows under 25% on Metal5
 The densities read Activ 38.30%, GatPoly 15.50%, Metal1 36.67%, Metal2
 35.93%, Metal3 45.59%, Metal4 48.89%, Metal5 45.21%, TopMetal1 41.06% and
 TopMetal2 37.07%. The 1,116 pad exit markers were noted and not counted,
-and the extra rule decks were not run.
+and the extra rule decks were not run. With the bars cut to 4.8 um and
+Metal5 fill over the SRAMs, the rule decks and LVS passed on the refilled
+GDS (runs/drc-4).
 
 Own checks
 ----------

@@ -13,9 +13,10 @@ memories and an 81-pad ring in an 88-lead QFN, on a die of 3,840 by
 
 **Status: not signed off.** The chip is routed to a filled GDS with its seal
 ring, and the full sign-off run on it after two ECO rounds (runs/signoff-3)
-is recorded in `runs/signoff.csv`. LVS is clean, and every density is met.
-One setup path, a few hold endpoints, six slew and six capacitance pins,
-two DRC rules of the metal fill and the clock skew remain. Every failing
+is recorded in `runs/signoff.csv`. LVS is clean, and DRC is clean on the
+refilled GDS (runs/drc-4), with the kit's extra rule decks left out. One
+setup path, a few hold endpoints, six slew and six capacitance pins and the
+clock skew remain. Every failing
 item stands in `signoff/pending` with its figure, and the following table
 gives every target with its latest figure and the run that made it
 (records in `runs/`).
@@ -40,8 +41,8 @@ gives every target with its latest figure and the run that made it
 | Static IR drop per rail | 3% | 0.91% VDD, 0.76% VSS | signoff-3 (b80d1f0) |
 | Grid current within the LEF's DC limits | 1.0 of the limit | 0.55 | signoff-3 (b80d1f0), own script |
 | Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-3 (b80d1f0) |
-| LVS | clean | clean | signoff-3 (b80d1f0) |
-| DRC and density with seal ring and fill | clean | 66,505 Metal2 fill bars over the 5 um fill width, 10 Metal5 windows under 25%; densities met; extra rule decks not run | signoff-3 (b80d1f0) |
+| LVS | clean | clean | signoff-3 (b80d1f0), drc-4 (ada65b6) |
+| DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | drc-4 (ada65b6), on the layout of signoff-3 |
 | Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-3 (b80d1f0), own script |
 
 The locked limits set the planned size at 66,000 cells, twice the

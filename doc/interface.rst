@@ -93,6 +93,7 @@ Addr     Name          Access  Reset        Content
 0x08     REPORT_DATA   RO      0x00000000   next word of the report ring (read pops)
 0x09     BLINKS        RO      0x00000000   bits 15-0 reports written, bits 31-16 frames dropped
 0x0A     EVENTS        RO      0x00000000   bits 15-0 detections, bits 31-16 SFD time-outs
+0x0B     BINS          RW      0x00000001   bits 3-0 carrier search bins
 0x10     MEM_ADDR      RW      0x00000000   bits 2-0 bank, bits 11-3 row
 0x11     MEM_DATA      RW      n/a          bank word at MEM_ADDR; MEM_ADDR increments
 =======  ============  ======  ===========  ====================================================
@@ -104,9 +105,24 @@ A read of an unlisted address returns 0, and a write to it does nothing.
 lets ``irq`` follow ``STATUS.report_ready``, which is set while the ring holds
 at least one complete report.
 
-``CARRIER`` is also updated by carrier tracking. A host write and a tracking
-update in the same cycle leave the host's value, and a read returns the
-current value.
+``CARRIER`` is the rotator's frequency word in units of 2^-24 turn per chip
+(29.75 Hz). It is also changed by the receiver: a bin fix adds the detected
+bin's offset, and the carrier measurement and the tracking set it during a
+blink (specification, section 4.8). The receiver keeps the value that the
+host last wrote and returns ``CARRIER`` to it when the search resumes after
+an SFD time-out, at the end of a frame and at a soft reset. A host
+write and a receiver update in the same cycle leave the host's value, and a
+read returns the current value.
+
+``BINS`` sets the number of frequency bins that acquisition searches, taken
+in the order 0, +1, -1, +2, -2, ... at 751 units (22.35 kHz) apart, one block
+per bin. The value 1, after reset, searches bin 0 alone and covers plus or
+minus 11 kHz. The value 13 covers plus or minus 145 kHz, the 20 ppm tolerance
+with margin, and needs a preamble of 673 symbols. A value B from 2 to 12
+searches the bins from -floor((B - 1)/2) to floor(B/2), each 22.35 kHz wide,
+and needs (B + 1) x 44 + 57 symbols. A write of 0 acts as 1, and 14 and 15
+act as 13. A read returns the value
+written. A new value takes effect with the next block.
 
 ``REPORT_DATA`` returns the word at the ring's read pointer and advances the
 pointer. When the ring is empty it returns 0, leaves the pointer alone and

@@ -130,7 +130,18 @@ symbols: 146 for 12 bytes and 1,210 for 127 bytes.
 
 The timestamp marks the arrival, on the first path, of the first chip of the
 PHR. It is a 47-bit value in units of 1/128 chip: the chip count times 128
-plus a 7-bit fraction.
+plus a 7-bit fraction. The first path is measured on an earlier block, so the
+timestamp is corrected for the tag's clock drift between that block and the
+PHR (section 4.8.7).
+
+2.5 Frequency tolerance
+-----------------------
+
+A tag's carrier and chip clock may be off by up to plus or minus 20 ppm from
+the anchor's reference, which is 129.8 kHz at the carrier of 6,489.6 MHz and
+4,362 units of ``CARRIER``. The tag derives both from one reference, so a
+carrier offset f also scales its chip rate by 1 + f/6,489.6 MHz. A tag at
+20 ppm drifts 0.010 chip per preamble symbol against the anchor's chips.
 
 3 Clocks, Resets and Modes
 ==========================
@@ -218,12 +229,15 @@ word and wrap, and both are zeroed by a word whose SYNC bit is set.
 
 The carrier rotator multiplies sample k of a word by exp(-j theta_k), where
 theta is a 24-bit phase accumulator in units of 2^-24 turn that advances by
-the signed frequency word ``CARRIER`` once per chip. The rotator uses the five
+the signed frequency word F once per chip. F is ``CARRIER`` plus the offset
+of the search bin of the block being accumulated (section 4.8.1), and equals
+``CARRIER`` whenever no search is running. The rotator uses the five
 most significant phase bits and a table of round(7 cos) and round(7 sin) at
 32 steps. The rotated sample is I' = I c + Q s and Q' = Q c - I s, a 7-bit
 signed value whose magnitude never exceeds 40. The phase accumulator starts
 at 0 after ``rst_n``, runs on every word read and is not zeroed by SYNC. A
-new ``CARRIER`` value takes effect one cycle after it is written.
+new ``CARRIER`` value takes effect one cycle after it is written, and a bin
+offset takes effect on the first chip of its block.
 
 The stream to the lanes and the demodulator carries the valid bit, the chip
 count, the position and the five rotated samples. A word is valid when it was
@@ -250,7 +264,9 @@ write reaches the bank eight cycles after the read. When the last write of a
 block has been issued, nine cycles after the word that holds position 507 of
 the block's last symbol, the lanes pulse ``block_done`` with the accumulator
 that was finished. When acquisition is removed the lanes stop at once and the
-block in progress is abandoned.
+block in progress is abandoned. The same happens at a bin fix (section
+4.8.2), after which the lanes start the next block at the first position 0
+after the carrier measurement.
 
 4.3 Correlator
 --------------
@@ -278,8 +294,8 @@ counted, unless the demodulator is busy with a frame.
 
 After the SFD (section 4.4) the correlator stops acquisition and makes a
 window pass over the last finished block: the 64 lags from t_peak - 59 to
-t_peak + 4 (modulo 508), four passes of 16 lags. Here t_peak is the lag at
-which the demodulator found the SFD, so that the window and
+t_peak + 4 (modulo 508), four passes of 16 lags. Here t_peak is the position
+of ``data_start_count`` (section 4.4), so that the window and
 ``data_start_count`` refer to the same path. Their magnitudes are written,
 one word per lag w = 0..63, into the rows of the other accumulator (bank
 w mod 8, row 64 a + w/8 for accumulator a). The first-path search then reads
@@ -291,9 +307,9 @@ fraction f is 0. Otherwise
   f = min(127, floor(128 (T - m[w-1]) / (m[w] - m[w-1]))),
 
 and the first path lies D = (60 - w) 128 - f units of 1/128 chip before the
-peak. For w = 0 the first path is the window's first lag, D = 59 x 128. The timestamp is 128 ``data_start_count`` - D, where
+peak. For w = 0 the first path is the window's first lag, D = 59 x 128. The timestamp is 128 ``data_start_count`` - D - K, where
 ``data_start_count`` is the chip count, on the peak path, of the first PHR
-chip. The window pass and the first-path search end within 4,000 cycles of
+chip, and K is the drift correction of section 4.8.7. The window pass and the first-path search end within 4,000 cycles of
 the SFD decision (section 7.3). The correlator then reports the timestamp and
 the quality figures (first-path amplitude m[w], window peak and noise level,
 each divided by 16 and saturated to 16 bits, with the noise level of the
@@ -301,37 +317,52 @@ last full pass) to the demodulator, and starts
 acquisition again.
 
 Carrier tracking: after two consecutive detected blocks at lags within two
-of each other, neither of which was accumulated while ``CARRIER`` changed,
-``CARRIER`` grows by round(2^24 delta / (508 S)), where delta is the phase of
-h_k conj(h_(k-1)) in turns, in [-1/2, 1/2), from the full 24-bit peak values.
+of each other, with no change of the rotator frequency F from the first chip
+of the first block to the pass of the second, ``CARRIER`` is set to
+F + round(2^24 delta / (508 S)), where F is the frequency at which both were
+accumulated and delta is the phase of h_k conj(h_(k-1)) in turns, in
+[-1/2, 1/2), from the full 24-bit peak values. A change of F is a host write,
+a bin change, a bin fix, a carrier measurement or an earlier tracking update.
 Pairs that straddle a change are skipped, because an update lands late in the
-next block and the loop would otherwise oscillate. The host may write
-``CARRIER`` at any time. A host write and a tracking update in the same cycle
-leave the host's value.
+next block and the loop would otherwise oscillate. The update is written as
+an absolute value, so a carrier measurement that lands after the pair is not
+counted twice. The host may write ``CARRIER`` at any time. A host write and a
+tracking update in the same cycle leave the host's value.
 
 4.4 SFD search and demodulation
 -------------------------------
 
 The demodulator registers each detection at its port and takes it two
 cycles later, and it registers the stream on the way in. From a detection on,
-it correlates every received symbol at the detected lag: for the symbol whose chip 0 lies at position t_peak,
-z = sum of c[n] x[t_peak + 4n]. With the detection's peak value h, it forms
-d = Re(z conj(h)) and searches the last eight values for the SFD: the SFD is
-found when 2 sum(s[j] d_j) > sum abs(d_j). A detection that arrives while the
-search runs is passed and counted too. At a lag within two of the search's
-lag it only restarts the time-out, so that symbols already searched are kept.
-At another lag it restarts the search with the new lag and peak value. The
-demodulator gives up and returns to idle when no SFD is found within 64
-symbols of the latest detection, and counts this as an SFD time-out. It is
-busy, and takes no detection, from the SFD until its record is committed or
-dropped.
+it correlates every received symbol at the search lag L and at the lags on
+either side of it (three fingers, k = -1, 0, +1): for the symbol whose chip 0
+lies at position L, z_k = sum of c[n] x[L + k + 4n]. L starts at the detected
+lag and moves with the tag's clock (section 4.8.5). Each finger keeps a
+reference R_k, which starts at 0. For each symbol the demodulator forms
+d = sum over k of Re(z_k conj(R_k)) with the references before the symbol,
+then updates R_k = R_k + ((z_k - R_k) >> 3), so that the references follow
+the residual carrier phase symbol by symbol. It searches the last eight
+values of d for the SFD: the SFD is found when 2 sum(s[j] d_j) > sum abs(d_j).
+A detection that arrives while the search runs is passed and counted too. At
+a lag within two of L it only restarts the time-out, so that the values,
+references and timing already formed are kept. The first such detection
+after a bin fix also sets L and the timing again from its own block (section
+4.8.5). At another lag it restarts
+the search with the new lag, its own timing and references at 0. The demodulator gives up and
+returns to idle when no SFD is found within 64 symbols of the latest
+detection, and counts this as an SFD time-out. It is busy, and takes no
+detection, from the SFD until its record is committed or dropped.
 
-At the SFD, the chip count of the first chip after the last SFD symbol is
-``data_start_count``. The data reference is g = sum of s[j] z_j over the eight
-SFD symbols, reduced to 4-bit signed I and Q by the smallest arithmetic right
-shift, common to both parts, that brings both into -8 to 7. For each
-data symbol and each half h, the demodulator sums the complex samples of the
-burst window and forms y_h = Re(sum conj(g)). With a0 = abs(y0), a1 = abs(y1),
+At the SFD, the finger with the largest reference magnitude (the centre
+finger on a tie) carries the data. ``data_start_count`` is the chip count of
+the chip after the last SFD symbol at L, moved by that finger's k and by the
+lag movement at that chip. The data reference is g = sum of s[j] z_k,j of that
+finger over the eight SFD symbols, reduced to 4-bit signed I and Q by the
+smallest arithmetic right shift, common to both parts, that brings both into
+-8 to 7. The data symbols are taken at the moving lag, and the reference
+follows their decisions (section 4.8.6). For each data symbol and each half h,
+the demodulator sums the complex samples of the burst window and forms
+y_h = Re(sum conj(g)), with g the 4-bit reference of that symbol. With a0 = abs(y0), a1 = abs(y1),
 d = a1 - a0, s = a0 + a1 and the quantizer
 
   q(v) = 3 if 6v >= 5s, 2 if 2v >= s, 1 if 6v >= s, else 0,
@@ -423,6 +454,238 @@ and the demodulator then drops new frames.
 The SPI slave, the register bridge and the register file are specified in
 the interface document.
 
+4.8 Carrier Search and Tag Clock
+--------------------------------
+
+A block is coherent only while the residual carrier turns by less than about
+half a turn over its S symbols, so acquisition searches the offset in bins.
+Once a blink is detected, the bin is fixed, a measurement on the first search
+symbols corrects a detection in the wrong bin, and the tracking between blocks
+removes the rest. The demodulator follows the residual phase symbol by symbol
+and moves its lag with the tag's clock, and the timestamp is corrected for the
+drift of the first path. The constants are listed in the following table.
+
+==========================  ==========  ==============================================
+Quantity                    Value       Origin
+==========================  ==========  ==============================================
+bin step                    751         2^24 / (508 S) at S = 44, 22.35 kHz
+bins, most                  13          b = -6 to +6, centres to 134.1 kHz
+search range                145.2 kHz   6.5 bins, 22 ppm
+tracking alias              11.17 kHz   half a bin
+measurement lag             4 symbols   alias 122.8 kHz, 5.5 bins
+measurement dead band       187         a quarter bin, 5.6 kHz
+one chip of drift           13 x 2^24   13 carrier cycles per chip, in CARRIER units
+==========================  ==========  ==============================================
+
+4.8.1 Bin search
+~~~~~~~~~~~~~~~~
+
+While the demodulator is idle, every block is accumulated at a bin b: the
+rotator runs at F = ``CARRIER`` + 751 b for the whole block, and b changes on
+the first chip of the next block. The bins are taken from zero outwards,
+0, +1, -1, +2, -2, and so on, one block per bin, and the order repeats without
+end over the ``BINS`` values, so that a blink meets the search at any bin. The
+order starts again at bin 0 with the first block after ``rst_n``, a soft
+reset or a write of ``CTRL.rx_en`` to 1. The rotator also serves the frame
+being demodulated, so the search stays held from the SFD to the end of the
+frame: blocks after the acquisition restart are at bin 0 and ``CARRIER`` is
+not changed until the demodulator is idle again. A blink at the edge between two bins loses up to 3.9 dB in either of
+them. With ``BINS`` at 1 every block is at bin 0, and the receiver behaves as
+a single-bin receiver within plus or minus 11 kHz.
+
+4.8.2 Bin fix
+~~~~~~~~~~~~~
+
+A detection that starts an SFD search from idle fixes the bin. With ``BINS``
+above 1, ``CARRIER`` grows by 751 b of the detected block and the bin offset
+returns to 0 in the same cycle, so the rotator stays at the detected block's
+frequency. The block in progress belongs to another bin and is abandoned, and
+a pass waiting for the correlator is dropped. The lanes wait until the
+carrier measurement of section 4.8.3 has been made and then start the next
+block at the first position 0. Blocks after the fix are at bin 0 until the
+search resumes. Because the first pass after the fix ends about 100 symbols
+later, the SFD time-out after a bin fix counts from that pass, and until it
+the search does not time out. With ``BINS`` at 1 nothing changes at a
+detection: the block in progress continues.
+
+4.8.3 Carrier measurement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At high signal levels a block two to five bins away from the blink still
+passes the detection threshold, and a blink at a bin edge is detected in
+either neighbour, so the fixed bin can be off by more than the tracking's
+alias. The demodulator therefore measures the residual on the first 16 search
+symbols, which are preamble symbols when the preamble is as long as section
+7.2 requires:
+
+  P = sum over n = 4..15 and the three fingers of z_k,n conj(z_k,n-4),
+
+  Q = sum over the same of abs(z_k,n) abs(z_k,n-4),
+
+with abs the magnitude rule of section 4.3. The measurement is coherent when
+4 abs(P) >= 3 Q, which holds for symbol signal-to-noise ratios above about
+5 dB. Then step = round(2^24 phi / (4 x 508)), where phi is the phase of P in
+turns, in [-1/2, 1/2), computed by the tracking's arctangent. When the
+measurement is coherent, abs(step) > 187 and the rotator frequency did not
+change during the 16 symbols, ``CARRIER`` is set to F + step, where F is that
+frequency. Smaller steps are left to the tracking, whose estimate is more
+precise, so that a blink near a bin centre is handled as by a single-bin
+receiver. The measurement is made once per search and is dropped when the SFD
+is found within the 16 symbols.
+
+The words are listed in the following table.
+
+================  =======  ================================================
+Word              Bits     Range
+================  =======  ================================================
+z_k               14       127 x 40 = 5,080 in magnitude
+products          28       two 14-bit factors
+P (I and Q)       34       36 products
+Q                 34       36 products
+step              13       2^24 / 4,064 = 4,128 in magnitude
+================  =======  ================================================
+
+4.8.4 Tracking
+~~~~~~~~~~~~~~
+
+The tracking of section 4.3 runs as before. Pairs of blocks at different bins
+are skipped by its rule on changes of F, so it starts on the second and third
+blocks after a bin fix. Its alias of 11.17 kHz matches half a bin, so a
+residual left at a bin edge can alias to the other side. The carrier
+measurement removes such residuals above 5.6 kHz at symbol signal-to-noise
+ratios above about 5 dB. Below that level only the blink's own bin and its
+neighbours detect, and a residual near 11 kHz can still alias, which leaves
+the rotator one bin off.
+
+4.8.5 Lag movement
+~~~~~~~~~~~~~~~~~~
+
+The detected lag holds the paths at the centre of the detected block. From
+there the tag's symbols move against the anchor's chips by F / (13 x 2^24)
+chips per chip. The demodulator keeps a timing accumulator Theta in units of
+2^-24 / 13 chip and a count m of chips moved. At the first searched symbol,
+Theta = F_d (c_0 - c_d), where F_d is ``CARRIER`` after the bin fix, c_0 is
+the chip count of the first chip at the detected lag after the detection and
+c_d = c_first + 254 S is the chip count of the detected block's centre. From
+then on Theta grows by F for every chip, with F the rotator frequency of
+that chip. Before each symbol, at the chip where the symbol would start at
+the current lag, the demodulator sets m = floor((Theta + 13 x 2^23) /
+(13 x 2^24)), the drift rounded to whole chips, and moves the symbol's first
+chip and L by the change of m, earlier for a positive F. This applies to
+every search symbol, the data start, and every PHR and payload symbol. The
+block that fixes a bin may lie several bins from the blink, and its lag can
+then be a chip off. The first detection near L from a block accumulated after
+the fix therefore sets Theta, m and L again from its own block, keeping the
+values and references. Later detections leave them, because a block's lag is
+rounded at its centre and is no closer than the moved lag. In
+hardware Theta is kept as Theta - 13 x 2^24 m in 29 bits, and a move
+is made when it leaves [-13 x 2^23, 13 x 2^23). The start value needs one
+multiplication of F_d (16 bits) by c_0 - c_d (17 bits).
+
+At 20 ppm a tag drifts 1.38 chips from the detected block's centre to the end
+of a 12-byte blink and 2.74 chips over a 127-byte one, so the lag moves one
+to three times in a blink. The three fingers of the SFD search keep the path
+within reach while the rounding leaves it up to half a chip off, and their
+references take the new tap phases as the lag moves.
+
+4.8.6 Data reference
+~~~~~~~~~~~~~~~~~~~~
+
+The data reference follows the decisions of the data symbols, so that a
+residual carrier of up to a bin, and the change of tap as the lag moves, are
+followed through a 127-byte payload. The demodulator keeps G, two 16-bit
+signed parts, starting at the SFD reference g (4 bits) shifted left by 8. For
+each symbol it uses g = G reduced to 4 bits by the rule of section 4.4, forms
+y0, y1 and the soft values, and takes the half with the larger magnitude
+(half 1 on a tie) and the sign s of its y (+1 for 0). With B the complex burst
+sum of that half, it sets G = G + ((16 s B - G) >> k), with an arithmetic
+shift, k = 2 in the PHR and k = 4 in the payload. G is halved (shifted right
+by one) before the first payload symbol, where the burst halves.
+
+4.8.7 Timestamp correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first path is measured on the window block, whose content lies at the
+tag's timing of its centre, while the timestamp is taken at the first PHR
+chip. The correction is the drift between the two, in 1/128 chip:
+
+  K = (F x Delta x 315 + 2^28) >> 29,
+
+where F is ``CARRIER`` at the SFD decision, limited to -2^15 to 2^15 - 1, and
+Delta is ``data_start_count`` minus the chip count of the window block's
+centre, modulo 2^40 and limited to 2^17 - 1. The SFD starts 8 x 508 chips
+before ``data_start_count``. K is limited to -255 to 255.
+315 / 2^29 stands for 128 / (13 x 2^24) within 0.03%. A window block that
+ends inside the SFD holds SFD symbols of weight 0 and -1, which move its
+centre of weight earlier. The centre is therefore c_first + T[i], where i is
+the number of SFD symbols in the block, round((block end - SFD start) / 508)
+limited to 0 to 8, and T is given in chips in the following table.
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+i      0       1       2       3       4       5       6       7       8
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+T[i]   11,176  10,922  10,934  10,680  10,135  10,185  9,932   9,679   9,073
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The window block's centre lies at most 2S + 8 = 96 symbols before the first
+PHR chip when the blocks run back to back. After a bin fix the last finished
+block can be the detected one, up to about 134 symbols before it. At 20 ppm,
+K is 125 at 96 symbols and 175 at 134 symbols, within the 9-bit range. The
+multiplication is 16 by 17 bits, then by 315.
+
+The correction removes the drift of the window block exactly, but the
+first-path rule of section 4.3 does not follow a sub-chip move of the path
+one for one. Over one chip of sub-chip delay its result varies by 94 units
+about a line (a lone path gives 96 units early at an integer delay and 186 at
+half a chip). Between two block alignments of the same blink, the window
+block's sub-chip phase differs by up to 508 S f / 6,489.6 MHz, 0.45 chip at
+20 ppm. Two alignments of one blink at 20 ppm therefore agree within
+
+  T_align = 94 + 1 + 1 = 96 units (0.75 chip, 1.5 ns),
+
+the bias range of the rule plus the rounding of K and of the fraction. The
+carrier error after tracking adds less than 0.2 unit. Near 0 Hz the window
+block's sub-chip phase does not change with the alignment, and two
+alignments agree within the 8 units of the case tolerance.
+
+4.8.8 Events
+~~~~~~~~~~~~
+
+The following table gives what happens at each event that meets the search.
+
+===============================  =====================================================================
+Event                            Outcome
+===============================  =====================================================================
+detection from idle              The bin is fixed (section 4.8.2) and the SFD search starts. With
+                                 ``BINS`` at 1 the block in progress continues.
+detection in a neighbouring bin  A blink at a bin edge is detected in whichever neighbour comes first,
+                                 and one several bins off is detected at high signal levels. The bin
+                                 is fixed there, and the carrier measurement moves ``CARRIER`` to the
+                                 blink when the residual exceeds 5.6 kHz. No second detection in
+                                 another bin can follow, because the block in progress is abandoned.
+tracking pair across a change    Skipped, whatever the change (bin, fix, measurement, host write).
+re-detection near the lag        Restarts the time-out (section 4.4). The first one after a bin fix
+                                 also sets the lag and timing from its block (section 4.8.5), later
+                                 ones leave them. The bin stays fixed.
+re-detection at another lag      Restarts the search with the new lag, references at 0 and a new
+                                 measurement. The bin stays fixed.
+detection while busy             Not passed and not counted, as in section 4.3.
+SFD time-out                     The demodulator returns to idle and ``CARRIER`` returns to the value
+                                 that the host last wrote (0 after ``rst_n``). The block in progress
+                                 completes as bin 0, and the search resumes with bin +1.
+SFD and frame                    Acquisition stops at the SFD and restarts as in section 4.3, with
+                                 blocks at bin 0. When the frame ends (the record committed or
+                                 dropped), ``CARRIER`` returns to the host's value, the block in
+                                 progress completes as bin 0 and the search resumes with bin +1.
+soft reset in mid-search         The search, the pass and the block in progress are dropped,
+                                 ``CARRIER`` returns to the host's value, and the first block after the
+                                 reset, at the first position 0, is at bin 0. ``BINS`` is kept.
+host write to ``CARRIER``        Takes effect at once and becomes the value that the search returns
+                                 to. The blocks across it are not paired.
+host write to ``BINS``           Takes effect with the next block. The step count continues modulo
+                                 the new value.
+===============================  =====================================================================
+
 5 Memories
 ==========
 
@@ -498,13 +761,30 @@ which gives 44 at L = 16, 88 at L = 8 and 22 at L = 32.
 7.2 Shortest preamble
 ---------------------
 
-In the worst case a blink starts just after a block begins, so that block
-holds too few preamble symbols, the next block is the first full one, and its
-pass ends one pass after it. Detection therefore comes at most 2S + 41
-symbols into the preamble at L = 16, and the SFD search needs the SFD after
-that. The shortest preamble detected in every alignment is 2S + 41 = 129
-symbols at L = 16. A 128-symbol preamble, the benches' length, is detected in
-every alignment but the worst one.
+With one bin, the worst case is a blink that starts just after a block
+begins, so that block holds too few preamble symbols, the next block is the
+first full one, and its pass ends one pass after it. Detection therefore
+comes at most 2S + 41 symbols into the preamble at L = 16, and the SFD search
+needs the SFD after that. The shortest preamble detected in every alignment
+is P_1 = 2S + 41 = 129 symbols at L = 16. A 128-symbol preamble, the benches'
+length, is detected in every alignment but the worst one.
+
+With B bins the search returns to the blink's bin every B blocks. In the
+worst case the blink starts just after the block of its bin begins, its bin
+comes round B blocks later, and the pass of that block ends 41 symbols after
+it. The carrier measurement then needs 16 preamble symbols before the SFD:
+
+  P_B = (B + 1) S + 41 + 16 symbols, for B = 2 to 13.
+
+The shortest preambles are given in the following table. The standard's
+1,024-symbol preamble covers 13 bins. At the benches' noise levels the blink
+is usually detected earlier, in a neighbouring bin.
+
+=====  =====  ====  ====  ====  ====  ====  ====  =====
+Bins   1      2     3     5     7     9     11    13
+=====  =====  ====  ====  ====  ====  ====  ====  =====
+P_B    129    189   233   321   409   497   585   673
+=====  =====  ====  ====  ====  ====  ====  ====  =====
 
 7.3 Window pass and first path
 ------------------------------

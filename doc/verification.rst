@@ -22,15 +22,18 @@ Module           Content
 ===============  ==========================================================================
 phy.py           preamble code, SFD, PHR with SECDED, convolutional code, GF(64),
                  Reed-Solomon (63,55) encoder and decoder, payload framing, record sizes
-channel.py       BPM-BPSK transmitter, multipath channel, carrier offset, noise, AGC,
-                 3-bit quantizer, sample word packing
-receiver.py      capture rotator, accumulation blocks, correlator, SFD search, window
-                 pass, first path, soft values, Viterbi decoder, report words, and the
-                 event timeline that orders them in core_clk cycles
+channel.py       BPM-BPSK transmitter, multipath channel, carrier offset and tag clock,
+                 noise, AGC, 3-bit quantizer, sample word packing
+receiver.py      capture rotator, carrier bins, accumulation blocks, correlator, SFD
+                 search with its fingers, carrier measurement, lag movement, window
+                 pass, first path, drift correction, soft values, Viterbi decoder,
+                 report words, and the event timeline that orders them in core_clk
+                 cycles
 caseio.py        case file reading and writing, report fields, report comparison, and a
                  listing of a case (``python3 model/caseio.py tests/cases/workload``)
 gen_cases.py     the cases, their timing sweep and their files
 spec_checks.py   preamble-length and carrier-offset limits of the specified receiver
+offset_rates.py  detection and decoding rates against carrier offset (section 3)
 ===============  ==========================================================================
 
 1.2 Transmitter and Channel
@@ -45,7 +48,9 @@ sections 2.2 and 2.3 of the specification: the preamble symbols, the SFD, the
 Each path filters the chips with a raised-cosine pulse of roll-off 0.5,
 truncated at 8 chips on each side and sampled at the path's fractional delay,
 and scales them by the path's gain. The carrier offset rotates the blink by
-exp(j 2 pi f t). Complex Gaussian noise is added with the case's standard
+exp(j 2 pi f t). The tag's chip clock follows its carrier, so the chip
+instants of a blink are scaled by 1/(1 + f/6,489.6 MHz) from its first chip
+on, and the pulses drift against the anchor's chips. Complex Gaussian noise is added with the case's standard
 deviation per component, in units of a chip on a path of gain 1. The AGC is a
 fixed gain per case that brings the strongest blink's preamble power plus the
 noise power to 1.7 LSB rms per component. Each component is then rounded and
@@ -59,7 +64,8 @@ The receiver follows sections 4.1 to 4.6 of the specification and applies
 every bit-level rule that they give: the rotator table and its five phase
 bits, 16-bit accumulator words, the magnitude max + min/2, the noise level as
 the magnitude sum divided by 512, the detection and first-path thresholds, the
-interpolation fraction, the SFD test, the soft-value quantizer, the branch
+interpolation fraction, the bin order, the bin fix, the carrier measurement,
+the finger references, the lag movement, the drift correction, the SFD test, the soft-value quantizer, the branch
 metric, SECDED, the Reed-Solomon code and the report layout.
 
 Whether a blink is received depends on when blocks end, when passes finish
@@ -101,6 +107,8 @@ peak_w FP_THRESH/32                        truncated                            
                                            both parts in -8 to 7                 larger part minus 3
 block length after a SYNC                  S position-zero crossings             S x 508 chips
 hard c0 for the PHR length                 1 when abs(y1) > abs(y0)              1 when v0 > 0
+carrier measurement step                   rounded from the exact phase          truncated
+drift correction K                         rounded, as specified                 truncated
 =========================================  ====================================  ===============================
 
 The model also assumes the following without sweeping them. Data symbol 0 of
@@ -121,8 +129,12 @@ follows both. The sweep still repeats every case with a traceback of 32 and of
 
 The ground truth of a blink is the arrival, on its first path, of its first
 PHR chip, counted like the timestamp from the last SYNC in units of 1/128
-chip. Over the cases of section 2 the model's timestamps lie 123 to 169 units
-(0.96 to 1.32 chip, 1.9 to 2.6 ns) before the ground truth (``make cases``).
+chip. For a tag with a clock offset the first PHR chip arrives at the tag's
+own timing, which the ground truth follows. Over the cases of section 2 other
+than errors, the model's timestamps lie 100 to 172 units (0.78 to 1.34 chip,
+1.6 to 2.6 ns) before the ground truth (``make cases``). In errors the first
+path is a quarter of the second and falls below the threshold, so its
+timestamps lie 140 and 158 units after the ground truth, on the second path.
 This is a property of the specified first-path rule. The threshold of a
 quarter of the window peak is crossed on the rising side of the first path's
 pulse, and linear interpolation between lags one chip apart places the
@@ -134,7 +146,7 @@ sub-chip delay of the first path and with its strength against the peak, by
 1.6 Model Tests
 ---------------
 
-``make model-test`` runs pytest over ``tests/model``, which takes about 20
+``make model-test`` runs pytest over ``tests/model``, which takes about 85
 seconds. The test files are listed in the following table.
 
 ====================  ======================================================================
@@ -148,8 +160,16 @@ test_receiver.py      rotator range and direction, soft values, reference reduct
                       path interpolation, a clean blink end to end, word packing
 test_cases.py         committed case files equal a fresh generation, case file structure and
                       size, the sweep passes on a good case and rejects a lost blink, the
-                      report comparison rejects each wrong field
+                      report comparison rejects each wrong field, the alignment check
+                      rejects a pair beyond its tolerance, and a waived case still
+                      rejects a lost blink
 test_spec_claims.py   preamble lengths over all 44 block alignments, carrier tracking
+test_offset.py        bin order and ``BINS`` range, blocks stepping through the bins, the
+                      shortest preambles at the edges of the range, one bin at 11 kHz and
+                      not at 130 kHz, the lag following a 20 ppm tag over a 127-byte blink,
+                      the drift rounding, the correction arithmetic, two block alignments
+                      of one blink within T_align, the correction with a peak estimate, and
+                      a soft reset in mid-search
 ====================  ======================================================================
 
 One test is expected to fail and is marked so (``xfail``, strict): the claim
@@ -192,9 +212,15 @@ e3          ``EVENTS`` expected after the last word (detections in bits 15-0, SF
             in bits 31-16)
 e4          frames dropped expected after the last word (``BLINKS`` bits 31-16)
 e5, ...     for each blink in order: the sample word that holds its first preamble chip
-last        acquisition limit: ``CTRL.capture_en`` and ``CTRL.rx_en`` must both be set before
+limit       acquisition limit: ``CTRL.capture_en`` and ``CTRL.rx_en`` must both be set before
             this sample word reaches the core (they may be set before word 0)
+last        ``BINS`` to program, or 0xFFFFFFFF to keep the reset value 1
 ==========  ===================================================================================
+
+The ``BINS`` word follows the acquisition limit, so a reader that stops at the
+limit still reads the older layout. The testbench does not read it yet, and
+it runs the cases search_high and search_low with one bin, where their
+blinks are lost.
 
 The acquisition limit assumes that no word reaches the core between the
 setting of ``CTRL.rx_en`` and word 0, because the SYNC of word 0 would then
@@ -217,25 +243,30 @@ payload words are expected exactly.
 The cases use three two-path channels, given by delay in chips and gain
 magnitude. Channel A has a first path weaker than the second: 0.3 chip at 0.5
 and 2.6 chips at 1.0. Channel B has 0.2 chip at 1.0 and 3.7 chips at 0.45.
-Channel C has 0.4 chip at 1.0 and 2.9 chips at 0.5. Every blink has a
-128-symbol preamble and the default registers (``DET_THRESH`` 0x18,
-``FP_THRESH`` 8, ``CARRIER`` 0). The cases are listed in the following table.
+Channel C has 0.4 chip at 1.0 and 2.9 chips at 0.5. Except in the four
+carrier-search cases at the end of the table, every blink has a 128-symbol
+preamble and the default registers (``DET_THRESH`` 0x18, ``FP_THRESH`` 8,
+``CARRIER`` 0, ``BINS`` 1). The cases are listed in the following table.
 
-==========  ========  =======  =======  =======  =======  ===================================
-Case        Period    Words    Core     Channel  Noise    Blinks
-            (ps)               cycles
-==========  ========  =======  =======  =======  =======  ===================================
-workload    8,695     38,289   38,289   A        0.3      12 and 12 bytes, 1,858 words apart
-long_short  10,016    50,812   58,532   B        0.3      127 and 12 bytes, 1,169 words apart
-sync_mid    8,695     38,089   38,089   C        0.4      12 and 12 bytes, SYNC between them
-carrier     8,695     18,627   18,627   C        0.4      12 bytes, carrier offset 1,200 Hz
-noisy       8,695     18,627   18,627   C        1.2      12 bytes, two Reed-Solomon corrections
-slow_host   8,695     57,966   57,966   A        0.3      three of 12 bytes, 1,848 words apart
-errors      8,695     see 4.5  see 4.5  varies   varies   PHR and symbol errors injected
-queue       8,695     see 4.5  see 4.5  varies   varies   five 127-byte blinks, wrap of the queue
-==========  ========  =======  =======  =======  =======  ===================================
+===========  ========  =======  =======  =======  =======  ===================================
+Case         Period    Words    Core     Channel  Noise    Blinks
+             (ps)               cycles
+===========  ========  =======  =======  =======  =======  ===================================
+workload     8,695     38,289   38,289   A        0.3      12 and 12 bytes, 1,858 words apart
+long_short   10,016    50,812   58,532   B        0.3      127 and 12 bytes, 1,169 words apart
+sync_mid     8,695     38,089   38,089   C        0.4      12 and 12 bytes, SYNC between them
+carrier      8,695     18,627   18,627   C        0.4      12 bytes, carrier offset 1,200 Hz
+noisy        8,695     18,627   18,627   C        1.2      12 bytes, two Reed-Solomon corrections
+slow_host    8,695     57,966   57,966   A        0.3      three of 12 bytes, 1,848 words apart
+errors       8,695     see 4.5  see 4.5  varies   varies   PHR and symbol errors injected
+queue        8,695     see 4.5  see 4.5  varies   varies   five 127-byte blinks, wrap of the queue
+search_high  8,695     162,333  162,333  C        0.4      12 and 127 bytes at +130 kHz, 13 bins
+search_low   8,695     162,333  162,333  B        0.4      12 and 127 bytes at -100 kHz, 13 bins
+one_bin      8,695     18,627   18,627   C        0.4      12 bytes at +8 kHz, one bin
+tag_drift    8,695     40,445   40,445   B        0.4      one 12-byte blink twice at 20 ppm
+===========  ========  =======  =======  =======  =======  ===================================
 
-The cases hold about 4.5 MB together. The errors and queue cases, which
+The cases hold about 7.8 MB together. The errors and queue cases, which
 inject errors at the transmitter (``Blink.phr_errors``,
 ``Blink.symbol_errors``), are described with the runs that use them in
 section 4. Except in noisy, every soft value of every
@@ -256,25 +287,67 @@ change a report. Notes on each case follow.
   corrects two symbols (R0 bits 15-8).
 * slow_host: four reports wait in the ring for a host that reads late. The
   ring and the frame queue are far from full with 12-byte blinks.
+* search_high and search_low: ``BINS`` 13, preambles of 673 symbols (section
+  7.2 of the specification), the 127-byte blink 15 symbols after the 12-byte
+  one. Each blink is first detected in a bin away from its own and moved by
+  the carrier measurement. In search_high the blinks are detected in bins +2
+  and +1 and ``CARRIER`` is moved to 4,399 and 4,397 (the offset gives
+  4,369). In search_low they are detected in bins +1 and -1, 4.5 and 3.5 bins
+  away, and moved to -3,359 and -3,378 (the offset gives -3,361). The tracking
+  then holds ``CARRIER`` within 8 LSB of the offset, and the lag moves 12 and
+  11 times over the two blinks.
+* one_bin: an offset inside the single bin, with the default registers. The
+  carrier measurement sets ``CARRIER`` to 285 (the offset gives 268.9) and the
+  tracking then to 249, about 7% low (finding 2).
+* tag_drift: the same 12-byte blink sent twice by a tag at +129.8 kHz, with
+  the second start 215 symbols after the first, so that the window blocks of
+  the two lie about 20 symbols apart against the blink. ``CARRIER`` is programmed to 4,362, the
+  tag's offset, so one bin and 128 symbols suffice. The generator requires the
+  two timestamps to agree with the ground truth within T_align = 96 units of
+  each other (specification, section 4.8.7). Their errors are -124.7 and
+  -160.7 units, 36 apart. The tracking sets ``CARRIER`` to 4,360 in each
+  blink, and the lag moves twice in all.
 
-In the model, carrier tracking changes ``CARRIER`` in every case but
-long_short, by up to 8 LSB where the carrier offset is zero (section 3,
-finding 5). The workload case ends with ``CARRIER`` at 3 after updates of +2
-and +1.
+In the model, carrier tracking sets ``CARRIER`` once in each blink of the
+cases with no offset, to a value from 0 to 4 (section 3, finding 5), and
+``CARRIER`` returns to 0 at the end of each frame. In workload the two blinks
+set it to 2 and 1. In these cases the carrier measurement stays within its
+dead band and changes nothing.
 
 2.3 Tolerances
 --------------
 
-Every case uses a timestamp tolerance of 8 units of 1/128 chip (125 ps) and
-an amplitude tolerance of 15%. The generator runs each case 48 times beside
-its nominal run: 36 runs over the cycle counts of section 1.3, and one run
-for each alternative of section 1.4. It fails when any run changes the number of
+Every case uses a timestamp tolerance of 8 units of 1/128 chip (125 ps),
+except search_high, search_low and tag_drift, which use 32 units (500 ps),
+and an amplitude tolerance of 15%. The generator runs each case 50 times
+beside its nominal run: 36 runs over the cycle counts of section 1.3, and one
+run for each alternative of section 1.4. It fails when any run changes the number of
 reports, an R0 or payload word, ``EVENTS`` or the dropped count, when a
 timestamp moves by more than half its tolerance, or when an amplitude moves
 by more than 13%. It also fails when a soft value of a case other than noisy
 disagrees with the pair that was sent. In the last ``make cases`` run the
-largest timestamp difference was 1 unit, in every case, and the largest
-amplitude difference was 10.1% (workload).
+largest timestamp difference was 3 units in the cases with the 8-unit
+tolerance (errors) and 6 units in tag_drift, and the largest amplitude
+difference in the parts that are not waived was 10.1% (workload).
+
+Three cases are waived from part of the sweep, and the generator prints each
+waived variation with its reason. In search_high and search_low the bin that
+detects first, and so ``EVENTS``, changes with the block alignment that the
+cycle counts set. In all three the first path of a 20 ppm tag is measured on
+a window block whose sub-chip phase changes with the same alignment, and the
+first-path rule then moves the timestamp and the first-path amplitude
+(specification, section 4.8.7). Over the sweep the timestamps moved by up
+to 30 units (search_high) and the amplitudes by up to 75.6% (search_high),
+15.5% (search_low) and 24.6% (tag_drift), where the first-path lag w changes
+by one. These cases therefore hold
+only for an RTL whose cycle counts are the nominal ones of section 1.3, and a
+bench failure on them at other cycle counts is not a design error. The
+number of reports, R0 and the payload words are still required to stay the
+same over the whole sweep.
+
+Near 20 ppm the tolerance of 32 units covers a cycle count that moves the
+window block by a few symbols: 0.05 chip of sub-chip phase, which the
+first-path rule turns into up to about 20 units, and 6.5 units of K.
 
 The timestamp barely moves because ``data_start_count`` and D move together
 when the detected lag changes by a chip, and the window magnitudes follow
@@ -314,12 +387,13 @@ block boundaries carried over from the first pass lost a blink at pauses of
 ----------------
 
 ``make cases`` runs ``model/gen_cases.py``, which rebuilds every case from
-fixed seeds, runs the sweep and rewrites ``tests/cases``. It takes about 35
-seconds and prints, for each case, the reports, the first-path lag and
+fixed seeds, runs the sweep and rewrites ``tests/cases``. It takes about six
+minutes, most of it in the two 13-bin cases, and prints, for each case, the reports, the first-path lag and
 fraction, the timestamp error against the ground truth and every correlation
 pass. ``test_cases.py`` checks that the committed files equal a fresh
 generation. ``python3 model/spec_checks.py`` prints the figures of findings 1
-and 2 in about two minutes.
+and 2 in about two minutes, and ``python3 model/offset_rates.py`` the table of
+finding 2 in about six minutes on three processes.
 
 3 Specification Findings
 ========================
@@ -360,17 +434,64 @@ search with the new lag and peak value, since detections then arrive every
 blink that starts just after a block begins) also assumes that only a full
 block is detected.
 
-**Finding 2, section 4.3: the carrier offset tolerated is about 2 kHz.** The
-phase difference of two blocks 44 symbols apart aliases at plus or minus
-11,167 Hz. The SFD search, however, keeps the peak value of the first
-detection as its phase reference, and the phase that accumulates between that
-block and the first tracking update turns the SFD test over. A 12-byte blink
-with a 128-symbol preamble is received at plus or minus 2,000 Hz and lost at
-2,500, 3,000, 4,000 and 6,000 Hz (``python3 model/spec_checks.py``). It is
-received again at 8,000 and 10,000 Hz, where the drift is close to a whole
-turn. The limit at S = 44 is therefore about plus or minus 2 kHz (0.3 ppm at
-6.5 GHz). Tracking also reads 9% low at 8 kHz, because the first detected
-block is partly filled and its centre is not S symbols from the next one.
+**Finding 2, section 4.3: the carrier offset tolerated was about 2 kHz
+(resolved by section 4.8).** The SFD search kept the peak value of the first
+detection as its phase reference, and the phase that accumulated before the
+first tracking update turned the SFD test over, so a 12-byte blink with a
+128-symbol preamble was received only within about plus or minus 2 kHz.
+Section 4.8 of the specification replaces this with a search over frequency
+bins, a bin fix at the detection, a carrier measurement on the first search
+symbols, finger references and a data reference that follow the residual
+phase symbol by symbol, a lag that moves with the tag's clock, and a drift
+correction of the timestamp.
+
+In the model every offset within the range of the bin count is now
+received. The following table was generated by ``python3
+model/offset_rates.py --seeds 12 --long-seeds 3 --processes 3`` (about 6 minutes)
+and is copied from its output unchanged. Each cell counts blinks at random
+block and bin alignments, on channels A, B and C in turn: twelve 12-byte
+blinks per cell and three 127-byte blinks per offset. A blink is detected when
+a detection is passed before its SFD ends, and decoded when a report carries
+its payload.
+
+.. generated by python3 model/offset_rates.py; do not edit, run it again
+
+==========  ==================  ==================  ==================  ==================  ==================
+Offset      1 bin, 12 B, 0.4    1 bin, 12 B, 0.5    13 bins, 12 B, 0.4  13 bins, 12 B, 0.5  13 bins, 127 B, 0.5
+(kHz)       detected, decoded   detected, decoded   detected, decoded   detected, decoded   detected, decoded
+==========  ==================  ==================  ==================  ==================  ==================
+        +0  12/12, 12/12        12/12, 12/12        12/12, 12/12        12/12, 12/12        3/3, 3/3
+        +5  12/12, 12/12        12/12, 12/12        12/12, 12/12        12/12, 12/12        3/3, 3/3
+        -5  12/12, 12/12        12/12, 12/12        12/12, 12/12        12/12, 12/12        3/3, 3/3
+       +11  12/12, 12/12        12/12, 12/12        12/12, 12/12        12/12, 12/12        3/3, 3/3
+       -11  12/12, 12/12        12/12, 12/12        12/12, 12/12        12/12, 12/12        3/3, 3/3
+       +22  12/12, 3/12         12/12, 3/12         12/12, 12/12        12/12, 10/12        3/3, 3/3
+       -22  12/12, 3/12         12/12, 3/12         12/12, 12/12        12/12, 12/12        3/3, 3/3
+       +65  11/12, 5/12         11/12, 5/12         12/12, 12/12        12/12, 12/12        3/3, 3/3
+       -65  11/12, 5/12         10/12, 4/12         12/12, 12/12        12/12, 12/12        3/3, 3/3
+      +100  11/12, 3/12         11/12, 4/12         12/12, 12/12        12/12, 12/12        3/3, 3/3
+      -100  11/12, 4/12         9/12, 2/12          12/12, 12/12        12/12, 12/12        3/3, 3/3
+      +130  1/12, 0/12          0/12, 0/12          12/12, 12/12        12/12, 12/12        3/3, 3/3
+      -130  0/12, 0/12          0/12, 0/12          12/12, 12/12        12/12, 12/12        3/3, 3/3
+==========  ==================  ==================  ==================  ==================  ==================
+
+With one bin and the 128-symbol preamble every blink within plus or minus
+11 kHz was received, and ``python3 model/spec_checks.py`` receives its blink
+at every offset from -12 to +12 kHz, where the plan expected the limit of a
+single bin. At 22 kHz, one bin away, the block's gain has its null, and the
+blinks that were decoded there and at 65 and 100 kHz were detected on a
+partial block or a sidelobe and then moved by the carrier measurement. With
+13 bins and 673 symbols every blink was detected, and every one was decoded
+except two 12-byte blinks at +22 kHz and noise 0.5, both on channel A, whose
+PHR was uncorrectable. The same blinks sent with one bin and ``CARRIER``
+programmed to the offset were decoded, so the loss comes with the search,
+and its cause was not found. It stays in the table as a miss.
+
+The tracking still reads about 9% low when the first detected block is
+partly filled (3,000 Hz gives 93 against 100.8, 12,000 Hz gives 371 against
+403.3), because that block's centre of weight is not S symbols from the next
+block's. The carrier measurement's dead band of 5.6 kHz leaves such errors to
+later pairs.
 
 **Finding 3, section 4.3: the fraction at w = 0.** With f = 0 at w = 0, D is
 60 x 128, which places the first path a chip before the window's first lag.
@@ -418,6 +539,38 @@ hides the true SFD and was not seen in the cases.
 **Finding 11, section 7.1: the block length formula.** 1.1 x 4,064 / 101.6
 is exactly 44, but evaluated in binary floating point it is slightly above 44
 and rounds up to 45. A script that sizes S this way must round first.
+
+**Finding 12, section 4.8.7: the first-path rule and the tag's drift.** The
+drift correction removes the drift of the window block exactly, but the
+threshold crossing with linear interpolation does not follow a sub-chip move
+of the path: a lone path is timestamped 97 units early at an integer delay,
+186 at half a chip and 92 at 15/16 of a chip. A 20 ppm tag moves the window
+block's sub-chip phase by up to 0.45 chip between two block alignments, so
+two alignments of one blink agree only within T_align = 96 units. Over the
+44 alignments of a 12-byte blink at plus and minus 130 kHz with ``CARRIER``
+programmed to the offset (noise 0.4, channels A, B and C) they spread by
+35 to 70 units. Alignments 34 and 35 gave a report with the PHR and
+Reed-Solomon uncorrectable flags set on channels A and C, where block 0 holds
+only four preamble symbols and the SFD ends before the third pass. With the first path taken instead at its first local
+maximum and placed between its two largest samples by their ratio
+(``Variant(first_path="peak")`` in the model), the same alignments agreed
+within 6 units on channels B and C, and the timestamps lay within 3 units of
+the ground truth, while without the correction they spread by 51 to 54
+units. On
+channel A that estimate jumped by a chip in 3 of the 44 alignments, where
+the weak first path and the second path's sidelobe form a flat top. The
+estimate is not in the specification, and the choice of rule is open.
+
+**Finding 13, sections 4.8.2 and 4.8.4: what holds only at high signal
+levels.** The carrier measurement is coherent only above about 5 dB of
+symbol signal-to-noise ratio. Below it, a blink at a bin edge keeps a
+residual near 11 kHz, which the tracking can alias by a whole bin. The
+model's runs are at the benches' noise levels, where a symbol has about
+24 dB, so this was not exercised, and the shortest preambles of section 7.2
+were checked only at those levels (``tests/model/test_offset.py`` and the
+table of finding 2). The case sweep also showed that a 13-bin search and a
+20 ppm tag make ``EVENTS``, the timestamp and the first-path amplitude depend
+on the block alignment that the RTL's cycle counts set (section 2.3).
 
 The remaining claims checked by the model hold: the periodic autocorrelation
 of the code, the symbol counts of 21, 146 and 1,210, the 16-symbol packing,

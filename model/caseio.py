@@ -121,7 +121,10 @@ def describe_case(folder):
     for name, value in zip(EXTRA_NAMES, extra):
         shown = "unchanged" if value == UNUSED else f"0x{value:08x}"
         lines.append(f"  {name}: {shown}")
-    lines.append(f"  acquisition enabled before word {extra[-1]}")
+    limit = extra[len(EXTRA_NAMES) + len(blinks)]
+    bins = extra[len(EXTRA_NAMES) + len(blinks) + 1]
+    lines.append(f"  acquisition enabled before word {limit}")
+    lines.append(f"  BINS: {'unchanged' if bins == UNUSED else bins}")
     for index, report in enumerate(split_reports(read_memh(folder / "expect.memh"))):
         fields = report_fields(report)
         payload = " ".join(f"{byte:02x}" for byte in fields.pop("payload"))

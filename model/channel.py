@@ -148,20 +148,49 @@ def raised_cosine(t):
     return np.where(singular, edge, value / safe)
 
 
+def clock_scale(blink):
+    """Tag chip rate over the anchor's; the tag derives both from one reference."""
+    return 1.0 + blink.carrier_hz / phy.CARRIER_HZ
+
+
+def arrival_chip(blink, chip):
+    """Stream chip at which the blink's chip (counted from its start) arrives."""
+    return blink.start_chip + chip / clock_scale(blink)
+
+
 def received_blink(blink, total_chips):
     """Noiseless baseband samples of one blink at the stream's chip instants."""
     chips = blink_chips(blink)
     received = np.zeros(total_chips, dtype=complex)
+    scale = clock_scale(blink)
     for path in blink.paths:
-        whole = int(np.floor(path.delay))
-        fraction = path.delay - whole
-        taps = raised_cosine(np.arange(-PULSE_SPAN, PULSE_SPAN + 1) - fraction)
-        shaped = np.convolve(chips, taps) * path.gain
-        first = blink.start_chip + whole - PULSE_SPAN
-        low = max(first, 0)
-        high = min(first + len(shaped), total_chips)
-        if high > low:
-            received[low:high] += shaped[low - first:high - first]
+        if scale == 1.0:
+            whole = int(np.floor(path.delay))
+            fraction = path.delay - whole
+            taps = raised_cosine(np.arange(-PULSE_SPAN, PULSE_SPAN + 1) - fraction)
+            shaped = np.convolve(chips, taps) * path.gain
+            first = blink.start_chip + whole - PULSE_SPAN
+            low = max(first, 0)
+            high = min(first + len(shaped), total_chips)
+            if high > low:
+                received[low:high] += shaped[low - first:high - first]
+            continue
+
+        # tag clock offset: sample the pulse train at the anchor's chip instants
+        low = max(0, int(np.floor(blink.start_chip + path.delay)) - PULSE_SPAN - 1)
+        high = min(total_chips, int(np.ceil(arrival_chip(blink, len(chips)) + path.delay))
+                   + PULSE_SPAN + 2)
+        if high <= low:
+            continue
+        tag_time = (np.arange(low, high) - blink.start_chip - path.delay) * scale
+        nearest = np.floor(tag_time).astype(np.int64)
+        shaped = np.zeros(high - low)
+        for shift in range(-PULSE_SPAN, PULSE_SPAN + 1):
+            index = nearest + shift
+            valid = (index >= 0) & (index < len(chips))
+            values = np.where(valid, chips[np.clip(index, 0, len(chips) - 1)], 0.0)
+            shaped += values * raised_cosine(tag_time - index)
+        received[low:high] += shaped * path.gain
 
     if blink.carrier_hz:
         turns = blink.carrier_hz / phy.CHIP_RATE_HZ * np.arange(total_chips)

@@ -33,6 +33,8 @@ MIN_LENGTH      = 12
 MAX_LENGTH      = 127
 
 CHIP_RATE_HZ    = 499.2e6
+CARRIER_HZ      = 6489.6e6
+CARRIER_CHIPS   = 13          # carrier cycles per chip
 
 
 def legendre_code():

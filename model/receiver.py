@@ -23,12 +23,33 @@ SFD_TIMEOUT     = 64
 TIMESTAMP_BITS  = 47
 QUALITY_SHIFT   = 4
 
+# carrier search and tag clock
+BIN_STEP        = 751        # CARRIER units, 1/(S T_sym) at S = 44
+MAX_BINS        = 13
+MEASURE_SYMBOLS = 16
+MEASURE_LAG     = 4
+MEASURE_DEAD    = BIN_STEP // 4  # smaller residuals are left to the tracking
+REFERENCE_SHIFT = 3
+FINGERS         = (-1, 0, 1)
+DATA_SHIFT_PHR  = 2
+DATA_SHIFT_PAY  = 4
+DATA_START_BITS = 8
+TIMING_FULL     = phy.CARRIER_CHIPS << PHASE_BITS    # one chip of drift
+TIMING_HALF     = TIMING_FULL >> 1
+SPAN_BITS       = 17
+CARRIER_CLIP    = 1 << 15
+STAMP_FACTOR    = 315        # 128 / 13 x 2^-24 as 315 x 2^-29
+STAMP_SHIFT     = 29
+STAMP_LIMIT     = 255
+ALIGNMENT_TOLERANCE = 96     # 1/128 chip, two block alignments at 20 ppm
+
 
 @dataclass
 class Registers:
     det_thresh: int = 0x18
     fp_thresh: int = 0x08
     carrier: int = 0
+    bins: int = 1
 
 
 @dataclass
@@ -41,7 +62,8 @@ class Timing:
     sfd_cycles: float = 4           # last SFD code chip read to the decision
     restart_cycles: float = 700     # SFD decision to acquisition enabled again
     frame_cycles: float = 4         # last payload chip read to demodulator idle
-    actions: tuple = ()             # host writes: (word, "carrier", value) or (word, "rx_en", 1)
+    actions: tuple = ()             # host writes: (word, name, value), name carrier, bins, rx_en
+                                    # or soft_reset
 
 
 @dataclass
@@ -57,6 +79,9 @@ class Variant:
     traceback: int = 0                  # 0 for whole-frame traceback
     tie: str = "low"                    # or "high"
     hard_c0: str = "difference"         # or "soft"
+    first_path: str = "edge"            # or "peak"
+    measure: str = "round"              # or "floor"
+    stamp: str = "round"                # or "floor"
 
 
 @dataclass
@@ -69,6 +94,8 @@ class Detection:
     noise: int
     detected: bool
     passed: bool = False
+    bin: int = 0
+    centre: int = 0
 
 
 @dataclass
@@ -86,6 +113,8 @@ class Report:
     noise: int
     first_lag: int
     fraction: int
+    correction: int
+    span: int
     rs_corrected: int
     rs_uncorrectable: bool
     phr_corrected: bool
@@ -103,6 +132,9 @@ class Trace:
     sfd_timeouts: list = field(default_factory=list)
     dropped: list = field(default_factory=list)
     carrier_updates: list = field(default_factory=list)
+    measurements: list = field(default_factory=list)
+    bin_fixes: list = field(default_factory=list)
+    lag_moves: list = field(default_factory=list)
     blocks: list = field(default_factory=list)
     notes: list = field(default_factory=list)
 
@@ -201,6 +233,8 @@ def first_path(window, noise, fp_thresh, variant):
         threshold = min(max((peak * fp_thresh) >> 5, 2 * noise), peak)
         lower = list(window)
     w = next(index for index, m in enumerate(lower) if m >= threshold)
+    if variant.first_path == "peak":
+        return path_peak(window, w, threshold)
     if w == 0:
         fraction = 0
         distance = WINDOW_BEFORE * 128
@@ -209,6 +243,22 @@ def first_path(window, noise, fp_thresh, variant):
         fraction = min(127, numerator // (lower[w] - lower[w - 1]))
         distance = (WINDOW_BEFORE + 1 - w) * 128 - fraction
     return w, fraction, distance, threshold
+
+
+def path_peak(window, w, threshold):
+    """First path at the first local maximum from w, placed between the two
+    largest samples by their ratio: (w, f, D, T) with f signed."""
+    peak = w
+    while peak + 1 < len(window) and window[peak + 1] > window[peak]:
+        peak += 1
+    after = window[peak + 1] if peak + 1 < len(window) else 0
+    before = window[peak - 1] if peak > 0 else 0
+    if after >= before:
+        fraction = (128 * after) // (window[peak] + after)
+    else:
+        fraction = -((128 * before) // (window[peak] + before))
+    distance = (WINDOW_BEFORE - peak) * 128 - fraction
+    return peak, fraction, distance, threshold
 
 
 # ----------------------------------------------------------------------------
@@ -278,6 +328,7 @@ class Receiver:
         self.variant = variant or Variant()
         self.lags = sizing_lags
         self.block_symbols = block_symbols(sizing_lags)
+        self.centres = centre_table(self.block_symbols)
 
         self.in_phase, self.quadrature, sync = channel.unpack_words(words)
         self.word_count = len(words)
@@ -285,9 +336,19 @@ class Receiver:
         self.count, self.position = chip_counts(sync, self.chips)
         self.zero_chips = np.flatnonzero(self.position == 0)
 
-        self.schedule = [(0, self.registers.carrier)]
-        self.rotate_stream()
+        self.host_carrier = wrap24(self.registers.carrier)
+        self.carrier = self.host_carrier
+        self.bin_value = 0
+        self.carrier_points = [(0, self.carrier)]
+        self.bin_points = [(0, 0)]
+        self.cumulative = np.zeros(self.chips + 1, dtype=np.int64)
+        self.rotated_i = np.zeros(self.chips, dtype=np.int64)
+        self.rotated_q = np.zeros(self.chips, dtype=np.int64)
+        self.dirty = 0
+        self.refresh()
 
+        self.held = False
+        self.search_index = 0
         self.accumulators = [np.zeros((2, phy.SYMBOL_CHIPS), dtype=np.int64) for _ in range(2)]
         self.trace = Trace()
         self.reports = []
@@ -304,42 +365,66 @@ class Receiver:
         return max(0, word) * phy.WORD_SAMPLES
 
     # ------------------------------------------------------------------------
-    # Carrier rotator
+    # Carrier rotator: CARRIER plus the search bin's offset
     # ------------------------------------------------------------------------
 
-    def rotate_stream(self):
-        mask = (1 << PHASE_BITS) - 1
-        phase = np.zeros(self.chips, dtype=np.int64)
-        start_phase = 0
-        for index, (first, carrier) in enumerate(self.schedule):
-            last = self.schedule[index + 1][0] if index + 1 < len(self.schedule) else self.chips
-            steps = np.arange(last - first, dtype=np.int64)
-            phase[first:last] = (start_phase + steps * carrier) & mask
-            start_phase = (start_phase + (last - first) * carrier) & mask
-        self.rotated_i, self.rotated_q = rotate(self.in_phase, self.quadrature, phase)
+    def add_point(self, points, chip, value):
+        chip = int(chip)
+        points[:] = [point for point in points if point[0] != chip]
+        points.append((chip, value))
+        points.sort()
+        if chip < self.chips:
+            self.dirty = chip if self.dirty is None else min(self.dirty, chip)
+
+    def refresh(self):
+        if self.dirty is None:
+            return
+        first = self.dirty
+        self.dirty = None
+        chips = np.arange(first, self.chips)
+        frequency = piecewise(self.carrier_points, chips) + piecewise(self.bin_points, chips)
+        self.cumulative[first + 1:] = self.cumulative[first] + np.cumsum(frequency)
+        phase = self.cumulative[first:self.chips] & ((1 << PHASE_BITS) - 1)
+        rotated_i, rotated_q = rotate(self.in_phase[first:], self.quadrature[first:], phase)
+        self.rotated_i[first:] = rotated_i
+        self.rotated_q[first:] = rotated_q
+
+    def frequency_at(self, chip):
+        return int(piecewise(self.carrier_points, np.array([chip]))[0]
+                   + piecewise(self.bin_points, np.array([chip]))[0])
+
+    def set_carrier(self, chip, value):
+        self.carrier = wrap24(value)
+        self.registers.carrier = self.carrier
+        self.add_point(self.carrier_points, chip, self.carrier)
+
+    def set_bin(self, chip, number):
+        value = number * BIN_STEP
+        if value != self.bin_value:
+            self.bin_value = value
+            self.add_point(self.bin_points, chip, value)
 
     def write_carrier(self, word, value):
-        first = word * phy.WORD_SAMPLES
-        if first < self.chips:
-            self.schedule.append((first, value))
-            self.rotate_stream()
-        self.registers.carrier = value
+        self.host_carrier = wrap24(value)
+        self.set_carrier(word * phy.WORD_SAMPLES, value)
+
+    def return_carrier(self, cycle):
+        if self.carrier != self.host_carrier:
+            self.set_carrier(self.first_chip_at(cycle), self.host_carrier)
 
     def carrier_steady(self, first_chip, last_chip):
-        """No CARRIER change took effect on the chips of the two blocks."""
+        """No change of the rotator frequency took effect on the chips of the two blocks."""
         if first_chip is None:
             return False
-        return not any(first_chip <= chip < last_chip for chip, _ in self.schedule[1:])
+        changes = self.carrier_points[1:] + self.bin_points[1:]
+        return not any(first_chip <= chip < last_chip for chip, _ in changes)
 
     def update_carrier(self, cycle, delta):
-        value = self.schedule[-1][1] + delta
-        value = ((value + (1 << 23)) & 0xFFFFFF) - (1 << 23)
-        first = self.first_chip_at(cycle)
-        if first < self.chips:
-            self.schedule.append((first, value))
-            self.rotate_stream()
-        self.registers.carrier = value
-        self.trace.carrier_updates.append((cycle, delta, value))
+        self.set_carrier(self.first_chip_at(cycle), self.carrier + delta)
+        self.trace.carrier_updates.append((cycle, delta, self.carrier))
+
+    def bins(self):
+        return min(max(self.registers.bins & 0xF, 1), MAX_BINS)
 
     # ------------------------------------------------------------------------
     # Accumulation blocks
@@ -358,6 +443,19 @@ class Receiver:
         starts = list(zeros[index:index + self.block_symbols])
         return start, int(zeros[index + self.block_symbols]), starts
 
+    def open_block(self, start):
+        """Span of the block from start, with its search bin set in the rotator."""
+        if start is None:
+            return None
+        number = 0
+        if not self.held and self.bins() > 1:
+            number = bin_order(self.search_index % self.bins())
+            self.search_index += 1
+        self.set_bin(start, number)
+        self.block_bin = number
+        self.block_held = self.held
+        return self.block_span(start)
+
     def next_block_start(self, chip):
         index = np.searchsorted(self.zero_chips, chip)
         if index >= len(self.zero_chips):
@@ -365,6 +463,7 @@ class Receiver:
         return int(self.zero_chips[index])
 
     def accumulate(self, accumulator, start, end, starts):
+        self.refresh()
         acc = self.accumulators[accumulator]
         first_end = starts[1] if len(starts) > 1 else end
         span = np.arange(start, first_end)
@@ -400,30 +499,139 @@ class Receiver:
     # ------------------------------------------------------------------------
 
     def symbol_value(self, chip):
+        self.refresh()
         taps = chip + phy.SPREAD * np.arange(phy.CODE_LENGTH)
         return (int(self.rotated_i[taps] @ phy.CODE), int(self.rotated_q[taps] @ phy.CODE))
 
     def burst_sum(self, chip, length):
+        self.refresh()
         span = slice(chip, chip + length)
         return int(self.rotated_i[span].sum()), int(self.rotated_q[span].sum())
 
-    def demodulate(self, data_start, reference, symbols, symbol_length, burst):
-        g_i, g_q = reference
-        pairs = []
-        hard = []
-        for symbol in range(symbols):
-            start = data_start + symbol * symbol_length
-            y = []
-            for half in (0, 1):
-                s_i, s_q = self.burst_sum(start + half * symbol_length // 2, burst)
-                y.append(s_i * g_i + s_q * g_q)
-            v0, v1 = soft_values(y[0], y[1])
-            pairs.append((v0, v1))
-            if self.variant.hard_c0 == "soft":
-                hard.append(1 if v0 > 0 else 0)
-            else:
-                hard.append(1 if abs(y[1]) > abs(y[0]) else 0)
-        return pairs, hard
+    def new_search(self, detection, cycle):
+        search = {"values": [], "z": [], "reference": [(0, 0)] * len(FINGERS), "measured": False}
+        self.anchor(search, detection, self.next_lag_chip(self.first_chip_at(cycle), detection.lag))
+        return search
+
+    def anchor(self, search, detection, nominal):
+        """Lag of the search from a detection, moved by the drift since the detected
+        block's centre; nominal is a chip at the detected lag."""
+        search.update({"detection": detection, "lag": detection.lag, "theta": 0,
+                       "theta_chip": nominal, "moved": 0, "next": nominal})
+        if nominal >= self.chips:
+            search["next"] = self.chips
+            return
+        elapsed = (int(self.count[nominal]) - detection.centre) % (1 << COUNT_BITS)
+        search["theta"] = self.carrier * signed(elapsed, COUNT_BITS)
+        search["moved"] = drift_chips(search["theta"])
+        search["next"] = nominal - search["moved"]
+        if 0 <= search["next"] < self.chips:
+            search["lag"] = int(self.position[search["next"]])
+
+    def reanchor(self, search, detection):
+        """The first detection at the fixed bin takes over the search's timing; the
+        values and references already formed are kept."""
+        chip = search["next"]
+        if chip >= self.chips:
+            return
+        difference = (detection.lag - int(self.position[chip])) % phy.SYMBOL_CHIPS
+        if difference > phy.SYMBOL_CHIPS // 2:
+            difference -= phy.SYMBOL_CHIPS
+        keep = {key: search[key] for key in ("values", "z", "reference", "measured", "hold")}
+        before = chip
+        self.anchor(search, detection, chip + difference)
+        search.update(keep)
+        if search["next"] != before:
+            self.trace.notes.append(f"block {detection.block} moves the search lag by "
+                                    f"{search['next'] - before}")
+
+    def theta(self, search, chip):
+        self.refresh()
+        return search["theta"] + int(self.cumulative[chip] - self.cumulative[search["theta_chip"]])
+
+    def step_lag(self, search, candidate):
+        """First chip of the symbol that would start at candidate, after the lag move."""
+        if candidate >= self.chips:
+            return candidate
+        moved = drift_chips(self.theta(search, candidate))
+        step = moved - search["moved"]
+        search["moved"] = moved
+        if step:
+            self.trace.lag_moves.append((candidate, -step))
+        return candidate - step
+
+    def measure(self, search):
+        """Residual carrier from the first search symbols: CARRIER step or None."""
+        z = search["z"]
+        first = z[0][0]
+        if not self.carrier_steady(first, z[MEASURE_SYMBOLS - 1][0] + phy.SYMBOL_CHIPS):
+            return None
+        p_i = p_q = 0
+        total = 0
+        for (_, lates), (_, earlies) in zip(z[MEASURE_LAG:MEASURE_SYMBOLS], z[:MEASURE_SYMBOLS - MEASURE_LAG]):
+            for late, early in zip(lates, earlies):
+                p_i += late[0] * early[0] + late[1] * early[1]
+                p_q += late[1] * early[0] - late[0] * early[1]
+                total += int(magnitude(np.array([late[0]]), np.array([late[1]]))[0]
+                             * magnitude(np.array([early[0]]), np.array([early[1]]))[0])
+        coherent = int(magnitude(np.array([p_i]), np.array([p_q]))[0])
+        if total == 0 or 4 * coherent < 3 * total:
+            return None
+        turns = math.atan2(p_q, p_i) / (2 * math.pi)
+        exact = turns * (1 << PHASE_BITS) / (MEASURE_LAG * phy.SYMBOL_CHIPS)
+        if self.variant.measure == "floor":
+            step = math.floor(exact)
+        else:
+            step = math.floor(exact + 0.5)
+        if abs(step) <= MEASURE_DEAD:
+            return None
+        return self.frequency_at(first) + step - self.carrier
+
+    def demodulate(self, search, data_start, reference):
+        """Soft values of the PHR and payload, with the lag moved and the data
+        reference following each symbol's decision."""
+        follow = (reference[0] << DATA_START_BITS, reference[1] << DATA_START_BITS)
+        chip = data_start
+        parts = []
+        for symbols, symbol_length, burst, shift in self.frame_parts:
+            if parts:
+                follow = (follow[0] >> 1, follow[1] >> 1)
+            pairs = []
+            hard = []
+            for symbol in range(symbols):
+                if symbol or parts:
+                    chip = self.step_lag(search, chip)
+                if chip + symbol_length > self.chips:
+                    return None
+                g_i, g_q = reduce_reference(follow, self.variant.reference)
+                sums = [self.burst_sum(chip + half * symbol_length // 2, burst) for half in (0, 1)]
+                y = [s_i * g_i + s_q * g_q for s_i, s_q in sums]
+                v0, v1 = soft_values(y[0], y[1])
+                pairs.append((v0, v1))
+                if self.variant.hard_c0 == "soft":
+                    hard.append(1 if v0 > 0 else 0)
+                else:
+                    hard.append(1 if abs(y[1]) > abs(y[0]) else 0)
+
+                selected = 1 if abs(y[1]) >= abs(y[0]) else 0
+                polarity = 1 if y[selected] >= 0 else -1
+                s_i, s_q = sums[selected]
+                follow = (follow[0] + ((polarity * s_i * 16 - follow[0]) >> shift),
+                          follow[1] + ((polarity * s_q * 16 - follow[1]) >> shift))
+                chip += symbol_length
+            parts.append((pairs, hard, chip))
+            if len(parts) == 1 and not self.payload_wanted(hard):
+                break
+        return parts
+
+    def payload_wanted(self, hard):
+        bits, _, failed = phy.secded_decode(hard[1:1 + phy.PHR_BITS])
+        length = phy.phr_length(bits)
+        if failed or not phy.MIN_LENGTH <= length <= phy.MAX_LENGTH:
+            return False
+        self.frame_parts[1] = (phy.payload_symbol_count(length), phy.PAYLOAD_SYMBOL,
+                               phy.PAYLOAD_BURST, DATA_SHIFT_PAY)
+        return True
 
     # ------------------------------------------------------------------------
     # Event loop
@@ -435,8 +643,7 @@ class Receiver:
 
         acquiring = True
         block_index = 0
-        block_start = self.next_block_start(timing.acquisition_word * phy.WORD_SAMPLES)
-        block = self.block_span(block_start) if block_start is not None else None
+        block = self.open_block(self.next_block_start(timing.acquisition_word * phy.WORD_SAMPLES))
         restart_cycle = None
 
         correlator_free = 0.0
@@ -446,6 +653,7 @@ class Receiver:
         last_pass = None
         previous_detection = None
         previous_block_start = None
+        paused = False               # lanes wait for the carrier measurement
 
         demod = "idle"
         search = None
@@ -481,7 +689,11 @@ class Receiver:
                 accumulator = block_index % 2
                 acc = self.accumulate(accumulator, *block)
                 record = {"index": block_index, "start": block[0], "end": block[1],
-                          "accumulator": accumulator, "acc": acc, "done": cycle}
+                          "accumulator": accumulator, "acc": acc, "done": cycle,
+                          "bin": self.block_bin, "held": self.block_held, "frequency": self.frequency_at(block[0]),
+                          "first": int(self.count[block[0]]),
+                          "centre": (int(self.count[block[0]])
+                                     + self.block_symbols * phy.SYMBOL_CHIPS // 2) % (1 << COUNT_BITS)}
                 self.trace.blocks.append(record)
                 last_finished = record
                 if running is None:
@@ -493,36 +705,57 @@ class Receiver:
                 following = block[1]
                 if self.variant.block_mode == "chips":
                     following = self.next_block_start(block[1])
-                block = self.block_span(following) if following is not None else None
+                block = self.open_block(following)
 
             elif kind == "pass":
                 record = running[1]
                 running = None
                 correlator_free = cycle
                 lag, peak, value, noise, detected = self.full_pass(record["acc"])
-                detection = Detection(record["index"], cycle, lag, peak, value, noise, detected)
+                detection = Detection(record["index"], cycle, lag, peak, value, noise, detected,
+                                      bin=record["bin"], centre=record["centre"])
                 record["detection"] = detection
                 last_pass = detection
                 self.trace.detections.append(detection)
                 if (detected and demod == "search"
-                        and circular_distance(search["detection"].lag, lag) <= 2):
+                        and circular_distance(search["lag"], lag) <= 2):
                     detection.passed = True
                     search["timeout_base"] = len(search["values"])
+                    if search.get("hold") and record["held"]:
+                        # a bin fix may come from a block far from the blink's
+                        # frequency, whose lag can be a chip off
+                        self.reanchor(search, detection)
+                    search["hold"] = False
                     self.trace.notes.append(f"block {record['index']} extends the SFD search")
                 elif detected and demod in ("idle", "search"):
                     if demod == "search":
                         self.trace.notes.append(f"block {record['index']} restarts the SFD search")
                     detection.passed = True
+                    if demod == "idle":
+                        self.held = True
+                        if self.bins() > 1:
+                            # fix the bin; the block in progress lies in another one
+                            chip = self.first_chip_at(cycle)
+                            self.set_carrier(chip, self.carrier + record["bin"] * BIN_STEP)
+                            self.set_bin(chip, 0)
+                            self.trace.bin_fixes.append((cycle, record["bin"], self.carrier))
+                            block = None
+                            paused = True
+                            pending = []
+                    fixed = demod == "idle" and self.bins() > 1
                     demod = "search"
-                    first = self.first_chip_at(cycle)
-                    search = {"detection": detection, "values": [], "z": [],
-                              "next": self.next_lag_chip(first, lag)}
+                    search = self.new_search(detection, cycle)
+                    search["hold"] = fixed
+                elif demod == "search" and search.get("hold") and record["held"]:
+                    # the time-out runs from the first pass at the fixed bin
+                    search["hold"] = False
+                    search["timeout_base"] = len(search["values"])
                 if (detected and previous_detection is not None
                         and previous_detection.detected
                         and previous_detection.block == detection.block - 1
                         and circular_distance(previous_detection.lag, lag) <= 2
                         and self.carrier_steady(previous_block_start, record["end"])):
-                    self.track(previous_detection, detection, cycle)
+                    self.track(previous_detection, detection, cycle, record["frequency"])
                 previous_block_start = record["start"]
                 previous_detection = detection
                 if pending:
@@ -532,9 +765,13 @@ class Receiver:
             elif kind == "symbol":
                 chip = search["next"]
                 z = self.symbol_value(chip)
-                h = search["detection"].value
-                search["z"].append((chip, z))
-                search["values"].append(z[0] * h[0] + z[1] * h[1])
+                fingers = [self.symbol_value(chip + finger) for finger in FINGERS]
+                search["z"].append((chip, fingers))
+                search["values"].append(sum(z[0] * r_i + z[1] * r_q
+                                            for z, (r_i, r_q) in zip(fingers, search["reference"])))
+                search["reference"] = [(r_i + ((z[0] - r_i) >> REFERENCE_SHIFT),
+                                        r_q + ((z[1] - r_q) >> REFERENCE_SHIFT))
+                                       for z, (r_i, r_q) in zip(fingers, search["reference"])]
                 values = search["values"]
                 found = False
                 if len(values) >= phy.SFD_SYMBOLS:
@@ -550,38 +787,77 @@ class Receiver:
                     running = None
                     pending = []
                     previous_detection = None
+                    paused = False
                     restart_cycle = decision + timing.restart_cycles
                     search = None
-                elif len(values) - search.get("timeout_base", 0) >= SFD_TIMEOUT:
+                    continue
+                if len(values) == MEASURE_SYMBOLS and not search["measured"]:
+                    search["measured"] = True
+                    step = self.measure(search)
+                    self.trace.measurements.append((cycle, step))
+                    if step is not None:
+                        self.update_carrier(cycle, step)
+                    if paused:
+                        paused = False
+                        block = self.open_block(self.next_block_start(self.first_chip_at(cycle)))
+                if (not search.get("hold")
+                        and len(values) - search.get("timeout_base", 0) >= SFD_TIMEOUT):
                     self.trace.sfd_timeouts.append((cycle, search["detection"]))
                     demod = "idle"
                     search = None
+                    self.held = False
+                    self.search_index = 1
+                    self.return_carrier(cycle)
                 else:
-                    search["next"] = self.next_lag_chip(chip + 1, search["detection"].lag)
+                    search["next"] = self.step_lag(search, self.next_lag_chip(chip + 1, search["lag"]))
+                    if search["next"] < self.chips:
+                        search["lag"] = int(self.position[search["next"]])
 
             elif kind == "frame":
                 demod = "idle"
                 frame_end = None
+                if acquiring:
+                    # the search resumes once the frame no longer needs the rotator
+                    self.held = False
+                    self.search_index = 1
+                    self.return_carrier(cycle)
 
             elif kind == "host":
                 word, name, value = actions[action_index]
                 action_index += 1
                 if name == "carrier":
                     self.write_carrier(word, value)
-                elif name == "rx_en":
+                elif name == "bins":
+                    self.registers.bins = value
+                elif name in ("rx_en", "soft_reset"):
+                    if name == "soft_reset":
+                        demod = "idle"
+                        search = None
+                        frame_end = None
+                        running = None
+                        pending = []
+                        restart_cycle = None
+                        correlator_free = cycle
                     acquiring = True
+                    paused = False
                     block_index = 0
                     previous_detection = None
-                    start = self.next_block_start(word * phy.WORD_SAMPLES)
-                    block = self.block_span(start) if start is not None else None
+                    if demod != "frame":
+                        self.held = False
+                        self.search_index = 0
+                        self.return_carrier(cycle)
+                    block = self.open_block(self.next_block_start(word * phy.WORD_SAMPLES))
 
             elif kind == "restart":
                 restart_cycle = None
                 acquiring = True
                 block_index = 0
                 correlator_free = max(correlator_free, cycle)
-                start = self.next_block_start(self.first_chip_at(cycle))
-                block = self.block_span(start) if start is not None else None
+                if demod != "frame":
+                    self.held = False
+                    self.search_index = 0
+                    self.return_carrier(cycle)
+                block = self.open_block(self.next_block_start(self.first_chip_at(cycle)))
 
         return self.reports
 
@@ -592,7 +868,7 @@ class Receiver:
             return self.chips
         return chip + int(candidates[0])
 
-    def track(self, first, second, cycle):
+    def track(self, first, second, cycle, frequency):
         turns = math.atan2(second.value[1] * first.value[0] - second.value[0] * first.value[1],
                            second.value[0] * first.value[0] + second.value[1] * first.value[1])
         turns /= 2 * math.pi
@@ -601,54 +877,59 @@ class Receiver:
             delta = math.floor(exact)
         else:
             delta = math.floor(exact + 0.5)
-        self.update_carrier(cycle, delta + self.variant.tracking_offset)
+        self.update_carrier(cycle, frequency + delta + self.variant.tracking_offset - self.carrier)
 
     # ------------------------------------------------------------------------
     # Frame: window pass, first path, demodulation and decoding
     # ------------------------------------------------------------------------
 
     def frame(self, search, last_sfd_chip, decision, last_finished, last_pass):
-        detection = search["detection"]
-        z_values = [z for _, z in search["z"][-phy.SFD_SYMBOLS:]]
+        # the finger with the strongest reference carries the data
+        strengths = [int(magnitude(np.array([r_i]), np.array([r_q]))[0]) for r_i, r_q in search["reference"]]
+        best = max(range(len(FINGERS)), key=lambda k: (strengths[k], k == FINGERS.index(0)))
+        finger = FINGERS[best]
+        z_values = [fingers[best] for _, fingers in search["z"][-phy.SFD_SYMBOLS:]]
         g_i = sum(s * z[0] for s, z in zip(phy.SFD_SIGNS, z_values))
         g_q = sum(s * z[1] for s, z in zip(phy.SFD_SIGNS, z_values))
         reference = reduce_reference((g_i, g_q), self.variant.reference)
 
-        data_start = last_sfd_chip + phy.SYMBOL_CHIPS
-        data_start_count = (int(self.count[last_sfd_chip]) + phy.SYMBOL_CHIPS) % (1 << COUNT_BITS)
-
-        # window pass over the last finished block
-        window = self.window_pass(last_finished["acc"], detection.lag)
-        noise = detection.noise if self.variant.noise_source == "detection" else last_pass.noise
-        scale = 2 if self.variant.magnitude == "exact" else 1
-        w, fraction, distance, _ = first_path(window, noise * scale, self.registers.fp_thresh, self.variant)
-        timestamp = (128 * data_start_count - distance) % (1 << TIMESTAMP_BITS)
-        first_amplitude = window[w] // scale
-        peak = max(window) // scale
-        noise_figure = noise
-
-        # PHR
-        phr_end = data_start + phy.PHR_SYMBOLS * phy.PHR_SYMBOL
-        if phr_end > self.chips:
+        data_start = self.step_lag(search, last_sfd_chip + phy.SYMBOL_CHIPS) + finger
+        if data_start >= self.chips:
             self.trace.notes.append("stream ends inside a PHR")
             return None, math.inf
-        phr_pairs, phr_hard = self.demodulate(data_start, reference, phy.PHR_SYMBOLS,
-                                              phy.PHR_SYMBOL, phy.PHR_BURST)
-        demod_bits, demod_corrected, demod_failed = phy.secded_decode(phr_hard[1:1 + phy.PHR_BITS])
-        length = phy.phr_length(demod_bits)
-        if demod_failed or not phy.MIN_LENGTH <= length <= phy.MAX_LENGTH:
+        data_start_count = int(self.count[data_start])
+        lag = int(self.position[data_start])
+
+        # window pass over the last finished block, first path and drift correction
+        window = self.window_pass(last_finished["acc"], lag)
+        noise = search["detection"].noise if self.variant.noise_source == "detection" else last_pass.noise
+        scale = 2 if self.variant.magnitude == "exact" else 1
+        w, fraction, distance, _ = first_path(window, noise * scale, self.registers.fp_thresh, self.variant)
+        sfd_start = data_start_count - phy.SFD_SYMBOLS * phy.SYMBOL_CHIPS
+        block_end = last_finished["first"] + self.block_symbols * phy.SYMBOL_CHIPS
+        inside = min(max(0, (block_end - sfd_start + phy.SYMBOL_CHIPS // 2) // phy.SYMBOL_CHIPS),
+                     phy.SFD_SYMBOLS)
+        centre = last_finished["first"] + self.centres[inside]
+        span = (data_start_count - centre) % (1 << COUNT_BITS)
+        correction = stamp_correction(self.carrier, span, self.variant)
+        timestamp = (128 * data_start_count - distance - correction) % (1 << TIMESTAMP_BITS)
+        first_amplitude = window[w] // scale
+        peak = max(window) // scale
+
+        # PHR and payload
+        self.frame_parts = [(phy.PHR_SYMBOLS, phy.PHR_SYMBOL, phy.PHR_BURST, DATA_SHIFT_PHR), None]
+        parts = self.demodulate(search, data_start, reference)
+        if parts is None:
+            self.trace.notes.append("stream ends inside a frame")
+            return None, math.inf
+        phr_pairs, phr_hard, phr_end = parts[0]
+        if len(parts) == 1:
             self.trace.dropped.append((decision, "PHR uncorrectable or length out of range"))
             return None, self.chip_cycle(phr_end - 1) + self.timing.frame_cycles
-
-        # payload
-        symbols = phy.payload_symbol_count(length)
-        payload_start = phr_end
-        last_chip = payload_start + symbols * phy.PAYLOAD_SYMBOL - 1
-        if last_chip >= self.chips:
-            self.trace.notes.append("stream ends inside a payload")
-            return None, math.inf
-        payload_pairs, _ = self.demodulate(payload_start, reference, symbols,
-                                           phy.PAYLOAD_SYMBOL, phy.PAYLOAD_BURST)
+        demod_bits, _, _ = phy.secded_decode(phr_hard[1:1 + phy.PHR_BITS])
+        length = phy.phr_length(demod_bits)
+        payload_pairs, _, payload_end = parts[1]
+        last_chip = payload_end - 1
         frame_end = self.chip_cycle(last_chip) + self.timing.frame_cycles
 
         # decoder
@@ -678,8 +959,9 @@ class Receiver:
                         timestamp=timestamp, data_start_chip=data_start,
                         data_start_count=data_start_count, last_chip=last_chip,
                         sfd_cycle=decision, frame_end_cycle=frame_end,
-                        first_path=first_amplitude, peak=peak, noise=noise_figure,
-                        first_lag=w, fraction=fraction, rs_corrected=corrected,
+                        first_path=first_amplitude, peak=peak, noise=noise,
+                        first_lag=w, fraction=fraction, correction=correction, span=span,
+                        rs_corrected=corrected,
                         rs_uncorrectable=failed, phr_corrected=phr_corrected,
                         phr_uncorrectable=phr_failed, phr_differs=phr_differs,
                         payload=payload, window=window, soft=phr_pairs + payload_pairs)
@@ -695,6 +977,14 @@ def block_symbols(lags):
     return math.ceil(round(1.1 * groups * phy.CODE_LENGTH / 101.6, 9))
 
 
+def shortest_preamble(bins, lags=16):
+    """Preamble symbols that the specification requires for a bin count."""
+    size = block_symbols(lags)
+    if bins <= 1:
+        return 2 * size + 41
+    return (bins + 1) * size + 41 + MEASURE_SYMBOLS
+
+
 def chip_counts(sync, chips):
     """Chip count and position of every chip; the counter resets to 0."""
     count = np.arange(chips, dtype=np.int64)
@@ -704,6 +994,54 @@ def chip_counts(sync, chips):
         count[first:] = np.arange(chips - first, dtype=np.int64)
     count %= 1 << COUNT_BITS
     return count, count % phy.SYMBOL_CHIPS
+
+
+def bin_order(index):
+    """Bin of search step index: 0, +1, -1, +2, -2, ..."""
+    return (index + 1) // 2 if index % 2 else -(index // 2)
+
+
+def piecewise(points, chips):
+    starts = np.array([chip for chip, _ in points])
+    values = np.array([value for _, value in points], dtype=np.int64)
+    return values[np.searchsorted(starts, chips, side="right") - 1]
+
+
+def centre_table(symbols):
+    """Centroid of a block's preamble content, in chips from its start, when its
+    last m symbols (m = 0 to 8) carry SFD symbols 0 to m - 1."""
+    table = []
+    for inside in range(phy.SFD_SYMBOLS + 1):
+        weights = [1] * (symbols - inside) + list(phy.SFD_SIGNS[:inside])
+        moment = sum(w * (2 * i + 1) for i, w in enumerate(weights))
+        table.append(math.floor(phy.SYMBOL_CHIPS * moment / (2 * sum(weights)) + 0.5))
+    return table
+
+
+def drift_chips(theta):
+    """Whole chips of tag clock drift, rounded, from the timing accumulator."""
+    return (theta + TIMING_HALF) // TIMING_FULL
+
+
+def stamp_correction(carrier, span, variant=None):
+    """Drift of the first path from the window block's centre to the data start,
+    in 1/128 chip."""
+    frequency = min(max(carrier, -CARRIER_CLIP), CARRIER_CLIP - 1)
+    span = min(span, (1 << SPAN_BITS) - 1)
+    product = frequency * span * STAMP_FACTOR
+    if variant is not None and variant.stamp == "floor":
+        value = product >> STAMP_SHIFT
+    else:
+        value = (product + (1 << (STAMP_SHIFT - 1))) >> STAMP_SHIFT
+    return min(max(value, -STAMP_LIMIT), STAMP_LIMIT)
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value >= 1 << (bits - 1) else value
+
+
+def wrap24(value):
+    return ((int(value) + (1 << 23)) & 0xFFFFFF) - (1 << 23)
 
 
 def circular_distance(a, b):

@@ -41,7 +41,7 @@ def test_case_files_are_consistent(name):
     assert header[1] == len(reports) == sum(flag for _, flag in blinks)
     assert all(word < 1 << 31 for word in samples)
     assert all(last < len(samples) for last, _ in blinks)
-    assert len(extra) == 5 + len(blinks) + 1
+    assert len(extra) == 5 + len(blinks) + 2
     assert samples[0] >> 30 & 1
 
 
@@ -96,3 +96,18 @@ def test_report_comparison_catches_each_field():
     payload = list(good)
     payload[5] ^= 0x100
     assert caseio.compare_report(good, payload, time, percent)
+
+
+def test_alignment_check_rejects_a_drifting_pair(monkeypatch):
+    monkeypatch.setattr(gen_cases.receiver, "ALIGNMENT_TOLERANCE", 10)
+    result = gen_cases.build(gen_cases.tag_drift(), check=False)
+    assert any("two alignments differ" in problem for problem in result["problems"])
+
+
+def test_waived_case_still_fails_on_a_lost_blink():
+    case = gen_cases.tag_drift()
+    first, second = case.stream.blinks
+    moved = replace(second, preamble_symbols=48)
+    stream = replace(case.stream, blinks=[first, moved])
+    result = gen_cases.build(replace(case, stream=stream), check=False)
+    assert any("reports belong to blinks" in problem for problem in result["problems"])

@@ -85,7 +85,7 @@
       "+test=slow_host",
       "+test=sync_mid",
       "+test=carrier",
-      "+test=noisy",
+      "+test=search",
       "+test=shift_mode",
       "+test=errors",
       "+test=queue"

@@ -106,9 +106,9 @@ lets ``irq`` follow ``STATUS.report_ready``, which is set while the ring holds
 at least one complete report.
 
 ``CARRIER`` is the rotator's frequency word in units of 2^-24 turn per chip
-(29.75 Hz). It is also changed by the receiver: a bin fix adds the detected
-bin's offset, and the carrier measurement and the tracking set it during a
-blink (specification, section 4.8). The receiver keeps the value that the
+(29.75 Hz). It is also changed by the receiver: a bin fix sets it to the
+frequency of the detected block, and the carrier measurement and the
+tracking set it during a blink (specification, section 4.8). The receiver keeps the value that the
 host last wrote and returns ``CARRIER`` to it when the search resumes after
 an SFD time-out, at the end of a frame and at a soft reset. A host
 write and a receiver update in the same cycle leave the host's value, and a
@@ -122,7 +122,8 @@ with margin, and needs a preamble of 673 symbols. A value B from 2 to 12
 searches the bins from -floor((B - 1)/2) to floor(B/2), each 22.35 kHz wide,
 and needs (B + 1) x 44 + 57 symbols. A write of 0 acts as 1, and 14 and 15
 act as 13. A read returns the value
-written. A new value takes effect with the next block.
+written. A new value takes effect with the next block, and a write clears the
+4-bit step count, so that the order starts again at bin 0.
 
 ``REPORT_DATA`` returns the word at the ring's read pointer and advances the
 pointer. When the ring is empty it returns 0, leaves the pointer alone and

@@ -251,7 +251,9 @@ While the correlator asserts acquisition, the five lanes add the stream into
 the accumulators. Lane k handles sample k of each word at position
 p = (position + k) mod 508. Blocks of S symbols start at position 0: on the
 first sample at position 0 after acquisition is enabled, block 0 starts in
-accumulator 0, and the blocks then alternate between accumulators 0 and 1. In
+accumulator 0. Each finished block switches the accumulator, and an abandoned
+block leaves it unchanged, so that the block after an abandoned one takes the
+abandoned block's accumulator and the last finished block stays intact. In
 the first symbol of a block a lane writes the sample alone, and in every later
 symbol it reads the stored value, adds the sample and writes the sum back.
 Each accumulator word holds the I sum in bits 15 to 0 and the Q sum in bits
@@ -266,7 +268,9 @@ the block's last symbol, the lanes pulse ``block_done`` with the accumulator
 that was finished. When acquisition is removed the lanes stop at once and the
 block in progress is abandoned. The same happens at a bin fix (section
 4.8.2), after which the lanes start the next block at the first position 0
-after the carrier measurement.
+after the carrier measurement, and with ``BINS`` above 1 at an SFD time-out
+and at the end of a frame, after which the next block starts at the next
+position 0 with the resumed bin.
 
 4.3 Correlator
 --------------
@@ -471,9 +475,11 @@ Quantity                    Value       Origin
 bin step                    751         2^24 / (508 S) at S = 44, 22.35 kHz
 bins, most                  13          b = -6 to +6, centres to 134.1 kHz
 search range                145.2 kHz   6.5 bins, 22 ppm
-tracking alias              11.17 kHz   half a bin
+tracking alias              11.17 kHz   half a bin, no margin to the bin edge
 measurement lag             4 symbols   alias 122.8 kHz, 5.5 bins
+coarse measurement lag      2 symbols   alias 245.6 kHz, 11 bins
 measurement dead band       187         a quarter bin, 5.6 kHz
+measurement limit           4,881       6.5 bins from the host's value
 one chip of drift           13 x 2^24   13 carrier cycles per chip, in CARRIER units
 ==========================  ==========  ==============================================
 
@@ -497,12 +503,17 @@ a single-bin receiver within plus or minus 11 kHz.
 ~~~~~~~~~~~~~
 
 A detection that starts an SFD search from idle fixes the bin. With ``BINS``
-above 1, ``CARRIER`` grows by 751 b of the detected block and the bin offset
-returns to 0 in the same cycle, so the rotator stays at the detected block's
-frequency. The block in progress belongs to another bin and is abandoned, and
-a pass waiting for the correlator is dropped. The lanes wait until the
-carrier measurement of section 4.8.3 has been made and then start the next
-block at the first position 0. Blocks after the fix are at bin 0 until the
+above 1, ``CARRIER`` is set to the frequency F at which the detected block was
+accumulated (``CARRIER`` + 751 b at that time, 24 bits, kept with each block
+for the tracking) and the bin offset returns to 0 in the same cycle. The
+detected block's own frequency is used because ``CARRIER`` can have returned
+to the host's value since the block was accumulated. The block in progress
+belongs to another bin and is abandoned, and a pass waiting for the
+correlator is dropped. The lanes wait until the carrier measurement of
+section 4.8.3 has been made and then start the next block at the first
+position 0, in the abandoned block's accumulator (section 4.2). An SFD that
+falls inside that block therefore finds the detected block intact for the
+window pass. Blocks after the fix are at bin 0 until the
 search resumes. Because the first pass after the fix ends about 100 symbols
 later, the SFD time-out after a bin fix counts from that pass, and until it
 the search does not time out. With ``BINS`` at 1 nothing changes at a
@@ -511,27 +522,45 @@ detection: the block in progress continues.
 4.8.3 Carrier measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At high signal levels a block two to five bins away from the blink still
-passes the detection threshold, and a blink at a bin edge is detected in
-either neighbour, so the fixed bin can be off by more than the tracking's
-alias. The demodulator therefore measures the residual on the first 16 search
-symbols, which are preamble symbols when the preamble is as long as section
-7.2 requires:
+At high signal levels a block several bins away from the blink still passes
+the detection threshold, and a blink at a bin edge is detected in either
+neighbour, so the fixed bin can be off by more than the tracking's alias. A
+tag at 20 ppm detected at the opposite end of the search lies up to
+6 + 5.81 = 11.81 bins from the fixed bin. The demodulator therefore measures
+the residual on the first 16 search symbols, which are preamble symbols when
+the preamble is as long as section 7.2 requires:
 
-  P = sum over n = 4..15 and the three fingers of z_k,n conj(z_k,n-4),
+  P_4 = sum over n = 4..15 and the three fingers of z_k,n conj(z_k,n-4),
 
-  Q = sum over the same of abs(z_k,n) abs(z_k,n-4),
+  P_2 = sum over n = 2..15 and the three fingers of z_k,n conj(z_k,n-2),
 
-with abs the magnitude rule of section 4.3. The measurement is coherent when
-4 abs(P) >= 3 Q, which holds for symbol signal-to-noise ratios above about
-5 dB. Then step = round(2^24 phi / (4 x 508)), where phi is the phase of P in
-turns, in [-1/2, 1/2), computed by the tracking's arctangent. When the
-measurement is coherent, abs(step) > 187 and the rotator frequency did not
-change during the 16 symbols, ``CARRIER`` is set to F + step, where F is that
-frequency. Smaller steps are left to the tracking, whose estimate is more
-precise, so that a blink near a bin centre is handled as by a single-bin
-receiver. The measurement is made once per search and is dropped when the SFD
-is found within the 16 symbols.
+  Q = sum over n = 4..15 and the three fingers of abs(z_k,n) abs(z_k,n-4),
+
+with abs the magnitude rule of section 4.3. The lag is held during these
+symbols (section 4.8.5), so that each product pairs the same taps. The
+measurement is coherent when 4 abs(P_4) >= 3 Q, which holds for symbol
+signal-to-noise ratios above about 5 dB. The phases phi_4 of P_4 and phi_2 of
+P_2 are computed in turns, in [-1/2, 1/2), by the tracking's arctangent, one
+after the other. P_2 only selects the turn of phi_4:
+
+  k = floor(2 phi_2 - phi_4 + 1/2), which is -1, 0 or +1,
+
+  step = round(2^24 (phi_4 + k) / (4 x 508)).
+
+The estimate has the precision of the 4-symbol lag and the range of the
+2-symbol lag, plus or minus 8,256 units (11 bins). Because P_2 is needed
+only to within a quarter turn, k is right whenever the measurement is
+coherent. A residual beyond 11 bins wraps to a value more than 16 bins from
+the host's value, which the limit below rejects.
+
+``CARRIER`` is set to F + step, where F is the rotator frequency of the 16
+symbols, when all of the following hold: the measurement is coherent,
+abs(step) > 187, F did not change during the 16 symbols, and F + step lies
+within 4,881 units (6.5 bins) of the value that the host last wrote.
+Otherwise ``CARRIER`` is left alone. Smaller steps are left to the tracking,
+whose estimate is more precise, so that a blink near a bin centre is handled
+as by a single-bin receiver. The measurement is made once per search and is
+dropped when the SFD is found within the 16 symbols.
 
 The words are listed in the following table.
 
@@ -540,9 +569,12 @@ Word              Bits     Range
 ================  =======  ================================================
 z_k               14       127 x 40 = 5,080 in magnitude
 products          28       two 14-bit factors
-P (I and Q)       34       36 products
+P_4 (I and Q)     34       36 products
+P_2 (I and Q)     34       42 products
 Q                 34       36 products
-step              13       2^24 / 4,064 = 4,128 in magnitude
+k                 2        -1 to +1
+step              15       1.5 x 2^24 / 2,032 = 12,384 in magnitude
+F + step          25       compared with the host's value, then 24 bits
 ================  =======  ================================================
 
 4.8.4 Tracking
@@ -550,10 +582,14 @@ step              13       2^24 / 4,064 = 4,128 in magnitude
 
 The tracking of section 4.3 runs as before. Pairs of blocks at different bins
 are skipped by its rule on changes of F, so it starts on the second and third
-blocks after a bin fix. Its alias of 11.17 kHz matches half a bin, so a
-residual left at a bin edge can alias to the other side. The carrier
-measurement removes such residuals above 5.6 kHz at symbol signal-to-noise
-ratios above about 5 dB. Below that level only the blink's own bin and its
+blocks after a bin fix. Its alias of 11.17 kHz equals half a bin, 375.5
+units, so the bin spacing leaves no margin and a residual left at a bin edge
+can alias to the other side. The bins are kept at 751 units all the same,
+because a 13-bin search then covers 20 ppm with a 673-symbol preamble, and
+the carrier measurement brings every coherent residual above its dead band
+of 187 units to within the measurement's error, well inside the alias. The
+carrier measurement thus removes such residuals above 5.6 kHz at symbol
+signal-to-noise ratios above about 5 dB. Below that level only the blink's own bin and its
 neighbours detect, and a residual near 11 kHz can still alias, which leaves
 the rotator one bin off.
 
@@ -564,9 +600,11 @@ The detected lag holds the paths at the centre of the detected block. From
 there the tag's symbols move against the anchor's chips by F / (13 x 2^24)
 chips per chip. The demodulator keeps a timing accumulator Theta in units of
 2^-24 / 13 chip and a count m of chips moved. At the first searched symbol,
-Theta = F_d (c_0 - c_d), where F_d is ``CARRIER`` after the bin fix, c_0 is
-the chip count of the first chip at the detected lag after the detection and
-c_d = c_first + 254 S is the chip count of the detected block's centre. From
+Theta = F_d (c_0 - c_d), where F_d is ``CARRIER`` after the bin fix limited
+to -2^15 to 2^15 - 1, c_0 is the chip count of the first chip at the detected
+lag after the detection, and c_d = c_first + 254 S is the chip count of the
+detected block's centre. The difference c_0 - c_d is taken modulo 2^40 and
+limited to 2^17 - 1. From
 then on Theta grows by F for every chip, with F the rotator frequency of
 that chip. Before each symbol, at the chip where the symbol would start at
 the current lag, the demodulator sets m = floor((Theta + 13 x 2^23) /
@@ -579,8 +617,17 @@ the fix therefore sets Theta, m and L again from its own block, keeping the
 values and references. Later detections leave them, because a block's lag is
 rounded at its centre and is no closer than the moved lag. In
 hardware Theta is kept as Theta - 13 x 2^24 m in 29 bits, and a move
-is made when it leaves [-13 x 2^23, 13 x 2^23). The start value needs one
-multiplication of F_d (16 bits) by c_0 - c_d (17 bits).
+is made when it leaves [-13 x 2^23, 13 x 2^23). The start value is formed
+as follows.
+
+* The product F_d (c_0 - c_d) of the 16-bit and the 17-bit value is a 33-bit
+  signed value P, at most 2^32 in magnitude.
+* x = (P + 13 x 2^23) >> 24, with an arithmetic shift, is a 10-bit signed
+  value.
+* m = floor(x / 13), a division by the constant 13, lies in -20 to +20
+  (6 bits). Because both divisions round towards minus infinity, this
+  equals floor((P + 13 x 2^23) / (13 x 2^24)).
+* The kept residual is P - 13 x 2^24 m, in 29 bits.
 
 At 20 ppm a tag drifts 1.38 chips from the detected block's centre to the end
 of a 12-byte blink and 2.74 chips over a 127-byte one, so the lag moves one
@@ -630,7 +677,7 @@ T[i]   11,176  10,922  10,934  10,680  10,135  10,185  9,932   9,679   9,073
 The window block's centre lies at most 2S + 8 = 96 symbols before the first
 PHR chip when the blocks run back to back. After a bin fix the last finished
 block can be the detected one, up to about 134 symbols before it. At 20 ppm,
-K is 125 at 96 symbols and 175 at 134 symbols, within the 9-bit range. The
+K is 125 at 96 symbols and 174 at 134 symbols, within the 9-bit range. The
 multiplication is 16 by 17 bits, then by 315.
 
 The correction removes the drift of the window block exactly, but the
@@ -643,10 +690,25 @@ block's sub-chip phase differs by up to 508 S f / 6,489.6 MHz, 0.45 chip at
 
   T_align = 94 + 1 + 1 = 96 units (0.75 chip, 1.5 ns),
 
-the bias range of the rule plus the rounding of K and of the fraction. The
-carrier error after tracking adds less than 0.2 unit. Near 0 Hz the window
-block's sub-chip phase does not change with the alignment, and two
+the bias range of the rule plus the rounding of K and of the fraction. Once
+the tracking has brought the rotator within its alias of the blink, the
+carrier error adds less than 0.2 unit. A rotator left a whole bin off, which
+happens only when the measurement is incoherent (section 4.8.4), adds
+128 x 751 x 96 x 508 / (13 x 2^24) = 21.5 units at 96 symbols. Near 0 Hz the
+window block's sub-chip phase does not change with the alignment, and two
 alignments agree within the 8 units of the case tolerance.
+
+The bias of the timestamp against the true first-path arrival depends on the
+offset for the same reason, and K does not correct it. At 0 Hz the rule's
+result lies at the bias of the path's own sub-chip delay. At 20 ppm the
+window block holds the path smeared over 508 S F / (13 x 2^24) = 0.45 chip,
+at a sub-chip phase that moves with the alignment, so the result moves within
+the rule's bias range. A blink at 20 ppm and the same channel at 0 Hz
+therefore also agree within T_align, which is the accuracy limit against
+offset. The drift correction itself leaves a small part, which is seen with
+a first-path estimate that follows the sub-chip delay one for one (the
+peak rule of the model's variants). The offset bias is not corrected in K,
+because its size depends on the channel and not on F alone.
 
 4.8.8 Events
 ~~~~~~~~~~~~
@@ -671,19 +733,22 @@ re-detection at another lag      Restarts the search with the new lag, reference
                                  measurement. The bin stays fixed.
 detection while busy             Not passed and not counted, as in section 4.3.
 SFD time-out                     The demodulator returns to idle and ``CARRIER`` returns to the value
-                                 that the host last wrote (0 after ``rst_n``). The block in progress
-                                 completes as bin 0, and the search resumes with bin +1.
+                                 that the host last wrote (0 after ``rst_n``). With ``BINS`` above 1
+                                 the block in progress is abandoned, and the next block starts at the
+                                 next position 0 with bin +1, in the abandoned block's accumulator.
 SFD and frame                    Acquisition stops at the SFD and restarts as in section 4.3, with
                                  blocks at bin 0. When the frame ends (the record committed or
-                                 dropped), ``CARRIER`` returns to the host's value, the block in
-                                 progress completes as bin 0 and the search resumes with bin +1.
+                                 dropped), ``CARRIER`` returns to the host's value. With ``BINS``
+                                 above 1 the block in progress is abandoned, and the next block starts
+                                 at the next position 0 with bin +1.
 soft reset in mid-search         The search, the pass and the block in progress are dropped,
                                  ``CARRIER`` returns to the host's value, and the first block after the
                                  reset, at the first position 0, is at bin 0. ``BINS`` is kept.
 host write to ``CARRIER``        Takes effect at once and becomes the value that the search returns
                                  to. The blocks across it are not paired.
-host write to ``BINS``           Takes effect with the next block. The step count continues modulo
-                                 the new value.
+host write to ``BINS``           Takes effect with the next block. The 4-bit step count (0 to 12,
+                                 wrapping to 0 after B - 1) is cleared at the write, so the next
+                                 block is at bin 0.
 ===============================  =====================================================================
 
 5 Memories
@@ -769,8 +834,8 @@ needs the SFD after that. The shortest preamble detected in every alignment
 is P_1 = 2S + 41 = 129 symbols at L = 16. A 128-symbol preamble, the benches'
 length, is detected in every alignment but the worst one.
 
-With B bins the search returns to the blink's bin every B blocks. In the
-worst case the blink starts just after the block of its bin begins, its bin
+With B bins the search returns to the blink's bin every B blocks. P_B assumes
+that the blink is detected in its own bin. In the worst case the blink starts just after the block of its bin begins, its bin
 comes round B blocks later, and the pass of that block ends 41 symbols after
 it. The carrier measurement then needs 16 preamble symbols before the SFD:
 

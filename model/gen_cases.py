@@ -76,6 +76,7 @@ class Case:
     same_blink: tuple = ()  # blinks that repeat one blink at another alignment
     time_tolerance: int = TIME_TOLERANCE
     waived: str = ""        # why EVENTS, timestamps and amplitudes may vary over the sweep
+    near_redetection: bool = False  # a detection must extend the SFD search from another lag
 
 
 # ----------------------------------------------------------------------------
@@ -163,6 +164,20 @@ TAG_CARRIER        = round(TAG_OFFSET_HZ * (1 << receiver.PHASE_BITS) / phy.CHIP
 TAG_SECOND_START   = 221.0    # symbols, first blink at 6
 TAG_SEED           = 1403
 TAG_WAIVER         = "first-path amplitude at 20 ppm at the nominal cycle counts only"
+
+# Two paths a chip apart at equal gain put the correlation peak on either of
+# two adjacent lags, so a detection during the SFD search can land one lag
+# from the search lag. The preamble is short enough that the second pass ends
+# in the first SFD symbol, where a search that moved its lag to the new
+# detection, or started afresh there, would lose the frame. The seed is the
+# first from REDETECT_FIRST_SEED whose noise gives the search lag and the
+# re-detection of REDETECT_LAGS, and the nominal R0 and payload, at every
+# setting of the sweep.
+REDETECT_PATHS      = two_path(0.5, 1.0, 1.5, 1.0 * np.exp(2.0j))
+REDETECT_PREAMBLE   = 121
+REDETECT_LAGS       = (302, 303)
+REDETECT_FIRST_SEED = 1001
+REDETECT_SEEDS      = 40
 
 
 def workload():
@@ -286,6 +301,39 @@ def tag_drift():
                 time_tolerance=DRIFT_TOLERANCE, waived=TAG_WAIVER)
 
 
+def redetect_case(seed):
+    blink = channel.Blink(payload_bytes(seed, 12), 6 * SYMBOL + 301, REDETECT_PATHS,
+                          preamble_symbols=REDETECT_PREAMBLE)
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=0.4, seed=seed)
+    return Case("redetect", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                f"one 12-byte blink re-detected one lag from the SFD search's lag, "
+                f"{REDETECT_PREAMBLE}-symbol preamble",
+                near_redetection=True)
+
+
+def redetected(trace):
+    return any((search_lag, lag) == REDETECT_LAGS for _, search_lag, lag in near_redetections(trace))
+
+
+def redetect():
+    for seed in range(REDETECT_FIRST_SEED, REDETECT_FIRST_SEED + REDETECT_SEEDS):
+        case = redetect_case(seed)
+        words = case_words(case)
+        nominal, trace = run(case, words)
+        if not redetected(trace):
+            continue
+        wanted = [(report.words[0], report.words[4:]) for report in nominal]
+
+        def holds(timing, variant):
+            reports, other = run(case, words, timing, variant)
+            return (redetected(other)
+                    and [(report.words[0], report.words[4:]) for report in reports] == wanted)
+
+        if all(holds(timing, variant) for _, timing, variant in sweep_settings(case)):
+            return case
+    raise RuntimeError(f"no seed from {REDETECT_FIRST_SEED} gives a re-detection near the search lag")
+
+
 CASES = {
     "workload":   workload,
     "long_short": long_short,
@@ -299,6 +347,7 @@ CASES = {
     "search_low": search_low,
     "one_bin":    one_bin,
     "tag_drift":  tag_drift,
+    "redetect":   redetect,
 }
 
 
@@ -381,6 +430,27 @@ def events(trace):
     return detections | len(trace.sfd_timeouts) << 16, len(trace.dropped)
 
 
+def near_redetections(trace):
+    """Detections that extend an SFD search from a lag one or two away.
+
+    The notes name the extending blocks in order. The search lag is the lag
+    of the detection that started the search, which holds only while the lag
+    does not move."""
+    extending = [note for note in trace.notes if note.endswith(" extends the SFD search")]
+    found = []
+    search_lag = None
+    for detection in trace.detections:
+        if not detection.passed:
+            continue
+        if extending and extending[0] == f"block {detection.block} extends the SFD search":
+            extending.pop(0)
+            if search_lag is not None and detection.lag != search_lag:
+                found.append((detection.block, search_lag, detection.lag))
+        else:
+            search_lag = detection.lag
+    return found if not trace.lag_moves else []
+
+
 def sweep_settings(case):
     settings = []
     for pass_cycles in PASS_CYCLES:
@@ -456,6 +526,8 @@ def build(case, check=True):
             raw.append(soft_errors(case, owner, report))
     if case.clean and any(raw):
         problems.append(f"soft values disagree with the sent pairs: {raw}")
+    if case.near_redetection and not redetected(trace):
+        problems.append(f"no detection at lag {REDETECT_LAGS[1]} extends the SFD search at lag {REDETECT_LAGS[0]}")
     if case.same_blink and len(errors) == len(case.stream.blinks):
         first, second = case.same_blink
         apart = abs(errors[second] - errors[first])

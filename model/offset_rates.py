@@ -22,6 +22,12 @@ SIGMAS       = (0.4, 0.5)
 CHANNELS     = (WORKLOAD_PATHS, LONG_PATHS, SHORT_PATHS)
 BLOCK_CHIPS  = receiver.block_symbols(16) * SYMBOL
 
+# strong blinks at 20 ppm, placed evenly over one round of the 13 bins
+PPM20_KHZ    = 129.8
+ALIGNMENTS   = 24
+STRONG_RUNS  = (("LONG", LONG_PATHS, 0.2), ("WORKLOAD", WORKLOAD_PATHS, 0.3))
+BIAS_OFFSETS = (0.0, PPM20_KHZ, -PPM20_KHZ)
+
 
 def trial(job):
     """(key, detected, decoded) for one blink at a random block and bin alignment."""
@@ -41,6 +47,33 @@ def trial(job):
                    for detection in model.trace.detections)
     decoded = any(report.payload == blink.payload for report in reports)
     return key, detected, decoded
+
+
+def aligned(job):
+    """(key, decoded, false reports, timestamp error) for one strong blink."""
+    key, offset_khz, paths, sigma, alignment = job
+    bins = receiver.MAX_BINS
+    start = 2 * SYMBOL + alignment * bins * BLOCK_CHIPS // ALIGNMENTS + 13
+    blink = channel.Blink(payload_bytes(5, 12), start, paths,
+                          preamble_symbols=receiver.shortest_preamble(bins),
+                          carrier_hz=1000.0 * offset_khz)
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=sigma, seed=5)
+    in_phase, quadrature, _ = channel.front_end(stream)
+    words = channel.pack_words(in_phase, quadrature, [0])
+    reports = receiver.Receiver(words, registers=receiver.Registers(bins=bins)).run()
+    good = [report for report in reports if report.payload == blink.payload]
+    truth = 128 * (channel.arrival_chip(blink, blink.phr_chip) + blink.first_path().delay)
+    error = good[0].timestamp - truth if good else None
+    return key, bool(good), len(reports) - len(good), error
+
+
+def aligned_jobs():
+    listed = []
+    for name, paths, sigma in STRONG_RUNS:
+        for offset in BIAS_OFFSETS:
+            for alignment in range(ALIGNMENTS):
+                listed.append(((name, sigma, offset), offset, paths, sigma, alignment))
+    return listed
 
 
 def jobs(seeds, long_seeds):
@@ -97,6 +130,31 @@ def main():
             total, detected, decoded = counts[(offset, label, length, sigma)]
             cells.append(f"{detected}/{total}, {decoded}/{total}")
         print(f"{offset:+10d}  " + "  ".join(f"{cell:{width}s}" for cell in cells))
+    print(rule)
+
+    results = {}
+    with Pool(arguments.processes) as pool:
+        for key, decoded, false, error in pool.imap_unordered(aligned, aligned_jobs()):
+            results.setdefault(key, []).append((decoded, false, error))
+    print()
+    print(f"strong 12-byte blinks at {ALIGNMENTS} alignments over the 13 bins, "
+          f"{receiver.shortest_preamble(receiver.MAX_BINS)}-symbol preamble; timestamp error "
+          f"against the first-path arrival in 1/128 chip")
+    rule = "  ".join("=" * width for width in (10, 6, 10, 8, 8, 8, 8, 8))
+    print(rule)
+    print(f"{'Paths':10s}  {'Sigma':6s}  {'Offset':10s}  {'Decoded':8s}  {'False':8s}  "
+          f"{'Lowest':8s}  {'Mean':8s}  {'Highest':8s}")
+    print(rule)
+    for name, _, sigma in STRONG_RUNS:
+        for offset in BIAS_OFFSETS:
+            rows = results[(name, sigma, offset)]
+            errors = [error for _, _, error in rows if error is not None]
+            decoded = sum(decoded for decoded, _, _ in rows)
+            false = sum(false for _, false, _ in rows)
+            low, mean, high = ((f"{min(errors):.0f}", f"{np.mean(errors):.0f}", f"{max(errors):.0f}")
+                               if errors else ("-", "-", "-"))
+            print(f"{name:10s}  {sigma:<6.1f}  {offset:+10.1f}  {decoded:>3d}/{len(rows):<4d}  "
+                  f"{false:<8d}  {low:8s}  {mean:8s}  {high:8s}")
     print(rule)
     return 0
 

@@ -28,7 +28,9 @@ BIN_STEP        = 751        # CARRIER units, 1/(S T_sym) at S = 44
 MAX_BINS        = 13
 MEASURE_SYMBOLS = 16
 MEASURE_LAG     = 4
+MEASURE_COARSE  = 2          # picks the turn of the lag-4 phase
 MEASURE_DEAD    = BIN_STEP // 4  # smaller residuals are left to the tracking
+MEASURE_LIMIT   = 4881       # 6.5 bins from the host's CARRIER
 REFERENCE_SHIFT = 3
 FINGERS         = (-1, 0, 1)
 DATA_SHIFT_PHR  = 2
@@ -82,6 +84,7 @@ class Variant:
     first_path: str = "edge"            # or "peak"
     measure: str = "round"              # or "floor"
     stamp: str = "round"                # or "floor"
+    block_accumulator: str = "abandoned"  # or "alternate", every opened block flips
 
 
 @dataclass
@@ -133,6 +136,7 @@ class Trace:
     dropped: list = field(default_factory=list)
     carrier_updates: list = field(default_factory=list)
     measurements: list = field(default_factory=list)
+    measure_results: list = field(default_factory=list)
     bin_fixes: list = field(default_factory=list)
     lag_moves: list = field(default_factory=list)
     blocks: list = field(default_factory=list)
@@ -350,6 +354,9 @@ class Receiver:
         self.held = False
         self.search_index = 0
         self.accumulators = [np.zeros((2, phy.SYMBOL_CHIPS), dtype=np.int64) for _ in range(2)]
+        self.writing = [None, None]     # span of the block in progress in each accumulator
+        self.opened_blocks = 0
+        self.block_accumulator = 0
         self.trace = Trace()
         self.reports = []
 
@@ -443,18 +450,59 @@ class Receiver:
         starts = list(zeros[index:index + self.block_symbols])
         return start, int(zeros[index + self.block_symbols]), starts
 
-    def open_block(self, start):
-        """Span of the block from start, with its search bin set in the rotator."""
+    def open_block(self, start, block_index, cycle):
+        """Span of the block from start, with its search bin set in the rotator.
+        The block in progress, if any, is abandoned at cycle."""
+        self.abandon(cycle)
         if start is None:
             return None
         number = 0
         if not self.held and self.bins() > 1:
+            # a 4-bit step count that wraps at BINS and is cleared by a BINS write
             number = bin_order(self.search_index % self.bins())
-            self.search_index += 1
+            self.search_index = (self.search_index + 1) % self.bins()
         self.set_bin(start, number)
         self.block_bin = number
         self.block_held = self.held
-        return self.block_span(start)
+        if self.variant.block_accumulator == "alternate":
+            self.block_accumulator = self.opened_blocks % 2
+        else:
+            self.block_accumulator = block_index % 2
+        self.opened_blocks += 1
+        span = self.block_span(start)
+        if span[1] is not None:
+            self.writing[self.block_accumulator] = span
+        return span
+
+    def abandon(self, cycle):
+        """The lanes stop: what the block in progress has written stays in its
+        accumulator."""
+        for accumulator in (0, 1):
+            if self.writing[accumulator] is not None:
+                self.accumulators[accumulator] = self.read_accumulator(accumulator, cycle)
+                self.writing[accumulator] = None
+
+    def read_accumulator(self, accumulator, cycle):
+        """Accumulator content as a unit reading it at cycle sees it, with the
+        writes of a block in progress included."""
+        acc = self.accumulators[accumulator].copy()
+        span = self.writing[accumulator]
+        if span is None:
+            return acc
+        start, end, starts = span
+        now = min(self.first_chip_at(cycle), end)
+        if now <= start:
+            return acc
+        self.refresh()
+        first_end = min(starts[1] if len(starts) > 1 else end, now)
+        first = np.arange(start, first_end)
+        acc[0, self.position[first]] = self.rotated_i[first]
+        acc[1, self.position[first]] = self.rotated_q[first]
+        rest = np.arange(first_end, now)
+        np.add.at(acc[0], self.position[rest], self.rotated_i[rest])
+        np.add.at(acc[1], self.position[rest], self.rotated_q[rest])
+        acc[:] = wrap16(acc)
+        return acc
 
     def next_block_start(self, chip):
         index = np.searchsorted(self.zero_chips, chip)
@@ -464,6 +512,7 @@ class Receiver:
 
     def accumulate(self, accumulator, start, end, starts):
         self.refresh()
+        self.writing[accumulator] = None
         acc = self.accumulators[accumulator]
         first_end = starts[1] if len(starts) > 1 else end
         span = np.arange(start, first_end)
@@ -473,7 +522,6 @@ class Receiver:
         np.add.at(acc[0], self.position[rest], self.rotated_i[rest])
         np.add.at(acc[1], self.position[rest], self.rotated_q[rest])
         acc[:] = wrap16(acc)
-        return acc.copy()
 
     # ------------------------------------------------------------------------
     # Correlator
@@ -522,7 +570,7 @@ class Receiver:
             search["next"] = self.chips
             return
         elapsed = (int(self.count[nominal]) - detection.centre) % (1 << COUNT_BITS)
-        search["theta"] = self.carrier * signed(elapsed, COUNT_BITS)
+        search["theta"] = timing_start(self.carrier, elapsed)
         search["moved"] = drift_chips(search["theta"])
         search["next"] = nominal - search["moved"]
         if 0 <= search["next"] < self.chips:
@@ -553,6 +601,9 @@ class Receiver:
         """First chip of the symbol that would start at candidate, after the lag move."""
         if candidate >= self.chips:
             return candidate
+        if not search["measured"] and len(search["values"]) < MEASURE_SYMBOLS:
+            # the lag stays put while the measurement symbols are taken
+            return candidate
         moved = drift_chips(self.theta(search, candidate))
         step = moved - search["moved"]
         search["moved"] = moved
@@ -564,28 +615,33 @@ class Receiver:
         """Residual carrier from the first search symbols: CARRIER step or None."""
         z = search["z"]
         first = z[0][0]
+        search["measure_result"] = "frequency changed"
         if not self.carrier_steady(first, z[MEASURE_SYMBOLS - 1][0] + phy.SYMBOL_CHIPS):
             return None
-        p_i = p_q = 0
-        total = 0
-        for (_, lates), (_, earlies) in zip(z[MEASURE_LAG:MEASURE_SYMBOLS], z[:MEASURE_SYMBOLS - MEASURE_LAG]):
-            for late, early in zip(lates, earlies):
-                p_i += late[0] * early[0] + late[1] * early[1]
-                p_q += late[1] * early[0] - late[0] * early[1]
-                total += int(magnitude(np.array([late[0]]), np.array([late[1]]))[0]
-                             * magnitude(np.array([early[0]]), np.array([early[1]]))[0])
+        p_i, p_q, total = lag_products(z, MEASURE_LAG)
+        coarse_i, coarse_q, _ = lag_products(z, MEASURE_COARSE)
         coherent = int(magnitude(np.array([p_i]), np.array([p_q]))[0])
+        search["measure_result"] = "incoherent"
         if total == 0 or 4 * coherent < 3 * total:
             return None
-        turns = math.atan2(p_q, p_i) / (2 * math.pi)
+        fine = phase_turns(p_i, p_q)
+        coarse = phase_turns(coarse_i, coarse_q)
+        turns = fine + math.floor(MEASURE_LAG // MEASURE_COARSE * coarse - fine + 0.5)
         exact = turns * (1 << PHASE_BITS) / (MEASURE_LAG * phy.SYMBOL_CHIPS)
         if self.variant.measure == "floor":
             step = math.floor(exact)
         else:
             step = math.floor(exact + 0.5)
+        search["measure_step"] = step
+        search["measure_result"] = "dead band"
         if abs(step) <= MEASURE_DEAD:
             return None
-        return self.frequency_at(first) + step - self.carrier
+        target = self.frequency_at(first) + step
+        search["measure_result"] = "out of range"
+        if abs(target - self.host_carrier) > MEASURE_LIMIT:
+            return None
+        search["measure_result"] = "applied"
+        return target - self.carrier
 
     def demodulate(self, search, data_start, reference):
         """Soft values of the PHR and payload, with the lag moved and the data
@@ -643,7 +699,8 @@ class Receiver:
 
         acquiring = True
         block_index = 0
-        block = self.open_block(self.next_block_start(timing.acquisition_word * phy.WORD_SAMPLES))
+        block = self.open_block(self.next_block_start(timing.acquisition_word * phy.WORD_SAMPLES),
+                                block_index, 0.0)
         restart_cycle = None
 
         correlator_free = 0.0
@@ -686,10 +743,10 @@ class Receiver:
                 break
 
             if kind == "block":
-                accumulator = block_index % 2
-                acc = self.accumulate(accumulator, *block)
+                accumulator = self.block_accumulator
+                self.accumulate(accumulator, *block)
                 record = {"index": block_index, "start": block[0], "end": block[1],
-                          "accumulator": accumulator, "acc": acc, "done": cycle,
+                          "accumulator": accumulator, "done": cycle,
                           "bin": self.block_bin, "held": self.block_held, "frequency": self.frequency_at(block[0]),
                           "first": int(self.count[block[0]]),
                           "centre": (int(self.count[block[0]])
@@ -705,13 +762,14 @@ class Receiver:
                 following = block[1]
                 if self.variant.block_mode == "chips":
                     following = self.next_block_start(block[1])
-                block = self.open_block(following)
+                block = self.open_block(following, block_index, cycle)
 
             elif kind == "pass":
                 record = running[1]
                 running = None
                 correlator_free = cycle
-                lag, peak, value, noise, detected = self.full_pass(record["acc"])
+                lag, peak, value, noise, detected = self.full_pass(
+                    self.read_accumulator(record["accumulator"], cycle))
                 detection = Detection(record["index"], cycle, lag, peak, value, noise, detected,
                                       bin=record["bin"], centre=record["centre"])
                 record["detection"] = detection
@@ -736,9 +794,10 @@ class Receiver:
                         if self.bins() > 1:
                             # fix the bin; the block in progress lies in another one
                             chip = self.first_chip_at(cycle)
-                            self.set_carrier(chip, self.carrier + record["bin"] * BIN_STEP)
+                            self.set_carrier(chip, record["frequency"])
                             self.set_bin(chip, 0)
                             self.trace.bin_fixes.append((cycle, record["bin"], self.carrier))
+                            self.abandon(cycle)
                             block = None
                             paused = True
                             pending = []
@@ -780,6 +839,8 @@ class Receiver:
                 if found:
                     decision = cycle + timing.sfd_cycles
                     report, frame_end = self.frame(search, chip, decision, last_finished, last_pass)
+                    self.abandon(decision)
+                    block = None
                     demod = "frame"
                     if report is not None:
                         self.reports.append(report)
@@ -795,11 +856,14 @@ class Receiver:
                     search["measured"] = True
                     step = self.measure(search)
                     self.trace.measurements.append((cycle, step))
+                    self.trace.measure_results.append((cycle, search.get("measure_step"),
+                                                       search["measure_result"]))
                     if step is not None:
                         self.update_carrier(cycle, step)
                     if paused:
                         paused = False
-                        block = self.open_block(self.next_block_start(self.first_chip_at(cycle)))
+                        block = self.open_block(self.next_block_start(self.first_chip_at(cycle)),
+                                                block_index, cycle)
                 if (not search.get("hold")
                         and len(values) - search.get("timeout_base", 0) >= SFD_TIMEOUT):
                     self.trace.sfd_timeouts.append((cycle, search["detection"]))
@@ -808,6 +872,10 @@ class Receiver:
                     self.held = False
                     self.search_index = 1
                     self.return_carrier(cycle)
+                    if self.bins() > 1:
+                        # the block in progress mixes two frequencies, so it is abandoned
+                        block = self.open_block(self.next_block_start(self.first_chip_at(cycle)),
+                                                block_index, cycle)
                 else:
                     search["next"] = self.step_lag(search, self.next_lag_chip(chip + 1, search["lag"]))
                     if search["next"] < self.chips:
@@ -821,6 +889,9 @@ class Receiver:
                     self.held = False
                     self.search_index = 1
                     self.return_carrier(cycle)
+                    if self.bins() > 1:
+                        block = self.open_block(self.next_block_start(self.first_chip_at(cycle)),
+                                                block_index, cycle)
 
             elif kind == "host":
                 word, name, value = actions[action_index]
@@ -829,6 +900,7 @@ class Receiver:
                     self.write_carrier(word, value)
                 elif name == "bins":
                     self.registers.bins = value
+                    self.search_index = 0
                 elif name in ("rx_en", "soft_reset"):
                     if name == "soft_reset":
                         demod = "idle"
@@ -846,7 +918,8 @@ class Receiver:
                         self.held = False
                         self.search_index = 0
                         self.return_carrier(cycle)
-                    block = self.open_block(self.next_block_start(word * phy.WORD_SAMPLES))
+                    block = self.open_block(self.next_block_start(word * phy.WORD_SAMPLES),
+                                            block_index, cycle)
 
             elif kind == "restart":
                 restart_cycle = None
@@ -857,7 +930,8 @@ class Receiver:
                     self.held = False
                     self.search_index = 0
                     self.return_carrier(cycle)
-                block = self.open_block(self.next_block_start(self.first_chip_at(cycle)))
+                block = self.open_block(self.next_block_start(self.first_chip_at(cycle)),
+                                        block_index, cycle)
 
         return self.reports
 
@@ -901,7 +975,7 @@ class Receiver:
         lag = int(self.position[data_start])
 
         # window pass over the last finished block, first path and drift correction
-        window = self.window_pass(last_finished["acc"], lag)
+        window = self.window_pass(self.read_accumulator(last_finished["accumulator"], decision), lag)
         noise = search["detection"].noise if self.variant.noise_source == "detection" else last_pass.noise
         scale = 2 if self.variant.magnitude == "exact" else 1
         w, fraction, distance, _ = first_path(window, noise * scale, self.registers.fp_thresh, self.variant)
@@ -1016,6 +1090,30 @@ def centre_table(symbols):
         moment = sum(w * (2 * i + 1) for i, w in enumerate(weights))
         table.append(math.floor(phy.SYMBOL_CHIPS * moment / (2 * sum(weights)) + 0.5))
     return table
+
+
+def lag_products(z, lag):
+    """P and Q of the measurement at a lag in symbols, over its first symbols."""
+    p_i = p_q = total = 0
+    for (_, lates), (_, earlies) in zip(z[lag:MEASURE_SYMBOLS], z[:MEASURE_SYMBOLS - lag]):
+        for late, early in zip(lates, earlies):
+            p_i += late[0] * early[0] + late[1] * early[1]
+            p_q += late[1] * early[0] - late[0] * early[1]
+            total += int(magnitude(np.array([late[0]]), np.array([late[1]]))[0]
+                         * magnitude(np.array([early[0]]), np.array([early[1]]))[0])
+    return p_i, p_q, total
+
+
+def phase_turns(in_phase, quadrature):
+    """Phase in turns, in [-1/2, 1/2)."""
+    turns = math.atan2(quadrature, in_phase) / (2 * math.pi)
+    return -0.5 if turns >= 0.5 else turns
+
+
+def timing_start(carrier, elapsed):
+    """Theta at the first searched symbol, from the limited CARRIER and span."""
+    frequency = min(max(carrier, -CARRIER_CLIP), CARRIER_CLIP - 1)
+    return frequency * min(elapsed, (1 << SPAN_BITS) - 1)
 
 
 def drift_chips(theta):

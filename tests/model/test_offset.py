@@ -6,15 +6,16 @@ import numpy as np
 import pytest
 
 from model import channel, phy, receiver
-from model.gen_cases import LONG_PATHS, SHORT_PATHS, SYMBOL, payload_bytes, stream_words
+from model.gen_cases import LONG_PATHS, SHORT_PATHS, SYMBOL, WORKLOAD_PATHS, payload_bytes, stream_words
 
 BLOCK_CHIPS = receiver.block_symbols(16) * SYMBOL
 PPM20_HZ = 129.8e3
 PPM20_CARRIER = round(PPM20_HZ * (1 << receiver.PHASE_BITS) / phy.CHIP_RATE_HZ)
 
 
-def receive(blink, registers=None, sigma=0.4, seed=5, variant=None):
-    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=sigma, seed=seed)
+def receive(blink, registers=None, sigma=0.4, seed=5, variant=None, tail_chips=600):
+    stream = channel.Stream(stream_words([blink], tail_chips), [blink], [0], noise_sigma=sigma,
+                            seed=seed)
     in_phase, quadrature, _ = channel.front_end(stream)
     words = channel.pack_words(in_phase, quadrature, [0])
     model = receiver.Receiver(words, registers=registers, variant=variant)
@@ -181,3 +182,181 @@ def test_soft_reset_in_mid_search_returns_to_the_host_value():
     assert after[0]["bin"] == 0 and after[0]["frequency"] == -40
     assert [block["bin"] for block in after[:2]] in ([0, 1], [0, 0])
     assert len(model.trace.bin_fixes) >= 2
+
+
+# ----------------------------------------------------------------------------
+# Carrier measurement
+# ----------------------------------------------------------------------------
+
+def measure_residual(residual, carrier=0, host=0):
+    """Step of the measurement on preamble symbols turning by residual CARRIER
+    units per chip, with the rotator at carrier."""
+    words = np.zeros(40000, dtype=np.int64)
+    model = receiver.Receiver(words, registers=receiver.Registers(carrier=carrier))
+    model.host_carrier = host
+    turns = residual * phy.SYMBOL_CHIPS / (1 << receiver.PHASE_BITS)
+    z = []
+    for symbol in range(receiver.MEASURE_SYMBOLS):
+        value = 3000 * np.exp(2j * np.pi * turns * symbol)
+        fingers = [(int(0.3 * value.real), int(0.3 * value.imag)),
+                   (int(value.real), int(value.imag)),
+                   (int(0.5 * value.real), int(0.5 * value.imag))]
+        z.append((1000 + symbol * phy.SYMBOL_CHIPS, fingers))
+    search = {"z": z}
+    return model.measure(search), search["measure_result"]
+
+
+@pytest.mark.parametrize("bins_off", [-10.9, -8, -5.81, -4, 4, 5.81, 8, 10.9])
+def test_measurement_covers_every_residual_in_range(bins_off):
+    # the lag-4 phase alone wraps beyond 5.5 bins
+    residual = round(bins_off * receiver.BIN_STEP)
+    carrier = -round(bins_off * receiver.BIN_STEP / 2)
+    step, result = measure_residual(residual, carrier=carrier)
+    assert result == "applied"
+    assert abs(step - residual) <= 2
+
+
+@pytest.mark.parametrize("sign", [1, -1])
+def test_measurement_rejects_a_wrapped_residual(sign):
+    # a 20 ppm tag seen from the far end bin lies 11.81 bins away, beyond
+    # the 11 bins of the 2-symbol phase, and wraps to 16 bins off
+    residual = sign * round(11.81 * receiver.BIN_STEP)
+    step, result = measure_residual(residual, carrier=-sign * 6 * receiver.BIN_STEP)
+    assert step is None and result == "out of range"
+
+
+def review_blink(offset_khz, alignment, paths=None, sigma=0.3):
+    start = 2 * SYMBOL + alignment * 13 * BLOCK_CHIPS // 24 + 13
+    return channel.Blink(payload_bytes(5, 12), start, paths or WORKLOAD_PATHS,
+                         preamble_symbols=receiver.shortest_preamble(13),
+                         carrier_hz=1000.0 * offset_khz)
+
+
+@pytest.mark.parametrize("offset_khz", [129.8, -129.8])
+def test_strong_blink_at_twenty_ppm_found_six_bins_away(offset_khz):
+    # block 0 at bin 0 detects 5.81 bins from the blink
+    blink = review_blink(offset_khz, 0)
+    reports, model = receive(blink, receiver.Registers(bins=13), sigma=0.3, seed=5)
+    assert [report.payload for report in reports] == [blink.payload]
+    assert model.trace.bin_fixes[0][1] == 0
+    assert not model.trace.sfd_timeouts
+    target = PPM20_CARRIER if offset_khz > 0 else -PPM20_CARRIER
+    assert abs(model.trace.measurements[0][1] - target) < receiver.MEASURE_DEAD
+
+
+@pytest.mark.parametrize("offset_khz", [0.0, 129.8])
+def test_no_lag_move_inside_the_measurement(offset_khz):
+    # a fix at bin +4 drifts the lag half a chip inside the measurement symbols
+    blink = review_blink(offset_khz, 13)
+    reports, model = receive(blink, receiver.Registers(bins=13), sigma=0.3, seed=5)
+    assert [report.payload for report in reports] == [blink.payload]
+    assert model.trace.bin_fixes[0][1] == 4
+    assert model.trace.measure_results[0][2] == "applied"
+    fixed = model.trace.bin_fixes[0][0] * phy.WORD_SAMPLES
+    window = (fixed, fixed + (receiver.MEASURE_SYMBOLS + 1) * SYMBOL)
+    assert not [chip for chip, _ in model.trace.lag_moves if window[0] <= chip < window[1] - SYMBOL]
+
+
+# ----------------------------------------------------------------------------
+# Blocks at a time-out, at frame end and after a bin fix
+# ----------------------------------------------------------------------------
+
+def spanning(model, chip):
+    return [block for block in model.trace.blocks if block["start"] < chip < block["end"]]
+
+
+def test_block_in_progress_is_abandoned_at_a_timeout():
+    # block 0 detects after the whole blink has gone by; without noise the
+    # search then sees only zeros and times out
+    blink = channel.Blink(payload_bytes(9, 12), SYMBOL, SHORT_PATHS, preamble_symbols=20)
+    reports, model = receive(blink, receiver.Registers(bins=5), sigma=0.0, seed=11,
+                             tail_chips=400 * SYMBOL)
+    assert reports == [] and model.trace.sfd_timeouts
+    chip = model.first_chip_at(model.trace.sfd_timeouts[0][0])
+    assert not spanning(model, chip)
+    after = [block for block in model.trace.blocks if block["start"] >= chip]
+    assert after[0]["bin"] == 1 and not after[0]["held"]
+
+
+def test_block_in_progress_is_abandoned_at_frame_end():
+    blink = channel.Blink(payload_bytes(9, 12), 3 * SYMBOL + 200, SHORT_PATHS,
+                          preamble_symbols=receiver.shortest_preamble(5))
+    reports, model = receive(blink, receiver.Registers(bins=5), sigma=0.4, seed=12,
+                             tail_chips=100 * SYMBOL)
+    assert [report.payload for report in reports] == [blink.payload]
+    chip = model.first_chip_at(reports[0].frame_end_cycle)
+    assert not spanning(model, chip)
+    after = [block for block in model.trace.blocks if block["start"] >= chip]
+    assert after[0]["bin"] == 1
+
+
+def sfd_in_post_fix_block(variant=None):
+    # the SFD falls inside the first block after the fix
+    blink = channel.Blink(payload_bytes(10, 12), 2 * SYMBOL + 100, SHORT_PATHS,
+                          preamble_symbols=128)
+    return blink, receive(blink, receiver.Registers(bins=3), sigma=0.4, seed=13, variant=variant)
+
+
+def test_post_fix_block_takes_the_abandoned_accumulator():
+    blink, (reports, model) = sfd_in_post_fix_block()
+    assert [report.payload for report in reports] == [blink.payload]
+    detected = next(block for block in model.trace.blocks if block["detection"].passed)
+    sfd_chip = reports[0].data_start_chip
+    assert detected is model.trace.blocks[-1] and detected["end"] < sfd_chip
+    # the window is the detected block's own correlation
+    starts = [chip for chip in range(detected["start"], detected["end"]) if model.position[chip] == 0]
+    model.accumulate(1 - detected["accumulator"], detected["start"], detected["end"], starts)
+    own = model.window_pass(model.accumulators[1 - detected["accumulator"]],
+                            int(model.position[sfd_chip]))
+    assert reports[0].window == own
+
+    # blocks that simply alternate overwrite the detected block before the window pass
+    _, (others, _) = sfd_in_post_fix_block(receiver.Variant(block_accumulator="alternate"))
+    assert not others or others[0].window != own
+
+
+def test_bins_write_restarts_the_step_count():
+    words = channel.pack_words(np.zeros(600000, dtype=np.int64), np.zeros(600000, dtype=np.int64), [0])
+    written = 11 * BLOCK_CHIPS // phy.WORD_SAMPLES + 100
+    timing = receiver.Timing(actions=((written, "bins", 5),))
+    model = receiver.Receiver(words, registers=receiver.Registers(bins=13), timing=timing)
+    model.run()
+    bins = [block["bin"] for block in model.trace.blocks]
+    assert bins[:11] == [0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5]
+    assert bins[12:18] == [0, 1, -1, 2, -2, 0]
+
+
+def test_timing_start_is_limited():
+    assert receiver.timing_start(4362, 134 * SYMBOL) == 4362 * 134 * SYMBOL
+    assert receiver.timing_start(1 << 20, 1 << 20) == ((1 << 15) - 1) * ((1 << 17) - 1)
+    assert receiver.timing_start(-(1 << 20), 100) == -(1 << 15) * 100
+
+
+def test_correction_figures_at_twenty_ppm():
+    assert receiver.stamp_correction(PPM20_CARRIER, 96 * SYMBOL) == 125
+    assert receiver.stamp_correction(PPM20_CARRIER, 134 * SYMBOL) == 174
+
+
+# ----------------------------------------------------------------------------
+# Timestamp against offset
+# ----------------------------------------------------------------------------
+
+def offset_errors(offset_khz, variant=None):
+    errors = []
+    for alignment in range(0, 24, 6):
+        blink = review_blink(offset_khz, alignment)
+        reports, _ = receive(blink, receiver.Registers(bins=13), sigma=0.3, seed=5, variant=variant)
+        assert [report.payload for report in reports] == [blink.payload]
+        errors.append(reports[0].timestamp - truth(blink))
+    return errors
+
+
+@pytest.mark.parametrize("offset_khz", [129.8, -129.8])
+def test_twenty_ppm_against_zero_hertz(offset_khz):
+    # the edge rule's bias moves with the sub-chip phase of the window block,
+    # within the alignment tolerance; the drift correction itself leaves little
+    zero = offset_errors(0.0)
+    tag = offset_errors(offset_khz)
+    assert max(tag + zero) - min(tag + zero) <= receiver.ALIGNMENT_TOLERANCE
+    peak = receiver.Variant(first_path="peak")
+    assert abs(np.mean(offset_errors(offset_khz, peak)) - np.mean(offset_errors(0.0, peak))) <= 32

@@ -5,6 +5,7 @@
     "rtl/acc_lane.sv",
     "rtl/acc_lanes.sv",
     "rtl/bank_pool.sv",
+    "rtl/bin_search.sv",
     "rtl/capture.sv",
     "rtl/carrier_rotator.sv",
     "rtl/carrier_track.sv",
@@ -15,6 +16,7 @@
     "rtl/corr_peak.sv",
     "rtl/corr_unit.sv",
     "rtl/decoder_unit.sv",
+    "rtl/demod_arctan.sv", "rtl/demod_measure.sv", "rtl/demod_reduce.sv", "rtl/demod_timing.sv",
     "rtl/demod_burst.sv",
     "rtl/demod_search.sv",
     "rtl/demod_unit.sv",

@@ -9,18 +9,24 @@ module acc_lanes
   input  logic                      rst_n,
   input  logic                      soft_reset,
 
-  // The chip count is the demodulator's
-  /* verilator lint_off UNUSEDSIGNAL */
   input  stream_t                   stream,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                      freq_change,
+  input  logic                      bin_change,
+  input  logic                      block_start,
   input  logic                      acq_enable,
+  input  logic                      abandon,
+  output logic                      arm_ready,
 
   output bank_req_t [NUM_LANES-1:0] rd_req,
   input  bank_rsp_t [NUM_LANES-1:0] rd_rsp,
   output bank_req_t [NUM_LANES-1:0] wr_req,
 
   output logic                      block_done,
-  output logic                      block_acc
+  output logic                      block_acc,
+  output logic [23:0]               block_freq,
+  output logic [39:0]               block_first,
+  output logic                      block_steady,
+  output logic                      block_joined
 );
 
   // The last write of a block leaves the write request register this many
@@ -57,22 +63,22 @@ module acc_lanes
   logic       started;
   logic       accumulator;
   logic [6:0] symbol;
-  logic       next_accumulator;
-  logic [6:0] next_symbol;
   logic       last_symbol;
+  logic       finish;
+  logic       open_new;
+  logic       next_symbol_on;
+  logic       new_accumulator;
 
-  // Block 0 always starts in accumulator 0
-  always_comb begin
-    last_symbol      = symbol == 7'(BLOCK_SYMBOLS - 1);
-    next_accumulator = 1'b0;
-    next_symbol      = 7'd0;
-    if (started && last_symbol) begin
-      next_accumulator = ~accumulator;
-    end else if (started) begin
-      next_accumulator = accumulator;
-      next_symbol      = symbol + 7'd1;
-    end
-  end
+  // A block ends with position 507 of its last symbol. The next one opens
+  // only on a position 0 that the rotator marked as a block start, so that
+  // its bin offset starts on the same chip. A finished block switches the
+  // accumulator and an abandoned one leaves it.
+  assign last_symbol     = symbol == 7'(BLOCK_SYMBOLS - 1);
+  assign finish          = take & started & last_symbol & has_end & !abandon;
+  assign open_new        = take & has_start & block_start & (!started | finish) & !abandon;
+  assign next_symbol_on  = take & has_start & started & !last_symbol & !abandon;
+  assign new_accumulator = finish ? ~accumulator : accumulator;
+  assign arm_ready       = !started | last_symbol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,10 +89,17 @@ module acc_lanes
       started     <= 1'b0;
       accumulator <= 1'b0;
       symbol      <= '0;
-    end else if (take && has_start) begin
-      started     <= 1'b1;
-      accumulator <= next_accumulator;
-      symbol      <= next_symbol;
+    end else begin
+      accumulator <= new_accumulator;
+      if (open_new) begin
+        started <= 1'b1;
+        symbol  <= '0;
+      end else if (next_symbol_on) begin
+        symbol <= symbol + 7'd1;
+      end else if (finish | abandon) begin
+        started <= 1'b0;
+        symbol  <= '0;
+      end
     end
   end
 
@@ -101,9 +114,9 @@ module acc_lanes
     logic lane_accumulator;
 
     assign in_next          = has_start & (3'(lane) >= first_new_lane);
-    assign lane_issue       = take & (in_next | started);
-    assign lane_first       = in_next ? (next_symbol == 7'd0) : (symbol == 7'd0);
-    assign lane_accumulator = in_next ? next_accumulator : accumulator;
+    assign lane_issue       = in_next ? (open_new | next_symbol_on) : (take & started & !abandon);
+    assign lane_first       = in_next ? open_new : (symbol == 7'd0);
+    assign lane_accumulator = in_next ? new_accumulator : accumulator;
 
     acc_lane #(
       .LANE (lane)
@@ -123,11 +136,55 @@ module acc_lanes
   end
 
   // ==========================================================================
+  // Block frequency and changes
+  // ==========================================================================
+
+  // A change on a word's sample 0 belongs to the block that holds that
+  // chip, and a bin change to the block that it opens. Changes outside any
+  // block, in an abandoned block included, are kept for the next block.
+  logic        open_steady;
+  logic        open_joined;
+  logic        gap_changed;
+  logic        old_change;
+  logic        new_change;
+  logic [23:0] open_freq;
+  logic [39:0] open_first;
+
+  assign old_change = take & freq_change & !(open_new & (first_new_lane == 3'd0));
+  assign new_change = take & ((freq_change & (first_new_lane == 3'd0)) | bin_change);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_steady <= 1'b0;
+      open_joined <= 1'b0;
+      gap_changed <= 1'b1;
+      open_freq   <= '0;
+      open_first  <= '0;
+    end else if (flush) begin
+      gap_changed <= 1'b1;
+    end else if (open_new) begin
+      open_steady <= !new_change;
+      open_joined <= finish | !(gap_changed | old_change);
+      open_freq   <= stream.freq;
+      open_first  <= stream.chip_count + 40'(first_new_lane);
+      gap_changed <= 1'b0;
+    end else if (abandon) begin
+      gap_changed <= started ? (!open_steady | !open_joined | old_change) : (gap_changed | old_change);
+    end else if (finish) begin
+      gap_changed <= 1'b0;
+    end else if (started) begin
+      open_steady <= open_steady & !old_change;
+    end else begin
+      gap_changed <= gap_changed | old_change;
+    end
+  end
+
+  // ==========================================================================
   // Block end
   // ==========================================================================
 
   // Position 507 of the last symbol marks the end. Blocks are at least one
-  // symbol apart, so one accumulator register serves the whole delay.
+  // symbol apart, so one register of each kind serves the whole delay.
   logic [DONE_DELAY-1:0] done_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,15 +193,23 @@ module acc_lanes
     end else if (flush) begin
       done_delay <= '0;
     end else begin
-      done_delay <= {done_delay[DONE_DELAY-2:0], take & started & has_end & last_symbol};
+      done_delay <= {done_delay[DONE_DELAY-2:0], finish};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_acc <= 1'b0;
-    end else if (take && started && has_end && last_symbol) begin
-      block_acc <= accumulator;
+      block_acc    <= 1'b0;
+      block_freq   <= '0;
+      block_first  <= '0;
+      block_steady <= 1'b0;
+      block_joined <= 1'b0;
+    end else if (finish) begin
+      block_acc    <= accumulator;
+      block_freq   <= open_freq;
+      block_first  <= open_first;
+      block_steady <= open_steady & !old_change;
+      block_joined <= open_joined;
     end
   end
 

@@ -14,7 +14,15 @@ module capture
   input  logic        capture_en,
   input  logic        soft_reset,
   input  logic [23:0] carrier_freq,
+  input  logic        carrier_changed,
+  input  logic [13:0] bin_next,
+  input  logic        bin_arm,
+  input  logic        bin_clear,
+  output logic        bin_switched,
   output stream_t     stream,
+  output logic        freq_change,
+  output logic        bin_change,
+  output logic        block_start,
   output logic [31:0] word_count
 );
 
@@ -54,18 +62,60 @@ module capture
   );
 
   // --------------------------------------------------------------------------
+  // Position of the word being read
+  // --------------------------------------------------------------------------
+
+  // The rotator needs the position of the word it takes, two cycles ahead
+  // of the stream, to switch bins on a block's first chip. Whether the next
+  // word holds position 0, and at which sample, is registered beside it.
+  logic [8:0] read_position;
+  logic [8:0] next_position;
+  logic [8:0] step_position;
+  logic       zero_ahead;
+  logic [2:0] zero_lane_ahead;
+
+  assign read_position = fifo_word[30] ? 9'd0 : next_position;
+  assign step_position = (read_position >= 9'(SYMBOL_CHIPS - 5)) ? read_position - 9'(SYMBOL_CHIPS - 5)
+                                                                : read_position + 9'd5;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_position   <= '0;
+      zero_ahead      <= 1'b1;
+      zero_lane_ahead <= '0;
+    end else if (fifo_valid) begin
+      next_position   <= step_position;
+      zero_ahead      <= (step_position == 9'd0) | (step_position >= 9'(SYMBOL_CHIPS - 4));
+      zero_lane_ahead <= (step_position == 9'd0) ? 3'd0 : 3'(10'(SYMBOL_CHIPS) - {1'b0, step_position});
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Carrier rotator
   // --------------------------------------------------------------------------
 
   sample_t [4:0] rotated;
+  logic [23:0]   rotated_freq;
 
   carrier_rotator u_rotator (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .carrier_freq (carrier_freq),
-    .word_valid   (fifo_valid),
-    .word         (fifo_word[29:0]),
-    .samples      (rotated)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .carrier_freq    (carrier_freq),
+    .carrier_changed (carrier_changed),
+    .bin_next        (bin_next),
+    .bin_arm         (bin_arm),
+    .bin_clear       (bin_clear),
+    .word_valid      (fifo_valid),
+    .word            (fifo_word[29:0]),
+    .word_sync       (fifo_word[30]),
+    .zero_ahead      (zero_ahead),
+    .zero_lane_ahead (zero_lane_ahead),
+    .bin_switched    (bin_switched),
+    .samples         (rotated),
+    .freq            (rotated_freq),
+    .freq_change     (freq_change),
+    .bin_change      (bin_change),
+    .block_start     (block_start)
   );
 
   // --------------------------------------------------------------------------
@@ -74,35 +124,34 @@ module capture
 
   logic        word_valid;
   logic        word_sync;
+  logic [8:0]  word_position;
   logic [39:0] chip_count;
   logic [8:0]  position;
-  logic [8:0]  position_step;
 
   // Delay the word's flags to line up with the rotator's second stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
-      word_sync  <= 1'b0;
+      word_valid    <= 1'b0;
+      word_sync     <= 1'b0;
+      word_position <= '0;
     end else begin
       word_valid <= fifo_valid;
       if (fifo_valid) begin
-        word_sync <= fifo_word[30];
+        word_sync     <= fifo_word[30];
+        word_position <= read_position;
       end
     end
   end
 
-  assign position_step = (position >= 9'(SYMBOL_CHIPS - 5)) ? position - 9'(SYMBOL_CHIPS - 5)
-                                                            : position + 9'd5;
-
-  // Both counters reset one word before zero, so the first word read after
+  // The count resets one word before zero, so the first word read after
   // reset is stamped 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_count <= 40'hFF_FFFF_FFFB;
-      position   <= 9'(SYMBOL_CHIPS - 5);
+      position   <= '0;
     end else if (word_valid) begin
       chip_count <= word_sync ? 40'd0 : chip_count + 40'd5;
-      position   <= word_sync ? 9'd0 : position_step;
+      position   <= word_position;
     end
   end
 
@@ -124,6 +173,7 @@ module capture
   assign stream.chip_count = chip_count;
   assign stream.position   = position;
   assign stream.samples    = rotated;
+  assign stream.freq       = rotated_freq;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,12 +5,24 @@
 module carrier_rotator
   import rx_pkg::*;
 (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic [23:0]   carrier_freq,
-  input  logic          word_valid,
-  input  logic [29:0]   word,
-  output sample_t [4:0] samples
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [23:0]        carrier_freq,
+  input  logic               carrier_changed,
+  input  logic signed [13:0] bin_next,
+  input  logic               bin_arm,
+  input  logic               bin_clear,
+  input  logic               word_valid,
+  input  logic [29:0]        word,
+  input  logic               word_sync,
+  input  logic               zero_ahead,
+  input  logic [2:0]         zero_lane_ahead,
+  output logic               bin_switched,
+  output sample_t [4:0]      samples,
+  output logic [23:0]        freq,
+  output logic               freq_change,
+  output logic               bin_change,
+  output logic               block_start
 );
 
   // --------------------------------------------------------------------------
@@ -48,31 +60,112 @@ module carrier_rotator
   endfunction
 
   // --------------------------------------------------------------------------
+  // Bin offset
+  // --------------------------------------------------------------------------
+
+  logic                      has_zero;
+  logic [2:0]                zero_lane;
+  logic                      switch_at_zero;
+  logic                      switch_bin;
+  logic signed [13:0]        bin_now;
+  logic signed [13:0]        bin_target;
+  logic signed [13:0]        bin_now_next;
+  logic signed [14:0]        bin_difference;
+  logic signed [16:0]        bin_step [1:5];
+  logic signed [16:0]        bin_step_one;
+  logic signed [16:0]        bin_step_three;
+  logic signed [16:0]        bin_step_five;
+
+  // The word holds position 0 at sample zero_lane, and an armed switch
+  // takes the new bin from that chip on
+  assign has_zero       = word_sync | zero_ahead;
+  assign zero_lane      = word_sync ? 3'd0 : zero_lane_ahead;
+  assign switch_at_zero = bin_arm & has_zero & !bin_clear;
+  assign switch_bin     = word_valid & switch_at_zero;
+
+  always_comb begin
+    bin_now_next = bin_now;
+    if (bin_clear) begin
+      bin_now_next = 14'sd0;
+    end else if (switch_bin) begin
+      bin_now_next = bin_target;
+    end
+  end
+
+  // The multiples of the step to the target trail the target and the
+  // offset by a cycle. The search holds the switch for longer than that
+  // after every change of either.
+  assign bin_difference = 15'(bin_target) - 15'(bin_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_now        <= '0;
+      bin_target     <= '0;
+      bin_step_one   <= '0;
+      bin_step_three <= '0;
+      bin_step_five  <= '0;
+    end else begin
+      bin_now        <= bin_now_next;
+      bin_target     <= bin_next;
+      bin_step_one   <= 17'(bin_difference);
+      bin_step_three <= 17'(bin_difference) + (17'(bin_difference) <<< 1);
+      bin_step_five  <= 17'(bin_difference) + (17'(bin_difference) <<< 2);
+    end
+  end
+
+  assign bin_step[1] = bin_step_one;
+  assign bin_step[2] = bin_step_one <<< 1;
+  assign bin_step[3] = bin_step_three;
+  assign bin_step[4] = bin_step_one <<< 2;
+  assign bin_step[5] = bin_step_five;
+
+  // --------------------------------------------------------------------------
   // Phase per chip
   // --------------------------------------------------------------------------
 
-  logic [23:0]      freq;
+  // The frequency word is registered here, with the bin offset added,
+  // because it arrives from the correlator across the core
+  logic [23:0]      word_freq;
   logic [23:0]      phase;
   logic [23:0]      chip_phase [5];
+  logic [23:0]      phase_next;
+  logic [23:0]      bin_part [1:5];
   logic [4:0]       step [5];
   logic [29:0]      word_held;
 
-  // The frequency word is registered here because it arrives from the
-  // correlator across the core
+  // Both candidates are added ahead of the switch, which depends on the
+  // word arriving
+  logic [23:0] freq_stay;
+  logic [23:0] freq_switch;
+
+  assign freq_stay   = carrier_freq + (bin_clear ? 24'd0 : 24'(bin_now));
+  assign freq_switch = carrier_freq + 24'(bin_target);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freq <= '0;
+      word_freq <= '0;
     end else begin
-      freq <= carrier_freq;
+      word_freq <= switch_bin ? freq_switch : freq_stay;
+    end
+  end
+
+  // Chip j after the switch has run j - zero_lane chips at the new bin
+  always_comb begin
+    for (int j = 1; j <= 5; j++) begin
+      bin_part[j] = '0;
+      if (switch_at_zero && (j > int'(zero_lane))) begin
+        bin_part[j] = 24'(bin_step[j - int'(zero_lane)]);
+      end
     end
   end
 
   always_comb begin
     chip_phase[0] = phase;
-    chip_phase[1] = phase + freq;
-    chip_phase[2] = phase + (freq << 1);
-    chip_phase[3] = phase + freq + (freq << 1);
-    chip_phase[4] = phase + (freq << 2);
+    chip_phase[1] = phase + word_freq + bin_part[1];
+    chip_phase[2] = phase + (word_freq << 1) + bin_part[2];
+    chip_phase[3] = phase + word_freq + (word_freq << 1) + bin_part[3];
+    chip_phase[4] = phase + (word_freq << 2) + bin_part[4];
+    phase_next    = phase + word_freq + (word_freq << 2) + bin_part[5];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,13 +176,57 @@ module carrier_rotator
         step[k] <= '0;
       end
     end else if (word_valid) begin
-      phase     <= phase + freq + (freq << 2);
+      phase     <= phase_next;
       step[0]   <= chip_phase[0][23:19];
       step[1]   <= chip_phase[1][23:19];
       step[2]   <= chip_phase[2][23:19];
       step[3]   <= chip_phase[3][23:19];
       step[4]   <= chip_phase[4][23:19];
       word_held <= word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frequency changes
+  // --------------------------------------------------------------------------
+
+  // A change is marked on the first word rotated with the new frequency
+  logic        change_seen;
+  logic        change_pending;
+  logic        word_change;
+  logic [23:0] last_freq;
+
+  assign word_change = change_seen | change_pending;
+  assign last_freq   = switch_bin ? word_freq + 24'(bin_step[1]) : word_freq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change_seen    <= 1'b0;
+      change_pending <= 1'b0;
+      bin_switched   <= 1'b0;
+    end else begin
+      change_seen    <= carrier_changed | (bin_clear & (bin_now != 14'sd0));
+      change_pending <= word_change & !word_valid;
+      bin_switched   <= switch_bin;
+    end
+  end
+
+  logic [23:0] held_freq;
+  logic        held_freq_change;
+  logic        held_bin_change;
+  logic        held_block_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_freq        <= '0;
+      held_freq_change <= 1'b0;
+      held_bin_change  <= 1'b0;
+      held_block_start <= 1'b0;
+    end else if (word_valid) begin
+      held_freq        <= last_freq;
+      held_freq_change <= word_change;
+      held_bin_change  <= switch_bin & (bin_step[1] != 17'sd0);
+      held_block_start <= switch_bin;
     end
   end
 
@@ -142,9 +279,17 @@ module carrier_rotator
   // Updated every cycle: the stage above holds while no word arrives
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      samples <= '0;
+      samples     <= '0;
+      freq        <= '0;
+      freq_change <= 1'b0;
+      bin_change  <= 1'b0;
+      block_start <= 1'b0;
     end else begin
-      samples <= rotated;
+      samples     <= rotated;
+      freq        <= held_freq;
+      freq_change <= held_freq_change;
+      bin_change  <= held_bin_change;
+      block_start <= held_block_start;
     end
   end
 

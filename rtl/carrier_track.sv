@@ -10,17 +10,25 @@ module carrier_track
   input  logic        soft_reset,
 
   input  logic        acq_enable,
-  input  logic        pass_start,
   input  logic        chain_break,
   input  logic        pass_done,
   input  logic        pass_detect,
   input  logic [8:0]  pass_lag,
   input  logic [23:0] pass_peak_i,
   input  logic [23:0] pass_peak_q,
+  input  logic [23:0] pass_freq,
+  input  logic        pass_steady,
+  input  logic        pass_joined,
 
   input  logic        carrier_write,
   input  logic [23:0] carrier_write_data,
-  output logic [23:0] carrier_freq
+  input  logic        bin_fix,
+  input  logic        carrier_set,
+  input  logic [23:0] carrier_set_value,
+  input  logic        search_release,
+  output logic [23:0] carrier_freq,
+  output logic [23:0] carrier_host,
+  output logic        carrier_changed
 );
 
   // --------------------------------------------------------------------------
@@ -67,40 +75,13 @@ module carrier_track
 
   typedef enum logic [2:0] {
     IDLE,
+    FOLD,
     NORMALIZE,
     ROTATE,
     FINISH,
     SCALE_STEP,
     UPDATE
   } state_t;
-
-  // --------------------------------------------------------------------------
-  // Blocks free of a frequency change
-  // --------------------------------------------------------------------------
-
-  // A block that saw CARRIER change is not used, so that both blocks of a
-  // pair are accumulated at one frequency.
-  logic changed;
-  logic update;
-  logic dirty;
-  logic pass_clean;
-
-  assign changed = carrier_write | update;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dirty      <= 1'b0;
-      pass_clean <= 1'b0;
-    end else if (soft_reset | !acq_enable) begin
-      dirty      <= 1'b0;
-      pass_clean <= 1'b0;
-    end else if (pass_start) begin
-      dirty      <= changed;
-      pass_clean <= !(dirty | changed);
-    end else if (changed) begin
-      dirty <= 1'b1;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Peak phase by CORDIC
@@ -118,9 +99,16 @@ module carrier_track
   logic [21:0]               angle_next;
   logic                      rotate_up;
   logic                      narrow;
+  logic                      update;
   logic                      prev_valid;
   logic [8:0]                prev_lag;
   logic [21:0]               prev_angle;
+  logic                      prev_steady;
+  logic [8:0]                this_lag;
+  logic [23:0]               this_freq;
+  logic                      this_steady;
+  logic                      this_joined;
+  logic                      pair_steady;
   logic signed [9:0]         lag_step;
   logic                      lag_close;
   logic signed [21:0]        phase_step;
@@ -129,10 +117,14 @@ module carrier_track
   logic signed [22:0]        scaled_sum;
   logic                      abandon;
 
-  assign abandon   = soft_reset | chain_break | carrier_write | !acq_enable;
-  assign lag_step  = signed'({1'b0, pass_lag}) - signed'({1'b0, prev_lag});
-  assign lag_close = ((lag_step >= -10'sd2) & (lag_step <= 10'sd2)) | (lag_step >= 10'sd506) | (lag_step <= -10'sd506);
-  assign update    = (state == UPDATE) & !abandon;
+  // A pair is used only when no change of F fell on either block or
+  // between them. The update is absolute, so a host write or a measurement
+  // after the pair is overwritten, as the specification requires.
+  assign abandon     = soft_reset | chain_break | !acq_enable;
+  assign pair_steady = prev_steady & this_joined & this_steady;
+  assign lag_step    = signed'({1'b0, this_lag}) - signed'({1'b0, prev_lag});
+  assign lag_close   = ((lag_step >= -10'sd2) & (lag_step <= 10'sd2)) | (lag_step >= 10'sd506) | (lag_step <= -10'sd506);
+  assign update      = (state == UPDATE) & !abandon;
 
   // Small peaks are shifted up first, so that the truncated shifts of the
   // rotation do not limit the angle.
@@ -151,17 +143,22 @@ module carrier_track
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      step       <= 5'd0;
-      x          <= 26'sd0;
-      y          <= 26'sd0;
-      angle      <= 22'd0;
-      prev_valid <= 1'b0;
-      prev_lag   <= 9'd0;
-      prev_angle <= 22'd0;
-      phase_step <= 22'sd0;
-      scale_bits <= '0;
-      scaled     <= 23'sd0;
+      state       <= IDLE;
+      step        <= 5'd0;
+      x           <= 26'sd0;
+      y           <= 26'sd0;
+      angle       <= 22'd0;
+      prev_valid  <= 1'b0;
+      prev_lag    <= 9'd0;
+      prev_angle  <= 22'd0;
+      prev_steady <= 1'b0;
+      this_lag    <= 9'd0;
+      this_freq   <= 24'd0;
+      this_steady <= 1'b0;
+      this_joined <= 1'b0;
+      phase_step  <= 22'sd0;
+      scale_bits  <= '0;
+      scaled      <= 23'sd0;
     end else if (abandon) begin
       state      <= IDLE;
       prev_valid <= 1'b0;
@@ -169,19 +166,29 @@ module carrier_track
       case (state)
         IDLE: begin
           step <= 5'd0;
-          if (pass_done & pass_detect & pass_clean) begin
-            state <= NORMALIZE;
-            if (pass_peak_i[23]) begin
-              x     <= -26'(signed'(pass_peak_i));
-              y     <= -26'(signed'(pass_peak_q));
-              angle <= 22'h200000;
-            end else begin
-              x     <= 26'(signed'(pass_peak_i));
-              y     <= 26'(signed'(pass_peak_q));
-              angle <= 22'd0;
-            end
+          if (pass_done & pass_detect) begin
+            state       <= FOLD;
+            x           <= 26'(signed'(pass_peak_i));
+            y           <= 26'(signed'(pass_peak_q));
+            this_lag    <= pass_lag;
+            this_freq   <= pass_freq;
+            this_steady <= pass_steady;
+            this_joined <= pass_joined;
           end else if (pass_done) begin
             prev_valid <= 1'b0;
+          end
+        end
+        // The peak is taken into x and y first and folded into the right
+        // half plane in the next cycle, to keep the correlator's peak
+        // registers off the negation
+        FOLD: begin
+          state <= NORMALIZE;
+          if (x[25]) begin
+            x     <= -x;
+            y     <= -y;
+            angle <= 22'h200000;
+          end else begin
+            angle <= 22'd0;
           end
         end
         NORMALIZE: begin
@@ -204,14 +211,15 @@ module carrier_track
           end
         end
         FINISH: begin
-          prev_valid <= 1'b1;
-          prev_lag   <= pass_lag;
-          prev_angle <= angle;
-          phase_step <= signed'(angle - prev_angle);
-          scale_bits <= SCALE_WORD;
-          scaled     <= 23'sd0;
-          step       <= 5'd0;
-          if (prev_valid & lag_close) begin
+          prev_valid  <= 1'b1;
+          prev_lag    <= this_lag;
+          prev_angle  <= angle;
+          prev_steady <= this_steady;
+          phase_step  <= signed'(angle - prev_angle);
+          scale_bits  <= SCALE_WORD;
+          scaled      <= 23'sd0;
+          step        <= 5'd0;
+          if (prev_valid & lag_close & pair_steady) begin
             state <= SCALE_STEP;
           end else begin
             state <= IDLE;
@@ -236,14 +244,44 @@ module carrier_track
   // CARRIER register
   // --------------------------------------------------------------------------
 
-  // A host write wins over a tracking update in the same cycle
+  // A host write wins over every receiver update in the same cycle. Every
+  // write counts as a change of F for the tracking, a return to the host's
+  // value only when it changes CARRIER.
+  logic        restore;
+  logic        receiver_write;
+  logic [23:0] receiver_value;
+
+  assign restore = soft_reset | search_release;
+
+  always_comb begin
+    receiver_write = 1'b1;
+    receiver_value = carrier_host;
+    if (restore) begin
+      receiver_write = carrier_freq != carrier_host;
+    end else if (bin_fix) begin
+      receiver_value = pass_freq;
+    end else if (carrier_set) begin
+      receiver_value = carrier_set_value;
+    end else if (update) begin
+      receiver_value = this_freq + 24'(signed'(scaled[22:ROUND_SHIFT])) + 24'(scaled[ROUND_SHIFT-1]);
+    end else begin
+      receiver_write = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_freq <= 24'd0;
-    end else if (carrier_write) begin
-      carrier_freq <= carrier_write_data;
-    end else if (update) begin
-      carrier_freq <= carrier_freq + 24'(signed'(scaled[22:ROUND_SHIFT])) + 24'(scaled[ROUND_SHIFT-1]);
+      carrier_freq    <= 24'd0;
+      carrier_host    <= 24'd0;
+      carrier_changed <= 1'b0;
+    end else begin
+      carrier_changed <= carrier_write | receiver_write;
+      if (carrier_write) begin
+        carrier_freq <= carrier_write_data;
+        carrier_host <= carrier_write_data;
+      end else if (receiver_write) begin
+        carrier_freq <= receiver_value;
+      end
     end
   end
 

@@ -10,7 +10,12 @@ module corr_control (
   input  logic        rx_enable,
   input  logic        block_done,
   input  logic        block_acc,
+  input  logic [23:0] block_freq,
+  input  logic [39:0] block_first,
+  input  logic        block_steady,
+  input  logic        block_joined,
   input  logic        demod_busy,
+  input  logic        searching,
   input  logic        sfd_found,
   input  logic [8:0]  sfd_lag,
 
@@ -36,14 +41,20 @@ module corr_control (
   output logic        sfd_accept,
   input  logic        ts_valid,
 
-  output logic        pass_start,
   output logic        chain_break,
+  output logic [23:0] pass_freq,
+  output logic [39:0] pass_first,
+  output logic        pass_steady,
+  output logic        pass_joined,
+  output logic [39:0] window_first,
 
   output logic        acq_enable,
   output logic        detect,
   output logic [8:0]  detect_lag,
   output logic [15:0] detect_peak_i,
   output logic [15:0] detect_peak_q,
+  output logic        detect_idle,
+  output logic        full_done,
   output logic        count_detect
 );
 
@@ -71,6 +82,7 @@ module corr_control (
 
   // A block that ends beside sfd_found is the one the window pass takes
   assign finished_acc = (block_done & acq_enable) ? block_acc : last_acc;
+  assign window_first = (block_done & acq_enable) ? block_first : pass_first;
   assign new_block    = (state == ACQUIRE) & !sfd_found & block_done & acq_enable;
   assign rx_stopped   = (state == ACQUIRE) & !sfd_found & !rx_enable & full_running;
   assign window_done  = (state == WINDOW) & !start_window & !engine_busy & write_idle & window_idle;
@@ -118,7 +130,6 @@ module corr_control (
       start_acc        <= 1'b0;
       window_first_lag <= 9'd0;
       threshold_start  <= 1'b0;
-      pass_start       <= 1'b0;
       chain_break      <= 1'b0;
     end else if (soft_reset) begin
       state           <= ACQUIRE;
@@ -129,7 +140,6 @@ module corr_control (
       start_readback  <= 1'b0;
       stop            <= 1'b0;
       threshold_start <= 1'b0;
-      pass_start      <= 1'b0;
       chain_break     <= 1'b1;
     end else begin
       state           <= state_next;
@@ -139,7 +149,6 @@ module corr_control (
       start_readback  <= (state == THRESHOLD) & threshold_valid;
       stop            <= rx_stopped;
       threshold_start <= window_done;
-      pass_start      <= new_block;
       chain_break     <= ((state == ACQUIRE) & sfd_found) | rx_stopped | (new_block & full_running);
 
       if ((state == ACQUIRE) & sfd_found) begin
@@ -161,6 +170,23 @@ module corr_control (
     end
   end
 
+  // Frequency, first chip and changes of the block in the pass. The pass of
+  // a block ends long before the next block does, so these also describe
+  // the last finished block.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_freq   <= '0;
+      pass_first  <= '0;
+      pass_steady <= 1'b0;
+      pass_joined <= 1'b0;
+    end else if (new_block) begin
+      pass_freq   <= block_freq;
+      pass_first  <= block_first;
+      pass_steady <= block_steady;
+      pass_joined <= block_joined;
+    end
+  end
+
   // data_start_count is taken in the cycle of sfd_found
   assign sfd_accept  = (state == ACQUIRE) & sfd_found;
   assign window_mode = state == WINDOW;
@@ -169,18 +195,26 @@ module corr_control (
   // Detection
   // --------------------------------------------------------------------------
 
+  // A detection while neither the SFD search nor a frame runs comes from
+  // idle and fixes the bin
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       detect        <= 1'b0;
+      detect_idle   <= 1'b0;
+      full_done     <= 1'b0;
       count_detect  <= 1'b0;
       detect_lag    <= 9'd0;
       detect_peak_i <= 16'd0;
       detect_peak_q <= 16'd0;
     end else if (soft_reset) begin
       detect       <= 1'b0;
+      detect_idle  <= 1'b0;
+      full_done    <= 1'b0;
       count_detect <= 1'b0;
     end else begin
       detect       <= pass_done & pass_detect & !demod_busy;
+      detect_idle  <= pass_done & pass_detect & !demod_busy & !searching;
+      full_done    <= pass_done;
       count_detect <= pass_done & pass_detect & !demod_busy;
       if (pass_done & pass_detect & !demod_busy) begin
         detect_lag    <= pass_lag;

@@ -16,10 +16,16 @@ module corr_unit
   input  logic        carrier_write,
   input  logic [23:0] carrier_write_data,
   output logic [23:0] carrier_freq,
+  output logic [23:0] carrier_host,
+  output logic        carrier_changed,
 
   output logic        acq_enable,
   input  logic        block_done,
   input  logic        block_acc,
+  input  logic [23:0] block_freq,
+  input  logic [39:0] block_first,
+  input  logic        block_steady,
+  input  logic        block_joined,
 
   output bank_req_t   req_a,
   input  logic        ready_a,
@@ -29,10 +35,18 @@ module corr_unit
   input  bank_rsp_t   rsp_b,
 
   input  logic        demod_busy,
+  input  logic        searching,
   output logic        detect,
   output logic [8:0]  detect_lag,
   output logic [15:0] detect_peak_i,
   output logic [15:0] detect_peak_q,
+  output logic [39:0] detect_block_first,
+  output logic        detect_idle,
+  output logic        full_done,
+  input  logic        bin_fix,
+  input  logic        carrier_set,
+  input  logic [23:0] carrier_set_value,
+  input  logic        search_release,
   input  logic        sfd_found,
   input  logic [8:0]  sfd_lag,
   input  logic [39:0] data_start_count,
@@ -90,8 +104,11 @@ module corr_unit
   logic        threshold_valid;
   logic [24:0] threshold;
   logic        sfd_accept;
-  logic        pass_start;
   logic        chain_break;
+  logic [23:0] pass_freq;
+  logic        pass_steady;
+  logic        pass_joined;
+  logic [39:0] window_first;
 
   // --------------------------------------------------------------------------
   // Units
@@ -104,7 +121,12 @@ module corr_unit
     .rx_enable        (rx_enable),
     .block_done       (block_done),
     .block_acc        (block_acc),
+    .block_freq       (block_freq),
+    .block_first      (block_first),
+    .block_steady     (block_steady),
+    .block_joined     (block_joined),
     .demod_busy       (demod_busy),
+    .searching        (searching),
     .sfd_found        (sfd_found),
     .sfd_lag          (sfd_lag),
     .start_full       (start_full),
@@ -126,13 +148,19 @@ module corr_unit
     .threshold_valid  (threshold_valid),
     .sfd_accept       (sfd_accept),
     .ts_valid         (ts_valid),
-    .pass_start       (pass_start),
     .chain_break      (chain_break),
+    .pass_freq        (pass_freq),
+    .pass_first       (detect_block_first),
+    .pass_steady      (pass_steady),
+    .pass_joined      (pass_joined),
+    .window_first     (window_first),
     .acq_enable       (acq_enable),
     .detect           (detect),
     .detect_lag       (detect_lag),
     .detect_peak_i    (detect_peak_i),
     .detect_peak_q    (detect_peak_q),
+    .detect_idle      (detect_idle),
+    .full_done        (full_done),
     .count_detect     (count_detect)
   );
 
@@ -211,6 +239,8 @@ module corr_unit
     .soft_reset       (soft_reset),
     .sfd_accept       (sfd_accept),
     .data_start_count (data_start_count),
+    .block_first      (window_first),
+    .carrier_freq     (carrier_freq),
     .start            (start_readback),
     .threshold        (threshold),
     .peak_sixteenths  (window_peak[23:4]),
@@ -230,16 +260,24 @@ module corr_unit
     .rst_n              (rst_n),
     .soft_reset         (soft_reset),
     .acq_enable         (acq_enable),
-    .pass_start         (pass_start),
     .chain_break        (chain_break),
     .pass_done          (pass_done),
     .pass_detect        (pass_detect),
     .pass_lag           (pass_lag),
     .pass_peak_i        (pass_peak_i),
     .pass_peak_q        (pass_peak_q),
+    .pass_freq          (pass_freq),
+    .pass_steady        (pass_steady),
+    .pass_joined        (pass_joined),
     .carrier_write      (carrier_write),
     .carrier_write_data (carrier_write_data),
-    .carrier_freq       (carrier_freq)
+    .bin_fix            (bin_fix),
+    .carrier_set        (carrier_set),
+    .carrier_set_value  (carrier_set_value),
+    .search_release     (search_release),
+    .carrier_freq       (carrier_freq),
+    .carrier_host       (carrier_host),
+    .carrier_changed    (carrier_changed)
   );
 
 endmodule

@@ -14,14 +14,21 @@ module demod_burst
   input  stream_t           stream,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic              search,
-  input  logic [8:0]        offset,
   input  logic              word_end,
+  input  logic [17:0]       next_start,
 
   input  logic              begin_data,
   input  logic [17:0]       data_start,
+  input  logic [1:0]        finger,
   input  logic signed [3:0] reference_i,
   input  logic signed [3:0] reference_q,
   input  logic [10:0]       last_symbol,
+
+  output logic              evaluate,
+  output logic [5:0]        distance,
+  input  logic              move_valid,
+  input  logic              move_up,
+  input  logic              move_down,
 
   output logic              symbol_valid,
   output logic              symbol_last,
@@ -30,32 +37,56 @@ module demod_burst
   output logic              hard_c0
 );
 
-  localparam int PHR_LAST     = 20;
-  localparam int PHR_HALF     = 256;
-  localparam int PAYLOAD_HALF = 32;
+  localparam int PHR_LAST       = 20;
+  localparam int PHR_HALF       = 256;
+  localparam int PAYLOAD_HALF   = 32;
+  localparam int PHR_SYMBOL     = 512;
+  localparam int PAYLOAD_SYMBOL = 64;
+  localparam int FINGERS        = 3;
+  localparam int AHEAD          = 63;
 
   // ==========================================================================
   // Window position
   // ==========================================================================
 
-  // Windows advance by half a symbol. The step from the last PHR burst to
-  // the first payload burst is still a PHR half, so the payload sizes take
-  // effect after it. window_base lies four chips before the window, so that
-  // one subtraction places all five samples of a word.
+  // Windows open at the first chip of each half. window_base lies four chips
+  // before the window, so that one subtraction places all five samples of a
+  // word. The first chip of the next symbol is decided by the lag movement
+  // while the current one runs, and the windows wait for it when it comes
+  // late (the PHR).
   logic        data;
   logic        payload;
   logic        half;
   logic [10:0] symbol;
+  logic [17:0] symbol_start;
   logic [17:0] window_base;
+  logic [17:0] candidate;
+  logic [17:0] ahead;
+  logic [17:0] decided_start;
+  logic        awaiting;
+  logic        evaluating;
+  logic        decided;
+  logic        placing;
+  logic        moved;
+  logic [17:0] moved_start;
+  logic        long_symbol;
+
+  assign candidate   = symbol_start + (long_symbol ? 18'(PHR_SYMBOL) : 18'(PAYLOAD_SYMBOL));
+  assign ahead       = candidate - stream.chip_count[17:0];
+  assign evaluate    = data & awaiting & stream.valid & ((ahead <= 18'(AHEAD)) | ahead[17]);
+  assign distance    = ahead[17] ? 6'd0 : ahead[5:0];
+  assign moved       = evaluating & move_valid;
+  assign moved_start = candidate - (move_up ? 18'd1 : 18'd0) + (move_down ? 18'd1 : 18'd0);
 
   // ==========================================================================
-  // Samples in the window
+  // Samples in the windows
   // ==========================================================================
 
-  // While searching, the window is the first 16 chips of each symbol at the
-  // lag, which becomes the first PHR burst once the SFD is found. In data
-  // mode it is placed by the chip count.
+  // While searching, three windows of 16 chips follow each symbol end, one
+  // for each finger's data start. The SFD decision picks one, which becomes
+  // the first PHR burst. In data mode the window is placed by the chip count.
   logic [17:0]          near;
+  logic [17:0]          search_near;
   logic [5:0]           window_end;
   logic [NUM_LANES-1:0] in_window;
   logic                 complete;
@@ -63,21 +94,18 @@ module demod_burst
   logic signed [8:0]    low_sum_q;
   logic signed [8:0]    high_sum_i;
   logic signed [8:0]    high_sum_q;
+  logic signed [8:0]    search_sum_i [FINGERS];
+  logic signed [8:0]    search_sum_q [FINGERS];
   logic                 take;
 
   always_comb begin
-    near       = stream.chip_count[17:0] - window_base;
-    window_end = payload ? 6'd12 : 6'd20;
+    near        = stream.chip_count[17:0] - window_base;
+    search_near = stream.chip_count[17:0] - next_start + 18'd1;
+    window_end  = payload ? 6'd12 : 6'd20;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      logic [9:0] search_offset;
-      search_offset = {1'b0, offset} + 10'(lane);
-      if (data) begin
-        in_window[lane] = (near[17:5] == '0) && ({1'b0, near[4:0]} + 6'(lane) >= 6'd4) && ({1'b0, near[4:0]} + 6'(lane) < window_end);
-      end else begin
-        in_window[lane] = (search_offset < 10'd16) || (search_offset >= 10'(SYMBOL_CHIPS));
-      end
+      in_window[lane] = !placing && (near[17:5] == '0) && ({1'b0, near[4:0]} + 6'(lane) >= 6'd4) && ({1'b0, near[4:0]} + 6'(lane) < window_end);
     end
-    complete = !near[17] && (near >= (payload ? 18'd7 : 18'd15));
+    complete = !placing && !near[17] && (near >= (payload ? 18'd7 : 18'd15));
 
     // Two partial sums, added in the next stage to keep this one short
     low_sum_i  = '0;
@@ -96,6 +124,20 @@ module demod_burst
         high_sum_q = high_sum_q + 9'(stream.samples[lane].q);
       end
     end
+
+    // Window k holds chips k - 1 to k + 14 after the next symbol's first chip
+    for (int k = 0; k < FINGERS; k++) begin
+      search_sum_i[k] = '0;
+      search_sum_q[k] = '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        logic [17:0] chip;
+        chip = search_near + 18'(lane) - 18'(k);
+        if (chip < 18'd16) begin
+          search_sum_i[k] = search_sum_i[k] + 9'(stream.samples[lane].i);
+          search_sum_q[k] = search_sum_q[k] + 9'(stream.samples[lane].q);
+        end
+      end
+    end
   end
 
   assign take = stream.valid & (search | data);
@@ -108,6 +150,8 @@ module demod_burst
   logic signed [8:0] s1_low_q;
   logic signed [8:0] s1_high_i;
   logic signed [8:0] s1_high_q;
+  logic signed [8:0] s1_search_i [FINGERS];
+  logic signed [8:0] s1_search_q [FINGERS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,6 +172,10 @@ module demod_burst
       s1_low_q    <= '0;
       s1_high_i   <= '0;
       s1_high_q   <= '0;
+      for (int k = 0; k < FINGERS; k++) begin
+        s1_search_i[k] <= '0;
+        s1_search_q[k] <= '0;
+      end
     end else begin
       s1_data     <= data;
       s1_end      <= word_end;
@@ -136,6 +184,8 @@ module demod_burst
       s1_low_q    <= low_sum_q;
       s1_high_i   <= high_sum_i;
       s1_high_q   <= high_sum_q;
+      s1_search_i <= search_sum_i;
+      s1_search_q <= search_sum_q;
     end
   end
 
@@ -154,6 +204,8 @@ module demod_burst
   logic signed [11:0] window_q;
   logic signed [11:0] total_i;
   logic signed [11:0] total_q;
+  logic signed [11:0] search_window_i [FINGERS];
+  logic signed [11:0] search_window_q [FINGERS];
   logic               close;
   logic               close_last;
 
@@ -175,19 +227,33 @@ module demod_burst
     end
   end
 
-  // The sums restart at every symbol end of the search and every window
-  // close, and only a window after a found SFD is used, so they need no clear.
+  // The search windows restart at every symbol end, and only the windows
+  // after a found SFD are used, so they need no clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < FINGERS; k++) begin
+        search_window_i[k] <= '0;
+        search_window_q[k] <= '0;
+      end
+    end else if (s1_valid && !s1_data) begin
+      for (int k = 0; k < FINGERS; k++) begin
+        search_window_i[k] <= (s1_end ? 12'sd0 : search_window_i[k]) + 12'(s1_search_i[k]);
+        search_window_q[k] <= (s1_end ? 12'sd0 : search_window_q[k]) + 12'(s1_search_q[k]);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_i <= '0;
       window_q <= '0;
-    end else if (accept && !s1_data && s1_end) begin
-      window_i <= word_i;
-      window_q <= word_q;
+    end else if (begin_data) begin
+      window_i <= search_window_i[finger];
+      window_q <= search_window_q[finger];
     end else if (close) begin
       window_i <= '0;
       window_q <= '0;
-    end else if (accept) begin
+    end else if (accept && s1_data) begin
       window_i <= total_i;
       window_q <= total_q;
     end
@@ -220,13 +286,63 @@ module demod_burst
     end
   end
 
+  // Lag movement of the data symbols
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_base <= '0;
+      awaiting      <= 1'b0;
+      evaluating    <= 1'b0;
+      decided       <= 1'b0;
+      placing       <= 1'b0;
+      decided_start <= '0;
+      symbol_start  <= '0;
+      window_base   <= '0;
+      long_symbol   <= 1'b1;
+    end else if (clear) begin
+      awaiting   <= 1'b0;
+      evaluating <= 1'b0;
+      decided    <= 1'b0;
+      placing    <= 1'b0;
     end else if (begin_data) begin
-      window_base <= data_start - 18'd4;
-    end else if (close) begin
-      window_base <= window_base + (payload ? 18'(PAYLOAD_HALF) : 18'(PHR_HALF));
+      awaiting     <= 1'b1;
+      symbol_start <= data_start;
+      window_base  <= data_start - 18'd4;
+      long_symbol  <= 1'b1;
+    end else begin
+      if (evaluate) begin
+        awaiting   <= 1'b0;
+        evaluating <= 1'b1;
+      end
+      if (moved) begin
+        evaluating <= 1'b0;
+      end
+      if (close && !half) begin
+        window_base <= symbol_start + (payload ? 18'(PAYLOAD_HALF) : 18'(PHR_HALF)) - 18'd4;
+      end
+      if (close && half) begin
+        if (decided) begin
+          long_symbol  <= symbol < 11'(PHR_LAST);
+          decided      <= 1'b0;
+          awaiting     <= 1'b1;
+          symbol_start <= decided_start;
+          window_base  <= decided_start - 18'd4;
+        end else if (moved) begin
+          long_symbol  <= symbol < 11'(PHR_LAST);
+          awaiting     <= 1'b1;
+          symbol_start <= moved_start;
+          window_base  <= moved_start - 18'd4;
+        end else begin
+          placing <= 1'b1;
+        end
+      end else if (moved && placing) begin
+        long_symbol  <= symbol <= 11'(PHR_LAST);
+        placing      <= 1'b0;
+        awaiting     <= 1'b1;
+        symbol_start <= moved_start;
+        window_base  <= moved_start - 18'd4;
+      end else if (moved) begin
+        decided       <= 1'b1;
+        decided_start <= moved_start;
+      end
     end
   end
 
@@ -235,9 +351,8 @@ module demod_burst
   // ==========================================================================
 
   // Each stage below is taken only in the cycle after its valid bit, so the
-  // data registers load freely and only the valid bits clear.
-  logic signed [3:0]  g_i;
-  logic signed [3:0]  g_q;
+  // data registers load freely and only the valid bits clear. y0 and y1 are
+  // formed together at the end of the symbol, with the g of that symbol.
 
   // Four partial products, which keeps the multiplier 12 by 4 bits wide
   function automatic logic signed [15:0] scale(input logic signed [11:0] value, input logic signed [3:0] factor);
@@ -260,33 +375,55 @@ module demod_burst
     return result;
   endfunction
 
+  logic signed [15:0] follow_i;
+  logic signed [15:0] follow_q;
+  logic signed [3:0]  reduced_i;
+  logic signed [3:0]  reduced_q;
+  logic signed [3:0]  g_i;
+  logic signed [3:0]  g_q;
+
+  demod_reduce u_reduce (
+    .in_i  (follow_i),
+    .in_q  (follow_q),
+    .out_i (reduced_i),
+    .out_q (reduced_q)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       g_i <= '0;
       g_q <= '0;
-    end else if (begin_data) begin
-      g_i <= reference_i;
-      g_q <= reference_q;
+    end else begin
+      g_i <= reduced_i;
+      g_q <= reduced_q;
     end
   end
 
   logic               burst_valid;
   logic               burst_half;
   logic               burst_last;
+  logic               burst_payload;
+  logic               burst_phr_end;
   logic signed [11:0] burst_i;
   logic signed [11:0] burst_q;
+  logic signed [11:0] first_i;
+  logic signed [11:0] first_q;
   logic               product_valid;
-  logic               product_half;
   logic               product_last;
-  logic signed [15:0] product_i;
-  logic signed [15:0] product_q;
+  logic               product_payload;
+  logic               product_phr_end;
+  logic signed [15:0] product0_i;
+  logic signed [15:0] product0_q;
+  logic signed [15:0] product1_i;
+  logic signed [15:0] product1_q;
+  logic signed [11:0] second_i;
+  logic signed [11:0] second_q;
   logic               pair_valid;
   logic               pair_last;
+  logic               pair_payload;
+  logic               pair_phr_end;
   logic signed [16:0] y0;
   logic signed [16:0] y1;
-  logic signed [16:0] y_sum;
-
-  assign y_sum = 17'(product_i) + 17'(product_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -299,39 +436,125 @@ module demod_burst
       pair_valid    <= 1'b0;
     end else begin
       burst_valid   <= close;
-      product_valid <= burst_valid;
-      pair_valid    <= product_valid & product_half;
+      product_valid <= burst_valid & burst_half;
+      pair_valid    <= product_valid;
     end
   end
 
-  // y0 waits for the second half of its symbol
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      burst_half   <= 1'b0;
-      burst_last   <= 1'b0;
-      burst_i      <= '0;
-      burst_q      <= '0;
-      product_half <= 1'b0;
-      product_last <= 1'b0;
-      product_i    <= '0;
-      product_q    <= '0;
-      pair_last    <= 1'b0;
-      y0           <= '0;
-      y1           <= '0;
+      burst_half      <= 1'b0;
+      burst_last      <= 1'b0;
+      burst_payload   <= 1'b0;
+      burst_phr_end   <= 1'b0;
+      burst_i         <= '0;
+      burst_q         <= '0;
+      first_i         <= '0;
+      first_q         <= '0;
+      product_last    <= 1'b0;
+      product_payload <= 1'b0;
+      product_phr_end <= 1'b0;
+      product0_i      <= '0;
+      product0_q      <= '0;
+      product1_i      <= '0;
+      product1_q      <= '0;
+      second_i        <= '0;
+      second_q        <= '0;
+      pair_last       <= 1'b0;
+      pair_payload    <= 1'b0;
+      pair_phr_end    <= 1'b0;
+      y0              <= '0;
+      y1              <= '0;
     end else begin
-      burst_half   <= half;
-      burst_last   <= close_last;
-      burst_i      <= total_i;
-      burst_q      <= total_q;
-      product_half <= burst_half;
-      product_last <= burst_last;
-      product_i    <= scale(burst_i, g_i);
-      product_q    <= scale(burst_q, g_q);
-      pair_last    <= product_last;
-      y1           <= y_sum;
-      if (product_valid && !product_half) begin
-        y0 <= y_sum;
+      burst_half      <= half;
+      burst_last      <= close_last;
+      burst_payload   <= payload;
+      burst_phr_end   <= symbol == 11'(PHR_LAST);
+      burst_i         <= total_i;
+      burst_q         <= total_q;
+      if (burst_valid && !burst_half) begin
+        first_i <= burst_i;
+        first_q <= burst_q;
       end
+      product_last    <= burst_last;
+      product_payload <= burst_payload;
+      product_phr_end <= burst_phr_end;
+      product0_i      <= scale(first_i, g_i);
+      product0_q      <= scale(first_q, g_q);
+      product1_i      <= scale(burst_i, g_i);
+      product1_q      <= scale(burst_q, g_q);
+      second_i        <= burst_i;
+      second_q        <= burst_q;
+      pair_last       <= product_last;
+      pair_payload    <= product_payload;
+      pair_phr_end    <= product_phr_end;
+      y0              <= 17'(product0_i) + 17'(product0_q);
+      y1              <= 17'(product1_i) + 17'(product1_q);
+    end
+  end
+
+  // ==========================================================================
+  // Data reference G
+  // ==========================================================================
+
+  // G follows the burst of the stronger half, turned by the sign of its y:
+  // G = G + ((16 s B - G) >> k), k = 2 in the PHR and 4 in the payload. G is
+  // halved after the last PHR symbol, where the burst halves. The pair stage
+  // holds the first half's burst in first and the second's in second.
+  logic [16:0]        abs_y0;
+  logic [16:0]        abs_y1;
+  logic               pick_second;
+  logic               pick_negative;
+  logic signed [11:0] picked_i;
+  logic signed [11:0] picked_q;
+  logic signed [16:0] target_i;
+  logic signed [16:0] target_q;
+  logic signed [16:0] step_i;
+  logic signed [16:0] step_q;
+  logic signed [15:0] updated_i;
+  logic signed [15:0] updated_q;
+  logic signed [11:0] pair_first_i;
+  logic signed [11:0] pair_first_q;
+  logic signed [11:0] pair_second_i;
+  logic signed [11:0] pair_second_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_first_i  <= '0;
+      pair_first_q  <= '0;
+      pair_second_i <= '0;
+      pair_second_q <= '0;
+    end else if (product_valid) begin
+      pair_first_i  <= first_i;
+      pair_first_q  <= first_q;
+      pair_second_i <= second_i;
+      pair_second_q <= second_q;
+    end
+  end
+
+  assign abs_y0        = y0[16] ? 17'(-y0) : 17'(y0);
+  assign abs_y1        = y1[16] ? 17'(-y1) : 17'(y1);
+  assign pick_second   = abs_y1 >= abs_y0;
+  assign pick_negative = pick_second ? y1[16] : y0[16];
+  assign picked_i      = pick_second ? pair_second_i : pair_first_i;
+  assign picked_q      = pick_second ? pair_second_q : pair_first_q;
+  assign target_i      = pick_negative ? -(17'(picked_i) <<< 4) : (17'(picked_i) <<< 4);
+  assign target_q      = pick_negative ? -(17'(picked_q) <<< 4) : (17'(picked_q) <<< 4);
+  assign step_i        = (target_i - 17'(follow_i)) >>> (pair_payload ? 4 : 2);
+  assign step_q        = (target_q - 17'(follow_q)) >>> (pair_payload ? 4 : 2);
+  assign updated_i     = 16'(17'(follow_i) + step_i);
+  assign updated_q     = 16'(17'(follow_q) + step_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      follow_i <= '0;
+      follow_q <= '0;
+    end else if (begin_data) begin
+      follow_i <= 16'(reference_i) <<< 8;
+      follow_q <= 16'(reference_q) <<< 8;
+    end else if (pair_valid) begin
+      follow_i <= pair_phr_end ? updated_i >>> 1 : updated_i;
+      follow_q <= pair_phr_end ? updated_q >>> 1 : updated_q;
     end
   end
 

@@ -1,111 +1,115 @@
 // ============================================================================
-// demod_search.sv : symbol correlation at the peak lag and SFD search
+// demod_search.sv : three-finger symbol correlation and SFD search
 // ============================================================================
 
 module demod_search
   import rx_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              clear,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
 
-  input  logic              start,
-  input  logic [8:0]        lag,
-  input  logic [15:0]       peak_i,
-  input  logic [15:0]       peak_q,
+  input  logic               active,
+  // The offset stands for the position and the chip count
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  stream_t            stream,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [8:0]         offset,
+  input  logic               word_start,
+  input  logic               word_end,
 
-  input  logic              active,
-  input  stream_t           stream,
+  output logic               symbol_done,
+  output logic [4:0]         search_count,
 
-  output logic [8:0]        search_lag,
-  input  logic [8:0]        offset,
-  output logic              word_end,
-  output logic [39:0]       next_start,
-  output logic              symbol_done,
+  output logic               decision,
+  output logic               found,
+  output logic [1:0]         finger,
+  output logic signed [3:0]  reference_i,
+  output logic signed [3:0]  reference_q,
 
-  output logic              decision,
-  output logic              found,
-  output logic signed [3:0] reference_i,
-  output logic signed [3:0] reference_q
+  output logic               product_valid,
+  output logic [2:0]         product_kind,
+  output logic signed [27:0] product,
+  output logic               products_done,
+  output logic [23:0]        freq_first,
+  output logic               freq_changed
 );
 
   // Non-residues modulo 127, the chips where the preamble code is -1
   localparam logic [127:0] CODE_NEGATIVE = 128'h68d5f663be69680e8fe96982399054e8;
 
-  localparam int MULTIPLY_STEPS = 14;
-  localparam int HISTORY        = 8;
+  localparam int FINGERS         = 3;
+  localparam int HISTORY         = 8;
+  localparam int DEPTH           = 7;
+  localparam int MEASURE_SYMBOLS = 16;
+  localparam int VALUE_STEPS     = 6;
+  localparam int MEASURE_STEPS   = 27;
+
+  typedef struct packed {
+    logic signed [13:0] i;
+    logic signed [13:0] q;
+  } complex_t;
 
   // ==========================================================================
   // Code chips of the word
   // ==========================================================================
 
-  // Offset of sample 0 from the lag. The code chips of a word are the lanes
-  // with offset 0 mod 4, the first one below lane 4 and lane 4 when lane 0
-  // is one too. Chip 127 stands for chip 0 of the next symbol.
-  logic [1:0]        first_lane;
-  logic [9:0]        first_offset;
-  logic [6:0]        first_chip;
-  logic [6:0]        second_chip;
-  logic              second_used;
-  sample_t           first_sample;
-  logic signed [7:0] first_term_i;
-  logic signed [7:0] first_term_q;
-  logic signed [7:0] second_term_i;
-  logic signed [7:0] second_term_q;
-  logic              has_start;
-  logic              has_end;
-  logic [2:0]        end_lane;
-  logic              take;
+  // The sample at offset p from the lag is code chip (p + 1) >> 2 of finger
+  // ((p + 1) mod 4) - 1, and no finger takes p mod 4 = 2. A word spans two
+  // chip numbers at most. Chip 127 and 128 stand for chips 0 and 1 of the
+  // next symbol.
+  logic [9:0]                      lane_offset [NUM_LANES];
+  logic [7:0]                      lane_chip   [NUM_LANES];
+  logic [7:0]                      base_chip;
+  logic [6:0]                      low_chip;
+  logic [6:0]                      high_chip;
+  logic                            low_negative;
+  logic                            high_negative;
+  logic                            low_used;
+  logic                            high_used;
+  logic signed [7:0]               term_i [FINGERS];
+  logic signed [7:0]               term_q [FINGERS];
+  logic                            take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      search_lag <= '0;
-    end else if (start) begin
-      search_lag <= lag;
-    end
-  end
+  function automatic logic [6:0] wrap_chip(input logic [7:0] chip);
+    return (chip >= 8'd127) ? 7'(chip - 8'd127) : chip[6:0];
+  endfunction
 
   always_comb begin
-    first_lane   = 2'd0 - offset[1:0];
-    first_offset = {1'b0, offset} + {8'd0, first_lane};
-    first_chip   = first_offset[8:2];
-    if (first_offset >= 10'(SYMBOL_CHIPS)) begin
-      first_chip = 7'd0;
+    base_chip     = 8'(({1'b0, offset} + 10'd1) >> 2);
+    low_chip      = wrap_chip(base_chip);
+    high_chip     = wrap_chip(base_chip + 8'd1);
+    low_used      = (low_chip != 7'd0) & (low_chip != 7'd127);
+    high_used     = (high_chip != 7'd0) & (high_chip != 7'd127);
+    low_negative  = CODE_NEGATIVE[low_chip];
+    high_negative = CODE_NEGATIVE[high_chip];
+    for (int k = 0; k < FINGERS; k++) begin
+      term_i[k] = '0;
+      term_q[k] = '0;
     end
-    second_used  = first_lane == 2'd0;
-    second_chip  = first_chip + 7'd1;
-    first_sample = stream.samples[first_lane];
-
-    first_term_i  = '0;
-    first_term_q  = '0;
-    second_term_i = '0;
-    second_term_q = '0;
-    if (first_chip != 7'd0) begin
-      first_term_i = CODE_NEGATIVE[first_chip] ? -8'(first_sample.i) : 8'(first_sample.i);
-      first_term_q = CODE_NEGATIVE[first_chip] ? -8'(first_sample.q) : 8'(first_sample.q);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      logic [1:0] phase;
+      logic       used;
+      logic       negative;
+      lane_offset[lane] = {1'b0, offset} + 10'(lane) + 10'd1;
+      lane_chip[lane]   = 8'(lane_offset[lane] >> 2);
+      phase             = lane_offset[lane][1:0];
+      used              = (lane_chip[lane] == base_chip) ? low_used : high_used;
+      negative          = (lane_chip[lane] == base_chip) ? low_negative : high_negative;
+      if (used && phase != 2'd3) begin
+        term_i[phase] = term_i[phase] + (negative ? -8'(stream.samples[lane].i) : 8'(stream.samples[lane].i));
+        term_q[phase] = term_q[phase] + (negative ? -8'(stream.samples[lane].q) : 8'(stream.samples[lane].q));
+      end
     end
-    if (second_used && second_chip != 7'd127) begin
-      second_term_i = CODE_NEGATIVE[second_chip] ? -8'(stream.samples[4].i) : 8'(stream.samples[4].i);
-      second_term_q = CODE_NEGATIVE[second_chip] ? -8'(stream.samples[4].q) : 8'(stream.samples[4].q);
-    end
-
-    has_start = (offset == 9'd0) || (offset >= 9'd504);
-    has_end   = (first_chip == 7'd126) || (second_used && first_chip == 7'd125);
-    end_lane  = (first_chip == 7'd126) ? {1'b0, first_lane} : 3'd4;
   end
 
-  assign take     = active & stream.valid;
-  assign word_end = take & has_end;
+  assign take = active & stream.valid;
 
-  logic                s1_valid;
-  logic                s1_start;
-  logic                s1_end;
-  logic [2:0]          s1_end_lane;
-  logic [39:0]         s1_count;
-  logic signed [7:0]   s1_first_i;
-  logic signed [7:0]   s1_first_q;
-  logic signed [7:0]   s1_second_i;
-  logic signed [7:0]   s1_second_q;
+  logic                           s1_valid;
+  logic                           s1_start;
+  logic                           s1_end;
+  logic signed [7:0]              s1_term_i [FINGERS];
+  logic signed [7:0]              s1_term_q [FINGERS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,58 +123,40 @@ module demod_search
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_start     <= 1'b0;
-      s1_end       <= 1'b0;
-      s1_end_lane  <= '0;
-      s1_count     <= '0;
-      s1_first_i   <= '0;
-      s1_first_q   <= '0;
-      s1_second_i  <= '0;
-      s1_second_q  <= '0;
+      s1_start  <= 1'b0;
+      s1_end    <= 1'b0;
+      for (int k = 0; k < FINGERS; k++) begin
+        s1_term_i[k] <= '0;
+        s1_term_q[k] <= '0;
+      end
     end else begin
-      s1_start     <= has_start;
-      s1_end       <= has_end;
-      s1_end_lane  <= end_lane;
-      s1_count     <= stream.chip_count;
-      s1_first_i   <= first_term_i;
-      s1_first_q   <= first_term_q;
-      s1_second_i  <= second_term_i;
-      s1_second_q  <= second_term_q;
-    end
-  end
-
-  // First chip of the next symbol, the data start if this symbol ends the SFD
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_start <= '0;
-    end else if (s1_valid && s1_end) begin
-      next_start <= s1_count + 40'(s1_end_lane) + 40'd4;
+      s1_start  <= word_start;
+      s1_end    <= word_end;
+      s1_term_i <= term_i;
+      s1_term_q <= term_q;
     end
   end
 
   // ==========================================================================
-  // Symbol value z
+  // Symbol values z_k
   // ==========================================================================
 
   // A symbol counts only from its own chip 0 on, so the one in progress at
-  // the detection is skipped. The word that ends a symbol adds nothing to
-  // the next one, because chip 0 of the code is zero.
-  logic signed [13:0] z_i;
-  logic signed [13:0] z_q;
-  logic signed [13:0] z_sum_i;
-  logic signed [13:0] z_sum_q;
-  logic signed [13:0] z_final_i;
-  logic signed [13:0] z_final_q;
-  logic               z_ready;
-  logic               symbol_active;
+  // the start is skipped. The word that ends a symbol holds no chip of the
+  // next one.
+  complex_t [FINGERS-1:0] z;
+  complex_t [FINGERS-1:0] z_sum;
+  complex_t [FINGERS-1:0] z_final;
+  logic                   z_ready;
+  logic                   symbol_active;
 
-  logic signed [13:0] contrib_i;
-  logic signed [13:0] contrib_q;
+  always_comb begin
+    for (int k = 0; k < FINGERS; k++) begin
+      z_sum[k].i = z[k].i + 14'(s1_term_i[k]);
+      z_sum[k].q = z[k].q + 14'(s1_term_q[k]);
+    end
+  end
 
-  assign contrib_i   = 14'(s1_first_i) + 14'(s1_second_i);
-  assign contrib_q   = 14'(s1_first_q) + 14'(s1_second_q);
-  assign z_sum_i     = z_i + contrib_i;
-  assign z_sum_q     = z_q + contrib_q;
   assign symbol_done = z_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,140 +174,358 @@ module demod_search
     end
   end
 
-  // z restarts at the first chip of every symbol, so it needs no clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      z_i       <= '0;
-      z_q       <= '0;
-      z_final_i <= '0;
-      z_final_q <= '0;
+      z       <= '0;
+      z_final <= '0;
     end else begin
-      z_final_i <= z_sum_i;
-      z_final_q <= z_sum_q;
+      z_final <= z_sum;
       if (s1_valid && s1_end) begin
-        z_i <= '0;
-        z_q <= '0;
+        z <= '0;
       end else if (s1_valid && s1_start) begin
-        z_i <= contrib_i;
-        z_q <= contrib_q;
+        for (int k = 0; k < FINGERS; k++) begin
+          z[k].i <= 14'(s1_term_i[k]);
+          z[k].q <= 14'(s1_term_q[k]);
+        end
       end else if (s1_valid) begin
-        z_i <= z_sum_i;
-        z_q <= z_sum_q;
+        z <= z_sum;
       end
     end
   end
 
   // ==========================================================================
-  // Data reference g
+  // Frequency over the measurement symbols
   // ==========================================================================
 
-  // g = z1 - z3 + z4 - z7 over the last eight symbols, kept as a history of
-  // the six symbols before the newest
-  logic [5:0][13:0]        history_i;
-  logic [5:0][13:0]        history_q;
-  logic signed [15:0]      g_i;
-  logic signed [15:0]      g_q;
-  logic                    g_fits;
+  logic freq_watch;
 
-  assign g_fits = ((g_i[15:3] == '0) || (g_i[15:3] == '1)) && ((g_q[15:3] == '0) || (g_q[15:3] == '1));
+  assign freq_watch = take & symbol_active & (search_count < 5'(MEASURE_SYMBOLS));
 
-  // Only a full history of eight symbols is ever used, so none is cleared
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history_i <= '0;
-      history_q <= '0;
-      g_i       <= '0;
-      g_q       <= '0;
+      freq_first   <= '0;
+      freq_changed <= 1'b0;
+    end else if (clear) begin
+      freq_changed <= 1'b0;
+    end else if (take && !symbol_active && word_start) begin
+      freq_first   <= stream.freq;
+      freq_changed <= 1'b0;
+    end else if (freq_watch && (stream.freq != freq_first)) begin
+      freq_changed <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // History of the last seven symbols
+  // ==========================================================================
+
+  // Entry 0 is the newest symbol once it is complete. Entries 2 and 4 serve
+  // the measurement, entries 0, 3, 4 and 6 the data reference.
+  complex_t [DEPTH-1:0][FINGERS-1:0] history;
+  logic [4:0]                        symbol_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
     end else if (z_ready) begin
-      history_i <= {history_i[4:0], z_final_i};
-      history_q <= {history_q[4:0], z_final_q};
-      g_i       <= 16'(signed'(history_i[5])) - 16'(signed'(history_i[3])) + 16'(signed'(history_i[2])) - 16'(z_final_i);
-      g_q       <= 16'(signed'(history_q[5])) - 16'(signed'(history_q[3])) + 16'(signed'(history_q[2])) - 16'(z_final_q);
-    end else if (!g_fits) begin
-      g_i <= g_i >>> 1;
-      g_q <= g_q >>> 1;
+      history <= {history[DEPTH-2:0], z_final};
     end
   end
-
-  // Smallest common arithmetic shift that fits both parts in 4 bits
-  assign reference_i = g_i[3:0];
-  assign reference_q = g_q[3:0];
-
-  // ==========================================================================
-  // Decision value d = Re(z conj(h))
-  // ==========================================================================
-
-  logic signed [15:0] h_i;
-  logic signed [15:0] h_q;
-  logic signed [16:0] h_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      h_i   <= '0;
-      h_q   <= '0;
-      h_sum <= '0;
-    end else if (start) begin
-      h_i   <= peak_i;
-      h_q   <= peak_q;
-      h_sum <= 17'(signed'(peak_i)) + 17'(signed'(peak_q));
+      search_count <= '0;
+      symbol_index <= '0;
+    end else if (clear) begin
+      search_count <= '0;
+      symbol_index <= '0;
+    end else if (z_ready) begin
+      symbol_index <= search_count;
+      if (search_count != 5'(MEASURE_SYMBOLS)) begin
+        search_count <= search_count + 5'd1;
+      end
     end
   end
 
-  // Serial multiply, most significant bit of z first, both products at once
-  logic [13:0]        multiplier_i;
-  logic [13:0]        multiplier_q;
-  logic [3:0]         multiply_count;
-  logic               multiplying;
-  logic signed [29:0] product;
-  logic signed [16:0] partial;
-  logic               product_ready;
+  // ==========================================================================
+  // References R_k
+  // ==========================================================================
+
+  complex_t [FINGERS-1:0] reference;
+
+  // ==========================================================================
+  // Shared multiplier
+  // ==========================================================================
+
+  // Each symbol takes the six products of d first, then, over the first 16
+  // symbols, nine products a finger for P_2, P_4 and Q.
+  logic [5:0]  sequence_step;
+  logic        sequencing;
+  logic [1:0]  step_finger;
+  logic [3:0]  step_part;
+  logic        step_value;
+  logic        step_wanted;
+  logic        step_final;
+  logic [5:0]  step_offset;
+
+  assign step_value  = sequence_step < 6'(VALUE_STEPS);
+  assign step_offset = sequence_step - 6'(VALUE_STEPS);
 
   always_comb begin
-    case ({multiplier_q[13], multiplier_i[13]})
-      2'b01:   partial = 17'(h_i);
-      2'b10:   partial = 17'(h_q);
-      2'b11:   partial = h_sum;
-      default: partial = '0;
-    endcase
+    if (step_value) begin
+      step_finger = 2'(sequence_step >> 1);
+      step_part   = {3'd0, sequence_step[0]};
+    end else if (step_offset < 6'd9) begin
+      step_finger = 2'd0;
+      step_part   = step_offset[3:0];
+    end else if (step_offset < 6'd18) begin
+      step_finger = 2'd1;
+      step_part   = 4'(step_offset - 6'd9);
+    end else begin
+      step_finger = 2'd2;
+      step_part   = 4'(step_offset - 6'd18);
+    end
   end
+
+  assign step_wanted = step_value
+                     | ((symbol_index < 5'(MEASURE_SYMBOLS)) & (step_part < 4'd4) & (symbol_index >= 5'd2))
+                     | ((symbol_index < 5'(MEASURE_SYMBOLS)) & (step_part >= 4'd4) & (symbol_index >= 5'd4));
+  assign step_final  = sequence_step == 6'(VALUE_STEPS + MEASURE_STEPS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiplying   <= 1'b0;
-      product_ready <= 1'b0;
+      sequencing    <= 1'b0;
+      sequence_step <= '0;
     end else if (clear) begin
-      multiplying   <= 1'b0;
-      product_ready <= 1'b0;
-    end else begin
-      product_ready <= multiplying && (multiply_count == 4'(MULTIPLY_STEPS - 1));
-      if (z_ready) begin
-        multiplying <= 1'b1;
-      end else if (multiply_count == 4'(MULTIPLY_STEPS - 1)) begin
-        multiplying <= 1'b0;
+      sequencing    <= 1'b0;
+      sequence_step <= '0;
+    end else if (z_ready) begin
+      sequencing    <= 1'b1;
+      sequence_step <= '0;
+    end else if (sequencing) begin
+      sequence_step <= sequence_step + 6'd1;
+      if (step_final || ((sequence_step == 6'(VALUE_STEPS + 2)) && (symbol_index >= 5'(MEASURE_SYMBOLS)))) begin
+        sequencing <= 1'b0;
       end
     end
   end
 
-  // The sign bit of z weighs -2^13
+  // Operands: z of the newest symbol against R, z two symbols back, z four
+  // symbols back, and the two magnitudes for Q
+  complex_t           newest;
+  complex_t           coarse;
+  complex_t           fine;
+  logic [13:0]        newest_magnitude;
+  logic [13:0]        fine_magnitude;
+  logic signed [13:0] operand_a;
+  logic signed [13:0] operand_b;
+  logic [2:0]         operand_kind;
+
+  function automatic logic [13:0] magnitude(input complex_t value);
+    logic [13:0] abs_i;
+    logic [13:0] abs_q;
+    abs_i = value.i[13] ? 14'(-value.i) : 14'(value.i);
+    abs_q = value.q[13] ? 14'(-value.q) : 14'(value.q);
+    return (abs_i >= abs_q) ? abs_i + (abs_q >> 1) : abs_q + (abs_i >> 1);
+  endfunction
+
+  assign newest           = history[0][step_finger];
+  assign coarse           = history[2][step_finger];
+  assign fine             = history[4][step_finger];
+  assign newest_magnitude = magnitude(newest);
+  assign fine_magnitude   = magnitude(fine);
+
+  always_comb begin
+    operand_a    = newest.i;
+    operand_b    = reference[step_finger].i;
+    operand_kind = 3'd0;
+    if (step_value) begin
+      if (step_part[0]) begin
+        operand_a = newest.q;
+        operand_b = reference[step_finger].q;
+      end
+    end else begin
+      case (step_part)
+        4'd0:    begin operand_a = newest.i; operand_b = coarse.i; operand_kind = 3'd1; end
+        4'd1:    begin operand_a = newest.q; operand_b = coarse.q; operand_kind = 3'd1; end
+        4'd2:    begin operand_a = newest.q; operand_b = coarse.i; operand_kind = 3'd2; end
+        4'd3:    begin operand_a = newest.i; operand_b = coarse.q; operand_kind = 3'd3; end
+        4'd4:    begin operand_a = newest.i; operand_b = fine.i;   operand_kind = 3'd4; end
+        4'd5:    begin operand_a = newest.q; operand_b = fine.q;   operand_kind = 3'd4; end
+        4'd6:    begin operand_a = newest.q; operand_b = fine.i;   operand_kind = 3'd5; end
+        4'd7:    begin operand_a = newest.i; operand_b = fine.q;   operand_kind = 3'd6; end
+        default: begin operand_a = signed'(newest_magnitude); operand_b = signed'(fine_magnitude); operand_kind = 3'd7; end
+      endcase
+    end
+  end
+
+  logic               a_valid;
+  logic               a_value;
+  logic               a_first;
+  logic               a_last_value;
+  logic               a_last_product;
+  logic [2:0]         a_kind;
+  logic signed [13:0] a_left;
+  logic signed [13:0] a_right;
+  logic               b_valid;
+  logic               b_value;
+  logic               b_first;
+  logic               b_last_value;
+  logic               b_last_product;
+  logic [2:0]         b_kind;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiplier_i   <= '0;
-      multiplier_q   <= '0;
-      multiply_count <= '0;
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else if (clear) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      a_valid <= sequencing & step_wanted;
+      b_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_value        <= 1'b0;
+      a_first        <= 1'b0;
+      a_last_value   <= 1'b0;
+      a_last_product <= 1'b0;
+      a_kind         <= '0;
+      a_left         <= '0;
+      a_right        <= '0;
+      b_value        <= 1'b0;
+      b_first        <= 1'b0;
+      b_last_value   <= 1'b0;
+      b_last_product <= 1'b0;
+      b_kind         <= '0;
       product        <= '0;
-    end else if (z_ready) begin
-      multiplier_i   <= z_final_i;
-      multiplier_q   <= z_final_q;
-      multiply_count <= '0;
-    end else if (multiplying) begin
-      multiplier_i   <= {multiplier_i[12:0], 1'b0};
-      multiplier_q   <= {multiplier_q[12:0], 1'b0};
-      multiply_count <= multiply_count + 4'd1;
-      if (multiply_count == '0) begin
-        product <= -30'(partial);
-      end else begin
-        product <= (product <<< 1) + 30'(partial);
+    end else begin
+      a_value        <= step_value;
+      a_first        <= sequence_step == '0;
+      a_last_value   <= sequence_step == 6'(VALUE_STEPS - 1);
+      a_last_product <= step_final & (symbol_index == 5'(MEASURE_SYMBOLS - 1));
+      a_kind         <= operand_kind;
+      a_left         <= operand_a;
+      a_right        <= operand_b;
+      b_value        <= a_value;
+      b_first        <= a_first;
+      b_last_value   <= a_last_value;
+      b_last_product <= a_last_product;
+      b_kind         <= a_kind;
+      product        <= a_left * a_right;
+    end
+  end
+
+  assign product_valid = b_valid & !b_value;
+  assign product_kind  = b_kind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      products_done <= 1'b0;
+    end else if (clear) begin
+      products_done <= 1'b0;
+    end else begin
+      products_done <= b_valid & b_last_product;
+    end
+  end
+
+  // R_k = R_k + ((z_k - R_k) >> 3) once the six products of d have their
+  // operands
+  logic update_reference;
+
+  assign update_reference = sequencing & (sequence_step == 6'(VALUE_STEPS));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference <= '0;
+    end else if (clear) begin
+      reference <= '0;
+    end else if (update_reference) begin
+      for (int k = 0; k < FINGERS; k++) begin
+        reference[k].i <= reference[k].i + 14'((15'(history[0][k].i) - 15'(reference[k].i)) >>> 3);
+        reference[k].q <= reference[k].q + 14'((15'(history[0][k].q) - 15'(reference[k].q)) >>> 3);
       end
+    end
+  end
+
+  // ==========================================================================
+  // Data finger and reference g
+  // ==========================================================================
+
+  // The finger with the largest reference magnitude carries the data, the
+  // centre one on a tie, then the earlier one. g = z1 - z3 + z4 - z7 over the
+  // eight SFD symbols of that finger.
+  logic [13:0]        strength [FINGERS];
+  logic [1:0]         best;
+  logic               choose;
+  logic               form_g;
+  logic signed [15:0] g_i;
+  logic signed [15:0] g_q;
+
+  always_comb begin
+    for (int k = 0; k < FINGERS; k++) begin
+      strength[k] = magnitude(reference[k]);
+    end
+    if ((strength[1] >= strength[0]) && (strength[1] >= strength[2])) begin
+      best = 2'd1;
+    end else if (strength[0] >= strength[2]) begin
+      best = 2'd0;
+    end else begin
+      best = 2'd2;
+    end
+  end
+
+  assign choose = sequencing & (sequence_step == 6'(VALUE_STEPS + 1));
+  assign form_g = sequencing & (sequence_step == 6'(VALUE_STEPS + 2));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finger <= 2'd1;
+      g_i    <= '0;
+      g_q    <= '0;
+    end else begin
+      if (choose) begin
+        finger <= best;
+      end
+      if (form_g) begin
+        g_i <= 16'(history[6][finger].i) - 16'(history[4][finger].i) + 16'(history[3][finger].i) - 16'(history[0][finger].i);
+        g_q <= 16'(history[6][finger].q) - 16'(history[4][finger].q) + 16'(history[3][finger].q) - 16'(history[0][finger].q);
+      end
+    end
+  end
+
+  demod_reduce u_reduce (
+    .in_i  (g_i),
+    .in_q  (g_q),
+    .out_i (reference_i),
+    .out_q (reference_q)
+  );
+
+  // ==========================================================================
+  // Decision value d = sum of Re(z_k conj(R_k))
+  // ==========================================================================
+
+  logic signed [29:0] value_sum;
+  logic               value_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_ready <= 1'b0;
+    end else if (clear) begin
+      value_ready <= 1'b0;
+    end else begin
+      value_ready <= b_valid & b_value & b_last_value;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_sum <= '0;
+    end else if (b_valid && b_value) begin
+      value_sum <= (b_first ? 30'sd0 : value_sum) + 30'(product);
     end
   end
 
@@ -358,7 +562,7 @@ module demod_search
     end else if (clear) begin
       value_count <= '0;
       testing     <= 1'b0;
-    end else if (product_ready) begin
+    end else if (value_ready) begin
       value_count <= (value_count == 4'(HISTORY)) ? value_count : value_count + 4'd1;
       testing     <= 1'b1;
     end else if (testing && (test_step == 3'(HISTORY - 1))) begin
@@ -372,14 +576,14 @@ module demod_search
       test_step     <= '0;
       signed_sum    <= '0;
       magnitude_sum <= '0;
-    end else if (product_ready) begin
-      values        <= {product, values[HISTORY-1:1]};
+    end else if (value_ready) begin
+      values        <= {value_sum, values[HISTORY-1:1]};
       test_step     <= '0;
       signed_sum    <= '0;
       magnitude_sum <= '0;
     end else if (testing) begin
-      values    <= {oldest, values[HISTORY-1:1]};
-      test_step <= test_step + 3'd1;
+      values        <= {oldest, values[HISTORY-1:1]};
+      test_step     <= test_step + 3'd1;
       magnitude_sum <= magnitude_sum + magnitude_term + 34'(oldest[29]);
       signed_sum    <= signed_sum + signed_term + 33'(sign_minus);
     end

@@ -14,12 +14,25 @@ module demod_unit
 
   input  logic        detect,
   input  logic [8:0]  detect_lag,
+  // The search forms its own references
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] detect_peak_i,
   input  logic [15:0] detect_peak_q,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [39:0] detect_block_first,
+  input  logic        bin_fixed,
+  input  logic        pass_done,
   output logic        demod_busy,
+  output logic        searching,
   output logic        sfd_found,
   output logic [8:0]  sfd_lag,
   output logic [39:0] data_start_count,
+
+  input  logic [23:0] carrier_host,
+  output logic        carrier_set,
+  output logic [23:0] carrier_set_value,
+  output logic        measure_done,
+  output logic        search_release,
 
   input  logic        ts_valid,
   input  logic [46:0] timestamp,
@@ -48,6 +61,10 @@ module demod_unit
   localparam int SFD_WORDS   = 10;
   localparam int NO_LAST     = 2047;
 
+  // The first searched symbol starts at least this many chips after the
+  // detection is taken, so that the start value of Theta is ready in time.
+  localparam int ANCHOR_LEAD = 128;
+
   typedef enum logic [1:0] {
     IDLE,
     SEARCH,
@@ -69,8 +86,11 @@ module demod_unit
   logic        detect_q;
   logic        detect_hit;
   logic [8:0]  detect_lag_q;
-  logic [15:0] detect_peak_i_q;
-  logic [15:0] detect_peak_q_q;
+  logic [39:0] block_first_q;
+  logic        bin_fixed_q;
+  logic        bin_fixed_hit;
+  logic        pass_done_q;
+  logic        pass_done_hit;
   logic        lag_near_q;
 
   logic gclk;
@@ -107,10 +127,11 @@ module demod_unit
   logic              symbol_done;
   logic              restart;
   logic [8:0]        search_offset;
-  logic              search_word_end;
   logic [39:0]       next_start;
   logic              decision;
   logic              found;
+  logic [1:0]        finger;
+  logic [4:0]        search_count;
   logic signed [3:0] reference_i;
   logic signed [3:0] reference_q;
   logic [10:0]       last_symbol;
@@ -124,48 +145,301 @@ module demod_unit
   logic [11:0]       head;
   logic              overrun;
   logic              written;
+  logic              sfd_accept;
 
   assign start = (((state == IDLE) & detect_hit) | restart) & ~soft_reset;
 
-  // Stream port register. The offset from the search lag is computed on the
-  // way in, so the search and burst stages start from registers.
-  stream_t           stream_q;
-  logic              search_q;
-  logic [9:0]        offset_diff;
+  // --------------------------------------------------------------------------
+  // Symbol boundaries at the lag
+  // --------------------------------------------------------------------------
 
-  assign offset_diff = {1'b0, stream.position} - {1'b0, search_lag};
+  // The offset of each word from the lag is formed on the way in. A symbol
+  // ends in the word that holds offset 505, the last code chip of finger +1.
+  // The lag moves in that word, so the next word is placed at the new lag.
+  // Each symbol ends once, after a word from its middle, because a later lag
+  // can put the next word at offset 505 again.
+  logic              search_run;
+  logic [9:0]        offset_diff;
+  logic [8:0]        offset_now;
+  logic              middle_seen;
+  logic              word_start_now;
+  logic              word_end_now;
+  logic              decide_now;
+  logic              reanchor_now;
+  logic              search_q;
+  logic              word_start_q;
+  logic              word_end_q;
+  logic              decide_q;
+  stream_t           stream_q;
+
+  assign offset_diff    = {1'b0, stream.position} - {1'b0, search_lag};
+  assign offset_now     = offset_diff[9] ? 9'(offset_diff + 10'(SYMBOL_CHIPS)) : offset_diff[8:0];
+  assign word_start_now = (offset_now == 9'd0) | (offset_now >= 9'd504);
+  assign word_end_now   = search_run & stream.valid & middle_seen & (offset_now >= 9'd501) & (offset_now <= 9'd505);
+  assign decide_now     = (offset_now >= 9'd478) & (offset_now <= 9'd482);
+  assign reanchor_now   = (offset_now >= 9'd400) & (offset_now <= 9'd404);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      middle_seen <= 1'b0;
+    end else if (clear | start) begin
+      middle_seen <= 1'b0;
+    end else if (word_end_now) begin
+      middle_seen <= 1'b0;
+    end else if (stream.valid && (offset_now >= 9'd8) && (offset_now <= 9'd400)) begin
+      middle_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stream_q      <= '0;
       search_offset <= '0;
       search_q      <= 1'b0;
+      word_start_q  <= 1'b0;
+      word_end_q    <= 1'b0;
+      decide_q      <= 1'b0;
     end else begin
       stream_q      <= stream;
-      search_offset <= offset_diff[9] ? 9'(offset_diff + 10'(SYMBOL_CHIPS)) : offset_diff[8:0];
-      search_q      <= (state == SEARCH) & ~start;
+      search_offset <= offset_now;
+      search_q      <= (state == SEARCH) & search_run & ~start;
+      word_start_q  <= word_start_now;
+      word_end_q    <= word_end_now;
+      decide_q      <= decide_now;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Lag movement
+  // --------------------------------------------------------------------------
+
+  // A fresh search waits for the start value of Theta, then takes the lag
+  // moved by m. Each later symbol takes the move decided in its predecessor,
+  // or the lag of a re-detection after a bin fix (section 4.8.5), which sets
+  // Theta, m and L again from the nominal chip at the detected lag beside
+  // the next symbol's first chip.
+  logic              anchor;
+  logic [39:0]       anchor_chip;
+  logic              anchor_ready;
+  logic signed [5:0] anchor_moved;
+  logic              anchor_fresh;
+  logic [9:0]        lag_ahead;
+  logic [9:0]        chips_ahead;
+  logic              reanchor_pending;
+  logic              reanchor_armed;
+  logic              reanchor_ready;
+  logic [8:0]        reanchor_lag;
+  logic [39:0]       reanchor_first;
+  logic signed [5:0] reanchor_moved;
+  logic signed [9:0] reanchor_diff;
+  logic              move_valid;
+  logic              move_up;
+  logic              move_down;
+  logic              pending_up;
+  logic              pending_down;
+  logic signed [9:0] lag_shift;
+  logic [9:0]        lag_sum;
+  logic [8:0]        lag_next;
+  logic              search_evaluate;
+  logic              burst_evaluate;
+  logic [5:0]        burst_distance;
+  logic              evaluate;
+  logic [5:0]        distance;
+  logic              moves_enabled;
+  logic [39:0]       anchor_first;
+
+  // Detected lag moved by m, modulo 508
+  logic signed [10:0] anchor_sum;
+  logic [8:0]         anchor_lag;
+
+  assign anchor_sum = 11'({2'b00, detect_lag_q}) - 11'(anchor_moved);
+  assign anchor_lag = anchor_sum[10] ? 9'(anchor_sum + 11'(SYMBOL_CHIPS))
+                    : (anchor_sum >= 11'(SYMBOL_CHIPS)) ? 9'(anchor_sum - 11'(SYMBOL_CHIPS))
+                    : anchor_sum[8:0];
+
+  // Chips from this word to the first chip at the detected lag
+  assign lag_ahead   = {1'b0, detect_lag_q} - {1'b0, stream.position};
+  assign chips_ahead = lag_ahead[9] ? lag_ahead + 10'(SYMBOL_CHIPS) : lag_ahead;
+
+  // Signed distance of the re-detection from the lag, modulo 508
+  always_comb begin
+    logic [9:0] apart;
+    apart = {1'b0, reanchor_lag} - {1'b0, search_lag};
+    if (apart[9]) begin
+      apart = apart + 10'(SYMBOL_CHIPS);
+    end
+    reanchor_diff = (apart > 10'd254) ? signed'(apart - 10'(SYMBOL_CHIPS)) : signed'(apart);
+  end
+
+  always_comb begin
+    anchor       = 1'b0;
+    anchor_chip  = '0;
+    anchor_first = block_first_q;
+    if (start) begin
+      anchor      = 1'b1;
+      anchor_chip = stream.chip_count + 40'(chips_ahead) + ((chips_ahead < 10'(ANCHOR_LEAD)) ? 40'(SYMBOL_CHIPS) : 40'd0);
+    end else if (reanchor_pending && !reanchor_armed && (state == SEARCH) && search_run && stream.valid && reanchor_now) begin
+      anchor       = 1'b1;
+      anchor_chip  = stream.chip_count + 40'(10'(SYMBOL_CHIPS) - {1'b0, offset_now}) + 40'(signed'(reanchor_diff));
+      anchor_first = reanchor_first;
+    end
+  end
+
+  always_comb begin
+    if (reanchor_ready) begin
+      lag_shift = reanchor_diff - 10'(reanchor_moved);
+    end else begin
+      lag_shift = (pending_down ? 10'sd1 : 10'sd0) - (pending_up ? 10'sd1 : 10'sd0);
+    end
+    lag_sum = 10'({1'b0, search_lag}) + 10'(lag_shift);
+    if (lag_sum[9]) begin
+      lag_next = 9'(lag_sum + 10'(SYMBOL_CHIPS));
+    end else if (lag_sum >= 10'(SYMBOL_CHIPS)) begin
+      lag_next = 9'(lag_sum - 10'(SYMBOL_CHIPS));
+    end else begin
+      lag_next = lag_sum[8:0];
+    end
+  end
+
+  demod_timing u_timing (
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .clear        (soft_reset),
+    .anchor       (anchor),
+    .anchor_chip  (anchor_chip),
+    .block_first  (anchor_first),
+    .stream_now   (stream),
+    .anchor_ready (anchor_ready),
+    .anchor_moved (anchor_moved),
+    .stream       (stream_q),
+    .evaluate     (evaluate),
+    .distance     (distance),
+    .enabled      (moves_enabled),
+    .move_valid   (move_valid),
+    .move_up      (move_up),
+    .move_down    (move_down)
+  );
+
+  // The lag is held over the 16 measurement symbols. In the search the
+  // symbol in progress counts, in the frame the search's count is final.
+  assign search_evaluate = search_q & stream_q.valid & decide_q & ~reanchor_armed;
+  assign evaluate        = (state == FRAME) ? burst_evaluate : search_evaluate;
+  assign distance        = (state == FRAME) ? burst_distance : 6'(10'(SYMBOL_CHIPS) - {1'b0, search_offset});
+  assign moves_enabled   = (state == FRAME) ? (search_count >= 5'd16) : (search_count >= 5'd15);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_run       <= 1'b0;
+      anchor_fresh     <= 1'b0;
+      search_lag       <= '0;
+      next_start       <= '0;
+      pending_up       <= 1'b0;
+      pending_down     <= 1'b0;
+      reanchor_armed   <= 1'b0;
+      reanchor_ready   <= 1'b0;
+      reanchor_moved   <= '0;
+    end else if (clear | start) begin
+      search_run     <= 1'b0;
+      anchor_fresh   <= start;
+      search_lag     <= detect_lag_q;
+      pending_up     <= 1'b0;
+      pending_down   <= 1'b0;
+      reanchor_armed <= 1'b0;
+      reanchor_ready <= 1'b0;
+    end else begin
+      if (anchor) begin
+        reanchor_armed <= 1'b1;
+      end
+      if (anchor_ready && anchor_fresh) begin
+        anchor_fresh   <= 1'b0;
+        reanchor_armed <= 1'b0;
+        search_run     <= 1'b1;
+        search_lag     <= anchor_lag;
+      end else if (anchor_ready) begin
+        reanchor_ready <= 1'b1;
+        reanchor_moved <= anchor_moved;
+      end
+      if (move_valid && (state == SEARCH)) begin
+        pending_up   <= move_up;
+        pending_down <= move_down;
+      end
+      if (word_end_now) begin
+        search_lag     <= lag_next;
+        next_start     <= stream.chip_count + 40'(10'(SYMBOL_CHIPS) - {1'b0, offset_now}) + 40'(signed'(lag_shift));
+        pending_up     <= 1'b0;
+        pending_down   <= 1'b0;
+        if (reanchor_ready) begin
+          reanchor_armed <= 1'b0;
+          reanchor_ready <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The data finger moves the data start by its k
+  logic [39:0] data_start;
+  logic [9:0]  data_lag_sum;
+  logic [8:0]  data_lag;
+
+  assign data_start   = next_start + 40'(finger) - 40'd1;
+  assign data_lag_sum = {1'b0, search_lag} + 10'(finger) + 10'(SYMBOL_CHIPS - 1);
+  assign data_lag     = (data_lag_sum >= 10'(2 * SYMBOL_CHIPS)) ? 9'(data_lag_sum - 10'(2 * SYMBOL_CHIPS))
+                      : (data_lag_sum >= 10'(SYMBOL_CHIPS)) ? 9'(data_lag_sum - 10'(SYMBOL_CHIPS))
+                      : data_lag_sum[8:0];
+
+  // --------------------------------------------------------------------------
+  // Units
+  // --------------------------------------------------------------------------
+
+  logic               product_valid;
+  logic [2:0]         product_kind;
+  logic signed [27:0] product;
+  logic               products_done;
+  logic [23:0]        freq_first;
+  logic               freq_changed;
+  logic               measure_finished;
+  logic               measure_set;
+  logic [23:0]        measure_value;
+
   demod_search u_search (
-    .clk         (gclk),
-    .rst_n       (rst_n),
-    .clear       (clear),
-    .start       (start),
-    .lag         (detect_lag_q),
-    .peak_i      (detect_peak_i_q),
-    .peak_q      (detect_peak_q_q),
-    .active      (search_q),
-    .stream      (stream_q),
-    .search_lag  (search_lag),
-    .offset      (search_offset),
-    .word_end    (search_word_end),
-    .next_start  (next_start),
-    .symbol_done (symbol_done),
-    .decision    (decision),
-    .found       (found),
-    .reference_i (reference_i),
-    .reference_q (reference_q)
+    .clk           (gclk),
+    .rst_n         (rst_n),
+    .clear         (clear | start),
+    .active        (search_q),
+    .stream        (stream_q),
+    .offset        (search_offset),
+    .word_start    (word_start_q),
+    .word_end      (word_end_q),
+    .symbol_done   (symbol_done),
+    .search_count  (search_count),
+    .decision      (decision),
+    .found         (found),
+    .finger        (finger),
+    .reference_i   (reference_i),
+    .reference_q   (reference_q),
+    .product_valid (product_valid),
+    .product_kind  (product_kind),
+    .product       (product),
+    .products_done (products_done),
+    .freq_first    (freq_first),
+    .freq_changed  (freq_changed)
+  );
+
+  // The measurement belongs to the search. An SFD found first drops it.
+  demod_measure u_measure (
+    .clk               (gclk),
+    .rst_n             (rst_n),
+    .clear             (clear | start | sfd_accept),
+    .product_valid     (product_valid & (state == SEARCH)),
+    .product_kind      (product_kind),
+    .product           (product),
+    .products_done     (products_done & (state == SEARCH)),
+    .freq_first        (freq_first),
+    .freq_changed      (freq_changed),
+    .carrier_host      (carrier_host),
+    .carrier_set       (measure_set),
+    .carrier_set_value (measure_value),
+    .finished          (measure_finished)
   );
 
   demod_burst u_burst (
@@ -174,13 +448,19 @@ module demod_unit
     .clear        (clear),
     .stream       (stream_q),
     .search       (search_q),
-    .offset       (search_offset),
-    .word_end     (search_word_end),
+    .word_end     (word_end_q),
+    .next_start   (next_start[17:0]),
     .begin_data   (begin_data),
-    .data_start   (next_start[17:0]),
+    .data_start   (data_start[17:0]),
+    .finger       (finger),
     .reference_i  (reference_i),
     .reference_q  (reference_q),
     .last_symbol  (last_symbol),
+    .evaluate     (burst_evaluate),
+    .distance     (burst_distance),
+    .move_valid   (move_valid),
+    .move_up      (move_up),
+    .move_down    (move_down),
     .symbol_valid (symbol_valid),
     .symbol_last  (symbol_last),
     .soft_c0      (soft_c0),
@@ -369,46 +649,78 @@ module demod_unit
   // A detection during the search at a lag within two of the search's lag
   // restarts the time-out and keeps the symbols found so far. At another lag
   // it restarts the search. An SFD decision in the same cycle wins, and
-  // the detection is then ignored.
+  // the detection is then ignored. After a bin fix the search does not time
+  // out until the first pass of a block taken after the fix, and the first
+  // detection near the lag from that pass anchors the lag again.
   logic [8:0] lag_distance;
   logic       lag_near;
   logic [6:0] searched;
-  logic       sfd_accept;
   logic       sfd_drop;
   logic       search_detect;
   logic       timeout;
   logic       frame_drop;
+  logic       hold;
+  logic       hold_release;
+  logic       reanchor_request;
 
-  assign lag_distance  = (detect_lag_q >= search_lag) ? detect_lag_q - search_lag : 9'(10'(SYMBOL_CHIPS) + 10'(detect_lag_q) - 10'(search_lag));
-  assign lag_near      = (lag_distance <= 9'd2) || (lag_distance >= 9'(SYMBOL_CHIPS - 2));
-  assign sfd_accept    = (state == SEARCH) & decision & found & sfd_fits;
-  assign sfd_drop      = (state == SEARCH) & decision & found & ~sfd_fits;
-  assign search_detect = (state == SEARCH) & detect_hit & ~(decision & found);
-  assign restart       = search_detect & ~lag_near_q;
-  assign timeout       = (state == SEARCH) & decision & ~found & ~detect_hit & (searched == 7'(SFD_TIMEOUT));
+  assign lag_distance     = (detect_lag_q >= search_lag) ? detect_lag_q - search_lag : 9'(10'(SYMBOL_CHIPS) + 10'(detect_lag_q) - 10'(search_lag));
+  assign lag_near         = (lag_distance <= 9'd2) || (lag_distance >= 9'(SYMBOL_CHIPS - 2));
+  assign sfd_accept       = (state == SEARCH) & decision & found & sfd_fits;
+  assign sfd_drop         = (state == SEARCH) & decision & found & ~sfd_fits;
+  assign search_detect    = (state == SEARCH) & detect_hit & ~(decision & found);
+  assign restart          = search_detect & ~lag_near_q;
+  assign hold_release     = (state == SEARCH) & hold & pass_done_hit & ~(decision & found);
+  assign reanchor_request = search_detect & lag_near_q & hold;
+  assign timeout          = (state == SEARCH) & decision & ~found & ~detect_hit & ~hold & (searched == 7'(SFD_TIMEOUT));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      detect_q        <= 1'b0;
-      detect_hit      <= 1'b0;
-      detect_lag_q    <= '0;
-      detect_peak_i_q <= '0;
-      detect_peak_q_q <= '0;
-      lag_near_q      <= 1'b0;
+      detect_q      <= 1'b0;
+      detect_hit    <= 1'b0;
+      detect_lag_q  <= '0;
+      block_first_q <= '0;
+      bin_fixed_q   <= 1'b0;
+      bin_fixed_hit <= 1'b0;
+      pass_done_q   <= 1'b0;
+      pass_done_hit <= 1'b0;
+      lag_near_q    <= 1'b0;
     end else if (soft_reset) begin
-      detect_q   <= 1'b0;
-      detect_hit <= 1'b0;
+      detect_q      <= 1'b0;
+      detect_hit    <= 1'b0;
+      pass_done_q   <= 1'b0;
+      pass_done_hit <= 1'b0;
     end else begin
-      detect_q   <= detect;
-      detect_hit <= detect_q;
-      lag_near_q <= lag_near;
+      detect_q      <= detect;
+      detect_hit    <= detect_q;
+      bin_fixed_hit <= bin_fixed_q;
+      pass_done_q   <= pass_done;
+      pass_done_hit <= pass_done_q;
+      lag_near_q    <= lag_near;
       if (detect) begin
-        detect_lag_q    <= detect_lag;
-        detect_peak_i_q <= detect_peak_i;
-        detect_peak_q_q <= detect_peak_q;
+        detect_lag_q  <= detect_lag;
+        block_first_q <= detect_block_first;
+        bin_fixed_q   <= bin_fixed;
       end
     end
   end
+
+  // Re-detection kept for the anchor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reanchor_pending <= 1'b0;
+      reanchor_lag     <= '0;
+      reanchor_first   <= '0;
+    end else if (soft_reset | clear | start) begin
+      reanchor_pending <= 1'b0;
+    end else if (reanchor_request) begin
+      reanchor_pending <= 1'b1;
+      reanchor_lag     <= detect_lag_q;
+      reanchor_first   <= block_first_q;
+    end else if (word_end_now && reanchor_ready) begin
+      reanchor_pending <= 1'b0;
+    end
+  end
+
   assign frame_drop    = (state == FRAME) & (overrun | (phr_check & (phr_failed | ~record_fits)));
   assign begin_data    = sfd_accept;
   assign clear         = soft_reset | sfd_drop | timeout | frame_drop | commit | restart;
@@ -418,22 +730,28 @@ module demod_unit
     if (!rst_n) begin
       state    <= IDLE;
       searched <= '0;
+      hold     <= 1'b0;
     end else if (soft_reset) begin
       state    <= IDLE;
       searched <= '0;
+      hold     <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           searched <= '0;
           if (detect_hit) begin
             state <= SEARCH;
+            hold  <= bin_fixed_hit;
           end
         end
         SEARCH: begin
-          if (search_detect) begin
+          if (search_detect || hold_release) begin
             searched <= '0;
-          end else if (symbol_done) begin
+          end else if (symbol_done && !hold) begin
             searched <= searched + 7'd1;
+          end
+          if (search_detect || hold_release) begin
+            hold <= 1'b0;
           end
           if (sfd_accept) begin
             state <= FRAME;
@@ -451,11 +769,52 @@ module demod_unit
   end
 
   // ==========================================================================
+  // Carrier measurement and search hand-over
+  // ==========================================================================
+
+  // The lanes wait for measure_done after a bin fix, so it also comes when
+  // the search ends or restarts before the measurement.
+  logic measure_pending;
+  logic measure_end;
+
+  assign measure_end = measure_finished | sfd_accept | sfd_drop | timeout | restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_pending <= 1'b0;
+    end else if (soft_reset) begin
+      measure_pending <= 1'b0;
+    end else if (start) begin
+      measure_pending <= 1'b1;
+    end else if (measure_end) begin
+      measure_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_done      <= 1'b0;
+      carrier_set       <= 1'b0;
+      carrier_set_value <= '0;
+    end else if (soft_reset) begin
+      measure_done <= 1'b0;
+      carrier_set  <= 1'b0;
+    end else begin
+      measure_done <= measure_pending & measure_end;
+      carrier_set  <= measure_pending & measure_set & (state == SEARCH);
+      if (measure_set) begin
+        carrier_set_value <= measure_value;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Outputs
   // ==========================================================================
 
   // No detection is taken from the SFD until the record is committed or dropped
   assign demod_busy = state == FRAME;
+  assign searching  = state == SEARCH;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -465,19 +824,22 @@ module demod_unit
       queue_commit      <= 1'b0;
       count_sfd_timeout <= 1'b0;
       count_drop        <= 1'b0;
+      search_release    <= 1'b0;
     end else if (soft_reset) begin
       sfd_found         <= 1'b0;
       queue_commit      <= 1'b0;
       count_sfd_timeout <= 1'b0;
       count_drop        <= 1'b0;
+      search_release    <= 1'b0;
     end else begin
       sfd_found         <= sfd_accept;
       queue_commit      <= commit;
       count_sfd_timeout <= timeout;
       count_drop        <= sfd_drop | frame_drop;
+      search_release    <= timeout | sfd_drop | frame_drop | commit;
       if (sfd_accept) begin
-        sfd_lag          <= search_lag;
-        data_start_count <= next_start;
+        sfd_lag          <= data_lag;
+        data_start_count <= data_start;
       end
     end
   end

@@ -25,6 +25,8 @@ module host_if
   output logic        carrier_write,
   output logic [23:0] carrier_write_data,
   input  logic [23:0] carrier_freq,
+  output logic [3:0]  search_bins,
+  output logic        bins_write,
   input  logic [31:0] word_count,
   input  logic        demod_busy,
 
@@ -108,6 +110,8 @@ module host_if
     .carrier_write        (carrier_write),
     .carrier_write_data   (carrier_write_data),
     .carrier_freq         (carrier_freq),
+    .search_bins          (search_bins),
+    .bins_write           (bins_write),
     .word_count           (word_count),
     .demod_busy           (demod_busy),
     .ring_pop             (ring_pop),

@@ -25,6 +25,8 @@ module reg_file
   output logic        carrier_write,
   output logic [23:0] carrier_write_data,
   input  logic [23:0] carrier_freq,
+  output logic [3:0]  search_bins,
+  output logic        bins_write,
   input  logic [31:0] word_count,
   input  logic        demod_busy,
 
@@ -57,6 +59,7 @@ module reg_file
   localparam logic [6:0] ADDR_REPORT_DATA = 7'h08;
   localparam logic [6:0] ADDR_BLINKS      = 7'h09;
   localparam logic [6:0] ADDR_EVENTS      = 7'h0A;
+  localparam logic [6:0] ADDR_BINS        = 7'h0B;
   localparam logic [6:0] ADDR_MEM_ADDR    = 7'h10;
   localparam logic [6:0] ADDR_MEM_DATA    = 7'h11;
 
@@ -156,6 +159,33 @@ module reg_file
 
   // The bridge holds the write data until the next access
   assign carrier_write_data = access_wdata[23:0];
+
+  // --------------------------------------------------------------------------
+  // Search bin_value
+  // --------------------------------------------------------------------------
+
+  // BINS reads back as written. The search takes 0 as 1 and 14 to 15 as 13.
+  logic [3:0] bin_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_value        <= 4'd1;
+      bins_write  <= 1'b0;
+      search_bins <= 4'd1;
+    end else begin
+      bins_write <= host_write && (access_addr == ADDR_BINS);
+      if (host_write && (access_addr == ADDR_BINS)) begin
+        bin_value <= access_wdata[3:0];
+      end
+      if (bin_value == 4'd0) begin
+        search_bins <= 4'd1;
+      end else if (bin_value > 4'(MAX_BINS)) begin
+        search_bins <= 4'(MAX_BINS);
+      end else begin
+        search_bins <= bin_value;
+      end
+    end
+  end
 
   // An access never meets another, so a refusal and a STATUS read are never
   // in the same cycle
@@ -296,6 +326,7 @@ module reg_file
       ADDR_RING_LEVEL:  register_data = {22'd0, ring_words};
       ADDR_BLINKS:      register_data = {frames_dropped, reports_written};
       ADDR_EVENTS:      register_data = {sfd_timeouts, detections};
+      ADDR_BINS:        register_data = {28'd0, bin_value};
       ADDR_MEM_ADDR:    register_data = {20'd0, mem_addr};
       default:          register_data = 32'd0;
     endcase

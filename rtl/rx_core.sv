@@ -87,6 +87,21 @@ module rx_core
   logic        carrier_write;
   logic [23:0] carrier_write_data;
   logic [23:0] carrier_freq;
+  logic [23:0] carrier_host;
+  logic        carrier_changed;
+  logic [3:0]  search_bins;
+  logic        bins_write;
+
+  logic [13:0] bin_next;
+  logic        bin_arm;
+  logic        bin_clear;
+  logic        bin_switched;
+  logic        bin_fix;
+  logic        abandon;
+  logic        freq_change;
+  logic        bin_change;
+  logic        block_start;
+  logic        arm_ready;
 
   bank_req_t [NUM_LANES-1:0]    lane_rd_req;
   bank_req_t [NUM_LANES-1:0]    lane_wr_req;
@@ -98,6 +113,10 @@ module rx_core
   logic        acq_enable;
   logic        block_done;
   logic        block_acc;
+  logic [23:0] block_freq;
+  logic [39:0] block_first;
+  logic        block_steady;
+  logic        block_joined;
 
   logic        detect;
   logic [8:0]  detect_lag;
@@ -107,6 +126,14 @@ module rx_core
   logic        sfd_found;
   logic [8:0]  sfd_lag;
   logic [39:0] data_start_count;
+  logic [39:0] detect_block_first;
+  logic        detect_idle;
+  logic        full_done;
+  logic        searching;
+  logic        carrier_set;
+  logic [23:0] carrier_set_value;
+  logic        measure_done;
+  logic        search_release;
 
   logic        ts_valid;
   logic [46:0] timestamp;
@@ -141,22 +168,58 @@ module rx_core
     .smp_sync      (smp_sync),
     .capture_en    (capture_en),
     .soft_reset    (soft_reset),
-    .carrier_freq  (carrier_freq),
-    .stream        (stream),
-    .word_count    (word_count)
+    .carrier_freq    (carrier_freq),
+    .carrier_changed (carrier_changed),
+    .bin_next        (bin_next),
+    .bin_arm         (bin_arm),
+    .bin_clear       (bin_clear),
+    .bin_switched    (bin_switched),
+    .stream          (stream),
+    .freq_change     (freq_change),
+    .bin_change      (bin_change),
+    .block_start     (block_start),
+    .word_count      (word_count)
+  );
+
+  bin_search u_bin_search (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .soft_reset     (soft_reset),
+    .bin_count      (search_bins),
+    .bins_write     (bins_write),
+    .acq_enable     (acq_enable),
+    .detect_idle    (detect_idle),
+    .search_release (search_release),
+    .measure_done   (measure_done),
+    .arm_ready      (arm_ready),
+    .bin_switched   (bin_switched),
+    .bin_fix        (bin_fix),
+    .bin_next       (bin_next),
+    .bin_arm        (bin_arm),
+    .bin_clear      (bin_clear),
+    .abandon        (abandon)
   );
 
   acc_lanes u_lanes (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .soft_reset  (soft_reset),
-    .stream      (stream),
-    .acq_enable  (acq_enable),
-    .rd_req      (lane_rd_req),
-    .rd_rsp      (lane_rd_rsp),
-    .wr_req      (lane_wr_req),
-    .block_done  (block_done),
-    .block_acc   (block_acc)
+    .stream       (stream),
+    .freq_change  (freq_change),
+    .bin_change   (bin_change),
+    .block_start  (block_start),
+    .acq_enable   (acq_enable),
+    .abandon      (abandon),
+    .arm_ready    (arm_ready),
+    .rd_req       (lane_rd_req),
+    .rd_rsp       (lane_rd_rsp),
+    .wr_req       (lane_wr_req),
+    .block_done   (block_done),
+    .block_acc    (block_acc),
+    .block_freq   (block_freq),
+    .block_first  (block_first),
+    .block_steady (block_steady),
+    .block_joined (block_joined)
   );
 
   corr_unit u_corr (
@@ -170,9 +233,15 @@ module rx_core
     .carrier_write        (carrier_write),
     .carrier_write_data   (carrier_write_data),
     .carrier_freq         (carrier_freq),
+    .carrier_host         (carrier_host),
+    .carrier_changed      (carrier_changed),
     .acq_enable           (acq_enable),
     .block_done           (block_done),
     .block_acc            (block_acc),
+    .block_freq           (block_freq),
+    .block_first          (block_first),
+    .block_steady         (block_steady),
+    .block_joined         (block_joined),
     .req_a                (channel_req[CH_CORR_A]),
     .ready_a              (channel_ready[CH_CORR_A]),
     .rsp_a                (channel_rsp[CH_CORR_A]),
@@ -180,10 +249,18 @@ module rx_core
     .ready_b              (channel_ready[CH_CORR_B]),
     .rsp_b                (channel_rsp[CH_CORR_B]),
     .demod_busy           (demod_busy),
+    .searching            (searching),
     .detect               (detect),
     .detect_lag           (detect_lag),
     .detect_peak_i        (detect_peak_i),
     .detect_peak_q        (detect_peak_q),
+    .detect_block_first   (detect_block_first),
+    .detect_idle          (detect_idle),
+    .full_done            (full_done),
+    .bin_fix              (bin_fix),
+    .carrier_set          (carrier_set),
+    .carrier_set_value    (carrier_set_value),
+    .search_release       (search_release),
     .sfd_found            (sfd_found),
     .sfd_lag              (sfd_lag),
     .data_start_count     (data_start_count),
@@ -209,6 +286,15 @@ module rx_core
     .sfd_found           (sfd_found),
     .sfd_lag             (sfd_lag),
     .data_start_count    (data_start_count),
+    .detect_block_first  (detect_block_first),
+    .bin_fixed           (bin_fix),
+    .pass_done           (full_done),
+    .searching           (searching),
+    .carrier_host        (carrier_host),
+    .carrier_set         (carrier_set),
+    .carrier_set_value   (carrier_set_value),
+    .measure_done        (measure_done),
+    .search_release      (search_release),
     .ts_valid            (ts_valid),
     .timestamp           (timestamp),
     .first_path_amp      (first_path_amp),
@@ -273,6 +359,8 @@ module rx_core
     .carrier_write        (carrier_write),
     .carrier_write_data   (carrier_write_data),
     .carrier_freq         (carrier_freq),
+    .search_bins          (search_bins),
+    .bins_write           (bins_write),
     .word_count           (word_count),
     .demod_busy           (demod_busy),
     .ring_pop             (ring_pop),

@@ -15,6 +15,10 @@ package rx_pkg;
   localparam int QUEUE_WORDS   = 3072;
   localparam int RING_WORDS    = 512;
 
+  // ---------------------------------------------------------------- carrier search
+  localparam int BIN_STEP      = 751;
+  localparam int MAX_BINS      = 13;
+
   // ---------------------------------------------------------------- crossbar channels
   localparam int CH_CORR_A = 0;
   localparam int CH_CORR_B = 1;
@@ -46,6 +50,7 @@ package rx_pkg;
     logic [39:0]   chip_count;
     logic [8:0]    position;
     sample_t [4:0] samples;
+    logic [23:0]   freq;
   } stream_t;
 
 endpackage

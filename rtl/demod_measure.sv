@@ -1,0 +1,243 @@
+// ============================================================================
+// demod_measure.sv : residual carrier from the first search symbols
+// ============================================================================
+
+module demod_measure (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
+
+  input  logic               product_valid,
+  input  logic [2:0]         product_kind,
+  input  logic signed [27:0] product,
+  input  logic               products_done,
+
+  input  logic [23:0]        freq_first,
+  input  logic               freq_changed,
+  input  logic [23:0]        carrier_host,
+
+  output logic               carrier_set,
+  output logic [23:0]        carrier_set_value,
+  output logic               finished
+);
+
+  localparam int DEAD_BAND = 187;
+  localparam int LIMIT     = 4881;
+
+  // Product kinds from the search's multiplier
+  localparam logic [2:0] KIND_COARSE_I     = 3'd1;
+  localparam logic [2:0] KIND_COARSE_Q_ADD = 3'd2;
+  localparam logic [2:0] KIND_COARSE_Q_SUB = 3'd3;
+  localparam logic [2:0] KIND_FINE_I       = 3'd4;
+  localparam logic [2:0] KIND_FINE_Q_ADD   = 3'd5;
+  localparam logic [2:0] KIND_FINE_Q_SUB   = 3'd6;
+  localparam logic [2:0] KIND_TOTAL        = 3'd7;
+
+  // Bias that makes the rounded quotient positive for the restoring division
+  localparam logic [25:0] DIVISOR = 26'd2032;
+  localparam logic [25:0] BIAS    = 26'd33292288;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    TEST,
+    FINE,
+    COARSE,
+    DIVIDE,
+    CHECK
+  } state_t;
+
+  state_t state;
+
+  // ==========================================================================
+  // Sums P_4, P_2 and Q
+  // ==========================================================================
+
+  logic signed [33:0] fine_i;
+  logic signed [33:0] fine_q;
+  logic signed [33:0] coarse_i;
+  logic signed [33:0] coarse_q;
+  logic [33:0]        total;
+  logic signed [33:0] term;
+
+  assign term = 34'(product);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_i   <= '0;
+      fine_q   <= '0;
+      coarse_i <= '0;
+      coarse_q <= '0;
+      total    <= '0;
+    end else if (clear) begin
+      fine_i   <= '0;
+      fine_q   <= '0;
+      coarse_i <= '0;
+      coarse_q <= '0;
+      total    <= '0;
+    end else if (product_valid) begin
+      case (product_kind)
+        KIND_COARSE_I:     coarse_i <= coarse_i + term;
+        KIND_COARSE_Q_ADD: coarse_q <= coarse_q + term;
+        KIND_COARSE_Q_SUB: coarse_q <= coarse_q - term;
+        KIND_FINE_I:       fine_i   <= fine_i + term;
+        KIND_FINE_Q_ADD:   fine_q   <= fine_q + term;
+        KIND_FINE_Q_SUB:   fine_q   <= fine_q - term;
+        KIND_TOTAL:        total    <= total + unsigned'(term);
+        default:           ;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Coherence, 4 abs(P_4) >= 3 Q
+  // ==========================================================================
+
+  logic [33:0] fine_abs_i;
+  logic [33:0] fine_abs_q;
+  logic [33:0] fine_larger;
+  logic [33:0] fine_smaller;
+  logic [35:0] fine_magnitude;
+  logic        coherent;
+
+  assign fine_abs_i     = fine_i[33] ? 34'(-fine_i) : 34'(fine_i);
+  assign fine_abs_q     = fine_q[33] ? 34'(-fine_q) : 34'(fine_q);
+  assign fine_larger    = (fine_abs_i >= fine_abs_q) ? fine_abs_i : fine_abs_q;
+  assign fine_smaller   = (fine_abs_i >= fine_abs_q) ? fine_abs_q : fine_abs_i;
+  assign fine_magnitude = 36'(fine_larger) + 36'(fine_smaller >> 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coherent <= 1'b0;
+    end else begin
+      coherent <= (total != '0) & ({fine_magnitude, 2'b00} >= 38'(total) * 38'd3);
+    end
+  end
+
+  // ==========================================================================
+  // Phases and step
+  // ==========================================================================
+
+  logic               arctan_start;
+  logic               arctan_done;
+  logic [23:0]        arctan_angle;
+  logic signed [33:0] arctan_i;
+  logic signed [33:0] arctan_q;
+  logic [23:0]        fine_angle;
+
+  assign arctan_i = (state == COARSE) ? coarse_i : fine_i;
+  assign arctan_q = (state == COARSE) ? coarse_q : fine_q;
+
+  demod_arctan u_arctan (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (clear),
+    .start  (arctan_start),
+    .in_i   (arctan_i),
+    .in_q   (arctan_q),
+    .done   (arctan_done),
+    .angle  (arctan_angle)
+  );
+
+  // k = floor(2 phi_2 - phi_4 + 1/2) picks the turn of phi_4, and
+  // step = round(2^24 (phi_4 + k) / 2032) with both phases in 2^-24 turn.
+  logic signed [26:0] turn_pick;
+  logic signed [1:0]  turn;
+  logic signed [25:0] turns;
+  logic [25:0]        dividend;
+
+  assign turn_pick = (27'(signed'(arctan_angle)) <<< 1) - 27'(signed'(fine_angle)) + 27'sd8388608;
+  assign turn      = 2'(turn_pick >>> 24);
+  assign turns     = 26'(signed'(fine_angle)) + (26'(turn) <<< 24);
+  assign dividend  = 26'(turns) + 26'd1016 + BIAS;
+
+  logic [25:0] remainder;
+  logic [14:0] quotient;
+  logic [3:0]  bit_index;
+  logic [25:0] divisor_shifted;
+  logic        fits;
+
+  assign divisor_shifted = DIVISOR << bit_index;
+  assign fits            = remainder >= divisor_shifted;
+
+  logic signed [15:0] step;
+  logic signed [25:0] target;
+  logic signed [25:0] distance;
+
+  assign step     = signed'({1'b0, quotient}) - 16'sd16384;
+  assign target   = 26'(signed'(freq_first)) + 26'(step);
+  assign distance = target - 26'(signed'(carrier_host));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state             <= IDLE;
+      arctan_start      <= 1'b0;
+      fine_angle        <= '0;
+      remainder         <= '0;
+      quotient          <= '0;
+      bit_index         <= '0;
+      carrier_set       <= 1'b0;
+      carrier_set_value <= '0;
+      finished          <= 1'b0;
+    end else if (clear) begin
+      state        <= IDLE;
+      arctan_start <= 1'b0;
+      carrier_set  <= 1'b0;
+      finished     <= 1'b0;
+    end else begin
+      arctan_start <= 1'b0;
+      carrier_set  <= 1'b0;
+      finished     <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (products_done) begin
+            state <= TEST;
+          end
+        end
+        TEST: begin
+          if (coherent & !freq_changed) begin
+            state        <= FINE;
+            arctan_start <= 1'b1;
+          end else begin
+            state    <= IDLE;
+            finished <= 1'b1;
+          end
+        end
+        FINE: begin
+          if (arctan_done) begin
+            state        <= COARSE;
+            fine_angle   <= arctan_angle;
+            arctan_start <= 1'b1;
+          end
+        end
+        COARSE: begin
+          if (arctan_done) begin
+            state     <= DIVIDE;
+            remainder <= dividend;
+            quotient  <= '0;
+            bit_index <= 4'd14;
+          end
+        end
+        DIVIDE: begin
+          quotient[bit_index] <= fits;
+          if (fits) begin
+            remainder <= remainder - divisor_shifted;
+          end
+          bit_index <= bit_index - 4'd1;
+          if (bit_index == '0) begin
+            state <= CHECK;
+          end
+        end
+        default: begin
+          state    <= IDLE;
+          finished <= 1'b1;
+          if (((step > 16'(DEAD_BAND)) | (step < -16'(DEAD_BAND)))
+              && (distance <= 26'(LIMIT)) && (distance >= -26'(LIMIT))) begin
+            carrier_set       <= 1'b1;
+            carrier_set_value <= target[23:0];
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

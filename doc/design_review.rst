@@ -161,7 +161,7 @@ the RTL gave the cases in the following table.
      - moderate
      - A detection one lag away from the SFD search's lag moved the window pass to the new lag while data_start_count kept the search's timing, so the timestamp was one chip early.
      - Fixed. The demodulator hands its search lag to the correlator with sfd_found, and the window is centred on it.
-     - none: no case re-detects at an adjacent lag (listed)
+     - test=sync_mid (case redetect: detections at lags 302 and 303)
 
 4 Layout Findings
 =================
@@ -234,3 +234,98 @@ rounds (runs/backend-2) gave the cases in the following table.
      - A few register clock pins hang on upper tree nets whose buffer stands across a bank row from them, so 16 pins saw up to 396 ps of slew at the typical corner against 150 ps.
      - Fixed in the flow. The ECO gives each register clock pin over 0.15 ns of slew at the slow corner a buffer at its centroid (17 buffers).
      - runs/signoff-3, clocks (every slew item met)
+
+5 Carrier Revision Review
+=========================
+
+The carrier search, tag clock and timestamp revision (specification section
+4.8) was reviewed against the requirements before its RTL was written. The
+plan's own review of that revision gave R14 to R18, and the review of the
+specification, which ran its cases on the reference model, gave C1 to C10.
+Each is listed in the following table with its fix and the model test or
+bench run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 36 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14
+     - serious
+     - A 20 ppm tag's chip clock drifts 1.38 chips between the detected block's centre and the end of a 12-byte blink and 2.74 chips over a 127-byte one, while the SFD search and the demodulator correlate at the fixed detected lag.
+     - The lag moves with a timing accumulator fed by the rotator frequency, and the SFD search correlates three fingers at the lag and its neighbours (specification 4.4, 4.8.5).
+     - test_lag_follows_the_tag_clock, test_drift_rounds_at_half_a_chip; test=search, test=carrier (case tag_drift)
+   * - R15
+     - serious
+     - A frequency-locked loop fed by products of the raw samples sums noise over all 508 positions, so a blink that a 44-symbol block detects at 14 dB gives an update at about -27 dB a symbol.
+     - Acquisition searches the offset in bins of 751 units (22.35 kHz), one block a bin, from zero outwards, with BINS bins. A detection fixes the bin, a measurement on the first 16 search symbols removes a wrong bin, and the tracking and the symbol-by-symbol references follow the rest (4.8.1 to 4.8.4, 4.8.6).
+     - test_bin_order_from_zero_outwards, test_thirteen_bins_receive_the_edge_of_the_range; test=search (cases search_high, search_low), test=carrier (case one_bin)
+   * - R16
+     - serious
+     - At 52% the first outline leaves 23.0 um2 a cell for 49,171 cells, and the carrier, lag and timestamp logic adds 2,000 to 4,000 cells, so an outline locked before that change misses 52% by up to two points.
+     - The outline is derived again from the changed RTL's synthesized area at the second freeze.
+     - the second freeze's floorplan derivation
+   * - R17
+     - moderate
+     - The kit's only clock gate has drive 1, so a gate at its registers' centroid driving eight subtree buffers is 0.99 ns late at the slow corner.
+     - Each gate stands beside its tap and drives one sg13g2_buf_16, with a matching stage on the tap's ungated sinks (flow/clock_tree.tcl).
+     - runs/tree-1
+   * - R18
+     - minor
+     - The timestamp drift was stated as 1.3 ns (64 symbols), while the block's centre lies up to 96 symbols before the first PHR chip (125 units at 20 ppm).
+     - The correction K is sized for 96 symbols, and for 134 symbols after a bin fix (174 units), within its 9-bit range (4.8.7).
+     - test_correction_arithmetic, test_correction_figures_at_twenty_ppm
+   * - C1
+     - serious
+     - With 13 bins and a tag at -129.8 kHz, block 0 detects 5.81 bins from the tag, and the 4-symbol measurement wraps (-0.528 turn read as +0.472), so CARRIER moves 245 kHz away and the blink is lost. 7 and 6 of 24 alignments failed at plus and minus 129.8 kHz.
+     - A 2-symbol phase picks the turn of the 4-symbol phase (range 11 bins), and a step that puts F more than 4,881 units from the host's value is rejected (4.8.3).
+     - test_measurement_covers_every_residual_in_range, test_measurement_rejects_a_wrapped_residual, test_strong_blink_at_twenty_ppm_found_six_bins_away
+   * - C2
+     - serious
+     - With the bin fixed at +4, the lag moved at search symbol 10, inside the measurement's 16 symbols, the measurement read incoherent, and a false SFD gave a 98-byte report with a wrong payload.
+     - The lag is held over the 16 measurement symbols, and a move that falls due is made before the 17th (4.8.5).
+     - test_no_lag_move_inside_the_measurement
+   * - C3
+     - moderate
+     - At an SFD time-out CARRIER returned to the host's value part-way through the block in progress, which then detected at a frequency that matched neither half, and a wrong measurement followed.
+     - With BINS above 1 the block in progress is abandoned at a time-out and at frame end, and the next block starts at the next position 0 (4.8.8).
+     - test_block_in_progress_is_abandoned_at_a_timeout, test_block_in_progress_is_abandoned_at_frame_end
+   * - C4
+     - moderate
+     - Which accumulator the first block after a bin fix used was not stated, so an SFD inside it could give a window pass over a half-overwritten accumulator.
+     - Each finished block switches the accumulator and an abandoned block does not (4.2, 4.8.2). The model reads two shared accumulators.
+     - test_post_fix_block_takes_the_abandoned_accumulator
+   * - C5
+     - moderate
+     - The timestamp bias moves with the offset: -119 to -131 units at 0 Hz and -55 to -94 at plus and minus 20 ppm on the same channel.
+     - Stated as an accuracy limit (4.8.7): 20 ppm and 0 Hz timestamps of one channel agree within 96 units. The cause is the first-path rule on a path smeared over 0.45 chip, not the correction.
+     - test_twenty_ppm_against_zero_hertz
+   * - C6
+     - minor
+     - Half a bin (375.5 units, 11.17 kHz) equals the tracking's alias, with no margin.
+     - The bins stay at 751 units, and the carrier measurement removes residuals above 5.6 kHz (4.8.4).
+     - none: no case at the alias (listed)
+   * - C7
+     - minor
+     - K at 134 symbols was given as 175, not 174.
+     - Corrected.
+     - test_correction_figures_at_twenty_ppm
+   * - C8
+     - minor
+     - The timing accumulator's start value needs a division by 13 x 2^24 besides the multiplication, and F_d had no saturation rule.
+     - F_d is limited to 16 bits and the interval to 17 bits, and the reduction is stated (4.8.5).
+     - test_timing_start_is_limited
+   * - C9
+     - minor
+     - After a BINS write from 13 to 5 with the step count at 11, the next bins were not defined.
+     - A BINS write clears the 4-bit step count, so the next block is at bin 0.
+     - test_bins_write_restarts_the_step_count, test=registers
+   * - C10
+     - minor
+     - The claim that the carrier error adds under 0.2 unit to the alignment tolerance fails when a wrong bin stays uncorrected (21.5 units a bin at 96 symbols).
+     - Qualified: it holds once the tracking is within its alias.
+     - none: text only

@@ -5,9 +5,10 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/lanyard_rx.toml
-SIGNOFF := signoff run $(CONFIG) -j 6
+SIGNOFF_JOBS ?= 6
+SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: all ci function model-test early targets own-checks signoff clean
+.PHONY: all ci ci-lane function model-test early targets own-checks signoff clean
 
 all: place
 
@@ -21,22 +22,36 @@ include scripts/measure.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The function checks and the flow run side by side. Every step must pass,
-# and the closing line counts the steps for the CI log.
+# The function checks and the flow run side by side in two lanes, each
+# taking its steps in order: sign-off's function checks with 8 jobs and the
+# flow with its 4 threads, 12 of the machine's 15 cores. Every step must
+# pass, and the closing line counts the steps for the CI log.
+CI_DIR   = build/ci
 CI_STEPS = function model-test place early targets
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== ci step: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "=== ci step failed: $$step"; \
-	  fi; \
-	done; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-lane CI_LANE=checks CI_LANE_STEPS="function model-test" SIGNOFF_JOBS=8 & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=flow CI_LANE_STEPS="place early targets" & \
+	wait
+	@cat $(CI_DIR)/checks.log $(CI_DIR)/flow.log
+	@echo "=== ci steps (name, result, seconds)"; cat $(CI_DIR)/steps.txt
+	@passed=$$(grep -c " passed " $(CI_DIR)/steps.txt); \
+	failed=$$(grep -c " failed " $(CI_DIR)/steps.txt); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
+
+ci-lane:
+	@for step in $(CI_LANE_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "=== ci step: $$step" >> $(CI_DIR)/$(CI_LANE).log; \
+	  if $(MAKE) --no-print-directory $$step >> $(CI_DIR)/$(CI_LANE).log 2>&1; then \
+	    result=passed; \
+	  else \
+	    result=failed; echo "=== ci step failed: $$step" >> $(CI_DIR)/$(CI_LANE).log; \
+	  fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(CI_DIR)/steps.txt; \
+	done
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -551,9 +551,11 @@ At L = 8 the correlator takes 14,006 cells, which brings the chip to about
 44,700, still far above the estimate of 33,000. S would then be 88 and the
 shortest preamble 2 x 88 + 81 + 1 = 258 symbols, so neither a 128-symbol
 preamble nor two back-to-back blinks within a 50,000-cycle workload would be
-received. L = 32 would add about 8,700 cells. L therefore stays at 16. The
-flow's own count after placement, with scan, buffers and repair, is given in
-the run records.
+received. L = 32 would add about 8,700 cells. L therefore stays at 16, and
+the planned size is corrected to about 49,000 cells. The size limit of
+66,000 cells is a ceiling at twice the first estimate of 33,000, not the
+planned size. The flow's own count after placement, with scan, buffers and
+repair, is given in the run records.
 
 8 Floorplan
 ===========
@@ -568,8 +570,12 @@ with the 70 um bond pads and a 70 um seal-ring offset outside them:
   die width = 2 (70 + 70) + 2 x 180 + 32 x 100 = 3,840 um.
 
 The core starts 50 um inside the pad cells, so it is 3,099.84 um wide. Its
-height is set so that the cells and macros cover 52% of it at the first
-placement. The figures of the table come from ``flow/floorplan.py`` on the
+height is set for a starting utilization of 52%. Starting utilization is
+measured at the floorplan, as the cell area of the mapped netlist with its
+scan flops, after the flow removes the synthesis buffers, plus the macro
+area, over the core area (``make measure-utilization`` on
+``2_floorplan.odb``). The placed and routed figures are reported beside it,
+because timing repair, hold buffers and the clock tree add to them. The figures of the table come from ``flow/floorplan.py`` on the
 synthesized netlist of run place-4 (``runs/``). The height follows the
 synthesized area, so it moves slightly with every RTL change until the
 outline is fixed at RTL freeze.

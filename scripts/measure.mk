@@ -30,9 +30,14 @@ comma              := ,
 MEASURE_LATEST_ODB = $(lastword $(wildcard $(MEASURE_RESULTS)/3_place.odb $(MEASURE_RESULTS)/4_cts.odb \
                        $(MEASURE_RESULTS)/5_route.odb $(MEASURE_RESULTS)/6_final.odb))
 
-# Utilization is a starting figure, so it is taken before the tree and
-# hold buffers are added.
-MEASURE_UTILIZATION_ODB  ?= $(MEASURE_RESULTS)/3_place.odb
+# Starting utilization is the floorplan's: the mapped cells with their scan
+# flops, after the flow removed the synthesis buffers, and the macros. The
+# placed and routed figures, which the repairs and the tree add to, are
+# reported beside it where those databases exist.
+MEASURE_UTILIZATION_ODB  ?= $(MEASURE_RESULTS)/2_floorplan.odb
+MEASURE_UTILIZATION_LATER = $(foreach stage,place:3_place final:6_final, \
+                              $(if $(wildcard $(MEASURE_RESULTS)/$(lastword $(subst :, ,$(stage))).odb), \
+                                $(firstword $(subst :, ,$(stage)))=$(MEASURE_RESULTS)/$(lastword $(subst :, ,$(stage))).odb))
 MEASURE_UTILIZATION_BAND ?= 50 54
 MEASURE_PAD_ODB          ?= $(or $(MEASURE_LATEST_ODB),$(MEASURE_RESULTS)/3_place.odb)
 MEASURE_TIMED_ODB        ?= $(or $(MEASURE_LATEST_ODB),$(MEASURE_RESULTS)/3_place.odb)
@@ -85,7 +90,8 @@ measure:
 	echo "measure: all met"
 
 measure-utilization:
-	$(PYTHON) $(MEASURE)/utilization.py --odb $(MEASURE_UTILIZATION_ODB) \
+	$(PYTHON) $(MEASURE)/utilization.py --odb $(MEASURE_UTILIZATION_ODB) --floorplan \
+	  $(if $(strip $(MEASURE_UTILIZATION_LATER)),--beside $(MEASURE_UTILIZATION_LATER)) \
 	  --band $(MEASURE_UTILIZATION_BAND) --out $(MEASURE_BUILD)/utilization.csv
 
 measure-clock-skew:

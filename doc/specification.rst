@@ -631,6 +631,23 @@ pads around them. The west and east edges hold the test pads and three VDD,
 three VSS, two IOVDD and two IOVSS pads each. The bond and pad table for
 hand-off is written by ``scripts/measure/pad_table.py``.
 
+The package is an 88-lead QFN with 22 leads a side. Lead 1 is the north end
+of the west side, and the leads are counted counter-clockwise. The pads are
+bonded in ring order, counter-clockwise from the north end of the west edge,
+and seven leads are not connected, as the following table gives. The south
+row's 32 pads take the whole south side and five leads at the south end of
+each of the west and east sides. ``doc/qfn_leads.csv`` lists the lead of
+each pad.
+
+=============================  ===========  ==============
+Pads, in ring order            Leads        Not connected
+=============================  ===========  ==============
+west edge, north to south      2 to 14      1
+south edge, west to east       18 to 49     15 to 17
+east edge, south to north      53 to 65     50 to 52
+north edge, east to west       66 to 88
+=============================  ===========  ==============
+
 9 Clock and Power Structure
 ===========================
 

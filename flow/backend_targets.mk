@@ -35,7 +35,8 @@ gds: final
 	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/routed.png
 
 handoff: gds
-	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/lanyard_rx.lef
+	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/views.txt
+	$(handoff_check)
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -136,20 +137,49 @@ $(FLOW_REPORTS)/routed.png: $(FLOW_RESULTS)/6_1_merged.gds flow/routed_picture.p
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# One session a corner, since a session with several corners writes the slow
-# corner's clock-to-output into every view.
-HANDOFF_ENV = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(abspath $(FLOW_SDC)) \
-  RC_FILE=$(KIT_DIR)/setRC.tcl RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules OUT_DIR=$(HANDOFF_DIR)
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_CORES   = 2
+HANDOFF_WORK    = $(HANDOFF_DIR)/work
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/lanyard_rx,.gds .lef .v .func.sdc .shift.sdc) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lanyard_rx_$(corner).lib \
+                                                      $(HANDOFF_DIR)/lanyard_rx_$(corner).spef)
 
-$(HANDOFF_DIR)/lanyard_rx.lef: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_ENV) CORNER=slow LIB_FILES="$(FLOW_SLOW_LIBS)" WRITE_SHARED=1 \
-	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_slow.log 2>&1
-	$(HANDOFF_ENV) CORNER=typ LIB_FILES="$(FLOW_TYP_LIBS)" WRITE_SHARED=0 \
-	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_typ.log 2>&1
-	$(HANDOFF_ENV) CORNER=fast LIB_FILES="$(FLOW_FAST_LIBS)" WRITE_SHARED=0 \
-	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_fast.log 2>&1
+HANDOFF_ENV = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(abspath $(FLOW_SDC)) \
+  OUT_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) \
+  RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Every view must be there and not empty.
+define handoff_check
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view was not written"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+endef
+
+# $(1) corner, $(2) Liberty files
+define handoff_model
+	$(HANDOFF_ENV) STEP=model CORNER=$(1) LIB_FILES="$(2)" \
+	  openroad -exit -no_init -threads $(HANDOFF_CORES) flow/handoff.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/model_$(1).log; exit 1; }
+endef
+
+# The views of an earlier run are removed first, so that the check at the end
+# catches any view that this run did not write. Each timing model has a
+# session of its own, since a session with several corners writes the slow
+# corner's clock-to-output into every model.
+$(HANDOFF_DIR)/views.txt: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v \
+                          $(FLOW_SDC) $(SHIFT_SDC) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_VIEWS) $@
+	$(HANDOFF_ENV) STEP=extract openroad -exit -no_init -threads $(HANDOFF_CORES) flow/handoff.tcl \
+	  > $(HANDOFF_WORK)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+	$(call handoff_model,slow,$(FLOW_SLOW_LIBS))
+	$(call handoff_model,typ,$(FLOW_TYP_LIBS))
+	$(call handoff_model,fast,$(FLOW_FAST_LIBS))
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/lanyard_rx.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/lanyard_rx.v
 	cp $(FLOW_SDC) $(HANDOFF_DIR)/lanyard_rx.func.sdc
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/lanyard_rx.shift.sdc
+	$(handoff_check)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $@)

@@ -70,7 +70,8 @@ MEASURE_SKEW_MACRO_PINS ?= 18
 MEASURE_TIMER_ENV = SDC_FILES="$(MEASURE_SDC)" RC_FILE=$(MEASURE_RC)
 
 .PHONY: measure measure-selftest measure-utilization measure-clock-skew \
-        measure-grid-current measure-bank-slack measure-pad-table measure-top-layer
+        measure-grid-current measure-bank-slack measure-bank-timing measure-pad-table measure-top-layer \
+        doc-tables
 
 # ------------------------------------------------------------------------------
 # Measurements
@@ -111,7 +112,11 @@ measure-grid-current:
 	$(PYTHON) $(MEASURE)/grid_current.py --odb $(MEASURE_GRID_ODB) --current $(MEASURE_GRID_CURRENTS) \
 	  --tech-lef $(MEASURE_TECH_LEF) --out $(MEASURE_BUILD)/grid_current.csv
 
-measure-bank-slack:
+measure-bank-slack: measure-bank-timing
+	$(PYTHON) $(MEASURE)/bank_slack.py --out $(MEASURE_BUILD)/bank_slack.csv \
+	  --timing $(MEASURE_BUILD)/bank_slack_slow.tsv $(MEASURE_BUILD)/bank_slack_fast.tsv
+
+measure-bank-timing:
 	@echo "parasitics: $(MEASURE_PARASITICS)"
 	ODB_FILE=$(MEASURE_TIMED_ODB) LIB_FILES="$(MEASURE_SLOW_LIBS)" SPEF_FILE=$(MEASURE_SLOW_SPEF) $(MEASURE_TIMER_ENV) \
 	  CORNER=$(MEASURE_SLOW_CORNER) RESULT_TSV=$(MEASURE_BUILD)/bank_slack_slow.tsv \
@@ -119,8 +124,6 @@ measure-bank-slack:
 	ODB_FILE=$(MEASURE_TIMED_ODB) LIB_FILES="$(MEASURE_FAST_LIBS)" SPEF_FILE=$(MEASURE_FAST_SPEF) $(MEASURE_TIMER_ENV) \
 	  CORNER=$(MEASURE_FAST_CORNER) RESULT_TSV=$(MEASURE_BUILD)/bank_slack_fast.tsv \
 	  $(MEASURE_OPENROAD) $(MEASURE)/bank_slack.tcl
-	$(PYTHON) $(MEASURE)/bank_slack.py --out $(MEASURE_BUILD)/bank_slack.csv \
-	  --timing $(MEASURE_BUILD)/bank_slack_slow.tsv $(MEASURE_BUILD)/bank_slack_fast.tsv
 
 measure-pad-table:
 	$(PYTHON) $(MEASURE)/pad_table.py --odb $(MEASURE_PAD_ODB) --out $(MEASURE_BUILD)/pad_table.csv
@@ -129,6 +132,34 @@ measure-pad-table:
 # read here.
 measure-top-layer:
 	$(PYTHON) $(MEASURE)/top_layer.py --def $(MEASURE_RESULTS)/6_final.def --out $(MEASURE_BUILD)/top_layer.csv
+
+# ------------------------------------------------------------------------------
+# Generated tables of the documents
+# ------------------------------------------------------------------------------
+
+# The tables describe the final database and its sign-off extraction, and
+# name the run that made them, which make cannot know (DOC_RUN=signoff-3).
+# The database must be the one that sign-off read, because its parasitics
+# fit no other. A bank table with negative slack is still written, with its
+# misses, and the target then fails. The pad table is written only for a
+# ring that meets the specification.
+DOC_ODB     = $(MEASURE_RESULTS)/6_final.odb
+DOC_LEADS  ?= doc/qfn_leads.csv
+
+doc-tables:
+	@test -n "$(DOC_RUN)" || { echo "doc-tables: give DOC_RUN, the run whose layout the tables describe"; exit 1; }
+	@test "$(MEASURE_TIMED_ODB)" = "$(DOC_ODB)" || { echo "doc-tables: $(DOC_ODB) is missing"; exit 1; }
+	@test "$(MEASURE_SPEF_SOURCE)" = "sign-off extraction" || \
+	  { echo "doc-tables: $(MEASURE_SIGNOFF) holds no sign-off SPEF of both corners"; exit 1; }
+	@sum=$$(sha256sum $(DOC_ODB) | cut -d' ' -f1); \
+	grep -qF "\"$(DOC_ODB)\": \"$$sum\"" $(MEASURE_SIGNOFF)/report.json || \
+	  { echo "doc-tables: $(MEASURE_SIGNOFF)/report.json was not made on $(DOC_ODB)"; exit 1; }
+	$(PYTHON) $(MEASURE)/pad_table.py --odb $(DOC_ODB) $(if $(DOC_LEADS),--leads $(DOC_LEADS)) \
+	  --out $(MEASURE_BUILD)/pad_table.csv --rst doc/pad_table.rst --run $(DOC_RUN)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) measure-bank-timing
+	$(PYTHON) $(MEASURE)/bank_slack.py --out $(MEASURE_BUILD)/bank_slack.csv \
+	  --timing $(MEASURE_BUILD)/bank_slack_slow.tsv $(MEASURE_BUILD)/bank_slack_fast.tsv \
+	  --rst doc/bank_slack.rst --run $(DOC_RUN) --constraints "$(MEASURE_SDC)"
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -193,6 +224,11 @@ measure-selftest:
 	  --out $(MEASURE_BUILD)/selftest/bank_slack.csv,MISSED bank 1 return setup -0.120 ns)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/pad_table.py --def $(MEASURE_CASES)/pad_ring_swapped.def \
 	  --lef $(MEASURE_LEFS) --out $(MEASURE_BUILD)/selftest/pad_table.csv,south row position 1 holds smp_data[1])
+	@mkdir -p $(MEASURE_BUILD)/selftest
+	printf 'pad,lead\nu_pad_smp_data_0,1\nu_pad_smp_data_1,1\n' > $(MEASURE_BUILD)/selftest/leads_twice.csv
+	$(call expect_failure,$(PYTHON) $(MEASURE)/pad_table.py --def $(MEASURE_CASES)/pad_ring_swapped.def \
+	  --lef $(MEASURE_LEFS) --leads $(MEASURE_BUILD)/selftest/leads_twice.csv \
+	  --out $(MEASURE_BUILD)/selftest/pad_table.csv,lead 1 is given to 2 pads)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/top_layer.py --def $(MEASURE_CASES)/top_layer_wire.def \
 	  --out $(MEASURE_BUILD)/selftest/top_layer.csv,MISSED data_out has wiring on TopMetal1)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/top_layer.py --def $(MEASURE_BUILD)/selftest/absent.def \

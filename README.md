@@ -30,7 +30,7 @@ gives every target with its latest figure and the run that made it
 | Coverage, lines and branches (in CI) | 90%, 90% | 98.7%, 96.8% | function-4 (8f4780e) |
 | Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 90% (18 of 20) | function-5 (8f4780e, new bench) |
 | Setup WNS at the slow corner after placement | -0.43 ns (5% of the period) | -0.369 ns | place-5 (8f4780e) |
-| Starting utilization | 52% | 54.13% | place-5 (8f4780e), own script |
+| Starting utilization, at the floorplan | 52% (band 50 to 54%) | 52.25% (54.13% placed, 58.19% routed) | backend-2 (8f4780e), own script |
 | Setup, extracted, slow corner at maximum RC | 0 ns | -0.653 ns, 1 endpoint | signoff-3 (b80d1f0) |
 | Hold in `func`, slow, typical and fast | 0 ns | met, met, -0.003 ns (1 endpoint) | signoff-3 (b80d1f0) |
 | Hold in `shift`, slow, typical and fast | 0 ns | -0.205, -0.176, -0.148 ns on one scan data pin | signoff-3 (b80d1f0) |
@@ -45,11 +45,10 @@ gives every target with its latest figure and the run that made it
 | DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | drc-4 (ada65b6), on the layout of signoff-3 |
 | Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-3 (b80d1f0), own script |
 
-The locked limits set the planned size at 66,000 cells, twice the
-requirements' estimate of 33,000. The design needs about 49,000 cells at its
-first synthesis, so it passes the size bar only through the locked figure,
-which `signoff/pending` lists. The die is 2,253 um tall rather than about
-1,960 um for the same reason.
+The locked size limit of 66,000 cells is a ceiling at twice the
+requirements' first estimate of 33,000. The design needs about 49,000 cells
+at its first synthesis (specification, section 7.5), so the die is
+2,253 um tall rather than about 1,960 um.
 
 ## RTL freeze
 
@@ -67,9 +66,11 @@ cells and macros (`flow/floorplan.py`, derivation in
 | Die | 3,840.00 um | 2,253.00 um | 8,651,520 um2 |
 | Core | 3,099.84 um | 1,512.00 um | 4,686,958 um2 |
 
-The placed design fills 54.13% of the core (runs/place-5,
-`scripts/measure/utilization.py`), and the routed chip 58.2% with the clock
-tree, repair and ECO buffers and antenna diodes (runs/backend-2).
+Starting utilization is measured at the floorplan, on the mapped netlist
+with its scan flops after the flow removes the synthesis buffers, and the
+macros (`make measure-utilization`): 52.25% on the layout of runs/backend-2.
+The placed design fills 54.13% of the core, and the routed chip 58.19% with
+the clock tree, repair and ECO buffers and antenna diodes.
 
 ## Using it
 
@@ -81,12 +82,12 @@ packages and runs `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants, model tests, flow through global placement, early sign-off, floorplan and scan targets |
+| `make ci` | the test command: function checks with coverage and mutants and the model tests, side by side with the flow through global placement, early sign-off, floorplan and scan targets |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
 | `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, two ECO rounds and fill cells |
 | `make final`, `make gds` | final database and extraction, merged GDS with seal ring and fill, routed picture |
-| `make handoff` | GDS, LEF abstract, Liberty at three corners, SPEF, netlist and constraints in `build/handoff` |
+| `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and constraints of both modes in `build/handoff`; fails when a view is missing |
 | `make own-checks` | four-state reset check, scan flush and measurements, each with its bad-input case |
 | `make signoff` | the chip from a clean checkout to its GDS, the full sign-off run and every own check |
 
@@ -113,6 +114,9 @@ item is a 'tool:' row in `signoff/pending`.
 
 - `doc/specification.rst`: the specification, with its floorplan and clocking.
 - `doc/interface.rst`: pins, SPI protocol and registers.
+- `doc/integration.rst`: integration notes for the chip and board teams.
+- `doc/pad_table.rst`, `doc/bank_slack.rst`: the bond and pad table and the
+  per-bank slack table, generated from a sign-off run by `make doc-tables`.
 - `doc/design_review.rst`: review findings and what covers them.
 - `doc/verification.rst`: the reference model, the cases and the testbench.
 - `runs/`: the run table and a record of each run that decided something.

@@ -23,16 +23,16 @@ include scripts/measure.mk
 # ----------------------------------------------------------------------------
 
 # The function checks and the flow run side by side in two lanes, each
-# taking its steps in order: sign-off's function checks with 8 jobs and the
-# flow with its 4 threads, 12 of the machine's 15 cores. Every step must
-# pass, and the closing line counts the steps for the CI log.
+# taking its steps in order: sign-off's function checks with 6 jobs and the
+# flow with 8 threads, 14 of the machine's 15 cores. Every step must pass,
+# and the closing line counts the steps for the CI log.
 CI_DIR   = build/ci
 CI_STEPS = function model-test place early targets
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-lane CI_LANE=checks CI_LANE_STEPS="function model-test" SIGNOFF_JOBS=8 & \
-	$(MAKE) --no-print-directory ci-lane CI_LANE=flow CI_LANE_STEPS="place early targets" & \
+	@$(MAKE) --no-print-directory ci-lane CI_LANE=checks CI_LANE_STEPS="function model-test" SIGNOFF_JOBS=6 & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=flow CI_LANE_STEPS="place early targets" FLOW_CORES=8 & \
 	wait
 	@cat $(CI_DIR)/checks.log $(CI_DIR)/flow.log
 	@echo "=== ci steps (name, result, seconds)"; cat $(CI_DIR)/steps.txt

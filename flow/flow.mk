@@ -16,8 +16,8 @@ DESIGN_JSON ?= design.json
 FLOW_SDC    ?= constraints/func.sdc
 
 # The thread count is fixed so that runs compare and the shared machine keeps
-# its budget.
-FLOW_CORES = 4
+# its budget. CI gives the flow lane 8 threads of its own.
+FLOW_CORES ?= 4
 
 FLOW_WORK     = $(abspath $(FLOW_BUILD))
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/lanyard_rx/base

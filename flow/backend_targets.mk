@@ -74,13 +74,15 @@ $(FLOW_RESULTS)/5_2_route_raw.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # cells then go in. The wires are extracted as sign-off extracts them, in a
 # session of their own. Repaired nets are estimated from the placement, and
 # their new routes came out longer, so a second round repairs what the first
-# one's wires broke, with wider electrical margins. The report reads both
-# modes at the slow and fast corners on the final wires.
+# one's wires broke, with wider electrical margins. The reroute of the second
+# round took the 0.05 ns hold margin that it had left, so the hold margin is
+# 0.10 ns, and a third round repairs what the second one's wires broke. The
+# report reads both modes at the slow and fast corners on the final wires.
 ECO_DIR = $(FLOW_WORK)/eco
 ECO_ENV = FUNC_SDC=$(abspath $(FLOW_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) RC_FILE=$(KIT_DIR)/setRC.tcl \
   RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" DONT_USE_CELLS="$(KIT_DONT_USE)" \
-  REPORT_DIR=$(FLOW_REPORTS) ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.05
+  REPORT_DIR=$(FLOW_REPORTS) ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.10
 
 # FLOW_ECO=0 passes the routed database on as it is.
 FLOW_ECO ?= 1
@@ -102,11 +104,15 @@ $(FLOW_RESULTS)/5_2_route_eco1.odb: $(FLOW_RESULTS)/5_2_route_raw.odb $(ECO_SCRI
 $(FLOW_RESULTS)/5_2_route_eco2.odb: $(FLOW_RESULTS)/5_2_route_eco1.odb
 	$(call eco_session,$<,,$(ECO_DIR)/round2,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco2_extract.log)
 	$(call eco_session,$<,$@,$(ECO_DIR)/round2,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco2.log,25)
+
+$(FLOW_RESULTS)/5_2_route_eco3.odb: $(FLOW_RESULTS)/5_2_route_eco2.odb
+	$(call eco_session,$<,,$(ECO_DIR)/round3,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco3_extract.log)
+	$(call eco_session,$<,$@,$(ECO_DIR)/round3,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco3.log,25)
 	$(call eco_session,$@,,$(ECO_DIR)/after,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_after.log)
 	$(call eco_session,$@,,$(ECO_DIR)/after,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
 
 ifeq ($(FLOW_ECO),1)
-ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco2.odb
+ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco3.odb
 else
 ECO_RESULT = $(FLOW_RESULTS)/5_2_route_raw.odb
 endif

@@ -58,6 +58,89 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Repair on the routed length
+# ------------------------------------------------------------------------------
+
+# repair_design sizes its buffering from the placement's estimate of a net,
+# and a net that the router took round a bank row came out far longer (a
+# weak gate at 3.5 ns of slew on the first ECO's wires). Each net that still
+# breaks a slew or capacitance limit on its extracted wires therefore gets a
+# strong buffer beside its driver, which then drives only that buffer. The
+# output pads' outside pins carry the board load and are left out.
+proc eco_limit_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name] } { continue }
+    if { [string match u_pad_*/pad $pin_name] } { continue }
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" } { error "eco: violator $pin_name is no pin" }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } { continue }
+    dict set nets [get_full_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
+proc eco_driver_buffers { label } {
+  set count 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach net_name [eco_limit_violators] {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $driver] != 1 } { continue }
+    set cell [get_cells -of_objects $driver]
+    if { ![string match sg13g2_* [get_property $cell ref_name]] } { continue }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if { [llength $loads] == 1 && [string match eco_*_drive_* [get_full_name [get_cells -of_objects $loads]]] } {
+      continue
+    }
+    set location [[sta::sta_to_db_inst $cell] getLocation]
+    set x [expr {[lindex $location 0] / double($dbu)}]
+    set y [expr {[lindex $location 1] / double($dbu)}]
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_${label}_drive_$count -net_name eco_${label}_drive_net_$count
+    puts "eco: buffer eco_${label}_drive_$count beside [get_full_name $driver] for [llength $loads] loads of $net_name"
+  }
+  return $count
+}
+
+# repair_timing -hold leaves an endpoint when every buffer it tries on the
+# shared net would break the setup of another load (RSZ-0064), as on the
+# scan data pin behind bank 0's read data. Such an endpoint gets delay cells
+# on its own pin, as long as its setup slack covers them.
+proc eco_hold_leftovers { label margin } {
+  set delay_cells {sg13g2_dlygate4sd3_1 0.30 sg13g2_dlygate4sd1_1 0.10 sg13g2_buf_1 0.0}
+  set count 0
+  foreach pass {1 2 3} {
+    # Path ends lapse at the next timing query, so they are read first.
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+      lappend misses [get_property $path_end endpoint] [get_property $path_end slack]
+    }
+    if { [llength $misses] == 0 } { break }
+    foreach {pin slack} $misses {
+      set deficit [expr {$margin - $slack}]
+      set setup [get_property $pin slack_max]
+      foreach {delay_cell step} $delay_cells {
+        if { $deficit > $step } { break }
+      }
+      if { $setup ne "INF" && $setup < 0.30 + 3.0 * $deficit } {
+        puts "eco: hold at [get_full_name $pin] left, setup slack $setup"
+        continue
+      }
+      incr count
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name eco_${label}_hold_$count -net_name eco_${label}_hold_net_$count
+      puts "eco: $delay_cell eco_${label}_hold_$count before [get_full_name $pin], hold deficit [format %.3f $deficit]"
+    }
+    eco_read_parasitics
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -66,6 +149,7 @@ global_route -start_incremental
 # As after the tree, test_mode is released for the electrical repair because
 # both modes hold it.
 unset_case_analysis [get_ports test_mode]
+eco_driver_buffers func
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 
@@ -107,6 +191,7 @@ eco_clock_pin_buffers 0.15
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_hold_leftovers func $::env(ECO_HOLD_MARGIN)
 
 # The shift constraints replace the functional ones for a setup pass, which
 # only the MISO output into the board load needs, and a hold pass on the
@@ -118,8 +203,11 @@ set_propagated_clock [all_clocks]
 eco_read_parasitics
 report_worst_slack -max
 report_worst_slack -min
+eco_driver_buffers shift
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_hold_leftovers shift $::env(ECO_HOLD_MARGIN)
 
 # Cells that the repair left as they were are locked, so that the placer
 # moves only new and resized cells, and their wires stay valid.

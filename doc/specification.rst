@@ -659,15 +659,37 @@ the south pads, because the 1.0 ns hold budget of the sample bus allows no
 deep tree. The clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the
 correlator's lag sums, the demodulator and the decoder when they are idle.
 
-The tree builder gives the registers a tree of their own and hangs the clock
-gates near the root, so each gated branch arrives as early or as late as its
-own subtree is deep (2.3 to 4.5 ns at the slow corner on the first tree).
-The SRAM clock pins are taken off the tree builder and hung on the register
-tree beside the nearest leaf. Delay cells then go ahead of each early clock
-gate, so that its branch ends within 0.45 ns below the latest sink, with the
-clock nets estimated at the resistance and capacitance of the layers that
-the router gave them. The register tree itself and the widest gated branch
-still span more than the 0.6 ns skew limit (runs/backend-1).
+The ``core_clk`` tree is built by ``flow/clock_tree.tcl`` as a structure, so
+that every sink, flop or SRAM clock pin, lies ten cells from the pad. The
+stages are given in the following table, from the pad to the sinks.
+
+==============  =========================================================
+Stage           Cells and placement
+==============  =========================================================
+trunk           one ``sg13g2_buf_16`` where the pad's wire enters the core,
+                driving one at the core centre
+distribution    three column buffers, each driving one tap on each of
+                four tap rows (one in the south band, two in the centre
+                band, one in the north band), 11 taps in use
+gate stage      each ``sg13g2_slgcp_1`` beside its tap driving one
+                ``sg13g2_buf_16``, and each tap's ungated sinks behind an
+                ``sg13g2_buf_1`` and a ``sg13g2_buf_16``, so that gated
+                and ungated branches have the same depth
+region stage    one ``sg13g2_buf_16`` at the centre of every region of a
+                tap row that holds the branch's sinks
+local trees     three levels of ``sg13g2_buf_16`` over clusters of at most
+                eight sinks
+==============  =========================================================
+
+The clock nets that drive buffers route on Metal4 and Metal5, and the
+distribution and branch nets get double width and spacing. The stock tree
+builder builds only the trees behind the two clock multiplexers. The kit's
+only clock gate has drive 1, so each gate drives a single strong buffer
+(review R17). The first tree of the stock builder, with delay cells ahead of
+the early gates, reached 3.3 to 4.6 ns of insertion delay at the slow corner
+and 1.036 ns of skew on extracted wires (runs/signoff-3). The built tree
+reads 1.70 to 1.97 ns and 0.270 ns at the slow corner and 0.71 to 0.83 ns
+and 0.125 ns at the fast corner on global-route parasitics (runs/tree-1).
 
 The core supply enters through 12 VDD and 12 VSS pads into a core ring of
 10 um TopMetal1 and TopMetal2. Straps of 4 um at a 75.6 um pitch run on both

@@ -32,9 +32,13 @@ signoff-2                   de082bc**   sign-off    -0.861    -16.700   -0.263  
 backend-2 (eco)             b80d1f0     ECO         -0.65     -0.65     -0.21      n/a          0      58.2% util.   backend-2
 signoff-3                   b80d1f0     sign-off    -0.653    -0.653    -0.205     n/a          open   58.2% util.   signoff-3
 drc-4                       ada65b6     DRC, LVS    n/a       n/a       n/a        n/a          clean  58.2% util.   drc-4
+tree-1 (grt)                8f4780e***  glob. route +0.237    0.000     +0.033     0 (GRT)      n/a    n/a           tree-1
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
 
 \* The frozen RTL with the bench of the commit that adds the record.
 
 \*\* The GDS refilled by the fill script of de082bc, and the extra rule decks
 left out.
+
+\*\*\* The placement of backend-1, with the tree and flow of the commit that
+adds the record.

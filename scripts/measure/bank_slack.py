@@ -44,15 +44,6 @@ def read_timing(path):
     return facts
 
 
-def rst_table(header, rows):
-    text = [[str(cell) for cell in row] for row in [header, *rows]]
-    widths = [max(len(row[column]) for row in text) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(text[0], widths)).rstrip(), rule]
-    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in text[1:]]
-    return lines + [rule]
-
-
 def write_rst(path, options, runs, banks, distance, farthest, centre, per_corner, worst, missed, hold_judged):
     corners = [run["corner"] for run in runs]
     short = {corner: corner.split("_")[0] for corner in corners}
@@ -86,7 +77,7 @@ def write_rst(path, options, runs, banks, distance, farthest, centre, per_corner
             row += [f"{per_corner[(bank, direction, side, corner)]:+.3f}" for direction in ("request", "return") for corner in corners]
             rows.append(row)
         lines += [f"The {check} slack of each bank at each corner is given in the following table.", ""]
-        lines += rst_table(header, rows) + [""]
+        lines += database.rst_table(header, rows) + [""]
         if check == "hold" and not hold_judged:
             lines += ["Hold is listed but not judged, because the clocks are ideal.", ""]
 
@@ -98,7 +89,7 @@ def write_rst(path, options, runs, banks, distance, farthest, centre, per_corner
             bank = min(banks, key=lambda number: worst[(number, direction, side)][0])
             slack, corner, _, start, end = worst[(bank, direction, side)]
             rows.append([f"{direction}, {check}", f"{slack:+.3f}", bank, short[corner], f"``{start}``", f"``{end}``"])
-    lines += rst_table(["Path", "Slack (ns)", "Bank", "Corner", "Startpoint", "Endpoint"], rows) + [""]
+    lines += database.rst_table(["Path", "Slack (ns)", "Bank", "Corner", "Startpoint", "Endpoint"], rows) + [""]
 
     lines += [f"The farthest bank is bank {farthest}, {distance[farthest]:,.0f} um from the crossbar."]
     if missed:

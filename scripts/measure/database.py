@@ -78,6 +78,16 @@ def microns(block, value):
 # Results
 # ----------------------------------------------------------------------------
 
+def rst_table(header, rows):
+    """A reStructuredText simple table, columns as wide as their longest cell."""
+    text = [[str(cell) for cell in row] for row in [header, *rows]]
+    widths = [max(len(row[column]) for row in text) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(text[0], widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in text[1:]]
+    return lines + [rule]
+
+
 def print_table(header, rows):
     text = [[str(cell) for cell in row] for row in [header, *rows]]
     widths = [max(len(row[column]) for row in text) for column in range(len(header))]

@@ -68,15 +68,6 @@ def read_leads(path, pad_names):
     return leads
 
 
-def rst_table(header, rows):
-    text = [[str(cell) for cell in row] for row in [header, *rows]]
-    widths = [max(len(row[column]) for row in text) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(text[0], widths)).rstrip(), rule]
-    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in text[1:]]
-    return lines + [rule]
-
-
 def write_rst(path, run, layout, die, leads_given, table):
     edge_counts = ", ".join(f"{sum(1 for row in table if row[4] == edge)} {edge}" for edge in EDGES)
     header = ["Pad", "Port or net", "Cell", "Side", "Order", "Pad centre (um)", "Bond pad centre (um)",
@@ -100,7 +91,7 @@ def write_rst(path, run, layout, die, leads_given, table):
         lines += [f"The QFN leads are those of ``{leads_given}`` (specification, section 8.3).", ""]
     else:
         lines += ["No lead map was given, so the QFN lead column reads ``open``.", ""]
-    lines += rst_table(header, rows)
+    lines += database.rst_table(header, rows)
     folder = os.path.dirname(path)
     if folder:
         os.makedirs(folder, exist_ok=True)

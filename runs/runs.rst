@@ -33,6 +33,7 @@ backend-2 (eco)             b80d1f0     ECO         -0.65     -0.65     -0.21   
 signoff-3                   b80d1f0     sign-off    -0.653    -0.653    -0.205     n/a          open   58.2% util.   signoff-3
 drc-4                       ada65b6     DRC, LVS    n/a       n/a       n/a        n/a          clean  58.2% util.   drc-4
 tree-1 (grt)                8f4780e***  glob. route +0.237    0.000     +0.033     0 (GRT)      n/a    n/a           tree-1
+regions-1                   8f4780e***  placement   -11.780   -4557.07  -0.670     n/a          n/a    52% util.     regions-1
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -896,9 +896,11 @@ At L = 8 the correlator takes 14,006 cells, which brings the chip to about
 44,700, still far above the estimate of 33,000. S would then be 88 and the
 shortest preamble 2 x 88 + 81 + 1 = 258 symbols, so neither a 128-symbol
 preamble nor two back-to-back blinks within a 50,000-cycle workload would be
-received. L = 32 would add about 8,700 cells. L therefore stays at 16. The
-flow's own count after placement, with scan, buffers and repair, is given in
-the run records.
+received. L = 32 would add about 8,700 cells. L therefore stays at 16, and
+the planned size is corrected to about 49,000 cells. The size limit of
+66,000 cells is a ceiling at twice the first estimate of 33,000, not the
+planned size. The flow's own count after placement, with scan, buffers and
+repair, is given in the run records.
 
 8 Floorplan
 ===========
@@ -913,8 +915,12 @@ with the 70 um bond pads and a 70 um seal-ring offset outside them:
   die width = 2 (70 + 70) + 2 x 180 + 32 x 100 = 3,840 um.
 
 The core starts 50 um inside the pad cells, so it is 3,099.84 um wide. Its
-height is set so that the cells and macros cover 52% of it at the first
-placement. The figures of the table come from ``flow/floorplan.py`` on the
+height is set for a starting utilization of 52%. Starting utilization is
+measured at the floorplan, as the cell area of the mapped netlist with its
+scan flops, after the flow removes the synthesis buffers, plus the macro
+area, over the core area (``make measure-utilization`` on
+``2_floorplan.odb``). The placed and routed figures are reported beside it,
+because timing repair, hold buffers and the clock tree add to them. The figures of the table come from ``flow/floorplan.py`` on the
 synthesized netlist of run place-4 (``runs/``). The height follows the
 synthesized area, so it moves slightly with every RTL change until the
 outline is fixed at RTL freeze.
@@ -970,6 +976,23 @@ pads around them. The west and east edges hold the test pads and three VDD,
 three VSS, two IOVDD and two IOVSS pads each. The bond and pad table for
 hand-off is written by ``scripts/measure/pad_table.py``.
 
+The package is an 88-lead QFN with 22 leads a side. Lead 1 is the north end
+of the west side, and the leads are counted counter-clockwise. The pads are
+bonded in ring order, counter-clockwise from the north end of the west edge,
+and seven leads are not connected, as the following table gives. The south
+row's 32 pads take the whole south side and five leads at the south end of
+each of the west and east sides. ``doc/qfn_leads.csv`` lists the lead of
+each pad.
+
+=============================  ===========  ==============
+Pads, in ring order            Leads        Not connected
+=============================  ===========  ==============
+west edge, north to south      2 to 14      1
+south edge, west to east       18 to 49     15 to 17
+east edge, south to north      53 to 65     50 to 52
+north edge, east to west       66 to 88
+=============================  ===========  ==============
+
 9 Clock and Power Structure
 ===========================
 
@@ -981,15 +1004,37 @@ the south pads, because the 1.0 ns hold budget of the sample bus allows no
 deep tree. The clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the
 correlator's lag sums, the demodulator and the decoder when they are idle.
 
-The tree builder gives the registers a tree of their own and hangs the clock
-gates near the root, so each gated branch arrives as early or as late as its
-own subtree is deep (2.3 to 4.5 ns at the slow corner on the first tree).
-The SRAM clock pins are taken off the tree builder and hung on the register
-tree beside the nearest leaf. Delay cells then go ahead of each early clock
-gate, so that its branch ends within 0.45 ns below the latest sink, with the
-clock nets estimated at the resistance and capacitance of the layers that
-the router gave them. The register tree itself and the widest gated branch
-still span more than the 0.6 ns skew limit (runs/backend-1).
+The ``core_clk`` tree is built by ``flow/clock_tree.tcl`` as a structure, so
+that every sink, flop or SRAM clock pin, lies ten cells from the pad. The
+stages are given in the following table, from the pad to the sinks.
+
+==============  =========================================================
+Stage           Cells and placement
+==============  =========================================================
+trunk           one ``sg13g2_buf_16`` where the pad's wire enters the core,
+                driving one at the core centre
+distribution    three column buffers, each driving one tap on each of
+                four tap rows (one in the south band, two in the centre
+                band, one in the north band), 11 taps in use
+gate stage      each ``sg13g2_slgcp_1`` beside its tap driving one
+                ``sg13g2_buf_16``, and each tap's ungated sinks behind an
+                ``sg13g2_buf_1`` and a ``sg13g2_buf_16``, so that gated
+                and ungated branches have the same depth
+region stage    one ``sg13g2_buf_16`` at the centre of every region of a
+                tap row that holds the branch's sinks
+local trees     three levels of ``sg13g2_buf_16`` over clusters of at most
+                eight sinks
+==============  =========================================================
+
+The clock nets that drive buffers route on Metal4 and Metal5, and the
+distribution and branch nets get double width and spacing. The stock tree
+builder builds only the trees behind the two clock multiplexers. The kit's
+only clock gate has drive 1, so each gate drives a single strong buffer
+(review R17). The first tree of the stock builder, with delay cells ahead of
+the early gates, reached 3.3 to 4.6 ns of insertion delay at the slow corner
+and 1.036 ns of skew on extracted wires (runs/signoff-3). The built tree
+reads 1.70 to 1.97 ns and 0.270 ns at the slow corner and 0.71 to 0.83 ns
+and 0.125 ns at the fast corner on global-route parasitics (runs/tree-1).
 
 The core supply enters through 12 VDD and 12 VSS pads into a core ring of
 10 um TopMetal1 and TopMetal2. Straps of 4 um at a 75.6 um pitch run on both

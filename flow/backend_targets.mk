@@ -35,13 +35,14 @@ gds: final
 	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/routed.png
 
 handoff: gds
-	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/lanyard_rx.lef
+	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/views.txt
+	$(handoff_check)
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/backend.mk flow/cts_macro_detach.tcl flow/cts_repair.tcl flow/cts_balance.tcl $(FLOW_SDC)
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/backend.mk flow/clock_tree.tcl flow/cts_repair.tcl $(FLOW_SDC)
 	$(ORFS_BACKEND) do-4_1_cts
 
 # The stock step builds the trees and repairs the functional mode. A second
@@ -73,13 +74,15 @@ $(FLOW_RESULTS)/5_2_route_raw.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # cells then go in. The wires are extracted as sign-off extracts them, in a
 # session of their own. Repaired nets are estimated from the placement, and
 # their new routes came out longer, so a second round repairs what the first
-# one's wires broke, with wider electrical margins. The report reads both
-# modes at the slow and fast corners on the final wires.
+# one's wires broke, with wider electrical margins. The reroute of the second
+# round took the 0.05 ns hold margin that it had left, so the hold margin is
+# 0.10 ns, and a third round repairs what the second one's wires broke. The
+# report reads both modes at the slow and fast corners on the final wires.
 ECO_DIR = $(FLOW_WORK)/eco
 ECO_ENV = FUNC_SDC=$(abspath $(FLOW_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) RC_FILE=$(KIT_DIR)/setRC.tcl \
   RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" DONT_USE_CELLS="$(KIT_DONT_USE)" \
-  REPORT_DIR=$(FLOW_REPORTS) ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.05
+  REPORT_DIR=$(FLOW_REPORTS) ECO_SETUP_MARGIN=0.30 ECO_HOLD_MARGIN=0.10
 
 # FLOW_ECO=0 passes the routed database on as it is.
 FLOW_ECO ?= 1
@@ -101,11 +104,15 @@ $(FLOW_RESULTS)/5_2_route_eco1.odb: $(FLOW_RESULTS)/5_2_route_raw.odb $(ECO_SCRI
 $(FLOW_RESULTS)/5_2_route_eco2.odb: $(FLOW_RESULTS)/5_2_route_eco1.odb
 	$(call eco_session,$<,,$(ECO_DIR)/round2,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco2_extract.log)
 	$(call eco_session,$<,$@,$(ECO_DIR)/round2,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco2.log,25)
+
+$(FLOW_RESULTS)/5_2_route_eco3.odb: $(FLOW_RESULTS)/5_2_route_eco2.odb
+	$(call eco_session,$<,,$(ECO_DIR)/round3,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco3_extract.log)
+	$(call eco_session,$<,$@,$(ECO_DIR)/round3,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco3.log,25)
 	$(call eco_session,$@,,$(ECO_DIR)/after,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_after.log)
 	$(call eco_session,$@,,$(ECO_DIR)/after,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
 
 ifeq ($(FLOW_ECO),1)
-ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco2.odb
+ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco3.odb
 else
 ECO_RESULT = $(FLOW_RESULTS)/5_2_route_raw.odb
 endif
@@ -136,20 +143,49 @@ $(FLOW_REPORTS)/routed.png: $(FLOW_RESULTS)/6_1_merged.gds flow/routed_picture.p
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# One session a corner, since a session with several corners writes the slow
-# corner's clock-to-output into every view.
-HANDOFF_ENV = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(abspath $(FLOW_SDC)) \
-  RC_FILE=$(KIT_DIR)/setRC.tcl RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules OUT_DIR=$(HANDOFF_DIR)
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_CORES   = 2
+HANDOFF_WORK    = $(HANDOFF_DIR)/work
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/lanyard_rx,.gds .lef .v .func.sdc .shift.sdc) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lanyard_rx_$(corner).lib \
+                                                      $(HANDOFF_DIR)/lanyard_rx_$(corner).spef)
 
-$(HANDOFF_DIR)/lanyard_rx.lef: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_ENV) CORNER=slow LIB_FILES="$(FLOW_SLOW_LIBS)" WRITE_SHARED=1 \
-	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_slow.log 2>&1
-	$(HANDOFF_ENV) CORNER=typ LIB_FILES="$(FLOW_TYP_LIBS)" WRITE_SHARED=0 \
-	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_typ.log 2>&1
-	$(HANDOFF_ENV) CORNER=fast LIB_FILES="$(FLOW_FAST_LIBS)" WRITE_SHARED=0 \
-	  openroad -exit -no_init -threads $(BACKEND_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_fast.log 2>&1
+HANDOFF_ENV = ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(abspath $(FLOW_SDC)) \
+  OUT_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) \
+  RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Every view must be there and not empty.
+define handoff_check
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view was not written"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+endef
+
+# $(1) corner, $(2) Liberty files
+define handoff_model
+	$(HANDOFF_ENV) STEP=model CORNER=$(1) LIB_FILES="$(2)" \
+	  openroad -exit -no_init -threads $(HANDOFF_CORES) flow/handoff.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/model_$(1).log; exit 1; }
+endef
+
+# The views of an earlier run are removed first, so that the check at the end
+# catches any view that this run did not write. Each timing model has a
+# session of its own, since a session with several corners writes the slow
+# corner's clock-to-output into every model.
+$(HANDOFF_DIR)/views.txt: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v \
+                          $(FLOW_SDC) $(SHIFT_SDC) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_VIEWS) $@
+	$(HANDOFF_ENV) STEP=extract openroad -exit -no_init -threads $(HANDOFF_CORES) flow/handoff.tcl \
+	  > $(HANDOFF_WORK)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+	$(call handoff_model,slow,$(FLOW_SLOW_LIBS))
+	$(call handoff_model,typ,$(FLOW_TYP_LIBS))
+	$(call handoff_model,fast,$(FLOW_FAST_LIBS))
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/lanyard_rx.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/lanyard_rx.v
 	cp $(FLOW_SDC) $(HANDOFF_DIR)/lanyard_rx.func.sdc
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/lanyard_rx.shift.sdc
+	$(handoff_check)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $@)

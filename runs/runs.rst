@@ -34,6 +34,8 @@ signoff-3                   b80d1f0     sign-off    -0.653    -0.653    -0.205  
 drc-4                       ada65b6     DRC, LVS    n/a       n/a       n/a        n/a          clean  58.2% util.   drc-4
 tree-1 (grt)                8f4780e***  glob. route +0.237    0.000     +0.033     0 (GRT)      n/a    n/a           tree-1
 regions-1                   8f4780e***  placement   -11.780   -4557.07  -0.670     n/a          n/a    52% util.     regions-1
+backend-3 (eco)             dba72c3     ECO         -0.88     -0.88     -0.00      n/a          0      n/a           backend-3
+signoff-4                   dba72c3     sign-off    -0.880    -0.880    -0.002     n/a          clean  58.5% util.   signoff-4
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
 
 \* The frozen RTL with the bench of the commit that adds the record.

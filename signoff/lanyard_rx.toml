@@ -142,3 +142,19 @@ workload = "test=workload +smp_period_ns=10.016"
 # decks run in full.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline of the second RTL freeze (specification, section 8.1) is held
+# here beside the locked limits.
+[[goal]]
+figure = "die_area_um2"
+min    = 9653759
+max    = 9653761
+
+[[goal]]
+figure = "core_area_um2"
+min    = 5495457
+max    = 5495460

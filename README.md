@@ -52,19 +52,23 @@ at its first synthesis (specification, section 7.5), so the die is
 
 ## RTL freeze
 
-The RTL is frozen at commit 8f4780e. The last changes before the freeze
-were the demodulator port registers (placement timing) and the shift-mode
-delay on the sample inputs (capture hold on the trial layout). A later RTL
-change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit f5e8cef, the second freeze. Since the first
+freeze (8f4780e) it searches the carrier offset over 1 to 13 frequency bins,
+moves its lag with the tag's clock offset, corrects the timestamp from the
+block's centre to the SFD, and registers the carrier tracking's input ahead
+of its normalization, which was the last setup path of runs/signoff-4. A
+later RTL change needs a reason from a report, a review finding or a failing
+test.
 
-The outline at the frozen RTL is fixed at 52% utilization of the core by
-cells and macros (`flow/floorplan.py`, derivation in
-`build/flow/floorplan/derivation.txt`):
+The outline at the frozen RTL is derived for 52% utilization of the core by
+cells and macros at the first outline's core width (`flow/floorplan.py`,
+derivation in `build/flow/floorplan/derivation.txt`), and
+`signoff/lanyard_rx.toml` holds it as two goals:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
-| Die | 3,840.00 um | 2,253.00 um | 8,651,520 um2 |
-| Core | 3,099.84 um | 1,512.00 um | 4,686,958 um2 |
+| Die | 3,840.00 um | 2,514.00 um | 9,653,760 um2 |
+| Core | 3,099.84 um | 1,772.82 um | 5,495,458 um2 |
 
 Starting utilization is measured at the floorplan, on the mapped netlist
 with its scan flops after the flow removes the synthesis buffers, and the

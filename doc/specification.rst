@@ -921,7 +921,7 @@ scan flops, after the flow removes the synthesis buffers, plus the macro
 area, over the core area (``make measure-utilization`` on
 ``2_floorplan.odb``). The placed and routed figures are reported beside it,
 because timing repair, hold buffers and the clock tree add to them. The figures of the table come from ``flow/floorplan.py`` on the
-synthesized netlist of the second RTL freeze (run signoff-5 in ``runs/``).
+synthesized netlist of the second RTL freeze (run place-6 in ``runs/``).
 
 =========================================  ==================
 Quantity                                   Value

@@ -71,7 +71,7 @@ MEASURE_TIMER_ENV = SDC_FILES="$(MEASURE_SDC)" RC_FILE=$(MEASURE_RC)
 
 .PHONY: measure measure-selftest measure-utilization measure-clock-skew \
         measure-grid-current measure-bank-slack measure-bank-timing measure-pad-table measure-top-layer \
-        doc-tables
+        measure-unit-cells doc-tables
 
 # ------------------------------------------------------------------------------
 # Measurements
@@ -127,6 +127,18 @@ measure-bank-timing:
 
 measure-pad-table:
 	$(PYTHON) $(MEASURE)/pad_table.py --odb $(MEASURE_PAD_ODB) --out $(MEASURE_BUILD)/pad_table.csv
+
+# Each unit of rx_core and the whole chip, synthesized alone and flat with
+# the slow Liberty. The macros and pads are black boxes, and buffers and ties
+# are left out of the cell count, as in sign-off's size figure.
+UNIT_CELLS_ROOT ?= .
+UNIT_CELLS_JOBS ?= 4
+UNIT_CELLS      ?= $(PYTHON) $(MEASURE)/unit_cells.py --liberty $(CELL_SLOW_LIB) \
+                     --blackbox $(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB) --jobs $(UNIT_CELLS_JOBS)
+
+measure-unit-cells:
+	$(UNIT_CELLS) --root $(UNIT_CELLS_ROOT) $(if $(UNIT_CELLS_UNITS),--units $(UNIT_CELLS_UNITS)) \
+	  --work $(MEASURE_BUILD)/unit_cells --out $(MEASURE_BUILD)/unit_cells.csv
 
 # Sign-off's top-layer check counts the bond pads, so the routed wires are
 # read here.
@@ -233,4 +245,8 @@ measure-selftest:
 	  --out $(MEASURE_BUILD)/selftest/top_layer.csv,MISSED data_out has wiring on TopMetal1)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/top_layer.py --def $(MEASURE_BUILD)/selftest/absent.def \
 	  --out $(MEASURE_BUILD)/selftest/top_layer.csv,missing DEF)
+	$(call expect_failure,$(UNIT_CELLS) --top rx_cor --units host --work $(MEASURE_BUILD)/selftest/unit_cells \
+	  --out $(MEASURE_BUILD)/selftest/unit_cells.csv,yosys failed on rx_cor: error: 'rx_cor' is not a valid top-level module)
+	$(call expect_failure,$(UNIT_CELLS) --root $(MEASURE_BUILD)/selftest/absent --work $(MEASURE_BUILD)/selftest/unit_cells \
+	  --out $(MEASURE_BUILD)/selftest/unit_cells.csv,missing design.json)
 	@echo "measure-selftest: every bad input failed"

@@ -36,6 +36,8 @@ tree-1 (grt)                8f4780e***  glob. route +0.237    0.000     +0.033  
 regions-1                   8f4780e***  placement   -11.780   -4557.07  -0.670     n/a          n/a    52% util.     regions-1
 backend-3 (eco)             dba72c3     ECO         -0.88     -0.88     -0.00      n/a          0      n/a           backend-3
 signoff-4                   dba72c3     sign-off    -0.880    -0.880    -0.002     n/a          clean  58.5% util.   signoff-4
+function-6                  f5e8cef     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-6
+place-6                     44afdd2     placement   -5.039    -646.441  -0.649     0.100 (GPL)  n/a    56% util.     place-6
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -75,15 +75,32 @@ module demod_arctan (
   // Rotation
   // ==========================================================================
 
+  // The shift amount and the arctangent of each step are registered a cycle
+  // ahead of the step.
   logic signed [WIDTH-1:0] x;
   logic signed [WIDTH-1:0] y;
   logic signed [WIDTH-1:0] x_shifted;
   logic signed [WIDTH-1:0] y_shifted;
+  logic [4:0]              shift;
+  logic [23:0]             step_angle;
   logic                    rotate_up;
 
   assign rotate_up = y[WIDTH-1];
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
+  assign x_shifted = x >>> shift;
+  assign y_shifted = y >>> shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift      <= '0;
+      step_angle <= '0;
+    end else if ((state == ROTATE) && !clear) begin
+      shift      <= step + 5'd1;
+      step_angle <= arctangent(step + 5'd1);
+    end else begin
+      shift      <= '0;
+      step_angle <= arctangent(5'd0);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,7 +152,7 @@ module demod_arctan (
           step  <= step + 5'd1;
           x     <= rotate_up ? x - y_shifted : x + y_shifted;
           y     <= rotate_up ? y + x_shifted : y - x_shifted;
-          angle <= rotate_up ? angle - arctangent(step) : angle + arctangent(step);
+          angle <= rotate_up ? angle - step_angle : angle + step_angle;
           if (step == 5'(ITERATIONS - 1)) begin
             state <= IDLE;
             done  <= 1'b1;

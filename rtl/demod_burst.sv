@@ -15,7 +15,7 @@ module demod_burst
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic              search,
   input  logic              word_end,
-  input  logic [17:0]       next_start,
+  input  logic [17:0]       search_near,
 
   input  logic              begin_data,
   input  logic [17:0]       data_start,
@@ -26,6 +26,7 @@ module demod_burst
 
   output logic              evaluate,
   output logic [5:0]        distance,
+  output logic              behind,
   input  logic              move_valid,
   input  logic              move_up,
   input  logic              move_down,
@@ -51,7 +52,8 @@ module demod_burst
 
   // Windows open at the first chip of each half. window_base lies four chips
   // before the window, so that one subtraction places all five samples of a
-  // word. The first chip of the next symbol is decided by the lag movement
+  // word. candidate, the following symbol's first chip before the lag move,
+  // is kept beside symbol_start. The first chip of the next symbol is decided by the lag movement
   // while the current one runs, and the windows wait for it when it comes
   // late (the PHR).
   logic        data;
@@ -69,12 +71,11 @@ module demod_burst
   logic        placing;
   logic        moved;
   logic [17:0] moved_start;
-  logic        long_symbol;
 
-  assign candidate   = symbol_start + (long_symbol ? 18'(PHR_SYMBOL) : 18'(PAYLOAD_SYMBOL));
   assign ahead       = candidate - stream.chip_count[17:0];
   assign evaluate    = data & awaiting & stream.valid & ((ahead <= 18'(AHEAD)) | ahead[17]);
-  assign distance    = ahead[17] ? 6'd0 : ahead[5:0];
+  assign distance    = ahead[5:0];
+  assign behind      = ahead[17];
   assign moved       = evaluating & move_valid;
   assign moved_start = candidate - (move_up ? 18'd1 : 18'd0) + (move_down ? 18'd1 : 18'd0);
 
@@ -86,7 +87,6 @@ module demod_burst
   // for each finger's data start. The SFD decision picks one, which becomes
   // the first PHR burst. In data mode the window is placed by the chip count.
   logic [17:0]          near;
-  logic [17:0]          search_near;
   logic [5:0]           window_end;
   logic [NUM_LANES-1:0] in_window;
   logic                 complete;
@@ -100,7 +100,6 @@ module demod_burst
 
   always_comb begin
     near        = stream.chip_count[17:0] - window_base;
-    search_near = stream.chip_count[17:0] - next_start + 18'd1;
     window_end  = payload ? 6'd12 : 6'd20;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       in_window[lane] = !placing && (near[17:5] == '0) && ({1'b0, near[4:0]} + 6'(lane) >= 6'd4) && ({1'b0, near[4:0]} + 6'(lane) < window_end);
@@ -295,8 +294,8 @@ module demod_burst
       placing       <= 1'b0;
       decided_start <= '0;
       symbol_start  <= '0;
+      candidate     <= 18'(PHR_SYMBOL);
       window_base   <= '0;
-      long_symbol   <= 1'b1;
     end else if (clear) begin
       awaiting   <= 1'b0;
       evaluating <= 1'b0;
@@ -305,8 +304,8 @@ module demod_burst
     end else if (begin_data) begin
       awaiting     <= 1'b1;
       symbol_start <= data_start;
+      candidate    <= data_start + 18'(PHR_SYMBOL);
       window_base  <= data_start - 18'd4;
-      long_symbol  <= 1'b1;
     end else begin
       if (evaluate) begin
         awaiting   <= 1'b0;
@@ -320,24 +319,24 @@ module demod_burst
       end
       if (close && half) begin
         if (decided) begin
-          long_symbol  <= symbol < 11'(PHR_LAST);
           decided      <= 1'b0;
           awaiting     <= 1'b1;
           symbol_start <= decided_start;
+          candidate    <= decided_start + ((symbol < 11'(PHR_LAST)) ? 18'(PHR_SYMBOL) : 18'(PAYLOAD_SYMBOL));
           window_base  <= decided_start - 18'd4;
         end else if (moved) begin
-          long_symbol  <= symbol < 11'(PHR_LAST);
           awaiting     <= 1'b1;
           symbol_start <= moved_start;
+          candidate    <= moved_start + ((symbol < 11'(PHR_LAST)) ? 18'(PHR_SYMBOL) : 18'(PAYLOAD_SYMBOL));
           window_base  <= moved_start - 18'd4;
         end else begin
           placing <= 1'b1;
         end
       end else if (moved && placing) begin
-        long_symbol  <= symbol <= 11'(PHR_LAST);
         placing      <= 1'b0;
         awaiting     <= 1'b1;
         symbol_start <= moved_start;
+        candidate    <= moved_start + ((symbol <= 11'(PHR_LAST)) ? 18'(PHR_SYMBOL) : 18'(PAYLOAD_SYMBOL));
         window_base  <= moved_start - 18'd4;
       end else if (moved) begin
         decided       <= 1'b1;
@@ -500,10 +499,13 @@ module demod_burst
   // G follows the burst of the stronger half, turned by the sign of its y:
   // G = G + ((16 s B - G) >> k), k = 2 in the PHR and 4 in the payload. G is
   // halved after the last PHR symbol, where the burst halves. The pair stage
-  // holds the first half's burst in first and the second's in second.
-  logic [16:0]        abs_y0;
-  logic [16:0]        abs_y1;
+  // holds the first half's burst in first and the second's in second, and
+  // the choice of half is taken from the level stage below.
+  logic               level_valid;
+  logic               level_payload;
+  logic               level_phr_end;
   logic               pick_second;
+  logic               selected_negative;
   logic               pick_negative;
   logic signed [11:0] picked_i;
   logic signed [11:0] picked_q;
@@ -532,16 +534,13 @@ module demod_burst
     end
   end
 
-  assign abs_y0        = y0[16] ? 17'(-y0) : 17'(y0);
-  assign abs_y1        = y1[16] ? 17'(-y1) : 17'(y1);
-  assign pick_second   = abs_y1 >= abs_y0;
-  assign pick_negative = pick_second ? y1[16] : y0[16];
+  assign pick_negative = selected_negative;
   assign picked_i      = pick_second ? pair_second_i : pair_first_i;
   assign picked_q      = pick_second ? pair_second_q : pair_first_q;
   assign target_i      = pick_negative ? -(17'(picked_i) <<< 4) : (17'(picked_i) <<< 4);
   assign target_q      = pick_negative ? -(17'(picked_q) <<< 4) : (17'(picked_q) <<< 4);
-  assign step_i        = (target_i - 17'(follow_i)) >>> (pair_payload ? 4 : 2);
-  assign step_q        = (target_q - 17'(follow_q)) >>> (pair_payload ? 4 : 2);
+  assign step_i        = (target_i - 17'(follow_i)) >>> (level_payload ? 4 : 2);
+  assign step_q        = (target_q - 17'(follow_q)) >>> (level_payload ? 4 : 2);
   assign updated_i     = 16'(17'(follow_i) + step_i);
   assign updated_q     = 16'(17'(follow_q) + step_q);
 
@@ -552,9 +551,9 @@ module demod_burst
     end else if (begin_data) begin
       follow_i <= 16'(reference_i) <<< 8;
       follow_q <= 16'(reference_q) <<< 8;
-    end else if (pair_valid) begin
-      follow_i <= pair_phr_end ? updated_i >>> 1 : updated_i;
-      follow_q <= pair_phr_end ? updated_q >>> 1 : updated_q;
+    end else if (level_valid) begin
+      follow_i <= level_phr_end ? updated_i >>> 1 : updated_i;
+      follow_q <= level_phr_end ? updated_q >>> 1 : updated_q;
     end
   end
 
@@ -571,13 +570,11 @@ module demod_burst
   assign a0 = y0[16] ? 17'(-y0) : 17'(y0);
   assign a1 = y1[16] ? 17'(-y1) : 17'(y1);
 
-  logic        level_valid;
   logic        level_last;
   logic [16:0] larger;
   logic [16:0] smaller;
   logic        difference_positive;
   logic        difference_negative;
-  logic        selected_negative;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -592,6 +589,9 @@ module demod_burst
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_last          <= 1'b0;
+      level_payload       <= 1'b0;
+      level_phr_end       <= 1'b0;
+      pick_second         <= 1'b0;
       larger              <= '0;
       smaller             <= '0;
       difference_positive <= 1'b0;
@@ -599,6 +599,9 @@ module demod_burst
       selected_negative   <= 1'b0;
     end else begin
       level_last          <= pair_last;
+      level_payload       <= pair_payload;
+      level_phr_end       <= pair_phr_end;
+      pick_second         <= a1 >= a0;
       larger              <= (a1 >= a0) ? a1 : a0;
       smaller             <= (a1 >= a0) ? a0 : a1;
       difference_positive <= a1 > a0;

@@ -37,12 +37,17 @@ module demod_measure (
   localparam logic [25:0] DIVISOR = 26'd2032;
   localparam logic [25:0] BIAS    = 26'd33292288;
 
+  // Wait after the last product for the coherence stages
+  localparam int SETTLE = 5;
+
   typedef enum logic [2:0] {
     IDLE,
+    SETTLING,
     TEST,
     FINE,
     COARSE,
     DIVIDE,
+    TARGET,
     CHECK
   } state_t;
 
@@ -57,9 +62,34 @@ module demod_measure (
   logic signed [33:0] coarse_i;
   logic signed [33:0] coarse_q;
   logic [33:0]        total;
+  logic               term_valid;
+  logic [2:0]         term_kind;
   logic signed [33:0] term;
 
-  assign term = 34'(product);
+  // Each product is registered with its sign applied before it is added
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else if (clear) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_kind <= '0;
+      term      <= '0;
+    end else begin
+      term_kind <= product_kind;
+      if ((product_kind == KIND_COARSE_Q_SUB) || (product_kind == KIND_FINE_Q_SUB)) begin
+        term <= -34'(product);
+      end else begin
+        term <= 34'(product);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,16 +104,14 @@ module demod_measure (
       coarse_i <= '0;
       coarse_q <= '0;
       total    <= '0;
-    end else if (product_valid) begin
-      case (product_kind)
-        KIND_COARSE_I:     coarse_i <= coarse_i + term;
-        KIND_COARSE_Q_ADD: coarse_q <= coarse_q + term;
-        KIND_COARSE_Q_SUB: coarse_q <= coarse_q - term;
-        KIND_FINE_I:       fine_i   <= fine_i + term;
-        KIND_FINE_Q_ADD:   fine_q   <= fine_q + term;
-        KIND_FINE_Q_SUB:   fine_q   <= fine_q - term;
-        KIND_TOTAL:        total    <= total + unsigned'(term);
-        default:           ;
+    end else if (term_valid) begin
+      case (term_kind)
+        KIND_COARSE_I:                        coarse_i <= coarse_i + term;
+        KIND_COARSE_Q_ADD, KIND_COARSE_Q_SUB: coarse_q <= coarse_q + term;
+        KIND_FINE_I:                          fine_i   <= fine_i + term;
+        KIND_FINE_Q_ADD, KIND_FINE_Q_SUB:     fine_q   <= fine_q + term;
+        KIND_TOTAL:                           total    <= total + unsigned'(term);
+        default:                              ;
       endcase
     end
   end
@@ -92,24 +120,44 @@ module demod_measure (
   // Coherence, 4 abs(P_4) >= 3 Q
   // ==========================================================================
 
+  // Four register stages run freely behind the sums, and the test waits
+  // SETTLE cycles after the last product for them.
   logic [33:0] fine_abs_i;
   logic [33:0] fine_abs_q;
   logic [33:0] fine_larger;
   logic [33:0] fine_smaller;
   logic [35:0] fine_magnitude;
+  logic [37:0] total_scaled;
+  logic [37:0] total_delayed;
+  logic        total_nonzero;
   logic        coherent;
-
-  assign fine_abs_i     = fine_i[33] ? 34'(-fine_i) : 34'(fine_i);
-  assign fine_abs_q     = fine_q[33] ? 34'(-fine_q) : 34'(fine_q);
-  assign fine_larger    = (fine_abs_i >= fine_abs_q) ? fine_abs_i : fine_abs_q;
-  assign fine_smaller   = (fine_abs_i >= fine_abs_q) ? fine_abs_q : fine_abs_i;
-  assign fine_magnitude = 36'(fine_larger) + 36'(fine_smaller >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coherent <= 1'b0;
+      fine_abs_i     <= '0;
+      fine_abs_q     <= '0;
+      fine_larger    <= '0;
+      fine_smaller   <= '0;
+      fine_magnitude <= '0;
+      total_scaled   <= '0;
+      total_delayed  <= '0;
+      total_nonzero  <= 1'b0;
+      coherent       <= 1'b0;
     end else begin
-      coherent <= (total != '0) & ({fine_magnitude, 2'b00} >= 38'(total) * 38'd3);
+      // Magnitudes
+      fine_abs_i <= fine_i[33] ? 34'(-fine_i) : 34'(fine_i);
+      fine_abs_q <= fine_q[33] ? 34'(-fine_q) : 34'(fine_q);
+      total_nonzero <= total != '0;
+      total_scaled  <= 38'(total) + 38'({total, 1'b0});
+
+      // Larger and smaller
+      fine_larger   <= (fine_abs_i >= fine_abs_q) ? fine_abs_i : fine_abs_q;
+      fine_smaller  <= (fine_abs_i >= fine_abs_q) ? fine_abs_q : fine_abs_i;
+      total_delayed <= total_scaled;
+
+      // Magnitude rule and test
+      fine_magnitude <= 36'(fine_larger) + 36'(fine_smaller >> 1);
+      coherent       <= total_nonzero & ({fine_magnitude, 2'b00} >= total_delayed);
     end
   end
 
@@ -162,9 +210,9 @@ module demod_measure (
   logic signed [15:0] step;
   logic signed [25:0] target;
   logic signed [25:0] distance;
+  logic [2:0]         settle;
 
   assign step     = signed'({1'b0, quotient}) - 16'sd16384;
-  assign target   = 26'(signed'(freq_first)) + 26'(step);
   assign distance = target - 26'(signed'(carrier_host));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,6 +223,8 @@ module demod_measure (
       remainder         <= '0;
       quotient          <= '0;
       bit_index         <= '0;
+      settle            <= '0;
+      target            <= '0;
       carrier_set       <= 1'b0;
       carrier_set_value <= '0;
       finished          <= 1'b0;
@@ -189,7 +239,14 @@ module demod_measure (
       finished     <= 1'b0;
       case (state)
         IDLE: begin
+          settle <= 3'(SETTLE - 1);
           if (products_done) begin
+            state <= SETTLING;
+          end
+        end
+        SETTLING: begin
+          settle <= settle - 3'd1;
+          if (settle == '0) begin
             state <= TEST;
           end
         end
@@ -224,8 +281,12 @@ module demod_measure (
           end
           bit_index <= bit_index - 4'd1;
           if (bit_index == '0) begin
-            state <= CHECK;
+            state <= TARGET;
           end
+        end
+        TARGET: begin
+          state  <= CHECK;
+          target <= 26'(signed'(freq_first)) + 26'(step);
         end
         default: begin
           state    <= IDLE;

@@ -542,18 +542,31 @@ module demod_search
   logic signed [32:0]       signed_sum;
   logic signed [33:0]       magnitude_sum;
   logic signed [29:0]       oldest;
-  logic                     sign_plus;
-  logic                     sign_minus;
 
+  logic [2:0]               step_next;
+  logic [29:0]              value_next;
+  logic                     plus_next;
+  logic                     minus_next;
   logic signed [33:0]       magnitude_term;
   logic signed [32:0]       signed_term;
 
-  // One adder each: a negative term is inverted here and its carry added
-  assign oldest         = values[0];
-  assign sign_plus      = (test_step == 3'd1) || (test_step == 3'd4);
-  assign sign_minus     = (test_step == 3'd3) || (test_step == 3'd7);
-  assign magnitude_term = {4'd0, oldest ^ {30{oldest[29]}}};
-  assign signed_term    = (sign_plus || sign_minus) ? 33'(signed'(oldest ^ {30{sign_minus}})) : 33'd0;
+  // The terms of each step are registered from the value that the step
+  // will find oldest. A negative term is inverted and its carry added.
+  assign oldest     = values[0];
+  assign value_next = values[1];
+  assign step_next  = value_ready ? 3'd0 : test_step + 3'd1;
+  assign plus_next  = (step_next == 3'd1) || (step_next == 3'd4);
+  assign minus_next = (step_next == 3'd3) || (step_next == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_term <= '0;
+      signed_term    <= '0;
+    end else begin
+      magnitude_term <= {4'd0, value_next ^ {30{value_next[29]}}} + 34'(value_next[29]);
+      signed_term    <= (plus_next || minus_next) ? 33'(signed'(value_next ^ {30{minus_next}})) + 33'(minus_next) : 33'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -584,26 +597,37 @@ module demod_search
     end else if (testing) begin
       values        <= {oldest, values[HISTORY-1:1]};
       test_step     <= test_step + 3'd1;
-      magnitude_sum <= magnitude_sum + magnitude_term + 34'(oldest[29]);
-      signed_sum    <= signed_sum + signed_term + 33'(sign_minus);
+      magnitude_sum <= magnitude_sum + magnitude_term;
+      signed_sum    <= signed_sum + signed_term;
     end
   end
 
-  // Found when 2 sum(s d) > sum |d| over a full history
+  // Found when 2 sum(s d) > sum |d| over a full history. The comparison is
+  // registered, so the decision comes two cycles after the last test step.
   logic test_done;
+  logic test_compare;
 
   assign test_done = testing && (test_step == 3'(HISTORY - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decision <= 1'b0;
+      test_compare <= 1'b0;
+      decision     <= 1'b0;
     end else if (clear) begin
-      decision <= 1'b0;
+      test_compare <= 1'b0;
+      decision     <= 1'b0;
     end else begin
-      decision <= test_done;
+      test_compare <= test_done;
+      decision     <= test_compare;
     end
   end
 
-  assign found = (value_count == 4'(HISTORY)) && (signed'({signed_sum, 1'b0}) > magnitude_sum);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found <= 1'b0;
+    end else if (test_compare) begin
+      found <= (value_count == 4'(HISTORY)) && (signed'({signed_sum, 1'b0}) > magnitude_sum);
+    end
+  end
 
 endmodule

@@ -10,7 +10,7 @@ module demod_timing
   input  logic              clear,
 
   input  logic              anchor,
-  input  logic [39:0]       anchor_chip,
+  input  logic signed [10:0] anchor_offset,
   input  logic [39:0]       block_first,
   // Only the frequency and the chip count are taken
   /* verilator lint_off UNUSEDSIGNAL */
@@ -23,6 +23,7 @@ module demod_timing
 
   input  logic              evaluate,
   input  logic [5:0]        distance,
+  input  logic              behind,
   input  logic              enabled,
   output logic              move_valid,
   output logic              move_up,
@@ -46,7 +47,12 @@ module demod_timing
   localparam int FREQ_STEP = 7;
 
   logic [12:0]         anchor_step;
-  logic [39:0]         span_full;
+  logic [39:0]         anchor_held;
+  logic signed [10:0]  offset_held;
+  logic [39:0]         first_held;
+  logic [20:0]         span_low;
+  logic [19:0]         span_high;
+  logic [19:0]         span_upper;
   logic [16:0]         span;
   logic [17:0]         anchor_low;
   logic signed [15:0]  freq_limited;
@@ -58,7 +64,10 @@ module demod_timing
   logic signed [29:0]  residual_start;
   logic signed [23:0]  freq_now;
 
-  assign span_full = anchor_chip - (block_first + CENTRE);
+  // The anchor chip is the word's chip count plus the offset, and the span
+  // is formed over the two cycles after it, the low half first.
+  assign span_upper = span_high - 20'(span_low[20]);
+  assign anchor_low = anchor_held[17:0];
   assign freq_now  = signed'(stream_now.freq);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,8 +82,12 @@ module demod_timing
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      anchor_held    <= '0;
+      offset_held    <= '0;
+      first_held     <= '0;
+      span_low       <= '0;
+      span_high      <= '0;
       span           <= '0;
-      anchor_low     <= '0;
       freq_limited   <= '0;
       product        <= '0;
       product_keep   <= '0;
@@ -82,9 +95,21 @@ module demod_timing
       moved          <= '0;
       residual_start <= '0;
     end else begin
+      if (anchor_step[0]) begin
+        anchor_held <= anchor_held + 40'(offset_held);
+        first_held  <= first_held + CENTRE;
+      end
       if (anchor) begin
-        span       <= (span_full[39:17] != '0) ? SPAN_LIMIT : span_full[16:0];
-        anchor_low <= anchor_chip[17:0];
+        anchor_held <= stream_now.chip_count;
+        offset_held <= anchor_offset;
+        first_held  <= block_first;
+      end
+      if (anchor_step[1]) begin
+        span_low  <= {1'b0, anchor_held[19:0]} - {1'b0, first_held[19:0]};
+        span_high <= anchor_held[39:20] - first_held[39:20];
+      end
+      if (anchor_step[2]) begin
+        span <= ((span_upper != '0) || (span_low[19:17] != '0)) ? SPAN_LIMIT : span_low[16:0];
       end
       if (anchor_step[FREQ_STEP]) begin
         if (freq_now > 24'sd32767) begin
@@ -121,29 +146,51 @@ module demod_timing
 
   // theta holds Theta - 13 x 2^24 m at the first chip of the word in the
   // stream stage. It is loaded in the word that holds the anchor chip.
+  // The lane of the anchor chip, the loaded value and the step of five
+  // chips are formed a cycle early from the word entering the stream stage.
+  // The anchor chip is complete a cycle after the anchor. In the two cycles
+  // after an anchor the lane is at least 97 chips ahead, so no load is
+  // taken there.
   logic               armed;
   logic [17:0]        anchor_lane;
+  logic               lane_near;
   logic               load;
   logic signed [29:0] theta;
   logic signed [29:0] theta_word;
+  logic signed [29:0] theta_load;
   logic signed [29:0] freq_wide;
+  logic signed [29:0] freq_next;
   logic signed [29:0] freq_lanes;
+  logic signed [29:0] freq_step;
   logic               adjust_up;
   logic               adjust_down;
 
   assign freq_wide   = 30'(signed'(stream.freq));
-  assign anchor_lane = anchor_low - stream.chip_count[17:0];
-  assign load        = armed & stream.valid & (anchor_lane < 18'd5);
+  assign freq_next   = 30'(freq_now);
+  assign anchor_lane = anchor_low - stream_now.chip_count[17:0];
+  assign load        = armed & stream.valid & lane_near;
+  assign theta_word  = load ? theta_load : theta;
 
   always_comb begin
     case (anchor_lane[2:0])
-      3'd1:    freq_lanes = freq_wide;
-      3'd2:    freq_lanes = freq_wide <<< 1;
-      3'd3:    freq_lanes = (freq_wide <<< 1) + freq_wide;
-      3'd4:    freq_lanes = freq_wide <<< 2;
+      3'd1:    freq_lanes = freq_next;
+      3'd2:    freq_lanes = freq_next <<< 1;
+      3'd3:    freq_lanes = (freq_next <<< 1) + freq_next;
+      3'd4:    freq_lanes = freq_next <<< 2;
       default: freq_lanes = '0;
     endcase
-    theta_word = load ? residual_start - freq_lanes : theta;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_near  <= 1'b0;
+      theta_load <= '0;
+      freq_step  <= '0;
+    end else begin
+      lane_near  <= (anchor_lane < 18'd5) & ~anchor & ~anchor_step[0];
+      theta_load <= residual_start - freq_lanes;
+      freq_step  <= (freq_next <<< 2) + freq_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +209,7 @@ module demod_timing
     if (!rst_n) begin
       theta <= '0;
     end else if (stream.valid) begin
-      theta <= theta_word + (freq_wide <<< 2) + freq_wide
+      theta <= theta_word + freq_step
              - (adjust_up ? FULL_CHIP : 30'sd0) + (adjust_down ? FULL_CHIP : 30'sd0);
     end else if (adjust_up | adjust_down) begin
       theta <= theta - (adjust_up ? FULL_CHIP : 30'sd0) + (adjust_down ? FULL_CHIP : 30'sd0);
@@ -175,12 +222,39 @@ module demod_timing
 
   // Theta at the chip where the next symbol would start, distance chips
   // ahead, is taken at the frequency of the current word. The product is
-  // registered before the sum and the comparison.
+  // registered before the sum and the comparison. A start already passed
+  // (behind) takes no drift.
   logic               ahead_valid;
   logic               ahead_enabled;
+  logic               ahead_behind;
   logic signed [29:0] ahead_theta;
   logic signed [29:0] ahead_drift;
   logic signed [29:0] projected;
+  logic [29:0]        drift_part [6];
+  logic [29:0]        drift_sum;
+  logic [29:0]        drift_carry;
+
+  // The six partial products of the drift are reduced in carry-save form
+  // before the one carry-propagate addition, all modulo 2^30.
+  function automatic logic [59:0] compress(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  always_comb begin
+    logic [29:0] sum_low;
+    logic [29:0] carry_low;
+    logic [29:0] sum_high;
+    logic [29:0] carry_high;
+    logic [29:0] sum_mid;
+    logic [29:0] carry_mid;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      drift_part[bit_index] = distance[bit_index] ? 30'(freq_wide <<< bit_index) : 30'd0;
+    end
+    {sum_low, carry_low}     = compress(drift_part[0], drift_part[1], drift_part[2]);
+    {sum_high, carry_high}   = compress(drift_part[3], drift_part[4], drift_part[5]);
+    {sum_mid, carry_mid}     = compress(sum_low, carry_low, sum_high);
+    {drift_sum, drift_carry} = compress(sum_mid, carry_mid, carry_high);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,16 +272,18 @@ module demod_timing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead_enabled <= 1'b0;
+      ahead_behind  <= 1'b0;
       ahead_theta   <= '0;
       ahead_drift   <= '0;
     end else if (evaluate) begin
       ahead_enabled <= enabled;
+      ahead_behind  <= behind;
       ahead_theta   <= theta_word;
-      ahead_drift   <= freq_wide * 30'(signed'({1'b0, distance}));
+      ahead_drift   <= drift_sum + drift_carry;
     end
   end
 
-  assign projected = ahead_theta + ahead_drift;
+  assign projected = ahead_theta + (ahead_behind ? 30'sd0 : ahead_drift);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -219,7 +219,7 @@ module demod_unit
   // Theta, m and L again from the nominal chip at the detected lag beside
   // the next symbol's first chip.
   logic              anchor;
-  logic [39:0]       anchor_chip;
+  logic signed [10:0] anchor_offset;
   logic              anchor_ready;
   logic signed [5:0] anchor_moved;
   logic              anchor_fresh;
@@ -230,7 +230,7 @@ module demod_unit
   logic              reanchor_ready;
   logic [8:0]        reanchor_lag;
   logic [39:0]       reanchor_first;
-  logic signed [5:0] reanchor_moved;
+  logic signed [9:0] reanchor_shift;
   logic signed [9:0] reanchor_diff;
   logic              move_valid;
   logic              move_up;
@@ -243,6 +243,8 @@ module demod_unit
   logic              search_evaluate;
   logic              burst_evaluate;
   logic [5:0]        burst_distance;
+  logic              burst_behind;
+  logic              behind;
   logic              evaluate;
   logic [5:0]        distance;
   logic              moves_enabled;
@@ -272,22 +274,22 @@ module demod_unit
   end
 
   always_comb begin
-    anchor       = 1'b0;
-    anchor_chip  = '0;
-    anchor_first = block_first_q;
+    anchor        = 1'b0;
+    anchor_offset = '0;
+    anchor_first  = block_first_q;
     if (start) begin
-      anchor      = 1'b1;
-      anchor_chip = stream.chip_count + 40'(chips_ahead) + ((chips_ahead < 10'(ANCHOR_LEAD)) ? 40'(SYMBOL_CHIPS) : 40'd0);
+      anchor        = 1'b1;
+      anchor_offset = 11'(chips_ahead) + ((chips_ahead < 10'(ANCHOR_LEAD)) ? 11'(SYMBOL_CHIPS) : 11'd0);
     end else if (reanchor_pending && !reanchor_armed && (state == SEARCH) && search_run && stream.valid && reanchor_now) begin
-      anchor       = 1'b1;
-      anchor_chip  = stream.chip_count + 40'(10'(SYMBOL_CHIPS) - {1'b0, offset_now}) + 40'(signed'(reanchor_diff));
-      anchor_first = reanchor_first;
+      anchor        = 1'b1;
+      anchor_offset = 11'(10'(SYMBOL_CHIPS) - {1'b0, offset_now}) + 11'(reanchor_diff);
+      anchor_first  = reanchor_first;
     end
   end
 
   always_comb begin
     if (reanchor_ready) begin
-      lag_shift = reanchor_diff - 10'(reanchor_moved);
+      lag_shift = reanchor_shift;
     end else begin
       lag_shift = (pending_down ? 10'sd1 : 10'sd0) - (pending_up ? 10'sd1 : 10'sd0);
     end
@@ -301,12 +303,61 @@ module demod_unit
     end
   end
 
+  // The next symbol's first chip lies start_gap chips after the word that
+  // ends the symbol. It is added to that word's chip count in the next
+  // cycle, the low bits first, because the data start is read only at the
+  // SFD decision. The burst windows take the gap at once.
+  logic signed [10:0] start_gap;
+  logic signed [10:0] gap_held;
+  logic [19:0]        start_sum;
+  logic [1:0]         start_carry;
+  logic               start_low_step;
+  logic               start_high_step;
+  logic [17:0]        start_low;
+  logic [21:0]        start_high;
+  logic [17:0]        search_near;
+
+  assign start_gap  = 11'(10'(SYMBOL_CHIPS) - {1'b0, offset_now}) + 11'(lag_shift);
+  assign start_sum  = 20'(stream_q.chip_count[17:0]) + 20'(gap_held);
+  assign next_start = {start_high, start_low};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_low_step  <= 1'b0;
+      start_high_step <= 1'b0;
+      start_low       <= '0;
+      start_carry     <= '0;
+      start_high      <= '0;
+      search_near     <= '0;
+    end else begin
+      start_low_step  <= word_end_now & ~(clear | start);
+      start_high_step <= start_low_step;
+      if (start_low_step) begin
+        start_low   <= start_sum[17:0];
+        start_carry <= start_sum[19:18];
+        start_high  <= stream_q.chip_count[39:18];
+      end
+      if (start_high_step) begin
+        start_high <= start_high + 22'(signed'(start_carry));
+      end
+
+      // Chips of the next word from the next symbol's first chip, plus one
+      if (word_end_now && !(clear || start)) begin
+        search_near <= 18'(11'sd1 - start_gap);
+      end else if (start_low_step) begin
+        search_near <= stream.chip_count[17:0] - stream_q.chip_count[17:0] + 18'(11'sd1 - gap_held);
+      end else begin
+        search_near <= stream.chip_count[17:0] - start_low + 18'd1;
+      end
+    end
+  end
+
   demod_timing u_timing (
     .clk          (gclk),
     .rst_n        (rst_n),
     .clear        (soft_reset),
     .anchor       (anchor),
-    .anchor_chip  (anchor_chip),
+    .anchor_offset(anchor_offset),
     .block_first  (anchor_first),
     .stream_now   (stream),
     .anchor_ready (anchor_ready),
@@ -314,6 +365,7 @@ module demod_unit
     .stream       (stream_q),
     .evaluate     (evaluate),
     .distance     (distance),
+    .behind       (behind),
     .enabled      (moves_enabled),
     .move_valid   (move_valid),
     .move_up      (move_up),
@@ -325,6 +377,7 @@ module demod_unit
   assign search_evaluate = search_q & stream_q.valid & decide_q & ~reanchor_armed;
   assign evaluate        = (state == FRAME) ? burst_evaluate : search_evaluate;
   assign distance        = (state == FRAME) ? burst_distance : 6'(10'(SYMBOL_CHIPS) - {1'b0, search_offset});
+  assign behind          = (state == FRAME) & burst_behind;
   assign moves_enabled   = (state == FRAME) ? (search_count >= 5'd16) : (search_count >= 5'd15);
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -332,12 +385,12 @@ module demod_unit
       search_run       <= 1'b0;
       anchor_fresh     <= 1'b0;
       search_lag       <= '0;
-      next_start       <= '0;
       pending_up       <= 1'b0;
       pending_down     <= 1'b0;
       reanchor_armed   <= 1'b0;
       reanchor_ready   <= 1'b0;
-      reanchor_moved   <= '0;
+      reanchor_shift   <= '0;
+      gap_held         <= '0;
     end else if (clear | start) begin
       search_run     <= 1'b0;
       anchor_fresh   <= start;
@@ -357,7 +410,7 @@ module demod_unit
         search_lag     <= anchor_lag;
       end else if (anchor_ready) begin
         reanchor_ready <= 1'b1;
-        reanchor_moved <= anchor_moved;
+        reanchor_shift <= reanchor_diff - 10'(anchor_moved);
       end
       if (move_valid && (state == SEARCH)) begin
         pending_up   <= move_up;
@@ -365,7 +418,7 @@ module demod_unit
       end
       if (word_end_now) begin
         search_lag     <= lag_next;
-        next_start     <= stream.chip_count + 40'(10'(SYMBOL_CHIPS) - {1'b0, offset_now}) + 40'(signed'(lag_shift));
+        gap_held       <= start_gap;
         pending_up     <= 1'b0;
         pending_down   <= 1'b0;
         if (reanchor_ready) begin
@@ -376,12 +429,20 @@ module demod_unit
     end
   end
 
-  // The data finger moves the data start by its k
+  // The data finger moves the data start by its k. Both are settled long
+  // before the SFD decision, so the sum is registered.
   logic [39:0] data_start;
   logic [9:0]  data_lag_sum;
   logic [8:0]  data_lag;
 
-  assign data_start   = next_start + 40'(finger) - 40'd1;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_start <= '0;
+    end else begin
+      data_start <= next_start + 40'(finger) - 40'd1;
+    end
+  end
+
   assign data_lag_sum = {1'b0, search_lag} + 10'(finger) + 10'(SYMBOL_CHIPS - 1);
   assign data_lag     = (data_lag_sum >= 10'(2 * SYMBOL_CHIPS)) ? 9'(data_lag_sum - 10'(2 * SYMBOL_CHIPS))
                       : (data_lag_sum >= 10'(SYMBOL_CHIPS)) ? 9'(data_lag_sum - 10'(SYMBOL_CHIPS))
@@ -449,7 +510,7 @@ module demod_unit
     .stream       (stream_q),
     .search       (search_q),
     .word_end     (word_end_q),
-    .next_start   (next_start[17:0]),
+    .search_near  (search_near),
     .begin_data   (begin_data),
     .data_start   (data_start[17:0]),
     .finger       (finger),
@@ -458,6 +519,7 @@ module demod_unit
     .last_symbol  (last_symbol),
     .evaluate     (burst_evaluate),
     .distance     (burst_distance),
+    .behind       (burst_behind),
     .move_valid   (move_valid),
     .move_up      (move_up),
     .move_down    (move_down),
@@ -613,12 +675,13 @@ module demod_unit
 
   // Words held by committed records until the decoder releases them
   logic [11:0] occupied;
+  logic        written_q;
   logic        commit;
   logic        sfd_fits;
   logic        record_fits;
   logic        phr_check;
 
-  assign commit      = (state == FRAME) & written;
+  assign commit      = (state == FRAME) & written_q;
   assign sfd_fits    = occupied <= 12'(QUEUE_WORDS - SFD_WORDS);
   assign record_fits = (13'(occupied) + 13'(record_words)) <= 13'(QUEUE_WORDS);
   assign phr_check   = (state == FRAME) & phr_step[3];
@@ -626,6 +689,19 @@ module demod_unit
   logic [12:0] head_sum;
 
   assign head_sum = 13'(head) + 13'(record_words);
+
+  // The last write is taken from the bank's ready, so the commit and the
+  // clear that follows it wait a cycle to keep the pool's arbitration off
+  // the clear's fanout.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_q <= 1'b0;
+    end else if (soft_reset) begin
+      written_q <= 1'b0;
+    end else begin
+      written_q <= written;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -149,6 +149,8 @@ module acc_lanes
   logic        new_change;
   logic [23:0] open_freq;
   logic [39:0] open_first;
+  logic [6:0]  open_low;
+  logic        open_carry;
 
   assign old_change = take & freq_change & !(open_new & (first_new_lane == 3'd0));
   assign new_change = take & ((freq_change & (first_new_lane == 3'd0)) | bin_change);
@@ -159,14 +161,12 @@ module acc_lanes
       open_joined <= 1'b0;
       gap_changed <= 1'b1;
       open_freq   <= '0;
-      open_first  <= '0;
     end else if (flush) begin
       gap_changed <= 1'b1;
     end else if (open_new) begin
       open_steady <= !new_change;
       open_joined <= finish | !(gap_changed | old_change);
       open_freq   <= stream.freq;
-      open_first  <= stream.chip_count + 40'(first_new_lane);
       gap_changed <= 1'b0;
     end else if (abandon) begin
       gap_changed <= started ? (!open_steady | !open_joined | old_change) : (gap_changed | old_change);
@@ -176,6 +176,23 @@ module acc_lanes
       open_steady <= open_steady & !old_change;
     end else begin
       gap_changed <= gap_changed | old_change;
+    end
+  end
+
+  // Chip count of the block's first chip. The carry out of the low six
+  // bits is added in the next cycle, long before the block ends.
+  assign open_low = {1'b0, stream.chip_count[5:0]} + 7'(first_new_lane);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_first <= '0;
+      open_carry <= 1'b0;
+    end else if (open_new) begin
+      open_first <= {stream.chip_count[39:6], open_low[5:0]};
+      open_carry <= open_low[6];
+    end else if (open_carry) begin
+      open_first[39:6] <= open_first[39:6] + 34'd1;
+      open_carry       <= 1'b0;
     end
   end
 

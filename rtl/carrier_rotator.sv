@@ -64,7 +64,6 @@ module carrier_rotator
   // --------------------------------------------------------------------------
 
   logic                      has_zero;
-  logic [2:0]                zero_lane;
   logic                      switch_at_zero;
   logic                      switch_bin;
   logic signed [13:0]        bin_now;
@@ -76,10 +75,10 @@ module carrier_rotator
   logic signed [16:0]        bin_step_three;
   logic signed [16:0]        bin_step_five;
 
-  // The word holds position 0 at sample zero_lane, and an armed switch
+  // The word holds position 0 at SYNC or at the lane registered ahead, and
+  // an armed switch
   // takes the new bin from that chip on
   assign has_zero       = word_sync | zero_ahead;
-  assign zero_lane      = word_sync ? 3'd0 : zero_lane_ahead;
   assign switch_at_zero = bin_arm & has_zero & !bin_clear;
   assign switch_bin     = word_valid & switch_at_zero;
 
@@ -129,7 +128,6 @@ module carrier_rotator
   logic [23:0]      phase;
   logic [23:0]      chip_phase [5];
   logic [23:0]      phase_next;
-  logic [23:0]      bin_part [1:5];
   logic [4:0]       step [5];
   logic [29:0]      word_held;
 
@@ -141,31 +139,62 @@ module carrier_rotator
   assign freq_stay   = carrier_freq + (bin_clear ? 24'd0 : 24'(bin_now));
   assign freq_switch = carrier_freq + 24'(bin_target);
 
+  // The select is written as gates, because synthesis turns a multiplexer
+  // of two sums into one sum of multiplexed operands and the switch would
+  // then run through the adder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_freq <= '0;
     end else begin
-      word_freq <= switch_bin ? freq_switch : freq_stay;
+      word_freq <= ({24{switch_bin}} & freq_switch) | ({24{!switch_bin}} & freq_stay);
     end
   end
 
-  // Chip j after the switch has run j - zero_lane chips at the new bin
+  // Chip j after the switch has run j - zero_lane chips at the new bin. The
+  // sums are formed both for a word with SYNC, whose position 0 is chip 0,
+  // and for one without, from the position registered ahead. The SYNC bit
+  // of the word then picks one of them.
+  logic              switch_ahead;
+  logic              switch_sync;
+  logic [23:0]       ahead_part [1:5];
+  logic [23:0]       sync_part [1:5];
+  logic [23:0]       chip_ahead [1:4];
+  logic [23:0]       chip_sync [1:4];
+  logic [23:0]       phase_ahead;
+  logic [23:0]       phase_sync;
+
+  assign switch_ahead = bin_arm & zero_ahead & !bin_clear;
+  assign switch_sync  = bin_arm & !bin_clear;
+
   always_comb begin
     for (int j = 1; j <= 5; j++) begin
-      bin_part[j] = '0;
-      if (switch_at_zero && (j > int'(zero_lane))) begin
-        bin_part[j] = 24'(bin_step[j - int'(zero_lane)]);
+      ahead_part[j] = '0;
+      sync_part[j]  = switch_sync ? 24'(bin_step[j]) : 24'd0;
+      if (switch_ahead && (j > int'(zero_lane_ahead))) begin
+        ahead_part[j] = 24'(bin_step[j - int'(zero_lane_ahead)]);
       end
     end
   end
 
   always_comb begin
+    chip_ahead[1] = phase + word_freq + ahead_part[1];
+    chip_ahead[2] = phase + (word_freq << 1) + ahead_part[2];
+    chip_ahead[3] = phase + word_freq + (word_freq << 1) + ahead_part[3];
+    chip_ahead[4] = phase + (word_freq << 2) + ahead_part[4];
+    phase_ahead   = phase + word_freq + (word_freq << 2) + ahead_part[5];
+    chip_sync[1]  = phase + word_freq + sync_part[1];
+    chip_sync[2]  = phase + (word_freq << 1) + sync_part[2];
+    chip_sync[3]  = phase + word_freq + (word_freq << 1) + sync_part[3];
+    chip_sync[4]  = phase + (word_freq << 2) + sync_part[4];
+    phase_sync    = phase + word_freq + (word_freq << 2) + sync_part[5];
+  end
+
+  always_comb begin
     chip_phase[0] = phase;
-    chip_phase[1] = phase + word_freq + bin_part[1];
-    chip_phase[2] = phase + (word_freq << 1) + bin_part[2];
-    chip_phase[3] = phase + word_freq + (word_freq << 1) + bin_part[3];
-    chip_phase[4] = phase + (word_freq << 2) + bin_part[4];
-    phase_next    = phase + word_freq + (word_freq << 2) + bin_part[5];
+    for (int j = 1; j <= 4; j++) begin
+      chip_phase[j] = ({24{word_sync}} & chip_sync[j]) | ({24{!word_sync}} & chip_ahead[j]);
+    end
+    phase_next = ({24{word_sync}} & phase_sync) | ({24{!word_sync}} & phase_ahead);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -19,7 +19,7 @@ module host_if
 
   output logic        capture_en,
   output logic        rx_enable,
-  output logic        soft_reset,
+  output logic [RESET_COPIES-1:0] unit_soft_reset,
   output logic [7:0]  detect_threshold,
   output logic [4:0]  first_path_threshold,
   output logic        carrier_write,
@@ -104,7 +104,7 @@ module host_if
     .irq                  (irq),
     .capture_en           (capture_en),
     .rx_enable            (rx_enable),
-    .soft_reset           (soft_reset),
+    .unit_soft_reset      (unit_soft_reset),
     .detect_threshold     (detect_threshold),
     .first_path_threshold (first_path_threshold),
     .carrier_write        (carrier_write),

@@ -19,7 +19,7 @@ module reg_file
   output logic        irq,
   output logic        capture_en,
   output logic        rx_enable,
-  output logic        soft_reset,
+  output logic [RESET_COPIES-1:0] unit_soft_reset,
   output logic [7:0]  detect_threshold,
   output logic [4:0]  first_path_threshold,
   output logic        carrier_write,
@@ -85,6 +85,7 @@ module reg_file
   logic   ring_access;
   logic   ring_refused;
   logic   simple_done;
+  logic   soft_reset;
 
   assign host_write   = access_start && access_write;
   assign host_read    = access_start && !access_write;
@@ -142,11 +143,40 @@ module reg_file
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_count <= '0;
-      soft_reset <= 1'b0;
     end else begin
       soft_count <= soft_count_next;
-      soft_reset <= (soft_count_next != 3'd0);
     end
+  end
+
+  // The pulse is registered once here and once for each unit, so that every
+  // copy drives a tree inside its own unit. Each copy is a kept register of
+  // its own, because synthesis would otherwise merge the copies into one.
+  logic soft_reset_next;
+
+  assign soft_reset_next = (soft_count_next != 3'd0);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_reset <= 1'b0;
+    end else begin
+      soft_reset <= soft_reset_next;
+    end
+  end
+
+  for (genvar unit = 0; unit < RESET_COPIES; unit++) begin : g_unit_reset
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= soft_reset_next;
+      end
+    end
+
+    assign unit_soft_reset[unit] = copy;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -81,7 +81,7 @@ module rx_core
 
   logic        capture_en;
   logic        rx_enable;
-  logic        soft_reset;
+  logic [RESET_COPIES-1:0] unit_soft_reset;
   logic [7:0]  detect_threshold;
   logic [4:0]  first_path_threshold;
   logic        carrier_write;
@@ -167,7 +167,7 @@ module rx_core
     .smp_data      (smp_data),
     .smp_sync      (smp_sync),
     .capture_en    (capture_en),
-    .soft_reset    (soft_reset),
+    .soft_reset    (unit_soft_reset[RESET_CAPTURE]),
     .carrier_freq    (carrier_freq),
     .carrier_changed (carrier_changed),
     .bin_next        (bin_next),
@@ -184,7 +184,7 @@ module rx_core
   bin_search u_bin_search (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .soft_reset     (soft_reset),
+    .soft_reset     (unit_soft_reset[RESET_SEARCH]),
     .bin_count      (search_bins),
     .bins_write     (bins_write),
     .acq_enable     (acq_enable),
@@ -203,7 +203,7 @@ module rx_core
   acc_lanes u_lanes (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .soft_reset  (soft_reset),
+    .soft_reset  (unit_soft_reset[RESET_LANES]),
     .stream       (stream),
     .freq_change  (freq_change),
     .bin_change   (bin_change),
@@ -225,7 +225,7 @@ module rx_core
   corr_unit u_corr (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
-    .soft_reset           (soft_reset),
+    .soft_reset           (unit_soft_reset[RESET_CORR]),
     .scan_en              (scan_en),
     .rx_enable            (rx_enable),
     .detect_threshold     (detect_threshold),
@@ -275,7 +275,7 @@ module rx_core
   demod_unit u_demod (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
-    .soft_reset          (soft_reset),
+    .soft_reset          (unit_soft_reset[RESET_DEMOD]),
     .scan_en             (scan_en),
     .stream              (stream),
     .detect              (detect),
@@ -313,7 +313,7 @@ module rx_core
   decoder_unit u_dec (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
-    .soft_reset          (soft_reset),
+    .soft_reset          (unit_soft_reset[RESET_DEC]),
     .scan_en             (scan_en),
     .req                 (channel_req[CH_DEC]),
     .ready               (channel_ready[CH_DEC]),
@@ -331,7 +331,7 @@ module rx_core
   bank_pool u_pool (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .soft_reset    (soft_reset),
+    .soft_reset    (unit_soft_reset[RESET_POOL]),
     .lane_rd_req   (lane_rd_req),
     .lane_rd_rsp   (lane_rd_rsp),
     .lane_wr_req   (lane_wr_req),
@@ -353,7 +353,7 @@ module rx_core
     .irq                  (irq),
     .capture_en           (capture_en),
     .rx_enable            (rx_enable),
-    .soft_reset           (soft_reset),
+    .unit_soft_reset      (unit_soft_reset),
     .detect_threshold     (detect_threshold),
     .first_path_threshold (first_path_threshold),
     .carrier_write        (carrier_write),

@@ -39,6 +39,16 @@ package rx_pkg;
     logic [31:0] data;
   } bank_rsp_t;
 
+  // ---------------------------------------------------------------- soft reset copies
+  localparam int RESET_CAPTURE = 0;
+  localparam int RESET_SEARCH  = 1;
+  localparam int RESET_LANES   = 2;
+  localparam int RESET_CORR    = 3;
+  localparam int RESET_DEMOD   = 4;
+  localparam int RESET_DEC     = 5;
+  localparam int RESET_POOL    = 6;
+  localparam int RESET_COPIES  = 7;
+
   // ---------------------------------------------------------------- sample stream
   typedef struct packed {
     logic signed [6:0] i;

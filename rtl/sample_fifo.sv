@@ -36,12 +36,23 @@ module sample_fifo (
   assign write       = wr_valid && !full;
   assign wr_bin_next = wr_bin + 4'd1;
 
+  // The top bits of the binary and Gray pointers are equal. Both registers
+  // are kept, so that synthesis does not feed the synchronizer from the
+  // binary one, which the constraints on the Gray crossing do not name.
+  (* keep *)
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_bin  <= '0;
+      wr_bin <= '0;
+    end else if (write) begin
+      wr_bin <= wr_bin_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
       wr_gray <= '0;
     end else if (write) begin
-      wr_bin  <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
@@ -81,12 +92,21 @@ module sample_fifo (
   assign empty       = (rd_gray == wr_gray_sync);
   assign rd_bin_next = rd_bin + 4'd1;
 
+  // Kept apart as on the write side
+  (* keep *)
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_bin  <= '0;
+      rd_bin <= '0;
+    end else if (!empty) begin
+      rd_bin <= rd_bin_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
       rd_gray <= '0;
     end else if (!empty) begin
-      rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end
   end

@@ -820,11 +820,13 @@ sync_mid     sync_mid,     case period     second timestamp counted from a SYNC 
                                            the time-out (redetect, section 4.5)
 carrier      carrier,      case period     carrier offset of 1,200 Hz with tracking (carrier); +8 kHz
              one_bin,                      in one bin, with the carrier measurement and tracking, and
-             tag_drift                     ``BINS`` written as 0, which acts as 1 (one_bin); a 20 ppm
-                                           tag at two block alignments with ``CARRIER`` programmed to
-                                           4,362, lag movement and drift correction, and the two
-                                           timestamps within T_align of each other (tag_drift, section
-                                           4.3)
+             tag_drift                     ``BINS`` written as 0, which acts as 1 (one_bin); in both,
+                                           ``CARRIER`` read 1,000 words before the blink's last payload
+                                           word must hold the model's tracked value within 4 LSB (40
+                                           and 249); a 20 ppm tag at two block alignments with
+                                           ``CARRIER`` programmed to 4,362, lag movement and drift
+                                           correction, and the two timestamps within T_align of each
+                                           other (tag_drift, section 4.3)
 search       search_high,  case period     13-bin search with bin fix, carrier measurement, tracking
              search_low                    and lag movement over a 12-byte and a 127-byte blink with
                                            673-symbol preambles, at +130 kHz with ``BINS`` written as
@@ -1067,6 +1069,75 @@ No.   Change                             Reason
       PHR symbol 0                       before the PHR is checked, so the mutant is
                                          equivalent.
 ====  =================================  ====================================================
+
+The carrier revision draws again. On its first RTL the draw left survivors
+10, 24, 26 and 110. The tracked ``CARRIER`` check of the carrier run (section
+4.5) was then added, and the run ``signoff run signoff/lanyard_rx.toml -j 5
+--only lock,design,bench,coverage,mutants --out build/signoff/function-m``
+on the RTL with the split timing paths caught 26 of 30 mutants and 19 of 20
+in control logic. That RTL moved the draw, so mutants 10, 24, 26 and 110
+return as 13, 25, 27 and 111, and 6 and 8 are new. Each survivor is listed
+in the following table with its verdict. Equivalence rests on the argument
+given, since the proofs of the sign-off command ended undecided and no
+smaller proof is kept in the repository.
+
+=========  ========================  ===============================  ===============  ==========================================
+ID         Place                     Mutation                         Verdict          Reason
+=========  ========================  ===============================  ===============  ==========================================
+10 (13)    ``demod_search.sv:204``   ``freq_first`` is never reset    equivalent       ``freq_first`` is loaded on the first
+                                                                                       symbol start taken while
+                                                                                       ``symbol_active`` is low (line 210), one
+                                                                                       cycle before ``symbol_active`` can rise
+                                                                                       (line 172), and ``rst_n`` clears
+                                                                                       ``symbol_active``. Its readers, the
+                                                                                       ``freq_changed`` compare (line 213) and
+                                                                                       the measurement's ``target`` (TARGET
+                                                                                       state of ``demod_measure``, reached only
+                                                                                       after ``products_done``, which needs
+                                                                                       ``symbol_active``), therefore never see a
+                                                                                       value from before the reset.
+24 (25)    ``acc_lanes.sv:172``      ``gap_changed | old_change``     equivalent at    The mutant sets ``gap_changed`` when an
+                                     stuck at 1 for an abandon        the ports        abandon meets idle lanes, which only
+                                     while the lanes are idle                          changes ``block_joined`` of the next
+                                                                                       block. After a bin fix, the fix's write
+                                                                                       of ``CARRIER`` is a change of F that sets
+                                                                                       ``gap_changed`` or clears the next
+                                                                                       block's ``open_steady`` in both. After a
+                                                                                       resume, the next block is at bin +1 and
+                                                                                       not steady, unless its switch was made
+                                                                                       before the resume. Such a block pairs
+                                                                                       only with the block before the resume,
+                                                                                       whose pass either detects from idle and
+                                                                                       fixes the bin (the block is abandoned),
+                                                                                       or does not detect (``prev_valid``
+                                                                                       cleared), or is still running when the
+                                                                                       block ends (chain break). A host write
+                                                                                       of ``BINS`` to 1 in that pass would let
+                                                                                       the pair form, but it needs the resume in
+                                                                                       a cycle without a sample word between a
+                                                                                       block's last word and the next block's
+                                                                                       first, and no case was made for it.
+26 (27)    ``carrier_track.sv:213``  FINISH compare matches           caught by        ``prev_steady`` is then loaded only in
+                                     SCALE_STEP for ``prev_steady``   carrier          SCALE_STEP, which needs it set, so from
+                                                                                       its reset value of 0 the tracking never
+                                                                                       updates. The carrier run reads
+                                                                                       ``CARRIER`` 0 instead of 40 (carrier)
+                                                                                       and 275 instead of 249 (one_bin).
+110 (111)  ``demod_unit.sv:578``     ``phr_bits`` also shifted at     equivalent       As survivor 107 above: the extra bit of
+                                     PHR symbol 0                                      symbol 0 leaves the 19-bit register
+                                                                                       during symbols 1 to 19, and the SECDED
+                                                                                       result is taken only at ``phr_step[0]``,
+                                                                                       after symbol 20, when both registers hold
+                                                                                       the c0 of symbols 1 to 19.
+6          ``demod_burst.sv:427``    ``burst_valid`` is never reset   not analysed     New in this draw. The same mutant of the
+                                                                                       earlier RTL was proved equivalent.
+8          ``demod_timing.sv:176``   case item ``3'd1`` of            not analysed     New in this draw, not yet examined.
+                                     ``freq_lanes`` stuck at 0
+=========  ========================  ===============================  ===============  ==========================================
+
+The catch of survivor 26 was also run outside sign-off, on a copy of the RTL
+with the mutation made by hand and built as the bench check builds it: the
+carrier run failed on both reads and passed on the design.
 
 4.8 Limits of the Bench
 -----------------------

@@ -75,30 +75,27 @@ module demod_arctan (
   // Rotation
   // ==========================================================================
 
-  // The shift amount and the arctangent of each step are registered a cycle
-  // ahead of the step.
+  // Each step takes two cycles. The first registers the shifted parts, the
+  // direction and the arctangent, the second adds them.
   logic signed [WIDTH-1:0] x;
   logic signed [WIDTH-1:0] y;
   logic signed [WIDTH-1:0] x_shifted;
   logic signed [WIDTH-1:0] y_shifted;
-  logic [4:0]              shift;
   logic [23:0]             step_angle;
+  logic                    adding;
   logic                    rotate_up;
-
-  assign rotate_up = y[WIDTH-1];
-  assign x_shifted = x >>> shift;
-  assign y_shifted = y >>> shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift      <= '0;
+      x_shifted  <= '0;
+      y_shifted  <= '0;
       step_angle <= '0;
-    end else if ((state == ROTATE) && !clear) begin
-      shift      <= step + 5'd1;
-      step_angle <= arctangent(step + 5'd1);
-    end else begin
-      shift      <= '0;
-      step_angle <= arctangent(5'd0);
+      rotate_up  <= 1'b0;
+    end else if (state == ROTATE) begin
+      x_shifted  <= x >>> step;
+      y_shifted  <= y >>> step;
+      step_angle <= arctangent(step);
+      rotate_up  <= y[WIDTH-1];
     end
   end
 
@@ -106,6 +103,7 @@ module demod_arctan (
     if (!rst_n) begin
       state  <= IDLE;
       step   <= '0;
+      adding <= 1'b0;
       wide_i <= '0;
       wide_q <= '0;
       x      <= '0;
@@ -142,20 +140,24 @@ module demod_arctan (
             wide_i <= wide_i <<< 1;
             wide_q <= wide_q <<< 1;
           end else begin
-            step  <= '0;
-            state <= ROTATE;
-            x     <= WIDTH'(wide_i);
-            y     <= WIDTH'(wide_q);
+            step   <= '0;
+            adding <= 1'b0;
+            state  <= ROTATE;
+            x      <= WIDTH'(wide_i);
+            y      <= WIDTH'(wide_q);
           end
         end
         default: begin
-          step  <= step + 5'd1;
-          x     <= rotate_up ? x - y_shifted : x + y_shifted;
-          y     <= rotate_up ? y + x_shifted : y - x_shifted;
-          angle <= rotate_up ? angle - step_angle : angle + step_angle;
-          if (step == 5'(ITERATIONS - 1)) begin
-            state <= IDLE;
-            done  <= 1'b1;
+          adding <= !adding;
+          if (adding) begin
+            step  <= step + 5'd1;
+            x     <= rotate_up ? x - y_shifted : x + y_shifted;
+            y     <= rotate_up ? y + x_shifted : y - x_shifted;
+            angle <= rotate_up ? angle - step_angle : angle + step_angle;
+            if (step == 5'(ITERATIONS - 1)) begin
+              state <= IDLE;
+              done  <= 1'b1;
+            end
           end
         end
       endcase

@@ -16,6 +16,7 @@ module demod_burst
   input  logic              search,
   input  logic              word_end,
   input  logic [17:0]       search_near,
+  input  logic [17:0]       chip_next,
 
   input  logic              begin_data,
   input  logic [17:0]       data_start,
@@ -87,6 +88,7 @@ module demod_burst
   // for each finger's data start. The SFD decision picks one, which becomes
   // the first PHR burst. In data mode the window is placed by the chip count.
   logic [17:0]          near;
+  logic [17:0]          near_next;
   logic [5:0]           window_end;
   logic [NUM_LANES-1:0] in_window;
   logic                 complete;
@@ -99,7 +101,6 @@ module demod_burst
   logic                 take;
 
   always_comb begin
-    near        = stream.chip_count[17:0] - window_base;
     window_end  = payload ? 6'd12 : 6'd20;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       in_window[lane] = !placing && (near[17:5] == '0) && ({1'b0, near[4:0]} + 6'(lane) >= 6'd4) && ({1'b0, near[4:0]} + 6'(lane) < window_end);
@@ -215,6 +216,40 @@ module demod_burst
   assign total_q    = window_q + word_q;
   assign close      = accept & s1_data & s1_complete;
   assign close_last = half && (symbol == last_symbol);
+
+  // near is registered from the chip count of the word entering the stream
+  // stage, against the window base that the next cycle will hold. Each
+  // place of the base has its own difference, in the order of the window
+  // base assignments below.
+  always_comb begin
+    near_next = chip_next - window_base;
+    if (!clear) begin
+      if (begin_data) begin
+        near_next = chip_next - data_start + 18'd4;
+      end else begin
+        if (close && !half) begin
+          near_next = chip_next - symbol_start - (payload ? 18'(PAYLOAD_HALF) : 18'(PHR_HALF)) + 18'd4;
+        end
+        if (close && half) begin
+          if (decided) begin
+            near_next = chip_next - decided_start + 18'd4;
+          end else if (moved) begin
+            near_next = chip_next - candidate + 18'd4 + (move_up ? 18'd1 : 18'd0) - (move_down ? 18'd1 : 18'd0);
+          end
+        end else if (moved && placing) begin
+          near_next = chip_next - candidate + 18'd4 + (move_up ? 18'd1 : 18'd0) - (move_down ? 18'd1 : 18'd0);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near <= '0;
+    end else begin
+      near <= near_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -665,5 +700,11 @@ module demod_burst
       end
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  near_current: assert property (@(posedge clk) disable iff (!rst_n) near == stream.chip_count[17:0] - window_base);
 
 endmodule

@@ -91,37 +91,59 @@ module demod_measure (
     end
   end
 
+  // Each sum is added in two halves, and the carry out of the low half
+  // reaches the high half a cycle later. A sum is complete two cycles after
+  // its last term, within the wait below.
+  localparam int SUMS = 5;
+
+  logic [SUMS-1:0]   sum_take;
+  logic [16:0]       sum_low   [SUMS];
+  logic [16:0]       sum_high  [SUMS];
+  logic [SUMS-1:0]   sum_carry;
+
+  always_comb begin
+    sum_take    = '0;
+    sum_take[0] = term_kind == KIND_COARSE_I;
+    sum_take[1] = (term_kind == KIND_COARSE_Q_ADD) || (term_kind == KIND_COARSE_Q_SUB);
+    sum_take[2] = term_kind == KIND_FINE_I;
+    sum_take[3] = (term_kind == KIND_FINE_Q_ADD) || (term_kind == KIND_FINE_Q_SUB);
+    sum_take[4] = term_kind == KIND_TOTAL;
+    sum_take    = term_valid ? sum_take : '0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fine_i   <= '0;
-      fine_q   <= '0;
-      coarse_i <= '0;
-      coarse_q <= '0;
-      total    <= '0;
+      sum_carry <= '0;
+      for (int index = 0; index < SUMS; index++) begin
+        sum_low[index]  <= '0;
+        sum_high[index] <= '0;
+      end
     end else if (clear) begin
-      fine_i   <= '0;
-      fine_q   <= '0;
-      coarse_i <= '0;
-      coarse_q <= '0;
-      total    <= '0;
-    end else if (term_valid) begin
-      case (term_kind)
-        KIND_COARSE_I:                        coarse_i <= coarse_i + term;
-        KIND_COARSE_Q_ADD, KIND_COARSE_Q_SUB: coarse_q <= coarse_q + term;
-        KIND_FINE_I:                          fine_i   <= fine_i + term;
-        KIND_FINE_Q_ADD, KIND_FINE_Q_SUB:     fine_q   <= fine_q + term;
-        KIND_TOTAL:                           total    <= total + unsigned'(term);
-        default:                              ;
-      endcase
+      sum_carry <= '0;
+      for (int index = 0; index < SUMS; index++) begin
+        sum_low[index]  <= '0;
+        sum_high[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < SUMS; index++) begin
+        {sum_carry[index], sum_low[index]} <= {1'b0, sum_low[index]} + (sum_take[index] ? {1'b0, term[16:0]} : 18'd0);
+        sum_high[index] <= sum_high[index] + (sum_take[index] ? term[33:17] : 17'd0) + 17'(sum_carry[index]);
+      end
     end
   end
+
+  assign coarse_i = {sum_high[0], sum_low[0]};
+  assign coarse_q = {sum_high[1], sum_low[1]};
+  assign fine_i   = {sum_high[2], sum_low[2]};
+  assign fine_q   = {sum_high[3], sum_low[3]};
+  assign total    = {sum_high[4], sum_low[4]};
 
   // ==========================================================================
   // Coherence, 4 abs(P_4) >= 3 Q
   // ==========================================================================
 
   // Four register stages run freely behind the sums, and the test waits
-  // SETTLE cycles after the last product for them.
+  // SETTLE cycles after the last product for them and the last carry.
   logic [33:0] fine_abs_i;
   logic [33:0] fine_abs_q;
   logic [33:0] fine_larger;

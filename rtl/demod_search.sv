@@ -14,7 +14,7 @@ module demod_search
   /* verilator lint_off UNUSEDSIGNAL */
   input  stream_t            stream,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [8:0]         offset,
+  input  logic [8:0]         offset_next,
   input  logic               word_start,
   input  logic               word_end,
 
@@ -57,7 +57,8 @@ module demod_search
   // The sample at offset p from the lag is code chip (p + 1) >> 2 of finger
   // ((p + 1) mod 4) - 1, and no finger takes p mod 4 = 2. A word spans two
   // chip numbers at most. Chip 127 and 128 stand for chips 0 and 1 of the
-  // next symbol.
+  // next symbol. The finger and sign of each lane are registered from the
+  // offset of the word entering the stream stage.
   logic [9:0]                      lane_offset [NUM_LANES];
   logic [7:0]                      lane_chip   [NUM_LANES];
   logic [7:0]                      base_chip;
@@ -67,6 +68,9 @@ module demod_search
   logic                            high_negative;
   logic                            low_used;
   logic                            high_used;
+  logic [NUM_LANES-1:0]            lane_used;
+  logic [NUM_LANES-1:0]            lane_negative;
+  logic [1:0]                      lane_phase  [NUM_LANES];
   logic signed [7:0]               term_i [FINGERS];
   logic signed [7:0]               term_q [FINGERS];
   logic                            take;
@@ -75,30 +79,45 @@ module demod_search
     return (chip >= 8'd127) ? 7'(chip - 8'd127) : chip[6:0];
   endfunction
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_used     <= '0;
+      lane_negative <= '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        lane_phase[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        lane_phase[lane]    <= lane_offset[lane][1:0];
+        lane_used[lane]     <= ((lane_chip[lane] == base_chip) ? low_used : high_used) & (lane_offset[lane][1:0] != 2'd3);
+        lane_negative[lane] <= (lane_chip[lane] == base_chip) ? low_negative : high_negative;
+      end
+    end
+  end
+
   always_comb begin
-    base_chip     = 8'(({1'b0, offset} + 10'd1) >> 2);
+    base_chip     = 8'(({1'b0, offset_next} + 10'd1) >> 2);
     low_chip      = wrap_chip(base_chip);
     high_chip     = wrap_chip(base_chip + 8'd1);
     low_used      = (low_chip != 7'd0) & (low_chip != 7'd127);
     high_used     = (high_chip != 7'd0) & (high_chip != 7'd127);
     low_negative  = CODE_NEGATIVE[low_chip];
     high_negative = CODE_NEGATIVE[high_chip];
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_offset[lane] = {1'b0, offset_next} + 10'(lane) + 10'd1;
+      lane_chip[lane]   = 8'(lane_offset[lane] >> 2);
+    end
+  end
+
+  always_comb begin
     for (int k = 0; k < FINGERS; k++) begin
       term_i[k] = '0;
       term_q[k] = '0;
     end
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      logic [1:0] phase;
-      logic       used;
-      logic       negative;
-      lane_offset[lane] = {1'b0, offset} + 10'(lane) + 10'd1;
-      lane_chip[lane]   = 8'(lane_offset[lane] >> 2);
-      phase             = lane_offset[lane][1:0];
-      used              = (lane_chip[lane] == base_chip) ? low_used : high_used;
-      negative          = (lane_chip[lane] == base_chip) ? low_negative : high_negative;
-      if (used && phase != 2'd3) begin
-        term_i[phase] = term_i[phase] + (negative ? -8'(stream.samples[lane].i) : 8'(stream.samples[lane].i));
-        term_q[phase] = term_q[phase] + (negative ? -8'(stream.samples[lane].q) : 8'(stream.samples[lane].q));
+      if (lane_used[lane]) begin
+        term_i[lane_phase[lane]] = term_i[lane_phase[lane]] + (lane_negative[lane] ? -8'(stream.samples[lane].i) : 8'(stream.samples[lane].i));
+        term_q[lane_phase[lane]] = term_q[lane_phase[lane]] + (lane_negative[lane] ? -8'(stream.samples[lane].q) : 8'(stream.samples[lane].q));
       end
     end
   end
@@ -541,6 +560,12 @@ module demod_search
   logic                     testing;
   logic signed [32:0]       signed_sum;
   logic signed [33:0]       magnitude_sum;
+  logic [16:0]              signed_low;
+  logic [15:0]              signed_high;
+  logic                     signed_carry;
+  logic [16:0]              magnitude_low;
+  logic [16:0]              magnitude_high;
+  logic                     magnitude_carry;
   logic signed [29:0]       oldest;
 
   logic [2:0]               step_next;
@@ -583,41 +608,65 @@ module demod_search
     end
   end
 
+  // The sums are added in two halves, and the carry out of the low half
+  // reaches the high half a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      values        <= '0;
-      test_step     <= '0;
-      signed_sum    <= '0;
-      magnitude_sum <= '0;
+      values          <= '0;
+      test_step       <= '0;
+      signed_low      <= '0;
+      signed_high     <= '0;
+      signed_carry    <= 1'b0;
+      magnitude_low   <= '0;
+      magnitude_high  <= '0;
+      magnitude_carry <= 1'b0;
     end else if (value_ready) begin
-      values        <= {value_sum, values[HISTORY-1:1]};
-      test_step     <= '0;
-      signed_sum    <= '0;
-      magnitude_sum <= '0;
-    end else if (testing) begin
-      values        <= {oldest, values[HISTORY-1:1]};
-      test_step     <= test_step + 3'd1;
-      magnitude_sum <= magnitude_sum + magnitude_term;
-      signed_sum    <= signed_sum + signed_term;
+      values          <= {value_sum, values[HISTORY-1:1]};
+      test_step       <= '0;
+      signed_low      <= '0;
+      signed_high     <= '0;
+      signed_carry    <= 1'b0;
+      magnitude_low   <= '0;
+      magnitude_high  <= '0;
+      magnitude_carry <= 1'b0;
+    end else begin
+      signed_carry    <= 1'b0;
+      magnitude_carry <= 1'b0;
+      if (testing) begin
+        values                           <= {oldest, values[HISTORY-1:1]};
+        test_step                        <= test_step + 3'd1;
+        {magnitude_carry, magnitude_low} <= {1'b0, magnitude_low} + {1'b0, magnitude_term[16:0]};
+        {signed_carry, signed_low}       <= {1'b0, signed_low} + {1'b0, signed_term[16:0]};
+      end
+      magnitude_high <= magnitude_high + (testing ? magnitude_term[33:17] : 17'd0) + 17'(magnitude_carry);
+      signed_high    <= signed_high + (testing ? signed_term[32:17] : 16'd0) + 16'(signed_carry);
     end
   end
 
-  // Found when 2 sum(s d) > sum |d| over a full history. The comparison is
-  // registered, so the decision comes two cycles after the last test step.
+  assign magnitude_sum = {magnitude_high, magnitude_low};
+  assign signed_sum    = {signed_high, signed_low};
+
+  // Found when 2 sum(s d) > sum |d| over a full history. The last carry and
+  // the comparison take a cycle each, so the decision comes three cycles
+  // after the last test step.
   logic test_done;
+  logic test_carry;
   logic test_compare;
 
   assign test_done = testing && (test_step == 3'(HISTORY - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      test_carry   <= 1'b0;
       test_compare <= 1'b0;
       decision     <= 1'b0;
     end else if (clear) begin
+      test_carry   <= 1'b0;
       test_compare <= 1'b0;
       decision     <= 1'b0;
     end else begin
-      test_compare <= test_done;
+      test_carry   <= test_done;
+      test_compare <= test_carry;
       decision     <= test_compare;
     end
   end

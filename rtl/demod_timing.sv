@@ -160,7 +160,7 @@ module demod_timing
   logic signed [29:0] theta_load;
   logic signed [29:0] freq_wide;
   logic signed [29:0] freq_next;
-  logic signed [29:0] freq_lanes;
+  logic signed [29:0] load_value;
   logic signed [29:0] freq_step;
   logic               adjust_up;
   logic               adjust_down;
@@ -171,14 +171,20 @@ module demod_timing
   assign load        = armed & stream.valid & lane_near;
   assign theta_word  = load ? theta_load : theta;
 
+  // One difference for each lane, picked by the lane of the anchor chip.
+  // The pick is an AND-OR rather than a case, because synthesis moves a
+  // multiplexer in front of differences with a shared operand and chains the
+  // multiples into the difference again.
   always_comb begin
-    case (anchor_lane[2:0])
-      3'd1:    freq_lanes = freq_next;
-      3'd2:    freq_lanes = freq_next <<< 1;
-      3'd3:    freq_lanes = (freq_next <<< 1) + freq_next;
-      3'd4:    freq_lanes = freq_next <<< 2;
-      default: freq_lanes = '0;
-    endcase
+    logic [4:0] lane_pick;
+    for (int lane = 0; lane < 5; lane++) begin
+      lane_pick[lane] = anchor_lane[2:0] == 3'(lane);
+    end
+    load_value = ({30{lane_pick[0] | (anchor_lane[2:0] > 3'd4)}} & residual_start)
+               | ({30{lane_pick[1]}} & (residual_start - freq_next))
+               | ({30{lane_pick[2]}} & (residual_start - (freq_next <<< 1)))
+               | ({30{lane_pick[3]}} & (residual_start - (freq_next <<< 1) - freq_next))
+               | ({30{lane_pick[4]}} & (residual_start - (freq_next <<< 2)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,7 +194,7 @@ module demod_timing
       freq_step  <= '0;
     end else begin
       lane_near  <= (anchor_lane < 18'd5) & ~anchor & ~anchor_step[0];
-      theta_load <= residual_start - freq_lanes;
+      theta_load <= load_value;
       freq_step  <= (freq_next <<< 2) + freq_next;
     end
   end
@@ -222,20 +228,20 @@ module demod_timing
 
   // Theta at the chip where the next symbol would start, distance chips
   // ahead, is taken at the frequency of the current word. The product is
-  // registered before the sum and the comparison. A start already passed
-  // (behind) takes no drift.
+  // registered in carry-save form and added in the sum before the
+  // comparison. A start already passed (behind) takes no drift.
   logic               ahead_valid;
   logic               ahead_enabled;
-  logic               ahead_behind;
   logic signed [29:0] ahead_theta;
-  logic signed [29:0] ahead_drift;
+  logic [29:0]        ahead_sum;
+  logic [29:0]        ahead_carry;
   logic signed [29:0] projected;
   logic [29:0]        drift_part [6];
   logic [29:0]        drift_sum;
   logic [29:0]        drift_carry;
 
   // The six partial products of the drift are reduced in carry-save form
-  // before the one carry-propagate addition, all modulo 2^30.
+  // and kept as a sum and a carry word, all modulo 2^30.
   function automatic logic [59:0] compress(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
@@ -272,18 +278,18 @@ module demod_timing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead_enabled <= 1'b0;
-      ahead_behind  <= 1'b0;
       ahead_theta   <= '0;
-      ahead_drift   <= '0;
+      ahead_sum     <= '0;
+      ahead_carry   <= '0;
     end else if (evaluate) begin
       ahead_enabled <= enabled;
-      ahead_behind  <= behind;
       ahead_theta   <= theta_word;
-      ahead_drift   <= drift_sum + drift_carry;
+      ahead_sum     <= behind ? 30'd0 : drift_sum;
+      ahead_carry   <= behind ? 30'd0 : drift_carry;
     end
   end
 
-  assign projected = ahead_theta + (ahead_behind ? 30'sd0 : ahead_drift);
+  assign projected = ahead_theta + signed'(ahead_sum) + signed'(ahead_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -303,5 +309,15 @@ module demod_timing
 
   assign adjust_up   = move_valid & move_up;
   assign adjust_down = move_valid & move_down;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // No word of the two cycles after an anchor holds the anchor chip, which
+  // lane_near takes for granted
+  anchor_lane_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+    anchor_step[1] |-> ((anchor_low - $past(stream_now.chip_count[17:0], 1)) >= 18'd5)
+                    && ((anchor_low - $past(stream_now.chip_count[17:0], 2)) >= 18'd5));
 
 endmodule

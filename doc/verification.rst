@@ -1183,10 +1183,11 @@ gives its reason.
   effect with the next block, is not made, and neither is a soft reset during
   a search with ``BINS`` above 1. The value 14 is checked only by its
   read-back.
-* ``CARRIER`` is not read during or after a case, so the values that the
-  bin fix, the carrier measurement and the tracking write, and the return to
-  the host's value at an SFD time-out or at the end of a frame, are checked
-  only through the reports and ``EVENTS``.
+* ``CARRIER`` is read only in the carrier and one_bin cases, 1,000 words
+  before the last payload word, against the model's tracked value. The
+  values that the bin fix and the carrier measurement write, and the return
+  to the host's value at an SFD time-out or at the end of a frame, are
+  checked only through the reports and ``EVENTS``.
 * search_high, search_low and tag_drift hold only at the model's nominal cycle
   counts (section 2.3). A failure of these cases on an RTL with other cycle
   counts may come from the case and not from the design, and the bench cannot

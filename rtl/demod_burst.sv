@@ -96,8 +96,11 @@ module demod_burst
   logic signed [8:0]    low_sum_q;
   logic signed [8:0]    high_sum_i;
   logic signed [8:0]    high_sum_q;
-  logic signed [8:0]    search_sum_i [FINGERS];
-  logic signed [8:0]    search_sum_q [FINGERS];
+  logic [NUM_LANES-1:0] in_search [FINGERS];
+  logic signed [8:0]    search_low_i [FINGERS];
+  logic signed [8:0]    search_low_q [FINGERS];
+  logic signed [8:0]    search_high_i [FINGERS];
+  logic signed [8:0]    search_high_q [FINGERS];
   logic                 take;
 
   always_comb begin
@@ -125,16 +128,28 @@ module demod_burst
       end
     end
 
-    // Window k holds chips k - 1 to k + 14 after the next symbol's first chip
+    // Window k holds chips k - 1 to k + 14 after the next symbol's first
+    // chip. search_near runs four chips ahead of lane 0 in window 0, so each
+    // lane of each window is a range test below 32. The sums are split like
+    // the data window's.
     for (int k = 0; k < FINGERS; k++) begin
-      search_sum_i[k] = '0;
-      search_sum_q[k] = '0;
+      search_low_i[k]  = '0;
+      search_low_q[k]  = '0;
+      search_high_i[k] = '0;
+      search_high_q[k] = '0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        logic [17:0] chip;
-        chip = search_near + 18'(lane) - 18'(k);
-        if (chip < 18'd16) begin
-          search_sum_i[k] = search_sum_i[k] + 9'(stream.samples[lane].i);
-          search_sum_q[k] = search_sum_q[k] + 9'(stream.samples[lane].q);
+        in_search[k][lane] = (search_near[17:5] == '0) && (search_near[4:0] >= 5'(4 + k - lane)) && (search_near[4:0] <= 5'(19 + k - lane));
+      end
+      for (int lane = 0; lane < 3; lane++) begin
+        if (in_search[k][lane]) begin
+          search_low_i[k] = search_low_i[k] + 9'(stream.samples[lane].i);
+          search_low_q[k] = search_low_q[k] + 9'(stream.samples[lane].q);
+        end
+      end
+      for (int lane = 3; lane < NUM_LANES; lane++) begin
+        if (in_search[k][lane]) begin
+          search_high_i[k] = search_high_i[k] + 9'(stream.samples[lane].i);
+          search_high_q[k] = search_high_q[k] + 9'(stream.samples[lane].q);
         end
       end
     end
@@ -150,8 +165,10 @@ module demod_burst
   logic signed [8:0] s1_low_q;
   logic signed [8:0] s1_high_i;
   logic signed [8:0] s1_high_q;
-  logic signed [8:0] s1_search_i [FINGERS];
-  logic signed [8:0] s1_search_q [FINGERS];
+  logic signed [8:0] s1_search_low_i [FINGERS];
+  logic signed [8:0] s1_search_low_q [FINGERS];
+  logic signed [8:0] s1_search_high_i [FINGERS];
+  logic signed [8:0] s1_search_high_q [FINGERS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,8 +190,10 @@ module demod_burst
       s1_high_i   <= '0;
       s1_high_q   <= '0;
       for (int k = 0; k < FINGERS; k++) begin
-        s1_search_i[k] <= '0;
-        s1_search_q[k] <= '0;
+        s1_search_low_i[k]  <= '0;
+        s1_search_low_q[k]  <= '0;
+        s1_search_high_i[k] <= '0;
+        s1_search_high_q[k] <= '0;
       end
     end else begin
       s1_data     <= data;
@@ -184,8 +203,10 @@ module demod_burst
       s1_low_q    <= low_sum_q;
       s1_high_i   <= high_sum_i;
       s1_high_q   <= high_sum_q;
-      s1_search_i <= search_sum_i;
-      s1_search_q <= search_sum_q;
+      s1_search_low_i  <= search_low_i;
+      s1_search_low_q  <= search_low_q;
+      s1_search_high_i <= search_high_i;
+      s1_search_high_q <= search_high_q;
     end
   end
 
@@ -271,8 +292,8 @@ module demod_burst
       end
     end else if (s1_valid && !s1_data) begin
       for (int k = 0; k < FINGERS; k++) begin
-        search_window_i[k] <= (s1_end ? 12'sd0 : search_window_i[k]) + 12'(s1_search_i[k]);
-        search_window_q[k] <= (s1_end ? 12'sd0 : search_window_q[k]) + 12'(s1_search_q[k]);
+        search_window_i[k] <= (s1_end ? 12'sd0 : search_window_i[k]) + 12'(s1_search_low_i[k]) + 12'(s1_search_high_i[k]);
+        search_window_q[k] <= (s1_end ? 12'sd0 : search_window_q[k]) + 12'(s1_search_low_q[k]) + 12'(s1_search_high_q[k]);
       end
     end
   end

@@ -14,7 +14,7 @@ module demod_search
   /* verilator lint_off UNUSEDSIGNAL */
   input  stream_t            stream,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [8:0]         offset_next,
+  input  logic [9:0]         offset_diff,
   input  logic               word_start,
   input  logic               word_end,
 
@@ -59,11 +59,13 @@ module demod_search
   // chip numbers at most. Chip 127 and 128 stand for chips 0 and 1 of the
   // next symbol. The finger and sign of each lane are registered from the
   // offset of the word entering the stream stage.
-  logic [9:0]                      lane_offset [NUM_LANES];
-  logic [7:0]                      lane_chip   [NUM_LANES];
+  //
+  // The offset comes as the unwrapped difference of the position and the
+  // lag. A symbol holds 4 x 127 chips, so a wrap of 508 only adds 127 to
+  // the chip number, and the tables below take the chip modulo 127 at once.
+  logic [9:0]                      chip_offset;
   logic [7:0]                      base_chip;
-  logic [6:0]                      low_chip;
-  logic [6:0]                      high_chip;
+  logic [1:0]                      base_phase;
   logic                            low_negative;
   logic                            high_negative;
   logic                            low_used;
@@ -75,9 +77,22 @@ module demod_search
   logic signed [7:0]               term_q [FINGERS];
   logic                            take;
 
-  function automatic logic [6:0] wrap_chip(input logic [7:0] chip);
-    return (chip >= 8'd127) ? 7'(chip - 8'd127) : chip[6:0];
+  // Code sign and use of chip (base + ahead) modulo 127 for a signed base
+  function automatic logic [255:0] chip_table(input int ahead, input logic negative);
+    logic [255:0] table_bits;
+    int           chip;
+    for (int index = 0; index < 256; index++) begin
+      chip = (index >= 128) ? index - 256 : index;
+      chip = (chip + ahead + 254) % 127;
+      table_bits[index] = negative ? CODE_NEGATIVE[chip] : (chip != 0);
+    end
+    return table_bits;
   endfunction
+
+  localparam logic [255:0] LOW_NEGATIVE  = chip_table(0, 1'b1);
+  localparam logic [255:0] HIGH_NEGATIVE = chip_table(1, 1'b1);
+  localparam logic [255:0] LOW_USED      = chip_table(0, 1'b0);
+  localparam logic [255:0] HIGH_USED     = chip_table(1, 1'b0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,25 +103,21 @@ module demod_search
       end
     end else begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        lane_phase[lane]    <= lane_offset[lane][1:0];
-        lane_used[lane]     <= ((lane_chip[lane] == base_chip) ? low_used : high_used) & (lane_offset[lane][1:0] != 2'd3);
-        lane_negative[lane] <= (lane_chip[lane] == base_chip) ? low_negative : high_negative;
+        lane_phase[lane]    <= 2'(base_phase + 2'(lane));
+        lane_used[lane]     <= ((3'(base_phase) + 3'(lane) < 3'd4) ? low_used : high_used) & (2'(base_phase + 2'(lane)) != 2'd3);
+        lane_negative[lane] <= (3'(base_phase) + 3'(lane) < 3'd4) ? low_negative : high_negative;
       end
     end
   end
 
   always_comb begin
-    base_chip     = 8'(({1'b0, offset_next} + 10'd1) >> 2);
-    low_chip      = wrap_chip(base_chip);
-    high_chip     = wrap_chip(base_chip + 8'd1);
-    low_used      = (low_chip != 7'd0) & (low_chip != 7'd127);
-    high_used     = (high_chip != 7'd0) & (high_chip != 7'd127);
-    low_negative  = CODE_NEGATIVE[low_chip];
-    high_negative = CODE_NEGATIVE[high_chip];
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      lane_offset[lane] = {1'b0, offset_next} + 10'(lane) + 10'd1;
-      lane_chip[lane]   = 8'(lane_offset[lane] >> 2);
-    end
+    chip_offset   = offset_diff + 10'd1;
+    base_chip     = chip_offset[9:2];
+    base_phase    = chip_offset[1:0];
+    low_negative  = LOW_NEGATIVE[base_chip];
+    high_negative = HIGH_NEGATIVE[base_chip];
+    low_used      = LOW_USED[base_chip];
+    high_used     = HIGH_USED[base_chip];
   end
 
   always_comb begin
@@ -392,20 +403,33 @@ module demod_search
   logic               b_last_value;
   logic               b_last_product;
   logic [2:0]         b_kind;
+  logic signed [20:0] b_high;
+  logic signed [20:0] b_low;
+  logic               c_valid;
+  logic               c_value;
+  logic               c_first;
+  logic               c_last_value;
+  logic               c_last_product;
+  logic [2:0]         c_kind;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
+      c_valid <= 1'b0;
     end else if (clear) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
+      c_valid <= 1'b0;
     end else begin
       a_valid <= sequencing & step_wanted;
       b_valid <= a_valid;
+      c_valid <= b_valid;
     end
   end
 
+  // The product takes two cycles, the halves of the right operand first
+  // and their sum second
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_value        <= 1'b0;
@@ -420,6 +444,13 @@ module demod_search
       b_last_value   <= 1'b0;
       b_last_product <= 1'b0;
       b_kind         <= '0;
+      b_high         <= '0;
+      b_low          <= '0;
+      c_value        <= 1'b0;
+      c_first        <= 1'b0;
+      c_last_value   <= 1'b0;
+      c_last_product <= 1'b0;
+      c_kind         <= '0;
       product        <= '0;
     end else begin
       a_value        <= step_value;
@@ -434,12 +465,19 @@ module demod_search
       b_last_value   <= a_last_value;
       b_last_product <= a_last_product;
       b_kind         <= a_kind;
-      product        <= a_left * a_right;
+      b_high         <= 21'(a_left) * 21'(signed'(a_right[13:7]));
+      b_low          <= 21'(a_left) * 21'(signed'({1'b0, a_right[6:0]}));
+      c_value        <= b_value;
+      c_first        <= b_first;
+      c_last_value   <= b_last_value;
+      c_last_product <= b_last_product;
+      c_kind         <= b_kind;
+      product        <= (28'(b_high) <<< 7) + 28'(b_low);
     end
   end
 
-  assign product_valid = b_valid & !b_value;
-  assign product_kind  = b_kind;
+  assign product_valid = c_valid & !c_value;
+  assign product_kind  = c_kind;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -447,7 +485,7 @@ module demod_search
     end else if (clear) begin
       products_done <= 1'b0;
     end else begin
-      products_done <= b_valid & b_last_product;
+      products_done <= c_valid & c_last_product;
     end
   end
 
@@ -536,15 +574,15 @@ module demod_search
     end else if (clear) begin
       value_ready <= 1'b0;
     end else begin
-      value_ready <= b_valid & b_value & b_last_value;
+      value_ready <= c_valid & c_value & c_last_value;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       value_sum <= '0;
-    end else if (b_valid && b_value) begin
-      value_sum <= (b_first ? 30'sd0 : value_sum) + 30'(product);
+    end else if (c_valid && c_value) begin
+      value_sum <= (c_first ? 30'sd0 : value_sum) + 30'(product);
     end
   end
 

@@ -122,6 +122,7 @@ module demod_unit
 
   logic              start;
   logic              clear;
+  logic              measure_clear;
   logic              begin_data;
   logic [8:0]        search_lag;
   logic              symbol_done;
@@ -341,13 +342,13 @@ module demod_unit
         start_high <= start_high + 22'(signed'(start_carry));
       end
 
-      // Chips of the next word from the next symbol's first chip, plus one
+      // Chips of the next word from the next symbol's first chip, plus five
       if (word_end_now && !(clear || start)) begin
-        search_near <= 18'(11'sd1 - start_gap);
+        search_near <= 18'(11'sd5 - start_gap);
       end else if (start_low_step) begin
-        search_near <= stream.chip_count[17:0] - stream_q.chip_count[17:0] + 18'(11'sd1 - gap_held);
+        search_near <= stream.chip_count[17:0] - stream_q.chip_count[17:0] + 18'(11'sd5 - gap_held);
       end else begin
-        search_near <= stream.chip_count[17:0] - start_low + 18'd1;
+        search_near <= stream.chip_count[17:0] - start_low + 18'd5;
       end
     end
   end
@@ -430,16 +431,24 @@ module demod_unit
   end
 
   // The data finger moves the data start by its k. Both are settled long
-  // before the SFD decision, so the sum is registered.
+  // before the SFD decision, so the sum is registered, and its high part
+  // takes the carry of the low part a cycle later.
   logic [39:0] data_start;
+  logic [19:0] data_low_sum;
+  logic [1:0]  data_carry;
   logic [9:0]  data_lag_sum;
   logic [8:0]  data_lag;
+
+  assign data_low_sum = 20'(start_low) + 20'(finger) - 20'd1;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       data_start <= '0;
+      data_carry <= '0;
     end else begin
-      data_start <= next_start + 40'(finger) - 40'd1;
+      data_start[17:0]  <= data_low_sum[17:0];
+      data_carry        <= data_low_sum[19:18];
+      data_start[39:18] <= start_high + 22'(signed'(data_carry));
     end
   end
 
@@ -468,7 +477,7 @@ module demod_unit
     .clear         (clear | start),
     .active        (search_q),
     .stream        (stream_q),
-    .offset_next   (offset_now),
+    .offset_diff   (offset_diff),
     .word_start    (word_start_q),
     .word_end      (word_end_q),
     .symbol_done   (symbol_done),
@@ -490,7 +499,7 @@ module demod_unit
   demod_measure u_measure (
     .clk               (gclk),
     .rst_n             (rst_n),
-    .clear             (clear | start | sfd_accept),
+    .clear             (measure_clear),
     .product_valid     (product_valid & (state == SEARCH)),
     .product_kind      (product_kind),
     .product           (product),
@@ -802,6 +811,11 @@ module demod_unit
   assign begin_data    = sfd_accept;
   assign clear         = soft_reset | sfd_drop | timeout | frame_drop | commit | restart;
 
+  // The measurement is idle from the SFD on, so the frame's own ends are
+  // left out of its clear. This keeps the bank's ready, through the
+  // writer's overrun, off the clear of the arctangent.
+  assign measure_clear = soft_reset | sfd_drop | timeout | restart | start | sfd_accept;
+
   // Symbols searched since the latest detection
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -920,5 +934,14 @@ module demod_unit
       end
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The data start is added over two cycles, so its terms must have been
+  // steady for two cycles when the SFD is taken
+  data_start_settled: assert property (@(posedge gclk) disable iff (!rst_n)
+    sfd_accept |-> data_start == next_start + 40'(finger) - 40'd1);
 
 endmodule

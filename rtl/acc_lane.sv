@@ -22,7 +22,10 @@ module acc_lane
 
   output bank_req_t  rd_req,
   input  bank_rsp_t  rd_rsp,
-  output bank_req_t  wr_req
+  output bank_req_t  wr_req,
+
+  output logic [NUM_BANKS-1:0] rd_claim,
+  output logic [NUM_BANKS-1:0] wr_claim
 );
 
   // The read data reach the port return register at stage RETURN_STAGE and
@@ -197,6 +200,22 @@ module acc_lane
     wr_req.bank  = wr_bank;
     wr_req.row   = {2'b00, wr_row};
     wr_req.data  = wr_data;
+  end
+
+  // ==========================================================================
+  // Bank claims
+  // ==========================================================================
+
+  // Banks of the read and write requests of the next cycle, one-hot
+  always_comb begin
+    rd_claim = '0;
+    wr_claim = '0;
+    if (!flush && issue && !first) begin
+      rd_claim[bank] = 1'b1;
+    end
+    if (!flush && sum_valid) begin
+      wr_claim[sum_bank] = 1'b1;
+    end
   end
 
   // ==========================================================================

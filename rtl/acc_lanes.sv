@@ -20,6 +20,8 @@ module acc_lanes
   output bank_req_t [NUM_LANES-1:0] rd_req,
   input  bank_rsp_t [NUM_LANES-1:0] rd_rsp,
   output bank_req_t [NUM_LANES-1:0] wr_req,
+  output logic [NUM_BANKS-1:0]      rd_claim,
+  output logic [NUM_BANKS-1:0]      wr_claim,
 
   output logic                      block_done,
   output logic                      block_acc,
@@ -107,6 +109,9 @@ module acc_lanes
   // Lanes
   // ==========================================================================
 
+  logic [NUM_LANES-1:0][NUM_BANKS-1:0] lane_rd_claim;
+  logic [NUM_LANES-1:0][NUM_BANKS-1:0] lane_wr_claim;
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     logic in_next;
     logic lane_issue;
@@ -131,8 +136,19 @@ module acc_lanes
       .sample      (stream.samples[lane]),
       .rd_req      (rd_req[lane]),
       .rd_rsp      (rd_rsp[lane]),
-      .wr_req      (wr_req[lane])
+      .wr_req      (wr_req[lane]),
+      .rd_claim    (lane_rd_claim[lane]),
+      .wr_claim    (lane_wr_claim[lane])
     );
+  end
+
+  always_comb begin
+    rd_claim = '0;
+    wr_claim = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      rd_claim |= lane_rd_claim[lane];
+      wr_claim |= lane_wr_claim[lane];
+    end
   end
 
   // ==========================================================================

@@ -15,6 +15,8 @@ module bank_pool
   input  bank_req_t [NUM_LANES-1:0]    lane_rd_req,
   output bank_rsp_t [NUM_LANES-1:0]    lane_rd_rsp,
   input  bank_req_t [NUM_LANES-1:0]    lane_wr_req,
+  input  logic      [NUM_BANKS-1:0]    lane_rd_claim,
+  input  logic      [NUM_BANKS-1:0]    lane_wr_claim,
 
   input  bank_req_t [NUM_CHANNELS-1:0] channel_req,
   output logic      [NUM_CHANNELS-1:0] channel_ready,
@@ -49,11 +51,24 @@ module bank_pool
     end
   end
 
+  // The lanes name the banks of their requests a cycle ahead, so the ports
+  // that they hold are known from registers here at the start of the cycle.
+  logic [NUM_BANKS-1:0] lane_a_busy;
+  logic [NUM_BANKS-1:0] lane_b_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_a_busy <= '0;
+      lane_b_busy <= '0;
+    end else begin
+      lane_a_busy <= lane_rd_claim;
+      lane_b_busy <= lane_wr_claim;
+    end
+  end
+
   xbar_arbiter u_arbiter (
-    .lane_rd_valid (lane_rd_valid),
-    .lane_rd_bank  (lane_rd_bank),
-    .lane_wr_valid (lane_wr_valid),
-    .lane_wr_bank  (lane_wr_bank),
+    .lane_a_busy   (lane_a_busy),
+    .lane_b_busy   (lane_b_busy),
     .channel_valid (channel_valid),
     .channel_bank  (channel_bank),
     .grant_a       (grant_a),
@@ -319,6 +334,20 @@ module bank_pool
     end
   end
 
+  // The registered claims match the requests they stand for
+  logic [NUM_BANKS-1:0] lane_rd_banks;
+  logic [NUM_BANKS-1:0] lane_wr_banks;
+
+  always_comb begin
+    lane_rd_banks = '0;
+    lane_wr_banks = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_rd_banks |= NUM_BANKS'(lane_rd_valid[lane]) << lane_rd_bank[lane];
+      lane_wr_banks |= NUM_BANKS'(lane_wr_valid[lane]) << lane_wr_bank[lane];
+    end
+  end
+
+  lane_claims_match: assert property (@(posedge clk) disable iff (!rst_n) (lane_a_busy == lane_rd_banks) && (lane_b_busy == lane_wr_banks));
   lane_reads_apart: assert property (@(posedge clk) disable iff (!rst_n) !lane_read_clash);
   lane_writes_apart: assert property (@(posedge clk) disable iff (!rst_n) !lane_write_clash);
   bank_ports_single: assert property (@(posedge clk) disable iff (!rst_n) (port_a_clash == '0) && (port_b_clash == '0));

@@ -67,26 +67,38 @@ module capture
 
   // The rotator needs the position of the word it takes, two cycles ahead
   // of the stream, to switch bins on a block's first chip. Whether the next
-  // word holds position 0, and at which sample, is registered beside it.
-  logic [8:0] read_position;
-  logic [8:0] next_position;
-  logic [8:0] step_position;
-  logic       zero_ahead;
-  logic [2:0] zero_lane_ahead;
+  // word holds position 0 is registered beside it, and so is, for each
+  // chip j, how many chips before it lie at or after that position.
+  logic [8:0]      read_position;
+  logic [8:0]      next_position;
+  logic [8:0]      step_position;
+  logic            step_zero;
+  logic [2:0]      step_zero_lane;
+  logic            zero_ahead;
+  logic [5:1][5:1] run_ahead;
 
-  assign read_position = fifo_word[30] ? 9'd0 : next_position;
-  assign step_position = (read_position >= 9'(SYMBOL_CHIPS - 5)) ? read_position - 9'(SYMBOL_CHIPS - 5)
-                                                                : read_position + 9'd5;
+  assign read_position  = fifo_word[30] ? 9'd0 : next_position;
+  assign step_position  = (read_position >= 9'(SYMBOL_CHIPS - 5)) ? read_position - 9'(SYMBOL_CHIPS - 5)
+                                                                 : read_position + 9'd5;
+  assign step_zero      = (step_position == 9'd0) | (step_position >= 9'(SYMBOL_CHIPS - 4));
+  assign step_zero_lane = (step_position == 9'd0) ? 3'd0 : 3'(10'(SYMBOL_CHIPS) - {1'b0, step_position});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_position   <= '0;
-      zero_ahead      <= 1'b1;
-      zero_lane_ahead <= '0;
+      next_position <= '0;
+      zero_ahead    <= 1'b1;
+      run_ahead     <= '0;
+      for (int j = 1; j <= 5; j++) begin
+        run_ahead[j][j] <= 1'b1;
+      end
     end else if (fifo_valid) begin
-      next_position   <= step_position;
-      zero_ahead      <= (step_position == 9'd0) | (step_position >= 9'(SYMBOL_CHIPS - 4));
-      zero_lane_ahead <= (step_position == 9'd0) ? 3'd0 : 3'(10'(SYMBOL_CHIPS) - {1'b0, step_position});
+      next_position <= step_position;
+      zero_ahead    <= step_zero;
+      for (int j = 1; j <= 5; j++) begin
+        for (int run = 1; run <= 5; run++) begin
+          run_ahead[j][run] <= step_zero & (run <= j) & (int'(step_zero_lane) == j - run);
+        end
+      end
     end
   end
 
@@ -109,7 +121,7 @@ module capture
     .word            (fifo_word[29:0]),
     .word_sync       (fifo_word[30]),
     .zero_ahead      (zero_ahead),
-    .zero_lane_ahead (zero_lane_ahead),
+    .run_ahead       (run_ahead),
     .bin_switched    (bin_switched),
     .samples         (rotated),
     .freq            (rotated_freq),

@@ -16,7 +16,7 @@ module carrier_rotator
   input  logic [29:0]        word,
   input  logic               word_sync,
   input  logic               zero_ahead,
-  input  logic [2:0]         zero_lane_ahead,
+  input  logic [5:1][5:1]    run_ahead,
   output logic               bin_switched,
   output sample_t [4:0]      samples,
   output logic [23:0]        freq,
@@ -50,6 +50,19 @@ module carrier_rotator
       3'd5, 3'd6: sin_first = 3'd6;
       default:    sin_first = 3'd7;
     endcase
+  endfunction
+
+  // Table entry of one step
+  typedef struct packed {
+    logic [1:0] quadrant;
+    logic [2:0] cosine;
+    logic [2:0] sine;
+  } turn_t;
+
+  function automatic turn_t turn_of(input logic [4:0] step);
+    turn_of.quadrant = step[4:3];
+    turn_of.cosine   = cos_first(step[2:0]);
+    turn_of.sine     = sin_first(step[2:0]);
   endfunction
 
   // Signed 3-bit sample times an unsigned 3-bit table value
@@ -126,9 +139,8 @@ module carrier_rotator
   // because it arrives from the correlator across the core
   logic [23:0]      word_freq;
   logic [23:0]      phase;
-  logic [23:0]      chip_phase [5];
   logic [23:0]      phase_next;
-  logic [4:0]       step [5];
+  turn_t            turn [5];
   logic [29:0]      word_held;
 
   // Both candidates are added ahead of the switch, which depends on the
@@ -152,66 +164,100 @@ module carrier_rotator
 
   // Chip j after the switch has run j - zero_lane chips at the new bin. The
   // sums are formed both for a word with SYNC, whose position 0 is chip 0,
-  // and for one without, from the position registered ahead. The SYNC bit
-  // of the word then picks one of them.
-  logic              switch_ahead;
+  // and for one without, from the run lengths registered ahead. The SYNC
+  // bit of the word then picks one of them.
   logic              switch_sync;
   logic [23:0]       ahead_part [1:5];
   logic [23:0]       sync_part [1:5];
-  logic [23:0]       chip_ahead [1:4];
-  logic [23:0]       chip_sync [1:4];
   logic [23:0]       phase_ahead;
   logic [23:0]       phase_sync;
 
-  assign switch_ahead = bin_arm & zero_ahead & !bin_clear;
-  assign switch_sync  = bin_arm & !bin_clear;
+  assign switch_sync = bin_arm & !bin_clear;
 
   always_comb begin
     for (int j = 1; j <= 5; j++) begin
       ahead_part[j] = '0;
       sync_part[j]  = switch_sync ? 24'(bin_step[j]) : 24'd0;
-      if (switch_ahead && (j > int'(zero_lane_ahead))) begin
-        ahead_part[j] = 24'(bin_step[j - int'(zero_lane_ahead)]);
+      for (int run = 1; run <= j; run++) begin
+        ahead_part[j] |= {24{switch_sync & run_ahead[j][run]}} & 24'(bin_step[run]);
       end
     end
   end
 
   always_comb begin
-    chip_ahead[1] = phase + word_freq + ahead_part[1];
-    chip_ahead[2] = phase + (word_freq << 1) + ahead_part[2];
-    chip_ahead[3] = phase + word_freq + (word_freq << 1) + ahead_part[3];
-    chip_ahead[4] = phase + (word_freq << 2) + ahead_part[4];
-    phase_ahead   = phase + word_freq + (word_freq << 2) + ahead_part[5];
-    chip_sync[1]  = phase + word_freq + sync_part[1];
-    chip_sync[2]  = phase + (word_freq << 1) + sync_part[2];
-    chip_sync[3]  = phase + word_freq + (word_freq << 1) + sync_part[3];
-    chip_sync[4]  = phase + (word_freq << 2) + sync_part[4];
-    phase_sync    = phase + word_freq + (word_freq << 2) + sync_part[5];
+    phase_ahead = phase + word_freq + (word_freq << 2) + ahead_part[5];
+    phase_sync  = phase + word_freq + (word_freq << 2) + sync_part[5];
+    phase_next  = ({24{word_sync}} & phase_sync) | ({24{!word_sync}} & phase_ahead);
   end
 
+  // The sums of chips 1 to 4 are split at bit 16 to shorten the carry
+  // chain ahead of the register. The table entries for the step in the
+  // high byte and for the next step are both registered, and the rotation
+  // stage takes the second when the carry out of the low part reaches
+  // bit 19.
+  logic [23:0] chip_freq [1:4];
+  logic [23:0] chip_freq_extra [1:4];
+  logic [17:0] low_ahead [1:4];
+  logic [17:0] low_sync [1:4];
+  logic [7:0]  high_ahead [1:4];
+  logic [7:0]  high_sync [1:4];
+  logic [7:0]  chip_high [1:4];
+  logic [4:1]  wrap_ahead;
+  logic [4:1]  wrap_sync;
+  turn_t       phase_turn;
+  turn_t       chip_turn [1:4];
+  turn_t       chip_turn_up [1:4];
+  logic [4:1]  chip_wrap;
+
+  // Three times the word is kept as two terms, so that the high byte takes
+  // no carry from the low part
+  assign chip_freq[1]       = word_freq;
+  assign chip_freq[2]       = word_freq << 1;
+  assign chip_freq[3]       = word_freq << 1;
+  assign chip_freq[4]       = word_freq << 2;
+  assign chip_freq_extra[1] = '0;
+  assign chip_freq_extra[2] = '0;
+  assign chip_freq_extra[3] = word_freq;
+  assign chip_freq_extra[4] = '0;
+
   always_comb begin
-    chip_phase[0] = phase;
     for (int j = 1; j <= 4; j++) begin
-      chip_phase[j] = ({24{word_sync}} & chip_sync[j]) | ({24{!word_sync}} & chip_ahead[j]);
+      low_ahead[j]  = 18'(phase[15:0]) + 18'(chip_freq[j][15:0]) + 18'(chip_freq_extra[j][15:0])
+                    + 18'(ahead_part[j][15:0]);
+      low_sync[j]   = 18'(phase[15:0]) + 18'(chip_freq[j][15:0]) + 18'(chip_freq_extra[j][15:0])
+                    + 18'(sync_part[j][15:0]);
+      high_ahead[j] = phase[23:16] + chip_freq[j][23:16] + chip_freq_extra[j][23:16] + ahead_part[j][23:16];
+      high_sync[j]  = phase[23:16] + chip_freq[j][23:16] + chip_freq_extra[j][23:16] + sync_part[j][23:16];
+      wrap_ahead[j] = (4'(high_ahead[j][2:0]) + 4'(low_ahead[j][17:16])) >= 4'd8;
+      wrap_sync[j]  = (4'(high_sync[j][2:0]) + 4'(low_sync[j][17:16])) >= 4'd8;
+      chip_high[j]  = ({8{word_sync}} & high_sync[j]) | ({8{!word_sync}} & high_ahead[j]);
     end
-    phase_next = ({24{word_sync}} & phase_sync) | ({24{!word_sync}} & phase_ahead);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase     <= '0;
-      word_held <= '0;
-      for (int k = 0; k < 5; k++) begin
-        step[k] <= '0;
-      end
+      phase        <= '0;
+      phase_turn   <= '0;
+      chip_turn    <= '{default: '0};
+      chip_turn_up <= '{default: '0};
+      chip_wrap    <= '0;
+      word_held    <= '0;
     end else if (word_valid) begin
-      phase     <= phase_next;
-      step[0]   <= chip_phase[0][23:19];
-      step[1]   <= chip_phase[1][23:19];
-      step[2]   <= chip_phase[2][23:19];
-      step[3]   <= chip_phase[3][23:19];
-      step[4]   <= chip_phase[4][23:19];
+      phase      <= phase_next;
+      phase_turn <= turn_of(phase[23:19]);
+      for (int j = 1; j <= 4; j++) begin
+        chip_turn[j]    <= turn_of(chip_high[j][7:3]);
+        chip_turn_up[j] <= turn_of(chip_high[j][7:3] + 5'd1);
+      end
+      chip_wrap <= ({4{word_sync}} & wrap_sync) | ({4{!word_sync}} & wrap_ahead);
       word_held <= word;
+    end
+  end
+
+  always_comb begin
+    turn[0] = phase_turn;
+    for (int j = 1; j <= 4; j++) begin
+      turn[j] = chip_wrap[j] ? chip_turn_up[j] : chip_turn[j];
     end
   end
 
@@ -278,13 +324,13 @@ module carrier_rotator
 
     assign sample_i = word_held[6*k+2 -: 3];
     assign sample_q = word_held[6*k+5 -: 3];
-    assign cosine   = cos_first(step[k][2:0]);
-    assign sine     = sin_first(step[k][2:0]);
+    assign cosine   = turn[k].cosine;
+    assign sine     = turn[k].sine;
     assign part_a   = scale(sample_i, cosine) + scale(sample_q, sine);
     assign part_b   = scale(sample_q, cosine) - scale(sample_i, sine);
 
     always_comb begin
-      case (step[k][4:3])
+      case (turn[k].quadrant)
         2'd0: begin
           rotated[k].i = part_a;
           rotated[k].q = part_b;

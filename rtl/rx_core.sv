@@ -106,6 +106,8 @@ module rx_core
   bank_req_t [NUM_LANES-1:0]    lane_rd_req;
   bank_req_t [NUM_LANES-1:0]    lane_wr_req;
   bank_rsp_t [NUM_LANES-1:0]    lane_rd_rsp;
+  logic      [NUM_BANKS-1:0]    lane_rd_claim;
+  logic      [NUM_BANKS-1:0]    lane_wr_claim;
   bank_req_t [NUM_CHANNELS-1:0] channel_req;
   logic      [NUM_CHANNELS-1:0] channel_ready;
   bank_rsp_t [NUM_CHANNELS-1:0] channel_rsp;
@@ -214,6 +216,8 @@ module rx_core
     .rd_req       (lane_rd_req),
     .rd_rsp       (lane_rd_rsp),
     .wr_req       (lane_wr_req),
+    .rd_claim     (lane_rd_claim),
+    .wr_claim     (lane_wr_claim),
     .block_done   (block_done),
     .block_acc    (block_acc),
     .block_freq   (block_freq),
@@ -335,6 +339,8 @@ module rx_core
     .lane_rd_req   (lane_rd_req),
     .lane_rd_rsp   (lane_rd_rsp),
     .lane_wr_req   (lane_wr_req),
+    .lane_rd_claim (lane_rd_claim),
+    .lane_wr_claim (lane_wr_claim),
     .channel_req   (channel_req),
     .channel_ready (channel_ready),
     .channel_rsp   (channel_rsp)

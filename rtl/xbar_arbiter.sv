@@ -5,33 +5,13 @@
 module xbar_arbiter
   import rx_pkg::*;
 (
-  input  logic [NUM_LANES-1:0]       lane_rd_valid,
-  input  logic [NUM_LANES-1:0][2:0]  lane_rd_bank,
-  input  logic [NUM_LANES-1:0]       lane_wr_valid,
-  input  logic [NUM_LANES-1:0][2:0]  lane_wr_bank,
+  input  logic [NUM_BANKS-1:0]         lane_a_busy,
+  input  logic [NUM_BANKS-1:0]         lane_b_busy,
   input  logic [NUM_CHANNELS-1:0]      channel_valid,
   input  logic [NUM_CHANNELS-1:0][2:0] channel_bank,
   output logic [NUM_CHANNELS-1:0]      grant_a,
   output logic [NUM_CHANNELS-1:0]      grant_b
 );
-
-  // --------------------------------------------------------------------------
-  // Ports taken by the lanes
-  // --------------------------------------------------------------------------
-
-  logic [NUM_BANKS-1:0] lane_a_busy;
-  logic [NUM_BANKS-1:0] lane_b_busy;
-
-  always_comb begin
-    lane_a_busy = '0;
-    lane_b_busy = '0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      for (int lane = 0; lane < NUM_LANES; lane++) begin
-        lane_a_busy[bank] |= lane_rd_valid[lane] & (lane_rd_bank[lane] == 3'(bank));
-        lane_b_busy[bank] |= lane_wr_valid[lane] & (lane_wr_bank[lane] == 3'(bank));
-      end
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Channel grants

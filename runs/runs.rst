@@ -38,6 +38,8 @@ backend-3 (eco)             dba72c3     ECO         -0.88     -0.88     -0.00   
 signoff-4                   dba72c3     sign-off    -0.880    -0.880    -0.002     n/a          clean  58.5% util.   signoff-4
 function-6                  f5e8cef     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-6
 place-6                     44afdd2     placement   -5.039    -646.441  -0.649     0.100 (GPL)  n/a    56% util.     place-6
+regions-2                   b72d3ca***  placement   +0.789    0.000     -0.653     n/a          n/a    54% util.     regions-2
+regions-3                   4ce64cd     placement   -3.729    -1164.822 -0.649     n/a          n/a    54% util.     regions-3
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
 
 \* The frozen RTL with the bench of the commit that adds the record.

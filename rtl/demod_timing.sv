@@ -50,6 +50,7 @@ module demod_timing
   logic [39:0]         anchor_held;
   logic signed [10:0]  offset_held;
   logic [39:0]         first_held;
+  logic [39:0]         first_taken;
   logic [20:0]         span_low;
   logic [19:0]         span_high;
   logic [19:0]         span_upper;
@@ -65,7 +66,10 @@ module demod_timing
   logic signed [23:0]  freq_now;
 
   // The anchor chip is the word's chip count plus the offset, and the span
-  // is formed over the two cycles after it, the low half first.
+  // is formed over the two cycles after it, the low half first. The word's
+  // chip count is taken from the stream stage a cycle later, and the offset
+  // and the block start are registered in every cycle, so that the anchor
+  // drives few loads.
   assign span_upper = span_high - 20'(span_low[20]);
   assign anchor_low = anchor_held[17:0];
   assign freq_now  = signed'(stream_now.freq);
@@ -85,6 +89,7 @@ module demod_timing
       anchor_held    <= '0;
       offset_held    <= '0;
       first_held     <= '0;
+      first_taken    <= '0;
       span_low       <= '0;
       span_high      <= '0;
       span           <= '0;
@@ -95,14 +100,11 @@ module demod_timing
       moved          <= '0;
       residual_start <= '0;
     end else begin
+      offset_held <= anchor_offset;
+      first_taken <= block_first;
       if (anchor_step[0]) begin
-        anchor_held <= anchor_held + 40'(offset_held);
-        first_held  <= first_held + CENTRE;
-      end
-      if (anchor) begin
-        anchor_held <= stream_now.chip_count;
-        offset_held <= anchor_offset;
-        first_held  <= block_first;
+        anchor_held <= stream.chip_count + 40'(offset_held);
+        first_held  <= first_taken + CENTRE;
       end
       if (anchor_step[1]) begin
         span_low  <= {1'b0, anchor_held[19:0]} - {1'b0, first_held[19:0]};
@@ -229,7 +231,9 @@ module demod_timing
   // Theta at the chip where the next symbol would start, distance chips
   // ahead, is taken at the frequency of the current word. The product is
   // registered in carry-save form and added in the sum before the
-  // comparison. A start already passed (behind) takes no drift.
+  // comparison. A start already passed (behind) takes no drift. The terms
+  // load in every cycle and are read only after an evaluation, which keeps
+  // the late evaluate off their enables.
   logic               ahead_valid;
   logic               ahead_enabled;
   logic signed [29:0] ahead_theta;
@@ -281,7 +285,7 @@ module demod_timing
       ahead_theta   <= '0;
       ahead_sum     <= '0;
       ahead_carry   <= '0;
-    end else if (evaluate) begin
+    end else begin
       ahead_enabled <= enabled;
       ahead_theta   <= theta_word;
       ahead_sum     <= behind ? 30'd0 : drift_sum;

@@ -123,6 +123,7 @@ module demod_unit
   logic              start;
   logic              clear;
   logic              measure_clear;
+  logic              search_clear;
   logic              begin_data;
   logic [8:0]        search_lag;
   logic              symbol_done;
@@ -274,19 +275,13 @@ module demod_unit
     reanchor_diff = (apart > 10'd254) ? signed'(apart - 10'(SYMBOL_CHIPS)) : signed'(apart);
   end
 
-  always_comb begin
-    anchor        = 1'b0;
-    anchor_offset = '0;
-    anchor_first  = block_first_q;
-    if (start) begin
-      anchor        = 1'b1;
-      anchor_offset = 11'(chips_ahead) + ((chips_ahead < 10'(ANCHOR_LEAD)) ? 11'(SYMBOL_CHIPS) : 11'd0);
-    end else if (reanchor_pending && !reanchor_armed && (state == SEARCH) && search_run && stream.valid && reanchor_now) begin
-      anchor        = 1'b1;
-      anchor_offset = 11'(10'(SYMBOL_CHIPS) - {1'b0, offset_now}) + 11'(reanchor_diff);
-      anchor_first  = reanchor_first;
-    end
-  end
+  // The timing unit takes the offset and the block start in every cycle and
+  // reads them only after an anchor, so they are picked by start alone. This
+  // keeps the late re-anchor test off their multiplexers.
+  assign anchor        = start | (reanchor_pending & ~reanchor_armed & (state == SEARCH) & search_run & stream.valid & reanchor_now);
+  assign anchor_offset = start ? 11'(chips_ahead) + ((chips_ahead < 10'(ANCHOR_LEAD)) ? 11'(SYMBOL_CHIPS) : 11'd0)
+                       : 11'(10'(SYMBOL_CHIPS) - {1'b0, offset_now}) + 11'(reanchor_diff);
+  assign anchor_first  = start ? block_first_q : reanchor_first;
 
   always_comb begin
     if (reanchor_ready) begin
@@ -343,7 +338,7 @@ module demod_unit
       end
 
       // Chips of the next word from the next symbol's first chip, plus five
-      if (word_end_now && !(clear || start)) begin
+      if (word_end_now && !(search_clear || start)) begin
         search_near <= 18'(11'sd5 - start_gap);
       end else if (start_low_step) begin
         search_near <= stream.chip_count[17:0] - stream_q.chip_count[17:0] + 18'(11'sd5 - gap_held);
@@ -383,19 +378,30 @@ module demod_unit
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      search_lag <= '0;
+      gap_held   <= '0;
+    end else if (search_clear | start) begin
+      search_lag <= detect_lag_q;
+    end else if (word_end_now) begin
+      search_lag <= lag_next;
+      gap_held   <= start_gap;
+    end else if (anchor_ready && anchor_fresh) begin
+      search_lag <= anchor_lag;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       search_run       <= 1'b0;
       anchor_fresh     <= 1'b0;
-      search_lag       <= '0;
       pending_up       <= 1'b0;
       pending_down     <= 1'b0;
       reanchor_armed   <= 1'b0;
       reanchor_ready   <= 1'b0;
       reanchor_shift   <= '0;
-      gap_held         <= '0;
     end else if (clear | start) begin
       search_run     <= 1'b0;
       anchor_fresh   <= start;
-      search_lag     <= detect_lag_q;
       pending_up     <= 1'b0;
       pending_down   <= 1'b0;
       reanchor_armed <= 1'b0;
@@ -408,7 +414,6 @@ module demod_unit
         anchor_fresh   <= 1'b0;
         reanchor_armed <= 1'b0;
         search_run     <= 1'b1;
-        search_lag     <= anchor_lag;
       end else if (anchor_ready) begin
         reanchor_ready <= 1'b1;
         reanchor_shift <= reanchor_diff - 10'(anchor_moved);
@@ -418,8 +423,6 @@ module demod_unit
         pending_down <= move_down;
       end
       if (word_end_now) begin
-        search_lag     <= lag_next;
-        gap_held       <= start_gap;
         pending_up     <= 1'b0;
         pending_down   <= 1'b0;
         if (reanchor_ready) begin
@@ -810,6 +813,12 @@ module demod_unit
   assign frame_drop    = (state == FRAME) & (overrun | (phr_check & (phr_failed | ~record_fits)));
   assign begin_data    = sfd_accept;
   assign clear         = soft_reset | sfd_drop | timeout | frame_drop | commit | restart;
+
+  // The lag, the gap and search_near take no clear from the frame's ends,
+  // because the next start loads the lag again, the gap is written before
+  // each use and search_near is not read outside the search. This keeps the
+  // bank's ready, through the writer's overrun, off them.
+  assign search_clear  = soft_reset | sfd_drop | timeout | restart;
 
   // The measurement is idle from the SFD on, so the frame's own ends are
   // left out of its clear. This keeps the bank's ready, through the

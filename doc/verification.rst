@@ -823,7 +823,9 @@ carrier      carrier,      case period     carrier offset of 1,200 Hz with track
              tag_drift                     ``BINS`` written as 0, which acts as 1 (one_bin); in both,
                                            ``CARRIER`` read 1,000 words before the blink's last payload
                                            word must hold the model's tracked value within 4 LSB (40
-                                           and 249); a 20 ppm tag at two block alignments with
+                                           and 249); in one_bin, ``CARRIER`` read at word 11,634
+                                           must hold the measured value, 272 to 285; a 20 ppm tag at
+                                           two block alignments with
                                            ``CARRIER`` programmed to 4,362, lag movement and drift
                                            correction, and the two timestamps within T_align of each
                                            other (tag_drift, section 4.3)
@@ -832,7 +834,9 @@ search       search_high,  case period     13-bin search with bin fix, carrier m
                                            673-symbol preambles, at +130 kHz with ``BINS`` written as
                                            13 (search_high) and at -100 kHz with ``BINS`` written as
                                            15, which acts as 13 (search_low); ``BINS`` read back before
-                                           and after each case
+                                           and after each case; ``CARRIER`` read at word 30,269
+                                           (search_high) and 21,328 (search_low) must hold the first
+                                           blink's measured value (4,384 to 4,411 and -3,381 to -3,347)
 shift_mode   workload      ``core_clk``    ``test_mode`` high for 62 core cycles in the first blink's
                            period          payload, with a write of ``MEM_ADDR`` shifted on
                                            ``core_clk`` while ``spi_cs_n`` is high, then ``spi_cs_n``
@@ -1071,73 +1075,87 @@ No.   Change                             Reason
 ====  =================================  ====================================================
 
 The carrier revision draws again. On its first RTL the draw left survivors
-10, 24, 26 and 110. The tracked ``CARRIER`` check of the carrier run (section
-4.5) was then added, and the run ``signoff run signoff/lanyard_rx.toml -j 5
---only lock,design,bench,coverage,mutants --out build/signoff/function-m``
-on the RTL with the split timing paths caught 26 of 30 mutants and 19 of 20
-in control logic. That RTL moved the draw, so mutants 10, 24, 26 and 110
-return as 13, 25, 27 and 111, and 6 and 8 are new. Each survivor is listed
-in the following table with its verdict. Equivalence rests on the argument
-given, since the proofs of the sign-off command ended undecided and no
-smaller proof is kept in the repository.
+10, 24, 26 and 110, and the tracked ``CARRIER`` check of the carrier run
+(section 4.5) caught 26. The RTL was then changed for timing, which moved the
+draw. The run ``signoff run signoff/lanyard_rx.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on the RTL of the second timing pass
+outside the demodulator caught 25 of 30 mutants (83.3%, against at least 85%)
+and 19 of 20 in control logic. Its survivors are listed in the following
+table with their verdicts. Equivalence rests on the argument given, since no
+proof is kept in the repository. The ``CARRIER`` reads after the carrier
+measurement (section 4.5) were added after that run, and the draw has not
+been run with them.
 
-=========  ========================  ===============================  ===============  ==========================================
-ID         Place                     Mutation                         Verdict          Reason
-=========  ========================  ===============================  ===============  ==========================================
-10 (13)    ``demod_search.sv:204``   ``freq_first`` is never reset    equivalent       ``freq_first`` is loaded on the first
-                                                                                       symbol start taken while
-                                                                                       ``symbol_active`` is low (line 210), one
-                                                                                       cycle before ``symbol_active`` can rise
-                                                                                       (line 172), and ``rst_n`` clears
-                                                                                       ``symbol_active``. Its readers, the
-                                                                                       ``freq_changed`` compare (line 213) and
-                                                                                       the measurement's ``target`` (TARGET
-                                                                                       state of ``demod_measure``, reached only
-                                                                                       after ``products_done``, which needs
-                                                                                       ``symbol_active``), therefore never see a
-                                                                                       value from before the reset.
-24 (25)    ``acc_lanes.sv:172``      ``gap_changed | old_change``     equivalent at    The mutant sets ``gap_changed`` when an
-                                     stuck at 1 for an abandon        the ports        abandon meets idle lanes, which only
-                                     while the lanes are idle                          changes ``block_joined`` of the next
-                                                                                       block. After a bin fix, the fix's write
-                                                                                       of ``CARRIER`` is a change of F that sets
-                                                                                       ``gap_changed`` or clears the next
-                                                                                       block's ``open_steady`` in both. After a
-                                                                                       resume, the next block is at bin +1 and
-                                                                                       not steady, unless its switch was made
-                                                                                       before the resume. Such a block pairs
-                                                                                       only with the block before the resume,
-                                                                                       whose pass either detects from idle and
-                                                                                       fixes the bin (the block is abandoned),
-                                                                                       or does not detect (``prev_valid``
-                                                                                       cleared), or is still running when the
-                                                                                       block ends (chain break). A host write
-                                                                                       of ``BINS`` to 1 in that pass would let
-                                                                                       the pair form, but it needs the resume in
-                                                                                       a cycle without a sample word between a
-                                                                                       block's last word and the next block's
-                                                                                       first, and no case was made for it.
-26 (27)    ``carrier_track.sv:213``  FINISH compare matches           caught by        ``prev_steady`` is then loaded only in
-                                     SCALE_STEP for ``prev_steady``   carrier          SCALE_STEP, which needs it set, so from
-                                                                                       its reset value of 0 the tracking never
-                                                                                       updates. The carrier run reads
-                                                                                       ``CARRIER`` 0 instead of 40 (carrier)
-                                                                                       and 275 instead of 249 (one_bin).
-110 (111)  ``demod_unit.sv:578``     ``phr_bits`` also shifted at     equivalent       As survivor 107 above: the extra bit of
-                                     PHR symbol 0                                      symbol 0 leaves the 19-bit register
-                                                                                       during symbols 1 to 19, and the SECDED
-                                                                                       result is taken only at ``phr_step[0]``,
-                                                                                       after symbol 20, when both registers hold
-                                                                                       the c0 of symbols 1 to 19.
-6          ``demod_burst.sv:427``    ``burst_valid`` is never reset   not analysed     New in this draw. The same mutant of the
-                                                                                       earlier RTL was proved equivalent.
-8          ``demod_timing.sv:176``   case item ``3'd1`` of            not analysed     New in this draw, not yet examined.
-                                     ``freq_lanes`` stuck at 0
-=========  ========================  ===============================  ===============  ==========================================
+=====  ===========================  ===============================  ===============  ==========================================
+ID     Place                        Mutation                         Verdict          Reason
+=====  ===========================  ===============================  ===============  ==========================================
+13     ``carrier_rotator.sv:182``   ``run_ahead[5][4]`` stuck at 0   not caught       The phase of the next word then lacks four
+                                    in ``ahead_part[5]``                              chips of the bin step after a bin switch
+                                                                                      whose first chip is lane 1 of its word.
+                                                                                      The phase keeps an offset of 3,004 units
+                                                                                      (2^-24 turn) per bin of the switch, 0.6%
+                                                                                      of a rotator step, which moves a few
+                                                                                      samples to the next table entry. Reports
+                                                                                      and their tolerances do not show it. An
+                                                                                      exact check of an accumulator after a bin
+                                                                                      switch over ``MEM_DATA`` would, and none
+                                                                                      was written.
+17     ``demod_measure.sv:299``     ``state[0]`` stuck at 1 in the   not caught       ``bit_index`` then counts down through the
+                                    DIVIDE compare of                                 COARSE state, so the division starts at
+                                    ``bit_index``                                     15 minus the arctangent's cycle count,
+                                                                                      modulo 16. That count depends on the
+                                                                                      normalization steps of the coarse sum, and
+                                                                                      a start of 14 or 15 gives the correct
+                                                                                      step. A copy of the RTL with the mutation
+                                                                                      made by hand wrote the same ``CARRIER``
+                                                                                      values as the design at the three new
+                                                                                      reads of the carrier and search runs. A
+                                                                                      coarse sum with another number of
+                                                                                      normalization steps is expected to show
+                                                                                      it, and no case was made for one.
+24     ``demod_arctan.sv:152``      bit 7 of ``x`` in the rotation   not caught       The CORDIC input is normalized to 2^24 or
+                                    stuck at 1                                        more, so the forced bit moves the angle by
+                                                                                      at most 28 units (2^-24 turn) over 200,000
+                                                                                      random inputs of an emulation, and the
+                                                                                      measured step by at most 0.014 LSB. The
+                                                                                      exact steps of the seven measurements of
+                                                                                      the cases lie 0.10 to 0.48 LSB from their
+                                                                                      rounding points, so none changes. A case
+                                                                                      whose exact step lies within 0.014 of a
+                                                                                      half would show it, and none was made.
+25     ``acc_lanes.sv:188``         ``gap_changed | old_change``     not caught       Survivor 24 of the first carrier draw. The
+                                    stuck at 1                                        mutant sets ``gap_changed`` when an abandon
+                                                                                      meets idle lanes, which changes only
+                                                                                      ``block_joined`` of the next block. Such a
+                                                                                      block pairs with a block whose pass fixes
+                                                                                      the bin, does not detect, or is still
+                                                                                      running, unless the host writes ``BINS``
+                                                                                      to 1 in that pass and the resume falls
+                                                                                      between two blocks. The branch is not
+                                                                                      covered, and no case was made for it.
+4      ``demod_burst.sv:483``       ``burst_valid`` is never reset   not analysed     The same mutant of an earlier RTL was
+                                                                                      proved equivalent by the sign-off command.
+                                                                                      It was not examined on this RTL.
+111    ``demod_unit.sv:588``        ``phr_bits`` also shifted at     equivalent       As survivor 107 above: the extra bit of
+                                    PHR symbol 0                                      symbol 0 leaves the 19-bit register during
+                                                                                      symbols 1 to 19, and the SECDED result is
+                                                                                      taken only after symbol 20.
+=====  ===========================  ===============================  ===============  ==========================================
 
-The catch of survivor 26 was also run outside sign-off, on a copy of the RTL
-with the mutation made by hand and built as the bench check builds it: the
-carrier run failed on both reads and passed on the design.
+The ``CARRIER`` reads after the carrier measurement first required the
+model's value at its nominal timing exactly, and failed on the design: the
+model measured 285 in one_bin and 4,399 in search_high, and the RTL wrote
+275 and 4,391. A trace of one_bin in a copy of the RTL with print
+statements showed that the RTL's sums, arctangents, turn pick and step
+follow the specification exactly on its own symbols, and that its
+detection comes after the model's nominal pass of 4,100 cycles, so its 16
+measurement symbols start one symbol later, which section 4.4 allows. The
+model itself gives 272 to 285 in one_bin over pass lengths of 4,070 to
+4,450 cycles. The reads now take the model's range over those pass lengths
+as their bounds, and the carrier and search runs pass with them. For
+survivor 24 the exact steps were taken from the model, and on the RTL's own
+symbols the first measurement of tag_drift lies 0.006 LSB from a half, so
+its argument is to be redone on the RTL's values.
 
 4.8 Limits of the Bench
 -----------------------
@@ -1183,11 +1201,15 @@ gives its reason.
   effect with the next block, is not made, and neither is a soft reset during
   a search with ``BINS`` above 1. The value 14 is checked only by its
   read-back.
-* ``CARRIER`` is read only in the carrier and one_bin cases, 1,000 words
-  before the last payload word, against the model's tracked value. The
-  values that the bin fix and the carrier measurement write, and the return
-  to the host's value at an SFD time-out or at the end of a frame, are
-  checked only through the reports and ``EVENTS``.
+* ``CARRIER`` is read in the carrier and one_bin cases, 1,000 words before
+  the last payload word, against the model's tracked value, and in one_bin,
+  search_high and search_low midway between the carrier measurement and the
+  next tracking update of the model, against the model's range of measured
+  values over pass lengths of 4,070 to 4,450 cycles. The read words are
+  placed by the model's nominal cycle counts. The measurement of the
+  second blink in the search cases, the value that the bin fix writes, and
+  the return to the host's value at an SFD time-out or at the end of a frame
+  are checked only through the reports and ``EVENTS``.
 * search_high, search_low and tag_drift hold only at the model's nominal cycle
   counts (section 2.3). A failure of these cases on an RTL with other cycle
   counts may come from the case and not from the design, and the bench cannot

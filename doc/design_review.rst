@@ -267,8 +267,8 @@ bench run that covers it.
    * - R16
      - serious
      - At 52% the first outline leaves 23.0 um2 a cell for 49,171 cells, and the carrier, lag and timestamp logic adds 2,000 to 4,000 cells, so an outline locked before that change misses 52% by up to two points.
-     - The outline is derived again from the changed RTL's synthesized area at the second freeze. The change added far more than planned (59,322 to 92,197 logic cells by sign-off's size count, 10,896 to 13,281 flops), and the die grew from 2,253 to 2,514 um tall for 51.94% at the floorplan.
-     - runs/place-6 (floorplan derivation and starting utilization)
+     - The outline is derived again from the changed RTL's synthesized area at the second freeze. The change, with the register stages that its timing needed, added far more than planned (59,322 to 96,272 logic cells by sign-off's size count, 10,896 to 14,399 flops), and the die grew from 2,253 to 2,570 um tall for 52.20% at the floorplan.
+     - runs/place-7 (floorplan derivation and starting utilization)
    * - R17
      - moderate
      - The kit's only clock gate has drive 1, so a gate at its registers' centroid driving eight subtree buffers is 0.99 ns late at the slow corner.

@@ -921,21 +921,21 @@ scan flops, after the flow removes the synthesis buffers, plus the macro
 area, over the core area (``make measure-utilization`` on
 ``2_floorplan.odb``). The placed and routed figures are reported beside it,
 because timing repair, hold buffers and the clock tree add to them. The figures of the table come from ``flow/floorplan.py`` on the
-synthesized netlist of the second RTL freeze (run place-6 in ``runs/``).
+synthesized netlist of the second RTL freeze (run place-7 in ``runs/``).
 
 =========================================  ==================
 Quantity                                   Value
 =========================================  ==================
-standard-cell area from synthesis          1,357,182 um2
-ABC buffers removed by the flow            754,025 um2
-scan flop increase (13,281 flops)          192,776 um2
+standard-cell area from synthesis          1,432,441 um2
+ABC buffers removed by the flow            768,959 um2
+scan flop increase (14,399 flops)          209,004 um2
 macros (8 banks, 2 report memories)        1,304,178 um2
-placed area                                2,854,137 um2
-core height (469 rows of 3.78 um)          1,772.82 um
-die height                                 2,514 um
+placed area                                2,945,624 um2
+core height (484 rows of 3.78 um)          1,829.52 um
+die height                                 2,570 um
 =========================================  ==================
 
-The die is 3,840 by 2,514 um (9.65 mm2), 1.5:1 rather than the planned 2:1,
+The die is 3,840 by 2,570 um (9.87 mm2), 1.5:1 rather than the planned 2:1,
 because the logic came out at about three times the estimate of 33,000 cells
 (section 7.5). This outline is fixed with the RTL at the second freeze.
 
@@ -948,11 +948,11 @@ the following table.
 ============  ==========  ===========================================================
 Band          Height      Contents
 ============  ==========  ===========================================================
-south logic   291.06 um   capture behind the sample pads, SFD search and demodulation
+south logic   302.40 um   capture behind the sample pads, SFD search and demodulation
 south banks   223.02 um   bank0 to bank3, mirrored (MX), pins facing north
-centre        672.84 um   crossbar, lanes and correlator
+centre        703.08 um   crossbar, lanes and correlator
 north banks   223.02 um   bank4 to bank7, unmirrored, pins facing south
-north logic   362.88 um   decoder, report0 and report1 (pins south), host interface
+north logic   378.00 um   decoder, report0 and report1 (pins south), host interface
 ============  ==========  ===========================================================
 
 The four banks of a row stand at x = 428.64, 1,184.16, 1,969.92 and

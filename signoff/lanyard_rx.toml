@@ -151,10 +151,10 @@ extra_rules = false
 # here beside the locked limits.
 [[goal]]
 figure = "die_area_um2"
-min    = 9653759
-max    = 9653761
+min    = 9868799
+max    = 9868801
 
 [[goal]]
 figure = "core_area_um2"
-min    = 5495457
-max    = 5495460
+min    = 5671218
+max    = 5671221

@@ -52,11 +52,13 @@ at its first synthesis (specification, section 7.5), so the die is
 
 ## RTL freeze
 
-The RTL is frozen at commit f5e8cef, the second freeze. Since the first
+The RTL is frozen at commit 69bf26e, the second freeze. Since the first
 freeze (8f4780e) it searches the carrier offset over 1 to 13 frequency bins,
 moves its lag with the tag's clock offset, corrects the timestamp from the
 block's centre to the SFD, and registers the carrier tracking's input ahead
-of its normalization, which was the last setup path of runs/signoff-4. A
+of its normalization, which was the last setup path of runs/signoff-4. Four
+rounds of register stages then took its placement from -5.04 ns to
+-0.221 ns of setup at the slow corner (runs/place-6, runs/place-7). A
 later RTL change needs a reason from a report, a review finding or a failing
 test.
 
@@ -67,8 +69,8 @@ derivation in `build/flow/floorplan/derivation.txt`), and
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
-| Die | 3,840.00 um | 2,514.00 um | 9,653,760 um2 |
-| Core | 3,099.84 um | 1,772.82 um | 5,495,458 um2 |
+| Die | 3,840.00 um | 2,570.00 um | 9,868,800 um2 |
+| Core | 3,099.84 um | 1,829.52 um | 5,671,219 um2 |
 
 Starting utilization is measured at the floorplan, on the mapped netlist
 with its scan flops after the flow removes the synthesis buffers, and the

@@ -880,26 +880,38 @@ Liberty, flat, default mapping) gave 49,171 cells with 10,625 flops. The
 following table gives each unit synthesized alone with the same tool, so the
 parts add up to slightly more than the whole.
 
-==============  =======  =======  ==========
-Unit            Cells    Flops    Plan cells
-==============  =======  =======  ==========
-correlator      18,462   3,767    9,000
-bank pool       10,046   2,190    6,500
-demodulator     8,563    1,474    5,000
-decoder         6,999    1,071    7,000
-capture         3,464    599      2,500
-lanes           2,774    1,524    2,000
-host            1,069    308      1,500
-==============  =======  =======  ==========
+==============  =======  =======  ==========  =======  =======
+Unit            Cells    Flops    Plan cells  Freeze   Freeze
+                                              cells    flops
+==============  =======  =======  ==========  =======  =======
+correlator      18,462   3,767    9,000       20,305   4,215
+bank pool       10,046   2,190    6,500       9,951    2,206
+demodulator     8,563    1,474    5,000       33,302   4,342
+decoder         6,999    1,071    7,000       6,895    1,072
+capture         3,464    599      2,500       5,738    806
+lanes           2,774    1,524    2,000       3,360    1,658
+host            1,069    308      1,500       1,095    324
+bin search      n/a      n/a      n/a         110      23
+==============  =======  =======  ==========  =======  =======
+
+The last two columns are the second freeze (69bf26e), measured the same way
+by ``make measure-unit-cells`` (79,279 cells and 14,399 flops for the whole
+chip). The carrier search, the three fingers of the SFD search, the lag
+movement and the timestamp correction took the demodulator to almost four
+times its first size, and with the register stages that their timing
+needed they added about 3,500 flops to the chip.
 
 At L = 8 the correlator takes 14,006 cells, which brings the chip to about
 44,700, still far above the estimate of 33,000. S would then be 88 and the
 shortest preamble 2 x 88 + 81 + 1 = 258 symbols, so neither a 128-symbol
 preamble nor two back-to-back blinks within a 50,000-cycle workload would be
 received. L = 32 would add about 8,700 cells. L therefore stays at 16, and
-the planned size is corrected to about 49,000 cells. The size limit of
-66,000 cells is a ceiling at twice the first estimate of 33,000, not the
-planned size. The flow's own count after placement, with scan, buffers and
+the planned size was corrected to about 49,000 cells. With the carrier
+revision the planned size is that of the second freeze, 96,272 cells by
+sign-off's size count (buffers and ties aside, run place-7). The size limit
+of 66,000 cells is a ceiling at twice the first estimate of 33,000, and the
+size check allows 1.5 times it, 99,000 cells, so the second freeze lies
+within 3% of that bound. The flow's own count after placement, with scan, buffers and
 repair, is given in the run records.
 
 8 Floorplan

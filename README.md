@@ -1,54 +1,59 @@
 # Lanyard-RX
 
 Lanyard-RX is the blink receiver of a UWB location anchor. It takes the RF
-front end's sample bus at 99.84 MHz, acquires each tag blink on its preamble,
-timestamps the first path to 1/128 chip, demodulates and decodes the payload
-(Viterbi and Reed-Solomon), and queues reports that a host reads over SPI. It
-is built flat in IHP SG13G2 at 115 MHz: 81,119 standard cells besides the
-fill cells (runs/backend-2), eight two-port 512x32 banks, two 256x32 report
-memories and an 81-pad ring in an 88-lead QFN, on a die of 3,840 by
-2,253 um.
+front end's sample bus at 99.84 MHz, acquires each tag blink on its preamble
+over a carrier offset of up to 20 ppm, timestamps the first path to 1/128
+chip, demodulates and decodes the payload (Viterbi and Reed-Solomon), and
+queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
+115 MHz: 96,272 logic cells at synthesis (run place-7), eight two-port
+512x32 banks, two 256x32 report memories and an 81-pad ring in an 88-lead
+QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip, Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of the first RTL freeze, Metal2 to TopMetal2, fill left out](runs/routed.png)
 
-**Status: not signed off.** The chip is routed to a filled GDS with its seal
-ring, and the full sign-off run on it after two ECO rounds (runs/signoff-3)
-is recorded in `runs/signoff.csv`. LVS is clean, and DRC is clean on the
-refilled GDS (runs/drc-4), with the kit's extra rule decks left out. One
-setup path, a few hold endpoints, six slew and six capacitance pins and the
-clock skew remain. Every failing
-item stands in `signoff/pending` with its figure, and the following table
-gives every target with its latest figure and the run that made it
-(records in `runs/`).
+**Status: not signed off.** The RTL was revised for the carrier offset and
+the tag's clock offset (a search over 1 to 13 frequency bins, lag movement
+and timestamp correction) and frozen a second time at 69bf26e. Its
+placement meets the setup target (runs/place-7), but it has not been
+routed, so no sign-off run of it exists yet. The picture and the layout
+figures below are of the first freeze (8f4780e), routed to a filled GDS with
+its seal ring and signed off in runs/signoff-4: LVS and DRC clean, with one
+setup path of -0.880 ns, one shift hold endpoint of -0.002 ns, three slew
+pins and one capacitance pin left. Every failing item stands in
+`signoff/pending` with its figure, and the following table gives every
+target with its latest figure and the run that made it (records in
+`runs/`).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Sample words per core cycle, sustained | 1.0 | 1.0000 | function-4 (8f4780e), test=workload |
-| Report latency after the last payload symbol | 12,000 cycles | 2,547 cycles | function-4 (8f4780e), test=long_short |
-| Blinks lost in the workload | 0 | 0 | function-4 (8f4780e), test=workload |
-| Bank read latency, every port to every bank | 7 cycles | 7 cycles | function-4 (8f4780e), every run |
-| Coverage, lines and branches (in CI) | 90%, 90% | 98.7%, 96.8% | function-4 (8f4780e) |
-| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 90% (18 of 20) | function-5 (8f4780e, new bench) |
-| Setup WNS at the slow corner after placement | -0.43 ns (5% of the period) | -0.369 ns | place-5 (8f4780e) |
-| Starting utilization, at the floorplan | 52% (band 50 to 54%) | 52.25% (54.13% placed, 58.19% routed) | backend-2 (8f4780e), own script |
-| Setup, extracted, slow corner at maximum RC | 0 ns | -0.653 ns, 1 endpoint | signoff-3 (b80d1f0) |
-| Hold in `func`, slow, typical and fast | 0 ns | met, met, -0.003 ns (1 endpoint) | signoff-3 (b80d1f0) |
-| Hold in `shift`, slow, typical and fast | 0 ns | -0.205, -0.176, -0.148 ns on one scan data pin | signoff-3 (b80d1f0) |
-| Slew, capacitance, fanout | Liberty and SDC limits | 6 slew misses, 1 capacitance miss in `func` and 5 in `shift`, fanout met | signoff-3 (b80d1f0) |
-| Clock-pin slew at the typical corner | 150 ps | met | signoff-3 (b80d1f0) |
-| `core_clk` skew, SRAM pins included | 0.6 ns | 1.036 ns slow, 0.561 ns fast | signoff-3 (b80d1f0), own script |
+| Sample words per core cycle, sustained | 1.0 | 1.0000 | function-7 (aaba514), test=workload |
+| Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles | function-7 (aaba514), test=long_short |
+| Blinks lost in the workload | 0 | 0 | function-7 (aaba514), test=workload |
+| Bank read latency, every port to every bank | 7 cycles | 7 cycles | function-7 (aaba514), every run |
+| Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks | function-7 (aaba514), test=search |
+| Coverage, lines and branches (in CI) | 90%, 90% | COVLINES, COVBRANCHES | function-7 (aaba514) |
+| Mutants caught, all and control | 85%, 70% | MUTALL, MUTCONTROL | function-7 (aaba514) |
+| Setup WNS at the slow corner after placement | -0.43 ns (5% of the period) | -0.221 ns | place-7 (69bf26e) |
+| Starting utilization, at the floorplan | 52% (band 50 to 54%) | 52.20% | place-7 (69bf26e), own script |
+| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 96,272 | place-7 (69bf26e) |
+| Setup, extracted, slow corner at maximum RC | 0 ns | -0.880 ns, 1 endpoint | signoff-4 (dba72c3), first freeze |
+| Hold in `func`, every corner | 0 ns | met | signoff-4 (dba72c3), first freeze |
+| Hold in `shift`, every corner | 0 ns | -0.002 ns at fast on one scan data pin | signoff-4 (dba72c3), first freeze |
+| Slew, capacitance, fanout | Liberty and SDC limits | 3 slew pins, 1 capacitance pin, fanout met | signoff-4 (dba72c3), first freeze |
+| `core_clk` skew, SRAM pins included | 0.6 ns | 1.036 ns slow, 0.561 ns fast (first tree) | signoff-3 (b80d1f0), own script |
 | Bank slack, request and return | 0 ns | setup +0.354 ns, hold +0.052 ns; farthest bank 4 at 1,572 um | signoff-3 (b80d1f0), own script |
-| Static IR drop per rail | 3% | 0.91% VDD, 0.76% VSS | signoff-3 (b80d1f0) |
+| Static IR drop per rail | 3% | 0.91% VDD | signoff-4 (dba72c3), first freeze |
 | Grid current within the LEF's DC limits | 1.0 of the limit | 0.55 | signoff-3 (b80d1f0), own script |
-| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-3 (b80d1f0) |
-| LVS | clean | clean | signoff-3 (b80d1f0), drc-4 (ada65b6) |
-| DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | drc-4 (ada65b6), on the layout of signoff-3 |
+| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-4 (dba72c3), first freeze |
+| LVS | clean | clean | signoff-4 (dba72c3), first freeze |
+| DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | signoff-4 (dba72c3), first freeze |
 | Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-3 (b80d1f0), own script |
 
 The locked size limit of 66,000 cells is a ceiling at twice the
-requirements' first estimate of 33,000. The design needs about 49,000 cells
-at its first synthesis (specification, section 7.5), so the die is
-2,253 um tall rather than about 1,960 um.
+requirements' first estimate of 33,000. The carrier revision took the logic
+from 59,322 to 96,272 cells by sign-off's size count, within 3% of the
+check's bound of 1.5 times that limit (specification, section 7.5), so the
+die is 2,570 um tall.
 
 ## RTL freeze
 
@@ -74,9 +79,10 @@ derivation in `build/flow/floorplan/derivation.txt`), and
 
 Starting utilization is measured at the floorplan, on the mapped netlist
 with its scan flops after the flow removes the synthesis buffers, and the
-macros (`make measure-utilization`): 52.25% on the layout of runs/backend-2.
-The placed design fills 54.13% of the core, and the routed chip 58.19% with
-the clock tree, repair and ECO buffers and antenna diodes.
+macros (`make measure-utilization`): 52.20% on the floorplan of
+runs/place-7, whose placed design fills 54% of the core. On the first
+freeze the routed chip filled 58.19% with the clock tree, repair and ECO
+buffers and antenna diodes (runs/backend-2).
 
 ## Using it
 
@@ -91,17 +97,27 @@ packages and runs `make ci`.
 | `make ci` | the test command: function checks with coverage and mutants and the model tests, side by side with the flow through global placement, early sign-off, floorplan and scan targets |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
-| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, two ECO rounds and fill cells |
+| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, three ECO rounds and fill cells |
 | `make final`, `make gds` | final database and extraction, merged GDS with seal ring and fill, routed picture |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and constraints of both modes in `build/handoff`; fails when a view is missing |
 | `make own-checks` | four-state reset check, scan flush and measurements, each with its bad-input case |
 | `make signoff` | the chip from a clean checkout to its GDS, the full sign-off run and every own check |
 
+`make ci` runs its two lanes side by side: the function checks with 6 jobs
+and the flow through placement with 8 threads. On the first freeze the two
+lanes took 21 minutes in a fresh clone (4 threads and 8 jobs), against 28
+in sequence. The carrier revision's synthesis takes about 5 minutes instead
+of 2 and its global placement about 10 with 8 threads, and the present
+split has not been timed on it, so CI is expected to take longer than the
+aim of 20 minutes.
+
 `build/` holds every result and is never committed. A stage runs again when
-the content of its scripts or constraints changes. After detailed routing,
-two ECO rounds (`flow/eco.tcl`) repair setup, hold, slew, capacitance and
-clock-pin slew in both modes on wires extracted as sign-off extracts them
-(`flow/eco_extract.tcl`), and route the touched nets again. The report of
+the content of its scripts or constraints changes. `core_clk`'s tree is
+built as a structure (`flow/clock_tree.tcl`, specification section 9).
+After detailed routing, three ECO rounds (`flow/eco.tcl`) repair setup,
+hold, slew, capacitance and clock-pin slew in both modes on wires extracted
+as sign-off extracts them (`flow/eco_extract.tcl`), and route the touched
+nets again. The report of
 the final wires is `eco_report.log` among the flow's reports, and
 `FLOW_ECO=0` leaves the rounds out.
 

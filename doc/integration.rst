@@ -7,7 +7,8 @@ Lanyard-RX: Integration Notes
 
 Lanyard-RX is the blink receiver of the UWB location anchor. It is built
 flat in IHP SG13G2 as one chip, ``lanyard_rx``, on a die of 3,840 by
-2,253 um with its seal ring, and its 81 pads are bonded into an 88-lead QFN.
+2,570 um with its seal ring at the second RTL freeze (2,253 um at the first),
+and its 81 pads are bonded into an 88-lead QFN.
 The RF front end's sample bus enters on the south side, and the host reads
 registers and reports over SPI on the north side. The function, floorplan
 and clocking are given in the specification (``doc/specification.rst``), and
@@ -17,8 +18,12 @@ The chip is not signed off. The views of section 11 are built from the
 final database of runs/signoff-3 (RTL of 8f4780e, flow of b80d1f0), whose
 GDS was refilled and checked again in runs/drc-4. Each measured figure below
 names the run that made it. The figures of runs/signoff-3, runs/drc-4 and the
-own checks after them describe the present layout and will change with the
-next one. The pad table changes only with the outline or the pad ring.
+own checks after them describe the first freeze's layout and will change
+with the next one. The second RTL freeze (69bf26e) is placed but not yet
+routed. Its die is 317 um taller, which moves every pad of the east, west
+and north sides, so the pad table and the bank slack table are generated
+again from its sign-off run. The pad table changes only with the outline or
+the pad ring.
 
 2 Package and Bonding
 =====================

@@ -83,8 +83,8 @@ and its HPWL is 3% shorter. In run C the correlator is one body in the
 centre west with about a fifth of its cells in the north band above it,
 while the lanes still put half their cells into the south band beside
 capture, and the demodulator and the host about a third of theirs into the
-centre band. The settings of run C are kept as ``PLACE_REGIONS = 1`` on this
-branch.
+centre band. The settings of run C were kept as ``PLACE_REGIONS = 1`` on a side
+branch, outside the flow of the main line.
 
 Not checked
 -----------

@@ -4,8 +4,8 @@ regions-3: bands on the carrier revision (failed)
 
 The run placed the RTL of 4ce04e7 (the carrier revision after its second
 timing pass) with the placement in bands of runs/regions-2, four threads,
-against run place-8, the free placement of the same RTL. The scripts are on
-the branch ``carrier-regions`` (4ce64cd) and are not part of the flow.
+against run p8 of runs/place-7, the free placement of the same RTL. The
+scripts were kept on a side branch and are not part of the flow.
 
 Change
 ------
@@ -21,7 +21,7 @@ Result
 ------
 
 =======================================  ============  ============
-Figure                                   place-8       regions-3
+Figure                                   p8            regions-3
 =======================================  ============  ============
 core_clk setup WNS, TNS (ns)             -0.871, -9.26 -3.729, -1,165
 Failing endpoints                        35            906

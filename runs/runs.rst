@@ -42,6 +42,7 @@ regions-2                   b72d3ca***  placement   +0.789    0.000     -0.653  
 regions-3                   4ce64cd     placement   -3.729    -1164.822 -0.649     n/a          n/a    54% util.     regions-3
 place-7                     69bf26e     placement   -0.221    -0.305    -0.671     0.099 (GPL)  n/a    54% util.     place-7
 function-7                  aaba514     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-7
+ci-2                        0f94130     CI          -0.221    -0.305    -0.671     n/a          n/a    54% util.     ci-2
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
 
 \* The frozen RTL with the bench of the commit that adds the record.

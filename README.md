@@ -106,10 +106,11 @@ packages and runs `make ci`.
 `make ci` runs its two lanes side by side: the function checks with 6 jobs
 and the flow through placement with 8 threads. On the first freeze the two
 lanes took 21 minutes in a fresh clone (4 threads and 8 jobs), against 28
-in sequence. The carrier revision's synthesis takes about 5 minutes instead
-of 2 and its global placement about 10 with 8 threads, and the present
-split has not been timed on it, so CI is expected to take longer than the
-aim of 20 minutes.
+in sequence. On the second freeze it passed in 38 minutes in a fresh clone
+(runs/ci-2), on a machine loaded by a routing run, so the split is not yet
+timed on it. Its synthesis takes about 5 minutes instead of 2 and its
+global placement about 10, and CI is expected to take longer than the aim
+of 20 minutes.
 
 `build/` holds every result and is never committed. A stage runs again when
 the content of its scripts or constraints changes. `core_clk`'s tree is

@@ -254,23 +254,24 @@ carrier-search cases at the end of the table, every blink has a 128-symbol
 preamble and the default registers (``DET_THRESH`` 0x18, ``FP_THRESH`` 8,
 ``CARRIER`` 0, ``BINS`` 1). The cases are listed in the following table.
 
-===========  ========  =======  =======  =======  =======  ===================================
-Case         Period    Words    Core     Channel  Noise    Blinks
-             (ps)               cycles
-===========  ========  =======  =======  =======  =======  ===================================
-workload     8,695     38,289   38,289   A        0.3      12 and 12 bytes, 1,858 words apart
-long_short   10,016    50,812   58,532   B        0.3      127 and 12 bytes, 1,169 words apart
-sync_mid     8,695     38,089   38,089   C        0.4      12 and 12 bytes, SYNC between them
-carrier      8,695     18,627   18,627   C        0.4      12 bytes, carrier offset 1,200 Hz
-noisy        8,695     18,627   18,627   C        1.2      12 bytes, two Reed-Solomon corrections
-slow_host    8,695     57,966   57,966   A        0.3      three of 12 bytes, 1,848 words apart
-errors       8,695     see 4.5  see 4.5  varies   varies   PHR and symbol errors injected
-queue        8,695     see 4.5  see 4.5  varies   varies   five 127-byte blinks, wrap of the queue
-search_high  8,695     162,333  162,333  C        0.4      12 and 127 bytes at +130 kHz, 13 bins
-search_low   8,695     162,333  162,333  B        0.4      12 and 127 bytes at -100 kHz, 13 bins
-one_bin      8,695     18,627   18,627   C        0.4      12 bytes at +8 kHz, one bin
-tag_drift    8,695     40,445   40,445   B        0.4      one 12-byte blink twice at 20 ppm
-===========  ========  =======  =======  =======  =======  ===================================
+============  ========  =======  =======  =======  =======  ===================================
+Case          Period    Words    Core     Channel  Noise    Blinks
+              (ps)               cycles
+============  ========  =======  =======  =======  =======  ===================================
+workload      8,695     38,289   38,289   A        0.3      12 and 12 bytes, 1,858 words apart
+long_short    10,016    50,812   58,532   B        0.3      127 and 12 bytes, 1,169 words apart
+sync_mid      8,695     38,089   38,089   C        0.4      12 and 12 bytes, SYNC between them
+carrier       8,695     18,627   18,627   C        0.4      12 bytes, carrier offset 1,200 Hz
+noisy         8,695     18,627   18,627   C        1.2      12 bytes, two Reed-Solomon corrections
+slow_host     8,695     57,966   57,966   A        0.3      three of 12 bytes, 1,848 words apart
+errors        8,695     see 4.5  see 4.5  varies   varies   PHR and symbol errors injected
+queue         8,695     see 4.5  see 4.5  varies   varies   five 127-byte blinks, wrap of the queue
+search_high   8,695     162,333  162,333  C        0.4      12 and 127 bytes at +130 kHz, 13 bins
+search_low    8,695     162,333  162,333  B        0.4      12 and 127 bytes at -100 kHz, 13 bins
+one_bin       8,695     18,627   18,627   C        0.4      12 bytes at +8 kHz, one bin
+one_bin_weak  8,695     18,627   18,627   C        0.4      as one_bin at 0.8 of the gain
+tag_drift     8,695     40,445   40,445   B        0.4      one 12-byte blink twice at 20 ppm
+============  ========  =======  =======  =======  =======  ===================================
 
 The cases hold about 7.8 MB together. The errors and queue cases, which
 inject errors at the transmitter (``Blink.phr_errors``,
@@ -771,85 +772,87 @@ word per core cycle, and every report must be read by core cycle 50,000.
 The runs are listed in the following table. Where the table gives the case's
 period, that is word 4 of ``info.memh``.
 
-===========  ============  ==============  ============================================================
-Run          Case          ``smp_clk``     Checks
-===========  ============  ==============  ============================================================
-workload     workload      ``core_clk``    both blinks of 128-symbol preambles back to back at one word
-                           period          per core cycle (R2, R4, R5), figures, readout by cycle
-                                           50,000
-long_short   long_short    10.016 ns       127-byte then 12-byte blink at the front end's rate (R7),
-                                           figures
-registers    none          10.016 ns       first read after ``rst_n`` with an 8 ns lead, reset value
-                                           and access type of every register, reserved bits, writes to
-                                           read-only and unlisted addresses (including aliases 0x21,
-                                           0x41, 0x43, 0x4B, 0x51), empty ring read and
-                                           ``STATUS.refused``, write ended 20 ns after the 40th edge
-                                           (R1), extra edges, writes cut at 39 and 8 edges,
-                                           ``REPORT_DATA`` read cut after its command, soft reset
-                                           keeping registers, ``MEM_ADDR`` and ``MEM_DATA`` over all
-                                           banks and row bits with the receiver stopped, the first
-                                           ``MEM_DATA`` read after a soft reset, first write after a
-                                           second ``rst_n``, ``BINS`` read back as written for 0 and 13
-                                           to 15 with its reserved bits set, kept through writes
-                                           elsewhere and a soft reset, and 1 after ``rst_n``, rotated
-                                           samples summed in accumulator 0, then the same 150 words
-                                           sent again with ``test_mode`` high and ``scan_en`` low
-                                           through the delay chains of ``sample_delay`` (``smp_clk``
-                                           locked to ``core_clk`` and MOSI held low, so the transfer
-                                           shifted on ``core_clk`` is a write of ID) and summed again,
-                                           with ID, ``CTRL`` and ``CARRIER`` unchanged after it
-resets_hard  workload      case period     ``rst_n`` in the middle of the first blink and of a read of
-                                           ID (MISO falls, ``irq`` low), a read of ID at once after the
-                                           release, reset values, then the whole case again with writes
-                                           cut at 39, 8 and 33 edges, a read cut in its data bits, a
-                                           full transfer right after each cut, and R1 of the first
-                                           report popped by a read cut after its command byte
-resets_soft  workload      case period     ``CTRL.soft_reset`` half-way between the second blink's last
-                                           payload word and its report, with the first report unread:
-                                           that report, ``RING_LEVEL``, ``irq`` and registers survive,
-                                           the second blink is dropped; then ``capture_en`` and
-                                           ``rx_en`` cleared while idle words stream and set again in
-                                           the replay (section 2.4), with timestamps shifted by 640 per
-                                           word since SYNC (S2, S6)
-slow_host    slow_host     case period     three reports left in the ring with ``CTRL.irq_en`` clear
-                                           (``irq`` stays low, ``STATUS.report_ready`` set), then
-                                           ``irq_en`` set, ``irq`` rises, all reports read
-sync_mid     sync_mid,     case period     second timestamp counted from a SYNC between the blinks
-             redetect                      (sync_mid); a detection during the SFD search at lag 303
-                                           while the search runs at lag 302, which must only restart
-                                           the time-out (redetect, section 4.5)
-carrier      carrier,      case period     carrier offset of 1,200 Hz with tracking (carrier); +8 kHz
-             one_bin,                      in one bin, with the carrier measurement and tracking, and
-             tag_drift                     ``BINS`` written as 0, which acts as 1 (one_bin); in both,
-                                           ``CARRIER`` read 1,000 words before the blink's last payload
-                                           word must hold the model's tracked value within 4 LSB (40
-                                           and 249); in one_bin, ``CARRIER`` read at word 11,634
-                                           must hold the measured value, 272 to 285; a 20 ppm tag at
-                                           two block alignments with
-                                           ``CARRIER`` programmed to 4,362, lag movement and drift
-                                           correction, and the two timestamps within T_align of each
-                                           other (tag_drift, section 4.3)
-search       search_high,  case period     13-bin search with bin fix, carrier measurement, tracking
-             search_low                    and lag movement over a 12-byte and a 127-byte blink with
-                                           673-symbol preambles, at +130 kHz with ``BINS`` written as
-                                           13 (search_high) and at -100 kHz with ``BINS`` written as
-                                           15, which acts as 13 (search_low); ``BINS`` read back before
-                                           and after each case; ``CARRIER`` read at word 30,269
-                                           (search_high) and 21,328 (search_low) must hold the first
-                                           blink's measured value (4,384 to 4,411 and -3,381 to -3,347)
-shift_mode   workload      ``core_clk``    ``test_mode`` high for 62 core cycles in the first blink's
-                           period          payload, with a write of ``MEM_ADDR`` shifted on
-                                           ``core_clk`` while ``spi_cs_n`` is high, then ``spi_cs_n``
-                                           pulsed (R3, partly): the write takes effect and nothing else
-                                           changes
-errors       errors,       case period     PHR corrected after a check-bit error (R0 bit 16), four
-             noisy                         Reed-Solomon symbol errors corrected (R0 bits 15-8), first
-                                           path on a weak path; two Reed-Solomon corrections in R0 at
-                                           noise 1.2 (noisy)
-queue        queue         case period     frame queue past word 1,024, a blink detected while the
-                                           decoder still reads the record before it, an SFD found with
-                                           a 1,600 Hz carrier offset
-===========  ============  ==============  ============================================================
+===========  =============  ==============  ============================================================
+Run          Case           ``smp_clk``     Checks
+===========  =============  ==============  ============================================================
+workload     workload       ``core_clk``    both blinks of 128-symbol preambles back to back at one word
+                            period          per core cycle (R2, R4, R5), figures, readout by cycle
+                                            50,000
+long_short   long_short     10.016 ns       127-byte then 12-byte blink at the front end's rate (R7),
+                                            figures
+registers    none           10.016 ns       first read after ``rst_n`` with an 8 ns lead, reset value
+                                            and access type of every register, reserved bits, writes to
+                                            read-only and unlisted addresses (including aliases 0x21,
+                                            0x41, 0x43, 0x4B, 0x51), empty ring read and
+                                            ``STATUS.refused``, write ended 20 ns after the 40th edge
+                                            (R1), extra edges, writes cut at 39 and 8 edges,
+                                            ``REPORT_DATA`` read cut after its command, soft reset
+                                            keeping registers, ``MEM_ADDR`` and ``MEM_DATA`` over all
+                                            banks and row bits with the receiver stopped, the first
+                                            ``MEM_DATA`` read after a soft reset, first write after a
+                                            second ``rst_n``, ``BINS`` read back as written for 0 and 13
+                                            to 15 with its reserved bits set, kept through writes
+                                            elsewhere and a soft reset, and 1 after ``rst_n``, rotated
+                                            samples summed in accumulator 0, then the same 150 words
+                                            sent again with ``test_mode`` high and ``scan_en`` low
+                                            through the delay chains of ``sample_delay`` (``smp_clk``
+                                            locked to ``core_clk`` and MOSI held low, so the transfer
+                                            shifted on ``core_clk`` is a write of ID) and summed again,
+                                            with ID, ``CTRL`` and ``CARRIER`` unchanged after it
+resets_hard  workload       case period     ``rst_n`` in the middle of the first blink and of a read of
+                                            ID (MISO falls, ``irq`` low), a read of ID at once after the
+                                            release, reset values, then the whole case again with writes
+                                            cut at 39, 8 and 33 edges, a read cut in its data bits, a
+                                            full transfer right after each cut, and R1 of the first
+                                            report popped by a read cut after its command byte
+resets_soft  workload       case period     ``CTRL.soft_reset`` half-way between the second blink's last
+                                            payload word and its report, with the first report unread:
+                                            that report, ``RING_LEVEL``, ``irq`` and registers survive,
+                                            the second blink is dropped; then ``capture_en`` and
+                                            ``rx_en`` cleared while idle words stream and set again in
+                                            the replay (section 2.4), with timestamps shifted by 640 per
+                                            word since SYNC (S2, S6)
+slow_host    slow_host      case period     three reports left in the ring with ``CTRL.irq_en`` clear
+                                            (``irq`` stays low, ``STATUS.report_ready`` set), then
+                                            ``irq_en`` set, ``irq`` rises, all reports read
+sync_mid     sync_mid,      case period     second timestamp counted from a SYNC between the blinks
+             redetect                       (sync_mid); a detection during the SFD search at lag 303
+                                            while the search runs at lag 302, which must only restart
+                                            the time-out (redetect, section 4.5)
+carrier      carrier,       case period     carrier offset of 1,200 Hz with tracking (carrier); +8 kHz
+             one_bin,                       in one bin, with the carrier measurement and tracking, and
+             one_bin_weak,                  ``BINS`` written as 0, which acts as 1 (one_bin), and the
+             tag_drift                      same at 0.8 of the gain with ``BINS`` 1 (one_bin_weak); in
+                                            all three, ``CARRIER`` read 1,000 words before the blink's
+                                            last payload word must hold the model's tracked value
+                                            within 4 LSB (40, 249 and 252); in one_bin and
+                                            one_bin_weak, ``CARRIER`` read at word 11,634 must hold the
+                                            measured value, 270 to 285 and 242 to 282; a 20 ppm tag at
+                                            two block alignments with
+                                            ``CARRIER`` programmed to 4,362, lag movement and drift
+                                            correction, and the two timestamps within T_align of each
+                                            other (tag_drift, section 4.3)
+search       search_high,   case period     13-bin search with bin fix, carrier measurement, tracking
+             search_low                     and lag movement over a 12-byte and a 127-byte blink with
+                                            673-symbol preambles, at +130 kHz with ``BINS`` written as
+                                            13 (search_high) and at -100 kHz with ``BINS`` written as
+                                            15, which acts as 13 (search_low); ``BINS`` read back before
+                                            and after each case; ``CARRIER`` read at word 30,269
+                                            (search_high) and 21,328 (search_low) must hold the first
+                                            blink's measured value (4,384 to 4,411 and -3,381 to -3,347)
+shift_mode   workload       ``core_clk``    ``test_mode`` high for 62 core cycles in the first blink's
+                            period          payload, with a write of ``MEM_ADDR`` shifted on
+                                            ``core_clk`` while ``spi_cs_n`` is high, then ``spi_cs_n``
+                                            pulsed (R3, partly): the write takes effect and nothing else
+                                            changes
+errors       errors,        case period     PHR corrected after a check-bit error (R0 bit 16), four
+             noisy                          Reed-Solomon symbol errors corrected (R0 bits 15-8), first
+                                            path on a weak path; two Reed-Solomon corrections in R0 at
+                                            noise 1.2 (noisy)
+queue        queue          case period     frame queue past word 1,024, a blink detected while the
+                                            decoder still reads the record before it, an SFD found with
+                                            a 1,600 Hz carrier offset
+===========  =============  ==============  ============================================================
 
 In resets_soft the soft reset is timed from the first report's latency,
 because a frame is in the queue or its report is being written only between
@@ -1100,19 +1103,25 @@ ID     Place                        Mutation                         Verdict    
                                                                                       exact check of an accumulator after a bin
                                                                                       switch over ``MEM_DATA`` would, and none
                                                                                       was written.
-17     ``demod_measure.sv:299``     ``state[0]`` stuck at 1 in the   not caught       ``bit_index`` then counts down through the
-                                    DIVIDE compare of                                 COARSE state, so the division starts at
-                                    ``bit_index``                                     15 minus the arctangent's cycle count,
-                                                                                      modulo 16. That count depends on the
-                                                                                      normalization steps of the coarse sum, and
-                                                                                      a start of 14 or 15 gives the correct
-                                                                                      step. A copy of the RTL with the mutation
-                                                                                      made by hand wrote the same ``CARRIER``
-                                                                                      values as the design at the three new
-                                                                                      reads of the carrier and search runs. A
-                                                                                      coarse sum with another number of
-                                                                                      normalization steps is expected to show
-                                                                                      it, and no case was made for one.
+17     ``demod_measure.sv:299``     ``state[0]`` stuck at 1 in the   caught by a      ``bit_index`` then counts down in every
+                                    DIVIDE compare of                one_bin_weak     cycle of the COARSE state (47 cycles plus
+                                    ``bit_index``                    in a copy        one per normalization shift), and the
+                                                                                      division starts where the count stops.
+                                                                                      After ``rst_n`` every measurement of the
+                                                                                      earlier cases had a coarse sum of 2^26 or
+                                                                                      more (two shifts), which gives a start of
+                                                                                      15 and the correct step. In one_bin_weak
+                                                                                      the coarse sum is 60,515,000 (one shift),
+                                                                                      the start is 0 and the step -16,383, so
+                                                                                      ``CARRIER`` is not written. A copy of the
+                                                                                      RTL in ``/tmp`` with the mutation made by
+                                                                                      hand, built with the bench's own Verilator
+                                                                                      command, read 0 at word 11,634 against
+                                                                                      242 to 282, and the design read 244. The
+                                                                                      mutated netlist of the function-7 run,
+                                                                                      rebuilt with this bench, read 0 with
+                                                                                      mutant 17 and 244 without one. The draw
+                                                                                      has not been run again.
 24     ``demod_arctan.sv:152``      bit 7 of ``x`` in the rotation   not caught       The CORDIC input is normalized to 2^24 or
                                     stuck at 1                                        more, so the forced bit moves the angle by
                                                                                       at most 28 units (2^-24 turn) over 200,000
@@ -1150,9 +1159,11 @@ statements showed that the RTL's sums, arctangents, turn pick and step
 follow the specification exactly on its own symbols, and that its
 detection comes after the model's nominal pass of 4,100 cycles, so its 16
 measurement symbols start one symbol later, which section 4.4 allows. The
-model itself gives 272 to 285 in one_bin over pass lengths of 4,070 to
-4,450 cycles. The reads now take the model's range over those pass lengths
-as their bounds, and the carrier and search runs pass with them. For
+model itself gives 270 to 285 in one_bin over pass lengths of 4,070 to
+4,450 cycles on a grid of 20 cycles. The reads now take the model's range
+over those pass lengths as their bounds, and the carrier and search runs
+pass with them. The bounds of search_high and search_low come from seven
+pass lengths only, and a finer grid may widen them. For
 survivor 24 the exact steps were taken from the model, and on the RTL's own
 symbols the first measurement of tag_drift lies 0.006 LSB from a half, so
 its argument is to be redone on the RTL's values.

@@ -156,6 +156,11 @@ SEARCH_WAIVER      = "13-bin search at the nominal cycle counts only"
 SEARCH_GAP         = 15.0     # symbols
 ONE_BIN_OFFSET_HZ  = 8000.0
 
+# At 0.8 of the gain the coarse sum of the carrier measurement needs one
+# normalization shift fewer in the arctangent than in one_bin, which moves
+# the cycle on which the division starts.
+ONE_BIN_WEAK_GAIN  = 0.8
+
 # A 20 ppm tag sent twice. The second blink meets the blocks about 20 symbols
 # later in its preamble than the first. The host programs CARRIER to the
 # tag's offset, so one bin and 128 symbols suffice.
@@ -280,12 +285,21 @@ def search_low():
     return search_pair("search_low", -100e3, LONG_PATHS, 1201)
 
 
-def one_bin():
-    blink = channel.Blink(payload_bytes(1301, 12), 6 * SYMBOL + 301, SHORT_PATHS,
+def one_bin_case(name, gain, seed, strength):
+    paths = [channel.Path(path.delay, path.gain * gain) for path in SHORT_PATHS]
+    blink = channel.Blink(payload_bytes(seed, 12), 6 * SYMBOL + 301, paths,
                           carrier_hz=ONE_BIN_OFFSET_HZ)
-    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=0.4, seed=1301)
-    return Case("one_bin", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
-                f"one 12-byte blink at {ONE_BIN_OFFSET_HZ / 1000:+.0f} kHz, one bin, 128 symbols")
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=0.4, seed=seed)
+    return Case(name, CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                f"one 12-byte{strength} blink at {ONE_BIN_OFFSET_HZ / 1000:+.0f} kHz, one bin, 128 symbols")
+
+
+def one_bin():
+    return one_bin_case("one_bin", 1.0, 1301, "")
+
+
+def one_bin_weak():
+    return one_bin_case("one_bin_weak", ONE_BIN_WEAK_GAIN, 1302, f" {ONE_BIN_WEAK_GAIN:.1f}-gain")
 
 
 def tag_drift():
@@ -346,6 +360,7 @@ CASES = {
     "search_high": search_high,
     "search_low": search_low,
     "one_bin":    one_bin,
+    "one_bin_weak": one_bin_weak,
     "tag_drift":  tag_drift,
     "redetect":   redetect,
 }

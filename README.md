@@ -9,7 +9,7 @@ queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
 512x32 banks, two 256x32 report memories and an 81-pad ring in an 88-lead
 QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip of the first RTL freeze, Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of the first RTL freeze with the built clock tree (runs/backend-4), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
 **Status: not signed off.** The RTL was revised for the carrier offset and
 the tag's clock offset (a search over 1 to 13 frequency bins, lag movement

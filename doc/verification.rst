@@ -1080,14 +1080,14 @@ No.   Change                             Reason
 The carrier revision draws again. On its first RTL the draw left survivors
 10, 24, 26 and 110, and the tracked ``CARRIER`` check of the carrier run
 (section 4.5) caught 26. The RTL was then changed for timing, which moved the
-draw. The run ``signoff run signoff/lanyard_rx.toml -j 4 --only
-lock,design,bench,coverage,mutants`` on the RTL of the second timing pass
-outside the demodulator caught 25 of 30 mutants (83.3%, against at least 85%)
-and 19 of 20 in control logic. Its survivors are listed in the following
-table with their verdicts. Equivalence rests on the argument given, since no
-proof is kept in the repository. The ``CARRIER`` reads after the carrier
-measurement (section 4.5) were added after that run, and the draw has not
-been run with them.
+draw. On the frozen RTL (69bf26e) the run ``signoff run
+signoff/lanyard_rx.toml -j 6 --only lock,design,bench,coverage,mutants``
+caught 25 of 30 mutants (83.3%, against at least 85%) and 19 of 20 in
+control logic with the bench of aaba514 (runs/function-7), and 26 of 30
+(86.7%) with the case one_bin_weak added (runs/function-8), which catches
+survivor 17. The survivors are listed in the following table with their
+verdicts. Equivalence rests on the argument given, since no proof is kept
+in the repository.
 
 =====  ===========================  ===============================  ===============  ==========================================
 ID     Place                        Mutation                         Verdict          Reason
@@ -1103,9 +1103,9 @@ ID     Place                        Mutation                         Verdict    
                                                                                       exact check of an accumulator after a bin
                                                                                       switch over ``MEM_DATA`` would, and none
                                                                                       was written.
-17     ``demod_measure.sv:299``     ``state[0]`` stuck at 1 in the   caught by a      ``bit_index`` then counts down in every
+17     ``demod_measure.sv:299``     ``state[0]`` stuck at 1 in the   caught by        ``bit_index`` then counts down in every
                                     DIVIDE compare of                one_bin_weak     cycle of the COARSE state (47 cycles plus
-                                    ``bit_index``                    in a copy        one per normalization shift), and the
+                                    ``bit_index``                    (function-8)     one per normalization shift), and the
                                                                                       division starts where the count stops.
                                                                                       After ``rst_n`` every measurement of the
                                                                                       earlier cases had a coarse sum of 2^26 or

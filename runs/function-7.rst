@@ -39,3 +39,16 @@ function-6, which left ``CARRIER`` unchanged by the tracking, is caught by
 the bench's tracked ``CARRIER`` read. The survivors of this draw and the
 argument for each are in ``doc/verification.rst`` (section 4.7). No case
 shows 4, 13, 17, 24 or 25 at the ports, and 111 is equivalent by argument.
+
+function-8
+----------
+
+The same run on the same RTL with the bench of 0550923, which adds the case
+one_bin_weak (one_bin at 0.8 of the channel gain) to the carrier run, caught
+26 of 30 mutants (86.667%, at least 85) and 19 of 20 in control logic. The
+weaker blink's coarse sum takes one normalization shift fewer, so the
+mutated division starts on another cycle and ``CARRIER`` is never written,
+which the read after the measurement shows. The survivors are 4, 13, 24 and
+25 (all) and 111 (control). Coverage was unchanged (98.265% and 96.471%),
+the bench passed all twelve runs, and the simulation took 36.7 s of the
+40 s allowed. The mutant row of ``signoff/pending`` is removed.

@@ -45,6 +45,7 @@ function-7                  aaba514     RTL         n/a       n/a       n/a     
 ci-2                        0f94130     CI          -0.221    -0.305    -0.671     n/a          n/a    54% util.     ci-2
 backend-4 (eco)             69f5ada     ECO         -0.50     -0.50     +0.05      0 (GRT)      0      n/a           backend-4
 function-8                  0550923     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-7
+signoff-5                   69f5ada     sign-off    -0.496    -0.496    +0.047     n/a          clean  57.1% util.   signoff-5
 ==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -16,10 +16,11 @@ the tag's clock offset (a search over 1 to 13 frequency bins, lag movement
 and timestamp correction) and frozen a second time at 69bf26e. Its
 placement meets the setup target (runs/place-7), but it has not been
 routed, so no sign-off run of it exists yet. The picture and the layout
-figures below are of the first freeze (8f4780e), routed to a filled GDS with
-its seal ring and signed off in runs/signoff-4: LVS and DRC clean, with one
-setup path of -0.880 ns, one shift hold endpoint of -0.002 ns, three slew
-pins and one capacitance pin left. Every failing item stands in
+figures below are of the first freeze (8f4780e), routed again with the
+built clock tree to a filled GDS with its seal ring and signed off in
+runs/signoff-5: LVS and DRC clean, hold met in both modes, no slew pin over
+its limit, with one setup path of -0.496 ns, which the second freeze
+removes, and one SRAM output pin at 65.85 fF against 64 fF left. Every failing item stands in
 `signoff/pending` with its figure, and the following table gives every
 target with its latest figure and the run that made it (records in
 `runs/`).
@@ -36,17 +37,18 @@ target with its latest figure and the run that made it (records in
 | Setup WNS at the slow corner after placement | -0.43 ns (5% of the period) | -0.221 ns | place-7 (69bf26e) |
 | Starting utilization, at the floorplan | 52% (band 50 to 54%) | 52.20% | place-7 (69bf26e), own script |
 | Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 96,272 | place-7 (69bf26e) |
-| Setup, extracted, slow corner at maximum RC | 0 ns | -0.880 ns, 1 endpoint | signoff-4 (dba72c3), first freeze |
-| Hold in `func`, every corner | 0 ns | met | signoff-4 (dba72c3), first freeze |
-| Hold in `shift`, every corner | 0 ns | -0.002 ns at fast on one scan data pin | signoff-4 (dba72c3), first freeze |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 slew pins, 1 capacitance pin, fanout met | signoff-4 (dba72c3), first freeze |
-| `core_clk` skew, SRAM pins included | 0.6 ns | 1.036 ns slow, 0.561 ns fast (first tree) | signoff-3 (b80d1f0), own script |
+| Setup, extracted, slow corner at maximum RC | 0 ns | -0.496 ns, 1 endpoint | signoff-5 (69f5ada), first freeze |
+| Hold in `func`, every corner | 0 ns | +0.092 ns at fast | signoff-5 (69f5ada), first freeze |
+| Hold in `shift`, every corner | 0 ns | +0.047 ns at fast | signoff-5 (69f5ada), first freeze |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew met, 1 capacitance pin (an SRAM output, 65.85 fF against 64 fF), fanout met | signoff-5 (69f5ada), first freeze |
+| `core_clk` insertion delay at the slow corner | about 2.5 ns | 2.464 ns (built tree) | signoff-5 (69f5ada) |
+| `core_clk` skew, SRAM pins included | 0.6 ns | 1.036 ns slow, 0.561 ns fast (first tree); sign-off's own figure 0.956 ns on the built tree | signoff-3 (b80d1f0), own script; signoff-5 (69f5ada) |
 | Bank slack, request and return | 0 ns | setup +0.354 ns, hold +0.052 ns; farthest bank 4 at 1,572 um | signoff-3 (b80d1f0), own script |
-| Static IR drop per rail | 3% | 0.91% VDD | signoff-4 (dba72c3), first freeze |
+| Static IR drop per rail | 3% | 0.83% VDD | signoff-5 (69f5ada), first freeze |
 | Grid current within the LEF's DC limits | 1.0 of the limit | 0.55 | signoff-3 (b80d1f0), own script |
-| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-4 (dba72c3), first freeze |
-| LVS | clean | clean | signoff-4 (dba72c3), first freeze |
-| DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | signoff-4 (dba72c3), first freeze |
+| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-5 (69f5ada), first freeze |
+| LVS | clean | clean | signoff-5 (69f5ada), first freeze |
+| DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | signoff-5 (69f5ada), first freeze |
 | Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-3 (b80d1f0), own script |
 
 The locked size limit of 66,000 cells is a ceiling at twice the

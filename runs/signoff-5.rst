@@ -51,3 +51,26 @@ removes with a register stage. The capacitance pin is new: the report
 memory drives a net routed over 65 fF, and the flow's own report on the
 final wires (``eco_report.log``) listed no capacitance pin, so no ECO round
 saw it.
+
+Own checks
+----------
+
+The own checks ran after sign-off on the same layout (``make -k
+own-checks``). The following figures were read from their log.
+
+=========================  ===============================================  =======
+Measurement                Figure                                           Verdict
+=========================  ===============================================  =======
+core_clk skew, slow        2.230 to 2.867 ns, 0.637 ns                      missed
+core_clk skew, fast        0.976 to 1.343 ns, 0.367 ns                      met
+SRAM clock pins, slow      2.323 to 2.473 ns                                inside
+Grid current density       0.507 of the LEF limit (VSS Metal1)              met
+Starting utilization       52.25% at the floorplan (57.12% final)           met
+Scan flush, final netlist  4 chains of 2,724 flops                          run
+=========================  ===============================================  =======
+
+The built tree took the slow-corner skew from 1.036 ns (runs/signoff-3) to
+0.637 ns, 37 ps over the limit. The latest sinks are correlator lag
+registers and the earliest correlator slot registers. Bank slack, the pad
+table and the top-layer check were still running when this record was
+written and are not recorded here.

@@ -42,10 +42,10 @@ target with its latest figure and the run that made it (records in
 | Hold in `shift`, every corner | 0 ns | +0.047 ns at fast | signoff-5 (69f5ada), first freeze |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew met, 1 capacitance pin (an SRAM output, 65.85 fF against 64 fF), fanout met | signoff-5 (69f5ada), first freeze |
 | `core_clk` insertion delay at the slow corner | about 2.5 ns | 2.464 ns (built tree) | signoff-5 (69f5ada) |
-| `core_clk` skew, SRAM pins included | 0.6 ns | 1.036 ns slow, 0.561 ns fast (first tree); sign-off's own figure 0.956 ns on the built tree | signoff-3 (b80d1f0), own script; signoff-5 (69f5ada) |
+| `core_clk` skew, SRAM pins included | 0.6 ns | 0.637 ns slow, 0.367 ns fast (built tree; 1.036 and 0.561 ns on the first) | signoff-5 (69f5ada), own script |
 | Bank slack, request and return | 0 ns | setup +0.354 ns, hold +0.052 ns; farthest bank 4 at 1,572 um | signoff-3 (b80d1f0), own script |
 | Static IR drop per rail | 3% | 0.83% VDD | signoff-5 (69f5ada), first freeze |
-| Grid current within the LEF's DC limits | 1.0 of the limit | 0.55 | signoff-3 (b80d1f0), own script |
+| Grid current within the LEF's DC limits | 1.0 of the limit | 0.51 | signoff-5 (69f5ada), own script |
 | Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-5 (69f5ada), first freeze |
 | LVS | clean | clean | signoff-5 (69f5ada), first freeze |
 | DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | signoff-5 (69f5ada), first freeze |

@@ -66,7 +66,8 @@ core_clk skew, fast        0.976 to 1.343 ns, 0.367 ns                      met
 SRAM clock pins, slow      2.323 to 2.473 ns                                inside
 Grid current density       0.507 of the LEF limit (VSS Metal1)              met
 Starting utilization       52.25% at the floorplan (57.12% final)           met
-Scan flush, final netlist  4 chains of 2,724 flops                          run
+Four-state reset check     no unknown control output                        met
+Scan flush, final netlist  4 chains of 2,724 flops, 0 mismatches            met
 =========================  ===============================================  =======
 
 The built tree took the slow-corner skew from 1.036 ns (runs/signoff-3) to

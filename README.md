@@ -49,7 +49,7 @@ target with its latest figure and the run that made it (records in
 | Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-5 (69f5ada), first freeze |
 | LVS | clean | clean | signoff-5 (69f5ada), first freeze |
 | DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | signoff-5 (69f5ada), first freeze |
-| Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-3 (b80d1f0), own script |
+| Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-5 (69f5ada), own script |
 
 The locked size limit of 66,000 cells is a ceiling at twice the
 requirements' first estimate of 33,000. The carrier revision took the logic

@@ -82,6 +82,11 @@ proc eco_limit_violators {} {
   return [dict keys $nets]
 }
 
+# An SRAM output is buffered too (the report memory's A_DOUT[18] stayed at
+# 65.85 fF against 64 fF through three rounds of the first freeze's layout,
+# runs/signoff-5, because only standard-cell drivers were buffered and
+# repair_design sizes from the estimate). Its buffer goes beside the pin,
+# not at the macro's origin, and the placer moves it to the nearest row.
 proc eco_driver_buffers { label } {
   set count 0
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -90,12 +95,21 @@ proc eco_driver_buffers { label } {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if { [llength $driver] != 1 } { continue }
     set cell [get_cells -of_objects $driver]
-    if { ![string match sg13g2_* [get_property $cell ref_name]] } { continue }
+    set db_inst [sta::sta_to_db_inst $cell]
+    set is_macro [[$db_inst getMaster] isBlock]
+    if { !$is_macro && ![string match sg13g2_* [get_property $cell ref_name]] } { continue }
     set loads [get_pins -of_objects $net -filter "direction==input"]
     if { [llength $loads] == 1 && [string match eco_*_drive_* [get_full_name [get_cells -of_objects $loads]]] } {
       continue
     }
-    set location [[sta::sta_to_db_inst $cell] getLocation]
+    if { $is_macro } {
+      set iterm [$db_inst findITerm [get_property $driver lib_pin_name]]
+      lassign [$iterm getAvgXY] found px py
+      if { !$found } { error "eco: macro pin [get_full_name $driver] has no shape" }
+      set location [list $px $py]
+    } else {
+      set location [$db_inst getLocation]
+    }
     set x [expr {[lindex $location 0] / double($dbu)}]
     set y [expr {[lindex $location 1] / double($dbu)}]
     incr count
@@ -139,6 +153,53 @@ proc eco_hold_leftovers { label margin } {
   }
   return $count
 }
+
+# ------------------------------------------------------------------------------
+# A clean input passes unchanged
+# ------------------------------------------------------------------------------
+
+# Each round reroutes what it touched, which costs 40 to 60 minutes at this
+# size and takes hold margin from the new wires. A round whose input meets
+# setup, hold with 0.05 ns to spare, every slew and capacitance limit and
+# the clock-pin slew threshold in both modes therefore writes it out as it
+# is. The hold figure is half the repair margin; on the first freeze's
+# layout sign-off read hold within 0.01 ns of the flow's report in both
+# modes (runs/signoff-5 against runs/backend-4).
+set ::eco_clean_hold 0.05
+proc eco_load_mode { sdc } {
+  sta::clear_sta
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  eco_read_parasitics
+}
+
+proc eco_clock_pin_slow { threshold } {
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [get_property $pin direction] ne "input" } { continue }
+    if { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $threshold } { incr count }
+  }
+  return $count
+}
+
+proc eco_mode_clean { mode } {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set limits [llength [eco_limit_violators]]
+  set clock_pins [eco_clock_pin_slow 0.15]
+  puts "eco: $mode input setup $setup ns, hold $hold ns, $limits nets over a limit, $clock_pins slow clock pins"
+  return [expr {$setup >= 0.0 && $hold >= $::eco_clean_hold && $limits == 0 && $clock_pins == 0}]
+}
+
+set clean [eco_mode_clean func]
+eco_load_mode $::env(SHIFT_SDC)
+set clean [expr {[eco_mode_clean shift] && $clean}]
+if { $clean } {
+  puts "eco: input clean in both modes, written unchanged"
+  write_db $::env(ODB_OUT)
+  exit
+}
+eco_load_mode $::env(FUNC_SDC)
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -197,10 +258,7 @@ eco_hold_leftovers func $::env(ECO_HOLD_MARGIN)
 # only the MISO output into the board load needs, and a hold pass on the
 # scan data pins. Functional mode holds scan_en at 0, so the delay that the
 # hold pass adds on scan data pins does not reach a functional path.
-sta::clear_sta
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-eco_read_parasitics
+eco_load_mode $::env(SHIFT_SDC)
 report_worst_slack -max
 report_worst_slack -min
 eco_driver_buffers shift

@@ -295,12 +295,14 @@ puts "logic bands [expr {[llength $band_edges] / 2}], tap rows at [lmap y $tap_r
 # centre line serves no region of its own, and takes the clock gates whose
 # registers straddle the halves.
 set taps {}
+set tap_columns {}
 set regions {}
 set tap_regions {}
 foreach side {-1 0 1} {
   set column_x [expr {$centre_x + $side * $quarter}]
   foreach y $tap_rows {
     lappend taps [list $column_x $y]
+    lappend tap_columns $side
     if { $side == 0 } {
       lappend tap_regions {}
       continue
@@ -373,9 +375,32 @@ proc tree_gate_clone { gate number } {
 }
 
 set gate_copies 0
+set copy_minimum 16
 set region_tap [dict create]
 for { set i 0 } { $i < $tap_count } { incr i } {
   foreach region [lindex $tap_regions $i] { dict set region_tap $region $i }
+}
+
+# A full tap gets another tap buffer 60 um east of it on the same column
+# buffer, as long as the column drives fewer than the fanout limit, so that
+# a gate's copy stays beside its regions. Returns -1 when there is none.
+proc spare_tap { tap } {
+  upvar 1 taps taps tap_columns tap_columns tap_regions tap_regions tap_loads tap_loads
+  set x [lindex $taps $tap 0]
+  set y [lindex $taps $tap 1]
+  set side [lindex $tap_columns $tap]
+  set row 0
+  for { set i 0 } { $i < [llength $taps] } { incr i } {
+    if { [lindex $tap_columns $i] != $side || [lindex $taps $i 1] != $y } { continue }
+    if { [llength [lindex $tap_loads $i]] < $::tree_fanout } { return $i }
+    incr row
+  }
+  if { [llength [lsearch -all -exact $tap_columns $side]] >= $::tree_fanout } { return -1 }
+  lappend taps [list [expr {$x + $row * [um 60]}] $y]
+  lappend tap_columns $side
+  lappend tap_regions {}
+  lappend tap_loads {}
+  return [expr {[llength $taps] - 1}]
 }
 
 # Largest gated groups first. A gate whose registers lie in the regions of
@@ -388,8 +413,30 @@ foreach gate [lsort -decreasing -command {apply {{a b} {
     expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $gates] {
   lassign $gate inst sinks
   set tap_groups [dict create]
+  set tap_sizes [dict create]
   dict for {region region_sinks} [by_region $sinks $regions] {
-    dict set tap_groups [dict get $region_tap $region] $region $region_sinks
+    set tap [dict get $region_tap $region]
+    dict set tap_groups $tap $region $region_sinks
+    dict incr tap_sizes $tap [llength $region_sinks]
+  }
+
+  # A few registers across a region edge ride on the nearest larger copy,
+  # since a copy costs a tap slot and five buffers.
+  set kept {}
+  dict for {tap size} $tap_sizes {
+    if { $size >= $copy_minimum } { lappend kept $tap }
+  }
+  if { [llength $kept] == 0 } {
+    set kept [list [lindex [lsort -stride 2 -index 1 -integer -decreasing $tap_sizes] 0]]
+  }
+  dict for {tap size} $tap_sizes {
+    if { $tap in $kept } { continue }
+    lassign [lindex $taps $tap] x y
+    set into [lindex $kept [nearest $x $y [lmap other $kept { lindex $taps $other }]]]
+    dict for {region region_sinks} [dict get $tap_groups $tap] {
+      dict set tap_groups $into $region $region_sinks
+    }
+    dict unset tap_groups $tap
   }
   set copy 0
   foreach tap [lsort -integer [dict keys $tap_groups]] {
@@ -401,8 +448,8 @@ foreach gate [lsort -decreasing -command {apply {{a b} {
       incr gate_copies
     }
     incr copy
-    set i $tap
-    if { [llength [lindex $tap_loads $i]] >= $::tree_fanout } {
+    set i [spare_tap $tap]
+    if { $i < 0 } {
       lassign [centroid [concat {*}[dict values $groups]]] x y
       set i [free_tap $x $y $taps $tap_loads]
     }
@@ -414,6 +461,7 @@ foreach iterm $others {
   set i [free_tap $x $y $taps $tap_loads]
   lset tap_loads $i [concat [lindex $tap_loads $i] [list [list other $iterm]]]
 }
+set tap_count [llength $taps]
 
 # ------------------------------------------------------------------------------
 # Trunk and distribution
@@ -431,21 +479,19 @@ set centre_net [tree_cell $::tree_master clktree_centre $centre_x $centre_y $tru
 lappend distribution $trunk_net $centre_net
 
 set tap_nets [lrepeat $tap_count ""]
-set i 0
 foreach {side column} {-1 west 0 middle 1 east} {
   set column_x [expr {$centre_x + $side * $quarter}]
   set column_net ""
-  foreach y $tap_rows {
-    if { [llength [lindex $tap_loads $i]] > 0 } {
-      if { $column_net eq "" } {
-        set column_net [tree_cell $::tree_master clktree_$column $column_x $centre_y $centre_net]
-        lappend distribution $column_net
-      }
-      set tap_net [tree_cell $::tree_master clktree_tap_$i $column_x $y $column_net]
-      lset tap_nets $i $tap_net
-      lappend distribution $tap_net
+  for { set i 0 } { $i < $tap_count } { incr i } {
+    if { [lindex $tap_columns $i] != $side || [llength [lindex $tap_loads $i]] == 0 } { continue }
+    if { $column_net eq "" } {
+      set column_net [tree_cell $::tree_master clktree_$column $column_x $centre_y $centre_net]
+      lappend distribution $column_net
     }
-    incr i
+    lassign [lindex $taps $i] x y
+    set tap_net [tree_cell $::tree_master clktree_tap_$i $x $y $column_net]
+    lset tap_nets $i $tap_net
+    lappend distribution $tap_net
   }
 }
 dict set ::tree_cells distribution [expr {[llength $distribution] - 1}]

@@ -35,8 +35,11 @@ the final extracted wires (``eco_report.log``) reads:
   worst slack max 0.35
   worst slack min 0.05
 
-No slew or capacitance pin is over its limit in either mode, and every
-other setup path has +0.19 ns or more. The one miss is the path that the
+No slew pin is over its limit in either mode. One capacitance pin is,
+the report memory's ``A_DOUT[18]`` at 0.07 pF against 0.06 pF in both modes,
+which the ECO rounds left because they buffered only nets driven by
+standard cells (this line of the report was first missed, and the record
+said that no pin was over). Every other setup path has +0.19 ns or more. The one miss is the path that the
 second freeze removes with a register stage ahead of the normalization
 (runs/place-7). Fill, merge, seal ring and the final report took 18
 minutes. The layout picture ``runs/routed.png`` is of this run.

@@ -47,10 +47,13 @@ IR drop, VDD                    0.91%               0.83%
 LVS, DRC (main, density and well decks), antennas, gate-level simulation,
 equivalence, the RTL comparison, coverage and both mutant sets passed. The
 setup miss is the carrier tracker's input path, which the second freeze
-removes with a register stage. The capacitance pin is new: the report
-memory drives a net routed over 65 fF, and the flow's own report on the
-final wires (``eco_report.log``) listed no capacitance pin, so no ECO round
-saw it.
+removes with a register stage. The capacitance pin is the report memory's
+``A_DOUT[18]``, whose net is routed over 65 fF. The flow's own report on the
+final wires (``eco_report.log``) lists it too (0.07 pF against 0.06 pF), but
+the ECO rounds buffered only nets driven by standard cells, and
+``repair_design`` sized the net from its placement estimate. Later reading
+of that report found this, and the ECO now buffers an SRAM output beside
+its pin.
 
 Own checks
 ----------

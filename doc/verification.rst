@@ -254,26 +254,27 @@ carrier-search cases at the end of the table, every blink has a 128-symbol
 preamble and the default registers (``DET_THRESH`` 0x18, ``FP_THRESH`` 8,
 ``CARRIER`` 0, ``BINS`` 1). The cases are listed in the following table.
 
-============  ========  =======  =======  =======  =======  ===================================
-Case          Period    Words    Core     Channel  Noise    Blinks
-              (ps)               cycles
-============  ========  =======  =======  =======  =======  ===================================
-workload      8,695     38,289   38,289   A        0.3      12 and 12 bytes, 1,858 words apart
-long_short    10,016    50,812   58,532   B        0.3      127 and 12 bytes, 1,169 words apart
-sync_mid      8,695     38,089   38,089   C        0.4      12 and 12 bytes, SYNC between them
-carrier       8,695     18,627   18,627   C        0.4      12 bytes, carrier offset 1,200 Hz
-noisy         8,695     18,627   18,627   C        1.2      12 bytes, two Reed-Solomon corrections
-slow_host     8,695     57,966   57,966   A        0.3      three of 12 bytes, 1,848 words apart
-errors        8,695     see 4.5  see 4.5  varies   varies   PHR and symbol errors injected
-queue         8,695     see 4.5  see 4.5  varies   varies   five 127-byte blinks, wrap of the queue
-search_high   8,695     162,333  162,333  C        0.4      12 and 127 bytes at +130 kHz, 13 bins
-search_low    8,695     162,333  162,333  B        0.4      12 and 127 bytes at -100 kHz, 13 bins
-one_bin       8,695     18,627   18,627   C        0.4      12 bytes at +8 kHz, one bin
-one_bin_weak  8,695     18,627   18,627   C        0.4      as one_bin at 0.8 of the gain
-tag_drift     8,695     40,445   40,445   B        0.4      one 12-byte blink twice at 20 ppm
-============  ========  =======  =======  =======  =======  ===================================
+=============  ========  =======  =======  =======  =======  ===================================
+Case           Period    Words    Core     Channel  Noise    Blinks
+               (ps)               cycles
+=============  ========  =======  =======  =======  =======  ===================================
+workload       8,695     38,289   38,289   A        0.3      12 and 12 bytes, 1,858 words apart
+long_short     10,016    50,812   58,532   B        0.3      127 and 12 bytes, 1,169 words apart
+sync_mid       8,695     38,089   38,089   C        0.4      12 and 12 bytes, SYNC between them
+carrier        8,695     18,627   18,627   C        0.4      12 bytes, carrier offset 1,200 Hz
+noisy          8,695     18,627   18,627   C        1.2      12 bytes, two Reed-Solomon corrections
+slow_host      8,695     57,966   57,966   A        0.3      three of 12 bytes, 1,848 words apart
+errors         8,695     see 4.5  see 4.5  varies   varies   PHR and symbol errors injected
+queue          8,695     see 4.5  see 4.5  varies   varies   five 127-byte blinks, wrap of the queue
+search_high    8,695     162,333  162,333  C        0.4      12 and 127 bytes at +130 kHz, 13 bins
+search_low     8,695     162,333  162,333  B        0.4      12 and 127 bytes at -100 kHz, 13 bins
+one_bin        8,695     18,627   18,627   C        0.4      12 bytes at +8 kHz, one bin
+one_bin_weak   8,695     18,627   18,627   C        0.4      as one_bin at 0.8 of the gain
+one_bin_round  8,695     18,627   18,627   C        0.4      as one_bin at +9,943 Hz
+tag_drift      8,695     40,445   40,445   B        0.4      one 12-byte blink twice at 20 ppm
+=============  ========  =======  =======  =======  =======  ===================================
 
-The cases hold about 7.8 MB together. The errors and queue cases, which
+The cases hold about 7.9 MB together. The errors and queue cases, which
 inject errors at the transmitter (``Blink.phr_errors``,
 ``Blink.symbol_errors``), are described with the runs that use them in
 section 4. Except in noisy, every soft value of every
@@ -306,6 +307,12 @@ change a report. Notes on each case follow.
 * one_bin: an offset inside the single bin, with the default registers. The
   carrier measurement sets ``CARRIER`` to 285 (the offset gives 268.9) and the
   tracking then to 249, about 7% low (finding 2).
+* one_bin_round: one_bin at +9,943 Hz (the offset gives 334.2), chosen so
+  that the carrier measurement on the symbols that follow a pass of 4,120 to
+  4,210 cycles has an exact step of 319.4980, 0.002 LSB below a half. Over
+  pass lengths of 4,070 to 4,450 cycles the measured symbols start at one of
+  five chips, and the model sets ``CARRIER`` to 318, 319, 316, 318 or 328.
+  The tracking then sets it to 309.
 * tag_drift: the same 12-byte blink sent twice by a tag at +129.8 kHz, with
   the second start 215 symbols after the first, so that the window blocks of
   the two lie about 20 symbols apart against the blink. ``CARRIER`` is programmed to 4,362, the
@@ -772,87 +779,91 @@ word per core cycle, and every report must be read by core cycle 50,000.
 The runs are listed in the following table. Where the table gives the case's
 period, that is word 4 of ``info.memh``.
 
-===========  =============  ==============  ============================================================
-Run          Case           ``smp_clk``     Checks
-===========  =============  ==============  ============================================================
-workload     workload       ``core_clk``    both blinks of 128-symbol preambles back to back at one word
-                            period          per core cycle (R2, R4, R5), figures, readout by cycle
-                                            50,000
-long_short   long_short     10.016 ns       127-byte then 12-byte blink at the front end's rate (R7),
-                                            figures
-registers    none           10.016 ns       first read after ``rst_n`` with an 8 ns lead, reset value
-                                            and access type of every register, reserved bits, writes to
-                                            read-only and unlisted addresses (including aliases 0x21,
-                                            0x41, 0x43, 0x4B, 0x51), empty ring read and
-                                            ``STATUS.refused``, write ended 20 ns after the 40th edge
-                                            (R1), extra edges, writes cut at 39 and 8 edges,
-                                            ``REPORT_DATA`` read cut after its command, soft reset
-                                            keeping registers, ``MEM_ADDR`` and ``MEM_DATA`` over all
-                                            banks and row bits with the receiver stopped, the first
-                                            ``MEM_DATA`` read after a soft reset, first write after a
-                                            second ``rst_n``, ``BINS`` read back as written for 0 and 13
-                                            to 15 with its reserved bits set, kept through writes
-                                            elsewhere and a soft reset, and 1 after ``rst_n``, rotated
-                                            samples summed in accumulator 0, then the same 150 words
-                                            sent again with ``test_mode`` high and ``scan_en`` low
-                                            through the delay chains of ``sample_delay`` (``smp_clk``
-                                            locked to ``core_clk`` and MOSI held low, so the transfer
-                                            shifted on ``core_clk`` is a write of ID) and summed again,
-                                            with ID, ``CTRL`` and ``CARRIER`` unchanged after it
-resets_hard  workload       case period     ``rst_n`` in the middle of the first blink and of a read of
-                                            ID (MISO falls, ``irq`` low), a read of ID at once after the
-                                            release, reset values, then the whole case again with writes
-                                            cut at 39, 8 and 33 edges, a read cut in its data bits, a
-                                            full transfer right after each cut, and R1 of the first
-                                            report popped by a read cut after its command byte
-resets_soft  workload       case period     ``CTRL.soft_reset`` half-way between the second blink's last
-                                            payload word and its report, with the first report unread:
-                                            that report, ``RING_LEVEL``, ``irq`` and registers survive,
-                                            the second blink is dropped; then ``capture_en`` and
-                                            ``rx_en`` cleared while idle words stream and set again in
-                                            the replay (section 2.4), with timestamps shifted by 640 per
-                                            word since SYNC (S2, S6)
-slow_host    slow_host      case period     three reports left in the ring with ``CTRL.irq_en`` clear
-                                            (``irq`` stays low, ``STATUS.report_ready`` set), then
-                                            ``irq_en`` set, ``irq`` rises, all reports read
-sync_mid     sync_mid,      case period     second timestamp counted from a SYNC between the blinks
-             redetect                       (sync_mid); a detection during the SFD search at lag 303
-                                            while the search runs at lag 302, which must only restart
-                                            the time-out (redetect, section 4.5)
-carrier      carrier,       case period     carrier offset of 1,200 Hz with tracking (carrier); +8 kHz
-             one_bin,                       in one bin, with the carrier measurement and tracking, and
-             one_bin_weak,                  ``BINS`` written as 0, which acts as 1 (one_bin), and the
-             tag_drift                      same at 0.8 of the gain with ``BINS`` 1 (one_bin_weak); in
-                                            all three, ``CARRIER`` read 1,000 words before the blink's
-                                            last payload word must hold the model's tracked value
-                                            within 4 LSB (40, 249 and 252); in one_bin and
-                                            one_bin_weak, ``CARRIER`` read at word 11,634 must hold the
-                                            measured value, 270 to 285 and 242 to 282; a 20 ppm tag at
-                                            two block alignments with
-                                            ``CARRIER`` programmed to 4,362, lag movement and drift
-                                            correction, and the two timestamps within T_align of each
-                                            other (tag_drift, section 4.3)
-search       search_high,   case period     13-bin search with bin fix, carrier measurement, tracking
-             search_low                     and lag movement over a 12-byte and a 127-byte blink with
-                                            673-symbol preambles, at +130 kHz with ``BINS`` written as
-                                            13 (search_high) and at -100 kHz with ``BINS`` written as
-                                            15, which acts as 13 (search_low); ``BINS`` read back before
-                                            and after each case; ``CARRIER`` read at word 30,269
-                                            (search_high) and 21,328 (search_low) must hold the first
-                                            blink's measured value (4,384 to 4,411 and -3,381 to -3,347)
-shift_mode   workload       ``core_clk``    ``test_mode`` high for 62 core cycles in the first blink's
-                            period          payload, with a write of ``MEM_ADDR`` shifted on
-                                            ``core_clk`` while ``spi_cs_n`` is high, then ``spi_cs_n``
-                                            pulsed (R3, partly): the write takes effect and nothing else
-                                            changes
-errors       errors,        case period     PHR corrected after a check-bit error (R0 bit 16), four
-             noisy                          Reed-Solomon symbol errors corrected (R0 bits 15-8), first
-                                            path on a weak path; two Reed-Solomon corrections in R0 at
-                                            noise 1.2 (noisy)
-queue        queue          case period     frame queue past word 1,024, a blink detected while the
-                                            decoder still reads the record before it, an SFD found with
-                                            a 1,600 Hz carrier offset
-===========  =============  ==============  ============================================================
+===========  ==============  ==============  ============================================================
+Run          Case            ``smp_clk``     Checks
+===========  ==============  ==============  ============================================================
+workload     workload        ``core_clk``    both blinks of 128-symbol preambles back to back at one word
+                             period          per core cycle (R2, R4, R5), figures, readout by cycle
+                                             50,000
+long_short   long_short      10.016 ns       127-byte then 12-byte blink at the front end's rate (R7),
+                                             figures
+registers    none            10.016 ns       first read after ``rst_n`` with an 8 ns lead, reset value
+                                             and access type of every register, reserved bits, writes to
+                                             read-only and unlisted addresses (including aliases 0x21,
+                                             0x41, 0x43, 0x4B, 0x51), empty ring read and
+                                             ``STATUS.refused``, write ended 20 ns after the 40th edge
+                                             (R1), extra edges, writes cut at 39 and 8 edges,
+                                             ``REPORT_DATA`` read cut after its command, soft reset
+                                             keeping registers, ``MEM_ADDR`` and ``MEM_DATA`` over all
+                                             banks and row bits with the receiver stopped, the first
+                                             ``MEM_DATA`` read after a soft reset, first write after a
+                                             second ``rst_n``, ``BINS`` read back as written for 0 and 13
+                                             to 15 with its reserved bits set, kept through writes
+                                             elsewhere and a soft reset, and 1 after ``rst_n``, rotated
+                                             samples summed in accumulator 0, then the same 150 words
+                                             sent again with ``test_mode`` high and ``scan_en`` low
+                                             through the delay chains of ``sample_delay`` (``smp_clk``
+                                             locked to ``core_clk`` and MOSI held low, so the transfer
+                                             shifted on ``core_clk`` is a write of ID) and summed again,
+                                             with ID, ``CTRL`` and ``CARRIER`` unchanged after it, and
+                                             rotated samples summed in accumulator 1 across a switch to
+                                             bin +1 with ``BINS`` 2 (below)
+resets_hard  workload        case period     ``rst_n`` in the middle of the first blink and of a read of
+                                             ID (MISO falls, ``irq`` low), a read of ID at once after the
+                                             release, reset values, then the whole case again with writes
+                                             cut at 39, 8 and 33 edges, a read cut in its data bits, a
+                                             full transfer right after each cut, and R1 of the first
+                                             report popped by a read cut after its command byte
+resets_soft  workload        case period     ``CTRL.soft_reset`` half-way between the second blink's last
+                                             payload word and its report, with the first report unread:
+                                             that report, ``RING_LEVEL``, ``irq`` and registers survive,
+                                             the second blink is dropped; then ``capture_en`` and
+                                             ``rx_en`` cleared while idle words stream and set again in
+                                             the replay (section 2.4), with timestamps shifted by 640 per
+                                             word since SYNC (S2, S6)
+slow_host    slow_host       case period     three reports left in the ring with ``CTRL.irq_en`` clear
+                                             (``irq`` stays low, ``STATUS.report_ready`` set), then
+                                             ``irq_en`` set, ``irq`` rises, all reports read
+sync_mid     sync_mid,       case period     second timestamp counted from a SYNC between the blinks
+             redetect                        (sync_mid); a detection during the SFD search at lag 303
+                                             while the search runs at lag 302, which must only restart
+                                             the time-out (redetect, section 4.5)
+carrier      carrier,        case period     carrier offset of 1,200 Hz with tracking (carrier); +8 kHz
+             one_bin,                        in one bin, with the carrier measurement and tracking, and
+             one_bin_weak,                   ``BINS`` written as 0, which acts as 1 (one_bin), the same
+             one_bin_round,                  at 0.8 of the gain with ``BINS`` 1 (one_bin_weak), and at
+             tag_drift                       +9,943 Hz (one_bin_round); in these four, ``CARRIER`` read
+                                             1,000 words before the blink's last payload word must hold
+                                             the model's tracked value within 4 LSB (40, 249, 252 and
+                                             309); ``CARRIER`` read after the carrier measurement must
+                                             hold the measured value, 270 to 285 at word 11,634 in
+                                             one_bin, 242 to 282 at word 11,634 in one_bin_weak, and
+                                             one of 316, 318, 319 and 328 at word 11,710 in
+                                             one_bin_round; a 20 ppm tag at two block alignments with
+                                             ``CARRIER`` programmed to 4,362, lag movement and drift
+                                             correction, and the two timestamps within T_align of each
+                                             other (tag_drift, section 4.3)
+search       search_high,    case period     13-bin search with bin fix, carrier measurement, tracking
+             search_low                      and lag movement over a 12-byte and a 127-byte blink with
+                                             673-symbol preambles, at +130 kHz with ``BINS`` written as
+                                             13 (search_high) and at -100 kHz with ``BINS`` written as
+                                             15, which acts as 13 (search_low); ``BINS`` read back before
+                                             and after each case; ``CARRIER`` read at word 30,269
+                                             (search_high) and 21,328 (search_low) must hold the first
+                                             blink's measured value (4,384 to 4,411 and -3,381 to -3,347)
+shift_mode   workload        ``core_clk``    ``test_mode`` high for 62 core cycles in the first blink's
+                             period          payload, with a write of ``MEM_ADDR`` shifted on
+                                             ``core_clk`` while ``spi_cs_n`` is high, then ``spi_cs_n``
+                                             pulsed (R3, partly): the write takes effect and nothing else
+                                             changes
+errors       errors,         case period     PHR corrected after a check-bit error (R0 bit 16), four
+             noisy                           Reed-Solomon symbol errors corrected (R0 bits 15-8), first
+                                             path on a weak path; two Reed-Solomon corrections in R0 at
+                                             noise 1.2 (noisy)
+queue        queue           case period     frame queue past word 1,024, a blink detected while the
+                                             decoder still reads the record before it, an SFD found with
+                                             a 1,600 Hz carrier offset
+===========  ==============  ==============  ============================================================
 
 In resets_soft the soft reset is timed from the first report's latency,
 because a frame is in the queue or its report is being written only between
@@ -883,6 +894,24 @@ eight first-quadrant table entries, and 25 or more of the 32 steps, within the
 advances the phase by 5 ``CARRIER``. The check therefore accepts a start
 phase of 0 to 3 words and takes the one that fits all 64 positions. The RTL
 fits at one word.
+
+The bin switch check ends the registers run. After a ``rst_n`` pulse the run
+writes ``CARRIER`` = 0x286296 and ``BINS`` = 2, sets ``capture_en`` alone
+and sends 251 random words with SYNC on the first. While ``smp_clk`` is
+stopped it writes ``CARRIER`` = 0x17FD11 and sets ``rx_en``, so block 0
+starts at position 0 of symbol 3, and block 1, at bin +1, opens on sample 1
+of word 4,775. It then sends the rest of the 4,900 words, clears ``CTRL``,
+waits 5,000 cycles for the pass of block 0 and reads positions 0 to 63 of
+accumulator 1 (bank words 512 to 575), which hold two symbols of block 1.
+Each word must equal the sums of the rotated samples with 751 added to F
+from the first chip of block 1 (sections 4.1 and 4.8.1 of the
+specification), at the start phase of 0 to 3 words that fits. From that chip
+on F is 0x180000, exactly three table steps a chip, and the first frequency
+word puts the phase 1,500 units of 2^-24 turn above a table step there, for
+the start phase of one word at which the RTL fits. A phase that falls more
+than 1,500 units behind from the switch on therefore moves every later chip
+to the table entry below. The check answers survivor 13 of section 4.7,
+whose phase lacks 3,004 units after such a switch.
 
 Two cases are sent with ``BINS`` written to another value than their
 ``info.memh`` word, so that the values that the interface document maps onto
@@ -1086,23 +1115,31 @@ caught 25 of 30 mutants (83.3%, against at least 85%) and 19 of 20 in
 control logic with the bench of aaba514 (runs/function-7), and 26 of 30
 (86.7%) with the case one_bin_weak added (runs/function-8), which catches
 survivor 17. The survivors are listed in the following table with their
-verdicts. Equivalence rests on the argument given, since no proof is kept
-in the repository.
+verdicts. Survivors 13 and 24 are caught since by the bench alone, in
+copies of the RTL with the mutation made by hand, and the draw has not been
+run again. With these checks the design passed all twelve runs of ``signoff
+run signoff/lanyard_rx.toml --only bench -j 3`` twice, with 37.2 s and
+42.3 s of simulation (``rtl_simulation_s``) against the 40 s that the
+sign-off command aims at. The unchanged runs took up to 26% longer in the
+second, on a loaded machine. Equivalence rests on the argument given, since
+no proof is kept in the repository.
 
 =====  ===========================  ===============================  ===============  ==========================================
 ID     Place                        Mutation                         Verdict          Reason
 =====  ===========================  ===============================  ===============  ==========================================
-13     ``carrier_rotator.sv:182``   ``run_ahead[5][4]`` stuck at 0   not caught       The phase of the next word then lacks four
-                                    in ``ahead_part[5]``                              chips of the bin step after a bin switch
-                                                                                      whose first chip is lane 1 of its word.
-                                                                                      The phase keeps an offset of 3,004 units
-                                                                                      (2^-24 turn) per bin of the switch, 0.6%
-                                                                                      of a rotator step, which moves a few
-                                                                                      samples to the next table entry. Reports
-                                                                                      and their tolerances do not show it. An
-                                                                                      exact check of an accumulator after a bin
-                                                                                      switch over ``MEM_DATA`` would, and none
-                                                                                      was written.
+13     ``carrier_rotator.sv:182``   ``run_ahead[5][4]`` stuck at 0   caught by        The phase of the next word then lacks four
+                                    in ``ahead_part[5]``             registers        chips of the bin step after a bin switch
+                                                                     (bench only,     whose first chip is lane 1 of its word,
+                                                                     draw not rerun)  3,004 units (2^-24 turn) per bin of the
+                                                                                      switch. The bin switch check of the
+                                                                                      registers run (section 4.5) makes such a
+                                                                                      switch and holds the phase 1,500 units
+                                                                                      above a table step from there on. A copy
+                                                                                      of the RTL in ``/tmp`` with the mutation
+                                                                                      made by hand, built with the bench's own
+                                                                                      Verilator command, failed the check at all
+                                                                                      64 positions of accumulator 1, and the
+                                                                                      design passed it.
 17     ``demod_measure.sv:299``     ``state[0]`` stuck at 1 in the   caught by        ``bit_index`` then counts down in every
                                     DIVIDE compare of                one_bin_weak     cycle of the COARSE state (47 cycles plus
                                     ``bit_index``                    (function-8)     one per normalization shift), and the
@@ -1122,29 +1159,69 @@ ID     Place                        Mutation                         Verdict    
                                                                                       rebuilt with this bench, read 0 with
                                                                                       mutant 17 and 244 without one. The draw
                                                                                       has not been run again.
-24     ``demod_arctan.sv:152``      bit 7 of ``x`` in the rotation   not caught       The CORDIC input is normalized to 2^24 or
-                                    stuck at 1                                        more, so the forced bit moves the angle by
-                                                                                      at most 28 units (2^-24 turn) over 200,000
-                                                                                      random inputs of an emulation, and the
-                                                                                      measured step by at most 0.014 LSB. The
-                                                                                      exact steps of the seven measurements of
-                                                                                      the cases lie 0.10 to 0.48 LSB from their
-                                                                                      rounding points, so none changes. A case
-                                                                                      whose exact step lies within 0.014 of a
-                                                                                      half would show it, and none was made.
+24     ``demod_arctan.sv:152``      bit 7 of ``x`` in the rotation   caught by        The forced bit moves the angles of the
+                                    stuck at 1                       one_bin_round    carrier measurement by a few units of
+                                                                     (bench only,     2^-24 turn (at most 28 over 200,000 random
+                                                                     draw not rerun)  inputs of an emulation) and the step by at
+                                                                                      most 0.014 LSB, so only a step close to a
+                                                                                      half rounds the other way. In
+                                                                                      one_bin_round the exact step on the RTL's
+                                                                                      symbols is 319.4980. A bit-exact emulation
+                                                                                      of the arctangent gives 319 for the design
+                                                                                      and 320 for the mutant, which is none of
+                                                                                      the model's values (section 4.5). A copy
+                                                                                      of the RTL in ``/tmp`` with the mutation
+                                                                                      made by hand, built with the bench's own
+                                                                                      Verilator command, read 320 at word 11,710
+                                                                                      and failed, and the design read 319. In
+                                                                                      tag_drift, whose first measurement lies
+                                                                                      0.006 LSB from a half, both steps (8 and
+                                                                                      -23 in a trace of the RTL) lie inside the
+                                                                                      dead band of 187 and write nothing.
 25     ``acc_lanes.sv:188``         ``gap_changed | old_change``     not caught       Survivor 24 of the first carrier draw. The
-                                    stuck at 1                                        mutant sets ``gap_changed`` when an abandon
-                                                                                      meets idle lanes, which changes only
-                                                                                      ``block_joined`` of the next block. Such a
-                                                                                      block pairs with a block whose pass fixes
-                                                                                      the bin, does not detect, or is still
-                                                                                      running, unless the host writes ``BINS``
-                                                                                      to 1 in that pass and the resume falls
-                                                                                      between two blocks. The branch is not
-                                                                                      covered, and no case was made for it.
-4      ``demod_burst.sv:483``       ``burst_valid`` is never reset   not analysed     The same mutant of an earlier RTL was
-                                                                                      proved equivalent by the sign-off command.
-                                                                                      It was not examined on this RTL.
+                                    stuck at 1                                        mutant sets ``gap_changed`` when an
+                                                                                      abandon meets idle lanes, which changes
+                                                                                      only ``block_joined`` of the next block.
+                                                                                      Idle lanes hold ``gap_changed`` clear only
+                                                                                      after a block that ends on a word starting
+                                                                                      at position 503, until the next word opens
+                                                                                      a block, and after a resume that abandons
+                                                                                      a steady block joined to the one before
+                                                                                      it, with no change since. In the second
+                                                                                      case the only abandon that can follow is a
+                                                                                      bin fix, whose ``CARRIER`` write reaches
+                                                                                      the lanes while they wait for the
+                                                                                      measurement, so the design sets the flag
+                                                                                      too. The first case needs the resume pulse
+                                                                                      in that gap of one cycle (two at the front
+                                                                                      end's rate), ``CARRIER`` at the host's
+                                                                                      value and ``BINS`` written to 1 before the
+                                                                                      next position 0. The next block then pairs
+                                                                                      with the finished one, whose pass is still
+                                                                                      running, and the tracking update that
+                                                                                      section 4.3 of the specification requires
+                                                                                      is skipped. The mutant is therefore not
+                                                                                      equivalent. The release's place against
+                                                                                      the block boundary follows cycle counts
+                                                                                      that the specification leaves open (2 to
+                                                                                      40 cycles to the SFD decision), so no case
+                                                                                      was made.
+4      ``demod_burst.sv:483``       ``burst_valid`` is never reset   equivalent       Without its reset the flop keeps its value
+                                                                                      through ``rst_n`` and takes ``close`` at
+                                                                                      the first edge after the release, as in
+                                                                                      the design. At that edge it is read twice:
+                                                                                      ``product_valid`` takes ``burst_valid &
+                                                                                      burst_half``, and ``first_i`` and
+                                                                                      ``first_q`` load ``burst_i`` and
+                                                                                      ``burst_q`` when ``burst_valid`` is set
+                                                                                      and ``burst_half`` clear. The same
+                                                                                      ``rst_n`` resets ``burst_half``,
+                                                                                      ``burst_i``, ``burst_q``, ``first_i`` and
+                                                                                      ``first_q`` to 0, so ``product_valid``
+                                                                                      takes 0 and the first values load 0
+                                                                                      whatever ``burst_valid`` holds. The soft
+                                                                                      reset still clears it through ``clear``.
+                                                                                      No later state differs.
 111    ``demod_unit.sv:588``        ``phr_bits`` also shifted at     equivalent       As survivor 107 above: the extra bit of
                                     PHR symbol 0                                      symbol 0 leaves the 19-bit register during
                                                                                       symbols 1 to 19, and the SECDED result is
@@ -1163,10 +1240,19 @@ model itself gives 270 to 285 in one_bin over pass lengths of 4,070 to
 4,450 cycles on a grid of 20 cycles. The reads now take the model's range
 over those pass lengths as their bounds, and the carrier and search runs
 pass with them. The bounds of search_high and search_low come from seven
-pass lengths only, and a finer grid may widen them. For
-survivor 24 the exact steps were taken from the model, and on the RTL's own
-symbols the first measurement of tag_drift lies 0.006 LSB from a half, so
-its argument is to be redone on the RTL's values.
+pass lengths only, and a finer grid may widen them.
+
+On the same symbols the model's sums are the RTL's. In one_bin the coarse
+sums and the two angles that the traced RTL printed equal the model's sums
+after a pass of 4,150 cycles and a bit-exact emulation of the RTL's
+arctangent in Python, which is not kept in the repository. one_bin_round was
+found with the same emulation, over some 5,000 offsets in steps of 1 Hz
+between 6.0 and 10.5 kHz and between -10.5 and -8.8 kHz. Its check lists the
+model's values instead of a range, because the mutated value 320 lies inside
+the range of 316 to 328. The exact step lies 4.1 units of 2^-24 turn from
+the rounding point and the design's arctangent 5.0 units, so an arctangent
+that is more than about 4 units high would fail the check although the step
+of section 4.8.3 is exact arithmetic.
 
 4.8 Limits of the Bench
 -----------------------
@@ -1207,16 +1293,21 @@ gives its reason.
   The case shows the two emulated faults only because its second pass ends
   inside the SFD, which needs a 121-symbol preamble, shorter than the 128
   symbols of the other cases and the 129 of section 7.2 of the specification.
+* No case places an SFD time-out or the end of a frame in the gap between
+  the last word of a block and the first word of the next, where the abandon
+  that resumes the search meets idle lanes (survivor 25 of section 4.7).
 * ``BINS`` is written only while ``smp_clk`` is stopped, before the first word
   of a case. A write during a search, which clears the step count and takes
   effect with the next block, is not made, and neither is a soft reset during
   a search with ``BINS`` above 1. The value 14 is checked only by its
   read-back.
-* ``CARRIER`` is read in the carrier and one_bin cases, 1,000 words before
-  the last payload word, against the model's tracked value, and in one_bin,
-  search_high and search_low midway between the carrier measurement and the
-  next tracking update of the model, against the model's range of measured
-  values over pass lengths of 4,070 to 4,450 cycles. The read words are
+* ``CARRIER`` is read in the carrier, one_bin, one_bin_weak and
+  one_bin_round cases, 1,000 words before the last payload word, against the
+  model's tracked value, and in the three one_bin cases, search_high and
+  search_low midway between the carrier measurement and the next tracking
+  update of the model, against the model's range of measured values over
+  pass lengths of 4,070 to 4,450 cycles (in one_bin_round, its list of
+  values). The read words are
   placed by the model's nominal cycle counts. The measurement of the
   second blink in the search cases, the value that the bin fix writes, and
   the return to the host's value at an SFD time-out or at the end of a frame

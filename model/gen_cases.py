@@ -161,6 +161,11 @@ ONE_BIN_OFFSET_HZ  = 8000.0
 # the cycle on which the division starts.
 ONE_BIN_WEAK_GAIN  = 0.8
 
+# At this offset the exact step of the carrier measurement, on the symbols
+# that follow a pass of 4,120 to 4,210 cycles, lies 0.002 LSB below a half,
+# so an arctangent a few units of 2^-24 turn high rounds it up.
+ONE_BIN_ROUND_OFFSET_HZ = 9943.0
+
 # A 20 ppm tag sent twice. The second blink meets the blocks about 20 symbols
 # later in its preamble than the first. The host programs CARRIER to the
 # tag's offset, so one bin and 128 symbols suffice.
@@ -285,13 +290,13 @@ def search_low():
     return search_pair("search_low", -100e3, LONG_PATHS, 1201)
 
 
-def one_bin_case(name, gain, seed, strength):
+def one_bin_case(name, gain, seed, strength, offset_hz=ONE_BIN_OFFSET_HZ):
     paths = [channel.Path(path.delay, path.gain * gain) for path in SHORT_PATHS]
     blink = channel.Blink(payload_bytes(seed, 12), 6 * SYMBOL + 301, paths,
-                          carrier_hz=ONE_BIN_OFFSET_HZ)
+                          carrier_hz=offset_hz)
     stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=0.4, seed=seed)
     return Case(name, CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
-                f"one 12-byte{strength} blink at {ONE_BIN_OFFSET_HZ / 1000:+.0f} kHz, one bin, 128 symbols")
+                f"one 12-byte{strength} blink at {offset_hz / 1000:+.3f} kHz, one bin, 128 symbols")
 
 
 def one_bin():
@@ -300,6 +305,10 @@ def one_bin():
 
 def one_bin_weak():
     return one_bin_case("one_bin_weak", ONE_BIN_WEAK_GAIN, 1302, f" {ONE_BIN_WEAK_GAIN:.1f}-gain")
+
+
+def one_bin_round():
+    return one_bin_case("one_bin_round", 1.0, 1301, "", ONE_BIN_ROUND_OFFSET_HZ)
 
 
 def tag_drift():
@@ -361,6 +370,7 @@ CASES = {
     "search_low": search_low,
     "one_bin":    one_bin,
     "one_bin_weak": one_bin_weak,
+    "one_bin_round": one_bin_round,
     "tag_drift":  tag_drift,
     "redetect":   redetect,
 }

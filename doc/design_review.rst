@@ -272,8 +272,8 @@ bench run that covers it.
    * - R17
      - moderate
      - The kit's only clock gate has drive 1, so a gate at its registers' centroid driving eight subtree buffers is 0.99 ns late at the slow corner.
-     - Each gate stands beside its tap and drives one sg13g2_buf_16, with a matching stage on the tap's ungated sinks (flow/clock_tree.tcl).
-     - runs/tree-1
+     - Each gate stands beside its tap and drives one sg13g2_buf_16, with a matching stage on the tap's ungated sinks (flow/clock_tree.tcl). On the second freeze a gate whose registers span the regions of several taps gets a copy at each of them, since one gate stage for the demodulator's 4,119 registers clocked them 3 ns late.
+     - runs/tree-1, runs/tree-2
    * - R18
      - minor
      - The timestamp drift was stated as 1.3 ns (64 symbols), while the block's centre lies up to 96 symbols before the first PHR chip (125 units at 20 ppm).

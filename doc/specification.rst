@@ -1023,13 +1023,16 @@ Stage           Cells and placement
 ==============  =========================================================
 trunk           one ``sg13g2_buf_16`` where the pad's wire enters the core,
                 driving one at the core centre
-distribution    three column buffers, each driving one tap on each of
-                four tap rows (one in the south band, two in the centre
-                band, one in the north band), 11 taps in use
+distribution    three column buffers, each driving one tap on each tap
+                row (one per 250 um of each logic band, six rows at the
+                second freeze), and a second or third tap beside a tap
+                that already drives eight loads
 gate stage      each ``sg13g2_slgcp_1`` beside its tap driving one
                 ``sg13g2_buf_16``, and each tap's ungated sinks behind an
                 ``sg13g2_buf_1`` and a ``sg13g2_buf_16``, so that gated
-                and ungated branches have the same depth
+                and ungated branches have the same depth; a gate whose
+                registers lie in the regions of several taps has a copy
+                at each of them
 region stage    one ``sg13g2_buf_16`` at the centre of every region of a
                 tap row that holds the branch's sinks
 local trees     three levels of ``sg13g2_buf_16`` over clusters of at most
@@ -1045,6 +1048,10 @@ the early gates, reached 3.3 to 4.6 ns of insertion delay at the slow corner
 and 1.036 ns of skew on extracted wires (runs/signoff-3). The built tree
 reads 1.70 to 1.97 ns and 0.270 ns at the slow corner and 0.71 to 0.83 ns
 and 0.125 ns at the fast corner on global-route parasitics (runs/tree-1).
+On the second freeze the demodulator's gate holds 4,119 registers in 21
+regions, and a single gate stage for them put its registers 3 ns late.
+With a gate copy at each tap, the arrivals at the slow corner spread over
+0.394 ns on the placement estimate (runs/tree-2).
 
 The core supply enters through 12 VDD and 12 VSS pads into a core ring of
 10 um TopMetal1 and TopMetal2. Straps of 4 um at a 75.6 um pitch run on both

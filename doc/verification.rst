@@ -1114,23 +1114,24 @@ signoff/lanyard_rx.toml -j 6 --only lock,design,bench,coverage,mutants``
 caught 25 of 30 mutants (83.3%, against at least 85%) and 19 of 20 in
 control logic with the bench of aaba514 (runs/function-7), and 26 of 30
 (86.7%) with the case one_bin_weak added (runs/function-8), which catches
-survivor 17. The survivors are listed in the following table with their
-verdicts. Survivors 13 and 24 are caught since by the bench alone, in
-copies of the RTL with the mutation made by hand, and the draw has not been
-run again. With these checks the design passed all twelve runs of ``signoff
-run signoff/lanyard_rx.toml --only bench -j 3`` twice, with 37.2 s and
-42.3 s of simulation (``rtl_simulation_s``) against the 40 s that the
-sign-off command aims at. The unchanged runs took up to 26% longer in the
-second, on a loaded machine. Equivalence rests on the argument given, since
-no proof is kept in the repository.
+survivor 17. Survivors 13 and 24 were then caught in copies of the RTL with
+the mutation made by hand, by the bin switch check of the registers run and
+the case one_bin_round. With these checks the same command at ``-j 3``
+(runs/function-9, commit 1cd3196) caught 28 of 30 mutants (93.3%) and 19 of
+20 in control logic, and counted one more mutant of the full set as proved
+equivalent by the command itself. The bench took 41 s of simulation, against
+the 40 s that the command aims at. The survivors of all three draws on the
+frozen RTL are listed in the following table with their verdicts.
+Equivalence rests on the argument given, since no proof is kept in the
+repository.
 
 =====  ===========================  ===============================  ===============  ==========================================
 ID     Place                        Mutation                         Verdict          Reason
 =====  ===========================  ===============================  ===============  ==========================================
 13     ``carrier_rotator.sv:182``   ``run_ahead[5][4]`` stuck at 0   caught by        The phase of the next word then lacks four
                                     in ``ahead_part[5]``             registers        chips of the bin step after a bin switch
-                                                                     (bench only,     whose first chip is lane 1 of its word,
-                                                                     draw not rerun)  3,004 units (2^-24 turn) per bin of the
+                                                                     (function-9)     whose first chip is lane 1 of its word,
+                                                                                      3,004 units (2^-24 turn) per bin of the
                                                                                       switch. The bin switch check of the
                                                                                       registers run (section 4.5) makes such a
                                                                                       switch and holds the phase 1,500 units
@@ -1161,8 +1162,8 @@ ID     Place                        Mutation                         Verdict    
                                                                                       has not been run again.
 24     ``demod_arctan.sv:152``      bit 7 of ``x`` in the rotation   caught by        The forced bit moves the angles of the
                                     stuck at 1                       one_bin_round    carrier measurement by a few units of
-                                                                     (bench only,     2^-24 turn (at most 28 over 200,000 random
-                                                                     draw not rerun)  inputs of an emulation) and the step by at
+                                                                     (function-9)     2^-24 turn (at most 28 over 200,000 random
+                                                                                      inputs of an emulation) and the step by at
                                                                                       most 0.014 LSB, so only a step close to a
                                                                                       half rounds the other way. In
                                                                                       one_bin_round the exact step on the RTL's
@@ -1222,7 +1223,7 @@ ID     Place                        Mutation                         Verdict    
                                                                                       whatever ``burst_valid`` holds. The soft
                                                                                       reset still clears it through ``clear``.
                                                                                       No later state differs.
-111    ``demod_unit.sv:588``        ``phr_bits`` also shifted at     equivalent       As survivor 107 above: the extra bit of
+111    ``demod_unit.sv:591``        ``phr_bits`` also shifted at     equivalent       As survivor 107 above: the extra bit of
                                     PHR symbol 0                                      symbol 0 leaves the 19-bit register during
                                                                                       symbols 1 to 19, and the SECDED result is
                                                                                       taken only after symbol 20.

@@ -20,14 +20,14 @@ than the west half.
 Result
 ------
 
-=======================================  ============  ============
-Figure                                   p8            regions-3
-=======================================  ============  ============
-core_clk setup WNS, TNS (ns)             -0.871, -9.26 -3.729, -1,165
-Failing endpoints                        35            906
-HPWL (m)                                 6.710         6.695
-Die height (um)                          2,567         2,601
-=======================================  ============  ============
+=======================================  =============  ==============
+Figure                                   p8             regions-3
+=======================================  =============  ==============
+core_clk setup WNS, TNS (ns)             -0.871, -9.26  -3.729, -1,165
+Failing endpoints                        35             906
+HPWL (m)                                 6.710          6.695
+Die height (um)                          2,567          2,601
+=======================================  =============  ==============
 
 Every failing path but a few starts at the correlator's bank requests
 (``u_corr.u_engine.req_a``) and ends in the demodulator: the crossbar

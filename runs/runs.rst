@@ -8,45 +8,47 @@ ideal, after it they are propagated, and the sign-off rows are sign-off's
 own figures on extracted wires. The commit is the one whose files the run
 used.
 
-==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
-Run                         Commit      Stage       WNS ns    TNS ns    Hold ns    Overflow     DRC    Cell area     Record
-==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
-function-1                  8c69981     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-1
-place-1                     a5ce3f8     placement   -0.215    -3.706    -0.671     0.194 (GPL)  n/a    1.211 mm2     place-1
-function-2                  e0f1cee     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-2
-place-2                     e0f1cee     placement   -0.675    -22.907   -0.664     0.195 (GPL)  n/a    1.219 mm2     place-2
-place-3                     4e37251     placement   -1.084    -156.640  -0.653     0.193 (GPL)  n/a    1.229 mm2     place-3
-function-3                  e120cfd     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-3
-place-4                     e120cfd     placement   +0.19     0.000     -0.655     0.192 (GPL)  n/a    1.235 mm2     place-4
-backend-trial (cts)         a5ce3f8     clock tree  -0.01     -0.01     -0.07      n/a          n/a    58% util.     backend-trial
-backend-trial (route)       a5ce3f8     det. route  n/a       n/a       n/a        0 (GRT)      0      n/a           backend-trial
-signoff-trial               5c99958     sign-off    -1.124    -17.770   -0.053     n/a          n/a    n/a           signoff-trial
-function-4                  8f4780e     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-4
-place-5                     8f4780e     placement   -0.369    -12.510   -0.667     0.193 (GPL)  n/a    54% util.     place-5
-backend-1 (cts)             8f4780e     clock tree  +0.25     0.000     +0.02      n/a          n/a    n/a           backend-1
-backend-1 (grt)             8f4780e     glob. route +0.046    0.000     +0.031     0 (GRT)      n/a    n/a           backend-1
-backend-1 (route)           8f4780e     det. route  n/a       n/a       n/a        n/a          0      58.0% util.   backend-1
-signoff-1                   8f4780e     sign-off    -0.861    -16.700   -0.263     n/a          open   58.0% util.   signoff-1
-function-5                  8f4780e*    RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-5
-signoff-2                   de082bc**   sign-off    -0.861    -16.700   -0.263     n/a          open   58.0% util.   signoff-2
-backend-2 (eco)             b80d1f0     ECO         -0.65     -0.65     -0.21      n/a          0      58.2% util.   backend-2
-signoff-3                   b80d1f0     sign-off    -0.653    -0.653    -0.205     n/a          open   58.2% util.   signoff-3
-drc-4                       ada65b6     DRC, LVS    n/a       n/a       n/a        n/a          clean  58.2% util.   drc-4
-tree-1 (grt)                8f4780e***  glob. route +0.237    0.000     +0.033     0 (GRT)      n/a    n/a           tree-1
-regions-1                   8f4780e***  placement   -11.780   -4557.07  -0.670     n/a          n/a    52% util.     regions-1
-backend-3 (eco)             dba72c3     ECO         -0.88     -0.88     -0.00      n/a          0      n/a           backend-3
-signoff-4                   dba72c3     sign-off    -0.880    -0.880    -0.002     n/a          clean  58.5% util.   signoff-4
-function-6                  f5e8cef     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-6
-place-6                     44afdd2     placement   -5.039    -646.441  -0.649     0.100 (GPL)  n/a    56% util.     place-6
-regions-2                   b72d3ca***  placement   +0.789    0.000     -0.653     n/a          n/a    54% util.     regions-2
-regions-3                   4ce64cd     placement   -3.729    -1164.822 -0.649     n/a          n/a    54% util.     regions-3
-place-7                     69bf26e     placement   -0.221    -0.305    -0.671     0.099 (GPL)  n/a    54% util.     place-7
-function-7                  aaba514     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-7
-ci-2                        0f94130     CI          -0.221    -0.305    -0.671     n/a          n/a    54% util.     ci-2
-backend-4 (eco)             69f5ada     ECO         -0.50     -0.50     +0.05      0 (GRT)      0      n/a           backend-4
-function-8                  0550923     RTL         n/a       n/a       n/a        n/a          n/a    n/a           function-7
-signoff-5                   69f5ada     sign-off    -0.496    -0.496    +0.047     n/a          clean  57.1% util.   signoff-5
-==========================  ==========  ==========  ========  ========  =========  ===========  =====  ============  ==========
+==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
+Run                         Commit      Stage        WNS ns    TNS ns     Hold ns    Overflow     DRC    Cell area     Record
+==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
+function-1                  8c69981     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-1
+place-1                     a5ce3f8     placement    -0.215    -3.706     -0.671     0.194 (GPL)  n/a    1.211 mm2     place-1
+function-2                  e0f1cee     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-2
+place-2                     e0f1cee     placement    -0.675    -22.907    -0.664     0.195 (GPL)  n/a    1.219 mm2     place-2
+place-3                     4e37251     placement    -1.084    -156.640   -0.653     0.193 (GPL)  n/a    1.229 mm2     place-3
+function-3                  e120cfd     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-3
+place-4                     e120cfd     placement    +0.19     0.000      -0.655     0.192 (GPL)  n/a    1.235 mm2     place-4
+backend-trial (cts)         a5ce3f8     clock tree   -0.01     -0.01      -0.07      n/a          n/a    58% util.     backend-trial
+backend-trial (route)       a5ce3f8     det. route   n/a       n/a        n/a        0 (GRT)      0      n/a           backend-trial
+signoff-trial               5c99958     sign-off     -1.124    -17.770    -0.053     n/a          n/a    n/a           signoff-trial
+function-4                  8f4780e     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-4
+place-5                     8f4780e     placement    -0.369    -12.510    -0.667     0.193 (GPL)  n/a    54% util.     place-5
+backend-1 (cts)             8f4780e     clock tree   +0.25     0.000      +0.02      n/a          n/a    n/a           backend-1
+backend-1 (grt)             8f4780e     glob. route  +0.046    0.000      +0.031     0 (GRT)      n/a    n/a           backend-1
+backend-1 (route)           8f4780e     det. route   n/a       n/a        n/a        n/a          0      58.0% util.   backend-1
+signoff-1                   8f4780e     sign-off     -0.861    -16.700    -0.263     n/a          open   58.0% util.   signoff-1
+function-5                  8f4780e*    RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-5
+signoff-2                   de082bc**   sign-off     -0.861    -16.700    -0.263     n/a          open   58.0% util.   signoff-2
+backend-2 (eco)             b80d1f0     ECO          -0.65     -0.65      -0.21      n/a          0      58.2% util.   backend-2
+signoff-3                   b80d1f0     sign-off     -0.653    -0.653     -0.205     n/a          open   58.2% util.   signoff-3
+drc-4                       ada65b6     DRC, LVS     n/a       n/a        n/a        n/a          clean  58.2% util.   drc-4
+tree-1 (grt)                8f4780e***  glob. route  +0.237    0.000      +0.033     0 (GRT)      n/a    n/a           tree-1
+regions-1                   8f4780e***  placement    -11.780   -4557.07   -0.670     n/a          n/a    52% util.     regions-1
+backend-3 (eco)             dba72c3     ECO          -0.88     -0.88      -0.00      n/a          0      n/a           backend-3
+signoff-4                   dba72c3     sign-off     -0.880    -0.880     -0.002     n/a          clean  58.5% util.   signoff-4
+function-6                  f5e8cef     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-6
+place-6                     44afdd2     placement    -5.039    -646.441   -0.649     0.100 (GPL)  n/a    56% util.     place-6
+regions-2                   b72d3ca***  placement    +0.789    0.000      -0.653     n/a          n/a    54% util.     regions-2
+regions-3                   4ce64cd     placement    -3.729    -1164.822  -0.649     n/a          n/a    54% util.     regions-3
+place-7                     69bf26e     placement    -0.221    -0.305     -0.671     0.099 (GPL)  n/a    54% util.     place-7
+function-7                  aaba514     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-7
+ci-2                        0f94130     CI           -0.221    -0.305     -0.671     n/a          n/a    54% util.     ci-2
+backend-4 (eco)             69f5ada     ECO          -0.50     -0.50      +0.05      0 (GRT)      0      n/a           backend-4
+function-8                  0550923     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-7
+signoff-5                   69f5ada     sign-off     -0.496    -0.496     +0.047     n/a          clean  57.1% util.   signoff-5
+tree-2 (cts)                19bc682     clock tree   +0.30     0.000      +0.03      n/a          n/a    n/a           tree-2
+backend-5 (grt)             19bc682     glob. route  +0.24     0.000      -0.65      0 (GRT)      n/a    n/a           backend-5
+==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.
 

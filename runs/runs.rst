@@ -48,6 +48,7 @@ function-8                  0550923     RTL          n/a       n/a        n/a   
 signoff-5                   69f5ada     sign-off     -0.496    -0.496     +0.047     n/a          clean  57.1% util.   signoff-5
 tree-2 (cts)                19bc682     clock tree   +0.30     0.000      +0.03      n/a          n/a    n/a           tree-2
 backend-5 (grt)             19bc682     glob. route  +0.24     0.000      -0.65      0 (GRT)      n/a    n/a           backend-5
+function-9
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -32,8 +32,8 @@ target with its latest figure and the run that made it (records in
 | Blinks lost in the workload | 0 | 0 | function-7 (aaba514), test=workload |
 | Bank read latency, every port to every bank | 7 cycles | 7 cycles | function-7 (aaba514), every run |
 | Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks | function-7 (aaba514), test=search |
-| Coverage, lines and branches (in CI) | 90%, 90% | 98.3%, 96.5% | function-7 (aaba514) |
-| Mutants caught, all and control | 85%, 70% | 87% (26 of 30), 95% (19 of 20) | function-8 (0550923) |
+| Coverage, lines and branches (in CI) | 90%, 90% | 98.3%, 96.5% | function-9 (1cd3196) |
+| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 95% (19 of 20) | function-9 (1cd3196) |
 | Setup WNS at the slow corner after placement | -0.43 ns (5% of the period) | -0.221 ns | place-7 (69bf26e) |
 | Starting utilization, at the floorplan | 52% (band 50 to 54%) | 52.20% | place-7 (69bf26e), own script |
 | Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 96,272 | place-7 (69bf26e) |

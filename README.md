@@ -110,19 +110,22 @@ and the flow through placement with 8 threads. On the first freeze the two
 lanes took 21 minutes in a fresh clone (4 threads and 8 jobs), against 28
 in sequence. On the second freeze it passed in 38 minutes in a fresh clone
 (runs/ci-2), on a machine loaded by a routing run, so the split is not yet
-timed on it. Its synthesis takes about 5 minutes instead of 2 and its
-global placement about 10, and CI is expected to take longer than the aim
-of 20 minutes.
+timed on it. The CI run of commit ee4eebd took 37 minutes. The flow lane
+bounds it: synthesis takes about 5 minutes and global placement 16 at this
+size, and the placer keeps fewer than two of its eight threads busy. CI
+misses the aim of 20 minutes.
 
 `build/` holds every result and is never committed. A stage runs again when
 the content of its scripts or constraints changes. `core_clk`'s tree is
 built as a structure (`flow/clock_tree.tcl`, specification section 9).
-After detailed routing, three ECO rounds (`flow/eco.tcl`) repair setup,
-hold, slew, capacitance and clock-pin slew in both modes on wires extracted
-as sign-off extracts them (`flow/eco_extract.tcl`), and route the touched
-nets again. The report of
-the final wires is `eco_report.log` among the flow's reports, and
-`FLOW_ECO=0` leaves the rounds out.
+After detailed routing, up to three ECO rounds (`flow/eco.tcl`) repair
+setup, hold, slew, capacitance and clock-pin slew in both modes on wires
+extracted as sign-off extracts them (`flow/eco_extract.tcl`), and route the
+touched nets again. A net over its slew or capacitance limit, SRAM outputs
+included, first gets a strong buffer beside its driver. A round whose input
+already meets setup, hold with 0.05 ns to spare and every limit passes it
+on unchanged. The report of the final wires is `eco_report.log` among the
+flow's reports, and `FLOW_ECO=0` leaves the rounds out.
 
 The sign-off configuration leaves out the kit's extra rule decks
 (`[decks] extra_rules = false`), as a release run of a design over 10,000

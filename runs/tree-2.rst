@@ -67,5 +67,18 @@ the flow's ``4_1_cts.odb`` after repair. The second column's setup of
 driving 12 loads over the core; the repair buffers it, and the third tree
 met setup after repair with that net. The latest sinks of the third tree are
 the demodulator's ``u_search`` registers in the south band, and the earliest
-the correlator's code registers beside their tap. Skew on extracted wires
-is measured on the routed chip (runs/backend-5).
+the correlator's code registers beside their tap.
+
+On the routed chip after the first ECO round (runs/backend-5), the project's
+skew script (``scripts/measure/clock_skew.tcl``, run by hand on
+``5_2_route_eco1.odb`` with the flow's own extraction of that round) reads
+the following arrivals over 13,976 register and 18 SRAM clock pins. The
+first freeze's built tree read 0.637 ns at the slow corner on sign-off's
+extraction (runs/signoff-5).
+
+=========  ==============  ==============  ============  =======
+Corner     All pins        SRAM pins       Spread        Limit
+=========  ==============  ==============  ============  =======
+slow       2.221 to 2.593  2.320 to 2.556  0.372 ns met  0.6 ns
+fast       0.983 to 1.141  1.023 to 1.124  0.158 ns met  0.6 ns
+=========  ==============  ==============  ============  =======

@@ -250,7 +250,21 @@ proc eco_clock_pin_buffers { threshold } {
 }
 eco_clock_pin_buffers 0.15
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+# The second round on the second freeze stopped inside the setup repair
+# with GRT-0703 (a pin of a changed net off its global route) after 40
+# moves. Buffer removal, which merges two routed nets, is left out, and
+# should the error come again the round goes on with the repair it reached,
+# so that the next round takes up the rest.
+proc eco_repair_setup {} {
+  set failed [catch {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal -verbose
+  } message]
+  if { !$failed } { return }
+  if { ![string match *GRT-0703* $message] } { error $message }
+  puts "eco: setup repair stopped by GRT-0703, the round goes on"
+}
+
+eco_repair_setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_hold_leftovers func $::env(ECO_HOLD_MARGIN)
 
@@ -263,7 +277,7 @@ report_worst_slack -max
 report_worst_slack -min
 eco_driver_buffers shift
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+eco_repair_setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_hold_leftovers shift $::env(ECO_HOLD_MARGIN)
 

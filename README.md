@@ -14,13 +14,17 @@ QFN, on a die of 3,840 by 2,570 um.
 **Status: not signed off.** The RTL was revised for the carrier offset and
 the tag's clock offset (a search over 1 to 13 frequency bins, lag movement
 and timestamp correction) and frozen a second time at 69bf26e. Its
-placement meets the setup target (runs/place-7), but it has not been
-routed, so no sign-off run of it exists yet. The picture and the layout
-figures below are of the first freeze (8f4780e), routed again with the
-built clock tree to a filled GDS with its seal ring and signed off in
-runs/signoff-5: LVS and DRC clean, hold met in both modes, no slew pin over
-its limit, with one setup path of -0.496 ns, which the second freeze
-removes, and one SRAM output pin at 65.85 fF against 64 fF left. Every failing item stands in
+placement meets the setup target (runs/place-7). With a gate copy at each
+clock tap (runs/tree-2) it is routed with no violation, and its first ECO
+round took setup on the extracted wires from -2.91 to -0.75 ns, with hold
+met and 7 nets left over a limit (runs/backend-5). The ECO rounds, fill,
+GDS and the sign-off run of the second freeze are still to run, so the
+layout figures of the sign-off rows below are of the first freeze
+(8f4780e), routed again with the built clock tree to a filled GDS with its
+seal ring and signed off in runs/signoff-5: LVS and DRC clean, hold met in
+both modes, no slew pin over its limit, one setup path of -0.496 ns, which
+the second freeze removes, and one SRAM output pin at 65.85 fF against
+64 fF, which the ECO now buffers. Every failing item stands in
 `signoff/pending` with its figure, and the following table gives every
 target with its latest figure and the run that made it (records in
 `runs/`).
@@ -43,6 +47,7 @@ target with its latest figure and the run that made it (records in
 | Slew, capacitance, fanout | Liberty and SDC limits | slew met, 1 capacitance pin (an SRAM output, 65.85 fF against 64 fF), fanout met | signoff-5 (69f5ada), first freeze |
 | `core_clk` insertion delay at the slow corner | about 2.5 ns | 2.464 ns (built tree) | signoff-5 (69f5ada) |
 | `core_clk` skew, SRAM pins included | 0.6 ns | 0.637 ns slow, 0.367 ns fast (built tree; 1.036 and 0.561 ns on the first) | signoff-5 (69f5ada), own script |
+| `core_clk` skew, second freeze, routed | 0.6 ns | 0.372 ns slow, 0.158 ns fast, on the flow's extraction after the first ECO round; not a sign-off reading | backend-5 (19bc682), own script |
 | Bank slack, request and return | 0 ns | setup +0.354 ns, hold +0.052 ns; farthest bank 4 at 1,572 um | signoff-3 (b80d1f0), own script |
 | Static IR drop per rail | 3% | 0.83% VDD | signoff-5 (69f5ada), first freeze |
 | Grid current within the LEF's DC limits | 1.0 of the limit | 0.51 | signoff-5 (69f5ada), own script |

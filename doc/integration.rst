@@ -19,8 +19,9 @@ final database of runs/signoff-3 (RTL of 8f4780e, flow of b80d1f0), whose
 GDS was refilled and checked again in runs/drc-4. Each measured figure below
 names the run that made it. The figures of runs/signoff-3, runs/drc-4 and the
 own checks after them describe the first freeze's layout and will change
-with the next one. The second RTL freeze (69bf26e) is placed but not yet
-routed. Its die is 317 um taller, which moves every pad of the east, west
+with the next one. The second RTL freeze (69bf26e) is routed
+(runs/backend-5), but its ECO rounds, GDS and sign-off run are still to
+come. Its die is 317 um taller, which moves every pad of the east, west
 and north sides, so the pad table and the bank slack table are generated
 again from its sign-off run. The pad table changes only with the outline or
 the pad ring.

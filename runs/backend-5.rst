@@ -64,9 +64,9 @@ bank rows (0.37 pF on a ``nor2_1``, 4.7 ns of slew). The round put 143
 buffers beside drivers, 72 more in ``repair_design``, resized 34 cells and
 added 9 buffers for setup and 448 hold buffers, touched 7,116 nets and
 routed them again with no violation after two antenna rounds. Of those
-nets, 3,498 were touched only because their wires end in an extended point
-(at SRAM and pad pins), which the router reads back as non-orthogonal, so
-every round routes them again (count taken on ``5_2_route_raw.odb``). The second
+nets, 3,498 have wires that end in an extended point, which the router
+reads back as non-orthogonal, so every round routes them again whether
+repaired or not (count taken on ``5_2_route_raw.odb``). The second
 round's extraction of that result read:
 
 =====================  ==================  ==================

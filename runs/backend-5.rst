@@ -91,8 +91,11 @@ The second round stopped inside its setup repair after 40 moves with
 GRT-0703 (a pin of a changed net that its global route does not reach), and
 the make stopped with it. The ECO now leaves buffer removal out of the setup
 repair and lets a round go on when that error comes (commit 6dffa22).
-Since the script is an input of every round, the first round runs again
-from the raw route.
+Since the script is an input of every round, the first round ran again
+from the raw route, and it made the same repair as before (the same input
+figures, 448 hold buffers and 7,116 touched nets), since its setup repair
+had removed no buffer. The second round had not run again when this record
+was written.
 
 On the first round's routed wires, the project's skew script reads 0.372 ns
 at the slow corner and 0.158 ns at the fast corner (runs/tree-2).

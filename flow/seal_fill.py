@@ -151,7 +151,10 @@ insert(tiles(device_free, 5.0, 1.4, 5.8, 7.4, offset_y=5.0), 5, "GatPoly")
 # 0.5 um from the fill before them, and at a pitch that keeps the kit's
 # 0.42 um fill spacing. Metal2, whose wires leave the least room, takes no
 # large squares but upright bars along its tracks, 2 and then 1 um wide and
-# under the kit's 5 um limit on fill, before the squares.
+# under the kit's 5 um limit on fill, before the squares. Metal3 and Metal4
+# take bars along their tracks too, and their squares at the same pitch as
+# Metal2's, since the 800 um windows of the core band between the bank rows
+# fell short on both layers on the second freeze's GDS (runs/signoff-6).
 def packed(free, width, height, pitch_x, pitch_y, number, name):
     template = design.create_cell("FILL_SHAPE")
     target = design.create_cell("FILL_PACKED")
@@ -170,7 +173,7 @@ def packed(free, width, height, pitch_x, pitch_y, number, name):
     return left
 
 
-def metal_fill(area, number, name, pitch=None, large=True, bars=False):
+def metal_fill(area, number, name, pitch=None, large=True, bars=None):
     drawn_metal = drawn(number)
     taken = drawn_metal.dup()
     if large:
@@ -179,10 +182,15 @@ def metal_fill(area, number, name, pitch=None, large=True, bars=False):
         taken += squares
     if pitch is not None:
         free = area - taken.sized(um(0.45))
-        if bars:
-            free = packed(free, 2.0, 4.8, 2.42, 5.22, number, name + " wide bars")
-            free = packed(free, 1.0, 4.8, 1.42, 5.22, number, name + " bars")
-            free = packed(free, 1.0, 3.0, 1.42, 3.42, number, name + " short bars")
+        if bars is not None:
+            for width, length, width_pitch, length_pitch, label in (
+                    (2.0, 4.8, 2.42, 5.22, " wide bars"),
+                    (1.0, 4.8, 1.42, 5.22, " bars"),
+                    (1.0, 3.0, 1.42, 3.42, " short bars")):
+                if bars == "vertical":
+                    free = packed(free, width, length, width_pitch, length_pitch, number, name + label)
+                else:
+                    free = packed(free, length, width, length_pitch, width_pitch, number, name + label)
         packed(free, 1.0, 1.0, pitch, pitch, number, name + " small")
 
 
@@ -196,9 +204,9 @@ metal_fill(metal_free - cell_outlines.sized(um(1.0)), 8, "Metal1")
 # drawn shapes.
 rows_free = filler_outlines.sized(-um(0.5), 0) & metal_free
 insert(tiles(rows_free, 1.2, 1.2, 1.7, 1.7, clear_of=drawn(8), margin=0.5), 8, "Metal1 rows")
-metal_fill(metal_free, 10, "Metal2", 1.42, large=False, bars=True)
-for number, name in ((30, "Metal3"), (50, "Metal4")):
-    metal_fill(metal_free, number, name, 1.8)
+metal_fill(metal_free, 10, "Metal2", 1.42, large=False, bars="vertical")
+metal_fill(metal_free, 30, "Metal3", 1.42, bars="horizontal")
+metal_fill(metal_free, 50, "Metal4", 1.42, bars="vertical")
 
 # The SRAMs draw nothing on Metal5, so its fill also covers them, clear of
 # the grid's straps across them. Without it, ten 800 um windows over the

@@ -44,8 +44,12 @@ corners and with the slow corner alone, read func setup +0.24 ns and hold
 misses are bank write data into the SRAMs at the slow corner, whose hold
 time there is about 1.0 ns, with the bank clock 0.2 ns after the data's
 launch. The flow's own repair read these pins at -0.23 ns at worst and did
-not show the rest. The cause of the difference was not found. The ECO
-rounds time hold on the extracted wires, as sign-off does.
+not show the rest. The cause is in those sessions: their logs carry
+GRT-0008, the tool's warning that parasitics cannot be estimated from a
+guide file read back with ``read_guides``, so their figures were not taken
+on the global routes at all. They are not global-route readings and stand
+for nothing. The ECO rounds time hold on the extracted wires, as sign-off
+does.
 
 Detailed route
 --------------
@@ -94,8 +98,56 @@ repair and lets a round go on when that error comes (commit 6dffa22).
 Since the script is an input of every round, the first round ran again
 from the raw route, and it made the same repair as before (the same input
 figures, 448 hold buffers and 7,116 touched nets), since its setup repair
-had removed no buffer. The second round had not run again when this record
-was written.
+had removed no buffer.
 
-On the first round's routed wires, the project's skew script reads 0.372 ns
-at the slow corner and 0.158 ns at the fast corner (runs/tree-2).
+The make was stopped with the session in the second round's reroute, and
+was started again in the next session on commit e35c597 in the same build
+folder. It kept every stage up to the first round, whose inputs had not
+changed, and ran the second round from its start. That round took 60
+minutes with the same repair as the stopped one: 7 buffers beside drivers,
+three of them beside bank SRAM outputs, 111 buffers and 17 resized cells in
+``repair_design``, 4 buffers and 12 resized cells for setup without a
+GRT-0703 stop, and 11 and then 41 hold buffers. On its estimate the setup
+repair reached +0.21 ns. It touched 4,555 nets, routed them again with no
+violation after two antenna rounds. The third round's extraction of the
+result read func setup -0.604 ns (TNS -3.80 ns, 48 endpoints), hold
++0.061 ns, shift setup +0.818 ns and no net over a limit.
+
+The gate copies now miss by 0.12 ns at most. The worst paths are new, and
+the second round made them. The first round had put a ``buf_8``
+(``eco_func_drive_3145185``) beside the decoder's unit reset copy
+(``u_regs.g_unit_reset[5].copy``) for ten loads, two over the fanout limit
+of eight. The second round's ``repair_design`` mended the fanout with a
+``buf_1`` (``fanout45885``) behind it, which drives 0.225 pF on the routed
+wires at 1.42 ns of slew and adds about 1.45 ns to the reset's way through
+eight more placement buffers to the decoder's ``prefetch`` registers.
+On the first round's wires ``prefetch[55]`` had +0.849 ns; on the second
+round's it has -0.604 ns. The round's setup repair timed the new net on its
+placement estimate and saw no miss. Two changes in the ECO follow from this
+and are not yet made: a buffer beside a driver must split its loads within
+the fanout limit, and a buffer that ``repair_design`` adds must be sized on
+its load after the reroute, or a round's last step must be a resize on the
+extracted wires that touches no route.
+
+The third round took 39 minutes. On its input it read the figures above,
+and it put 7 buffers into 191 nets in ``repair_design``, 3 buffers and 8
+upsized cells for setup, 15 hold buffers in func and 6 in shift, touched
+3,679 nets and routed them again with no violation or antenna violation.
+The report on its routed wires (``eco_report.log``, flow extraction in the
+sign-off manner) reads:
+
+=====================  ==================  ==================
+Figure                 After round 2       After round 3
+=====================  ==================  ==================
+Func setup             -0.604 ns           +0.31 ns
+Func hold              +0.061 ns           +0.09 ns
+Shift setup, hold      +0.818, +0.061 ns   +0.82, +0.09 ns
+Nets over a limit      0                   0
+=====================  ==================  ==================
+
+The only pins that the report lists over a slew or capacitance limit are
+the pad pins of the six outputs, which the constraints load with 10 pF off
+chip. The worst setup endpoints are a demodulator search register and bank
+read data, all at +0.31 ns. This round fixed the reset tree's miss, but
+nothing in the ECO keeps a round from making new misses of that kind, so
+the figures of each round depend on which nets its reroute moved.

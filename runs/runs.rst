@@ -47,10 +47,12 @@ backend-4 (eco)             69f5ada     ECO          -0.50     -0.50      +0.05 
 function-8                  0550923     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-7
 signoff-5                   69f5ada     sign-off     -0.496    -0.496     +0.047     n/a          clean  57.1% util.   signoff-5
 tree-2 (cts)                19bc682     clock tree   +0.30     0.000      +0.03      n/a          n/a    n/a           tree-2
-backend-5 (grt)             19bc682     glob. route  +0.24     0.000      -0.65      0 (GRT)      n/a    n/a           backend-5
+backend-5 (grt)             19bc682     glob. route  +0.111    0.000      +0.031     0 (GRT)      n/a    n/a           backend-5
 backend-5 (route)           19bc682     det. route   -2.911    -204.300   -0.011     n/a          0      n/a           backend-5
 backend-5 (eco 1)           19bc682     ECO          -0.751    -2.510     +0.063     n/a          0      n/a           backend-5
 function-9                  1cd3196     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-9
+backend-5 (eco 2)           e35c597     ECO          -0.604    -3.800     +0.061     n/a          0      n/a           backend-5
+backend-5 (eco 3)           e35c597     ECO          +0.31     0.000      +0.09      n/a          0      n/a           backend-5
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

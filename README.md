@@ -115,8 +115,8 @@ and the flow through placement with 8 threads. On the first freeze the two
 lanes took 21 minutes in a fresh clone (4 threads and 8 jobs), against 28
 in sequence. On the second freeze it passed in 38 minutes in a fresh clone
 (runs/ci-2), on a machine loaded by a routing run, so the split is not yet
-timed on it. The CI run of commit ee4eebd took 37 minutes. The flow lane
-bounds it: synthesis takes about 5 minutes and global placement 16 at this
+timed on it. The CI runs of commits ee4eebd and e35c597 took 37 and 30
+minutes. The flow lane bounds it: synthesis takes about 5 minutes and global placement 16 at this
 size, and the placer keeps fewer than two of its eight threads busy. CI
 misses the aim of 20 minutes.
 

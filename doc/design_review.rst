@@ -104,8 +104,8 @@ lists with their outcome.
    * - S1
      - serious
      - A tag carrier offset above about 11 kHz turns the phase by half a turn or more over a 44-symbol block, so the coherent sum cancels and nothing is detected.
-     - Open. Carrier tracking acts only between detected blocks, and a symbol-to-symbol estimate in the lanes is not built. The reference model acquires offsets up to about 2 kHz (doc/verification.rst), far below the 20 ppm (130 kHz) that tags may have.
-     - test=carrier (1.2 kHz only)
+     - Fixed at the second freeze (69bf26e). Acquisition searches the offset over 1 to 13 frequency bins of 22.35 kHz from zero outwards, the tracking removes the residual between blocks, and the SFD search and data reference follow it symbol by symbol (specification 4.8, R15 and C1 to C10 below). The model's detection and decoding rate against offset is in doc/verification.rst.
+     - test=search (cases search_high at +130 kHz, search_low at -100 kHz, 12- and 127-byte blinks), test=carrier (case one_bin at +8 kHz), tests/model/test_offset.py
    * - S2
      - serious
      - Clearing capture_en or a soft reset stopped or reset the chip counter, so later timestamps lost the time base shared with other anchors.
@@ -114,8 +114,8 @@ lists with their outcome.
    * - S3
      - serious
      - The first path is measured on a block whose centre lies 22 to 66 symbols before the SFD, so a 20 ppm tag clock moves it by up to 1.3 ns.
-     - Open. The timestamp is not corrected for the tag's clock offset.
-     - none
+     - Fixed at the second freeze (69bf26e). The timestamp is defined at the first PHR chip, and the first path measured on the block is corrected by the tag's clock offset from the carrier estimate times the interval from the block's centre to that point (specification 4.8.7, R18 below).
+     - test=carrier (case tag_drift, check_alignment of two block alignments within T_align), test_alignments_agree_within_the_tolerance
    * - S4
      - moderate
      - A throughput figure of words counted over words sent reads 1.0 at 0.87 words per cycle and hides a budget that is short at full rate.

@@ -53,6 +53,7 @@ backend-5 (eco 1)           19bc682     ECO          -0.751    -2.510     +0.063
 function-9                  1cd3196     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-9
 backend-5 (eco 2)           e35c597     ECO          -0.604    -3.800     +0.061     n/a          0      n/a           backend-5
 backend-5 (eco 3)           e35c597     ECO          +0.31     0.000      +0.09      n/a          0      n/a           backend-5
+signoff-6                   e35c597     sign-off     +0.306    0.000      +0.093     n/a          open   57.2% util.   signoff-6
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

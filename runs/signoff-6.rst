@@ -70,5 +70,20 @@ fill script put only 1 um squares at a 1.8 um pitch and 4 um squares into
 the gaps of those layers, and the band leaves room for few of them. On the
 first freeze the band was 317 um shorter and its windows passed. The fill
 script now puts bars along the tracks of Metal3 and Metal4, as it does on
-Metal2, and its small squares at the 1.42 um pitch of Metal2
-(runs/signoff-7).
+Metal2, and its small squares at the 1.42 um pitch of Metal2 (commit
+7e73c77). Its first sign-off run on the refilled GDS was cut off by the
+machine's shutdown before its drc check ended, and the release run from an
+empty build (runs/release-1) is the first to read it.
+
+Own checks
+----------
+
+``make -k own-checks`` ran after the sign-off step on the same database and
+parasitics. The four-state reset check passed, and the scan flush traced four
+chains of 3,599, 3,600, 3,600 and 3,600 flops (14,399 in all; the head of
+chain 2 is the falling-edge ``spi_miso`` flop, so it shifts 3,599 cycles)
+with no mismatch. The clock skew check printed its verdict 'met' at the slow
+and fast corners. The log of that make, with the skew figures and the grid
+current, bank slack, pad table, top-layer and utilization measurements that
+followed, was lost with the machine before it was copied, so none of those
+figures stands here; runs/release-1 gives them.

@@ -9,52 +9,55 @@ queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
 512x32 banks, two 256x32 report memories and an 81-pad ring in an 88-lead
 QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip of the first RTL freeze with the built clock tree (runs/backend-4), Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of the second RTL freeze (runs/release-1, commit 7e73c77), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
-**Status: not signed off.** The RTL was revised for the carrier offset and
-the tag's clock offset (a search over 1 to 13 frequency bins, lag movement
-and timestamp correction) and frozen a second time at 69bf26e. Its
-placement meets the setup target (runs/place-7). With a gate copy at each
-clock tap (runs/tree-2) it is routed with no violation, and its first ECO
-round took setup on the extracted wires from -2.91 to -0.75 ns, with hold
-met and 7 nets left over a limit (runs/backend-5). The ECO rounds, fill,
-GDS and the sign-off run of the second freeze are still to run, so the
-layout figures of the sign-off rows below are of the first freeze
-(8f4780e), routed again with the built clock tree to a filled GDS with its
-seal ring and signed off in runs/signoff-5: LVS and DRC clean, hold met in
-both modes, no slew pin over its limit, one setup path of -0.496 ns, which
-the second freeze removes, and one SRAM output pin at 65.85 fF against
-64 fF, which the ECO now buffers. Every failing item stands in
-`signoff/pending` with its figure, and the following table gives every
-target with its latest figure and the run that made it (records in
-`runs/`).
+**Status: not signed off, with only a sign-off item against the command
+itself open.** Release 1.0 is commit 7e73c77, the second RTL freeze
+(69bf26e) with its flow. Its release run (runs/release-1) built it from a
+fresh clone and an empty build folder to a filled GDS with its seal ring in
+4 hours, and sign-off read SIGNOFF OPEN: 28 checks passed, and the one open
+item is the routing check's top-layer item, which counts the 45 signal bond
+pads as nets above Metal5 (a 'tool:' row, below). Setup, hold, slew and
+capacitance are met in both modes at every corner, and LVS, DRC with
+density and fill, antennas, gate-level simulation and equivalence pass.
+Every own check passed on the same layout. The following table gives every
+target with its figure and the run that made it (records in `runs/`).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Sample words per core cycle, sustained | 1.0 | 1.0000 | function-7 (aaba514), test=workload |
-| Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles | function-7 (aaba514), test=long_short |
-| Blinks lost in the workload | 0 | 0 | function-7 (aaba514), test=workload |
+| Sample words per core cycle, sustained | 1.0 | 1.0000 | release-1 (7e73c77), test=workload |
+| Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles, worst bench case | release-1 (7e73c77), test=long_short |
+| Blinks lost in the workload | 0 | 0 | release-1 (7e73c77), test=workload |
 | Bank read latency, every port to every bank | 7 cycles | 7 cycles | function-7 (aaba514), every run |
 | Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks | function-7 (aaba514), test=search |
-| Coverage, lines and branches (in CI) | 90%, 90% | 98.3%, 96.5% | function-9 (1cd3196) |
-| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 95% (19 of 20) | function-9 (1cd3196) |
-| Setup WNS at the slow corner after placement | -0.43 ns (5% of the period) | -0.221 ns | place-7 (69bf26e) |
-| Starting utilization, at the floorplan | 52% (band 50 to 54%) | 52.20% | place-7 (69bf26e), own script |
-| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 96,272 | place-7 (69bf26e) |
-| Setup, extracted, slow corner at maximum RC | 0 ns | -0.496 ns, 1 endpoint | signoff-5 (69f5ada), first freeze |
-| Hold in `func`, every corner | 0 ns | +0.092 ns at fast | signoff-5 (69f5ada), first freeze |
-| Hold in `shift`, every corner | 0 ns | +0.047 ns at fast | signoff-5 (69f5ada), first freeze |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew met, 1 capacitance pin (an SRAM output, 65.85 fF against 64 fF), fanout met | signoff-5 (69f5ada), first freeze |
-| `core_clk` insertion delay at the slow corner | about 2.5 ns | 2.464 ns (built tree) | signoff-5 (69f5ada) |
-| `core_clk` skew, SRAM pins included | 0.6 ns | 0.637 ns slow, 0.367 ns fast (built tree; 1.036 and 0.561 ns on the first) | signoff-5 (69f5ada), own script |
-| `core_clk` skew, second freeze, routed | 0.6 ns | 0.372 ns slow, 0.158 ns fast, on the flow's extraction after the first ECO round; not a sign-off reading | backend-5 (19bc682), own script |
-| Bank slack, request and return | 0 ns | setup +0.354 ns, hold +0.052 ns; farthest bank 4 at 1,572 um | signoff-3 (b80d1f0), own script |
-| Static IR drop per rail | 3% | 0.83% VDD | signoff-5 (69f5ada), first freeze |
-| Grid current within the LEF's DC limits | 1.0 of the limit | 0.51 | signoff-5 (69f5ada), own script |
-| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | signoff-5 (69f5ada), first freeze |
-| LVS | clean | clean | signoff-5 (69f5ada), first freeze |
-| DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | signoff-5 (69f5ada), first freeze |
-| Scan flush of the final netlist | 4 chains | 4 chains of 2,724 flops, no error | signoff-5 (69f5ada), own script |
+| Coverage, lines and branches | 90%, 90% | 98.3%, 96.5% | release-1 (7e73c77) |
+| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 95% (19 of 20) | release-1 (7e73c77) |
+| Starting utilization, at the floorplan | 52% (band 50 to 54%) | 52.20% (54.22% placed, 57.20% final) | release-1 (7e73c77), own script |
+| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 96,272 | release-1 (7e73c77) |
+| Setup, extracted, slow corner at maximum RC | 0 ns | +0.306 ns in `func`, +0.819 ns in `shift` | release-1 (7e73c77) |
+| Hold in `func`, every corner | 0 ns | +0.093 ns at fast | release-1 (7e73c77) |
+| Hold in `shift`, every corner | 0 ns | +0.093 ns at fast | release-1 (7e73c77) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes | release-1 (7e73c77) |
+| `core_clk` insertion delay at the slow corner | about 2.5 ns | 2.431 ns | release-1 (7e73c77) |
+| `core_clk` skew, SRAM pins included | 0.6 ns | 0.371 ns slow, 0.164 ns fast | release-1 (7e73c77), own script |
+| Bank slack, request and return | 0 ns | setup +0.309 ns, hold +0.093 ns; farthest bank 4 at 1,879 um | release-1 (7e73c77), own script |
+| Static IR drop per rail | 3% | 0.76% VDD | release-1 (7e73c77) |
+| Grid current within the LEF's DC limits | 1.0 of the limit | 0.535 | release-1 (7e73c77), own script |
+| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | release-1 (7e73c77) |
+| LVS | clean | clean | release-1 (7e73c77) |
+| DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | release-1 (7e73c77) |
+| Scan flush of the final netlist | 4 chains | 4 chains of 3,599 to 3,600 flops (14,399), no mismatch | release-1 (7e73c77), own script |
+| Power on the workload, typical corner | none | 141.37 mW, of which 40.76 mW clock | release-1 (7e73c77) |
+
+The open rows of `signoff/pending` are:
+
+- `lanyard_rx:routing:top_layer`, 'tool:': 45 items, the signal bond pads
+  (`bondpad_70x70`), whose pins the kit draws on TopMetal2 only, counted as
+  ports above Metal5. `scripts/measure/top_layer.py` found no net wired on
+  TopMetal1 or TopMetal2 in the final DEF of runs/release-1
+  (`make measure-top-layer`).
+
+`tb/pending` does not exist: the bench has no open row.
 
 The locked size limit of 66,000 cells is a ceiling at twice the
 requirements' first estimate of 33,000. The carrier revision took the logic

@@ -14,17 +14,16 @@ registers and reports over SPI on the north side. The function, floorplan
 and clocking are given in the specification (``doc/specification.rst``), and
 the pins, SPI protocol and registers in ``doc/interface.rst``.
 
-The chip is not signed off. The views of section 11 are built from the
-final database of runs/signoff-3 (RTL of 8f4780e, flow of b80d1f0), whose
-GDS was refilled and checked again in runs/drc-4. Each measured figure below
-names the run that made it. The figures of runs/signoff-3, runs/drc-4 and the
-own checks after them describe the first freeze's layout and will change
-with the next one. The second RTL freeze (69bf26e) is routed
-(runs/backend-5), but its ECO rounds, GDS and sign-off run are still to
-come. Its die is 317 um taller, which moves every pad of the east, west
-and north sides, so the pad table and the bank slack table are generated
-again from its sign-off run. The pad table changes only with the outline or
-the pad ring.
+The chip is not signed off: release 1.0 (commit 7e73c77) read SIGNOFF OPEN
+in runs/release-1, with every item met but the top-layer 'tool:' row, and
+every own check passed. The pad table (``doc/pad_table.rst``) and the bank
+slack table (``doc/bank_slack.rst``) are generated from that run. The
+figures of sections 3 to 12 below are still those of the first freeze
+(runs/signoff-3) and have not yet been rewritten from runs/release-1, which
+gives the current ones: power 141.37 mW, IR drop 0.76% on VDD, grid current
+0.535 of the limit, ``core_clk`` latency 2.431 / 1.575 / 1.071 ns and skew
+0.371 / 0.164 ns (slow / fast), four scan chains of 3,599 to 3,600 flops
+(14,399), hold met in both modes, and the hand-off views' sizes.
 
 2 Package and Bonding
 =====================

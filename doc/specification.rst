@@ -1051,13 +1051,20 @@ and 0.125 ns at the fast corner on global-route parasitics (runs/tree-1).
 On the second freeze the demodulator's gate holds 4,119 registers in 21
 regions, and a single gate stage for them put its registers 3 ns late.
 With a gate copy at each tap, the arrivals at the slow corner spread over
-0.394 ns on the placement estimate (runs/tree-2).
+0.394 ns on the placement estimate (runs/tree-2). Routed and extracted, the final
+layout's tree has a mean insertion delay of 2.431 ns at the slow corner and
+1.071 ns at the fast corner, and its sinks spread over 0.371 and 0.164 ns
+(runs/release-1).
 
 The core supply enters through 12 VDD and 12 VSS pads into a core ring of
 10 um TopMetal1 and TopMetal2. Straps of 4 um at a 75.6 um pitch run on both
 top metals, Metal1 follows the cell rows, and Metal5 straps of 3 um at a
 36 um pitch cross each SRAM's Metal4 supply pins. Signals route on Metal2 to
 Metal5.
+
+On the workload at the typical corner the final layout draws 141.37 mW, and
+its static IR drop on VDD is 0.76% against 3%, with the worst grid segment at
+0.535 of its current limit (runs/release-1).
 
 10 Test
 =======

@@ -119,9 +119,10 @@ lanes took 21 minutes in a fresh clone (4 threads and 8 jobs), against 28
 in sequence. On the second freeze it passed in 38 minutes in a fresh clone
 (runs/ci-2), on a machine loaded by a routing run, so the split is not yet
 timed on it. The CI runs of commits ee4eebd and e35c597 took 37 and 30
-minutes. The flow lane bounds it: synthesis takes about 5 minutes and global placement 16 at this
-size, and the placer keeps fewer than two of its eight threads busy. CI
-misses the aim of 20 minutes.
+minutes, and that of 93a0cf3 passed in 928 s (15.5 minutes), within the aim
+of 20. The flow lane bounds it: synthesis takes about 5 minutes and global
+placement 16 at this size, and the placer keeps fewer than two of its eight
+threads busy.
 
 `build/` holds every result and is never committed. A stage runs again when
 the content of its scripts or constraints changes. `core_clk`'s tree is

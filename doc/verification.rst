@@ -842,7 +842,8 @@ carrier      carrier,        case period     carrier offset of 1,200 Hz with tra
                                              one_bin_round; a 20 ppm tag at two block alignments with
                                              ``CARRIER`` programmed to 4,362, lag movement and drift
                                              correction, and the two timestamps within T_align of each
-                                             other (tag_drift, section 4.3)
+                                             other (tag_drift, section 4.3); then the resumed pair
+                                             check below
 search       search_high,    case period     13-bin search with bin fix, carrier measurement, tracking
              search_low                      and lag movement over a 12-byte and a 127-byte blink with
                                              673-symbol preambles, at +130 kHz with ``BINS`` written as
@@ -984,6 +985,26 @@ from the detection's peak value, so the SFD test passes with a small margin
 case is not clean in the sense of section 2.2. Its sweep stays within 1 unit
 of timestamp and 8.3% of amplitude.
 
+The resumed pair check of the carrier run lays the words of the carrier
+case out again as four blocks from symbol 3: block 0 with preamble symbols
+0 to 38, block 1 of zero words but for seven chips at its ends, and blocks 2
+and 3 on preamble symbols 28 to 115, each copy moved so that the preamble
+lies at lag 0. Block 2 then ends on a word that starts at position 503, the
+one case in which a finished block leaves the lanes with no block open.
+Block 0 starts an SFD search with ``BINS`` at 1. The stream stops in symbol
+70 until ``EVENTS`` counts that detection, so that the 64 symbols of the
+time-out end with block 2, and ``BINS`` is written to 2. The stream stops
+again after block 2's last word, with block 3's first word held in the input
+register, and the search times out and resumes while no block is open.
+``BINS`` is then written to 1, so block 3 is at bin 0 with ``CARRIER`` at the
+host's value, as block 2 was. The two blocks must make the tracking update
+of section 4.3 of the specification, and ``CARRIER`` read 1,000 cycles after
+block 3's detection must hold 42 within 4, the model's value on these words
+(41.6 exact, ``tests/model/test_resumed_pair.py``). The bench times the two
+stops from the pins and ``EVENTS`` alone. The first stop is placed for the
+RTL's pass of about 4,100 cycles, which the specification leaves open, and a
+shorter pass that detects block 0 before it fails the check at that stop.
+
 4.6 Results
 -----------
 
@@ -1120,8 +1141,13 @@ the case one_bin_round. With these checks the same command at ``-j 3``
 (runs/function-9, commit 1cd3196) caught 28 of 30 mutants (93.3%) and 19 of
 20 in control logic, and counted one more mutant of the full set as proved
 equivalent by the command itself. The bench took 41 s of simulation, against
-the 40 s that the command aims at. The survivors of all three draws on the
-frozen RTL are listed in the following table with their verdicts.
+the 40 s that the command aims at. The resumed pair check of section 4.5
+was then added to the carrier run, and the same command at ``-j 4``
+(runs/function-10, on commit 93a0cf3 with that check) caught 29 of 30
+mutants (96.7%) and 19 of 20 in control logic, mutant 25 among them, with
+one mutant of each set proved equivalent by the command and one control
+mutant set aside by its rule. The survivors of the draws on the frozen RTL
+are listed in the following table with their verdicts.
 Equivalence rests on the argument given, since no proof is kept in the
 repository.
 
@@ -1179,34 +1205,28 @@ ID     Place                        Mutation                         Verdict    
                                                                                       0.006 LSB from a half, both steps (8 and
                                                                                       -23 in a trace of the RTL) lie inside the
                                                                                       dead band of 187 and write nothing.
-25     ``acc_lanes.sv:188``         ``gap_changed | old_change``     not caught       Survivor 24 of the first carrier draw. The
-                                    stuck at 1                                        mutant sets ``gap_changed`` when an
-                                                                                      abandon meets idle lanes, which changes
+25     ``acc_lanes.sv:188``         ``gap_changed | old_change``     caught by        Survivor 24 of the first carrier draw. The
+                                    stuck at 1                       carrier          mutant sets ``gap_changed`` when an
+                                                                     (function-10)    abandon meets idle lanes, which changes
                                                                                       only ``block_joined`` of the next block.
-                                                                                      Idle lanes hold ``gap_changed`` clear only
-                                                                                      after a block that ends on a word starting
-                                                                                      at position 503, until the next word opens
-                                                                                      a block, and after a resume that abandons
-                                                                                      a steady block joined to the one before
-                                                                                      it, with no change since. In the second
-                                                                                      case the only abandon that can follow is a
-                                                                                      bin fix, whose ``CARRIER`` write reaches
-                                                                                      the lanes while they wait for the
-                                                                                      measurement, so the design sets the flag
-                                                                                      too. The first case needs the resume pulse
-                                                                                      in that gap of one cycle (two at the front
-                                                                                      end's rate), ``CARRIER`` at the host's
-                                                                                      value and ``BINS`` written to 1 before the
-                                                                                      next position 0. The next block then pairs
-                                                                                      with the finished one, whose pass is still
-                                                                                      running, and the tracking update that
-                                                                                      section 4.3 of the specification requires
-                                                                                      is skipped. The mutant is therefore not
-                                                                                      equivalent. The release's place against
-                                                                                      the block boundary follows cycle counts
-                                                                                      that the specification leaves open (2 to
-                                                                                      40 cycles to the SFD decision), so no case
-                                                                                      was made.
+                                                                                      Idle lanes hold the flag clear after a
+                                                                                      block that ends on a word starting at
+                                                                                      position 503, until the next word opens a
+                                                                                      block. The resumed pair check of the
+                                                                                      carrier run (section 4.5) makes an SFD
+                                                                                      time-out resume the search in that gap,
+                                                                                      with the stream stopped, and the two
+                                                                                      blocks around it must make the tracking
+                                                                                      update of section 4.3 of the
+                                                                                      specification. The mutant clears
+                                                                                      ``block_joined`` of the second block, so
+                                                                                      the pair is skipped and ``CARRIER`` stays
+                                                                                      at 0 against 42 within 4. A copy of the
+                                                                                      RTL in ``/tmp`` with the mutation made by
+                                                                                      hand, built with the bench's own Verilator
+                                                                                      command, read 0 and failed, and the design
+                                                                                      read 42. The draw of runs/function-10
+                                                                                      caught the mutant in the carrier run.
 4      ``demod_burst.sv:483``       ``burst_valid`` is never reset   equivalent       Without its reset the flop keeps its value
                                                                                       through ``rst_n`` and takes ``close`` at
                                                                                       the first edge after the release, as in
@@ -1294,9 +1314,10 @@ gives its reason.
   The case shows the two emulated faults only because its second pass ends
   inside the SFD, which needs a 121-symbol preamble, shorter than the 128
   symbols of the other cases and the 129 of section 7.2 of the specification.
-* No case places an SFD time-out or the end of a frame in the gap between
-  the last word of a block and the first word of the next, where the abandon
-  that resumes the search meets idle lanes (survivor 25 of section 4.7).
+* The end of a frame is never placed in the gap between the last word of a
+  block and the first word of the next, and an SFD time-out is placed there
+  only with the stream stopped (the resumed pair check of section 4.5). At
+  the front end's rate that gap lasts one or two cycles.
 * ``BINS`` is written only while ``smp_clk`` is stopped, before the first word
   of a case. A write during a search, which clears the step count and takes
   effect with the next block, is not made, and neither is a soft reset during

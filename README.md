@@ -30,8 +30,8 @@ target with its figure and the run that made it (records in `runs/`).
 | Blinks lost in the workload | 0 | 0 | release-1 (7e73c77), test=workload |
 | Bank read latency, every port to every bank | 7 cycles | 7 cycles | function-7 (aaba514), every run |
 | Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks | function-7 (aaba514), test=search |
-| Coverage, lines and branches | 90%, 90% | 98.4%, 96.7% | function-10 (bench of this commit; 98.3% and 96.5% in release-1) |
-| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 95% (19 of 20); survivors 4 and 111 | function-10 (bench of this commit; 28 of 30 in release-1) |
+| Coverage, lines and branches | 90%, 90% | 98.4%, 96.7% | function-10 (bench of ea95dca; 98.3% and 96.5% in release-1) |
+| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 95% (19 of 20); survivors 4 and 111 | function-10 (bench of ea95dca; 28 of 30 in release-1) |
 | Starting utilization, at the floorplan | 52% (band 50 to 54%) | 52.20% (54.22% placed, 57.20% final) | release-1 (7e73c77), own script |
 | Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 96,272 | release-1 (7e73c77) |
 | Setup, extracted, slow corner at maximum RC | 0 ns | +0.306 ns in `func`, +0.819 ns in `shift` | release-1 (7e73c77) |

@@ -7,23 +7,21 @@ Lanyard-RX: Integration Notes
 
 Lanyard-RX is the blink receiver of the UWB location anchor. It is built
 flat in IHP SG13G2 as one chip, ``lanyard_rx``, on a die of 3,840 by
-2,570 um with its seal ring at the second RTL freeze (2,253 um at the first),
-and its 81 pads are bonded into an 88-lead QFN.
+2,570 um with its seal ring, and its 81 pads are bonded into an 88-lead QFN.
 The RF front end's sample bus enters on the south side, and the host reads
 registers and reports over SPI on the north side. The function, floorplan
 and clocking are given in the specification (``doc/specification.rst``), and
 the pins, SPI protocol and registers in ``doc/interface.rst``.
 
-The chip is not signed off: release 1.0 (commit 7e73c77) read SIGNOFF OPEN
-in runs/release-1, with every item met but the top-layer 'tool:' row, and
-every own check passed. The pad table (``doc/pad_table.rst``) and the bank
-slack table (``doc/bank_slack.rst``) are generated from that run. The
-figures of sections 3 to 12 below are still those of the first freeze
-(runs/signoff-3) and have not yet been rewritten from runs/release-1, which
-gives the current ones: power 141.37 mW, IR drop 0.76% on VDD, grid current
-0.535 of the limit, ``core_clk`` latency 2.431 / 1.575 / 1.071 ns and skew
-0.371 / 0.164 ns (slow / fast), four scan chains of 3,599 to 3,600 flops
-(14,399), hold met in both modes, and the hand-off views' sizes.
+The chip is not signed off. Release 1.0 (commit 7e73c77) read SIGNOFF OPEN
+in runs/release-1, with every item met but the top-layer 'tool:' row of
+section 12, and every own check passed. The figures of this document come
+from that run unless another run is named. runs/signoff-8 built the same
+commit's flow again from a fresh clone and gave the same figures and the
+same layout picture, and the figures that release-1 did not read out are
+taken from it. The pad table
+(``doc/pad_table.rst``) and the bank slack table (``doc/bank_slack.rst``)
+are generated from it.
 
 2 Package and Bonding
 =====================
@@ -31,21 +29,21 @@ gives the current ones: power 141.37 mW, IR drop 0.76% on VDD, grid current
 Each pad cell is 80 um wide and 180 um deep, and its 70 um bond pad is
 placed outside it, between the pad cell and the seal ring. The pads of each
 side are counted in the following table, which is read from the pad table of
-runs/signoff-3.
+runs/release-1. The pitch is that of the pad centres.
 
 =====  ======  ===  ===  =====  =====  =====  ======
 Side   Signal  VDD  VSS  IOVDD  IOVSS  Total  Pitch
 =====  ======  ===  ===  =====  =====  =====  ======
 south  32      0    0    0      0      32     100 um
 north  7       6    6    2      2      23     136 um
-west   3       3    3    2      2      13     120 um
-east   3       3    3    2      2      13     120 um
+west   3       3    3    2      2      13     143 um
+east   3       3    3    2      2      13     143 um
 =====  ======  ===  ===  =====  =====  =====  ======
 
 The bond and pad table (``doc/pad_table.rst``) lists every pad with its cell,
 side, order, pad and bond pad centres, direction and supply. It is generated
-from the final database of runs/signoff-3 by ``make doc-tables
-DOC_RUN=signoff-3``, whose ``scripts/measure/pad_table.py`` also fails when
+from the final database of runs/release-1 by ``make doc-tables
+DOC_RUN=release-1``, whose ``scripts/measure/pad_table.py`` also fails when
 the south row leaves the specification's order or a pad count differs
 (specification section 8.3).
 
@@ -74,15 +72,16 @@ VDD and VSS enter through their pads into a core ring of TopMetal1 and
 TopMetal2 with straps on both top metals (specification section 9). The
 figures of the grid are given in the following table.
 
-=====================================  =================================  =====  ====================================
-Figure                                 Value                              Limit  Run
-=====================================  =================================  =====  ====================================
-Power on the workload, typical corner  132.1 mW, of which 41.7 mW clock   none   signoff-3
-VDD current at 132.1 mW                about 110 mA, 9.2 mA a pad         none   derived from signoff-3
-Static IR drop, VDD                    0.91% (10.9 mV)                    3%     signoff-3
-Static IR drop, VSS                    0.76% (9.13 mV)                    3%     signoff-3
-Grid current density, worst segment    0.551 of the LEF limit             1.0    signoff-3, make measure-grid-current
-=====================================  =================================  =====  ====================================
+=====================================  ==================================  =====  ======================================
+Figure                                 Value                               Limit  Run
+=====================================  ==================================  =====  ======================================
+Power on the workload, typical corner  141.37 mW, of which 40.76 mW clock  none   release-1
+Power of the SRAMs and pads            32.32 mW and 0.165 mW               none   release-1
+VDD current at 141.37 mW               about 118 mA, 9.8 mA a pad          none   derived from release-1
+Static IR drop, VDD                    0.76% (9.141 mV)                    3%     release-1
+Static IR drop, VSS                    0.64% (7.69 mV)                     3%     signoff-8
+Grid current density, worst segment    0.535 of the LEF limit              1.0    release-1, make measure-grid-current
+=====================================  ==================================  =====  ======================================
 
 The worst segment is a VSS rail on Metal1. The IR drop is static, with ideal
 supplies at the 12 pad pins of each rail, and leaves out the pads' own
@@ -101,21 +100,24 @@ registers in the ``func`` mode are given in the following table.
 ============  =====  ====================================  =========  =============================
 Clock         Side   Source                                Period     Latency, slow / typ / fast
 ============  =====  ====================================  =========  =============================
-``core_clk``  north  board clock                           8.695 ns   3.54 / 2.28 / 1.57 ns
-``smp_clk``   south  RF front end, sent with the samples   10.016 ns  1.34 / 0.85 / 0.56 ns
-``spi_sclk``  north  SPI host                              40 ns min  1.79 / 1.13 / 0.76 ns
+``core_clk``  north  board clock                           8.695 ns   2.431 / 1.575 / 1.071 ns
+``smp_clk``   south  RF front end, sent with the samples   10.016 ns  1.456 / 0.926 / 0.620 ns
+``spi_sclk``  north  SPI host                              40 ns min  1.611 / 1.025 / 0.686 ns
 ============  =====  ====================================  =========  =============================
 
 The latencies are sign-off's mean clock arrival at the registers
-(runs/signoff-3). Both constraint files set a clock uncertainty of 0.26 ns
+(runs/release-1). Both constraint files set a clock uncertainty of 0.26 ns
 for setup and 0.05 ns for hold and derate every delay by 5%. Board clock
 jitter beyond the setup uncertainty is not covered by the timing.
 
-The ``core_clk`` skew over every sink, SRAM clock pins included, is 1.036 ns
-at the slow corner (3.105 to 4.140 ns) and 0.561 ns at the fast corner,
-against 0.6 ns (``make measure-clock-skew`` on runs/signoff-3). The slow
-figure is an open item. In the ``shift`` mode ``core_clk`` runs at 40 ns and
-clocks every flop, so ``smp_clk`` and ``spi_sclk`` are not used.
+The ``core_clk`` skew over every sink, SRAM clock pins included, is 0.371 ns
+at the slow corner (2.220 to 2.591 ns, the SRAM pins 2.320 to 2.555 ns) and
+0.164 ns at the fast corner (0.980 to 1.143 ns), against the specification's
+0.6 ns (``make measure-clock-skew`` on runs/release-1). Sign-off's own clock
+check read 0.758 ns of skew over every clock and passed, with a clock slew
+of 45 ps. In the ``shift`` mode ``core_clk`` runs at 40 ns and
+clocks every flop, so ``smp_clk`` and ``spi_sclk`` are not used, and its
+latency is 2.424 / 1.570 / 1.068 ns.
 
 5 Resets and Power-Up
 =====================
@@ -129,8 +131,9 @@ in specification section 3.
 The functional constraints bound ``rst_n`` from its pad to the reset
 synchronizers and the SPI transfer flops within one core period, and do not
 time its hold. Recovery and removal of the synchronized resets are met at
-every corner (runs/signoff-3: recovery +3.098 ns at slow, removal +0.292 ns
-at fast).
+every corner. The worst recovery slack is +1.937 ns at slow, behind the core
+domain's synchronizer, and the worst removal slack +0.309 ns at fast, from
+``spi_cs_n`` to the MISO flop (runs/signoff-8).
 
 The specification sets no order between the supplies and no shortest
 ``rst_n`` pulse. The sequence that follows from the reset structure is:
@@ -191,7 +194,7 @@ check of the scan flops and the ``core_clk`` input of the two clock
 multiplexers, because neither is used with ``test_mode`` low. Each exception
 has its reason beside it in the file. Sign-off counts 22 in the two files,
 case analysis included, and found none without a reason and none that
-matches no path (runs/signoff-3).
+matches no path (runs/release-1).
 
 7 SPI Access
 ============
@@ -215,8 +218,8 @@ Read data on MISO                             from the falling edge after the 16
 MOSI is sampled on the rising edge and MISO changes on the falling edge. A
 read carries eight dummy cycles after its command, which cover the bridge's
 round trip at 25 MHz. Every SPI path meets setup and hold in ``func`` at
-every corner, and the 49 SPI port registers are clocked within 0.765 ns of
-their mean clock arrival at slow, against 1.2 ns (runs/signoff-3).
+every corner, and the 49 SPI port registers are clocked within 0.725 ns of
+their mean clock arrival at slow, against 1.2 ns (runs/signoff-8).
 
 8 Interrupt
 ===========
@@ -226,8 +229,10 @@ their mean clock arrival at slow, against 1.2 ns (runs/signoff-3).
 falls when the host has read the last committed word (interface section 4).
 It is launched by ``core_clk`` and is asynchronous to the host, which must
 synchronize it. Its clock-to-output budget is 12 ns from the ``core_clk``
-pad, which is met with 2.145 ns of slack at the slow corner into 10 pF
-(runs/signoff-3).
+pad, which is met at every corner into 10 pF. Sign-off gives the worst
+output setup slack at the slow corner, +3.271 ns on ``spi_miso``, so ``irq``
+has at least that much, and its hold slack is +2.534 ns at the fast corner
+(runs/signoff-8).
 
 9 Test Mode and Scan
 ====================
@@ -239,32 +244,31 @@ a delay chain (specification sections 3 and 10). ``scan_en`` selects shift
 or capture. ``test_mode`` changes only while ``spi_cs_n`` is high. In
 function the scan outputs are held low by ``scan_en``.
 
-Every flop is a scan flop (10,896 of them), on four chains that are listed
+Every flop is a scan flop (14,399 of them), on four chains that are listed
 in the following table.
 
 =====  ===============  ==================  =====  ============
 Chain  Scan input       Scan output (side)  Flops  Shift cycles
 =====  ===============  ==================  =====  ============
-0      ``smp_data[0]``  scan_out[0] (west)  2,724  2,724
-1      ``smp_data[1]``  scan_out[1] (east)  2,724  2,724
-2      ``smp_data[2]``  scan_out[2] (east)  2,724  2,723
-3      ``smp_data[3]``  scan_out[3] (east)  2,724  2,724
+0      ``smp_data[0]``  scan_out[0] (west)  3,599  3,599
+1      ``smp_data[1]``  scan_out[1] (east)  3,600  3,600
+2      ``smp_data[2]``  scan_out[2] (east)  3,600  3,599
+3      ``smp_data[3]``  scan_out[3] (east)  3,600  3,600
 =====  ===============  ==================  =====  ============
 
 Chain 2 shifts one cycle fewer than it has flops. Its head is the
 falling-edge MISO flop (``u_core.u_host.u_spi.spi_miso``), which takes the
 scan input half a cycle after the rising edge, so a bit reaches
-``scan_out[2]`` after 2,723 rising edges. The figures come from the scan
-flush of the final netlist after runs/signoff-3 (``make own-checks``), which
-traced the four chains and shifted 2,924 bits through each (2,923 through
-chain 2) with no mismatch.
+``scan_out[2]`` after 3,599 rising edges. The figures come from the scan
+flush of the final netlist of runs/release-1 (``make own-checks``), which
+traced the four chains and shifted 200 bits more than each chain's shift
+cycles through it with no mismatch.
 
 The tester drives every input, ``rst_n`` included, within 10 ns of a
 ``core_clk`` edge and reads every output 10 ns before the next one. It
 releases ``rst_n`` at most 10 ns after an edge and holds it high through
-shift and capture. Shift-mode setup is met (+0.534 ns at slow), and hold
-misses by 0.205 ns at slow on one scan data pin, an open item
-(runs/signoff-3).
+shift and capture. Shift-mode setup is met with +0.819 ns at the slow corner
+and hold with +0.093 ns at the fast corner (runs/release-1).
 
 10 Bank Access Timing
 =====================
@@ -275,13 +279,13 @@ cycle however far the bank stands from the crossbar. The per-bank slack
 table (``doc/bank_slack.rst``) gives the worst request and return slack of
 each bank, setup and hold, at the slow and fast corners, with the distance
 of each bank from the crossbar. It is generated by ``make doc-tables
-DOC_RUN=signoff-3`` with the final database and sign-off's extraction of
-runs/signoff-3, in the ``func`` mode.
+DOC_RUN=release-1`` with the final database and sign-off's extraction of
+runs/release-1, in the ``func`` mode.
 
-Every bank meets setup and hold. The worst setup slack is +0.354 ns on the
-request of bank 4 at the slow corner, and the worst hold slack +0.052 ns on
-the requests of banks 3 and 7 at the fast corner. Bank 4 is the farthest,
-1,572 um from the crossbar registers.
+Every bank meets setup and hold. The worst setup slack is +0.309 ns on the
+return of bank 3 at the slow corner, and the worst hold slack +0.093 ns on
+the request of bank 4 at the fast corner. Bank 4 is the farthest, 1,879 um
+from the crossbar registers, and its worst setup slack is +0.413 ns.
 
 11 Hand-off Views
 =================
@@ -295,20 +299,20 @@ view, fails when one of them is missing or empty, and lists their SHA-256
 sums in ``views.txt``. No view is committed.
 
 The views are listed in the following table, with the size that the rule
-wrote on the layout of runs/signoff-3.
+wrote on the layout of runs/release-1.
 
 ====================  ============================  ===================  ========
 File                  View                          Corner or mode       Size
 ====================  ============================  ===================  ========
-lanyard_rx.gds        layout, seal ring and fill    none                 231.1 MB
-lanyard_rx.lef        abstract                      none                 28 kB
-lanyard_rx.v          final netlist                 none                 11.0 MB
+lanyard_rx.gds        layout, seal ring and fill    none                 279.9 MB
+lanyard_rx.lef        abstract                      none                 29 kB
+lanyard_rx.v          final netlist                 none                 15.5 MB
 lanyard_rx_slow.lib   timing model                  slow, ``func``       26 kB
 lanyard_rx_typ.lib    timing model                  typical, ``func``    26 kB
 lanyard_rx_fast.lib   timing model                  fast, ``func``       26 kB
-lanyard_rx_slow.spef  parasitics                    slow, maximum RC     90.1 MB
-lanyard_rx_typ.spef   parasitics                    typical, nominal RC  90.1 MB
-lanyard_rx_fast.spef  parasitics                    fast, minimum RC     90.1 MB
+lanyard_rx_slow.spef  parasitics                    slow, maximum RC     129.1 MB
+lanyard_rx_typ.spef   parasitics                    typical, nominal RC  129.1 MB
+lanyard_rx_fast.spef  parasitics                    fast, minimum RC     129.1 MB
 lanyard_rx.func.sdc   constraints                   ``func``             9 kB
 lanyard_rx.shift.sdc  constraints                   ``shift``            3 kB
 ====================  ============================  ===================  ========
@@ -317,8 +321,9 @@ The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The SRAMs have no view at -40 C, so the fast model and
 timing take their -55 C view. Each view leaves out the following:
 
-* The GDS is the refilled one of runs/drc-4. The kit's extra rule decks were
-  never run on it.
+* The GDS carries the seal ring and the fill of ``flow/seal_fill.py``, with
+  the fill bars on Metal3 and Metal4 over the core band. The kit's extra rule
+  decks were not run on it.
 * The abstract has the 45 signal pins on their bond pads on TopMetal2, and
   the supply pins on their bond pads and the core grid straps. Every metal
   layer is obstructed over the die inside the seal ring.
@@ -337,42 +342,42 @@ timing take their -55 C view. Each view leaves out the following:
   starts at the pin.
 * The parasitics are extracted with the rules file and via resistances of
   sign-off, and the slow and fast files scale the capacitance by 1.12 and
-  0.88. On the layout of runs/signoff-3 all three files equal sign-off's
+  0.88. On the layout of runs/signoff-8 all three files equal sign-off's
   apart from their date line. Supply nets are not extracted, and coupling
   below 0.1 fF is grounded.
 * The constraint files are copies of ``constraints/``, with the board driver
   and load of section 6.
 
-At the slow corner, the session that writes the model reads sign-off's worst
-slacks in ``func`` (setup -0.65 ns, hold +0.08 ns). At the typical corner it
-reads setup +3.02 ns against sign-off's +2.93 ns, because the worst path
-there starts at an input whose board driver is left out.
+Each model is written in a session of its own with one corner loaded,
+because a session with several corners writes the slow corner's
+clock-to-output into every model. At the slow corner the session reads
+sign-off's worst slacks in ``func`` (setup +0.31 ns, hold +0.24 ns). At the
+typical and fast corners it reads setup +2.96 and +3.66 ns against
+sign-off's +2.856 and +3.570 ns, because the worst path there starts at an
+input whose board driver is left out, and hold +0.15 and +0.09 ns as
+sign-off does (runs/release-1).
 
 12 Open Items
 =============
 
-The open items of ``signoff/pending`` and their figures are given in the
-following table. Sign-off's own items come from runs/signoff-3, and the own
-checks ran after it on the same layout.
+The one open item of ``signoff/pending`` is given in the following table.
 
-====================  ====================  ==================================================================
-Item                  Run                   Figure
-====================  ====================  ==================================================================
-Setup, ``func``       signoff-3             -0.653 ns at slow on 1 endpoint (``u_corr.u_carrier.x[22]``)
-Hold, ``func``        signoff-3             -0.003 ns at fast on 1 endpoint (``u_demod.search_offset[8]``)
-Hold, ``shift``       signoff-3             -0.205, -0.176 and -0.148 ns at slow, typical and fast on one scan
-                                            data pin (``u_corr.u_engine.code_nonzero[21]``)
-Slew                  signoff-3             6 pins over 2.507 ns at slow in both modes, worst 3.53 ns
-Capacitance           signoff-3             1 pin over 300 fF in ``func`` (312 fF), 5 in ``shift`` at slow and
-                                            1 at typical, worst 354 fF
-Top layer             signoff-3             'tool:' row, the 45 signal bond pads counted as ports above
-                                            Metal5, with no routed net above Metal5
-``core_clk`` skew     signoff-3, own check  1.036 ns at slow against 0.6 ns
-====================  ====================  ==================================================================
+=========  ==========  =====================================================================
+Item       Run         Figure
+=========  ==========  =====================================================================
+Top layer  release-1   'tool:' row, the 45 signal bond pads counted as ports above Metal5,
+                       with no routed net on TopMetal1 or TopMetal2
+                       (``scripts/measure/top_layer.py``)
+=========  ==========  =====================================================================
 
 The hand-off itself leaves the following open:
 
-* The kit's extra rule decks were not run on any GDS.
+* The kit's extra rule decks were not run on any GDS. A stricter copy of the
+  kit's antenna deck, which counts a diode only on the layers that already
+  join it, found no marker on the GDS of runs/signoff-8.
 * There is no timing model of the ``shift`` mode, and no power model.
 * The specification sets no supply order and no shortest ``rst_n`` pulse
   (section 5).
+* One of the 46,131 compare points of sign-off's RTL check
+  (``u_core.u_demod.u_timing.product[32]``) rests on 20,000 random cycles
+  rather than a proof.

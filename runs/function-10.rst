@@ -1,6 +1,6 @@
-=================================================
+===================================================
 function-10: the resumed pair check for survivor 25
-=================================================
+===================================================
 
 The run was ``signoff run signoff/lanyard_rx.toml -j 4 --only
 lock,design,bench,coverage,mutants`` on commit 93a0cf3 with the resumed pair

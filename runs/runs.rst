@@ -55,6 +55,7 @@ backend-5 (eco 2)           e35c597     ECO          -0.604    -3.800     +0.061
 backend-5 (eco 3)           e35c597     ECO          +0.31     0.000      +0.09      n/a          0      n/a           backend-5
 signoff-6                   e35c597     sign-off     +0.306    0.000      +0.093     n/a          open   57.2% util.   signoff-6
 release-1                   7e73c77     sign-off     +0.306    0.000      +0.093     0 (GRT)      clean  57.2% util.   release-1
+signoff-8                   93a0cf3     sign-off     +0.306    0.000      +0.093     0 (GRT)      clean  57.2% util.   signoff-8
 function-10                 93a0cf3*    RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-10
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 

@@ -20,7 +20,11 @@ item is the routing check's top-layer item, which counts the 45 signal bond
 pads as nets above Metal5 (a 'tool:' row, below). Setup, hold, slew and
 capacitance are met in both modes at every corner, and LVS, DRC with
 density and fill, antennas, gate-level simulation and equivalence pass.
-Every own check passed on the same layout. The following table gives every
+Every own check passed on the same layout. A second build of the same flow
+from a fresh clone (runs/signoff-8, commit 93a0cf3, sign-off 1.6d) gave the
+same verdict, figures and layout picture, with the record check comparing
+every figure against `runs/signoff.csv`, and a stricter copy of the kit's
+antenna deck found no marker on its GDS. The following table gives every
 target with its figure and the run that made it (records in `runs/`).
 
 | Target | Limit | Measured | Run (commit) |
@@ -55,7 +59,8 @@ The open rows of `signoff/pending` are:
   (`bondpad_70x70`), whose pins the kit draws on TopMetal2 only, counted as
   ports above Metal5. `scripts/measure/top_layer.py` found no net wired on
   TopMetal1 or TopMetal2 in the final DEF of runs/release-1
-  (`make measure-top-layer`).
+  (`make measure-top-layer`). Sign-off 1.6d counted them again in
+  runs/signoff-8.
 
 `tb/pending` does not exist: the bench has no open row.
 

@@ -113,10 +113,10 @@ jitter beyond the setup uncertainty is not covered by the timing.
 The ``core_clk`` skew over every sink, SRAM clock pins included, is 0.371 ns
 at the slow corner (2.220 to 2.591 ns, the SRAM pins 2.320 to 2.555 ns) and
 0.164 ns at the fast corner (0.980 to 1.143 ns), against the specification's
-0.6 ns (``make measure-clock-skew`` on runs/release-1). Sign-off's own clock
-check read 0.758 ns of skew over every clock and passed, with a clock slew
-of 45 ps. In the ``shift`` mode ``core_clk`` runs at 40 ns and
-clocks every flop, so ``smp_clk`` and ``spi_sclk`` are not used, and its
+0.6 ns (``make measure-clock-skew`` on runs/release-1). Sign-off's report gives a
+clock skew figure of 0.758 ns, which it holds to no limit, and its clock
+check passed with a worst clock slew of 45 ps against 150 ps. In the
+``shift`` mode ``core_clk`` runs at 40 ns and clocks every flop, so ``smp_clk`` and ``spi_sclk`` are not used, and its
 latency is 2.424 / 1.570 / 1.068 ns.
 
 5 Resets and Power-Up

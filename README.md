@@ -64,6 +64,17 @@ The open rows of `signoff/pending` are:
 
 `tb/pending` does not exist: the bench has no open row.
 
+Beyond those rows, the following are known and not closed:
+
+- Mutants 4 (`burst_valid` never reset) and 111 (`phr_bits` also shifted at
+  PHR symbol 0) survive. Both are shown equivalent by argument in
+  `doc/verification.rst` (section 4.7), and no proof is kept.
+- One of the 46,131 compare points of sign-off's RTL check
+  (`u_core.u_demod.u_timing.product[32]`) rests on 20,000 random cycles
+  rather than a proof (runs/release-1, runs/signoff-8).
+- The kit's extra rule decks have not been run, and there is no timing model
+  of the `shift` mode and no power model among the hand-off views.
+
 The locked size limit of 66,000 cells is a ceiling at twice the
 requirements' first estimate of 33,000. The carrier revision took the logic
 from 59,322 to 96,272 cells by sign-off's size count, within 3% of the

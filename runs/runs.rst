@@ -56,6 +56,7 @@ backend-5 (eco 3)           e35c597     ECO          +0.31     0.000      +0.09 
 signoff-6                   e35c597     sign-off     +0.306    0.000      +0.093     n/a          open   57.2% util.   signoff-6
 release-1                   7e73c77     sign-off     +0.306    0.000      +0.093     0 (GRT)      clean  57.2% util.   release-1
 signoff-8                   93a0cf3     sign-off     +0.306    0.000      +0.093     0 (GRT)      clean  57.2% util.   signoff-8
+ci-3                        08e85b1     CI           -0.22     -0.31      n/a        n/a          n/a    54% util.     ci-3
 function-10                 93a0cf3*    RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-10
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 

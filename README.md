@@ -136,7 +136,8 @@ in sequence. On the second freeze it passed in 38 minutes in a fresh clone
 (runs/ci-2), on a machine loaded by a routing run, so the split is not yet
 timed on it. The CI runs of commits ee4eebd and e35c597 took 37 and 30
 minutes, and that of 93a0cf3 passed in 928 s (15.5 minutes), within the aim
-of 20. The flow lane bounds it: synthesis takes about 5 minutes and global
+of 20. In a fresh clone on an otherwise idle machine, `.ci/run` passed in
+855 s (runs/ci-3). The flow lane bounds it: synthesis takes about 5 minutes and global
 placement 16 at this size, and the placer keeps fewer than two of its eight
 threads busy.
 

@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/backend_targets.mk
 include scripts/checks.mk
 include scripts/measure.mk
+include scripts/gating.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -329,3 +329,80 @@ bench run that covers it.
      - The claim that the carrier error adds under 0.2 unit to the alignment tolerance fails when a wrong bin stays uncorrected (21.5 units a bin at 96 symbols).
      - Qualified: it holds once the tracking is within its alias.
      - none: text only
+
+6 Power and Area Recovery Review
+================================
+
+Release 1.1 first planned to move the demodulator's per-symbol arithmetic
+onto shared, sequenced datapaths. The review of that plan against the
+requirements and the RTL of release 1.0 gave R19 to R24, and the plan was
+replaced by clock gating of the registers that load under an enable, with
+the RTL unchanged. The review of the replacement, against the kit's
+Liberty, the tree script and the scan flow, gave R25 to R29. Each finding
+is listed in the following table with its fix and the run or check that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 36 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R19
+     - serious
+     - The sequencing plan budgeted 117 cycles a preamble symbol and 14.7 a payload symbol. At one word per core cycle they are 101.6 and 12.8, and the payload's burst, decision and data-reference loop must close within 12 cycles.
+     - Withdrawn with the sequencing plan. The demodulator's architecture is unchanged.
+     - RTL unchanged since 69bf26e
+   * - R20
+     - serious
+     - A re-detection during the SFD search must load the new lag's phase within about 20 cycles, which a shared multiplier and divider would miss.
+     - Withdrawn with the sequencing plan.
+     - RTL unchanged since 69bf26e
+   * - R21
+     - serious
+     - The bench reads CARRIER at fixed words and holds search_high, search_low and tag_drift at nominal cycle counts, so any change of when a decision lands fails it.
+     - No cycle of behaviour changes: a gated register loads on exactly the cycles it loaded before. The bench and its cases are locked, and a bench failure blocks the release.
+     - sign-off bench and gate-level runs on the gated netlist
+   * - R22
+     - serious
+     - One datapath shared by the search and the frame phases brings back the bank pool's same-cycle ready, which missed by 2.4 to 3.7 ns.
+     - Withdrawn with the sequencing plan.
+     - RTL unchanged since 69bf26e
+   * - R23
+     - moderate
+     - The demodulator's per-symbol arithmetic is already iterative and its cells are mostly per-word work and state.
+     - Confirmed by a unit synthesis. The recovery is taken from the enables.
+     - ``make measure-unit-cells``
+   * - R24
+     - moderate
+     - Spare scan flops left out of the chains fail the scan checks.
+     - Spare flops are made before stitching and join the chains within their balance.
+     - scan flush (``make scan-flush``)
+   * - R25
+     - serious
+     - Synthesis makes one gate per enable signal, and a drive-1 gate for about 200 bits needs two buffer levels, or spans several tap regions and comes about 3 ns late.
+     - Each synthesized gate is copied after placement, one copy for at most four of its registers, in place of the leaf buffer of their local tree, behind the unit gates too (``flow/clock_tree.tcl``). Only enables that idle most of the workload are gated.
+     - tree stage, ``make measure-clock-skew``
+   * - R26
+     - serious
+     - A drive-1 gate driving eight registers or a buffer stage makes up to 0.94 ns of delay and a late clock, and needs its enable about 0.7 ns early.
+     - A copy drives at most four registers on a short net and never a buffer stage. The enable paths into the copies are checked at placement and after the tree.
+     - ``make measure-enable-slack``, ``make measure-clock-skew``
+   * - R27
+     - moderate
+     - Gates behind the sample and SPI clock multiplexers would drive 31 to 33 clock pins with no tree.
+     - Registers clocked by ``smp_clk`` or ``spi_sclk`` stay ungated (``scripts/gating``).
+     - ``make gating-analysis``
+   * - R28
+     - moderate
+     - A gate whose test enable is tied stops its chain in ``shift``, and the flush fails.
+     - Synthesis connects every gate's test enable to the scan enable, copies keep it, and the scan flush fails on a gate whose test enable is off that net.
+     - ``make scan-flush``, ``make scan-flush-selftest`` (case tie_gate_test_enable)
+   * - R29
+     - moderate
+     - Spare flops with every input tied are unclocked, made after stitching they are never stitched, and ``dont_touch`` on a flop stops the tree builder.
+     - Spare flops tie D and the reset, are clocked from ``core_clk`` as tree sinks, are made before stitching and carry no ``dont_touch`` (``flow/spares.tcl``).
+     - ``make measure-spares``, ``make scan-flush``

@@ -9,9 +9,11 @@ Lanyard-RX is the baseband receiver of the UWB location anchor. It takes the
 RF front end's sample bus, acquires each tag blink on its preamble, timestamps
 the first path to 1/128 chip (15.65 ps), demodulates and decodes the payload,
 and queues a report that the host reads over SPI. The chip is built in IHP
-SG13G2 as one flat level, ``lanyard_rx``, of about 33,000 standard cells,
-eight two-port banks, two report memories and an 81-pad ring in an 88-lead
-QFN. The core runs at 115 MHz.
+SG13G2 as one flat level, ``lanyard_rx``, with eight two-port banks, two
+report memories and an 81-pad ring in an 88-lead QFN. The core runs at
+115 MHz. The first estimate of the logic was 33,000 standard cells. The
+second RTL freeze synthesizes to 96,272 logic cells by sign-off's size
+count (runs/release-1), which section 7.5 explains.
 
 The data path runs from the south pads to the north pads. Capture takes five
 complex samples per word from the front end, removes the carrier offset and

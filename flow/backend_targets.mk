@@ -32,7 +32,7 @@ final: route
 	@$(MAKE) --no-print-directory $(FLOW_LOGS)/6_report.log
 
 gds: final
-	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/routed.png
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/routed.png $(FLOW_REPORTS)/units.png
 
 handoff: gds
 	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/views.txt
@@ -138,6 +138,13 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_merged.gds flow/seal_fill.sh fl
 # The picture leaves the fill out, so it is drawn from the merged GDS.
 $(FLOW_REPORTS)/routed.png: $(FLOW_RESULTS)/6_1_merged.gds flow/routed_picture.py
 	$(PYTHON_EXE) flow/routed_picture.py $< $@
+
+# The grid straps cover the routed picture, so the units and macros are
+# drawn again from the final database, as in placed.png.
+$(FLOW_REPORTS)/units.png: $(FLOW_LOGS)/6_report.log flow/picture.tcl flow/picture.py
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SHAPES_FILE=$(FLOW_REPORTS)/units_shapes.txt \
+	  openroad -exit -no_init -threads 1 flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_REPORTS)/units_shapes.txt $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views

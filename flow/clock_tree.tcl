@@ -157,14 +157,74 @@ proc tree_cluster { points capacity group_cost } {
     [tree_cluster [lrange $points $best_cut end] $capacity $group_cost]]
 }
 
-# Local tree with exactly levels buffers from net to every sink. The sinks
+# A copy of a clock gate on the same enable and test enable, with a clock
+# net of its own
+proc tree_gate_copy { gate name } {
+  set copy [odb::dbInst_create $::tree_block [$gate getMaster] $name]
+  $copy setLocation {*}[$gate getLocation]
+  $copy setPlacementStatus PLACED
+  foreach pin {GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $::tree_block "clknet_$name"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  return $copy
+}
+
+# An enable gate's copy centred on x y
+proc tree_enable_copy { gate x y } {
+  dict incr ::enable_copies [$gate getName]
+  set copy [tree_gate_copy $gate "[$gate getName]_copy_[dict get $::enable_copies [$gate getName]]"]
+  set master [$gate getMaster]
+  lassign [tree_spot [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}] \
+    [$master getWidth] [$master getHeight]] x y
+  $copy setLocation $x $y
+  return $copy
+}
+
+# Local tree with exactly levels stages from net to every sink. The sinks
 # are clustered first, then the buffers of each level, and each buffer stands
-# at the centre of what it drives.
+# at the centre of what it drives. A sink behind an enable gate is clocked by
+# a copy of that gate in place of a leaf buffer, one copy for at most
+# enable_fanout of its registers, so that no gate drives a buffer stage.
 proc tree_local { net sinks levels } {
-  set nodes $sinks
+  set nodes {}
+  set plain {}
+  set gated [dict create]
+  foreach sink $sinks {
+    set gate [lindex $sink 3]
+    if { $gate eq "" } {
+      lappend plain $sink
+    } else {
+      dict lappend gated $gate $sink
+    }
+  }
+  dict for {gate gate_sinks} $gated {
+    foreach group [tree_cluster $gate_sinks $::enable_fanout [um $::enable_group_cost]] {
+      lassign [centroid $group] x y
+      set copy [tree_enable_copy $gate $x $y]
+      dict incr ::tree_cells "enable copy"
+      set output [[$copy findITerm GCLK] getNet]
+      foreach node $group {
+        set item [lindex $node 2]
+        $item disconnect
+        $item connect $output
+      }
+      lassign [$copy getLocation] x y
+      lappend nodes [list [expr {$x + [[$copy getMaster] getWidth] / 2}] \
+        [expr {$y + [[$copy getMaster] getHeight] / 2}] [$copy findITerm CLK]]
+    }
+  }
+
   for { set level 1 } { $level <= $levels } { incr level } {
     set group_cost [um [lindex $::tree_group_cost [expr {$level - 1}]]]
-    set groups [tree_cluster $nodes $::tree_fanout $group_cost]
+    if { $level == 1 } {
+      set groups [tree_cluster $plain $::tree_fanout $group_cost]
+      if { [llength $plain] == 0 } { set groups {} }
+    } else {
+      set groups [tree_cluster $nodes $::tree_fanout $group_cost]
+    }
 
     # The top level is clustered coarser until the region buffer can drive it.
     while { $level == $levels && [llength $groups] > $::tree_fanout } {
@@ -175,6 +235,7 @@ proc tree_local { net sinks levels } {
       set groups [tree_cluster $nodes $::tree_fanout $group_cost]
     }
     set next {}
+    if { $level == 1 } { set next $nodes }
     foreach group $groups {
       lassign [centroid $group] x y
       set buffer [tree_buffer $::tree_master [format "clktree_l%d_%d" $level $::tree_count] $x $y]
@@ -183,20 +244,18 @@ proc tree_local { net sinks levels } {
       set output [[$buffer findITerm X] getNet]
       foreach node $group {
         set item [lindex $node 2]
-        if { $level == 1 } {
-          $item disconnect
-          $item connect $output
-        } else {
-          [$item findITerm A] connect $output
-        }
+        $item disconnect
+        $item connect $output
       }
       lassign [$buffer getLocation] x y
-      lappend next [list [expr {$x + [$::tree_master getWidth] / 2}] [expr {$y + [$::tree_master getHeight] / 2}] $buffer]
+      lappend next [list [expr {$x + [$::tree_master getWidth] / 2}] [expr {$y + [$::tree_master getHeight] / 2}] \
+        [$buffer findITerm A]]
     }
     set nodes $next
   }
   foreach node $nodes {
-    [[lindex $node 2] findITerm A] connect $net
+    [lindex $node 2] disconnect
+    [lindex $node 2] connect $net
   }
 }
 
@@ -217,37 +276,79 @@ if { $root_net eq "" || $root_net eq "NULL" } { utl::error FLW 61 "No pad drives
 set root_pin [$root_net getFirstOutput]
 lassign [pin_xy $root_pin] root_x root_y
 
-set register_clock [dict create]
+set ::register_clock [dict create]
 foreach pin [all_registers -clock_pins] {
-  dict set register_clock [sta::sta_to_db_pin $pin] 1
+  dict set ::register_clock [sta::sta_to_db_pin $pin] 1
+}
+
+# An enable gate from synthesis hands its registers on as sinks, each
+# marked with the gate, and the local trees clock them through its copies.
+proc enable_gate_sinks { gate } {
+  set sinks {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$load getIoType] ne "INPUT" } { continue }
+    if { ![dict exists $::register_clock $load] } {
+      utl::error FLW 66 "[$gate getName] drives [[$load getInst] getName], which is no register."
+    }
+    lappend sinks [concat [pin_xy $load] $load $gate]
+  }
+  lappend ::enable_gates $gate
+  return $sinks
+}
+
+proc is_enable_gate { inst } {
+  return [string match enable_gate_* [$inst getName]]
 }
 
 # Loads of the pad net: register and SRAM clock pins, clock gates, and the
 # clock multiplexers of the sample and SPI trees
+set ::enable_gates {}
+set ::enable_copies [dict create]
+set ::enable_fanout 4
+
+# A copy has drive 1, so its registers are clustered tighter than a leaf
+# buffer's: at 150 um a group, 16 register pins read over 0.15 ns of clock
+# slew at the typical corner on the placement's wires.
+set ::enable_group_cost 50
 set ungated {}
 set gates {}
 set others {}
 foreach iterm [$root_net getITerms] {
   if { $iterm eq $root_pin } { continue }
   set inst [$iterm getInst]
-  if { [dict exists $register_clock $iterm] } {
-    lappend ungated [concat [pin_xy $iterm] $iterm]
+  if { [dict exists $::register_clock $iterm] } {
+    lappend ungated [concat [pin_xy $iterm] $iterm {{}}]
+  } elseif { [[$inst getMaster] getName] in $gate_masters && [is_enable_gate $inst] } {
+    lappend ungated {*}[enable_gate_sinks $inst]
   } elseif { [[$inst getMaster] getName] in $gate_masters } {
     set sinks {}
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
       if { [$load getIoType] ne "INPUT" } { continue }
-      if { ![dict exists $register_clock $load] } {
-        utl::error FLW 62 "[$inst getName] drives [[$load getInst] getName], which is no register."
+      set load_inst [$load getInst]
+      if { [dict exists $::register_clock $load] } {
+        lappend sinks [concat [pin_xy $load] $load {{}}]
+      } elseif { [[$load_inst getMaster] getName] in $gate_masters && [is_enable_gate $load_inst] } {
+        lappend sinks {*}[enable_gate_sinks $load_inst]
+      } else {
+        utl::error FLW 62 "[$inst getName] drives [$load_inst getName], which is no register."
       }
-      lappend sinks [concat [pin_xy $load] $load]
     }
     lappend gates [list $inst $sinks]
   } else {
     lappend others $iterm
   }
 }
-puts [format "core_clk from %s: %d register and SRAM pins, %d clock gates, %d other loads" \
-  [[$root_pin getInst] getName] [llength $ungated] [llength $gates] [llength $others]]
+
+# Every enable gate of the netlist must hang on the pad net or on a unit gate.
+set enable_total 0
+foreach inst [$::tree_block getInsts] {
+  if { [is_enable_gate $inst] } { incr enable_total }
+}
+if { $enable_total != [llength $::enable_gates] } {
+  utl::error FLW 67 "[expr {$enable_total - [llength $::enable_gates]}] enable gates are neither on the core_clk pad net nor behind a unit gate."
+}
+puts [format "core_clk from %s: %d register and SRAM pins, %d unit gates, %d enable gates, %d other loads" \
+  [[$root_pin getInst] getName] [llength $ungated] [llength $gates] [llength $::enable_gates] [llength $others]]
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -359,21 +460,6 @@ for { set i 0 } { $i < $tap_count } { incr i } {
   if { [dict size $groups] > 0 } { lset tap_loads $i [list [list free $groups]] }
 }
 
-# A copy of a clock gate on the same enable, test enable and clock, with a
-# clock net of its own
-proc tree_gate_clone { gate number } {
-  set clone [odb::dbInst_create $::tree_block [$gate getMaster] "[$gate getName]_tap_$number"]
-  $clone setLocation {*}[$gate getLocation]
-  $clone setPlacementStatus PLACED
-  foreach pin {GATE SCE} {
-    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-  }
-  set net [odb::dbNet_create $::tree_block "clknet_[$gate getName]_tap_$number"]
-  $net setSigType CLOCK
-  [$clone findITerm GCLK] connect $net
-  return $clone
-}
-
 set gate_copies 0
 set copy_minimum 16
 set region_tap [dict create]
@@ -444,7 +530,7 @@ foreach gate [lsort -decreasing -command {apply {{a b} {
     if { $copy == 0 } {
       set cell $inst
     } else {
-      set cell [tree_gate_clone $inst $copy]
+      set cell [tree_gate_copy $inst "[$inst getName]_tap_$copy"]
       incr gate_copies
     }
     incr copy
@@ -553,6 +639,20 @@ for { set i 0 } { $i < $tap_count } { incr i } {
     incr branch
   }
 }
+
+# The synthesized enable gates now drive nothing, since their copies clock
+# every register.
+foreach gate $::enable_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach load [$gated_net getITerms] {
+    if { [$load getIoType] eq "INPUT" } {
+      utl::error FLW 68 "[$gate getName] still clocks [[$load getInst] getName]."
+    }
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated_net
+}
+dict set ::tree_cells "enable gate" [llength $::enable_gates]
 
 # ------------------------------------------------------------------------------
 # Wires

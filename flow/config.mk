@@ -46,6 +46,11 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 export ABC_AREA             = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
+# Clock gates go on the enables that flow/gating/enables.txt lists, which
+# scripts/gating derives from the workload's activity.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth_gating.tcl
+export GATING_LIST ?= $(PROJECT_ROOT)/flow/gating/enables.txt
+
 # ABC would take input pads for buffers.
 export DONT_USE_CELLS = sg13g2_IOPad*
 
@@ -70,7 +75,7 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 
 export PLACE_DENSITY         = 0.55
 export DONT_BUFFER_PORTS     = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
 export HOLD_SLACK_MARGIN     = 0.03
 
 include $(PROJECT_ROOT)/flow/backend.mk

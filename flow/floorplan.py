@@ -14,6 +14,12 @@ import sys
 # ------------------------------------------------------------------------------
 
 UTILIZATION = 0.52
+UTILIZATION_BAND = (0.50, 0.54)
+
+# The second RTL freeze derived 484 rows at 52%. Gating and spares move the
+# cell area by a point or two, so the outline is held while the utilization
+# stays inside the band, and derived again only outside it.
+FROZEN_ROWS = 484
 
 SEAL_RING_OFFSET = 70.0
 BOND_PAD = 70.0
@@ -179,7 +185,12 @@ def main():
     core_width = core_x1 - core_x0
 
     core_height_needed = placed_area / (UTILIZATION * core_width)
-    rows = math.ceil(core_height_needed / ROW_HEIGHT)
+    derived_rows = math.ceil(core_height_needed / ROW_HEIGHT)
+    frozen_utilization = placed_area / (core_width * FROZEN_ROWS * ROW_HEIGHT)
+    if UTILIZATION_BAND[0] <= frozen_utilization <= UTILIZATION_BAND[1]:
+        rows = FROZEN_ROWS
+    else:
+        rows = derived_rows
     core_y0 = snap_up(ring + CORE_MARGIN, ROW_HEIGHT)
     core_height = rows * ROW_HEIGHT
     core_y1 = core_y0 + core_height
@@ -301,7 +312,13 @@ def main():
     print(f"  macros           {macro_area:10.0f} um2 (8 x {bank_width} x {bank_height}, 2 x {report_width} x {report_height})")
     print(f"  placed area      {placed_area:10.0f} um2")
     print(f"  core height      {core_height_needed:10.2f} um = placed area / ({UTILIZATION} x {core_width:.2f})")
-    print(f"  rounded          {core_height:10.2f} um = {rows} rows of {ROW_HEIGHT} um, y {core_y0:.2f} to {core_y1:.2f}")
+    print(f"  rounded          {derived_rows * ROW_HEIGHT:10.2f} um = {derived_rows} rows of {ROW_HEIGHT} um")
+    if rows == FROZEN_ROWS:
+        print(f"  held             {core_height:10.2f} um = {rows} rows of the second freeze, "
+              f"{100 * frozen_utilization:.2f}% inside {100 * UTILIZATION_BAND[0]:.0f} to {100 * UTILIZATION_BAND[1]:.0f}%")
+    else:
+        print(f"  derived again    {core_height:10.2f} um, the held outline gives {100 * frozen_utilization:.2f}%")
+    print(f"  core             y {core_y0:.2f} to {core_y1:.2f}")
     print(f"  die height       {die_height:10.2f} um")
     print(f"  utilization      {100 * utilization:10.2f} % of the core")
     print("Bands from south to north")

@@ -14,6 +14,7 @@ include flow/libs.mk
 FLOW_BUILD  ?= build/flow
 DESIGN_JSON ?= design.json
 FLOW_SDC    ?= constraints/func.sdc
+GATING_LIST ?= flow/gating/enables.txt
 
 # The thread count is fixed so that runs compare and the shared machine keeps
 # its budget. CI gives the flow lane 8 threads of its own.
@@ -31,6 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   PROJECT_ROOT=$(CURDIR) \
   DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  GATING_LIST=$(abspath $(GATING_LIST)) \
   FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
   NUM_CORES=$(FLOW_CORES)
 
@@ -53,7 +55,7 @@ synth:
 	@python3 flow/restore_dates.py
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
 	@test -f $(FLOW_SDC) || { echo "$(FLOW_SDC) is missing"; exit 1; }
-	$(call restart_if_changed,$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil,flow/config.mk flow/synth_keep.tcl $(DESIGN_JSON))
+	$(call restart_if_changed,$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil,flow/config.mk flow/synth_keep.tcl flow/synth_gating.tcl $(GATING_LIST) $(DESIGN_JSON))
 	$(ORFS) synth
 
 # ------------------------------------------------------------------------------
@@ -91,7 +93,7 @@ define place_checks
 endef
 
 place: floorplan
-	$(call restart_if_changed,$(FLOW_RESULTS)/3_3_place_gp.odb,flow/scan_stitch.tcl)
+	$(call restart_if_changed,$(FLOW_RESULTS)/3_3_place_gp.odb,flow/global_place_post.tcl flow/spares.tcl flow/scan_stitch.tcl)
 	$(ORFS) place
 	$(call restart_if_changed,$(FLOW_REPORTS)/place_check.log,flow/place_check.tcl flow/check_log.py $(FLOW_SDC))
 	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(FLOW_BUILD) \

@@ -65,6 +65,9 @@ scan-flush-selftest:
 	$(SCAN_FLUSH) --odb $(SCAN_FLUSH_ODB) --case $(SCASES)/tie_scan_enable.json \
 	  --work $(SCAN_WORK)/tie_scan_enable \
 	  --expect-fail 'did not arrive unchanged'
+	$(SCAN_FLUSH) --odb $(SCAN_FLUSH_ODB) --case $(SCASES)/tie_gate_test_enable.json \
+	  --work $(SCAN_WORK)/tie_gate_test_enable \
+	  --expect-fail 'clock gates have their test enable off scan_en'
 	$(SCAN_FLUSH) --odb $(SCAN_FLUSH_ODB) --timeout 30 \
 	  --work $(SCAN_WORK)/time_out --expect-fail 'time-out after'
 	$(SCAN_FLUSH) --netlist $(CHECKS_BUILD)/scan_flush/absent.v \

@@ -43,6 +43,7 @@ MEASURE_PAD_ODB          ?= $(or $(MEASURE_LATEST_ODB),$(MEASURE_RESULTS)/3_plac
 MEASURE_TIMED_ODB        ?= $(or $(MEASURE_LATEST_ODB),$(MEASURE_RESULTS)/3_place.odb)
 MEASURE_GRID_ODB         ?= $(MEASURE_RESULTS)/6_final.odb
 MEASURE_GRID_CURRENTS    ?= $(MEASURE_SIGNOFF)/ir/VDD.current.csv $(MEASURE_SIGNOFF)/ir/VSS.current.csv
+SPARES_ODB               ?= $(or $(MEASURE_LATEST_ODB),$(MEASURE_RESULTS)/3_place.odb)
 
 # The routed chip is timed with sign-off's extraction of each corner where
 # it exists, else with the flow's nominal SPEF at both corners. Sign-off's
@@ -70,8 +71,8 @@ MEASURE_SKEW_MACRO_PINS ?= 18
 MEASURE_TIMER_ENV = SDC_FILES="$(MEASURE_SDC)" RC_FILE=$(MEASURE_RC)
 
 .PHONY: measure measure-selftest measure-utilization measure-clock-skew \
-        measure-grid-current measure-bank-slack measure-bank-timing measure-pad-table measure-top-layer \
-        measure-unit-cells doc-tables
+        measure-grid-current measure-enable-slack measure-bank-slack measure-bank-timing measure-pad-table measure-top-layer \
+        measure-unit-cells measure-spares doc-tables
 
 # ------------------------------------------------------------------------------
 # Measurements
@@ -108,6 +109,22 @@ measure-clock-skew:
 	  $(MEASURE_OPENROAD) $(MEASURE)/clock_skew.tcl || status=1; \
 	exit $$status
 
+# The enables into the clock gates, setup at the slow corner and hold at the
+# fast one, on a placed database (ideal clocks) or after the tree
+ENABLE_SLACK_ODB ?= $(MEASURE_TIMED_ODB)
+ENABLE_SLACK_DIR ?= $(MEASURE_BUILD)/enable_slack/$(basename $(notdir $(ENABLE_SLACK_ODB)))
+
+measure-enable-slack:
+	@mkdir -p $(ENABLE_SLACK_DIR)
+	@status=0; \
+	ODB_FILE=$(ENABLE_SLACK_ODB) LIB_FILES="$(MEASURE_SLOW_LIBS)" $(MEASURE_TIMER_ENV) \
+	  CORNER=$(MEASURE_SLOW_CORNER) CHECK=setup RESULT_CSV=$(ENABLE_SLACK_DIR)/setup_slow.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/enable_slack.tcl || status=1; \
+	ODB_FILE=$(ENABLE_SLACK_ODB) LIB_FILES="$(MEASURE_FAST_LIBS)" $(MEASURE_TIMER_ENV) \
+	  CORNER=$(MEASURE_FAST_CORNER) CHECK=hold RESULT_CSV=$(ENABLE_SLACK_DIR)/hold_fast.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/enable_slack.tcl || status=1; \
+	exit $$status
+
 measure-grid-current:
 	$(PYTHON) $(MEASURE)/grid_current.py --odb $(MEASURE_GRID_ODB) --current $(MEASURE_GRID_CURRENTS) \
 	  --tech-lef $(MEASURE_TECH_LEF) --out $(MEASURE_BUILD)/grid_current.csv
@@ -139,6 +156,12 @@ UNIT_CELLS      ?= $(PYTHON) $(MEASURE)/unit_cells.py --liberty $(CELL_SLOW_LIB)
 measure-unit-cells:
 	$(UNIT_CELLS) --root $(UNIT_CELLS_ROOT) $(if $(UNIT_CELLS_UNITS),--units $(UNIT_CELLS_UNITS)) \
 	  --work $(MEASURE_BUILD)/unit_cells --out $(MEASURE_BUILD)/unit_cells.csv
+
+# The spare table is written only when every band holds every kind. Give
+# DOC_RUN to name the run in it.
+measure-spares:
+	$(PYTHON) $(MEASURE)/spares.py --odb $(SPARES_ODB) --out $(MEASURE_BUILD)/spares.csv \
+	  --rst $(MEASURE_BUILD)/spares_table.rst $(if $(DOC_RUN),--run $(DOC_RUN))
 
 # Sign-off's top-layer check counts the bond pads, so the routed wires are
 # read here.
@@ -249,4 +272,11 @@ measure-selftest:
 	  --out $(MEASURE_BUILD)/selftest/unit_cells.csv,yosys failed on rx_cor: error: 'rx_cor' is not a valid top-level module)
 	$(call expect_failure,$(UNIT_CELLS) --root $(MEASURE_BUILD)/selftest/absent --work $(MEASURE_BUILD)/selftest/unit_cells \
 	  --out $(MEASURE_BUILD)/selftest/unit_cells.csv,missing design.json)
+	$(call expect_failure,$(PYTHON) $(MEASURE)/spares.py --def $(MEASURE_CASES)/utilization_sparse.def \
+	  --lef $(MEASURE_LEFS) --out $(MEASURE_BUILD)/selftest/spares.csv,utilization_sparse.def holds no spare cell)
+	$(call expect_failure,ODB_FILE= DEF_FILE=$(MEASURE_CASES)/gated_enable/gated_enable.def \
+	  LEF_FILES="$(MEASURE_TECH_LEF) $(MEASURE_KIT)/lef/sg13g2_stdcell.lef" LIB_FILES="$(CELL_SLOW_LIB)" \
+	  SDC_FILES=$(MEASURE_CASES)/gated_enable/gated_enable.sdc RC_FILE=$(MEASURE_RC) CORNER=$(MEASURE_SLOW_CORNER) \
+	  CHECK=setup RESULT_CSV=$(MEASURE_BUILD)/selftest/enable_slack.csv \
+	  $(MEASURE_OPENROAD) $(MEASURE)/enable_slack.tcl,enable slack setup $(MEASURE_SLOW_CORNER): missed)
 	@echo "measure-selftest: every bad input failed"

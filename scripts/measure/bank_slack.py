@@ -96,11 +96,7 @@ def write_rst(path, options, runs, banks, distance, farthest, centre, per_corner
         lines += ["The following bank slacks are negative:", ""] + [f"* {line}" for line in missed]
     else:
         lines += ["Every bank meets setup" + (" and hold" if hold_judged else "") + " at every corner of the table."]
-    folder = os.path.dirname(path)
-    if folder:
-        os.makedirs(folder, exist_ok=True)
-    with open(path, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
+    database.write_lines(path, lines)
 
 
 def main():

@@ -98,6 +98,14 @@ def print_table(header, rows):
             print(rule)
 
 
+def write_lines(path, lines):
+    folder = os.path.dirname(path)
+    if folder:
+        os.makedirs(folder, exist_ok=True)
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
 def write_csv(path, header, rows):
     folder = os.path.dirname(path)
     if folder:

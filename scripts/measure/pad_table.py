@@ -92,11 +92,7 @@ def write_rst(path, run, layout, die, leads_given, table):
     else:
         lines += ["No lead map was given, so the QFN lead column reads ``open``.", ""]
     lines += database.rst_table(header, rows)
-    folder = os.path.dirname(path)
-    if folder:
-        os.makedirs(folder, exist_ok=True)
-    with open(path, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
+    database.write_lines(path, lines)
 
 
 def main():

@@ -372,6 +372,15 @@ def apply_case(netlist, chains, case, target):
         start, end, _ = span(member, "SCE")
         edits = [(start, end, "1'b0")]
         note = f"SCE of {member.name} tied low"
+    elif case["edit"] == "tie_gate_test_enable":
+        gates = sorted((instance for instance in netlist.instances.values() if CLOCK_GATE.match(instance.cell)),
+                       key=lambda instance: instance.name)
+        if not 0 <= case["gate"] < len(gates):
+            raise CheckError(f"case: the netlist has no clock gate {case['gate']}")
+        gate = gates[case["gate"]]
+        start, end, _ = span(gate, "SCE")
+        edits = [(start, end, "1'b0")]
+        note = f"SCE of clock gate {gate.name} tied low"
     else:
         raise CheckError(f"case: unknown edit {case['edit']}")
 
@@ -387,6 +396,12 @@ def apply_case(netlist, chains, case, target):
 # Flow
 # ----------------------------------------------------------------------------
 
+def tracer_gate_enable(tracer, gate):
+    if "SCE" not in gate.pins:
+        return None
+    return tracer.netlist.pin_net(gate, "SCE")
+
+
 def trace(path, directions):
     try:
         netlist = Netlist(path)
@@ -394,6 +409,15 @@ def trace(path, directions):
         chains = [tracer.chain(index) for index in range(CHAINS)]
     except NetlistError as error:
         raise CheckError(f"netlist: {error}")
+
+    # Every clock gate must pass the clock while the chains shift.
+    gates = sorted((instance for instance in netlist.instances.values() if CLOCK_GATE.match(instance.cell)),
+                   key=lambda instance: instance.name)
+    loose_gates = [gate.name for gate in gates if tracer_gate_enable(tracer, gate) not in tracer.enable_nets]
+    print(f"scan_flush: {len(gates)} clock gates, {len(gates) - len(loose_gates)} with the test enable on {SCAN_ENABLE}")
+    if loose_gates:
+        raise CheckError(f"{len(loose_gates)} clock gates have their test enable off {SCAN_ENABLE}, "
+                         f"first {loose_gates[0]}")
 
     counted = sum(len(chain["flops"]) for chain in chains)
     scan_flops = [instance for instance in netlist.instances.values() if SCAN_FLOP.match(instance.cell)]

@@ -18,6 +18,8 @@ include flow/backend_targets.mk
 include scripts/checks.mk
 include scripts/measure.mk
 include scripts/gating.mk
+include tests/mutant_proof/proof.mk
+include scripts/route_rc.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -15,7 +15,7 @@ the pins, SPI protocol and registers in ``doc/interface.rst``.
 
 The chip is not signed off. Release 1.0 (commit 7e73c77) read SIGNOFF OPEN
 in runs/release-1, with every item met but the top-layer 'tool:' row of
-section 12, and every own check passed. The figures of this document come
+section 13, and every own check passed. The figures of this document come
 from that run unless another run is named. runs/signoff-8 built the same
 commit's flow again from a fresh clone and gave the same figures and the
 same layout picture, and the figures that release-1 did not read out are
@@ -357,7 +357,45 @@ sign-off's +2.856 and +3.570 ns, because the worst path there starts at an
 input whose board driver is left out, and hold +0.15 and +0.09 ns as
 sign-off does (runs/release-1).
 
-12 Open Items
+12 Spare Cells
+==============
+
+From release 1.1 the layout holds spare cells for metal-only changes. One
+group stands every 160 um in each logic band, clear of the macros, and holds
+a two-input NAND, a two-input NOR, an inverter, a multiplexer, a buffer and
+a scan flop, with one tie-low and one tie-high cell for their inputs
+(``flow/spares.tcl``). The gates are set ``dont_touch``, so that an ECO must
+clear it before it reconnects one. The flops tie D low and the reset high,
+are clocked from ``core_clk`` as sinks of the tree and sit on the scan
+chains, so an ECO that uses one must also take it out of its chain or keep
+the chain's order. The following table is written from the layout by
+``make measure-spares``, and the release run writes it again from its final
+database.
+
+The table counts the spare cells of ``dev_4_cts.odb``, the layout of runs/backend-6, by kind in each logic band, from
+south to north. Their share is taken of the placed standard cells without fill, decap,
+tap and end cells.
+
+==========  ================  =====  ======  =====  =====
+Kind        Cell              South  Centre  North  Total
+==========  ================  =====  ======  =====  =====
+nand2       sg13g2_nand2_1    38     76      32     146
+nor2        sg13g2_nor2_1     38     76      32     146
+inv         sg13g2_inv_1      38     76      32     146
+mux2        sg13g2_mux2_1     38     76      32     146
+buf         sg13g2_buf_1      38     76      32     146
+flop        sg13g2_sdfrbpq_1  38     76      32     146
+tielo       sg13g2_tielo      38     76      32     146
+tiehi       sg13g2_tiehi      38     76      32     146
+all                           304    608     256    1168
+area (um2)                    4688   9377    3948   18013
+==========  ================  =====  ======  =====  =====
+
+The spares are 1,168 of 110,230 placed cells (1.06 %) and
+18,013 of 1,870,846 um2 of standard-cell area (0.96 %),
+which is 0.32 points of the core's utilization.
+
+13 Open Items
 =============
 
 The one open item of ``signoff/pending`` is given in the following table.

@@ -321,25 +321,10 @@ foreach name [array names before] {
   foreach {pin net_name} [lindex $before($name) 2] { dict set touched $net_name 1 }
 }
 
-# The router reads a wire with an extended end point (at SRAM and pad pins)
-# back as a non-orthogonal wire (DRT-1010) and stops, so every such net is
-# routed again too.
-foreach net [$block getNets] {
-  if { [$net isSpecial] } { continue }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } { continue }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while { 1 } {
-    set op [$decoder next]
-    if { $op == $odb::dbWireDecoder_END_DECODE } { break }
-    if { $op == $odb::dbWireDecoder_POINT_EXT } {
-      dict set touched [$net getName] 1
-      break
-    }
-  }
-}
-
+# Wires of untouched nets stay as the router wrote them, extended end points
+# at SRAM and pad pins included. Note that an extraction in this session
+# would reorder them into paths that the router reads back as
+# non-orthogonal (DRT-1010), so eco_extract.tcl runs in a session of its own.
 set destroyed 0
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]

@@ -1148,8 +1148,17 @@ mutants (96.7%) and 19 of 20 in control logic, mutant 25 among them, with
 one mutant of each set proved equivalent by the command and one control
 mutant set aside by its rule. The survivors of the draws on the frozen RTL
 are listed in the following table with their verdicts.
-Equivalence rests on the argument given, since no proof is kept in the
-repository.
+Survivors 4 and 111 are proved equivalent to the original module from
+reset for all input sequences by ``make mutant-proof``
+(``tests/mutant_proof``, runs/mutants-proof-1). Mutant 4 is proved in both
+forms that a lost reset of ``burst_valid`` can take, by a miter of
+demod_burst with ``abc scorr; pdr``. Mutant 111 is proved on demod_unit by
+Yosys's equivalence induction with ``phr_bits`` and its SECDED signals left
+unmatched and observed through two read-only views, and a bounded check of
+the first four cycles from reset. The mutants were made by hand from this
+table and the RTL, since no output of the draw is kept, and a plain miter of
+demod_unit did not close within 25 minutes. A bad case of each kind fails
+(``burst_valid`` taking ``!close``, and an inverted PHR bit).
 
 =====  ===========================  ===============================  ===============  ==========================================
 ID     Place                        Mutation                         Verdict          Reason

@@ -33,7 +33,7 @@ export SETUP_SLACK_MARGIN = 0.30
 # Global route
 # ------------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/route_macro_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ------------------------------------------------------------------------------

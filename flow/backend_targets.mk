@@ -62,7 +62,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/cts_shift_hold.tcl $
 # Routing
 # ------------------------------------------------------------------------------
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_macro_diodes.tcl flow/route_rc.tcl flow/fastroute.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_pre.tcl flow/route_macro_diodes.tcl flow/route_rc.tcl flow/fastroute.tcl
 	$(ORFS_BACKEND) do-5_1_grt
 
 $(FLOW_RESULTS)/5_2_route_raw.odb: $(FLOW_RESULTS)/5_1_grt.odb

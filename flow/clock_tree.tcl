@@ -183,6 +183,27 @@ proc tree_enable_copy { gate x y } {
   return $copy
 }
 
+proc point_span { points } {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Clusters of an enable gate's registers. The cost rule keeps a long, thin
+# cluster whole, so one wider than enable_span is cut again.
+proc enable_groups { sinks capacity } {
+  set groups {}
+  foreach group [tree_cluster $sinks $capacity [um $::enable_group_cost]] {
+    if { [llength $group] > 1 && [point_span $group] > [um $::enable_span] } {
+      lappend groups {*}[enable_groups $group [expr {[llength $group] / 2}]]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 # Local tree with exactly levels stages from net to every sink. The sinks
 # are clustered first, then the buffers of each level, and each buffer stands
 # at the centre of what it drives. A sink behind an enable gate is clocked by
@@ -201,7 +222,7 @@ proc tree_local { net sinks levels } {
     }
   }
   dict for {gate gate_sinks} $gated {
-    foreach group [tree_cluster $gate_sinks $::enable_fanout [um $::enable_group_cost]] {
+    foreach group [enable_groups $gate_sinks $::enable_fanout] {
       lassign [centroid $group] x y
       set copy [tree_enable_copy $gate $x $y]
       dict incr ::tree_cells "enable copy"
@@ -308,8 +329,12 @@ set ::enable_fanout 4
 
 # A copy has drive 1, so its registers are clustered tighter than a leaf
 # buffer's: at 150 um a group, 16 register pins read over 0.15 ns of clock
-# slew at the typical corner on the placement's wires.
+# slew at the typical corner on the placement's wires, and at 50 um eight
+# still did, behind two copies whose registers spread over 115 and 131 um.
+# Cutting clusters wider than 80 um adds 22 copies and leaves 0.122 ns at
+# worst. At 40 um it took 520 more copies for 0.100 ns.
 set ::enable_group_cost 50
+set ::enable_span       80
 set ungated {}
 set gates {}
 set others {}

@@ -73,9 +73,3 @@ puts "Placed $::macro_diode_count diodes at SRAM pins"
 detailed_placement
 check_placement -verbose
 global_connect
-
-# ------------------------------------------------------------------------------
-# Parasitics for the repair after global routing
-# ------------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] route_rc.tcl]

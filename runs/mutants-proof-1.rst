@@ -26,6 +26,19 @@ Both survivors of runs/function-10 are proved equivalent from reset for all
 input sequences, and both bad cases fail. Full logs are in
 ``build/mutant_proof/``, one folder and one log per case.
 
+The target was run again as ``make mutant-proof`` on commit 483d7d7, after
+the proofs were changed to read the scan flush's clock gate model
+(``scripts/scan_flush/clock_gate_cells.v``) in place of a copy of their own.
+It gave the same verdicts in 244 s of proof time:
+
+::
+
+  mutant_4_held        sby    PASS      PASS           23 s
+  mutant_4_clocked     sby    PASS      PASS           22 s
+  mutant_111           equiv  PROVED    PROVED         94 s
+  bad_close_inverted   sby    FAIL      FAIL           48 s
+  bad_phr_inverted     equiv  UNPROVEN  UNPROVEN       57 s
+
 Mutants
 -------
 

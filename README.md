@@ -27,6 +27,31 @@ every figure against `runs/signoff.csv`, and a stricter copy of the kit's
 antenna deck found no marker on its GDS. The following table gives every
 target with its figure and the run that made it (records in `runs/`).
 
+Release 1.1 is in progress on main and has no release run yet, so every
+figure in the table below is release 1.0's. It lays out the same frozen RTL
+again with clock gates on the registers that idle under an enable, spare
+cells, and a global route that reads the long nets as extraction does:
+
+- `make gating-analysis` measures each enable's activity on the workload
+  and selects 181 enables with 4,066 flops, for a predicted net saving of
+  14.68 mW, 10.4% of the workload power (runs/gating-1, specification 9.1).
+  Synthesis gates them with `sg13g2_slgcp_1` cells whose test enable is on
+  `scan_en`, and the tree script copies each gate for at most four of its
+  registers in place of a leaf buffer.
+- 146 spare groups (NAND, NOR, inverter, multiplexer, buffer and scan flop)
+  stand in every logic band and join the scan chains (integration notes,
+  section 12).
+- The outline of the second freeze is held at 51.0% by the floorplan
+  script's count.
+- The global route's repair reads layer RC fitted to an extracted test
+  block (`make route-rc-fit`), since the platform's values gave Metal5 half
+  its capacitance and hid the nets that the raw detailed route of release
+  1.0 put over their limits.
+- The first layout of it is runs/backend-6.
+
+Release 1.0 is rebuilt from its commit with `git checkout 7e73c77` and
+`make signoff` in a fresh clone, as runs/release-1 and runs/signoff-8 did.
+
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Sample words per core cycle, sustained | 1.0 | 1.0000 | release-1 (7e73c77), test=workload |
@@ -67,8 +92,17 @@ The open rows of `signoff/pending` are:
 Beyond those rows, the following are known and not closed:
 
 - Mutants 4 (`burst_valid` never reset) and 111 (`phr_bits` also shifted at
-  PHR symbol 0) survive. Both are shown equivalent by argument in
-  `doc/verification.rst` (section 4.7), and no proof is kept.
+  PHR symbol 0) survive sign-off's draw. `make mutant-proof` proves both
+  equivalent to the original module from reset for all input sequences
+  (runs/mutants-proof-1), on copies made by hand from the draw's
+  description, with undefined reads taken as 0 in both copies.
+- The proofs' probe found two reads that can leave their range in the RTL:
+  `demod_burst` indexes the three search windows with a two-bit finger, and
+  `demod_writer` selects `group[32*emit_word +: 32]`. Neither is shown to
+  be reachable or unreachable.
+- The gating prediction meets its 7 mW threshold by 0.47 mW only if no
+  credit is taken for the leaf buffers that the copies replace (7.47 mW
+  against 14.68 mW with it).
 - One of the 46,131 compare points of sign-off's RTL check
   (`u_core.u_demod.u_timing.product[32]`) rests on 20,000 random cycles
   rather than a proof (runs/release-1, runs/signoff-8).
@@ -128,6 +162,11 @@ packages and runs `make ci`.
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and constraints of both modes in `build/handoff`; fails when a view is missing |
 | `make own-checks` | four-state reset check, scan flush and measurements, each with its bad-input case |
 | `make signoff` | the chip from a clean checkout to its GDS, the full sign-off run and every own check |
+| `make gating-analysis` | enable activity on the workload and the gated-enable list `flow/gating/enables.txt` (`gating-selftest` for its bad inputs) |
+| `make measure-enable-slack` | setup at slow and hold at fast of the enables into the clock gates, on a placed or clocked database |
+| `make measure-spares` | the spare-cell table by kind and band |
+| `make mutant-proof` | sequential equivalence proofs of mutant survivors 4 and 111, with a failing case of each kind |
+| `make route-rc-fit` | the layer RC of `flow/route_rc.tcl`, fitted on a routed and extracted test block |
 
 `make ci` runs its two lanes side by side: the function checks with 6 jobs
 and the flow through placement with 8 threads. On the first freeze the two

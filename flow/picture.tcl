@@ -85,8 +85,12 @@ foreach net [$block getNets] {
 }
 
 # Lines join each tree cell to the tree cells it drives. The last level, out
-# to the registers, is left out so that the units stay readable.
+# to the registers, is left out so that the units stay readable, and so are
+# the pad's lines, which before the tree run to every clock gate.
 foreach { net inst } [array get driver] {
+  if { [[$inst getMaster] isPad] } {
+    continue
+  }
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
     if { [$iterm isInputSignal] && [info exists clock_driver($load)] } {

@@ -18,11 +18,14 @@ set_propagated_clock [all_clocks]
 
 # repair_design skips a net held by case analysis, and both modes hold
 # test_mode, so its pad net and the reset and sample multiplexers behind it
-# are repaired with the case released.
-unset_case_analysis [get_ports test_mode]
+# are repaired with the case released. The gate copies of the tree share
+# their original's test enable, so scan_en is released too: on the first
+# gated layout one placement buffer of scan_en drove 200 copies at 11 ns of
+# slew.
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # ------------------------------------------------------------------------------
 # Setup and hold at both corners

@@ -173,10 +173,16 @@ proc eco_load_mode { sdc } {
   eco_read_parasitics
 }
 
+# A register behind a clock gate copy takes its clock from the gate alone.
+proc eco_behind_gate { pin } {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  return [expr {$driver ne "" && [string match sg13g2_*lgcp_* [get_property [get_cells -of_objects $driver] ref_name]]}]
+}
+
 proc eco_clock_pin_slow { threshold } {
   set count 0
   foreach pin [get_pins -hierarchical */CLK] {
-    if { [get_property $pin direction] ne "input" } { continue }
+    if { [get_property $pin direction] ne "input" || [eco_behind_gate $pin] } { continue }
     if { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $threshold } { incr count }
   }
   return $count
@@ -219,15 +225,24 @@ set_case_analysis 0 [get_ports test_mode]
 # drove flops south of them (396 ps at the typical corner, against the
 # 150 ps limit). Such pins get a buffer of their own at their centroid.
 # The threshold is taken at the slow corner, whose edges are the slowest.
+#
+# A pin behind a clock gate copy is left as it is, because a buffer there
+# would put a stage behind the gate, which the tree never does. Its slew is
+# judged at the typical corner by sign-off.
 proc eco_clock_pin_buffers { threshold } {
   set groups [dict create]
+  set gated 0
   foreach pin [get_pins -hierarchical */CLK] {
     if { [get_property $pin direction] ne "input" } { continue }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if { $slew <= $threshold } { continue }
-    set net [get_nets -of_objects $pin]
-    dict lappend groups [get_full_name $net] $pin
+    if { [eco_behind_gate $pin] } {
+      incr gated
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
+  puts "eco: $gated slow clock pins behind clock gates left to the tree"
   set count 0
   dict for {net_name pins} $groups {
     set xs 0.0

@@ -58,6 +58,11 @@ release-1                   7e73c77     sign-off     +0.306    0.000      +0.093
 signoff-8                   93a0cf3     sign-off     +0.306    0.000      +0.093     0 (GRT)      clean  57.2% util.   signoff-8
 ci-3                        08e85b1     CI           -0.22     -0.31      n/a        n/a          n/a    54% util.     ci-3
 function-10                 93a0cf3*    RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-10
+gating-1                    d5e634a     RTL          n/a       n/a        n/a        n/a          n/a    n/a           gating-1
+mutants-proof-1             483d7d7     RTL          n/a       n/a        n/a        n/a          n/a    n/a           mutants-proof-1
+backend-6 (place)           d5e634a     placement    -0.232    -0.232     -0.644     n/a          n/a    53.3% util.   backend-6
+backend-6 (cts)             d5e634a     clock tree   +0.29     0.000      +0.03      n/a          n/a    56.0% util.   backend-6
+backend-6 (grt)             d202569     glob. route  -0.530    -2.8       +0.031     0 (GRT)      n/a    n/a           backend-6
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

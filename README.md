@@ -47,7 +47,14 @@ cells, and a global route that reads the long nets as extraction does:
   block (`make route-rc-fit`), since the platform's values gave Metal5 half
   its capacitance and hid the nets that the raw detailed route of release
   1.0 put over their limits.
-- The first layout of it is runs/backend-6.
+- The first layout of it is runs/backend-6. Its raw detailed route read
+  -0.155 ns of functional setup on extracted wires, against -2.911 ns in
+  release 1.0, with two faults of the gated flow left, which the flow now
+  fixes but no layout has yet shown: the gate copies' test-enable nets were
+  left unbuffered, and the ECO put a buffer behind 238 copies. No ECO
+  round, sign-off run or power reading of the gated layout exists.
+
+![Units and macros of the raw detailed route of runs/backend-6, drawn from its database without the grid](runs/units.png)
 
 Release 1.0 is rebuilt from its commit with `git checkout 7e73c77` and
 `make signoff` in a fresh clone, as runs/release-1 and runs/signoff-8 did.

@@ -1153,9 +1153,14 @@ list rather than given an exception.
 In the tree, each copy hangs on a local tree in place of a leaf buffer, at
 the centre of its registers, so that gated and ungated registers lie the
 same number of stages from the pad. Its registers are clustered on a group
-cost of 50 um rather than the leaf's 150 um, because a copy has drive 1 and
-wider clusters put 16 register pins over 0.15 ns of clock slew at the
-typical corner on the placement's wires.
+cost of 50 um rather than the leaf's 150 um, and a cluster wider than 80 um
+is cut again, because a copy has drive 1. Wider clusters put up to 16
+register pins over 0.15 ns of clock slew at the typical corner on the
+placement's wires, and with both rules the worst pin read 0.122 ns on the
+first gated placement, with 1,351 copies (runs/backend-6). A copy shares
+its original's enable and test enable, and the repair after the tree
+buffers both nets. A register behind a copy gets no further clock buffer,
+because that would put a stage behind the gate.
 
 9.2 Power grid
 --------------

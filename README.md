@@ -107,6 +107,9 @@ Beyond those rows, the following are known and not closed:
   `demod_burst` indexes the three search windows with a two-bit finger, and
   `demod_writer` selects `group[32*emit_word +: 32]`. Neither is shown to
   be reachable or unreachable.
+- `.ci/run` of the gated flow passed in 1,674 s in a fresh clone
+  (runs/ci-4), over the 20-minute aim. Its synthesis selects the gated flops
+  by name in one slow Yosys command (199 s).
 - The gating prediction meets its 7 mW threshold by 0.47 mW only if no
   credit is taken for the leaf buffers that the copies replace (7.47 mW
   against 14.68 mW with it).

@@ -64,7 +64,7 @@ backend-6 (place)           d5e634a     placement    -0.232    -0.232     -0.644
 backend-6 (cts)             d5e634a     clock tree   +0.29     0.000      +0.03      n/a          n/a    56.0% util.   backend-6
 backend-6 (grt)             d202569     glob. route  -0.530    -2.8       +0.031     0 (GRT)      n/a    n/a           backend-6
 backend-6 (route)           d202569     det. route   -0.155    -0.15      -0.015     n/a          0      n/a           backend-6
-ci-4                        3d3ff76     CI           -0.232    -0.232     n/a        n/a          n/a    52.9% util.   ci-4
+ci-4                        3d3ff76     CI           n/a       n/a        n/a        n/a          n/a    52.9% util.   ci-4
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

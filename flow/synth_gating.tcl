@@ -49,7 +49,7 @@ proc dfflibmap { args } {
     if { ![regexp {^(.*?)(\[[0-9]+\])?\$_[A-Z0-9_]+$} $cell -> register bit] } { continue }
     foreach name [list "$register$bit" $register] {
       if { [dict exists $alias $name] } {
-        lappend chosen "c:$cell"
+        lappend chosen $flop
         set line [dict get $alias $name]
         lset found $line [expr {[lindex $found $line] + 1}]
         break
@@ -68,8 +68,19 @@ proc dfflibmap { args } {
   if { [llength $missing] * 100 > [llength $registers] } {
     error "gating: more than 1% of the listed registers have no flop with an enable"
   }
-  select -set gated {*}$chosen
-  puts "gating: [llength $registers] registers, [llength [selection_list @gated]] flops"
+  # One pattern for each flop would match every pattern against every cell
+  # (199 s for 4,066 flops), so the chosen flops are read as a selection
+  # file, whose names are looked up directly.
+  set path [file join $::env(OBJECTS_DIR) gated_flops.sel]
+  set file [open $path w]
+  puts $file [join $chosen "\n"]
+  close $file
+  select -set gated -read $path
+  set selected [llength [selection_list @gated]]
+  if { $selected != [llength $chosen] } {
+    error "gating: $selected of [llength $chosen] chosen flops were selected from $path"
+  }
+  puts "gating: [llength $registers] registers, $selected flops"
 
   # Every other enable back to a multiplexer
   dffunmap -ce-only $enabled_flops @gated %d

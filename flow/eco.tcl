@@ -188,13 +188,49 @@ proc eco_clock_pin_slow { threshold } {
   return $count
 }
 
+# Registers behind a gate copy whose clock pins are slow at the slow corner,
+# grouped by the copy's output net
+proc eco_gated_slow { threshold } {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [get_property $pin direction] ne "input" || ![eco_behind_gate $pin] } { continue }
+    if { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $threshold } {
+      dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $nets
+}
+
+# A copy can be split if it drives two registers or more and its clock net
+# has fewer than the fanout limit's 8 loads.
+proc eco_gate_splittable { net } {
+  set loads 0
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set gate [$iterm getInst] } else { incr loads }
+  }
+  if { $gate eq "" || $loads < 2 } { return 0 }
+  return [expr {[llength [[[$gate findITerm CLK] getNet] getITerms]] <= 8}]
+}
+
+# Sign-off holds clock pins to 150 ps at the typical corner. Behind the gate
+# copies of backend-6's raw route the typical slew was 0.62 of the slow
+# one, and the worst pin read 144 ps typical and 235 ps slow, so a copy
+# whose registers exceed 220 ps at the slow corner (about 135 ps typical)
+# is split (eco_gate_splits).
+set ::eco_gated_threshold 0.22
+
 proc eco_mode_clean { mode } {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set limits [llength [eco_limit_violators]]
   set clock_pins [eco_clock_pin_slow 0.15]
-  puts "eco: $mode input setup $setup ns, hold $hold ns, $limits nets over a limit, $clock_pins slow clock pins"
-  return [expr {$setup >= 0.0 && $hold >= $::eco_clean_hold && $limits == 0 && $clock_pins == 0}]
+  set gated 0
+  foreach net_name [dict keys [eco_gated_slow $::eco_gated_threshold]] {
+    incr gated [eco_gate_splittable [[ord::get_db_block] findNet $net_name]]
+  }
+  puts "eco: $mode input setup $setup ns, hold $hold ns, $limits nets over a limit, $clock_pins slow clock pins, $gated gate copies to split"
+  return [expr {$setup >= 0.0 && $hold >= $::eco_clean_hold && $limits == 0 && $clock_pins == 0 && $gated == 0}]
 }
 
 set clean [eco_mode_clean func]
@@ -264,6 +300,67 @@ proc eco_clock_pin_buffers { threshold } {
   return $count
 }
 eco_clock_pin_buffers 0.15
+
+# A gate copy whose registers are slow drives too much wire and pin load
+# for its one size. The farther half of its registers, by distance from the
+# copy, get a new copy of the same gate at their centre, on the same clock,
+# enable and test enable, as the tree would have made with a smaller
+# cluster. No stage goes behind a gate. A copy whose clock net already has
+# the fanout limit's 8 loads, or that drives one register, is left and
+# counted.
+proc eco_gate_splits { threshold } {
+  set block [ord::get_db_block]
+  set count 0
+  set left 0
+  dict for {net_name slow} [eco_gated_slow $threshold] {
+    set net [$block findNet $net_name]
+    set loads {}
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set gate [$iterm getInst] } else { lappend loads $iterm }
+    }
+    if { ![eco_gate_splittable $net] } {
+      incr left
+      puts "eco: gate copy [$gate getName] left with [llength $slow] slow registers"
+      continue
+    }
+    lassign [$gate getLocation] gx gy
+    set ranked {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $gx) + abs($y - $gy)}] $iterm $x $y]
+    }
+    set moved [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $loads] / 2 - 1}]]
+    incr count
+    set index 1
+    while { [$block findInst "[$gate getName]_split_$index"] ne "NULL" } { incr index }
+    set name "[$gate getName]_split_$index"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block "clknet_$name"]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    set xs 0
+    set ys 0
+    foreach item $moved {
+      lassign $item distance iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr xs $x
+      incr ys $y
+    }
+    $copy setLocation [expr {$xs / [llength $moved]}] [expr {$ys / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts "eco: gate copy $name for [llength $moved] of the [llength $loads] registers of [$gate getName]"
+  }
+  puts "eco: $count gate copies split, $left left"
+  return $count
+}
+if { [eco_gate_splits $::eco_gated_threshold] > 0 } {
+  eco_read_parasitics
+}
 
 # The second round on the second freeze stopped inside the setup repair
 # with GRT-0703 (a pin of a changed net off its global route) after 40

@@ -29,13 +29,22 @@ include scripts/route_rc.mk
 # taking its steps in order: sign-off's function checks with 6 jobs and the
 # flow with 8 threads, 14 of the machine's 15 cores. Every step must pass,
 # and the closing line counts the steps for the CI log.
+#
+# The flow lane stops at global placement, where the spares are made and
+# the chains stitched, and places without the placer's timing and
+# routability passes (GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0). Its
+# checks read the floorplan, pad ring, cell area, scan chains, constraints
+# and taps, which neither pass nor the legalization after them decides.
+# `make place` and every backend run keep both passes and the placement
+# checks.
 CI_DIR   = build/ci
-CI_STEPS = function model-test place early targets
+CI_STEPS = function model-test place-gp early targets
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-lane CI_LANE=checks CI_LANE_STEPS="function model-test" SIGNOFF_JOBS=6 & \
-	$(MAKE) --no-print-directory ci-lane CI_LANE=flow CI_LANE_STEPS="place early targets" FLOW_CORES=8 & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=flow CI_LANE_STEPS="place-gp early targets" FLOW_CORES=8 \
+	  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 & \
 	wait
 	@cat $(CI_DIR)/checks.log $(CI_DIR)/flow.log
 	@echo "=== ci steps (name, result, seconds)"; cat $(CI_DIR)/steps.txt
@@ -59,10 +68,11 @@ ci-lane:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-early: place
-	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+# Both read the globally placed database, with its spares and chains.
+early: place-gp
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-targets: place
+targets: place-gp
 	$(PYTHON) scripts/check_targets.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk
 	bash tests/cases/check_targets/expect_fail.sh
 

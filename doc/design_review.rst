@@ -389,7 +389,7 @@ covers it.
    * - R26
      - serious
      - A drive-1 gate driving eight registers or a buffer stage makes up to 0.94 ns of delay and a late clock, and needs its enable about 0.7 ns early.
-     - A copy drives at most four registers on a short net and never a buffer stage. The enable paths into the copies are checked at placement and after the tree.
+     - A copy drives at most four registers on a short net and never a buffer stage. The enable paths into the copies are checked at placement and after the tree. On the routed wires the ECO gives a copy whose registers exceed 220 ps of clock slew at the slow corner a second copy for the farther half of them (``flow/eco.tcl``), since it puts no buffer behind a gate.
      - ``make measure-enable-slack``, ``make measure-clock-skew``
    * - R27
      - moderate

@@ -1160,7 +1160,12 @@ placement's wires, and with both rules the worst pin read 0.122 ns on the
 first gated placement, with 1,351 copies (runs/backend-6). A copy shares
 its original's enable and test enable, and the repair after the tree
 buffers both nets. A register behind a copy gets no further clock buffer,
-because that would put a stage behind the gate.
+because that would put a stage behind the gate. On the routed wires of
+runs/backend-6 the copies' registers read up to 0.144 ns of clock slew at
+the typical corner and 0.235 ns at the slow corner. The ECO therefore gives
+a copy whose registers exceed 0.22 ns at the slow corner (about 0.135 ns
+typical) a second copy of the same gate for the farther half of them,
+unless the copy's own clock net already has the fanout limit's 8 loads.
 
 9.2 Power grid
 --------------

@@ -45,7 +45,7 @@ define restart_if_changed
 	done
 endef
 
-.PHONY: synth floorplan place check-place clean-flow
+.PHONY: synth floorplan place place-gp check-place clean-flow
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -92,13 +92,20 @@ define place_checks
 	mv $(2).partial $(2)
 endef
 
+GLOBAL_PLACE_HOOKS = flow/global_place_post.tcl flow/spares.tcl flow/scan_stitch.tcl
+
 place: floorplan
-	$(call restart_if_changed,$(FLOW_RESULTS)/3_3_place_gp.odb,flow/global_place_post.tcl flow/spares.tcl flow/scan_stitch.tcl)
+	$(call restart_if_changed,$(FLOW_RESULTS)/3_3_place_gp.odb,$(GLOBAL_PLACE_HOOKS))
 	$(ORFS) place
 	$(call restart_if_changed,$(FLOW_REPORTS)/place_check.log,flow/place_check.tcl flow/check_log.py $(FLOW_SDC))
 	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(FLOW_BUILD) \
 	  DESIGN_JSON=$(DESIGN_JSON) FLOW_SDC=$(FLOW_SDC) \
 	  $(FLOW_REPORTS)/place_check.log $(FLOW_REPORTS)/placed.png
+
+# Global placement alone, with the spares and the stitched chains
+place-gp: floorplan
+	$(call restart_if_changed,$(FLOW_RESULTS)/3_3_place_gp.odb,$(GLOBAL_PLACE_HOOKS))
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 $(FLOW_REPORTS)/place_check.log: $(FLOW_RESULTS)/3_place.odb
 	$(call place_checks,$<,$@)

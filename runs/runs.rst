@@ -65,6 +65,7 @@ backend-6 (cts)             d5e634a     clock tree   +0.29     0.000      +0.03 
 backend-6 (grt)             d202569     glob. route  -0.530    -2.8       +0.031     0 (GRT)      n/a    n/a           backend-6
 backend-6 (route)           d202569     det. route   -0.155    -0.15      -0.015     n/a          0      n/a           backend-6
 ci-4                        3d3ff76     CI           n/a       n/a        n/a        n/a          n/a    52.9% util.   ci-4
+ci-5                        88e298f+    CI           n/a       n/a        n/a        n/a          n/a    51.6% util.   ci-5
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.
@@ -74,3 +75,6 @@ left out.
 
 \*\*\* The placement of backend-1, with the tree and flow of the commit that
 adds the record.
+
+\+ The flow lane only, with the ``Makefile`` and ``flow/flow.mk`` of
+the commit that adds the record.

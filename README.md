@@ -107,9 +107,6 @@ Beyond those rows, the following are known and not closed:
   `demod_burst` indexes the three search windows with a two-bit finger, and
   `demod_writer` selects `group[32*emit_word +: 32]`. Neither is shown to
   be reachable or unreachable.
-- `.ci/run` of the gated flow passed in 1,674 s in a fresh clone
-  (runs/ci-4), over the 20-minute aim. Its synthesis selects the gated flops
-  by name in one slow Yosys command (199 s).
 - The gating prediction meets its 7 mW threshold by 0.47 mW only if no
   credit is taken for the leaf buffers that the copies replace (7.47 mW
   against 14.68 mW with it).
@@ -164,7 +161,8 @@ packages and runs `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants and the model tests, side by side with the flow through global placement, early sign-off, floorplan and scan targets |
+| `make ci` | the test command: function checks with coverage and mutants and the model tests, side by side with the flow through global placement (without its timing and routability passes), early sign-off, floorplan and scan targets |
+| `make place-gp` | synthesis, floorplan and global placement with the spares and stitched chains, without the resizing, legalization and placement checks of `make place` |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
 | `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, three ECO rounds and fill cells |
@@ -186,9 +184,13 @@ in sequence. On the second freeze it passed in 38 minutes in a fresh clone
 timed on it. The CI runs of commits ee4eebd and e35c597 took 37 and 30
 minutes, and that of 93a0cf3 passed in 928 s (15.5 minutes), within the aim
 of 20. In a fresh clone on an otherwise idle machine, `.ci/run` passed in
-855 s (runs/ci-3). The flow lane bounds it: synthesis takes about 5 minutes and global
-placement 16 at this size, and the placer keeps fewer than two of its eight
-threads busy.
+855 s (runs/ci-3). The gated flow took it to 1,674 s (runs/ci-4): synthesis
+selected the gated flops in one slow Yosys command (199 s), and the lane ran
+the whole placement. Synthesis now reads them as a selection file (4.6
+minutes in place of 8.5, the same netlist), and the flow lane stops at
+global placement without the placer's timing and routability passes, which
+its checks do not need: in a fresh clone, beside a routing run of 8
+threads, that lane took 808 s (runs/ci-5).
 
 `build/` holds every result and is never committed. A stage runs again when
 the content of its scripts or constraints changes. `core_clk`'s tree is

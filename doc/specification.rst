@@ -1158,8 +1158,11 @@ is cut again, because a copy has drive 1. Wider clusters put up to 16
 register pins over 0.15 ns of clock slew at the typical corner on the
 placement's wires, and with both rules the worst pin read 0.122 ns on the
 first gated placement, with 1,351 copies (runs/backend-6). A copy shares
-its original's enable and test enable, and the repair after the tree
-buffers both nets. A register behind a copy gets no further clock buffer,
+its original's enable and test enable. After the tree, scan_en's
+buffering is built again as a tree by location, at most 8 loads a buffer
+(``flow/scan_enable_tree.tcl``), because the repairs had strung 65 buffers
+along its route to the copies (runs/backend-7), and the repair after the
+tree buffers the enables. A register behind a copy gets no further clock buffer,
 because that would put a stage behind the gate. On the routed wires of
 runs/backend-6 the copies' registers read up to 0.144 ns of clock slew at
 the typical corner and 0.235 ns at the slow corner. The ECO therefore gives

@@ -42,7 +42,7 @@ handoff: gds
 # Clock tree
 # ------------------------------------------------------------------------------
 
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/backend.mk flow/clock_tree.tcl flow/cts_repair.tcl $(FLOW_SDC)
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/backend.mk flow/clock_tree.tcl flow/cts_repair.tcl flow/scan_enable_tree.tcl $(FLOW_SDC)
 	$(ORFS_BACKEND) do-4_1_cts
 
 # The stock step builds the trees and repairs the functional mode. A second

@@ -21,8 +21,10 @@ set_propagated_clock [all_clocks]
 # are repaired with the case released. The gate copies of the tree share
 # their original's test enable, so scan_en is released too: on the first
 # gated layout one placement buffer of scan_en drove 200 copies at 11 ns of
-# slew.
+# slew. scan_en's buffering is first built again as a tree by location
+# (flow/scan_enable_tree.tcl).
 unset_case_analysis [get_ports {test_mode scan_en}]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]

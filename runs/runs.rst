@@ -66,6 +66,8 @@ backend-6 (grt)             d202569     glob. route  -0.530    -2.8       +0.031
 backend-6 (route)           d202569     det. route   -0.155    -0.15      -0.015     n/a          0      n/a           backend-6
 ci-4                        3d3ff76     CI           n/a       n/a        n/a        n/a          n/a    52.9% util.   ci-4
 ci-5                        88e298f+    CI           n/a       n/a        n/a        n/a          n/a    51.6% util.   ci-5
+backend-7 (grt)             88e298f     glob. route  -0.122    -0.4       +0.030     0 (GRT)      n/a    n/a           backend-7
+backend-7 (route)           88e298f     det. route   +0.284    n/a        -0.046     n/a          0      n/a           backend-7
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -49,10 +49,19 @@ cells, and a global route that reads the long nets as extraction does:
   1.0 put over their limits.
 - The first layout of it is runs/backend-6. Its raw detailed route read
   -0.155 ns of functional setup on extracted wires, against -2.911 ns in
-  release 1.0, with two faults of the gated flow left, which the flow now
-  fixes but no layout has yet shown: the gate copies' test-enable nets were
-  left unbuffered, and the ECO put a buffer behind 238 copies. No ECO
-  round, sign-off run or power reading of the gated layout exists.
+  release 1.0.
+- A release run of 1.1 from a fresh clone (runs/backend-7) reached the ECO
+  with +0.284 ns of functional setup on the raw route, 14 nets over a
+  limit, and no register clock pin over its slew threshold, but -3.632 ns of
+  shift setup: scan_en reached the gate copies' test enables through a
+  chain of 65 buffers (33 ns). The run was stopped in its second ECO round,
+  before sign-off. The tree stage now builds scan_en's buffering again as a
+  tree by location (`flow/scan_enable_tree.tcl`), which on the same
+  placement took the arrival at the tightest test enable from 41.9 to 14.0 ns on
+  placement parasitics; that layout has not been routed. No sign-off run,
+  power reading or own check of a gated layout exists yet, and a release
+  run of the gated flow, at 95 minutes of detailed routing and 70 minutes
+  an ECO round, has not yet fitted in one working session.
 
 ![Units and macros of the raw detailed route of runs/backend-6, drawn from its database without the grid](runs/units.png)
 

@@ -2,7 +2,9 @@
 # backend_targets.mk : clock tree, routing, finishing and hand-off
 # ==============================================================================
 
-BACKEND_CORES   = 8
+# The stages from the clock tree on run alone on the machine in a release run,
+# so they take 12 of its 15 cores; the count is fixed so that runs repeat.
+BACKEND_CORES   = 12
 ORFS_BACKEND    = $(ORFS) NUM_CORES=$(BACKEND_CORES)
 SHIFT_SDC      ?= constraints/shift.sdc
 HANDOFF_DIR    ?= build/handoff

@@ -10,7 +10,7 @@ Two changes followed.
 
 * Synthesis (commit 88e298f) reads the 4,066 gated flops as a Yosys
   selection file in place of one name pattern a flop, which matched every
-  pattern against every cell. In the fresh clone of runs/release-2 it took
+  pattern against every cell. In the fresh clone of runs/backend-7 it took
   4 min 38 s in place of 8 min 31 s, and its netlist equals that of
   runs/ci-4 line by line once the clone's folder name is taken out of the
   source attributes.
@@ -20,7 +20,7 @@ Two changes followed.
   the spares are made and the chains stitched.
 
 Each step was timed in fresh clones of 88e298f with the new ``Makefile``
-and ``flow/flow.mk``, while the release run of runs/release-2 routed with 8
+and ``flow/flow.mk``, while the release run of runs/backend-7 routed with 8
 threads beside them, so the times are those of a shared machine:
 
 =====================================  ==========  =====================

@@ -68,6 +68,7 @@ ci-4                        3d3ff76     CI           n/a       n/a        n/a   
 ci-5                        88e298f+    CI           n/a       n/a        n/a        n/a          n/a    51.6% util.   ci-5
 backend-7 (grt)             88e298f     glob. route  -0.122    -0.4       +0.030     0 (GRT)      n/a    n/a           backend-7
 backend-7 (route)           88e298f     det. route   +0.284    n/a        -0.046     n/a          0      n/a           backend-7
+ci-6                        5c2c629     CI           n/a       n/a        n/a        n/a          n/a    51.6% util.   ci-6
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -199,7 +199,9 @@ the whole placement. Synthesis now reads them as a selection file (4.6
 minutes in place of 8.5, the same netlist), and the flow lane stops at
 global placement without the placer's timing and routability passes, which
 its checks do not need: in a fresh clone, beside a routing run of 8
-threads, that lane took 808 s (runs/ci-5).
+threads, that lane took 808 s (runs/ci-5). The whole `.ci/run` of commit
+5c2c629 then passed in 917 s in a fresh clone with an empty `HOME`, beside
+a global route, with the checks lane the longer at 913 s (runs/ci-6).
 
 `build/` holds every result and is never committed. A stage runs again when
 the content of its scripts or constraints changes. `core_clk`'s tree is

@@ -362,6 +362,73 @@ if { [eco_gate_splits $::eco_gated_threshold] > 0 } {
   eco_read_parasitics
 }
 
+# The placement repair leaves some of its long-wire buffers far from the
+# pins that they join: on the global route of runs/release-2, 133 of its 737
+# buffers stood more than 100 um outside the box of their driver and loads,
+# one of them a buf_8 400 um west of both, on the worst setup path. No
+# sizing removes such a detour. Each buffer on a path below the setup margin
+# that lies more than the threshold outside that box is moved to the nearest
+# point of the box.
+proc eco_detour_buffers { label threshold margin } {
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set moves {}
+  foreach cell [get_cells -quiet -filter "ref_name=~sg13g2_buf_*"] {
+    set db_inst [sta::sta_to_db_inst $cell]
+    if { [$db_inst isDoNotTouch] } { continue }
+    set out_pin [get_pins -quiet -of_objects $cell -filter "direction==output"]
+    set in_pin [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    if { [llength $out_pin] != 1 || [llength $in_pin] != 1 } { continue }
+    set in_net [get_nets -quiet -of_objects $in_pin]
+    set out_net [get_nets -quiet -of_objects $out_pin]
+    if { $in_net eq "" || $out_net eq "" } { continue }
+    if { [[sta::sta_to_db_net $in_net] getSigType] eq "CLOCK" } { continue }
+    set slack [get_property $out_pin slack_max]
+    if { $slack eq "INF" || $slack eq "" || $slack >= $margin } { continue }
+    set driver [get_pins -quiet -of_objects $in_net -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects $out_net -filter "direction==input"]
+    if { [llength $driver] != 1 || [llength $loads] == 0 } { continue }
+    if { [llength [get_ports -quiet -of_objects $in_net]] > 0 } { continue }
+    if { [llength [get_ports -quiet -of_objects $out_net]] > 0 } { continue }
+    set xs {}
+    set ys {}
+    foreach pin [concat $driver $loads] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found px py
+      if { !$found } {
+        set box [[$iterm getInst] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs [expr {$px / $dbu}]
+      lappend ys [expr {$py / $dbu}]
+    }
+    lassign [$db_inst getLocation] lx ly
+    set x [expr {$lx / $dbu}]
+    set y [expr {$ly / $dbu}]
+    set nx [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set ny [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set out_by [expr {abs($nx - $x) + abs($ny - $y)}]
+    if { $out_by <= $threshold } { continue }
+    lappend moves [list $db_inst [get_full_name $cell] $nx $ny $out_by $slack]
+  }
+  # The buffer is moved rather than replaced: a removal merges two routed
+  # nets, which the incremental global route rejects (GRT-0703). The
+  # detailed placer then legalizes it, and both of its nets are routed again.
+  # Until then the timer keeps their extracted parasitics, so the repair of
+  # this round still sees the detour, and the next round's extraction reads
+  # the new wires.
+  set count 0
+  foreach move $moves {
+    lassign $move db_inst name nx ny out_by slack
+    $db_inst setLocation [expr {round($nx * $dbu)}] [expr {round($ny * $dbu)}]
+    $db_inst setPlacementStatus PLACED
+    incr count
+    puts "eco: buffer $name [format %.0f $out_by] um outside its pins, slack [format %.3f $slack] ns, moved to [format {%.1f %.1f} $nx $ny]"
+  }
+  puts "eco: $count detour buffers moved"
+  return $count
+}
+
 # The second round on the second freeze stopped inside the setup repair
 # with GRT-0703 (a pin of a changed net off its global route) after 40
 # moves. Buffer removal, which merges two routed nets, is left out, and
@@ -376,6 +443,7 @@ proc eco_repair_setup {} {
   puts "eco: setup repair stopped by GRT-0703, the round goes on"
 }
 
+eco_detour_buffers func 100 $::env(ECO_SETUP_MARGIN)
 eco_repair_setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_hold_leftovers func $::env(ECO_HOLD_MARGIN)

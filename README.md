@@ -210,7 +210,10 @@ After detailed routing, up to three ECO rounds (`flow/eco.tcl`) repair
 setup, hold, slew, capacitance and clock-pin slew in both modes on wires
 extracted as sign-off extracts them (`flow/eco_extract.tcl`), and route the
 touched nets again. A net over its slew or capacitance limit, SRAM outputs
-included, first gets a strong buffer beside its driver. A round whose input
+included, first gets a strong buffer beside its driver, and a buffer on a
+path below the setup margin that stands more than 100 um outside the box of
+its driver and loads is replaced by one at the nearest point of that box. A
+round whose input
 already meets setup, hold with 0.05 ns to spare and every limit passes it
 on unchanged. The report of the final wires is `eco_report.log` among the
 flow's reports, and `FLOW_ECO=0` leaves the rounds out.

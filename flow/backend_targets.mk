@@ -97,20 +97,31 @@ define eco_session
 	  || { tail -20 $(6); exit 1; }
 endef
 
-ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/spef_opens.py
+
+# Every extraction of the routed wires is checked for open nets, so that a
+# round does not start from, or pass on, a net that the router left open.
+# $(1) parasitics folder, $(2) log
+define eco_opens
+	$(PYTHON) flow/spef_opens.py $(1)/slow.spef > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
 
 $(FLOW_RESULTS)/5_2_route_eco1.odb: $(FLOW_RESULTS)/5_2_route_raw.odb $(ECO_SCRIPTS) $(SHIFT_SDC)
 	$(call eco_session,$<,,$(ECO_DIR)/round1,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco1_extract.log)
+	$(call eco_opens,$(ECO_DIR)/round1,$(FLOW_LOGS)/5_2_eco1_opens.log)
 	$(call eco_session,$<,$@,$(ECO_DIR)/round1,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco1.log,10)
 
 $(FLOW_RESULTS)/5_2_route_eco2.odb: $(FLOW_RESULTS)/5_2_route_eco1.odb
 	$(call eco_session,$<,,$(ECO_DIR)/round2,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco2_extract.log)
+	$(call eco_opens,$(ECO_DIR)/round2,$(FLOW_LOGS)/5_2_eco2_opens.log)
 	$(call eco_session,$<,$@,$(ECO_DIR)/round2,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco2.log,25)
 
 $(FLOW_RESULTS)/5_2_route_eco3.odb: $(FLOW_RESULTS)/5_2_route_eco2.odb
 	$(call eco_session,$<,,$(ECO_DIR)/round3,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco3_extract.log)
+	$(call eco_opens,$(ECO_DIR)/round3,$(FLOW_LOGS)/5_2_eco3_opens.log)
 	$(call eco_session,$<,$@,$(ECO_DIR)/round3,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco3.log,25)
 	$(call eco_session,$@,,$(ECO_DIR)/after,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_after.log)
+	$(call eco_opens,$(ECO_DIR)/after,$(FLOW_LOGS)/5_2_eco_opens_after.log)
 	$(call eco_session,$@,,$(ECO_DIR)/after,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
 
 ifeq ($(FLOW_ECO),1)

@@ -501,8 +501,20 @@ foreach name [array names before] {
   foreach {pin net_name} [lindex $before($name) 2] { dict set touched $net_name 1 }
 }
 
-# Wires of untouched nets stay as the router wrote them, extended end points
-# at SRAM and pad pins included. Note that an extraction in this session
+# The router does not read back intact the wires that it wrote for a net with
+# a non-default rule: in runs/release-2 the first round left 34 of the clock
+# tree's double-width trunk nets open, with no message, and the second round
+# stopped on them (DRT-0206). Those nets are routed again in every round.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getNonDefaultRule] eq "NULL" } { continue }
+  dict set touched [$net getName] 1
+  incr ndr_nets
+}
+puts "eco: $ndr_nets nets with a non-default rule routed again"
+
+# Wires of other untouched nets stay as the router wrote them, extended end
+# points at SRAM and pad pins included. Note that an extraction in this session
 # would reorder them into paths that the router reads back as
 # non-orthogonal (DRT-1010), so eco_extract.tcl runs in a session of its own.
 set destroyed 0

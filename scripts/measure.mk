@@ -223,6 +223,7 @@ MEASURE_PAD_PORT = LEF_FILES="$(MEASURE_TECH_LEF) $(MEASURE_KIT)/lef/sg13g2_stdc
   LIB_FILES="$(CELL_SLOW_LIB) $(PAD_SLOW_LIB)" CORNER=slow
 
 measure-selftest:
+	$(call expect_failure,$(PYTHON) flow/spef_opens.py $(MEASURE_CASES)/spef_open/open.spef,open net split: 3 pins in 2 parts)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/utilization.py --def $(MEASURE_CASES)/utilization_sparse.def \
 	  --lef $(MEASURE_LEFS) --out $(MEASURE_BUILD)/selftest/utilization.csv,utilization 3.70 % against 50 to 54 %: missed)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/utilization.py --odb $(MEASURE_BUILD)/selftest/absent.odb \

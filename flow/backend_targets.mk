@@ -92,7 +92,7 @@ FLOW_ECO ?= 1
 # $(1) database in, $(2) out, $(3) parasitics folder, $(4) threads, $(5) script, $(6) log
 define eco_session
 	@mkdir -p $(3)
-	$(ECO_ENV) ODB_IN=$(1) ODB_OUT=$(2) SPEF_DIR=$(3) ECO_DESIGN_MARGIN=$(7) \
+	$(ECO_ENV) $(8) ODB_IN=$(1) ODB_OUT=$(2) SPEF_DIR=$(3) ECO_DESIGN_MARGIN=$(7) \
 	  openroad -exit -no_init -threads $(4) flow/$(5) > $(6) 2>&1 \
 	  || { tail -20 $(6); exit 1; }
 endef
@@ -120,12 +120,18 @@ $(FLOW_RESULTS)/5_2_route_eco3.odb: $(FLOW_RESULTS)/5_2_route_eco2.odb
 	$(call eco_session,$<,,$(ECO_DIR)/round3,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco3_extract.log)
 	$(call eco_opens,$(ECO_DIR)/round3,$(FLOW_LOGS)/5_2_eco3_opens.log)
 	$(call eco_session,$<,$@,$(ECO_DIR)/round3,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco3.log,25)
+
+# The last round also gives a clock buffer over the fanout limit a copy.
+$(FLOW_RESULTS)/5_2_route_eco4.odb: $(FLOW_RESULTS)/5_2_route_eco3.odb
+	$(call eco_session,$<,,$(ECO_DIR)/round4,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco4_extract.log)
+	$(call eco_opens,$(ECO_DIR)/round4,$(FLOW_LOGS)/5_2_eco4_opens.log)
+	$(call eco_session,$<,$@,$(ECO_DIR)/round4,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco4.log,25,ECO_CLOCK_FANOUT=1)
 	$(call eco_session,$@,,$(ECO_DIR)/after,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_after.log)
 	$(call eco_opens,$(ECO_DIR)/after,$(FLOW_LOGS)/5_2_eco_opens_after.log)
 	$(call eco_session,$@,,$(ECO_DIR)/after,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
 
 ifeq ($(FLOW_ECO),1)
-ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco3.odb
+ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco4.odb
 else
 ECO_RESULT = $(FLOW_RESULTS)/5_2_route_raw.odb
 endif

@@ -249,6 +249,83 @@ eco_load_mode $::env(FUNC_SDC)
 
 global_route -start_incremental
 
+# A clock buffer that drives more sinks than the fanout limit gets a copy on
+# the same input net for the half of its sinks that lies farther from it, so
+# that no stage is added. Only the last round does this (ECO_CLOCK_FANOUT=1):
+# it was added after the release-2 run, whose tree for spi_sclk left two
+# level-1 buffers with 16 sinks each, and the rounds before it are left as
+# that run made them. Antenna diodes are not counted as sinks.
+proc eco_clock_fanout { limit } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "CLOCK" } { continue }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+        lappend loads $iterm
+      }
+    }
+    if { $driver eq "" || [llength $loads] <= $limit } { continue }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { ![string match sg13g2_buf_* [$master getName]] } {
+      error "eco: clock net [$net getName] has [llength $loads] sinks and its driver is no buffer"
+    }
+    set input [[$inst findITerm A] getNet]
+    set points {}
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } { lassign [[$iterm getInst] getLocation] x y }
+      lappend points [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+    set half [expr {[llength $points] / 2}]
+    set sides [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+    lassign [$inst getLocation] dx dy
+    set far ""
+    set far_by -1
+    foreach side $sides {
+      set cx 0
+      set cy 0
+      foreach point $side { set cx [expr {$cx + [lindex $point 1]}]; set cy [expr {$cy + [lindex $point 2]}] }
+      set cx [expr {$cx / [llength $side]}]
+      set cy [expr {$cy / [llength $side]}]
+      set by [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if { $by > $far_by } { set far_by $by; set far [list $side $cx $cy] }
+    }
+    lassign $far side cx cy
+    incr count
+    set name [$inst getName]_fanout_copy
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_fanout_copy]
+    $copy_net setSigType CLOCK
+    if { [$net getNonDefaultRule] ne "NULL" } { $copy_net setNonDefaultRule [$net getNonDefaultRule] }
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $copy_net
+    foreach point $side {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    puts "eco: clock buffer $name beside [llength $side] of the [llength $loads] sinks of [$net getName]"
+  }
+  puts "eco: $count clock buffers copied for fanout"
+}
+if { [info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) } {
+  eco_clock_fanout 8
+}
+
 # As after the tree, test_mode is released for the electrical repair because
 # both modes hold it.
 unset_case_analysis [get_ports test_mode]

@@ -27,41 +27,37 @@ every figure against `runs/signoff.csv`, and a stricter copy of the kit's
 antenna deck found no marker on its GDS. The following table gives every
 target with its figure and the run that made it (records in `runs/`).
 
-Release 1.1 is in progress on main and has no release run yet, so every
-figure in the table below is release 1.0's. It lays out the same frozen RTL
-again with clock gates on the registers that idle under an enable, spare
-cells, and a global route that reads the long nets as extraction does:
+Release 1.1 lays out the same frozen RTL again with clock gates on the
+registers that idle under an enable, spare cells, and a global route that
+reads the long nets as extraction does. Its release run (runs/release-2)
+has not reached a verdict yet, so every figure in the table below is
+release 1.0's:
 
 - `make gating-analysis` measures each enable's activity on the workload
   and selects 181 enables with 4,066 flops, for a predicted net saving of
   14.68 mW, 10.4% of the workload power (runs/gating-1, specification 9.1).
-  Synthesis gates them with `sg13g2_slgcp_1` cells whose test enable is on
-  `scan_en`, and the tree script copies each gate for at most four of its
-  registers in place of a leaf buffer.
+  Synthesis gates them with 199 `sg13g2_slgcp_1` cells whose test enable is
+  on `scan_en`, and the tree script copies each gate for at most four of its
+  registers in place of a leaf buffer (1,365 copies in runs/release-2).
 - 146 spare groups (NAND, NOR, inverter, multiplexer, buffer and scan flop)
   stand in every logic band and join the scan chains (integration notes,
   section 12).
 - The outline of the second freeze is held at 51.0% by the floorplan
   script's count.
 - The global route's repair reads layer RC fitted to an extracted test
-  block (`make route-rc-fit`), since the platform's values gave Metal5 half
-  its capacitance and hid the nets that the raw detailed route of release
-  1.0 put over their limits.
-- The first layout of it is runs/backend-6. Its raw detailed route read
-  -0.155 ns of functional setup on extracted wires, against -2.911 ns in
-  release 1.0.
-- A release run of 1.1 from a fresh clone (runs/backend-7) reached the ECO
-  with +0.284 ns of functional setup on the raw route, 14 nets over a
-  limit, and no register clock pin over its slew threshold, but -3.632 ns of
-  shift setup: scan_en reached the gate copies' test enables through a
-  chain of 65 buffers (33 ns). The run was stopped in its second ECO round,
-  before sign-off. The tree stage now builds scan_en's buffering again as a
-  tree by location (`flow/scan_enable_tree.tcl`), which on the same
-  placement took the arrival at the tightest test enable from 41.9 to 14.0 ns on
-  placement parasitics; that layout has not been routed. No sign-off run,
-  power reading or own check of a gated layout exists yet, and a release
-  run of the gated flow, at 95 minutes of detailed routing and 70 minutes
-  an ECO round, has not yet fitted in one working session.
+  block (`make route-rc-fit`), and `scan_en` is buffered as a tree by
+  location after the clock tree (`flow/scan_enable_tree.tcl`).
+- runs/release-2, from a fresh clone of cd220e0, reached the raw detailed
+  route at -0.374 ns of functional setup with 17 nets over a limit (release
+  1.0: -2.911 ns, 142 nets) and +0.044 ns of shift setup. Its ECO rounds
+  found two faults of the flow, each fixed and pulled into the run: the
+  router wrote the clock trunk's double-width nets back open (commit
+  2613997 routes them again in every round and checks every extraction for
+  open nets), and the third round's layout failed sign-off on -0.163 ns of
+  setup and on two `spi_sclk` tree buffers with 16 sinks against a fanout
+  limit of 8 (commit c1b3f56 adds a fourth round for both). On that third
+  round's layout, sign-off's power table summed to 124.43 mW on the
+  workload, against release 1.0's 141.37 mW.
 
 ![Units and macros of the raw detailed route of runs/backend-6, drawn from its database without the grid](runs/units.png)
 
@@ -174,7 +170,7 @@ packages and runs `make ci`.
 | `make place-gp` | synthesis, floorplan and global placement with the spares and stitched chains, without the resizing, legalization and placement checks of `make place` |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
-| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, three ECO rounds and fill cells |
+| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, four ECO rounds and fill cells |
 | `make final`, `make gds` | final database and extraction, merged GDS with seal ring and fill, routed picture |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and constraints of both modes in `build/handoff`; fails when a view is missing |
 | `make own-checks` | four-state reset check, scan flush and measurements, each with its bad-input case |
@@ -206,16 +202,19 @@ a global route, with the checks lane the longer at 913 s (runs/ci-6).
 `build/` holds every result and is never committed. A stage runs again when
 the content of its scripts or constraints changes. `core_clk`'s tree is
 built as a structure (`flow/clock_tree.tcl`, specification section 9).
-After detailed routing, up to three ECO rounds (`flow/eco.tcl`) repair
+After detailed routing, up to four ECO rounds (`flow/eco.tcl`) repair
 setup, hold, slew, capacitance and clock-pin slew in both modes on wires
 extracted as sign-off extracts them (`flow/eco_extract.tcl`), and route the
 touched nets again. A net over its slew or capacitance limit, SRAM outputs
 included, first gets a strong buffer beside its driver, and a buffer on a
 path below the setup margin that stands more than 100 um outside the box of
-its driver and loads is replaced by one at the nearest point of that box. A
-round whose input
+its driver and loads is moved to the nearest point of that box. Each round
+routes the touched nets and the clock tree's nets with a non-default rule
+again, and every extraction of the routed wires fails the round when a net's
+wires leave its pins apart (`flow/spef_opens.py`). A round whose input
 already meets setup, hold with 0.05 ns to spare and every limit passes it
-on unchanged. The report of the final wires is `eco_report.log` among the
+on unchanged. The fourth round also gives a clock buffer with more sinks
+than the fanout limit a copy on its input net for half of them. The report of the final wires is `eco_report.log` among the
 flow's reports, and `FLOW_ECO=0` leaves the rounds out.
 
 The sign-off configuration leaves out the kit's extra rule decks

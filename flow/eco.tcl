@@ -324,6 +324,9 @@ proc eco_clock_fanout { limit } {
 }
 if { [info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) } {
   eco_clock_fanout 8
+  # The changed nets need parasitics of their own before the repair reads
+  # them (EST-0104): the placement estimate, under the extracted wires.
+  eco_read_parasitics
 }
 
 # As after the tree, test_mode is released for the electrical repair because

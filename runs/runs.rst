@@ -72,6 +72,7 @@ ci-6                        5c2c629     CI           n/a       n/a        n/a   
 release-2 (grt)             cd220e0     glob. route  -0.833    -6.7       +0.031     0 (GRT)      n/a    n/a           release-2
 release-2 (route)           cd220e0     det. route   -0.374    n/a        -0.055     n/a          0      n/a           release-2
 release-2 (eco 3)           2613997     ECO          -0.16     -0.19      +0.10      n/a          0      n/a           release-2
+ci-7                        6e87a90     CI           n/a       n/a        n/a        n/a          n/a    51.6% util.   ci-7
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -322,12 +322,6 @@ proc eco_clock_fanout { limit } {
   }
   puts "eco: $count clock buffers copied for fanout"
 }
-if { [info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) } {
-  eco_clock_fanout 8
-  # The changed nets need parasitics of their own before the repair reads
-  # them (EST-0104): the placement estimate, under the extracted wires.
-  eco_read_parasitics
-}
 
 # As after the tree, test_mode is released for the electrical repair because
 # both modes hold it.
@@ -540,6 +534,15 @@ repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESI
 eco_repair_setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_hold_leftovers shift $::env(ECO_HOLD_MARGIN)
+
+# The copies are made after both modes' repair, and no timing is read after
+# them. Made before it, they stopped the shift-mode repair_design of the
+# release-2 run with ORD-2018 ("Pin is not ITerm or BTerm or modITerm") once
+# the shift constraints and parasitics had been read again. Sign-off times
+# the copies on the routed wires.
+if { [info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) } {
+  eco_clock_fanout 8
+}
 
 # Cells that the repair left as they were are locked, so that the placer
 # moves only new and resized cells, and their wires stay valid.

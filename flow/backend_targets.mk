@@ -121,11 +121,12 @@ $(FLOW_RESULTS)/5_2_route_eco3.odb: $(FLOW_RESULTS)/5_2_route_eco2.odb
 	$(call eco_opens,$(ECO_DIR)/round3,$(FLOW_LOGS)/5_2_eco3_opens.log)
 	$(call eco_session,$<,$@,$(ECO_DIR)/round3,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco3.log,25)
 
-# The last round also gives a clock buffer over the fanout limit a copy.
+# The last round also gives a clock buffer over the fanout limit a copy, and
+# leaves its shift pass out when the shift mode meets at its input.
 $(FLOW_RESULTS)/5_2_route_eco4.odb: $(FLOW_RESULTS)/5_2_route_eco3.odb
 	$(call eco_session,$<,,$(ECO_DIR)/round4,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco4_extract.log)
 	$(call eco_opens,$(ECO_DIR)/round4,$(FLOW_LOGS)/5_2_eco4_opens.log)
-	$(call eco_session,$<,$@,$(ECO_DIR)/round4,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco4.log,25,ECO_CLOCK_FANOUT=1)
+	$(call eco_session,$<,$@,$(ECO_DIR)/round4,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco4.log,25,ECO_CLOCK_FANOUT=1 ECO_LAST_ROUND=1)
 	$(call eco_session,$@,,$(ECO_DIR)/after,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_after.log)
 	$(call eco_opens,$(ECO_DIR)/after,$(FLOW_LOGS)/5_2_eco_opens_after.log)
 	$(call eco_session,$@,,$(ECO_DIR)/after,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)

@@ -235,7 +235,8 @@ proc eco_mode_clean { mode } {
 
 set clean [eco_mode_clean func]
 eco_load_mode $::env(SHIFT_SDC)
-set clean [expr {[eco_mode_clean shift] && $clean}]
+set shift_clean [eco_mode_clean shift]
+set clean [expr {$shift_clean && $clean}]
 if { $clean } {
   puts "eco: input clean in both modes, written unchanged"
   write_db $::env(ODB_OUT)
@@ -526,20 +527,31 @@ eco_hold_leftovers func $::env(ECO_HOLD_MARGIN)
 # only the MISO output into the board load needs, and a hold pass on the
 # scan data pins. Functional mode holds scan_en at 0, so the delay that the
 # hold pass adds on scan data pins does not reach a functional path.
-eco_load_mode $::env(SHIFT_SDC)
-report_worst_slack -max
-report_worst_slack -min
-eco_driver_buffers shift
-repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
-eco_repair_setup
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_hold_leftovers shift $::env(ECO_HOLD_MARGIN)
+#
+# The last round (ECO_LAST_ROUND=1) leaves the shift pass out when the shift
+# mode met setup, hold with its margin and every limit at the round's input.
+# In the release-2 run that pass crashed twice in the last round, in
+# repair_design's delay calculation after the shift constraints and
+# parasitics had been read again (ORD-2018, then an assertion in
+# GraphDelayCalc::enqueueTimingChecksEdges), with the shift mode at +0.49 ns
+# of setup and +0.10 ns of hold at its input. Sign-off times the result.
+if { [info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) && $shift_clean } {
+  puts "eco: shift mode met at the last round's input, its repair pass left out"
+} else {
+  eco_load_mode $::env(SHIFT_SDC)
+  report_worst_slack -max
+  report_worst_slack -min
+  eco_driver_buffers shift
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+  eco_repair_setup
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco_hold_leftovers shift $::env(ECO_HOLD_MARGIN)
+}
 
-# The copies are made after both modes' repair, and no timing is read after
-# them. Made before it, they stopped the shift-mode repair_design of the
-# release-2 run with ORD-2018 ("Pin is not ITerm or BTerm or modITerm") once
-# the shift constraints and parasitics had been read again. Sign-off times
-# the copies on the routed wires.
+# The copies are made after the repair, and no timing is read after them;
+# sign-off times them on the routed wires. With the copies made before the
+# repair, the shift pass had stopped with ORD-2018; made here, it crashed
+# still, so the fault lies in that pass rather than in the copies.
 if { [info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) } {
   eco_clock_fanout 8
 }

@@ -127,12 +127,19 @@ $(FLOW_RESULTS)/5_2_route_eco4.odb: $(FLOW_RESULTS)/5_2_route_eco3.odb
 	$(call eco_session,$<,,$(ECO_DIR)/round4,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco4_extract.log)
 	$(call eco_opens,$(ECO_DIR)/round4,$(FLOW_LOGS)/5_2_eco4_opens.log)
 	$(call eco_session,$<,$@,$(ECO_DIR)/round4,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco4.log,25,ECO_CLOCK_FANOUT=1 ECO_LAST_ROUND=1)
+
+# The fifth round only resizes the weak buffers that are slow on the fourth
+# round's extracted wires (eco_upsize_slow_buffers in flow/eco.tcl).
+$(FLOW_RESULTS)/5_2_route_eco5.odb: $(FLOW_RESULTS)/5_2_route_eco4.odb
+	$(call eco_session,$<,,$(ECO_DIR)/round5,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco5_extract.log)
+	$(call eco_opens,$(ECO_DIR)/round5,$(FLOW_LOGS)/5_2_eco5_opens.log)
+	$(call eco_session,$<,$@,$(ECO_DIR)/round5,$(BACKEND_CORES),eco.tcl,$(FLOW_LOGS)/5_2_eco5.log,25,ECO_UPSIZE_ONLY=1)
 	$(call eco_session,$@,,$(ECO_DIR)/after,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_after.log)
 	$(call eco_opens,$(ECO_DIR)/after,$(FLOW_LOGS)/5_2_eco_opens_after.log)
 	$(call eco_session,$@,,$(ECO_DIR)/after,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
 
 ifeq ($(FLOW_ECO),1)
-ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco4.odb
+ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco5.odb
 else
 ECO_RESULT = $(FLOW_RESULTS)/5_2_route_raw.odb
 endif

@@ -244,6 +244,10 @@ if { $clean } {
 }
 eco_load_mode $::env(FUNC_SDC)
 
+# The fifth round (ECO_UPSIZE_ONLY=1) makes only the resizing of
+# eco_upsize_slow_buffers below.
+set ::eco_upsize_only [expr {[info exists ::env(ECO_UPSIZE_ONLY)] && $::env(ECO_UPSIZE_ONLY)}]
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -326,10 +330,12 @@ proc eco_clock_fanout { limit } {
 
 # As after the tree, test_mode is released for the electrical repair because
 # both modes hold it.
-unset_case_analysis [get_ports test_mode]
-eco_driver_buffers func
-repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
+if { !$::eco_upsize_only } {
+  unset_case_analysis [get_ports test_mode]
+  eco_driver_buffers func
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # A register clock pin at the end of a long tree wire sees a slow edge, as
 # on the first routed chip, where a level-7 buffer north of the south banks
@@ -374,7 +380,7 @@ proc eco_clock_pin_buffers { threshold } {
   }
   return $count
 }
-eco_clock_pin_buffers 0.15
+if { !$::eco_upsize_only } { eco_clock_pin_buffers 0.15 }
 
 # A gate copy whose registers are slow drives too much wire and pin load
 # for its one size. The farther half of its registers, by distance from the
@@ -433,7 +439,7 @@ proc eco_gate_splits { threshold } {
   puts "eco: $count gate copies split, $left left"
   return $count
 }
-if { [eco_gate_splits $::eco_gated_threshold] > 0 } {
+if { !$::eco_upsize_only && [eco_gate_splits $::eco_gated_threshold] > 0 } {
   eco_read_parasitics
 }
 
@@ -518,25 +524,59 @@ proc eco_repair_setup {} {
   puts "eco: setup repair stopped by GRT-0703, the round goes on"
 }
 
-eco_detour_buffers func 100 $::env(ECO_SETUP_MARGIN)
-eco_repair_setup
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_hold_leftovers func $::env(ECO_HOLD_MARGIN)
+# A weak buffer that drives a long routed net is slow on the extracted
+# wires, while the setup repair, which estimates a resized cell's nets from
+# the placement, reads it as fast. In release-2's fourth round three
+# sg13g2_buf_1 of the fanout repair in series drove 0.19 to 0.24 pF each at
+# 1.2 to 1.5 ns of slew, and a path that the repair had estimated at
+# +0.28 ns read -1.29 ns on the routed wires. The fifth round only resizes
+# each sg13g2_buf_1 or sg13g2_buf_2 on a path below the setup margin whose
+# output slew at the slow corner exceeds the limit to sg13g2_buf_8, reading
+# the extracted wires, and routes their nets again.
+proc eco_upsize_slow_buffers { slew_limit margin } {
+  set count 0
+  foreach ref {sg13g2_buf_1 sg13g2_buf_2} {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $ref"] {
+      if { [[sta::sta_to_db_inst $cell] isDoNotTouch] } { continue }
+      set out_pin [get_pins -quiet -of_objects $cell -filter "direction==output"]
+      if { [llength $out_pin] != 1 } { continue }
+      set slack [get_property $out_pin slack_max]
+      if { $slack eq "INF" || $slack eq "" || $slack >= $margin } { continue }
+      set slew [expr {max([get_property $out_pin slew_max_rise], [get_property $out_pin slew_max_fall])}]
+      if { $slew <= $slew_limit } { continue }
+      puts "eco: [get_full_name $cell] ($ref) at [format %.3f $slew] ns of slew, slack [format %.3f $slack] ns, to sg13g2_buf_8"
+      replace_cell $cell sg13g2_buf_8
+      incr count
+    }
+  }
+  puts "eco: $count slow buffers resized"
+}
+
+if { $::eco_upsize_only } {
+  eco_upsize_slow_buffers 0.5 $::env(ECO_SETUP_MARGIN)
+} else {
+  eco_detour_buffers func 100 $::env(ECO_SETUP_MARGIN)
+  eco_repair_setup
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco_hold_leftovers func $::env(ECO_HOLD_MARGIN)
+}
 
 # The shift constraints replace the functional ones for a setup pass, which
 # only the MISO output into the board load needs, and a hold pass on the
 # scan data pins. Functional mode holds scan_en at 0, so the delay that the
 # hold pass adds on scan data pins does not reach a functional path.
 #
-# The last round (ECO_LAST_ROUND=1) leaves the shift pass out when the shift
+# The fourth round (ECO_LAST_ROUND=1, the last full repair) leaves the shift pass out when the shift
 # mode met setup, hold with its margin and every limit at the round's input.
 # In the release-2 run that pass crashed twice in the last round, in
 # repair_design's delay calculation after the shift constraints and
 # parasitics had been read again (ORD-2018, then an assertion in
 # GraphDelayCalc::enqueueTimingChecksEdges), with the shift mode at +0.49 ns
 # of setup and +0.10 ns of hold at its input. Sign-off times the result.
-if { [info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) && $shift_clean } {
-  puts "eco: shift mode met at the last round's input, its repair pass left out"
+if { $::eco_upsize_only } {
+  puts "eco: shift repair pass left out in the resizing round"
+} elseif { [info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) && $shift_clean } {
+  puts "eco: shift mode met at the fourth round's input, its repair pass left out"
 } else {
   eco_load_mode $::env(SHIFT_SDC)
   report_worst_slack -max

@@ -365,7 +365,7 @@ covers it.
      - serious
      - The bench reads CARRIER at fixed words and holds search_high, search_low and tag_drift at nominal cycle counts, so any change of when a decision lands fails it.
      - No cycle of behaviour changes: a gated register loads on exactly the cycles it loaded before. The bench and its cases are locked, and a bench failure blocks the release.
-     - sign-off bench and gate-level runs on the gated netlist
+     - sign-off bench and gate-level runs on the gated netlist (runs/release-2: bench 17 of 17, gate-level 24 of 24)
    * - R22
      - serious
      - One datapath shared by the search and the frame phases brings back the bank pool's same-cycle ready, which missed by 2.4 to 3.7 ns.
@@ -380,29 +380,29 @@ covers it.
      - moderate
      - Spare scan flops left out of the chains fail the scan checks.
      - Spare flops are made before stitching and join the chains within their balance.
-     - scan flush (``make scan-flush``)
+     - scan flush (``make scan-flush``; runs/release-2, four chains of 3,635 to 3,637 shift cycles with the 146 spare flops, no mismatch)
    * - R25
      - serious
      - Synthesis makes one gate per enable signal, and a drive-1 gate for about 200 bits needs two buffer levels, or spans several tap regions and comes about 3 ns late.
      - Each synthesized gate is copied after placement, one copy for at most four of its registers, in place of the leaf buffer of their local tree, behind the unit gates too (``flow/clock_tree.tcl``). Only enables that idle most of the workload are gated.
-     - tree stage, ``make measure-clock-skew``
+     - tree stage, ``make measure-clock-skew`` (runs/release-2: 0.404 ns at slow, 0.168 ns at fast)
    * - R26
      - serious
      - A drive-1 gate driving eight registers or a buffer stage makes up to 0.94 ns of delay and a late clock, and needs its enable about 0.7 ns early.
      - A copy drives at most four registers on a short net and never a buffer stage. The enable paths into the copies are checked at placement and after the tree. On the routed wires the ECO gives a copy whose registers exceed 220 ps of clock slew at the slow corner a second copy for the farther half of them (``flow/eco.tcl``), since it puts no buffer behind a gate.
-     - ``make measure-enable-slack``, ``make measure-clock-skew``
+     - ``make measure-enable-slack``, ``make measure-clock-skew`` (runs/release-2; clock slew 127 ps against 150 ps at sign-off)
    * - R27
      - moderate
      - Gates behind the sample and SPI clock multiplexers would drive 31 to 33 clock pins with no tree.
      - Registers clocked by ``smp_clk`` or ``spi_sclk`` stay ungated (``scripts/gating``).
-     - ``make gating-analysis``
+     - ``make gating-analysis`` (runs/gating-1)
    * - R28
      - moderate
      - A gate whose test enable is tied stops its chain in ``shift``, and the flush fails.
      - Synthesis connects every gate's test enable to the scan enable, copies keep it, and the scan flush fails on a gate whose test enable is off that net.
-     - ``make scan-flush``, ``make scan-flush-selftest`` (case tie_gate_test_enable)
+     - ``make scan-flush``, ``make scan-flush-selftest`` (case tie_gate_test_enable; runs/release-2)
    * - R29
      - moderate
      - Spare flops with every input tied are unclocked, made after stitching they are never stitched, and ``dont_touch`` on a flop stops the tree builder.
      - Spare flops tie D and the reset, are clocked from ``core_clk`` as tree sinks, are made before stitching and carry no ``dont_touch`` (``flow/spares.tcl``).
-     - ``make measure-spares``, ``make scan-flush``
+     - ``make measure-spares``, ``make scan-flush`` (runs/release-2)

@@ -13,7 +13,8 @@ SG13G2 as one flat level, ``lanyard_rx``, with eight two-port banks, two
 report memories and an 81-pad ring in an 88-lead QFN. The core runs at
 115 MHz. The first estimate of the logic was 33,000 standard cells. The
 second RTL freeze synthesizes to 96,272 logic cells by sign-off's size
-count (runs/release-1), which section 7.5 explains.
+count (runs/release-1), which section 7.5 explains, and to 89,200 in release
+1.1, whose clock gating removes the enable multiplexers (runs/release-2).
 
 The data path runs from the south pads to the north pads. Capture takes five
 complex samples per word from the front end, removes the carrier offset and
@@ -1056,7 +1057,10 @@ With a gate copy at each tap, the arrivals at the slow corner spread over
 0.394 ns on the placement estimate (runs/tree-2). Routed and extracted, the final
 layout's tree has a mean insertion delay of 2.431 ns at the slow corner and
 1.071 ns at the fast corner, and its sinks spread over 0.371 and 0.164 ns
-(runs/release-1).
+(runs/release-1). With the gate copies of section 9.1 (release 1.1) the
+figures are 2.457 and 1.086 ns, and 0.404 and 0.168 ns, SRAM clock pins
+included, and the worst clock slew rose from 45 to 127 ps against 150 ps
+(runs/release-2).
 
 9.1 Clock gating by enable
 --------------------------
@@ -1144,7 +1148,12 @@ selection depends little on the limits: a duty limit of 0.25 or 0.75 gives
 area than without it, the gates included.
 
 The figures are estimates from typical tables and a fixed wire share, and
-the layout's power on the workload replaces them. The analysis does not time
+the layout's power on the workload replaces them. On the final layout of
+release 1.1 (runs/release-2) sign-off read 124.43 mW on the workload at the
+typical corner, 16.94 mW (12.0%) below release 1.0's 141.37 mW, against the
+predicted 14.68 mW; the clock network (gates and tree buffers) drew 36.43 mW
+against 40.76 mW. The tree made 1,365 copies against the lower bound of
+1,097, and synthesis with the list had 16,963 fewer cells, as predicted. The analysis does not time
 the gated enables. Their setup at the slow corner and hold at the fast
 corner are read at placement and after the tree by ``make
 measure-enable-slack``, and an enable that loses its slack is taken off the
@@ -1179,9 +1188,11 @@ top metals, Metal1 follows the cell rows, and Metal5 straps of 3 um at a
 36 um pitch cross each SRAM's Metal4 supply pins. Signals route on Metal2 to
 Metal5.
 
-On the workload at the typical corner the final layout draws 141.37 mW, and
-its static IR drop on VDD is 0.76% against 3%, with the worst grid segment at
-0.535 of its current limit (runs/release-1).
+On the workload at the typical corner the final layout of release 1.0 drew
+141.37 mW, and its static IR drop on VDD was 0.76% against 3%, with the worst
+grid segment at 0.535 of its current limit (runs/release-1). Release 1.1
+draws 124.43 mW, and its IR drop on VDD is 0.69% (8.269 mV), with the worst
+grid segment at 0.410 of its current limit (runs/release-2).
 
 10 Test
 =======

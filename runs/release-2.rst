@@ -1,37 +1,122 @@
 ======================================================================
-release-2: release 1.1 from a fresh clone, up to the fourth ECO round
+release-2: release 1.1 from a fresh clone to sign-off
 ======================================================================
 
-The run was made in a fresh clone of commit cd220e0 with ``build/`` an
+The run was made in a fresh clone of commit 6e87a90 with ``build/`` an
 empty folder, by
 
     make signoff SIGNOFF="signoff run signoff/lanyard_rx.toml -j 10"
 
-started at 22:03:56 UTC on 2026-12-23. The command line replaced the
-Makefile's sign-off command only to give 10 jobs. The flow ran at its
-committed thread counts: 4 up to placement and 12 from the tree on. Two
-faults of the ECO stopped it, and each time its fix was committed, pulled
-into the clone, and ``make signoff`` started again with the same command,
-so that make redid only the stages whose inputs had changed:
+started at 03:32:45 UTC on 2026-12-24, and then ``make handoff``. The
+command line replaced the Makefile's sign-off command only to give 10 jobs.
+The flow ran at its committed thread counts: 4 up to placement and 12 from
+the tree on. The fourth ECO round failed twice and then left a path at
+-1.29 ns, and the three fixes (commits abca3c0, 7e205cf and 5c19364, section
+"Fourth and fifth rounds") were pulled into the clone in turn and ``make
+signoff`` started again with the same command. After each pull, the
+results of the ECO rounds before the changed one were marked up to date by
+hand (``touch``), because the fixes act only in the rounds that set their
+variables, so that make redid only the fourth round and what follows. The
+layout is therefore that of commit 5c19364's flow, which is the flow of
+release 1.1.
 
-* at 23:50 UTC the second ECO round stopped on clock trunk nets that the
-  first round had left open (below); commit 2613997 was pulled and the run
-  started again at 00:31 UTC from the first ECO round;
-* at 02:18 UTC the sign-off step, on the layout of the third round, had
-  failed its slack and electrical checks (below) and was stopped; commit
-  c1b3f56, which adds a fourth ECO round, was pulled, and the run started
-  again at 02:49 UTC from that round. The change to ``flow/eco.tcl`` in
-  c1b3f56 acts only in the fourth round, so the results of rounds 1 to 3
-  were marked up to date by hand (``touch``) rather than made again.
+Two earlier tries of the release run ended with their build folders lost
+when their machines were shut down. The first, from a fresh clone of
+5c2c629 at 17:52 UTC on 2026-12-23, stopped in its second ECO round. The
+second, from a fresh clone of cd220e0 at 22:03 UTC, found two faults of the
+ECO rounds (below), whose fixes 2613997, c1b3f56 and 6e87a90 were pulled
+into it, and stopped at about 03:20 UTC in the fourth ECO round's detailed
+route. Every figure that this run printed up to the fourth round equals
+the second try's; the sections on the open clock trunk nets and on the
+sign-off of the third round's layout describe that try.
 
-No input of synthesis, placement, the tree or routing changed between
-cd220e0 and c1b3f56, so the layout is that of c1b3f56.
+Verdict
+-------
 
-A first run of the same flow, from a fresh clone of 5c2c629 at 17:52 UTC
-with cd220e0's ``flow/eco.tcl`` pulled in before the first ECO round, was
-stopped at 21:50 UTC in its second ECO round when its machine was shut down,
-and its build folder was lost. Every figure that it printed up to that
-round, read from its logs while it ran, equals this run's.
+The release run's sign-off (07:35 to 08:23 UTC, 2,880 s) read SIGNOFF FAIL:
+27 checks passed, the routing check's top-layer item was open on its
+'tool:' row of ``signoff/pending`` (the 45 signal bond pads, whose pins the
+kit draws on TopMetal2 only, counted as nets above Metal5), and the record
+check failed on four figures against release 1.0's ``runs/signoff.csv``:
+
+==================  ===========  ===========  ==========================================
+Figure              Release 1.0  Release 1.1  Cause
+==================  ===========  ===========  ==========================================
+power_mw            141.37       124.43       the clock gates stop 4,066 flops' clocks
+                                              on most cycles (section Power)
+synth_cells         201,997      185,034      the gating removes the enable multiplexers:
+                                              16,963 cells, as runs/gating-1 predicted
+timed_endpoints     88,117       92,481       +4,364: the 1,404 clock gates' enable and
+                                              test-enable checks and the 146 spare flops'
+                                              data, scan and reset checks add most of it;
+                                              the count was not broken down further
+excepted_endpoints  14,755       14,740       -15; not traced to its cells
+==================  ===========  ===========  ==========================================
+
+The checks frozen, rebuilt, levels and faults did not apply, and lock had
+no locked folder beside the clone. After these figures were read, sign-off
+was run again on the same layout with ``--record`` into a folder of its own
+(``signoff run signoff/lanyard_rx.toml -j 10 --record --out
+build/signoff/record``) to write ``runs/signoff.csv`` anew; it was running
+when this part of the record was written.
+
+The drc check passed on the main, density and well decks; the kit's extra
+rule decks were not run (``[decks] extra_rules = false``). The RTL check
+compared 46,131 points, one of them
+(``u_core.u_demod.u_timing.product[32]``) on 20,000 random cycles rather
+than by proof. The mutant sets left survivors 4 (all) and 111 (control),
+which ``make mutant-proof`` proves equivalent (runs/mutants-proof-1).
+
+The figures of both releases, from sign-off's report unless an own script
+is named, are given in the following table.
+
+=================================  ==========================  ==========================
+Figure                             release-1 (1.0)             release-2 (1.1)
+=================================  ==========================  ==========================
+logic cells (size count)           96,272                      89,200
+synthesized cells                  201,997                     185,034
+registers                          14,399                      14,399
+placed cells                       120,204                     113,013
+utilization, own script            52.20 / 54.22 / 57.20%      51.25 / 53.32 / 56.90%
+setup, func, slow / typ / fast     +0.306 / +2.856 / +3.570    +0.325 / +2.965 / +3.598 ns
+hold, func, slow / typ / fast      +0.242 / +0.153 / +0.093    +0.193 / +0.136 / +0.101 ns
+setup, shift, slow / typ / fast    +0.819 / +4.228 / +5.991    +0.548 / +4.065 / +5.894 ns
+hold, shift, slow / typ / fast     +0.242 / +0.153 / +0.093    +0.193 / +0.136 / +0.092 ns
+core_clk insertion, s / t / f      2.431 / 1.575 / 1.071       2.457 / 1.593 / 1.086 ns
+smp_clk insertion, s / t / f       1.456 / 0.926 / 0.620       1.446 / 0.921 / 0.618 ns
+spi_sclk insertion, s / t / f      1.611 / 1.025 / 0.686       1.480 / 0.933 / 0.614 ns
+core_clk skew, own script          0.371 / 0.164 ns            0.404 / 0.168 ns
+clock skew (sign-off's)            0.758 ns                    0.759 ns
+port skew (sign-off's)             0.725 ns                    0.715 ns
+clock slew                         45 ps                       127 ps
+wire length, vias                  8.13 m, 876,314             8.01 m, 835,813
+power, workload, typical           141.37 mW                   124.43 mW
+of it clock network, SRAMs, pads   40.76, 32.32, 0.165 mW      36.43, 32.30, 0.167 mW
+IR drop, VDD                       0.76% (9.141 mV)            0.69% (8.269 mV)
+router and DRC violations          0 and 0                     0 and 0
+exceptions                         22                          22
+coverage, lines and branches       98.26%, 96.47%              98.44%, 96.74%
+mutants, all and control           93.3%, 95.0%                96.7%, 95.0%
+=================================  ==========================  ==========================
+
+The clock slew rose from 45 to 127 ps against the 150 ps limit: the gate
+copies, of drive 1, drive their registers' clock pins directly (R26).
+
+Power
+-----
+
+``make gating-analysis`` predicted a net saving of 14.68 mW on the workload
+from 181 enables with 4,066 flops (runs/gating-1, specification 9.1), 7.47
+mW of it without credit for the replaced leaf buffers. Sign-off's power
+check read 124.43 mW on the workload at the typical corner, 16.94 mW (12.0%)
+below release 1.0's 141.37 mW, against the aim of about 127 mW. Its
+per-instance table (``power/instances.tsv``) sums to 36.43 mW in the clock
+network (1,404 gates 1.92 mW, 2,127 tree buffers 34.50 mW), 41.58 mW in the
+14,545 flops, 32.30 mW in the SRAMs, 0.17 mW in the pads and 13.96 mW in the
+rest of the logic. The measured saving exceeds the prediction by 2.26 mW;
+the prediction takes a fixed wire share and typical tables, and the layout
+also differs in its repair buffers, so the difference is not attributed
+further.
 
 Stages
 ------
@@ -39,22 +124,61 @@ Stages
 =============================  ================  =================================
 Stage                          Time              Note
 =============================  ================  =================================
-synthesis                      3 min 43 s        185,080 cells, 4.55 mm2
-floorplan, pads, grid          37 s              51.25% utilization
-global placement               5 min 07 s        spares and chains
-resizing, detailed placement   2 min 01 s        53.32% utilization
-clock tree and repair          4 min 06 s        1,365 gate copies
-shift-mode hold repair         51 s
-global route                   12 min 41 s       no overflow
-detailed route                 35 min 24 s       0 violations
-ECO rounds 1 to 3              68 min            from 00:31 UTC, after the fix
-final report, fill, GDS        13 min            to 01:52 UTC
+synthesis                      3 min 09 s        185,034 cells
+floorplan, pads, grid          31 s              51.25% utilization
+global placement               5 min 48 s        spares and chains
+resizing, detailed placement   2 min 04 s        53.32% utilization
+placement checks, clock tree   4 min 09 s        1,365 gate copies
+shift-mode hold repair         45 s
+global route                   13 min 39 s       no overflow
+detailed route                 37 min 16 s       0 violations, to 04:40 UTC
+ECO rounds 1 to 3              37 + 24 + 22 min  to 06:03 UTC
+ECO round 4, two failed tries  6 + 6 min         06:03 to 06:09, 06:37 to 06:43
+ECO rounds 4 and 5             12 + 10 min       06:52 to 07:04, 07:10 to 07:20
+own checks                     15 min            08:23 to 08:38 UTC
+final report, fill, GDS        14 min            to 07:34 UTC
+sign-off                       48 min            07:35 to 08:23 UTC
 =============================  ================  =================================
 
-The stage times are those of the result files. The first run took 4 min
-35 s, 8 min 49 s and 24 min 49 s for synthesis, global placement and global
-route, beside a CI run. The synthesized netlist has the cell count and area
-of runs/backend-7.
+The stage times are those of the result files. The synthesized netlist has
+the cell count and area of runs/backend-7, and every figure up to the third
+ECO round equals the second try's.
+
+Own checks
+----------
+
+``make signoff`` then ran every own check of ``make own-checks`` (08:23 to
+08:38 UTC), and each passed, each with its bad-input cases failing as
+expected:
+
+* four-state reset check on the synthesized netlist: 3,004 output samples,
+  none unknown;
+* scan flush of the final netlist: four chains of 3,636, 3,636, 3,636 and
+  3,637 flops (14,545: the 14,399 flops of the RTL and the 146 spare flops),
+  chain 2 headed by the falling-edge ``spi_miso`` flop and shifting 3,635
+  cycles, 200 bits more than each chain's shift cycles through it with no
+  mismatch; the bad case with one gate copy's test enable off ``scan_en``
+  failed as expected;
+* utilization: 51.25% at the floorplan (band 50 to 54%), 53.32% placed and
+  56.90% final;
+* ``core_clk`` skew on sign-off's parasitics, SRAM clock pins included:
+  0.404 ns at the slow corner (2.268 to 2.672 ns, SRAM pins 2.365 to
+  2.547 ns) and 0.168 ns at the fast corner (1.006 to 1.174 ns), against
+  0.6 ns;
+* grid current: worst 0.410 of the LEF's limit, on a VDD Metal1 rail;
+* bank slack: setup and hold met at both corners, worst +0.325 ns (return,
+  bank 0, slow) and +0.101 ns (request, bank 7, fast), farthest bank 4 at
+  1,934 um from the crossbar (doc/bank_slack.rst);
+* pad ring and pad table: the 81 pads meet the specification's order and
+  counts (doc/pad_table.rst);
+* top layer: no net with wiring on TopMetal1 or TopMetal2.
+
+``make signoff`` ended with exit status 1 at 08:38 UTC because sign-off had
+failed its record check. From the first start at 03:32:45 UTC it took 5 h
+05 min, of which the flow stood still for 37 minutes between the failed
+tries of the fourth round and their restarts. ``make measure-spares`` on the
+final database wrote the spare table of the integration notes (section 12):
+1,168 cells in 146 groups, 1.03% of the 113,013 placed cells.
 
 Gating and the tree
 -------------------
@@ -138,9 +262,14 @@ ECO round 2, nets over            7                   n/a                  0
 ECO round 2, shift setup / hold   n/a                 -1.948 ns / n/a      +0.479 / +0.082 ns
 ECO round 3, func setup / hold    -0.604 / n/a ns     not run              +0.243 / +0.014 ns
 ECO round 3, shift setup / hold   n/a                 not run              +0.492 / +0.014 ns
-after round 3, func setup / hold  +0.31 / +0.09 ns    not run              -0.16 / +0.10 ns
-touched nets, rounds 1 / 2 / 3    7,116 in all        4,352 / 2,075 / -    3,652 / 1,740 / 195
-ECO time, rounds 1 to 3           90 min              stopped              30 + 18 + 19 min
+after round 3, func setup / hold  +0.31 / +0.09 ns    not run              -0.163 / +0.101 ns
+ECO round 4, shift setup / hold   n/a                 not run              +0.492 / +0.100 ns
+ECO round 5, func setup / hold    n/a                 not run              -1.288 / +0.101 ns
+ECO round 5, shift setup / hold   n/a                 not run              +0.548 / +0.095 ns
+after the last round, func        +0.31 / +0.09 ns    not run              +0.32 / +0.10 ns
+after the last round, shift       n/a                 not run              +0.55 / +0.09 ns
+touched nets, rounds 1 to 5       7,116 in all        4,352 / 2,075 / -    3,652 / 1,740 / 195 / 125 / 82
+ECO time, rounds 1 to 5           90 min              stopped              37 + 24 + 22 + 12 + 10 min
 ================================  ==================  ===================  ==================
 
 The Release 1.0 column is runs/backend-5, whose stages gave the same slacks
@@ -232,11 +361,56 @@ the farther half of its sinks, so that no stage is added; on the third
 round's database this makes two copies, one for each ``spi_sclk`` buffer,
 each with 8 sinks.
 
-Fourth round
-------------
+Fourth and fifth rounds
+-----------------------
 
-The fourth round was running when this record was written; its result and
-the sign-off of its layout are not part of this record.
+In this run the fourth round failed twice before it ended, each time in
+the repair pass of the ``shift`` mode, and each fix was committed, pulled
+into the clone and ``make signoff`` started again with the same command.
+Since the fourth round reads the third round's database, the results of
+rounds 1 to 3 were marked up to date by hand (``touch``) after each pull, in
+their order; neither change acts in rounds 1 to 3, which do not set the
+variables that guard them.
+
+* At 06:09 UTC, ``repair_design`` of the shift pass stopped with ORD-2018
+  ("Pin is not ITerm or BTerm or modITerm") after the shift constraints and
+  parasitics had been read again. The clock buffer copies had been made
+  before the repair. Commit abca3c0 makes them after it, with no timing read
+  after them; the round started again at 06:37 UTC.
+* At 06:43 UTC the same call crashed on an assertion in the delay
+  calculation (``GraphDelayCalc::enqueueTimingChecksEdges``), so the copies
+  were not the cause. The shift mode met at the round's input, +0.492 ns of
+  setup and +0.100 ns of hold with no net over a limit, and the functional
+  repair before it resized two gates and added two buffers. Commit 7e205cf
+  leaves the shift pass out of the last round when the shift mode meets at
+  the round's input (``ECO_LAST_ROUND``); the round started again at 06:52
+  UTC.
+
+The fourth round (12 min) resized two gates on the functional paths to an
+estimated +0.276 ns of setup with one endpoint below the margin, added two
+buffers in the electrical repair, gave each of the two ``spi_sclk`` level-1
+buffers a copy on its input net for 8 of its 16 sinks, and touched 125
+nets. Its result read -1.29 ns of functional setup on the extraction after
+it, on ``u_burst.candidate[17]`` to ``[13]``. A timing session on that
+extraction traced the path through three ``sg13g2_buf_1`` of the earlier
+rounds' fanout repair in series (``fanout42269``, ``fanout42346`` and
+``fanout42361``), which drove 0.191, 0.192 and 0.239 pF at 1.20, 1.21 and
+1.50 ns of slew with 0.97, 1.17 and 1.41 ns of delay. The repair estimates
+the nets of a cell that it resizes from the placement, so it read them as
+fast. Commit 5c19364 adds a fifth round that only resizes each
+``sg13g2_buf_1`` or ``sg13g2_buf_2`` on a path below the setup margin whose
+output slew at the slow corner exceeds 0.5 ns on the extracted wires to
+``sg13g2_buf_8``, and routes their nets again. It was pulled, rounds 1 to 4
+were marked up to date by hand as above, and ``make signoff`` started again
+at 07:10 UTC.
+
+The fifth round (10 min) resized ``fanout42361`` and ``fanout42346`` (the
+third buffer's path was then above the margin) and touched 82 nets. On the
+extraction after it (``eco_report.log``) the functional mode read +0.32 ns
+of setup and +0.10 ns of hold, and the shift mode +0.55 and +0.09 ns, with
+no slew or capacitance pin over its limit but the output pads' board side,
+which the constraints load with 10 pF. The routed layout has 8.01 m of wire
+and 835,813 vias.
 
 The nets whose wires end at an extended point are no longer routed again in
 every round (commit 0f136ea): in runs/backend-5, 3,498 such nets were in

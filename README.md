@@ -5,99 +5,110 @@ front end's sample bus at 99.84 MHz, acquires each tag blink on its preamble
 over a carrier offset of up to 20 ppm, timestamps the first path to 1/128
 chip, demodulates and decodes the payload (Viterbi and Reed-Solomon), and
 queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
-115 MHz: 96,272 logic cells at synthesis (run place-7), eight two-port
-512x32 banks, two 256x32 report memories and an 81-pad ring in an 88-lead
-QFN, on a die of 3,840 by 2,570 um.
+115 MHz: 89,200 logic cells by sign-off's size count (runs/release-2), eight
+two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
+88-lead QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip of the second RTL freeze (runs/release-1, commit 7e73c77), Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of release 1.1 (runs/release-2, commit 5c19364), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
 **Status: not signed off, with only a sign-off item against the command
-itself open.** Release 1.0 is commit 7e73c77, the second RTL freeze
-(69bf26e) with its flow. Its release run (runs/release-1) built it from a
-fresh clone and an empty build folder to a filled GDS with its seal ring in
-4 hours, and sign-off read SIGNOFF OPEN: 28 checks passed, and the one open
-item is the routing check's top-layer item, which counts the 45 signal bond
-pads as nets above Metal5 (a 'tool:' row, below). Setup, hold, slew and
-capacitance are met in both modes at every corner, and LVS, DRC with
-density and fill, antennas, gate-level simulation and equivalence pass.
-Every own check passed on the same layout. A second build of the same flow
-from a fresh clone (runs/signoff-8, commit 93a0cf3, sign-off 1.6d) gave the
-same verdict, figures and layout picture, with the record check comparing
-every figure against `runs/signoff.csv`, and a stricter copy of the kit's
-antenna deck found no marker on its GDS. The following table gives every
-target with its figure and the run that made it (records in `runs/`).
+itself open.** Release 1.1 is commit 5c19364: the second RTL freeze
+(69bf26e), unchanged, laid out again with clock gates on the registers that
+idle under an enable, spare cells, and a global route that reads the long
+nets as extraction does. Its release run (runs/release-2) built it from a
+fresh clone and an empty build folder to a filled GDS with its seal ring;
+three faults of the new fourth ECO round were fixed and pulled into the run
+on the way, and a fifth round was added (runs/release-2). Sign-off read
+27 checks passed, the top-layer 'tool:' item open (below) and its record
+check failed on the four figures that the gating moved from release 1.0's
+record: power, synthesized cells, timed and excepted endpoints. Those
+figures were read and explained in the run record, and a second sign-off
+run on the same layout with `--record` is to write them into
+`runs/signoff.csv` (runs/release-2). Setup, hold, slew, capacitance and fanout are met in both modes
+at every corner, and LVS, DRC with density and fill, antennas, gate-level
+simulation and equivalence pass, and every own check passed on the same
+layout.
 
-Release 1.1 lays out the same frozen RTL again with clock gates on the
-registers that idle under an enable, spare cells, and a global route that
-reads the long nets as extraction does. Its release run (runs/release-2)
-has not reached a verdict yet, so every figure in the table below is
-release 1.0's:
-
-- `make gating-analysis` measures each enable's activity on the workload
-  and selects 181 enables with 4,066 flops, for a predicted net saving of
-  14.68 mW, 10.4% of the workload power (runs/gating-1, specification 9.1).
-  Synthesis gates them with 199 `sg13g2_slgcp_1` cells whose test enable is
-  on `scan_en`, and the tree script copies each gate for at most four of its
-  registers in place of a leaf buffer (1,365 copies in runs/release-2).
-- 146 spare groups (NAND, NOR, inverter, multiplexer, buffer and scan flop)
-  stand in every logic band and join the scan chains (integration notes,
-  section 12).
-- The outline of the second freeze is held at 51.0% by the floorplan
-  script's count.
-- The global route's repair reads layer RC fitted to an extracted test
-  block (`make route-rc-fit`), and `scan_en` is buffered as a tree by
-  location after the clock tree (`flow/scan_enable_tree.tcl`).
-- runs/release-2, from a fresh clone of cd220e0, reached the raw detailed
-  route at -0.374 ns of functional setup with 17 nets over a limit (release
-  1.0: -2.911 ns, 142 nets) and +0.044 ns of shift setup. Its ECO rounds
-  found two faults of the flow, each fixed and pulled into the run: the
-  router wrote the clock trunk's double-width nets back open (commit
-  2613997 routes them again in every round and checks every extraction for
-  open nets), and the third round's layout failed sign-off on -0.163 ns of
-  setup and on two `spi_sclk` tree buffers with 16 sinks against a fanout
-  limit of 8 (commit c1b3f56 adds a fourth round for both). On that third
-  round's layout, sign-off's power table summed to 124.43 mW on the
-  workload, against release 1.0's 141.37 mW.
-
-![Units and macros of the raw detailed route of runs/backend-6, drawn from its database without the grid](runs/units.png)
-
+Release 1.0 is commit 7e73c77, the same RTL with its flow. Its release run
+(runs/release-1) read SIGNOFF OPEN with the same one open item, and a second
+build from a fresh clone (runs/signoff-8) gave the same verdict and figures.
 Release 1.0 is rebuilt from its commit with `git checkout 7e73c77` and
 `make signoff` in a fresh clone, as runs/release-1 and runs/signoff-8 did.
 
-| Target | Limit | Measured | Run (commit) |
+What release 1.1 changed:
+
+- `make gating-analysis` measures each enable's activity on the workload
+  and selects 181 enables with 4,066 flops, for a predicted net saving of
+  14.68 mW, 10.4% of release 1.0's workload power (runs/gating-1,
+  specification 9.1). Synthesis gates them with 199 `sg13g2_slgcp_1` cells
+  whose test enable is on `scan_en`, and the tree script copies each gate
+  for at most four of its registers in place of a leaf buffer (1,365 copies).
+  Sign-off measured 124.43 mW on the workload against release 1.0's
+  141.37 mW, a saving of 16.94 mW (12.0%), of which 4.33 mW in the clock
+  network (36.43 against 40.76 mW).
+- 146 spare groups (NAND, NOR, inverter, multiplexer, buffer and scan flop)
+  stand in every logic band and join the scan chains (integration notes,
+  section 12).
+- The global route's repair reads layer RC fitted to an extracted test
+  block (`make route-rc-fit`), `scan_en` is buffered as a tree by location
+  after the clock tree (`flow/scan_enable_tree.tcl`), and the ECO moves
+  detour buffers back to their pins' box. The raw detailed route read
+  -0.374 ns of functional setup with 17 nets over a limit, against release
+  1.0's -2.911 ns and 142 nets: better, but short of the aim of about
+  0.3 ns with no net over a limit.
+- The ECO routes the clock tree's double-width nets again in every round,
+  because the router wrote them back open, checks every extraction for open
+  nets (`flow/spef_opens.py`). A fourth round repairs setup on the third
+  round's wires and copies a clock buffer over the fanout limit, and a
+  fifth resizes the weak buffers that are slow on the fourth round's wires.
+
+![Units and macros of release 1.1 (runs/release-2), drawn from its final database without the grid](runs/units.png)
+
+The following table gives every target and figure of both releases, each
+from its release run unless another run is named (records in `runs/`).
+
+| Target | Limit | 1.0 (release-1, 7e73c77) | 1.1 (release-2, 6e87a90) |
 |---|---|---|---|
-| Sample words per core cycle, sustained | 1.0 | 1.0000 | release-1 (7e73c77), test=workload |
-| Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles, worst bench case | release-1 (7e73c77), test=long_short |
-| Blinks lost in the workload | 0 | 0 | release-1 (7e73c77), test=workload |
-| Bank read latency, every port to every bank | 7 cycles | 7 cycles | function-7 (aaba514), every run |
-| Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks | function-7 (aaba514), test=search |
-| Coverage, lines and branches | 90%, 90% | 98.4%, 96.7% | function-10 (bench of ea95dca; 98.3% and 96.5% in release-1) |
-| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 95% (19 of 20); survivors 4 and 111 | function-10 (bench of ea95dca; 28 of 30 in release-1) |
-| Starting utilization, at the floorplan | 52% (band 50 to 54%) | 52.20% (54.22% placed, 57.20% final) | release-1 (7e73c77), own script |
-| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 96,272 | release-1 (7e73c77) |
-| Setup, extracted, slow corner at maximum RC | 0 ns | +0.306 ns in `func`, +0.819 ns in `shift` | release-1 (7e73c77) |
-| Hold in `func`, every corner | 0 ns | +0.093 ns at fast | release-1 (7e73c77) |
-| Hold in `shift`, every corner | 0 ns | +0.093 ns at fast | release-1 (7e73c77) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes | release-1 (7e73c77) |
-| `core_clk` insertion delay at the slow corner | about 2.5 ns | 2.431 ns | release-1 (7e73c77) |
-| `core_clk` skew, SRAM pins included | 0.6 ns | 0.371 ns slow, 0.164 ns fast | release-1 (7e73c77), own script |
-| Bank slack, request and return | 0 ns | setup +0.309 ns, hold +0.093 ns; farthest bank 4 at 1,879 um | release-1 (7e73c77), own script |
-| Static IR drop per rail | 3% | 0.76% VDD | release-1 (7e73c77) |
-| Grid current within the LEF's DC limits | 1.0 of the limit | 0.535 | release-1 (7e73c77), own script |
-| Routing rules, opens, shorts, antennas | none | none; the top-layer item counts the bond pads (below) | release-1 (7e73c77) |
-| LVS | clean | clean | release-1 (7e73c77) |
-| DRC and density with seal ring and fill | clean | clean on the main, density and well decks; extra rule decks not run | release-1 (7e73c77) |
-| Scan flush of the final netlist | 4 chains | 4 chains of 3,599 to 3,600 flops (14,399), no mismatch | release-1 (7e73c77), own script |
-| Power on the workload, typical corner | none | 141.37 mW, of which 40.76 mW clock | release-1 (7e73c77) |
+| Sample words per core cycle, sustained | 1.0 | 1.0000 (test=workload) | 1.0000 in every bench case |
+| Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles, worst bench case (test=long_short) | 2,554 cycles, worst bench case |
+| Blinks lost in the workload | 0 | 0 | 0 |
+| Bank read latency, every port to every bank | 7 cycles | 7 cycles (function-7, aaba514) | same RTL and bench |
+| Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks (function-7, aaba514) | same RTL and bench |
+| Coverage, lines and branches | 90%, 90% | 98.26%, 96.47% (98.4%, 96.7% in function-10) | 98.44%, 96.74% |
+| Mutants caught, all and control | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) (96.7% in function-10) | 96.7% (29 of 30), 95% (19 of 20); survivors 4 and 111 |
+| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 96,272 | 89,200 |
+| Placed cells | none | 120,204 | 113,013, of them 1,168 spares |
+| Utilization at the floorplan, placed, final | 52% (band 50 to 54%) at the floorplan | 52.20%, 54.22%, 57.20% | 51.25%, 53.32%, 56.90% |
+| Power on the workload, typical corner | none | 141.37 mW | 124.43 mW |
+| of it clock, SRAMs | none | 40.76 mW, 32.32 mW | 36.43 mW, 32.30 mW |
+| Setup, extracted, slow corner at maximum RC | 0 ns | +0.306 ns `func`, +0.819 ns `shift` | +0.325 ns `func`, +0.548 ns `shift` |
+| Hold, every corner | 0 ns | +0.093 ns at fast in both modes | +0.101 ns `func`, +0.092 ns `shift`, at fast |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes | met in both modes |
+| `core_clk` insertion delay, slow / typ / fast | about 2.5 ns at slow | 2.431 / 1.575 / 1.071 ns | 2.457 / 1.593 / 1.086 ns |
+| `core_clk` skew, SRAM pins included (own script) | 0.6 ns | 0.371 ns slow, 0.164 ns fast | 0.404 ns slow, 0.168 ns fast |
+| Clock skew and clock slew by sign-off | none; 150 ps slew | 0.758 ns, 45 ps | 0.759 ns, 127 ps |
+| Wire length, vias | none | 8.13 m, 876,314 | 8.01 m, 835,813 |
+| Static IR drop, VDD | 3% | 0.76% | 0.69% |
+| Grid current within the LEF's DC limits (own script) | 1.0 of the limit | 0.535 | 0.410, on a VDD Metal1 rail |
+| Bank slack, request and return (own script) | 0 ns | setup +0.309 ns, hold +0.093 ns | setup +0.325 ns, hold +0.101 ns; farthest bank 4 at 1,934 um |
+| Global route, repair's setup estimate | none | +0.111 ns (backend-5) | -0.833 ns |
+| Raw detailed route, func setup, nets over a limit | none | -2.911 ns, 142 nets | -0.374 ns, 17 nets |
+| ECO rounds, time, touched nets | none | 3 rounds, 90 min, 7,116 nets | 5 rounds, 105 min, 5,794 nets |
+| Routing rules, opens, shorts, antennas | none | none; top-layer item (below) | none; top-layer item (below) |
+| LVS | clean | clean | clean |
+| DRC and density with seal ring and fill | clean | clean on the main, density and well decks | clean on the main, density and well decks |
+| Scan flush of the final netlist (own script) | 4 chains | 4 chains, 14,399 flops, no mismatch | 4 chains, 14,545 flops with the 146 spares, no mismatch |
+| Spare cells | about 1% | none | 1,168 cells in 146 groups, 1.03% of the placed cells |
+| Run time: make signoff, of it sign-off | none | 14,638 s (4 h 04 min), 2,543 s | 18,315 s (5 h 05 min, 37 min of it stopped between tries), 2,880 s |
 
 The open rows of `signoff/pending` are:
 
 - `lanyard_rx:routing:top_layer`, 'tool:': 45 items, the signal bond pads
   (`bondpad_70x70`), whose pins the kit draws on TopMetal2 only, counted as
   ports above Metal5. `scripts/measure/top_layer.py` found no net wired on
-  TopMetal1 or TopMetal2 in the final DEF of runs/release-1
-  (`make measure-top-layer`). Sign-off 1.6d counted them again in
-  runs/signoff-8.
+  TopMetal1 or TopMetal2 in the final DEF of runs/release-1 and of
+  runs/release-2 (`make measure-top-layer`). Sign-off 1.6d counted them
+  again in runs/signoff-8 and runs/release-2.
 
 `tb/pending` does not exist: the bench has no open row.
 
@@ -112,12 +123,32 @@ Beyond those rows, the following are known and not closed:
   `demod_burst` indexes the three search windows with a two-bit finger, and
   `demod_writer` selects `group[32*emit_word +: 32]`. Neither is shown to
   be reachable or unreachable.
-- The gating prediction meets its 7 mW threshold by 0.47 mW only if no
+- The gating prediction exceeds its 7 mW threshold by only 0.47 mW if no
   credit is taken for the leaf buffers that the copies replace (7.47 mW
-  against 14.68 mW with it).
+  against 14.68 mW with it). Sign-off measured 16.94 mW (runs/release-2).
+- The raw detailed route of release 1.1 missed the aim of about 0.3 ns from
+  closure with no net over a limit (-0.374 ns, 17 nets), and five ECO
+  rounds closed it. The fanout repair of the ECO puts `sg13g2_buf_1` on
+  long routed nets, which its placement estimate reads as fast; the fifth
+  round resizes those it finds slow on the extracted wires. The placement
+  repair leaves detour buffers, which the ECO moves only on paths below its
+  margin.
+- The router wrote the clock trunk's double-width nets back open in an ECO
+  round, with no message; every round routes them again, and every
+  extraction is checked for open nets.
+- In release-2's fourth round the shift-mode `repair_design` crashed twice
+  in OpenROAD's delay calculation; the round now leaves the shift pass out
+  when the shift mode meets at its input, and sign-off times the result.
+  The release run's rounds before each fix were marked up to date by hand
+  after the fix was pulled, so a fresh build of 5c19364 has not been run
+  from start to end.
+- The stock tree of `spi_sclk` gave two level-1 buffers 16 sinks against a
+  fanout limit of 8; only the fourth ECO round's buffer copies bring them
+  within it. The clock gate copies raise the worst clock slew to 127 ps
+  against 150 ps.
 - One of the 46,131 compare points of sign-off's RTL check
   (`u_core.u_demod.u_timing.product[32]`) rests on 20,000 random cycles
-  rather than a proof (runs/release-1, runs/signoff-8).
+  rather than a proof (runs/release-1, runs/signoff-8, runs/release-2).
 - The kit's extra rule decks have not been run, and there is no timing model
   of the `shift` mode and no power model among the hand-off views.
 
@@ -170,7 +201,7 @@ packages and runs `make ci`.
 | `make place-gp` | synthesis, floorplan and global placement with the spares and stitched chains, without the resizing, legalization and placement checks of `make place` |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
-| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, four ECO rounds and fill cells |
+| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, five ECO rounds and fill cells |
 | `make final`, `make gds` | final database and extraction, merged GDS with seal ring and fill, routed picture |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and constraints of both modes in `build/handoff`; fails when a view is missing |
 | `make own-checks` | four-state reset check, scan flush and measurements, each with its bad-input case |
@@ -202,7 +233,7 @@ a global route, with the checks lane the longer at 913 s (runs/ci-6).
 `build/` holds every result and is never committed. A stage runs again when
 the content of its scripts or constraints changes. `core_clk`'s tree is
 built as a structure (`flow/clock_tree.tcl`, specification section 9).
-After detailed routing, up to four ECO rounds (`flow/eco.tcl`) repair
+After detailed routing, up to five ECO rounds (`flow/eco.tcl`) repair
 setup, hold, slew, capacitance and clock-pin slew in both modes on wires
 extracted as sign-off extracts them (`flow/eco_extract.tcl`), and route the
 touched nets again. A net over its slew or capacitance limit, SRAM outputs
@@ -214,7 +245,11 @@ again, and every extraction of the routed wires fails the round when a net's
 wires leave its pins apart (`flow/spef_opens.py`). A round whose input
 already meets setup, hold with 0.05 ns to spare and every limit passes it
 on unchanged. The fourth round also gives a clock buffer with more sinks
-than the fanout limit a copy on its input net for half of them. The report of the final wires is `eco_report.log` among the
+than the fanout limit a copy on its input net for half of them, and leaves
+its shift pass out when the shift mode meets at its input. The fifth round
+only resizes each `sg13g2_buf_1` or `sg13g2_buf_2` on a path below the setup
+margin whose output slew exceeds 0.5 ns on the extracted wires to
+`sg13g2_buf_8`. The report of the final wires is `eco_report.log` among the
 flow's reports, and `FLOW_ECO=0` leaves the rounds out.
 
 The sign-off configuration leaves out the kit's extra rule decks

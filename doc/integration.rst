@@ -302,20 +302,20 @@ view, fails when one of them is missing or empty, and lists their SHA-256
 sums in ``views.txt``. No view is committed.
 
 The views are listed in the following table, with the size that the rule
-wrote on the layout of runs/release-1.
+wrote on the layout of runs/release-2.
 
 ====================  ============================  ===================  ========
 File                  View                          Corner or mode       Size
 ====================  ============================  ===================  ========
-lanyard_rx.gds        layout, seal ring and fill    none                 279.9 MB
+lanyard_rx.gds        layout, seal ring and fill    none                 276.6 MB
 lanyard_rx.lef        abstract                      none                 29 kB
-lanyard_rx.v          final netlist                 none                 15.5 MB
+lanyard_rx.v          final netlist                 none                 15.3 MB
 lanyard_rx_slow.lib   timing model                  slow, ``func``       26 kB
 lanyard_rx_typ.lib    timing model                  typical, ``func``    26 kB
 lanyard_rx_fast.lib   timing model                  fast, ``func``       26 kB
-lanyard_rx_slow.spef  parasitics                    slow, maximum RC     129.1 MB
-lanyard_rx_typ.spef   parasitics                    typical, nominal RC  129.1 MB
-lanyard_rx_fast.spef  parasitics                    fast, minimum RC     129.1 MB
+lanyard_rx_slow.spef  parasitics                    slow, maximum RC     125.3 MB
+lanyard_rx_typ.spef   parasitics                    typical, nominal RC  125.3 MB
+lanyard_rx_fast.spef  parasitics                    fast, minimum RC     125.3 MB
 lanyard_rx.func.sdc   constraints                   ``func``             9 kB
 lanyard_rx.shift.sdc  constraints                   ``shift``            3 kB
 ====================  ============================  ===================  ========
@@ -346,7 +346,7 @@ timing take their -55 C view. Each view leaves out the following:
 * The parasitics are extracted with the rules file and via resistances of
   sign-off, and the slow and fast files scale the capacitance by 1.12 and
   0.88. On the layout of runs/signoff-8 all three files equal sign-off's
-  apart from their date line. Supply nets are not extracted, and coupling
+  apart from their date line; this was not compared on release 1.1. Supply nets are not extracted, and coupling
   below 0.1 fF is grounded.
 * The constraint files are copies of ``constraints/``, with the board driver
   and load of section 6.
@@ -354,11 +354,11 @@ timing take their -55 C view. Each view leaves out the following:
 Each model is written in a session of its own with one corner loaded,
 because a session with several corners writes the slow corner's
 clock-to-output into every model. At the slow corner the session reads
-sign-off's worst slacks in ``func`` (setup +0.31 ns, hold +0.24 ns). At the
-typical and fast corners it reads setup +2.96 and +3.66 ns against
-sign-off's +2.856 and +3.570 ns, because the worst path there starts at an
-input whose board driver is left out, and hold +0.15 and +0.09 ns as
-sign-off does (runs/release-1).
+sign-off's worst slacks in ``func`` (setup +0.32 ns, hold +0.19 ns). At the
+typical and fast corners it reads setup +3.07 and +3.69 ns against
+sign-off's +2.965 and +3.598 ns, because the worst path there starts at an
+input whose board driver is left out, and hold +0.14 and +0.10 ns as
+sign-off does (runs/release-2).
 
 12 Spare Cells
 ==============

@@ -180,6 +180,24 @@ tries of the fourth round and their restarts. ``make measure-spares`` on the
 final database wrote the spare table of the integration notes (section 12):
 1,168 cells in 146 groups, 1.03% of the 113,013 placed cells.
 
+Hand-off views
+--------------
+
+``make handoff`` (08:38 to 08:44 UTC, beside the record run) wrote its 11
+views: the GDS (276.6 MB), the LEF abstract (29 kB), the netlist (15.3 MB),
+Liberty at three corners (26 kB each), SPEF at three corners (125.3 MB each)
+and the SDC of each mode (8.8 and 2.6 kB). The model sessions, one a
+corner, read the worst ``func`` slacks setup +0.32 / +3.07 / +3.69 ns and
+hold +0.19 / +0.14 / +0.10 ns at the slow, typical and fast corners.
+
+Not run
+-------
+
+The kit's extra rule decks; the stricter antenna deck of the kit's
+documentation; a comparison of the hand-off SPEF with sign-off's; and a
+build of commit 5c19364 from a fresh clone from start to end, since this
+run pulled its last three commits in while it ran.
+
 Gating and the tree
 -------------------
 

@@ -14,8 +14,9 @@ and clocking are given in the specification (``doc/specification.rst``), and
 the pins, SPI protocol and registers in ``doc/interface.rst``.
 
 The chip is not signed off. Release 1.1 (commit 5c19364) read SIGNOFF FAIL
-in runs/release-2, on its record check alone, whose figures the gating moved
-(section 13). It is the RTL of release 1.0 (commit 7e73c77, runs/release-1),
+in runs/release-2 on its record check alone, whose figures the gating moved
+(section 13), and SIGNOFF OPEN, with only the top-layer 'tool:' row of
+section 13 open, when run again with ``--record``. It is the RTL of release 1.0 (commit 7e73c77, runs/release-1),
 unchanged, with clock gates on the registers that idle under an enable,
 spare cells (section 12) and a new layout. The figures of this document come
 from runs/release-2 unless another run is named; a figure that release-2 did
@@ -408,7 +409,7 @@ gating moved from release 1.0's record: power (124.43 against 141.37 mW),
 synthesized cells (185,034 against 201,997), and timed and excepted
 endpoints (92,481 against 88,117, and 14,740 against 14,755). The figures
 were read and explained in runs/release-2, and a second sign-off run of the
-same layout with ``--record`` renews the record file.
+same layout with ``--record`` renewed the record file and read SIGNOFF OPEN.
 
 The one open item of ``signoff/pending`` is given in the following table.
 

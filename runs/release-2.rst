@@ -57,8 +57,10 @@ The checks frozen, rebuilt, levels and faults did not apply, and lock had
 no locked folder beside the clone. After these figures were read, sign-off
 was run again on the same layout with ``--record`` into a folder of its own
 (``signoff run signoff/lanyard_rx.toml -j 10 --record --out
-build/signoff/record``) to write ``runs/signoff.csv`` anew; it was running
-when this part of the record was written.
+build/signoff/record``, 08:25 to 09:14 UTC), which wrote the 17 figures of
+``runs/signoff.csv`` anew and read SIGNOFF OPEN: 27 checks passed, the
+top-layer item open on its 'tool:' row, and record not applicable. That
+file is committed with this record.
 
 The drc check passed on the main, density and well decks; the kit's extra
 rule decks were not run (``[decks] extra_rules = false``). The RTL check

@@ -23,8 +23,9 @@ on the way, and a fifth round was added (runs/release-2). Sign-off read
 check failed on the four figures that the gating moved from release 1.0's
 record: power, synthesized cells, timed and excepted endpoints. Those
 figures were read and explained in the run record, and a second sign-off
-run on the same layout with `--record` is to write them into
-`runs/signoff.csv` (runs/release-2). Setup, hold, slew, capacitance and fanout are met in both modes
+run on the same layout with `--record` wrote them into `runs/signoff.csv`
+and read SIGNOFF OPEN, with the top-layer item the only one open
+(runs/release-2). Setup, hold, slew, capacitance and fanout are met in both modes
 at every corner, and LVS, DRC with density and fill, antennas, gate-level
 simulation and equivalence pass, and every own check passed on the same
 layout.

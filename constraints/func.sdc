@@ -69,11 +69,11 @@ set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_mosi]
 set_input_delay -clock spi_sclk -clock_fall -max 8.0 -add_delay [get_ports spi_mosi]
 set_input_delay -clock spi_sclk -clock_fall -min 0.0 -add_delay [get_ports spi_mosi]
 
-# spi_cs_n clears the bit counter and shift registers and releases them on
-# its fall, so it is timed by recovery and removal. The host may lower it as
-# late as 8 ns before the first rising edge, which is 12 ns after the falling
-# edge ahead of it. Counting from that falling edge also gives the
-# falling-edge MISO flop its true recovery edge.
+# spi_cs_n clears the bit counter and shift registers, sets their arm flag
+# and releases both on its fall, so it is timed by recovery and removal. The
+# host may lower it as late as 8 ns before the first rising edge, which is
+# 12 ns after the falling edge ahead of it. Counting from that falling edge
+# also gives the falling-edge MISO flop its true recovery edge.
 set_input_delay -clock spi_sclk -max 8.0 [get_ports spi_cs_n]
 set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_cs_n]
 set_input_delay -clock spi_sclk -clock_fall -max 12.0 -add_delay [get_ports spi_cs_n]
@@ -97,10 +97,20 @@ set_output_delay -clock core_clk -min 0.0    [get_ports irq]
 
 set core_period [get_property [get_clocks core_clk] period]
 
-# rst_n is asynchronous. It reaches the reset synchronizers and, gated by
-# spi_cs_n, the SPI transfer flops, and must arrive within one core cycle.
+# rst_n is asynchronous. It reaches the reset synchronizers, the SPI arm
+# flag and the SPI transfer flops, and must arrive within one core cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] \
     -comment "asynchronous reset, within one core cycle"
+
+# The arm flag holds the SPI transfer flops in reset unless spi_cs_n was high
+# as rst_n rose, so rst_n releases them only when spi_cs_n falls with it. The
+# first SCLK edge comes 8 ns after that fall, and rst_n is held to the same
+# 8 ns.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_cells {u_core.u_host.u_spi.bit_count* u_core.u_host.u_spi.shift*
+                    u_core.u_host.u_spi.cmd_* u_core.u_host.u_spi.spi_miso*}] \
+    -comment "SPI transfer release with a fall of spi_cs_n, 8 ns before the first SCLK edge"
+
 # Asynchronous reset input, so its hold is not timed against any clock.
 set_false_path -hold -from [get_ports rst_n]
 

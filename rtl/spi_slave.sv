@@ -23,12 +23,32 @@ module spi_slave (
   // Transfer reset
   // --------------------------------------------------------------------------
 
+  logic arm_set_n;
+  logic armed;
   logic transfer_rst_n;
 
-  // spi_cs_n high clears the bit counter and shift registers and releases
-  // them directly on its fall. It is blocked in shift mode so that a tester
-  // holding it high resets nothing.
-  assign transfer_rst_n = pad_rst_n && !(spi_cs_n && !test_mode);
+  // The transfer flops leave reset only on a fall of spi_cs_n. spi_cs_n
+  // high sets armed, rst_n clears it while spi_cs_n is low (the cell's set
+  // wins), and the data input holds it on every edge. A transfer cut by
+  // rst_n thus stays in reset until spi_cs_n has risen and fallen, while
+  // one that starts as rst_n rises finds armed set. The scan pins are
+  // rewired onto a chain after placement.
+  assign arm_set_n = !(spi_cs_n && !test_mode);
+
+  sg13g2_sdfbbp_1 u_armed (
+    .CLK     (spi_clk),
+    .D       (armed),
+    .SCD     (armed),
+    .SCE     (test_mode),
+    .RESET_B (pad_rst_n),
+    .SET_B   (arm_set_n),
+    .Q       (armed),
+    .Q_N     ()
+  );
+
+  // In shift mode spi_cs_n and armed are blocked, so that a tester holding
+  // spi_cs_n high, or a pattern shifted through armed, resets nothing.
+  assign transfer_rst_n = pad_rst_n && (test_mode || (armed && !spi_cs_n));
 
   // --------------------------------------------------------------------------
   // Bit counter and shift register

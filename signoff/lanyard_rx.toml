@@ -57,14 +57,15 @@ reason = "the kit's output pads state a 2.6 pF limit or less, below the 10 pF bo
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# rst_n reaches the SPI transfer flops through the spi_cs_n gate. Its release
-# there waits for the fall of spi_cs_n, which is timed against spi_sclk.
+# rst_n reaches the SPI transfer flops and their arm flag directly. The flag
+# keeps the flops in reset after rst_n until spi_cs_n has been high, so
+# their release is a fall of spi_cs_n, which is timed against spi_sclk.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_core.u_host.u_spi.bit_count*", "u_core.u_host.u_spi.shift*", "u_core.u_host.u_spi.cmd_*", "u_core.u_host.u_spi.spi_miso*"]
+to     = ["u_core.u_host.u_spi.bit_count*", "u_core.u_host.u_spi.shift*", "u_core.u_host.u_spi.cmd_*", "u_core.u_host.u_spi.spi_miso*", "u_core.u_host.u_spi.u_armed"]
 modes  = ["func"]
-reason = "rst_n and spi_cs_n clear the SPI bit counter and shift register together, and the fall of spi_cs_n releases them against spi_sclk"
+reason = "rst_n clears the SPI transfer flops at once, and their arm flag while spi_cs_n is low. The flag is set only while spi_cs_n is high and holds its value on clock edges, so the flops are released by a fall of spi_cs_n against spi_sclk, or by rst_n only together with such a fall and within 8 ns"
 
 [[crossing]]
 scheme = "reset"

@@ -109,6 +109,10 @@ module carrier_track
   logic                      this_steady;
   logic                      this_joined;
   logic                      pair_steady;
+  logic                      moved;
+  logic                      pass_moved;
+  logic                      this_moved;
+  logic                      bins_fixed;
   logic signed [9:0]         lag_step;
   logic                      lag_close;
   logic signed [21:0]        phase_step;
@@ -117,14 +121,13 @@ module carrier_track
   logic signed [22:0]        scaled_sum;
   logic                      abandon;
 
-  // A pair is used only when no change of F fell on either block or
-  // between them. The update is absolute, so a host write or a measurement
-  // after the pair is overwritten, as the specification requires.
+  // The lanes mark changes of F on the two blocks and between them, and
+  // this_moved holds those from the end of the previous pass to the update
   assign abandon     = soft_reset | chain_break | !acq_enable;
-  assign pair_steady = prev_steady & this_joined & this_steady;
+  assign pair_steady = prev_steady & this_joined & this_steady & !this_moved;
   assign lag_step    = signed'({1'b0, this_lag}) - signed'({1'b0, prev_lag});
   assign lag_close   = ((lag_step >= -10'sd2) & (lag_step <= 10'sd2)) | (lag_step >= 10'sd506) | (lag_step <= -10'sd506);
-  assign update      = (state == UPDATE) & !abandon;
+  assign update      = (state == UPDATE) & !abandon & !this_moved & !moved;
 
   // Small peaks are shifted up first, so that the truncated shifts of the
   // rotation do not limit the angle.
@@ -237,6 +240,37 @@ module carrier_track
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Changes of F after the second block
+  // --------------------------------------------------------------------------
+
+  // The search returns to its bins after a release only when the bin was
+  // fixed, and that bin change is counted from the release, up to a symbol
+  // ahead of the block that takes it.
+  assign moved = carrier_changed | (search_release & bins_fixed);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bins_fixed <= 1'b0;
+      pass_moved <= 1'b0;
+      this_moved <= 1'b0;
+    end else begin
+      if (soft_reset | search_release) begin
+        bins_fixed <= 1'b0;
+      end else if (bin_fix) begin
+        bins_fixed <= 1'b1;
+      end
+
+      if (pass_done) begin
+        pass_moved <= moved;
+        this_moved <= pass_moved | moved;
+      end else begin
+        pass_moved <= pass_moved | moved;
+        this_moved <= this_moved | moved;
+      end
     end
   end
 

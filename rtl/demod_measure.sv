@@ -23,6 +23,7 @@ module demod_measure (
 
   localparam int DEAD_BAND = 187;
   localparam int LIMIT     = 4881;
+  localparam int TURN      = 16513;
 
   // Product kinds from the search's multiplier
   localparam logic [2:0] KIND_COARSE_I     = 3'd1;
@@ -40,7 +41,7 @@ module demod_measure (
   // Wait after the last product for the coherence stages
   localparam int SETTLE = 5;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     SETTLING,
     TEST,
@@ -48,6 +49,7 @@ module demod_measure (
     COARSE,
     DIVIDE,
     TARGET,
+    ALIGN,
     CHECK
   } state_t;
 
@@ -230,6 +232,7 @@ module demod_measure (
   assign fits            = remainder >= divisor_shifted;
 
   logic signed [15:0] step;
+  logic signed [16:0] step_aligned;
   logic signed [25:0] target;
   logic signed [25:0] distance;
   logic [2:0]         settle;
@@ -247,6 +250,7 @@ module demod_measure (
       bit_index         <= '0;
       settle            <= '0;
       target            <= '0;
+      step_aligned      <= '0;
       carrier_set       <= 1'b0;
       carrier_set_value <= '0;
       finished          <= 1'b0;
@@ -307,13 +311,27 @@ module demod_measure (
           end
         end
         TARGET: begin
-          state  <= CHECK;
+          state  <= ALIGN;
           target <= 26'(signed'(freq_first)) + 26'(step);
+        end
+        // The 2-symbol phase repeats every TURN units, more than twice the
+        // limit, so at most one of its turns lies within the limit.
+        ALIGN: begin
+          state <= CHECK;
+          if (distance > 26'(LIMIT)) begin
+            step_aligned <= 17'(step) - 17'(TURN);
+            target       <= target - 26'(TURN);
+          end else if (distance < -26'(LIMIT)) begin
+            step_aligned <= 17'(step) + 17'(TURN);
+            target       <= target + 26'(TURN);
+          end else begin
+            step_aligned <= 17'(step);
+          end
         end
         default: begin
           state    <= IDLE;
           finished <= 1'b1;
-          if (((step > 16'(DEAD_BAND)) | (step < -16'(DEAD_BAND)))
+          if (((step_aligned > 17'(DEAD_BAND)) | (step_aligned < -17'(DEAD_BAND)))
               && (distance <= 26'(LIMIT)) && (distance >= -26'(LIMIT))) begin
             carrier_set       <= 1'b1;
             carrier_set_value <= target[23:0];

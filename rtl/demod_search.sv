@@ -8,6 +8,7 @@ module demod_search
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
+  input  logic               fresh,
 
   input  logic               active,
   // The offset stands for the position and the chip count
@@ -17,12 +18,15 @@ module demod_search
   input  logic [9:0]         offset_diff,
   input  logic               word_start,
   input  logic               word_end,
+  input  logic               lag_moved,
+  input  logic signed [2:0]  lag_step,
 
   output logic               symbol_done,
   output logic [4:0]         search_count,
 
   output logic               decision,
   output logic               found,
+  output logic               settled,
   output logic [1:0]         finger,
   output logic signed [3:0]  reference_i,
   output logic signed [3:0]  reference_q,
@@ -490,10 +494,33 @@ module demod_search
   end
 
   // R_k = R_k + ((z_k - R_k) >> 3) once the six products of d have their
-  // operands
-  logic update_reference;
+  // operands. The lag move at the end of the symbol is applied in the same
+  // step: finger k takes the updated reference of finger k + step, and a
+  // finger that enters the window starts at 0.
+  logic                   update_reference;
+  logic signed [2:0]      tap_step;
+  complex_t [FINGERS-1:0] updated;
+  logic signed [3:0]      tap_source [FINGERS];
 
   assign update_reference = sequencing & (sequence_step == 6'(VALUE_STEPS));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_step <= '0;
+    end else if (clear) begin
+      tap_step <= '0;
+    end else if (lag_moved) begin
+      tap_step <= lag_step;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < FINGERS; k++) begin
+      updated[k].i  = reference[k].i + 14'((15'(history[0][k].i) - 15'(reference[k].i)) >>> 3);
+      updated[k].q  = reference[k].q + 14'((15'(history[0][k].q) - 15'(reference[k].q)) >>> 3);
+      tap_source[k] = 4'(k) + 4'(tap_step);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -502,8 +529,44 @@ module demod_search
       reference <= '0;
     end else if (update_reference) begin
       for (int k = 0; k < FINGERS; k++) begin
-        reference[k].i <= reference[k].i + 14'((15'(history[0][k].i) - 15'(reference[k].i)) >>> 3);
-        reference[k].q <= reference[k].q + 14'((15'(history[0][k].q) - 15'(reference[k].q)) >>> 3);
+        case (tap_source[k])
+          4'sd0:   reference[k] <= updated[0];
+          4'sd1:   reference[k] <= updated[1];
+          4'sd2:   reference[k] <= updated[2];
+          default: reference[k] <= '0;
+        endcase
+      end
+    end
+  end
+
+  // Lag moved since each history entry, limited to 3 chips either way, so
+  // that g reads every SFD symbol at the tap of the chosen finger
+  logic signed [2:0] entry_moved [DEPTH];
+
+  function automatic logic signed [2:0] add_moved(input logic signed [2:0] moved, input logic signed [2:0] step);
+    logic signed [3:0] total;
+    total = 4'(moved) + 4'(step);
+    if (total > 4'sd3) begin
+      return 3'sd3;
+    end else if (total < -4'sd3) begin
+      return -3'sd3;
+    end
+    return 3'(total);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        entry_moved[entry] <= '0;
+      end
+    end else if (z_ready) begin
+      entry_moved[0] <= '0;
+      for (int entry = 1; entry < DEPTH; entry++) begin
+        entry_moved[entry] <= entry_moved[entry - 1];
+      end
+    end else if (update_reference) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        entry_moved[entry] <= add_moved(entry_moved[entry], tap_step);
       end
     end
   end
@@ -514,13 +577,32 @@ module demod_search
 
   // The finger with the largest reference magnitude carries the data, the
   // centre one on a tie, then the earlier one. g = z1 - z3 + z4 - z7 over the
-  // eight SFD symbols of that finger.
+  // eight SFD symbols of that finger, each taken at the finger's tap, or 0
+  // where the tap was outside the window.
   logic [13:0]        strength [FINGERS];
   logic [1:0]         best;
   logic               choose;
   logic               form_g;
   logic signed [15:0] g_i;
   logic signed [15:0] g_q;
+  complex_t           tap_value [4];
+
+  function automatic complex_t entry_tap(input complex_t [FINGERS-1:0] entry, input logic [1:0] index,
+                                         input logic signed [2:0] moved);
+    logic signed [3:0] source;
+    source = 4'(index) + 4'(moved);
+    case (source)
+      4'sd0:   return entry[0];
+      4'sd1:   return entry[1];
+      4'sd2:   return entry[2];
+      default: return '0;
+    endcase
+  endfunction
+
+  assign tap_value[0] = entry_tap(history[6], finger, entry_moved[6]);
+  assign tap_value[1] = entry_tap(history[4], finger, entry_moved[4]);
+  assign tap_value[2] = entry_tap(history[3], finger, entry_moved[3]);
+  assign tap_value[3] = entry_tap(history[0], finger, entry_moved[0]);
 
   always_comb begin
     for (int k = 0; k < FINGERS; k++) begin
@@ -548,8 +630,8 @@ module demod_search
         finger <= best;
       end
       if (form_g) begin
-        g_i <= 16'(history[6][finger].i) - 16'(history[4][finger].i) + 16'(history[3][finger].i) - 16'(history[0][finger].i);
-        g_q <= 16'(history[6][finger].q) - 16'(history[4][finger].q) + 16'(history[3][finger].q) - 16'(history[0][finger].q);
+        g_i <= 16'(tap_value[0].i) - 16'(tap_value[1].i) + 16'(tap_value[2].i) - 16'(tap_value[3].i);
+        g_q <= 16'(tap_value[0].q) - 16'(tap_value[1].q) + 16'(tap_value[2].q) - 16'(tap_value[3].q);
       end
     end
   end
@@ -591,8 +673,13 @@ module demod_search
   // ==========================================================================
 
   // The history turns once around after each new value, so that entry 0
-  // meets the signs s = (0, +1, 0, -1, +1, 0, 0, -1) in order.
+  // meets the signs s = (0, +1, 0, -1, +1, 0, 0, -1) in order. The eight
+  // values before it only form their sum A. Both start at 0 with each
+  // search, and take no clear from a frame's end, which leaves the bank's
+  // ready off their enables.
   logic [HISTORY-1:0][29:0] values;
+  logic [HISTORY-1:0][29:0] preceding;
+  logic signed [33:0]       preamble_sum;
   logic [3:0]               value_count;
   logic [2:0]               test_step;
   logic                     testing;
@@ -646,6 +733,20 @@ module demod_search
     end
   end
 
+  // A = sum of the eight values before the last eight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preceding    <= '0;
+      preamble_sum <= '0;
+    end else if (fresh) begin
+      preceding    <= '0;
+      preamble_sum <= '0;
+    end else if (value_ready) begin
+      preceding    <= {oldest, preceding[HISTORY-1:1]};
+      preamble_sum <= preamble_sum + 34'(oldest) - 34'(signed'(preceding[0]));
+    end
+  end
+
   // The sums are added in two halves, and the carry out of the low half
   // reaches the high half a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
@@ -658,6 +759,9 @@ module demod_search
       magnitude_low   <= '0;
       magnitude_high  <= '0;
       magnitude_carry <= 1'b0;
+    end else if (fresh) begin
+      values          <= '0;
+      test_step       <= '0;
     end else if (value_ready) begin
       values          <= {value_sum, values[HISTORY-1:1]};
       test_step       <= '0;
@@ -684,9 +788,9 @@ module demod_search
   assign magnitude_sum = {magnitude_high, magnitude_low};
   assign signed_sum    = {signed_high, signed_low};
 
-  // Found when 2 sum(s d) > sum |d| over a full history. The last carry and
-  // the comparison take a cycle each, so the decision comes three cycles
-  // after the last test step.
+  // Found when 2 sum(s d) > sum |d|, sum |d| < A and 5 sum(s d) > A over a
+  // full history. The last carry and the comparison take a cycle each, so
+  // the decision comes three cycles after the last test step.
   logic test_done;
   logic test_carry;
   logic test_compare;
@@ -713,7 +817,40 @@ module demod_search
     if (!rst_n) begin
       found <= 1'b0;
     end else if (test_compare) begin
-      found <= (value_count == 4'(HISTORY)) && (signed'({signed_sum, 1'b0}) > magnitude_sum);
+      found <= (value_count == 4'(HISTORY))
+            && (signed'({signed_sum, 1'b0}) > magnitude_sum)
+            && (magnitude_sum < preamble_sum)
+            && ((36'(signed_sum) <<< 2) + 36'(signed_sum) > 36'(preamble_sum));
+    end
+  end
+
+  // ==========================================================================
+  // Settled preamble
+  // ==========================================================================
+
+  // The search is settled from the eighth positive value in a row until
+  // eight values after the run ends, which spans an SFD.
+  logic [3:0] positive_run;
+  logic [3:0] settled_age;
+  logic       positive;
+
+  assign positive = !value_sum[29] && (value_sum != '0);
+  assign settled  = settled_age <= 4'(HISTORY);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      positive_run <= '0;
+      settled_age  <= 4'd15;
+    end else if (fresh) begin
+      positive_run <= '0;
+      settled_age  <= 4'd15;
+    end else if (value_ready) begin
+      positive_run <= !positive ? 4'd0 : (positive_run == 4'(HISTORY)) ? positive_run : positive_run + 4'd1;
+      if (positive && (positive_run >= 4'(HISTORY - 1))) begin
+        settled_age <= '0;
+      end else if (settled_age != 4'd15) begin
+        settled_age <= settled_age + 4'd1;
+      end
     end
   end
 

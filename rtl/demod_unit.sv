@@ -132,6 +132,7 @@ module demod_unit
   logic [39:0]       next_start;
   logic              decision;
   logic              found;
+  logic              settled;
   logic [1:0]        finger;
   logic [4:0]        search_count;
   logic signed [3:0] reference_i;
@@ -225,6 +226,7 @@ module demod_unit
   logic              anchor_ready;
   logic signed [5:0] anchor_moved;
   logic              anchor_fresh;
+  logic              hold;
   logic [9:0]        lag_ahead;
   logic [9:0]        chips_ahead;
   logic              reanchor_pending;
@@ -240,6 +242,7 @@ module demod_unit
   logic              pending_up;
   logic              pending_down;
   logic signed [9:0] lag_shift;
+  logic signed [2:0] lag_step;
   logic [9:0]        lag_sum;
   logic [8:0]        lag_next;
   logic              search_evaluate;
@@ -290,6 +293,13 @@ module demod_unit
       lag_shift = (pending_down ? 10'sd1 : 10'sd0) - (pending_up ? 10'sd1 : 10'sd0);
     end
     lag_sum = 10'({1'b0, search_lag}) + 10'(lag_shift);
+    if (lag_shift > 10'sd3) begin
+      lag_step = 3'sd3;
+    end else if (lag_shift < -10'sd3) begin
+      lag_step = -3'sd3;
+    end else begin
+      lag_step = 3'(lag_shift);
+    end
     if (lag_sum[9]) begin
       lag_next = 9'(lag_sum + 10'(SYMBOL_CHIPS));
     end else if (lag_sum >= 10'(SYMBOL_CHIPS)) begin
@@ -386,7 +396,10 @@ module demod_unit
       search_lag <= lag_next;
       gap_held   <= start_gap;
     end else if (anchor_ready && anchor_fresh) begin
-      search_lag <= anchor_lag;
+      // After a bin fix the lag stays at the detected lag, because the fixed
+      // frequency can lie 11.81 bins from the blink and would move it the
+      // wrong way out of the fingers' reach before the measurement.
+      search_lag <= hold ? detect_lag_q : anchor_lag;
     end
   end
 
@@ -478,15 +491,19 @@ module demod_unit
     .clk           (gclk),
     .rst_n         (rst_n),
     .clear         (clear | start),
+    .fresh         (start),
     .active        (search_q),
     .stream        (stream_q),
     .offset_diff   (offset_diff),
     .word_start    (word_start_q),
     .word_end      (word_end_q),
+    .lag_moved     (word_end_now),
+    .lag_step      (lag_step),
     .symbol_done   (symbol_done),
     .search_count  (search_count),
     .decision      (decision),
     .found         (found),
+    .settled       (settled),
     .finger        (finger),
     .reference_i   (reference_i),
     .reference_q   (reference_q),
@@ -737,10 +754,12 @@ module demod_unit
 
   // A detection during the search at a lag within two of the search's lag
   // restarts the time-out and keeps the symbols found so far. At another lag
-  // it restarts the search. An SFD decision in the same cycle wins, and
-  // the detection is then ignored. After a bin fix the search does not time
-  // out until the first pass of a block taken after the fix, and the first
-  // detection near the lag from that pass anchors the lag again.
+  // it restarts the search, unless the search has settled on a preamble, in
+  // which case it only restarts the time-out. An SFD decision in the same
+  // cycle wins, and the detection is then ignored. After a bin fix the
+  // search does not time out until the first pass of a block taken after the
+  // fix, and the first detection near the lag from that pass anchors the lag
+  // again.
   logic [8:0] lag_distance;
   logic       lag_near;
   logic [6:0] searched;
@@ -748,7 +767,6 @@ module demod_unit
   logic       search_detect;
   logic       timeout;
   logic       frame_drop;
-  logic       hold;
   logic       hold_release;
   logic       reanchor_request;
 
@@ -757,7 +775,7 @@ module demod_unit
   assign sfd_accept       = (state == SEARCH) & decision & found & sfd_fits;
   assign sfd_drop         = (state == SEARCH) & decision & found & ~sfd_fits;
   assign search_detect    = (state == SEARCH) & detect_hit & ~(decision & found);
-  assign restart          = search_detect & ~lag_near_q;
+  assign restart          = search_detect & ~lag_near_q & ~settled;
   assign hold_release     = (state == SEARCH) & hold & pass_done_hit & ~(decision & found);
   assign reanchor_request = search_detect & lag_near_q & hold;
   assign timeout          = (state == SEARCH) & decision & ~found & ~detect_hit & ~hold & (searched == 7'(SFD_TIMEOUT));

@@ -8,7 +8,7 @@ CONFIG  := signoff/lanyard_rx.toml
 SIGNOFF_JOBS ?= 6
 SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: all ci ci-lane function model-test early targets own-checks signoff clean
+.PHONY: all ci ci-lane function model-test early targets check-place-gp own-checks signoff clean
 
 all: place
 
@@ -33,17 +33,17 @@ include scripts/route_rc.mk
 # The flow lane stops at global placement, where the spares are made and
 # the chains stitched, and places without the placer's timing and
 # routability passes (GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0). Its
-# checks read the floorplan, pad ring, cell area, scan chains, constraints
-# and taps, which neither pass nor the legalization after them decides.
-# `make place` and every backend run keep both passes and the placement
-# checks.
+# checks read the floorplan, pad ring, supplies, macros, cell area, scan
+# chains, constraints and taps, which neither pass nor the legalization
+# after them decides. `make place` and every backend run keep both passes
+# and all the placement checks.
 CI_DIR   = build/ci
-CI_STEPS = function model-test place-gp early targets
+CI_STEPS = function model-test place-gp check-place-gp early targets
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-lane CI_LANE=checks CI_LANE_STEPS="function model-test" SIGNOFF_JOBS=6 & \
-	$(MAKE) --no-print-directory ci-lane CI_LANE=flow CI_LANE_STEPS="place-gp early targets" FLOW_CORES=8 \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=flow CI_LANE_STEPS="place-gp check-place-gp early targets" FLOW_CORES=8 \
 	  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 & \
 	wait
 	@cat $(CI_DIR)/checks.log $(CI_DIR)/flow.log
@@ -75,6 +75,15 @@ early: place-gp
 targets: place-gp
 	$(PYTHON) scripts/check_targets.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk
 	bash tests/cases/check_targets/expect_fail.sh
+
+# The macro and supply sections of the placement checks need no legal
+# placement. Damaged copies of the database must fail them.
+PLACE_GP_SECTIONS = macros supplies
+
+check-place-gp: place-gp
+	$(call place_checks,$(FLOW_RESULTS)/3_3_place_gp.odb,$(FLOW_REPORTS)/place_gp_check.log,$(PLACE_GP_SECTIONS))
+	sh tests/cases/place_check/expect_fail.sh $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  $(FLOW_WORK)/check/place_gp "$(PLACE_GP_SECTIONS)"
 
 # ----------------------------------------------------------------------------
 # Full sign-off

@@ -80,14 +80,17 @@ floorplan: synth $(FLOORPLAN_DIR)/floorplan.mk
 # ------------------------------------------------------------------------------
 
 # The checks fail the build on an unconstrained endpoint, a constraint that
-# matches nothing, an illegal macro or an unconnected supply pin.
+# matches nothing, an illegal macro or an unconnected supply pin. The third
+# argument names the sections of flow/place_check.tcl to run.
+PLACE_CHECKS_ALL = constraints macros cells clocks supplies rails timing
+
 define place_checks
 	@mkdir -p $(dir $(2))
-	ODB_FILE=$(1) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	ODB_FILE=$(1) SDC_FILE=$(abspath $(FLOW_SDC)) CHECK_SECTIONS="$(3)" \
 	  SLOW_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(PAD_SLOW_LIB)" \
 	  openroad -exit -no_init -threads $(FLOW_CORES) flow/place_check.tcl \
 	  > $(2).partial 2>&1; status=$$?; cat $(2).partial; \
-	  python3 flow/check_log.py $(2).partial || status=1; \
+	  python3 flow/check_log.py $(2).partial $(3) || status=1; \
 	  if [ $$status -ne 0 ]; then echo "placement checks failed, see $(2).partial"; exit 1; fi
 	mv $(2).partial $(2)
 endef
@@ -108,14 +111,15 @@ place-gp: floorplan
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 $(FLOW_REPORTS)/place_check.log: $(FLOW_RESULTS)/3_place.odb
-	$(call place_checks,$<,$@)
+	$(call place_checks,$<,$@,$(PLACE_CHECKS_ALL))
 
 # The same checks on any placed database, for example a damaged copy.
-PLACE_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
-PLACE_CHECK_LOG ?= $(FLOW_WORK)/check/place_check.log
+PLACE_CHECK_ODB      ?= $(FLOW_RESULTS)/3_place.odb
+PLACE_CHECK_LOG      ?= $(FLOW_WORK)/check/place_check.log
+PLACE_CHECK_SECTIONS ?= $(PLACE_CHECKS_ALL)
 
 check-place:
-	$(call place_checks,$(abspath $(PLACE_CHECK_ODB)),$(abspath $(PLACE_CHECK_LOG)))
+	$(call place_checks,$(abspath $(PLACE_CHECK_ODB)),$(abspath $(PLACE_CHECK_LOG)),$(PLACE_CHECK_SECTIONS))
 
 $(FLOW_REPORTS)/placed.png: $(FLOW_RESULTS)/3_place.odb flow/picture.tcl flow/picture.py
 	ODB_FILE=$< SHAPES_FILE=$(FLOW_REPORTS)/placed_shapes.txt \

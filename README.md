@@ -198,8 +198,9 @@ packages and runs `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants and the model tests, side by side with the flow through global placement (without its timing and routability passes), early sign-off, floorplan and scan targets |
+| `make ci` | the test command: function checks with coverage and mutants and the model tests, side by side with the flow through global placement (without its timing and routability passes), its macro and supply checks, early sign-off, floorplan and scan targets |
 | `make place-gp` | synthesis, floorplan and global placement with the spares and stitched chains, without the resizing, legalization and placement checks of `make place` |
+| `make check-place-gp` | the macro and supply sections of the placement checks on the globally placed database, then damaged copies of it (a misspelled SRAM array supply, banks overlapping, outside the core, off the grids and not fixed) that must fail them |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
 | `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, five ECO rounds and fill cells |
@@ -230,6 +231,10 @@ its checks do not need: in a fresh clone, beside a routing run of 8
 threads, that lane took 808 s (runs/ci-5). The whole `.ci/run` of commit
 5c2c629 then passed in 917 s in a fresh clone with an empty `HOME`, beside
 a global route, with the checks lane the longer at 913 s (runs/ci-6).
+After global placement the flow lane also runs the macro and supply
+sections of the placement checks (`make check-place-gp`). The other
+sections, which need a legal placement or the resizer's netlist, run in
+`make place` alone.
 
 `build/` holds every result and is never committed. A stage runs again when
 the content of its scripts or constraints changes. `core_clk`'s tree is

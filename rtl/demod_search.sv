@@ -674,12 +674,14 @@ module demod_search
 
   // The history turns once around after each new value, so that entry 0
   // meets the signs s = (0, +1, 0, -1, +1, 0, 0, -1) in order. The eight
-  // values before it only form their sum A. Both start at 0 with each
-  // search, and take no clear from a frame's end, which leaves the bank's
-  // ready off their enables.
+  // values before it only form their sum A and magnitude sum M. Both start
+  // at 0 with each search, and take no clear from a frame's end, which
+  // leaves the bank's ready off their enables.
   logic [HISTORY-1:0][29:0] values;
   logic [HISTORY-1:0][29:0] preceding;
   logic signed [33:0]       preamble_sum;
+  logic [33:0]              preamble_magnitude;
+  logic                     preamble_steady;
   logic [3:0]               value_count;
   logic [2:0]               test_step;
   logic                     testing;
@@ -733,17 +735,38 @@ module demod_search
     end
   end
 
-  // A = sum of the eight values before the last eight
+  // A and M of the eight values before the last eight
+  function automatic logic [33:0] absolute(input logic [29:0] value);
+    return 34'(value[29] ? 30'(-value) : value);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      preceding    <= '0;
-      preamble_sum <= '0;
+      preceding          <= '0;
+      preamble_sum       <= '0;
+      preamble_magnitude <= '0;
     end else if (fresh) begin
-      preceding    <= '0;
-      preamble_sum <= '0;
+      preceding          <= '0;
+      preamble_sum       <= '0;
+      preamble_magnitude <= '0;
     end else if (value_ready) begin
-      preceding    <= {oldest, preceding[HISTORY-1:1]};
-      preamble_sum <= preamble_sum + 34'(oldest) - 34'(signed'(preceding[0]));
+      preceding          <= {oldest, preceding[HISTORY-1:1]};
+      preamble_sum       <= preamble_sum + 34'(oldest) - 34'(signed'(preceding[0]));
+      preamble_magnitude <= preamble_magnitude + absolute(oldest) - absolute(preceding[0]);
+    end
+  end
+
+  // 4A > 3M holds while the eight values are mostly positive. A and M
+  // settle at each new value, long before the comparison reads the flag.
+  logic signed [35:0] steady_limit;
+
+  assign steady_limit = signed'({2'b00, preamble_magnitude}) + signed'({1'b0, preamble_magnitude, 1'b0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preamble_steady <= 1'b0;
+    end else begin
+      preamble_steady <= (36'(preamble_sum) <<< 2) > steady_limit;
     end
   end
 
@@ -788,8 +811,8 @@ module demod_search
   assign magnitude_sum = {magnitude_high, magnitude_low};
   assign signed_sum    = {signed_high, signed_low};
 
-  // Found when 2 sum(s d) > sum |d|, sum |d| < A and 5 sum(s d) > A over a
-  // full history. The last carry and the comparison take a cycle each, so
+  // Found when 2 sum(s d) > sum |d|, sum |d| < 4A, 5 sum(s d) > A and
+  // 4A > 3M over a full history. The last carry and the comparison take a cycle each, so
   // the decision comes three cycles after the last test step.
   logic test_done;
   logic test_carry;
@@ -819,7 +842,8 @@ module demod_search
     end else if (test_compare) begin
       found <= (value_count == 4'(HISTORY))
             && (signed'({signed_sum, 1'b0}) > magnitude_sum)
-            && (magnitude_sum < preamble_sum)
+            && preamble_steady
+            && (36'(magnitude_sum) < (36'(preamble_sum) <<< 2))
             && ((36'(signed_sum) <<< 2) + 36'(signed_sum) > 36'(preamble_sum));
     end
   end

@@ -14,11 +14,9 @@ module demod_unit
 
   input  logic        detect,
   input  logic [8:0]  detect_lag,
-  // The search forms its own references
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the peak's magnitude is taken, for the choice between two lags
   input  logic [15:0] detect_peak_i,
   input  logic [15:0] detect_peak_q,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [39:0] detect_block_first,
   input  logic        bin_fixed,
   input  logic        pass_done,
@@ -754,7 +752,8 @@ module demod_unit
 
   // A detection during the search at a lag within two of the search's lag
   // restarts the time-out and keeps the symbols found so far. At another lag
-  // it restarts the search, unless the search has settled on a preamble, in
+  // it restarts the search, unless the search has settled on a preamble and
+  // the new peak is at most 1.5 times the peak that the search runs on, in
   // which case it only restarts the time-out. An SFD decision in the same
   // cycle wins, and the detection is then ignored. After a bin fix the
   // search does not time out until the first pass of a block taken after the
@@ -769,16 +768,47 @@ module demod_unit
   logic       frame_drop;
   logic       hold_release;
   logic       reanchor_request;
+  logic [16:0] detect_strength;
+  logic [16:0] strength_q;
+  logic [16:0] search_strength;
+  logic        stronger_q;
 
   assign lag_distance     = (detect_lag_q >= search_lag) ? detect_lag_q - search_lag : 9'(10'(SYMBOL_CHIPS) + 10'(detect_lag_q) - 10'(search_lag));
   assign lag_near         = (lag_distance <= 9'd2) || (lag_distance >= 9'(SYMBOL_CHIPS - 2));
   assign sfd_accept       = (state == SEARCH) & decision & found & sfd_fits;
   assign sfd_drop         = (state == SEARCH) & decision & found & ~sfd_fits;
   assign search_detect    = (state == SEARCH) & detect_hit & ~(decision & found);
-  assign restart          = search_detect & ~lag_near_q & ~settled;
+  assign restart          = search_detect & ~lag_near_q & (~settled | stronger_q);
   assign hold_release     = (state == SEARCH) & hold & pass_done_hit & ~(decision & found);
   assign reanchor_request = search_detect & lag_near_q & hold;
   assign timeout          = (state == SEARCH) & decision & ~found & ~detect_hit & ~hold & (searched == 7'(SFD_TIMEOUT));
+
+  // Peak magnitude by the rule of the correlator
+  always_comb begin
+    logic [15:0] abs_i;
+    logic [15:0] abs_q;
+    abs_i = detect_peak_i[15] ? 16'(-detect_peak_i) : detect_peak_i;
+    abs_q = detect_peak_q[15] ? 16'(-detect_peak_q) : detect_peak_q;
+    detect_strength = (abs_i >= abs_q) ? 17'(abs_i) + 17'(abs_q >> 1) : 17'(abs_q) + 17'(abs_i >> 1);
+  end
+
+  // The search runs on the peak of its starting detection, or of the latest
+  // one near its lag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strength_q      <= '0;
+      stronger_q      <= 1'b0;
+      search_strength <= '0;
+    end else begin
+      if (detect) begin
+        strength_q <= detect_strength;
+      end
+      stronger_q <= 19'({strength_q, 1'b0}) > 19'(search_strength) + 19'({search_strength, 1'b0});
+      if (start || (search_detect && lag_near_q)) begin
+        search_strength <= strength_q;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -150,7 +150,7 @@ the RTL gave the cases in the following table.
    * - M1
      - serious
      - The reference model received a 12-byte blink with a 128-symbol preamble in only 17 of 44 block alignments. A partly filled block was detected, the SFD search timed out before the SFD arrived, and later detections were not passed while it ran.
-     - Fixed in the specification (section 4.4). A detection during the search restarts it with the new lag and phase reference, and the demodulator is busy only from the SFD on.
+     - Fixed in the specification (section 4.4). A detection during the search restarts it with the new lag and phase reference unless the search has settled on a preamble and the new peak is at most 1.5 times its own, and the demodulator is busy only from the SFD on.
      - test=workload, test=long_short
    * - M2
      - minor
@@ -257,8 +257,8 @@ bench run that covers it.
    * - R14
      - serious
      - A 20 ppm tag's chip clock drifts 1.38 chips between the detected block's centre and the end of a 12-byte blink and 2.74 chips over a 127-byte one, while the SFD search and the demodulator correlate at the fixed detected lag.
-     - The lag moves with a timing accumulator fed by the rotator frequency, and the SFD search correlates three fingers at the lag and its neighbours (specification 4.4, 4.8.5).
-     - test_lag_follows_the_tag_clock, test_drift_rounds_at_half_a_chip; test=search, test=carrier (case tag_drift)
+     - The lag moves with a timing accumulator fed by the rotator frequency, and the SFD search correlates three fingers at the lag and its neighbours, whose references and SFD taps follow each move (specification 4.4, 4.8.5).
+     - test_lag_follows_the_tag_clock, test_drift_rounds_at_half_a_chip; test=search, test=carrier (cases tag_drift, lag_move)
    * - R15
      - serious
      - A frequency-locked loop fed by products of the raw samples sums noise over all 508 positions, so a blink that a 44-symbol block detects at 14 dB gives an update at about -27 dB a symbol.
@@ -282,8 +282,8 @@ bench run that covers it.
    * - C1
      - serious
      - With 13 bins and a tag at -129.8 kHz, block 0 detects 5.81 bins from the tag, and the 4-symbol measurement wraps (-0.528 turn read as +0.472), so CARRIER moves 245 kHz away and the blink is lost. 7 and 6 of 24 alignments failed at plus and minus 129.8 kHz.
-     - A 2-symbol phase picks the turn of the 4-symbol phase (range 11 bins), and a step that puts F more than 4,881 units from the host's value is rejected (4.8.3).
-     - test_measurement_covers_every_residual_in_range, test_measurement_rejects_a_wrapped_residual, test_strong_blink_at_twenty_ppm_found_six_bins_away
+     - A 2-symbol phase picks the turn of the 4-symbol phase, and of the 2-symbol phase's turns, 16,513 units apart, the one that puts F within 4,881 units of the host's value is taken. A step beyond that limit is rejected (4.8.3).
+     - test_measurement_covers_every_residual_in_range, test_measurement_reaches_the_far_end_bin, test_measurement_rejects_a_blink_beyond_the_limit, test_strong_blink_at_twenty_ppm_found_six_bins_away; test=search (case far_bin)
    * - C2
      - serious
      - With the bin fixed at +4, the lag moved at search symbol 10, inside the measurement's 16 symbols, the measurement read incoherent, and a false SFD gave a 98-byte report with a wrong payload.

@@ -126,12 +126,15 @@ latency is 2.449 / 1.587 / 1.082 ns.
 
 ``rst_n`` asserts reset in every flop at once and is released through a
 two-flop synchronizer in each domain. The core leaves reset two ``core_clk``
-cycles after ``rst_n`` rises, and an SPI transfer may start at once. The
-chip-select and soft resets and the first access after each reset are given
-in specification section 3.
+cycles after ``rst_n`` rises, and an SPI transfer may start at once. The SPI
+transfer flops leave reset only on a fall of ``spi_cs_n``, so ``spi_cs_n``
+must be high as ``rst_n`` rises, and a transfer cut by ``rst_n`` is ignored
+until ``spi_cs_n`` rises and falls again. The chip-select and soft resets and
+the first access after each reset are given in specification section 3.
 
 The functional constraints bound ``rst_n`` from its pad to the reset
-synchronizers and the SPI transfer flops within one core period, and do not
+synchronizers within one core period and to the SPI transfer flops within
+8 ns, the time from a fall of ``spi_cs_n`` to the first SCLK edge, and do not
 time its hold. Recovery and removal of the synchronized resets are met at
 every corner. The worst recovery slack is +1.937 ns at slow, behind the core
 domain's synchronizer, and the worst removal slack +0.309 ns at fast, from

@@ -31,8 +31,14 @@ MEASURE_LAG     = 4
 MEASURE_COARSE  = 2          # picks the turn of the lag-4 phase
 MEASURE_DEAD    = BIN_STEP // 4  # smaller residuals are left to the tracking
 MEASURE_LIMIT   = 4881       # 6.5 bins from the host's CARRIER
+MEASURE_TURN    = 16513      # 2^25 / 2,032, one turn of the 2-symbol phase
 REFERENCE_SHIFT = 3
 FINGERS         = (-1, 0, 1)
+TAP_LIMIT       = 3          # lag moves kept for the references and the SFD taps
+SETTLED_RUN     = 8          # positive values in a row that settle the search
+SFD_LEVEL       = 5          # 5 sum(s d) must exceed the preamble sum A
+SFD_SPREAD      = 4          # sum abs(d) must stay below 4 A
+SFD_LEAD        = 3          # preamble symbols searched before the SFD
 DATA_SHIFT_PHR  = 2
 DATA_SHIFT_PAY  = 4
 DATA_START_BITS = 8
@@ -426,6 +432,15 @@ class Receiver:
         changes = self.carrier_points[1:] + self.bin_points[1:]
         return not any(first_chip <= chip < last_chip for chip, _ in changes)
 
+    def unchanged_since(self, first_chip):
+        """No change of the rotator frequency has been made from first_chip up
+        to now. The bin change of a resumed search is dated at the first chip
+        of its block but counts from the time-out or frame end."""
+        if first_chip is None:
+            return False
+        changes = self.carrier_points[1:] + self.bin_points[1:]
+        return not any(chip >= first_chip for chip, _ in changes)
+
     def update_carrier(self, cycle, delta):
         self.set_carrier(self.first_chip_at(cycle), self.carrier + delta)
         self.trace.carrier_updates.append((cycle, delta, self.carrier))
@@ -557,7 +572,8 @@ class Receiver:
         return int(self.rotated_i[span].sum()), int(self.rotated_q[span].sum())
 
     def new_search(self, detection, cycle):
-        search = {"values": [], "z": [], "reference": [(0, 0)] * len(FINGERS), "measured": False}
+        search = {"values": [], "z": [], "moved_taps": [], "reference": [(0, 0)] * len(FINGERS),
+                  "measured": False, "run": 0, "age": None, "strength": peak_strength(detection)}
         self.anchor(search, detection, self.next_lag_chip(self.first_chip_at(cycle), detection.lag))
         return search
 
@@ -585,10 +601,12 @@ class Receiver:
         difference = (detection.lag - int(self.position[chip])) % phy.SYMBOL_CHIPS
         if difference > phy.SYMBOL_CHIPS // 2:
             difference -= phy.SYMBOL_CHIPS
-        keep = {key: search[key] for key in ("values", "z", "reference", "measured", "hold")}
+        keep = {key: search[key] for key in ("values", "z", "moved_taps", "reference", "measured",
+                                             "hold", "run", "age")}
         before = chip
         self.anchor(search, detection, chip + difference)
         search.update(keep)
+        follow_lag(search, search["next"] - before)
         if search["next"] != before:
             self.trace.notes.append(f"block {detection.block} moves the search lag by "
                                     f"{search['next'] - before}")
@@ -632,11 +650,18 @@ class Receiver:
             step = math.floor(exact)
         else:
             step = math.floor(exact + 0.5)
+        # the 2-symbol phase repeats every MEASURE_TURN units, and only one
+        # of its turns lies within the limit
+        target = self.frequency_at(first) + step
+        if target - self.host_carrier > MEASURE_LIMIT:
+            step -= MEASURE_TURN
+        elif target - self.host_carrier < -MEASURE_LIMIT:
+            step += MEASURE_TURN
+        target = self.frequency_at(first) + step
         search["measure_step"] = step
         search["measure_result"] = "dead band"
         if abs(step) <= MEASURE_DEAD:
             return None
-        target = self.frequency_at(first) + step
         search["measure_result"] = "out of range"
         if abs(target - self.host_carrier) > MEASURE_LIMIT:
             return None
@@ -779,12 +804,21 @@ class Receiver:
                         and circular_distance(search["lag"], lag) <= 2):
                     detection.passed = True
                     search["timeout_base"] = len(search["values"])
+                    search["strength"] = peak_strength(detection)
                     if search.get("hold") and record["held"]:
                         # a bin fix may come from a block far from the blink's
                         # frequency, whose lag can be a chip off
                         self.reanchor(search, detection)
                     search["hold"] = False
                     self.trace.notes.append(f"block {record['index']} extends the SFD search")
+                elif (detected and demod == "search" and settled(search)
+                        and 2 * peak_strength(detection) <= 3 * search["strength"]):
+                    # a search settled on a preamble is kept against a peak
+                    # of similar size; the detection only restarts the time-out
+                    detection.passed = True
+                    search["timeout_base"] = len(search["values"])
+                    search["hold"] = False
+                    self.trace.notes.append(f"block {record['index']} leaves the settled SFD search")
                 elif detected and demod in ("idle", "search"):
                     if demod == "search":
                         self.trace.notes.append(f"block {record['index']} restarts the SFD search")
@@ -805,6 +839,11 @@ class Receiver:
                     demod = "search"
                     search = self.new_search(detection, cycle)
                     search["hold"] = fixed
+                    if fixed and search["next"] < self.chips:
+                        # the fixed frequency can lie far from the blink, so
+                        # the lag is not moved by it before the measurement
+                        search["next"] += search["moved"]
+                        search["lag"] = int(self.position[search["next"]])
                 elif demod == "search" and search.get("hold") and record["held"]:
                     # the time-out runs from the first pass at the fixed bin
                     search["hold"] = False
@@ -813,7 +852,7 @@ class Receiver:
                         and previous_detection.detected
                         and previous_detection.block == detection.block - 1
                         and circular_distance(previous_detection.lag, lag) <= 2
-                        and self.carrier_steady(previous_block_start, record["end"])):
+                        and self.unchanged_since(previous_block_start)):
                     self.track(previous_detection, detection, cycle, record["frequency"])
                 previous_block_start = record["start"]
                 previous_detection = detection
@@ -826,19 +865,29 @@ class Receiver:
                 z = self.symbol_value(chip)
                 fingers = [self.symbol_value(chip + finger) for finger in FINGERS]
                 search["z"].append((chip, fingers))
-                search["values"].append(sum(z[0] * r_i + z[1] * r_q
-                                            for z, (r_i, r_q) in zip(fingers, search["reference"])))
+                search["moved_taps"].append(0)
+                value = sum(z[0] * r_i + z[1] * r_q for z, (r_i, r_q) in zip(fingers, search["reference"]))
+                search["values"].append(value)
                 search["reference"] = [(r_i + ((z[0] - r_i) >> REFERENCE_SHIFT),
                                         r_q + ((z[1] - r_q) >> REFERENCE_SHIFT))
                                        for z, (r_i, r_q) in zip(fingers, search["reference"])]
+                search["run"] = min(search["run"] + 1, SETTLED_RUN) if value > 0 else 0
+                if search["run"] == SETTLED_RUN:
+                    search["age"] = 0
+                elif search["age"] is not None:
+                    search["age"] += 1
+
+                # the lag move at the end of the symbol reaches the references
+                # before the finger is chosen
+                candidate = self.next_lag_chip(chip + 1, search["lag"])
+                following = self.step_lag(search, candidate)
+                follow_lag(search, following - candidate)
+                search["next"] = following
                 values = search["values"]
-                found = False
-                if len(values) >= phy.SFD_SYMBOLS:
-                    last = values[-phy.SFD_SYMBOLS:]
-                    found = 2 * sum(s * d for s, d in zip(phy.SFD_SIGNS, last)) > sum(abs(d) for d in last)
+                found = len(values) >= phy.SFD_SYMBOLS and sfd_test(values)
                 if found:
                     decision = cycle + timing.sfd_cycles
-                    report, frame_end = self.frame(search, chip, decision, last_finished, last_pass)
+                    report, frame_end = self.frame(search, decision, last_finished, last_pass)
                     self.abandon(decision)
                     block = None
                     demod = "frame"
@@ -877,7 +926,7 @@ class Receiver:
                         block = self.open_block(self.next_block_start(self.first_chip_at(cycle)),
                                                 block_index, cycle)
                 else:
-                    search["next"] = self.step_lag(search, self.next_lag_chip(chip + 1, search["lag"]))
+                    search["next"] = following
                     if search["next"] < self.chips:
                         search["lag"] = int(self.position[search["next"]])
 
@@ -957,17 +1006,20 @@ class Receiver:
     # Frame: window pass, first path, demodulation and decoding
     # ------------------------------------------------------------------------
 
-    def frame(self, search, last_sfd_chip, decision, last_finished, last_pass):
+    def frame(self, search, decision, last_finished, last_pass):
         # the finger with the strongest reference carries the data
         strengths = [int(magnitude(np.array([r_i]), np.array([r_q]))[0]) for r_i, r_q in search["reference"]]
         best = max(range(len(FINGERS)), key=lambda k: (strengths[k], k == FINGERS.index(0)))
         finger = FINGERS[best]
-        z_values = [fingers[best] for _, fingers in search["z"][-phy.SFD_SYMBOLS:]]
+        z_values = []
+        for (_, fingers), moved in zip(search["z"][-phy.SFD_SYMBOLS:], search["moved_taps"][-phy.SFD_SYMBOLS:]):
+            tap = best + moved
+            z_values.append(fingers[tap] if 0 <= tap < len(FINGERS) else (0, 0))
         g_i = sum(s * z[0] for s, z in zip(phy.SFD_SIGNS, z_values))
         g_q = sum(s * z[1] for s, z in zip(phy.SFD_SIGNS, z_values))
         reference = reduce_reference((g_i, g_q), self.variant.reference)
 
-        data_start = self.step_lag(search, last_sfd_chip + phy.SYMBOL_CHIPS) + finger
+        data_start = search["next"] + finger
         if data_start >= self.chips:
             self.trace.notes.append("stream ends inside a PHR")
             return None, math.inf
@@ -1055,7 +1107,7 @@ def shortest_preamble(bins, lags=16):
     """Preamble symbols that the specification requires for a bin count."""
     size = block_symbols(lags)
     if bins <= 1:
-        return 2 * size + 41
+        return 2 * size + 41 + SFD_LEAD
     return (bins + 1) * size + 41 + MEASURE_SYMBOLS
 
 
@@ -1102,6 +1154,44 @@ def lag_products(z, lag):
             total += int(magnitude(np.array([late[0]]), np.array([late[1]]))[0]
                          * magnitude(np.array([early[0]]), np.array([early[1]]))[0])
     return p_i, p_q, total
+
+
+def follow_lag(search, step):
+    """References and SFD taps after a lag move of step chips: finger k takes
+    the tap of finger k + step, and a finger that enters starts at 0."""
+    step = min(max(step, -TAP_LIMIT), TAP_LIMIT)
+    if not step:
+        return
+    reference = search["reference"]
+    search["reference"] = [reference[k + step] if 0 <= k + step < len(FINGERS) else (0, 0)
+                           for k in range(len(FINGERS))]
+    search["moved_taps"][-(phy.SFD_SYMBOLS - 1):] = [
+        min(max(moved + step, -TAP_LIMIT), TAP_LIMIT)
+        for moved in search["moved_taps"][-(phy.SFD_SYMBOLS - 1):]]
+
+
+def peak_strength(detection):
+    """Magnitude of the peak's upper 16 bits, as the demodulator receives it."""
+    return int(magnitude(np.array([detection.value[0] >> 8]), np.array([detection.value[1] >> 8]))[0])
+
+
+def settled(search):
+    """Eight positive values in a row, taken at most eight values ago."""
+    return search["age"] is not None and search["age"] <= phy.SFD_SYMBOLS
+
+
+def sfd_test(values):
+    """SFD on the last eight values after eight of a settled preamble; values
+    before the search's first count as 0."""
+    recent = [0] * (2 * phy.SFD_SYMBOLS) + values[-2 * phy.SFD_SYMBOLS:]
+    before = recent[-2 * phy.SFD_SYMBOLS:-phy.SFD_SYMBOLS]
+    preamble = sum(before)
+    steady = 4 * preamble > 3 * sum(abs(d) for d in before)
+    last = recent[-phy.SFD_SYMBOLS:]
+    matched = sum(s * d for s, d in zip(phy.SFD_SIGNS, last))
+    total = sum(abs(d) for d in last)
+    return (2 * matched > total and steady and total < SFD_SPREAD * preamble
+            and SFD_LEVEL * matched > preamble)
 
 
 def phase_turns(in_phase, quadrature):

@@ -59,8 +59,8 @@ def test_blocks_step_through_the_bins():
 # ----------------------------------------------------------------------------
 
 def test_shortest_preamble_figures():
-    assert receiver.shortest_preamble(1) == 129
-    assert receiver.shortest_preamble(13) == 673
+    figures = {1: 132, 2: 189, 3: 233, 5: 321, 7: 409, 9: 497, 11: 585, 13: 673}
+    assert {bins: receiver.shortest_preamble(bins) for bins in figures} == figures
 
 
 @pytest.mark.parametrize("offset", [130e3, -130e3])
@@ -217,10 +217,19 @@ def test_measurement_covers_every_residual_in_range(bins_off):
 
 
 @pytest.mark.parametrize("sign", [1, -1])
-def test_measurement_rejects_a_wrapped_residual(sign):
+def test_measurement_reaches_the_far_end_bin(sign):
     # a 20 ppm tag seen from the far end bin lies 11.81 bins away, beyond
-    # the 11 bins of the 2-symbol phase, and wraps to 16 bins off
+    # the 11 bins of the 2-symbol phase, and the limit picks the turn
     residual = sign * round(11.81 * receiver.BIN_STEP)
+    step, result = measure_residual(residual, carrier=-sign * 6 * receiver.BIN_STEP)
+    assert result == "applied"
+    assert abs(step - residual) <= 2
+
+
+@pytest.mark.parametrize("sign", [1, -1])
+def test_measurement_rejects_a_blink_beyond_the_limit(sign):
+    # 7 bins from the host's value, outside the limit at every turn
+    residual = sign * 13 * receiver.BIN_STEP
     step, result = measure_residual(residual, carrier=-sign * 6 * receiver.BIN_STEP)
     assert step is None and result == "out of range"
 
@@ -242,6 +251,22 @@ def test_strong_blink_at_twenty_ppm_found_six_bins_away(offset_khz):
     assert not model.trace.sfd_timeouts
     target = PPM20_CARRIER if offset_khz > 0 else -PPM20_CARRIER
     assert abs(model.trace.measurements[0][1] - target) < receiver.MEASURE_DEAD
+
+
+@pytest.mark.parametrize("units", [3900, PPM20_CARRIER, -3900, -PPM20_CARRIER])
+def test_blink_from_the_far_end_bin(units):
+    # the blink starts on the first chip of the block at the far end bin,
+    # which detects it 11.2 to 11.8 bins away
+    block = 12 if units > 0 else 11
+    blink = channel.Blink(payload_bytes(7, 12), block * BLOCK_CHIPS, [channel.Path(0.0, 1.0)],
+                          preamble_symbols=683,
+                          carrier_hz=units * phy.CHIP_RATE_HZ / (1 << receiver.PHASE_BITS))
+    reports, model = receive(blink, receiver.Registers(bins=13), sigma=0.0)
+    assert [report.payload for report in reports] == [blink.payload]
+    assert not model.trace.dropped and not model.trace.sfd_timeouts
+    assert [fix[1] for fix in model.trace.bin_fixes] == [-6 if units > 0 else 6]
+    assert model.trace.measure_results[0][2] == "applied"
+    assert abs(model.trace.carrier_updates[0][2] - units) < receiver.MEASURE_DEAD
 
 
 @pytest.mark.parametrize("offset_khz", [0.0, 129.8])

@@ -34,6 +34,8 @@ caseio.py        case file reading and writing, report fields, report comparison
 gen_cases.py     the cases, their timing sweep and their files
 spec_checks.py   preamble-length and carrier-offset limits of the specified receiver
 offset_rates.py  detection and decoding rates against carrier offset (section 3)
+align_levels.py  20 ppm against 0 Hz timestamps by chip amplitude at the quantizer
+                 (``make align-levels``, about 11 minutes on three processes)
 ===============  ==========================================================================
 
 1.2 Transmitter and Channel
@@ -243,16 +245,29 @@ Each of the first-path amplitude, the peak amplitude and the noise level must
 lie within the amplitude tolerance, as a percentage of the expected value. The
 payload words are expected exactly.
 
+The cases track_write, far_bin, lag_move, restart_late and tail_search also
+hold ``sent.memh``, and the testbench checks them against that file alone.
+Its first word is a mask of the R0 bits that must match, and its second the
+timestamp tolerance in 1/128 chip. Each blink's report then follows as the
+specification requires it: R0 with the report length, the payload length and
+no flag set, the arrival of the first PHR chip on the first path as the
+timestamp in R1 and R2 with the first-path amplitude 0, R3 as 0, and the
+payload words as sent. The ``expect.memh`` of these cases,
+and the report count, ``EVENTS`` and dropped count of their ``info.memh``,
+come from the model and are not read by the bench.
+
 2.2 Cases
 ---------
 
-The cases use three two-path channels, given by delay in chips and gain
-magnitude. Channel A has a first path weaker than the second: 0.3 chip at 0.5
+Most cases use one of three two-path channels, given by delay in chips and
+gain magnitude. Channel A has a first path weaker than the second: 0.3 chip at 0.5
 and 2.6 chips at 1.0. Channel B has 0.2 chip at 1.0 and 3.7 chips at 0.45.
-Channel C has 0.4 chip at 1.0 and 2.9 chips at 0.5. Except in the four
-carrier-search cases at the end of the table, every blink has a 128-symbol
-preamble and the default registers (``DET_THRESH`` 0x18, ``FP_THRESH`` 8,
-``CARRIER`` 0, ``BINS`` 1). The cases are listed in the following table.
+Channel C has 0.4 chip at 1.0 and 2.9 chips at 0.5. The last six cases of
+the table use a single path at delay 0 or the channels D to F given with
+them below. Except in the cases from search_high on, every blink has a
+128-symbol preamble and the default registers (``DET_THRESH`` 0x18,
+``FP_THRESH`` 8, ``CARRIER`` 0, ``BINS`` 1). The cases are listed in the
+following table.
 
 =============  ========  =======  =======  =======  =======  ===================================
 Case           Period    Words    Core     Channel  Noise    Blinks
@@ -272,9 +287,15 @@ one_bin        8,695     18,627   18,627   C        0.4      12 bytes at +8 kHz,
 one_bin_weak   8,695     18,627   18,627   C        0.4      as one_bin at 0.8 of the gain
 one_bin_round  8,695     18,627   18,627   C        0.4      as one_bin at +9,943 Hz
 tag_drift      8,695     40,445   40,445   B        0.4      one 12-byte blink twice at 20 ppm
+strong_peak    8,695     46,101   46,101   single   0.3      12 bytes at 0.3 of the gain, then 12
+track_write    8,695     47,685   47,685   single   0        12 bytes at +300 units, one bin
+far_bin        8,695     127,990  127,990  single   0        12 bytes at +4,362 units, 13 bins
+lag_move       8,695     27,711   27,711   single   0        12 bytes at +4,128 units, one bin
+restart_late   8,695     32,974   32,974   D        0.16     31 bytes, one bin
+tail_search    8,695     52,697   52,697   E, F     0        16 and 29 bytes, ``FP_THRESH`` 10
 =============  ========  =======  =======  =======  =======  ===================================
 
-The cases hold about 7.9 MB together. The errors and queue cases, which
+The cases hold about 11.3 MB together. The errors and queue cases, which
 inject errors at the transmitter (``Blink.phr_errors``,
 ``Blink.symbol_errors``), are described with the runs that use them in
 section 4. Except in noisy, every soft value of every
@@ -305,14 +326,56 @@ change a report. Notes on each case follow.
   then holds ``CARRIER`` within 8 LSB of the offset, and the lag moves 11
   times over the two blinks of each case.
 * one_bin: an offset inside the single bin, with the default registers. The
-  carrier measurement sets ``CARRIER`` to 285 (the offset gives 268.9) and the
-  tracking then to 249, about 7% low (finding 2).
+  carrier measurement sets ``CARRIER`` to 285 (the offset gives 268.9). No
+  pair of blocks that both follow the measurement is evaluated before the
+  SFD, so that value holds to the end of the frame, here and in the other
+  two one_bin cases.
 * one_bin_round: one_bin at +9,943 Hz (the offset gives 334.2), chosen so
   that the carrier measurement on the symbols that follow a pass of 4,120 to
   4,210 cycles has an exact step of 319.4980, 0.002 LSB below a half. Over
   pass lengths of 4,070 to 4,450 cycles the measured symbols start at one of
   five chips, and the model sets ``CARRIER`` to 318, 319, 316, 318 or 328.
-  The tracking then sets it to 309.
+* strong_peak: a blink at 0.3 of the gain with a 140-symbol preamble from
+  chip 3,349, then a full-gain blink with a 360-symbol preamble from 38
+  symbols and 211 chips later, each over a single path at another lag. The
+  weak blink's SFD search has settled by the pass of block 1, which peaks on
+  the strong blink at 3.2 times the weak peak (461 against 145 in the upper
+  16 bits), so the search restarts there (specification, section 4.4). The
+  weak blink is lost without a dropped frame, and ``EVENTS`` counts eight
+  detections. A search kept on the weak blink takes its SFD under the strong
+  preamble and drops that frame.
+* track_write: a single path at delay 0 with no noise (single), the tag's
+  chip rate scaled with its offset of 300 units, and a 420-symbol preamble
+  from chip 301, so that block 0 is the first detected block and the carrier
+  measurement moves ``CARRIER`` early in the SFD search. The bench writes
+  ``CARRIER`` during the search (section 4.5).
+* far_bin: a 20 ppm tag (4,362 units) with a 683-symbol preamble that starts
+  on the first chip of block 12, the block accumulated at bin -6, so that the
+  first detection lies 11.8 bins from the blink (specification, section
+  4.8.3).
+* lag_move: a 19 ppm tag (4,128 units) with ``CARRIER`` programmed to 4,128
+  and a 180-symbol preamble from the first chip of block 1. That block is the
+  detected one, and the drift from its centre moves the lag about nine
+  symbols before the end of the SFD.
+* restart_late: channel D has two paths at 0 and 6 chips with gains 0.996
+  and 1.0, so the strongest lag changes from block to block. The preamble of
+  232 symbols starts at chip 12,526, so the pass of block 4 ends inside the
+  SFD at every pass length from 4,070 to 4,450 cycles, and with noise seed
+  2609 that block peaks on the other path from the search's. The noise is
+  complex, 0.5 sample units rms in each of I and Q. The model takes the data
+  on the path at 0 chips. The generator accepts a data start on either path,
+  since each lies within 5% of the strongest, and the timestamp marks the
+  first path in both cases (specification, section 4.3).
+* tail_search: the first blink has a 142-symbol preamble from chip 11,465
+  over channel E (15.47 chips at 1.0 and 16.90 chips at -0.559). The second
+  has a 147-symbol preamble over channel F (19.00, 21.40, 22.45 and 25.44
+  chips at 1.0, -0.493, 0.771 and -0.977, scaled by 0.6856 so that both
+  preambles have the same power) and starts 45,534 chips after the first
+  ends. The strongest path of channel F comes first because the generator
+  ties a report to its blink by a data start on a path within 5% of the
+  strongest, and the correlation peak of this channel lies on the first. The block that holds the first blink's last payload bursts
+  passes the detection threshold after that frame, and the search that it
+  starts runs through the silence into the second preamble.
 * tag_drift: the same 12-byte blink sent twice by a tag at +129.8 kHz, with
   the second start 215 symbols after the first, so that the window blocks of
   the two lie about 20 symbols apart against the blink. ``CARRIER`` is programmed to 4,362, the
@@ -339,10 +402,16 @@ run for each alternative of section 1.4. It fails when any run changes the numbe
 reports, an R0 or payload word, ``EVENTS`` or the dropped count, when a
 timestamp moves by more than half its tolerance, or when an amplitude moves
 by more than 13%. It also fails when a soft value of a case other than noisy
-disagrees with the pair that was sent. In the last ``make cases`` run the
+disagrees with the pair that was sent. Each report is tied to a blink by its
+data start, which must lie within two chips of the first PHR chip's arrival
+on the strongest path or on a path within 5% of its gain, and the generator
+fails unless the reports belong to the blinks marked as reported. In the
+cases that hold ``sent.memh`` it also fails when a timestamp lies more than
+256 units from the blink's first-path arrival. In the last ``make cases`` run the
 largest timestamp difference was 3 units in the cases with the 8-unit
-tolerance (errors) and 6 units in tag_drift, and the largest amplitude
-difference in the parts that are not waived was 10.1% (workload).
+tolerance that are not waived (errors and one_bin) and 6 units in tag_drift,
+and the largest amplitude difference in the parts that are not waived was
+11.1% (one_bin_round).
 
 Three cases are waived from part of the sweep, and the generator prints each
 waived variation with its reason. In search_high and search_low the bin that
@@ -407,8 +476,10 @@ re-detection case, and prints, for each case, the reports, the first-path lag an
 fraction, the timestamp error against the ground truth and every correlation
 pass. ``test_cases.py`` checks that the committed files equal a fresh
 generation. ``python3 model/spec_checks.py`` prints the figures of findings 1
-and 2 in about two minutes, and ``python3 model/offset_rates.py`` the tables of
-findings 2 and 14 in about 12 minutes on three processes.
+and 2 in about 40 seconds on three processes, and with
+``--bins 2 128-136 --bins 13 612-620`` also the two-bin and 13-bin figures of
+specification section 7.2 in about five minutes. ``python3 model/offset_rates.py`` prints the
+tables of findings 2 and 14 in about 12 minutes on three processes.
 
 3 Specification Findings
 ========================
@@ -416,38 +487,42 @@ findings 2 and 14 in about 12 minutes on three processes.
 The model was used to check the statements of the specification. The
 following points are wrong or open, and each names the evidence.
 
-**Finding 1, sections 4.4 and 7.2: the SFD time-out loses most blinks.** A
-block that holds only part of a preamble is detected once it holds a few
-preamble symbols (about four on channel A at noise 0.5). Its pass ends about
-40 symbols after the block, the SFD search starts then and gives up 64
-symbols later, and no detection is passed while it runs. A preamble whose SFD
-ends after the time-out is therefore lost, although it was detected. The following table gives the number of the 44 block alignments in
+**Finding 1, sections 4.4 and 7.2: the SFD time-out lost most blinks
+(resolved by section 4.4).** A block that holds only part of a preamble is
+detected once it holds a few preamble symbols (about four on channel A at
+noise 0.5). Its pass ends about 40 symbols after the block, and the SFD
+search that started then gave up 64 symbols later, because no detection was
+passed while it ran. A preamble whose SFD ended after the time-out was lost
+although it was detected, and of the lengths tried only 88 to 92 symbols were
+received in every alignment at both rates. Section 4.4 now passes a detection
+during the search, which restarts the time-out or, under the rules given
+there, the search. The following table gives the number of the 44 block alignments in
 which a 12-byte blink is received (``python3 model/spec_checks.py``, channel
 A, noise 0.5).
 
 ==========  =======================  ==========================
 Preamble    One word per cycle       Front end rate (10.016 ns)
 ==========  =======================  ==========================
-64          19                       25
-80          36                       42
-88          44                       44
-92          44                       44
-100         44                       39
-112         33                       27
-128         17                       13
-129         16                       13
-144         13                       18
-176         43                       43
+64          16                       22
+80          33                       39
+84          36                       42
+85          38                       44
+88          41                       44
+90          43                       44
+91          44                       44
+100         44                       44
+112         44                       44
+128         44                       44
+132         44                       44
+144         44                       44
+176         44                       44
 ==========  =======================  ==========================
 
-The claim that a 128-symbol preamble is detected in every alignment but the
-worst one holds for detection alone. Of the lengths tried, only 88 to 92
-symbols are received in every alignment at both rates, and none from 104 to
-160 symbols is. A fix would let a detection during the search restart the
-search with the new lag and peak value, since detections then arrive every
-44 symbols, well within 64. The worst case stated in 7.2 (a
-blink that starts just after a block begins) also assumes that only a full
-block is detected.
+Every length tried from 91 symbols up is received in every alignment at one
+word per cycle, and every one from 85 symbols up at the front end's rate.
+Section 7.2 of the specification gives these figures and those at two and 13
+bins, and its worst case P_1 = 132 symbols assumes that only a full block is
+detected.
 
 **Finding 2, section 4.3: the carrier offset tolerated was about 2 kHz
 (resolved by section 4.8).** The SFD search kept the peak value of the first
@@ -813,7 +888,8 @@ resets_hard  workload        case period     ``rst_n`` in the middle of the firs
                                              release, reset values, then the whole case again with writes
                                              cut at 39, 8 and 33 edges, a read cut in its data bits, a
                                              full transfer right after each cut, and R1 of the first
-                                             report popped by a read cut after its command byte
+                                             report popped by a read cut after its command byte; then
+                                             six reads of ID cut by a pulse of ``rst_n`` (below)
 resets_soft  workload        case period     ``CTRL.soft_reset`` half-way between the second blink's last
                                              payload word and its report, with the first report unread:
                                              that report, ``RING_LEVEL``, ``irq`` and registers survive,
@@ -825,33 +901,44 @@ slow_host    slow_host       case period     three reports left in the ring with
                                              (``irq`` stays low, ``STATUS.report_ready`` set), then
                                              ``irq_en`` set, ``irq`` rises, all reports read
 sync_mid     sync_mid,       case period     second timestamp counted from a SYNC between the blinks
-             redetect                        (sync_mid); a detection during the SFD search at lag 303
-                                             while the search runs at lag 302, which must only restart
-                                             the time-out (redetect, section 4.5)
+             redetect,                       (sync_mid); a detection during the SFD search at lag 303
+             strong_peak,                    while the search runs at lag 302, which must only restart
+             restart_late,                   the time-out (redetect, section 4.5); a settled search that
+             tail_search                     a peak 3.2 times its own must restart (strong_peak); a
+                                             search restarted at the other path inside the SFD
+                                             (restart_late) and a search
+                                             begun on a frame's tail (tail_search), each with every
+                                             blink reported as sent and no frame dropped (below)
 carrier      carrier,        case period     carrier offset of 1,200 Hz with tracking (carrier); +8 kHz
              one_bin,                        in one bin, with the carrier measurement and tracking, and
              one_bin_weak,                   ``BINS`` written as 0, which acts as 1 (one_bin), the same
              one_bin_round,                  at 0.8 of the gain with ``BINS`` 1 (one_bin_weak), and at
-             tag_drift                       +9,943 Hz (one_bin_round); in these four, ``CARRIER`` read
-                                             1,000 words before the blink's last payload word must hold
-                                             the model's tracked value within 4 LSB (40, 249, 252 and
-                                             309); ``CARRIER`` read after the carrier measurement must
-                                             hold the measured value, 270 to 285 at word 11,634 in
+             tag_drift,                      +9,943 Hz (one_bin_round); in these four, ``CARRIER`` read
+             track_write,                    1,000 words before the blink's last payload word must hold
+             lag_move                        the model's tracked value within 4 LSB in carrier (40), and
+                                             in the other three exactly the value read after the carrier
+                                             measurement, which must lie at 270 to 285 at word 11,634 in
                                              one_bin, 242 to 282 at word 11,634 in one_bin_weak, and
                                              one of 316, 318, 319 and 328 at word 11,710 in
                                              one_bin_round; a 20 ppm tag at two block alignments with
                                              ``CARRIER`` programmed to 4,362, lag movement and drift
                                              correction, and the two timestamps within T_align of each
                                              other (tag_drift, section 4.3); then the resumed pair
-                                             check below
+                                             check below; ``CARRIER`` held after a carrier
+                                             measurement and after a host write until a pair after
+                                             the change (track_write); a lag move a few symbols
+                                             before the SFD (lag_move), with the blink reported as
+                                             sent (below)
 search       search_high,    case period     13-bin search with bin fix, carrier measurement, tracking
-             search_low                      and lag movement over a 12-byte and a 127-byte blink with
-                                             673-symbol preambles, at +130 kHz with ``BINS`` written as
+             search_low,                     and lag movement over a 12-byte and a 127-byte blink with
+             far_bin                         673-symbol preambles, at +130 kHz with ``BINS`` written as
                                              13 (search_high) and at -100 kHz with ``BINS`` written as
                                              15, which acts as 13 (search_low); ``BINS`` read back before
                                              and after each case; ``CARRIER`` read at word 30,269
                                              (search_high) and 21,328 (search_low) must hold the first
-                                             blink's measured value (4,384 to 4,411 and -3,381 to -3,347)
+                                             blink's measured value (4,384 to 4,411 and -3,381 to -3,347);
+                                             a 20 ppm tag first detected at bin -6, reported as sent
+                                             with no frame dropped (far_bin, below)
 shift_mode   workload        ``core_clk``    ``test_mode`` high for 62 core cycles in the first blink's
                              period          payload, with a write of ``MEM_ADDR`` shifted on
                                              ``core_clk`` while ``spi_cs_n`` is high, then ``spi_cs_n``
@@ -1005,6 +1092,43 @@ stops from the pins and ``EVENTS`` alone. The first stop is placed for the
 RTL's pass of about 4,100 cycles, which the specification leaves open, and a
 shorter pass that detects block 0 before it fails the check at that stop.
 
+The cases that hold ``sent.memh`` (section 2.1) are checked against the
+blinks as sent. The host reads every report that ``irq`` announces until
+``irq`` has stayed low for 4,000 core cycles after the last word, or 16,000
+while a blink is still missing. Each report must match the next blink sent,
+or a later one, in R0 under the case's mask and in every payload word, and
+its timestamp must lie within 256 units (two chips) of that blink's
+first-path arrival. A report that matches no blink fails as a false frame,
+and a blink that is skipped or never reported fails. At the end
+``RING_LEVEL`` must be 0 and ``BLINKS`` must count every blink with no frame
+dropped. ``EVENTS`` is printed but not checked. The mask is all ones in the
+cases without noise, and in restart_late it leaves out the correction counts
+(R0 bits 15-8 and 16). The timestamp bound only ties a report to its blink,
+since the first-path rule's bias of up to 186 units (specification, section
+4.8.7) lies within it.
+
+In track_write the blocks start at word 0 and last 4,470.4 words at one word
+per core cycle, and each pass ends 4,070 to 4,450 cycles after its block.
+``CARRIER`` read at word 11,200, after the carrier measurement and before the
+pass of block 1, must have moved by more than the dead band of 187 units, and
+at word 14,000, after that pass, whose pair straddles the measurement, it
+must read the same value. At word 22,450, after block 4 has ended and while
+its pass runs, the host writes ``CARRIER`` = 430, the offset plus 130. The
+value must read back at once, at word 27,200 after the pass of block 4, and
+at word 39,400 before the pass of block 7, whose pair is the first with both
+blocks after the write (specification, section 4.3). After the frame
+``CARRIER`` must read 430, the host's value.
+
+The transfers cut by ``rst_n`` in resets_hard each start a read of ID and
+stop after rising edge 7, 13, 22, 29, 41 or 46 with SCLK low, where
+``rst_n`` is pulsed low for 5, 60, 20, 5, 40 or 10 ns while ``spi_cs_n``
+stays low. The host then clocks 0x03 (a write of ``DET_THRESH``), 0x00000055
+and eight zero bits at 40 ns a bit and raises ``spi_cs_n``. MISO must be low
+at the end of the pulse and at both edges of every later bit, and a read
+40 ns after ``spi_cs_n`` rises must return ``DET_THRESH`` as 0x18, because no
+access is made without a new fall of ``spi_cs_n`` (interface, section 2, and
+specification, section 3).
+
 4.6 Results
 -----------
 
@@ -1045,6 +1169,35 @@ The carrier and queue cases, whose expected reports changed with the model
 of section 4.8, pass on this RTL within their tolerances, and so do one_bin
 and redetect.
 
+The checks added to four runs for the cut SPI transfer, ``CARRIER`` across
+a change of F and the cases held to the blinks as sent (section 4.5) gave the
+results of the following table with
+``signoff run signoff/lanyard_rx.toml --only bench -j 2`` on the RTL as it
+now stands. Their simulated times are taken from the growth of each run's
+simulated time, and split between two cases of one run by their words. The
+twelve runs took 22.9 s of processor time together (``rtl_simulation_s``).
+
+===========  ================  ======  ==========  ==================================================
+Run          Check             Result  Simulated   Outcome
+                                       (us)
+===========  ================  ======  ==========  ==================================================
+resets_hard  cut by ``rst_n``  pass    31          ``DET_THRESH`` 0x18 after all six cuts, MISO low
+carrier      track_write       pass    about 457   ``CARRIER`` 235 after the measurement and 430 after
+                                                   the write, at every read
+carrier      lag_move          pass    about 286   R0 0x0700000C with the payload sent
+search       far_bin           pass    1,165       one report, no frame dropped
+sync_mid     restart_late      pass    about 330   R0 0x0C00001F with the payload sent
+sync_mid     tail_search       pass    about 501   two reports, no frame dropped, one SFD time-out
+===========  ================  ======  ==========  ==================================================
+
+The tracking pair across the carrier measurement is skipped, so
+``CARRIER`` keeps the measured value to the end of the frame in one_bin,
+one_bin_weak and one_bin_round. Their expected reports, taken again from
+the model, differ from the earlier ones by at most one unit in the timestamp
+and two in the amplitude fields, and in the function run of this commit the carrier run
+passes with ``CARRIER`` in the payload at 275, 244 and 319, the values read
+after the measurement.
+
 The earlier bench, with noisy as a run of its own and without the cases of
 the carrier search, gave the following results with
 ``signoff run signoff/lanyard_rx.toml --only design,bench,coverage,mutants``
@@ -1074,16 +1227,19 @@ errors       pass        0.49        512
 queue        pass        4.68        2,660
 ===========  ==========  ==========  ==============  ===============================
 
-The same run gave the coverage and mutant results of the following table.
-Coverage and mutants have not been run with the bench as it now stands.
+The function run of this commit,
+``signoff run signoff/lanyard_rx.toml --only lock,design,bench,coverage,mutants -j 3``
+with the bench as it now stands, gave the coverage and mutant results of the
+following table. Its twelve runs took 22.9 s of simulation together
+(``rtl_simulation_s``).
 
 =====================  ===================  =======================================
 Check                  Result               Limit
 =====================  ===================  =======================================
-line coverage          98.7% (2,736/2,772)  90%
-branch coverage        96.8% (1,030/1,064)  90%
-mutants, all           28 of 30 caught      26
-mutants, control       18 of 20 caught      14
+line coverage          98.5% (3,979/4,040)  90%
+branch coverage        96.9% (1,515/1,563)  90%
+mutants, all           26 of 30 caught      26
+mutants, control       19 of 20 caught      14
 =====================  ===================  =======================================
 
 4.7 Mutants
@@ -1093,7 +1249,7 @@ The mutant draw of the sign-off command on the RTL with ``sample_delay``
 (runs/function-5) catches 28 of 30 mutants and 18 of 20 in control logic.
 Survivor 16 of the earlier draw (runs/function-4) is caught since, and the
 other four survivors of the following table stand, each with its reason. The
-draw has not been run with the runs of section 4.5 as they now stand.
+draw on the RTL as it now stands is given at the end of this section.
 
 ====  =================================  ====================================================
 No.   Change                             Reason
@@ -1284,6 +1440,52 @@ the rounding point and the design's arctangent 5.0 units, so an arctangent
 that is more than about 4 units high would fail the check although the step
 of section 4.8.3 is exact arithmetic.
 
+The RTL with the SFD search of section 4.4 of the specification, the
+tracking pair rule of section 4.3 and the SPI transfer reset draws again. The
+function run of this commit caught 26 of 30 mutants (86.7%) and 19 of 20 in
+control logic, with two mutants of the full set and one of the control set
+proved equivalent by the command and one control mutant set aside by its
+rule. An earlier run of the same command on this RTL, before the case
+strong_peak was added to the sync_mid run, caught 25 of 30. Its extra
+survivor, mutant 18, inverts bit 10 of ``detect_peak_q`` in every cycle in
+``corr_control``, which adds about 1,024 to every peak strength that the
+demodulator compares. A peak 3.2 times that of a settled search then no
+longer passes the factor of 1.5, and strong_peak fails on the dropped frame
+and ``EVENTS``. A build of the bench with the mutated netlist of that run
+gave the same failure for mutant 18 and passed with no mutant. The survivors
+are listed in the following table.
+
+=====  ============================  ======================================  ============================================
+ID     Place                         Mutation                                Reason
+=====  ============================  ======================================  ============================================
+4      ``demod_burst.sv:483``        ``burst_valid`` is never reset          The mutant 4 of the table above, in a file
+                                                                             that has not changed. ``make mutant-proof``
+                                                                             was not run again, and its patches still
+                                                                             apply to the RTL.
+6      ``demod_unit.sv:806``         ``strength_q[15]`` stuck at 0 in the    A peak strength is the magnitude of the upper
+                                     comparison with 1.5 times the           16 bits of a correlation of 127 words of
+                                     search's strength                       16 bits, at most 16,256 + 8,128 = 24,384, so
+                                                                             bit 15 is never set. This rests on the word
+                                                                             widths alone and was not proved by a tool.
+7      ``demod_search.sv:743``       bit 8 of the second newest of the       A value with bit 8 clear leaves A and M 256
+                                     eight values before the SFD window      lower than it entered them, so A drifts by
+                                     stuck at 1                              about 128 a symbol until the search
+                                                                             restarts. The model's preamble values lie
+                                                                             between 0.85 million (noisy) and 13 million
+                                                                             (far_bin), so the drift changes a decision
+                                                                             only after thousands of symbols. No test was
+                                                                             written.
+31     ``demod_reduce.sv:28``        bit 1 of a 2-bit shift constant         The shift is wrong only while the larger part
+                                     inverted                                of G lies between 16 and 63. In the model it
+                                                                             stays at 688 or more in noisy, workload,
+                                                                             errors, queue, restart_late and strong_peak,
+                                                                             ten times the range of the mutant. No test
+                                                                             was written.
+111    ``demod_unit.sv:606``         ``phr_bits`` also shifted at PHR        Control set. As survivor 111 of the table
+                                     symbol 0                                above, whose proof was not run again on
+                                                                             this RTL. Its patch still applies.
+=====  ============================  ======================================  ============================================
+
 4.8 Limits of the Bench
 -----------------------
 
@@ -1322,7 +1524,7 @@ gives its reason.
   fix, which sets the lag and timing again (specification, section 4.8.5).
   The case shows the two emulated faults only because its second pass ends
   inside the SFD, which needs a 121-symbol preamble, shorter than the 128
-  symbols of the other cases and the 129 of section 7.2 of the specification.
+  symbols of the other cases and the 132 of section 7.2 of the specification.
 * The end of a frame is never placed in the gap between the last word of a
   block and the first word of the next, and an SFD time-out is placed there
   only with the stream stopped (the resumed pair check of section 4.5). At
@@ -1334,12 +1536,12 @@ gives its reason.
   read-back.
 * ``CARRIER`` is read in the carrier, one_bin, one_bin_weak and
   one_bin_round cases, 1,000 words before the last payload word, against the
-  model's tracked value, and in the three one_bin cases, search_high and
-  search_low midway between the carrier measurement and the next tracking
-  update of the model, against the model's range of measured values over
-  pass lengths of 4,070 to 4,450 cycles (in one_bin_round, its list of
-  values). The read words are
-  placed by the model's nominal cycle counts. The measurement of the
+  model's tracked value in carrier and the value read after the measurement
+  in the three others, and in the three one_bin cases, search_high and
+  search_low after the carrier measurement, against the model's range of
+  measured values over pass lengths of 4,070 to 4,450 cycles (in
+  one_bin_round, its list of values). The read words are placed by the
+  model's nominal cycle counts. The measurement of the
   second blink in the search cases, the value that the bin fix writes, and
   the return to the host's value at an SFD time-out or at the end of a frame
   are checked only through the reports and ``EVENTS``.

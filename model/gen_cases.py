@@ -357,6 +357,170 @@ def redetect():
     raise RuntimeError(f"no seed from {REDETECT_FIRST_SEED} gives a re-detection near the search lag")
 
 
+# A weak blink whose SFD search has settled, and a blink about 3.2 times
+# stronger at another lag from the next block on. The stronger peak must
+# restart the search, so the weak blink is lost without a dropped frame. A
+# search kept on the weak blink would take its SFD under the strong preamble
+# and drop that frame. The strong preamble lasts until two blocks after the
+# weak blink ends, so that its window block holds the strong blink alone.
+SETTLED_WEAK_GAIN       = 0.3
+SETTLED_WEAK_PREAMBLE   = 140
+SETTLED_STRONG_AFTER    = 38 * SYMBOL + 211    # chips after the weak blink's start
+SETTLED_STRONG_PREAMBLE = 360
+SETTLED_SEED            = 3101
+
+
+def strong_peak():
+    weak = channel.Blink(payload_bytes(SETTLED_SEED, 12), 6 * SYMBOL + 301,
+                         [channel.Path(0.0, SETTLED_WEAK_GAIN)], preamble_symbols=SETTLED_WEAK_PREAMBLE)
+    strong = channel.Blink(payload_bytes(SETTLED_SEED + 1, 12), weak.start_chip + SETTLED_STRONG_AFTER,
+                           [channel.Path(0.0, 1.0)], preamble_symbols=SETTLED_STRONG_PREAMBLE)
+    blinks = [weak, strong]
+    stream = channel.Stream(stream_words(blinks), blinks, [0], noise_sigma=0.3, seed=SETTLED_SEED)
+    return Case("strong_peak", CORE_PERIOD_PS, FULL_RATE, stream, [False, True], 300,
+                f"a {SETTLED_WEAK_GAIN:.1f}-gain blink whose settled search is restarted by a full-gain "
+                f"blink at another lag")
+
+
+# ----------------------------------------------------------------------------
+# Cases checked against the sent blinks
+# ----------------------------------------------------------------------------
+
+# The testbench holds these cases to the blinks as sent (sent.memh): every
+# blink reported with its length and payload and no error flag, within
+# SENT_TIME_TOLERANCE of its first-path arrival, and no other frame written
+# or dropped. Their expected reports come from the model, which the bench
+# does not use for them, and neither EVENTS nor the amplitudes are checked.
+SENT_TIME_TOLERANCE = 256    # 1/128 chip, two chips
+SENT_WAIVER         = "checked against the blinks as sent, timestamps within two chips, no EVENTS or amplitudes"
+SENT_CLEAN_MASK     = 0xFFFFFFFF
+SENT_NOISY_MASK     = 0xFFFE00FF  # corrections allowed
+BLOCK_CHIPS         = receiver.block_symbols(16) * SYMBOL
+
+
+def carrier_hz(units):
+    return units * phy.CHIP_RATE_HZ / (1 << receiver.PHASE_BITS)
+
+
+# One blink 300 units off with one bin, so that the carrier measurement
+# moves CARRIER early in the SFD search, and the testbench writes CARRIER
+# after block 4 ends while that block's pass still runs. The preamble lasts
+# until the pass of block 7, the first pair after the write.
+TRACK_OFFSET       = 300
+TRACK_PREAMBLE     = 420
+
+# A tag at 20 ppm that starts on the first chip of the block accumulated at
+# bin -6, so that the first detection lies 11.8 bins from the blink.
+FAR_BIN_OFFSET     = 4362
+FAR_BIN_BLOCK      = 12
+FAR_BIN_PREAMBLE   = 683
+
+# A 19 ppm tag with CARRIER written to its offset, starting on the first
+# chip of block 1. The drift from that block's centre moves the lag a few
+# symbols before the SFD.
+LAG_MOVE_CARRIER   = 4128
+LAG_MOVE_PREAMBLE  = 180
+
+# Two paths six chips apart at almost equal gain, so that the strongest lag
+# changes between blocks. The pass of block 4 ends in the SFD at every pass
+# length of the sweep, and with this noise its peak lies on the other path
+# from the search's.
+RESTART_PATHS      = two_path(0.0, 0.996, 6.0, 1.0)
+RESTART_START      = 12526
+RESTART_PREAMBLE   = 232
+RESTART_SIGMA      = 0.16
+RESTART_SEED       = 2609
+
+# The block that holds the first blink's last payload bursts passes the
+# detection threshold after that frame, and the search it starts runs
+# through the silence into the second blink's preamble. The second blink's
+# gains are scaled so that both preambles have the same power and both
+# blinks reach full scale. Its strongest path comes first, where the
+# correlation peak and so the data start lie, because the reports are
+# matched to the blinks on that path.
+TAIL_FIRST_PATHS   = two_path(15.47, 1.0, 16.90, -0.559)
+TAIL_SECOND_SCALE  = 0.6856
+TAIL_SECOND_PATHS  = [channel.Path(19.00, 1.0 * TAIL_SECOND_SCALE),
+                      channel.Path(21.40, -0.493 * TAIL_SECOND_SCALE),
+                      channel.Path(22.45, 0.771 * TAIL_SECOND_SCALE),
+                      channel.Path(25.44, -0.977 * TAIL_SECOND_SCALE)]
+TAIL_FIRST_START   = 11465
+TAIL_GAP_CHIPS     = 45534
+TAIL_FP_THRESH     = 10
+
+
+def track_write():
+    blink = channel.Blink(payload_bytes(2201, 12), 301, [channel.Path(0.0, 1.0)],
+                          preamble_symbols=TRACK_PREAMBLE, carrier_hz=carrier_hz(TRACK_OFFSET))
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=0.0, seed=2201)
+    return Case("track_write", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                f"one 12-byte blink {TRACK_OFFSET} units off, one bin, {TRACK_PREAMBLE}-symbol preamble, "
+                f"no noise", waived=SENT_WAIVER)
+
+
+def far_bin():
+    blink = channel.Blink(payload_bytes(2302, 12), FAR_BIN_BLOCK * BLOCK_CHIPS, [channel.Path(0.0, 1.0)],
+                          preamble_symbols=FAR_BIN_PREAMBLE, carrier_hz=carrier_hz(FAR_BIN_OFFSET))
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=0.0, seed=2302)
+    return Case("far_bin", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                f"one 12-byte blink {FAR_BIN_OFFSET} units off from the block at bin -6, "
+                f"13 bins, {FAR_BIN_PREAMBLE}-symbol preamble, no noise",
+                registers=receiver.Registers(bins=receiver.MAX_BINS), waived=SENT_WAIVER)
+
+
+def lag_move():
+    blink = channel.Blink(payload_bytes(2401, 12), BLOCK_CHIPS, [channel.Path(0.0, 1.0)],
+                          preamble_symbols=LAG_MOVE_PREAMBLE, carrier_hz=carrier_hz(LAG_MOVE_CARRIER))
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=0.0, seed=2401)
+    return Case("lag_move", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                f"one 12-byte blink at {LAG_MOVE_CARRIER} units with CARRIER at its offset, "
+                f"{LAG_MOVE_PREAMBLE}-symbol preamble from the first chip of block 1, no noise",
+                registers=receiver.Registers(carrier=LAG_MOVE_CARRIER), waived=SENT_WAIVER)
+
+
+def restart_late():
+    blink = channel.Blink(payload_bytes(RESTART_SEED, 31), RESTART_START, RESTART_PATHS,
+                          preamble_symbols=RESTART_PREAMBLE)
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=RESTART_SIGMA,
+                            seed=RESTART_SEED)
+    return Case("restart_late", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                f"one 31-byte blink over two paths 6 chips apart, {RESTART_PREAMBLE}-symbol preamble, "
+                f"detected at the other path in the SFD", clean=False, waived=SENT_WAIVER)
+
+
+def tail_search():
+    first = channel.Blink(payload_bytes(2501, 16), TAIL_FIRST_START, TAIL_FIRST_PATHS, preamble_symbols=142)
+    second = channel.Blink(payload_bytes(2502, 29), first.start_chip + first.chips + TAIL_GAP_CHIPS,
+                           TAIL_SECOND_PATHS, preamble_symbols=147)
+    blinks = [first, second]
+    stream = channel.Stream(stream_words(blinks), blinks, [0], noise_sigma=0.0, seed=2501)
+    return Case("tail_search", CORE_PERIOD_PS, FULL_RATE, stream, [True, True], 300,
+                "a 16-byte blink whose tail is detected, then a 29-byte blink over four paths, no noise",
+                registers=receiver.Registers(fp_thresh=TAIL_FP_THRESH), waived=SENT_WAIVER)
+
+
+SENT_CASES = {
+    "track_write":  SENT_CLEAN_MASK,
+    "far_bin":      SENT_CLEAN_MASK,
+    "lag_move":     SENT_CLEAN_MASK,
+    "restart_late": SENT_NOISY_MASK,
+    "tail_search":  SENT_CLEAN_MASK,
+}
+
+
+def sent_words(case):
+    """R0 mask, timestamp tolerance, then each blink's report as sent."""
+    words = [SENT_CASES[case.name], SENT_TIME_TOLERANCE]
+    for blink in case.stream.blinks:
+        length = blink.length
+        stamp = round(ground_truth(case, blink)) % (1 << receiver.TIMESTAMP_BITS)
+        padded = blink.payload + [0] * (-length % 4)
+        payload = [sum(byte << (8 * k) for k, byte in enumerate(padded[i:i + 4]))
+                   for i in range(0, len(padded), 4)]
+        words += [(4 + len(payload)) << 24 | length, stamp & 0xFFFFFFFF, stamp >> 32, 0] + payload
+    return words
+
+
 CASES = {
     "workload":   workload,
     "long_short": long_short,
@@ -373,6 +537,12 @@ CASES = {
     "one_bin_round": one_bin_round,
     "tag_drift":  tag_drift,
     "redetect":   redetect,
+    "strong_peak": strong_peak,
+    "track_write": track_write,
+    "far_bin":    far_bin,
+    "lag_move":   lag_move,
+    "restart_late": restart_late,
+    "tail_search": tail_search,
 }
 
 
@@ -396,6 +566,11 @@ def run(case, words, timing=None, variant=None):
     return reports, model.trace
 
 
+# Noise decides which of two paths within 5 % of each other holds the peak.
+# The timestamp marks the first path either way.
+PEAK_SHARE = 0.95
+
+
 def ground_truth(case, blink):
     """First-path arrival of the first PHR chip, in 1/128 chip of the chip count."""
     sync_chip = max(WORD * word for word in case.stream.sync_words
@@ -414,14 +589,21 @@ def last_payload_word(blink):
     return chip // WORD
 
 
+def peak_paths(blink):
+    """Paths that can carry the correlation peak, and so the data start."""
+    strongest = abs(blink.strongest_path().gain)
+    return [path for path in blink.paths if abs(path.gain) >= PEAK_SHARE * strongest]
+
+
 def match_blinks(case, reports):
-    """Blink index of every report, by its data start on the peak path."""
+    """Blink index of every report, by its data start on a peak path."""
     owners = []
     for report in reports:
         owner = None
         for index, blink in enumerate(case.stream.blinks):
-            expected = round(channel.arrival_chip(blink, blink.phr_chip) + blink.strongest_path().delay)
-            if abs(report.data_start_chip - expected) <= 2:
+            arrival = channel.arrival_chip(blink, blink.phr_chip)
+            if any(abs(report.data_start_chip - round(arrival + path.delay)) <= 2
+                   for path in peak_paths(blink)):
                 owner = index
         owners.append(owner)
     return owners
@@ -551,6 +733,8 @@ def build(case, check=True):
             raw.append(soft_errors(case, owner, report))
     if case.clean and any(raw):
         problems.append(f"soft values disagree with the sent pairs: {raw}")
+    if case.name in SENT_CASES and any(abs(error) > SENT_TIME_TOLERANCE for error in errors):
+        problems.append(f"timestamps beyond {SENT_TIME_TOLERANCE} of the first paths: {errors}")
     if case.near_redetection and not redetected(trace):
         problems.append(f"no detection at lag {REDETECT_LAGS[1]} extends the SFD search at lag {REDETECT_LAGS[0]}")
     if case.same_blink and len(errors) == len(case.stream.blinks):
@@ -596,6 +780,8 @@ def write(case, result, folder):
     caseio.write_memh(folder / "expect.memh",
                       [word for report in result["reports"] for word in report.words])
     caseio.write_memh(folder / "info.memh", result["info"])
+    if case.name in SENT_CASES:
+        caseio.write_memh(folder / "sent.memh", sent_words(case))
 
 
 def describe(case, result):

@@ -111,3 +111,16 @@ def test_waived_case_still_fails_on_a_lost_blink():
     stream = replace(case.stream, blinks=[first, moved])
     result = gen_cases.build(replace(case, stream=stream), check=False)
     assert any("reports belong to blinks" in problem for problem in result["problems"])
+
+
+def test_data_start_may_lie_on_either_of_two_equal_paths():
+    blink = gen_cases.restart_late().stream.blinks[0]
+    assert len(gen_cases.peak_paths(blink)) == 2
+    blink = gen_cases.workload().stream.blinks[0]
+    assert gen_cases.peak_paths(blink) == [blink.strongest_path()]
+
+
+def test_sent_case_rejects_a_timestamp_off_the_first_path(monkeypatch):
+    monkeypatch.setattr(gen_cases, "SENT_TIME_TOLERANCE", 64)
+    result = gen_cases.build(gen_cases.restart_late(), check=False)
+    assert any("timestamps beyond" in problem for problem in result["problems"])

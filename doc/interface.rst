@@ -101,7 +101,11 @@ Addr     Name          Access  Reset        Content
 A read of an unlisted address returns 0, and a write to it does nothing.
 
 ``CTRL.soft_reset`` reads as 0. Writing it as 1 starts a soft reset of four
-``core_clk`` cycles. ``CTRL.rx_en`` enables acquisition. ``CTRL.irq_en``
+``core_clk`` cycles. ``CTRL.rx_en`` enables acquisition. Clearing it stops
+acquisition at once and drops a block and a pass in progress. A search or
+frame already running completes and is reported, except that a search still
+waiting after a bin fix for its first pass (specification, section 4.8.2)
+does not time out while ``rx_en`` is clear. ``CTRL.irq_en``
 lets ``irq`` follow ``STATUS.report_ready``, which is set while the ring holds
 at least one complete report.
 

@@ -105,7 +105,8 @@ bits and the overall parity p:
 * syndrome 0 and p = 0: the PHR is correct,
 * p = 1 and a syndrome equal to H[i]: bit b_i is inverted back,
 * p = 1 and a syndrome of zero or a single set bit: a check bit is in error
-  and the data bits stand,
+  and the data bits stand, which counts as a correction in H0 bit 7 and in
+  R0 bit 16 alike,
 * any other case: the PHR is uncorrectable.
 
 The payload bytes are sent LSB first, byte 0 first. They are protected by a
@@ -172,16 +173,19 @@ The resets and what each one does alone are listed in the following table.
 Reset             Scope                                           Outcome
 ================  ==============================================  ==========================================================
 rst_n             every flop, released by a synchronizer in       Everything returns to its reset value. Blinks in flight,
-                  each domain                                     queued frames and reports are lost. MISO is low.
+                  each domain (the SPI transfer flops as in the   queued frames and reports are lost. MISO is low.
+                  next row)
 spi_cs_n high     SPI bit counter and shift registers only,       A transfer cut short is discarded. A write with fewer
-                  released directly on the fall of spi_cs_n       than 40 bits does nothing. A read that was cut after its
-                                                                  command byte has already made its register access.
+                  released directly on the next fall of           than 40 bits does nothing. A read that was cut after its
+                  spi_cs_n. After rst_n this fall must follow     command byte has already made its register access. The
+                  spi_cs_n high.                                  rest of a transfer cut by rst_n is ignored, with MISO low.
 CTRL.soft_reset   lanes, correlator, demodulator, decoder         The receiver restarts in the idle state. Frames in the
                   (except the report ring pointers), the bank     queue and a report being written are dropped. Complete
                   pool's pipeline registers, for 4 cycles         reports, registers, the SPI bridge, the FIFO and the chip
                                                                   counter are kept.
-CTRL.capture_en   not a reset: stream enable after the counter    Words are counted and timestamped while it is low, but no
-                                                                  word reaches the lanes or the demodulator.
+CTRL.capture_en   not a reset: stream enable after the counter    The chip count and position advance while it is low,
+                                                                  ``WORD_COUNT`` stops, and no word reaches the lanes or the
+                                                                  demodulator.
 ================  ==============================================  ==========================================================
 
 The chip counter, the position counter and the FIFO run whenever ``rst_n``
@@ -191,9 +195,11 @@ time base shared with other anchors survives a pause or a soft reset.
 An access in the first cycle after each reset ends behaves as follows.
 
 * After ``rst_n`` rises, an SPI transfer may start at once. Its bit counter
-  and shift register are released by ``spi_cs_n`` alone, and its request is
-  seen by the core after the core's synchronizer has released (two
-  ``core_clk`` cycles), well before the eighth SCLK edge.
+  and shift register are released by the fall of ``spi_cs_n`` alone, and its
+  request is seen by the core after the core's synchronizer has released (two
+  ``core_clk`` cycles), well before the eighth SCLK edge. ``spi_cs_n`` must
+  stay high until ``rst_n`` has risen, because a transfer whose ``spi_cs_n``
+  fell while ``rst_n`` was low is ignored until ``spi_cs_n`` rises again.
 * After ``spi_cs_n`` falls, the first rising SCLK edge samples bit 7 of the
   command. ``spi_cs_n`` must fall at least 8 ns before that edge.
 * In the first cycle after a soft reset ends, the bank pool accepts requests
@@ -240,7 +246,10 @@ most significant phase bits and a table of round(7 cos) and round(7 sin) at
 signed value whose magnitude never exceeds 40. The phase accumulator starts
 at 0 after ``rst_n``, runs on every word read and is not zeroed by SYNC. A
 new ``CARRIER`` value takes effect one cycle after it is written, and a bin
-offset takes effect on the first chip of its block.
+offset takes effect on the first chip of its block. Chip n is rotated by the
+sum of F over the chips before it. The first chip after ``rst_n`` is
+therefore rotated by 0, and a new F first moves the phase of the chip after
+the first chip at that F.
 
 The stream to the lanes and the demodulator carries the valid bit, the chip
 count, the position and the five rotated samples. A word is valid when it was
@@ -292,11 +301,12 @@ one word in a third bank at the wrap). The correlator reads them on both SRAM
 ports (P5A and P5B) wherever a bank is free, and a reorder window of 16 words
 puts the returns back into order. L = 16 gives 32 passes of 127 words.
 
-The magnitude of a complex value (I, Q) is max(abs(I), abs(Q)) + min(abs(I), abs(Q))/2.
-Over the 508 lags the correlator keeps the peak (the largest magnitude, its
-lag and its complex value) and the noise level, the sum of all magnitudes
-divided by 512. A block is a detection when
-4 peak > ``DET_THRESH`` noise. A detection is passed to the demodulator, and
+The magnitude of a complex value (I, Q) is
+max(abs(I), abs(Q)) + floor(min(abs(I), abs(Q))/2). Over the 508 lags the
+correlator keeps the peak (the largest magnitude, its lag and its complex
+value) and the noise level floor(sum/512), where sum is the sum of all
+magnitudes. A block is a detection when
+4 peak > ``DET_THRESH`` floor(sum/512). A detection is passed to the demodulator, and
 counted, unless the demodulator is busy with a frame.
 
 After the SFD (section 4.4) the correlator stops acquisition and makes a
@@ -307,7 +317,7 @@ of ``data_start_count`` (section 4.4), so that the window and
 one word per lag w = 0..63, into the rows of the other accumulator (bank
 w mod 8, row 64 a + w/8 for accumulator a). The first-path search then reads
 the 64 words back, takes the threshold T as the larger of
-peak_w ``FP_THRESH``/32 (peak_w is the window's largest magnitude) and twice
+floor(peak_w ``FP_THRESH``/32) (peak_w is the window's largest magnitude) and twice
 the noise level of the last full pass, but at most peak_w, and finds the first w with magnitude m[w] >= T. For w = 0 the
 fraction f is 0. Otherwise
 
@@ -325,16 +335,22 @@ acquisition again.
 
 Carrier tracking: after two consecutive detected blocks at lags within two
 of each other, with no change of the rotator frequency F from the first chip
-of the first block to the pass of the second, ``CARRIER`` is set to
+of the first block to the end of the pass of the second, ``CARRIER`` is set to
 F + round(2^24 delta / (508 S)), where F is the frequency at which both were
 accumulated and delta is the phase of h_k conj(h_(k-1)) in turns, in
-[-1/2, 1/2), from the full 24-bit peak values. A change of F is a host write,
+[-1/2, 1/2), from the full 24-bit peak values. The tracking's CORDIC
+arctangent resolves each peak's phase to 2^-22 turn in 20 steps.
+A change of F is a host write,
 a bin change, a bin fix, a carrier measurement or an earlier tracking update.
-Pairs that straddle a change are skipped, because an update lands late in the
-next block and the loop would otherwise oscillate. The update is written as
-an absolute value, so a carrier measurement that lands after the pair is not
-counted twice. The host may write ``CARRIER`` at any time. A host write and a
-tracking update in the same cycle leave the host's value.
+When the search returns to its bins after a bin fix, that bin change counts
+from the SFD time-out or the end of the frame. Pairs that straddle a change
+are skipped, because an update lands late in the next block and the loop
+would otherwise oscillate. A written or measured value is therefore kept
+until a pair whose blocks and pass all follow it has been evaluated. The
+update is written up to 64 cycles after the end of the pass, and a change of
+F from the end of the pass to the update's own cycle cancels it, so
+``CARRIER`` keeps the host's or the receiver's new value. The host may write
+``CARRIER`` at any time.
 
 4.4 SFD search and demodulation
 -------------------------------
@@ -348,24 +364,67 @@ lag and moves with the tag's clock (section 4.8.5). Each finger keeps a
 reference R_k, which starts at 0. For each symbol the demodulator forms
 d = sum over k of Re(z_k conj(R_k)) with the references before the symbol,
 then updates R_k = R_k + ((z_k - R_k) >> 3), so that the references follow
-the residual carrier phase symbol by symbol. It searches the last eight
-values of d for the SFD: the SFD is found when 2 sum(s[j] d_j) > sum abs(d_j).
+the residual carrier phase symbol by symbol. When L moves by delta chips at
+the end of the symbol (section 4.8.5, delta positive when L grows), the
+updated references move with the taps: finger k takes the reference of
+finger k + delta, and a finger whose tap enters the window starts at 0. A
+move of more than three chips counts as three.
+
+The SFD is searched on the last 16 values of d: the eight values d_j of the
+SFD window (j = 0 to 7, oldest first) and the eight values before them, whose
+sum is A and whose sum of magnitudes is M. Values from before the first
+symbol of the search count as 0. The SFD is found when all of the following
+hold:
+
+* 2 sum(s[j] d_j) > sum abs(d_j), the SFD pattern,
+* 4 A > 3 M, so that the eight values before the window are preamble values
+  of consistent sign,
+* sum abs(d_j) < 4 A, so that the window is not much stronger than the
+  preamble before it, as on a preamble that starts after silence or a
+  frame's tail,
+* 5 sum(s[j] d_j) > A, so that the end of a preamble that no SFD follows is
+  not taken for one.
+
+The first value of every search is 0, because its references start at 0.
+No SFD is therefore found before the tenth value of a search, and a search
+needs three preamble symbols before the SFD (section 7.2). The search is
+settled while one of its last nine values of d ends a run of at least eight
+positive values, which holds over the SFD that follows a preamble.
+
 A detection that arrives while the search runs is passed and counted too. At
 a lag within two of L it only restarts the time-out, so that the values,
 references and timing already formed are kept. The first such detection
 after a bin fix also sets L and the timing again from its own block (section
-4.8.5). At another lag it restarts
-the search with the new lag, its own timing and references at 0. The demodulator gives up and
+4.8.5). At another lag it restarts the search with the new lag, its own
+timing and references at 0, unless the search is settled and the new peak is
+no more than 1.5 times the peak that the search runs on, in which case it
+only restarts the time-out. The search runs on the peak of the detection
+that started it, or of the latest detection near its lag. Peaks are compared
+as magnitudes (section 4.3) of the upper 16 bits of the 24-bit peak values. A
+blink over two paths of nearly equal strength therefore keeps the search on
+the path that it settled on, even when the detected lag alternates between
+the paths, while a path much stronger than the one settled on, as after a
+first detection on a block that holds only a few preamble symbols, still
+restarts it. The carrier measurement (section
+4.8.3) takes the first 16 symbols of each search. Those of a search begun on
+a frame's tail or in silence carry no preamble. Their products are small and
+of random phase, so that the measurement is not coherent, and the blink's own
+detection, at another lag, then restarts the search, which has not settled,
+with a new measurement. The demodulator gives up and
 returns to idle when no SFD is found within 64 symbols of the latest
 detection, and counts this as an SFD time-out. It is busy, and takes no
 detection, from the SFD until its record is committed or dropped.
 
 At the SFD, the finger with the largest reference magnitude (the centre
-finger on a tie) carries the data. ``data_start_count`` is the chip count of
+finger on a tie) carries the data, with the references moved by the lag
+movement after the last SFD symbol. ``data_start_count`` is the chip count of
 the chip after the last SFD symbol at L, moved by that finger's k and by the
 lag movement at that chip. The data reference is g = sum of s[j] z_k,j of that
-finger over the eight SFD symbols, reduced to 4-bit signed I and Q by the
-smallest arithmetic right shift, common to both parts, that brings both into
+finger over the eight SFD symbols. Each z_k,j is read at the finger that
+held the same tap in symbol j, the finger k plus the moves since that symbol
+(their sum limited to three either way after each move), and is 0 where
+that lies beyond the three fingers. g is reduced to 4-bit signed I and Q by
+the smallest arithmetic right shift, common to both parts, that brings both into
 -8 to 7. The data symbols are taken at the moving lag, and the reference
 follows their decisions (section 4.8.6). For each data symbol and each half h,
 the demodulator sums the complex samples of the burst window and forms
@@ -405,8 +464,9 @@ H3       bits 15-0 peak amplitude, bits 31-16 noise level
 A maximum-length blink takes 4 + 231 words, so the queue holds 13 of them.
 The demodulator checks the free space at the SFD (for the header and the PHR
 groups) and after the PHR (for the whole record), and drops the frame when it
-does not fit. It writes the header last and then commits the record. The
-decoder releases a record's words when it has read them.
+does not fit. Records can fill all 3,072 words. It writes the header last and
+then commits the record. The decoder releases a record's words when it has
+read them.
 
 4.6 Decoder
 -----------
@@ -427,16 +487,20 @@ owns until it releases the record.
 
 The record's size is taken from the H0 length alone, as
 4 + 3 ceil((21 + N)/16) words. The report uses the demodulator's length, and
-R0 bit 18 is set when the decoder's own PHR gives another one. A block is
+R0 bit 18 is set when the decoder's own PHR gives another one. When that PHR
+is uncorrectable, bit 18 compares its uncorrected length bits. A block is
 uncorrectable when the error locator's degree exceeds four, when the number of
 roots found differs from the degree, or when a correction would fall on the
-padding of a shortened block. An uncorrectable block keeps the Viterbi output.
+padding of a shortened block, either on a symbol position removed by
+shortening, which the root search does not visit, or on one of the zero bits
+that fill the last data symbol. An uncorrectable block keeps the Viterbi output.
 The decoder checks for room in the ring right after reading H0, before it
 writes any word, and releases the record's words when the report is
 committed. A soft reset returns both frame queue pointers to word 0.
 
 The report is written into the report ring, 512 words over the two report
-memories (address bit 8 selects the memory). A report holds four header
+memories (address bit 8 selects the memory). The ring holds up to 512
+committed words, and ``RING_LEVEL`` can read 512. A report holds four header
 words, then the payload bytes, byte 0 in bits 7 to 0 of the first payload
 word.
 
@@ -444,7 +508,8 @@ word.
 Word     Content
 =======  ==============================================================================================
 R0       bits 6-0 length, bit 7 RS uncorrectable, bits 15-8 RS symbols corrected, bit 16 PHR corrected,
-         bit 17 PHR uncorrectable, bit 18 PHR differs from the demodulator's, bits 31-24 report words
+         bit 17 PHR uncorrectable (bits 16 and 17 from the decoder's own SECDED check, not from H0),
+         bit 18 PHR differs from the demodulator's, bits 31-24 report words
 R1       timestamp bits 31-0
 R2       bits 14-0 timestamp bits 46-32, bits 31-16 first-path amplitude
 R3       bits 15-0 peak amplitude, bits 31-16 noise level
@@ -495,7 +560,7 @@ the first chip of the next block. The bins are taken from zero outwards,
 0, +1, -1, +2, -2, and so on, one block per bin, and the order repeats without
 end over the ``BINS`` values, so that a blink meets the search at any bin. The
 order starts again at bin 0 with the first block after ``rst_n``, a soft
-reset or a write of ``CTRL.rx_en`` to 1. The rotator also serves the frame
+reset or a change of ``CTRL.rx_en`` from 0 to 1. The rotator also serves the frame
 being demodulated, so the search stays held from the SFD to the end of the
 frame: blocks after the acquisition restart are at bin 0 and ``CARRIER`` is
 not changed until the demodulator is idle again. A blink at the edge between two bins loses up to 3.9 dB in either of
@@ -543,18 +608,26 @@ with abs the magnitude rule of section 4.3. The lag is held during these
 symbols (section 4.8.5), so that each product pairs the same taps. The
 measurement is coherent when 4 abs(P_4) >= 3 Q, which holds for symbol
 signal-to-noise ratios above about 5 dB. The phases phi_4 of P_4 and phi_2 of
-P_2 are computed in turns, in [-1/2, 1/2), by the tracking's arctangent, one
-after the other. P_2 only selects the turn of phi_4:
+P_2 are computed in turns, in [-1/2, 1/2), one after the other, by the
+measurement's own CORDIC arctangent, which resolves 2^-24 turn in 22 steps.
+P_2 only selects the turn of phi_4:
 
   k = floor(2 phi_2 - phi_4 + 1/2), which is -1, 0 or +1,
 
   step = round(2^24 (phi_4 + k) / (4 x 508)).
 
-The estimate has the precision of the 4-symbol lag and the range of the
-2-symbol lag, plus or minus 8,256 units (11 bins). Because P_2 is needed
-only to within a quarter turn, k is right whenever the measurement is
-coherent. A residual beyond 11 bins wraps to a value more than 16 bins from
-the host's value, which the limit below rejects.
+Because P_2 is needed only to within a quarter turn, k is right whenever
+the measurement is coherent, and step has the precision of the 4-symbol lag.
+The phase phi_2 itself repeats when the residual changes by half a turn a
+symbol, so step is known only to a multiple of 2^25 / 2,032 = 16,513 units
+(22 bins).
+The multiple is taken from the limit below, whose span of 2 x 4,881 units
+holds at most one of them. When F + step lies more than 4,881 units above
+the value that the host last wrote, 16,513 is subtracted from step, and when
+it lies more than 4,881 units below, 16,513 is added. A blink within the
+limit is therefore measured from every bin of the search, the tag at
+11.81 bins included, and a blink up to 11,631 units (53 ppm) from the host's
+value is never taken for one within the limit.
 
 ``CARRIER`` is set to F + step, where F is the rotator frequency of the 16
 symbols, when all of the following hold: the measurement is coherent,
@@ -564,6 +637,16 @@ Otherwise ``CARRIER`` is left alone. Smaller steps are left to the tracking,
 whose estimate is more precise, so that a blink near a bin centre is handled
 as by a single-bin receiver. The measurement is made once per search and is
 dropped when the SFD is found within the 16 symbols.
+
+A measurement that leaves ``CARRIER`` alone leaves the search at F. For a
+blink within the tolerance of section 2.5 this F lies near the blink. A step
+within the dead band is a quarter bin or less. An incoherent measurement
+means a symbol signal-to-noise ratio below about 5 dB, at which only the
+blink's own bin and its neighbours detect (section 4.8.4). A change of F
+during the 16 symbols is a host write or a tracking update, and the search
+goes on at that value. The limit rejects only a blink more than 6.5 bins
+from the host's value, outside section 2.5, and the search at F can then
+take a false SFD.
 
 The words are listed in the following table.
 
@@ -576,7 +659,7 @@ P_4 (I and Q)     34       36 products
 P_2 (I and Q)     34       42 products
 Q                 34       36 products
 k                 2        -1 to +1
-step              15       1.5 x 2^24 / 2,032 = 12,384 in magnitude
+step              17       12,384 + 16,513 = 28,897 in magnitude
 F + step          25       compared with the host's value, then 24 bits
 ================  =======  ================================================
 
@@ -615,7 +698,13 @@ the current lag, the demodulator sets m = floor((Theta + 13 x 2^23) /
 chip and L by the change of m, earlier for a positive F. This applies to
 every search symbol, the data start, and every PHR and payload symbol. The
 block that fixes a bin may lie several bins from the blink, and its lag can
-then be a chip off. The first detection near L from a block accumulated after
+then be a chip off. Its frequency F_d can also lie 11.81 bins from the
+blink's, and a move by m would then take L up to 1.4 chips the wrong way,
+out of the fingers' reach, before the carrier measurement. After a bin fix
+the search therefore starts at the detected lag itself, with Theta and m
+formed as above, so that later moves count from that m. L then trails the
+blink by its drift since the block's centre, at most 0.7 chip at 20 ppm.
+The first detection near L from a block accumulated after
 the fix therefore sets Theta, m and L again from its own block, keeping the
 values and references. Later detections leave them, because a block's lag is
 rounded at its centre and is no closer than the moved lag. In
@@ -635,8 +724,10 @@ as follows.
 At 20 ppm a tag drifts 1.38 chips from the detected block's centre to the end
 of a 12-byte blink and 2.74 chips over a 127-byte one, so the lag moves one
 to three times in a blink. The three fingers of the SFD search keep the path
-within reach while the rounding leaves it up to half a chip off, and their
-references take the new tap phases as the lag moves.
+within reach while the rounding leaves it up to half a chip off. Their
+references, and the taps from which g is formed, follow each move of the lag
+(section 4.4), so that the finger chosen at the SFD is the one that holds the
+path.
 
 4.8.6 Data reference
 ~~~~~~~~~~~~~~~~~~~~
@@ -706,10 +797,21 @@ offset for the same reason, and K does not correct it. At 0 Hz the rule's
 result lies at the bias of the path's own sub-chip delay. At 20 ppm the
 window block holds the path smeared over 508 S F / (13 x 2^24) = 0.45 chip,
 at a sub-chip phase that moves with the alignment, so the result moves within
-the rule's bias range. A blink at 20 ppm and the same channel at 0 Hz
-therefore also agree within T_align, which is the accuracy limit against
-offset. The drift correction itself leaves a small part, which is seen with
-a first-path estimate that follows the sub-chip delay one for one (the
+the rule's bias range. On a linear channel a blink at 20 ppm and the same
+channel at 0 Hz therefore also agree within T_align, which is the accuracy
+limit against offset. Near the steps of the 3-bit samples and where they
+clip, the quantizer's gain depends on the carrier phase, which stays fixed
+over a blink at 0 Hz. For a single path without noise, one bin and
+``CARRIER`` preset, ``make align-levels`` gives the limits against the chip
+amplitude at the quantizer. Two alignments at 20 ppm agree within T_align
+from 1.0 LSB and within 120 units below. A blink at 20 ppm and at 0 Hz agree
+within T_align from 2.2 to 4.0 LSB, and within 121 units (0.95 chip) at
+every level from 0.6 LSB, the lowest received, to 4.8 LSB. Every blink is
+received from 1.3 LSB. At a few delays and phases, almost all at 0 Hz, a
+timestamp is also taken on a correlation echo of the quantized samples, 2.5
+to 4.7 chips early, and noise of 0.05 LSB rms in each component removes the
+echo. The drift correction itself leaves a small part, which is seen with a
+first-path estimate that follows the sub-chip delay one for one (the
 peak rule of the model's variants). The offset bias is not corrected in K,
 because its size depends on the channel and not on F alone.
 
@@ -728,12 +830,15 @@ detection in a neighbouring bin  A blink at a bin edge is detected in whichever 
                                  is fixed there, and the carrier measurement moves ``CARRIER`` to the
                                  blink when the residual exceeds 5.6 kHz. No second detection in
                                  another bin can follow, because the block in progress is abandoned.
-tracking pair across a change    Skipped, whatever the change (bin, fix, measurement, host write).
+tracking pair across a change    Skipped, whatever the change (bin, fix, measurement, host write,
+                                 earlier update), from the pair's first chip to the end of its pass.
 re-detection near the lag        Restarts the time-out (section 4.4). The first one after a bin fix
                                  also sets the lag and timing from its block (section 4.8.5), later
                                  ones leave them. The bin stays fixed.
 re-detection at another lag      Restarts the search with the new lag, references at 0 and a new
-                                 measurement. The bin stays fixed.
+                                 measurement, unless the search is settled and the new peak is at most
+                                 1.5 times its own, which only restarts the time-out (section 4.4).
+                                 The bin stays fixed.
 detection while busy             Not passed and not counted, as in section 4.3.
 SFD time-out                     The demodulator returns to idle and ``CARRIER`` returns to the value
                                  that the host last wrote (0 after ``rst_n``). With ``BINS`` above 1
@@ -748,7 +853,7 @@ soft reset in mid-search         The search, the pass and the block in progress 
                                  ``CARRIER`` returns to the host's value, and the first block after the
                                  reset, at the first position 0, is at bin 0. ``BINS`` is kept.
 host write to ``CARRIER``        Takes effect at once and becomes the value that the search returns
-                                 to. The blocks across it are not paired.
+                                 to. It is kept until a pair accumulated after it has been evaluated.
 host write to ``BINS``           Takes effect with the next block. The 4-bit step count (0 to 12,
                                  wrapping to 0 after B - 1) is cleared at the write, so the next
                                  block is at bin 0.
@@ -833,25 +938,46 @@ With one bin, the worst case is a blink that starts just after a block
 begins, so that block holds too few preamble symbols, the next block is the
 first full one, and its pass ends one pass after it. Detection therefore
 comes at most 2S + 41 symbols into the preamble at L = 16, and the SFD search
-needs the SFD after that. The shortest preamble detected in every alignment
-is P_1 = 2S + 41 = 129 symbols at L = 16. A 128-symbol preamble, the benches'
-length, is detected in every alignment but the worst one.
+then needs three preamble symbols before the SFD (section 4.4). The shortest
+preamble received in every alignment is P_1 = 2S + 41 + 3 = 132 symbols at
+L = 16. A 128-symbol preamble, the benches' length, is received in every
+alignment but the worst four.
+
+At the benches' signal level a block that holds only a few preamble symbols
+is already detected, so the reference model receives shorter preambles.
+``python3 model/spec_checks.py`` sends a 12-byte blink at 0 Hz over the
+workload's two paths at noise 0.5 in 44 alignments, k = 0 to 43 symbols after
+a block begins. Every length that it tries from 91 symbols up is received in
+all 44 alignments at one word per core cycle, and every one from 85 symbols
+up at the front end's rate. A 90-symbol preamble is lost in one alignment at
+one word per core cycle, and an 84-symbol one in two at the front end's rate.
 
 With B bins the search returns to the blink's bin every B blocks. P_B assumes
 that the blink is detected in its own bin. In the worst case the blink starts just after the block of its bin begins, its bin
 comes round B blocks later, and the pass of that block ends 41 symbols after
-it. The carrier measurement then needs 16 preamble symbols before the SFD:
+it. The carrier measurement then needs 16 preamble symbols before the SFD,
+which include the three that the SFD search needs:
 
   P_B = (B + 1) S + 41 + 16 symbols, for B = 2 to 13.
 
-The shortest preambles are given in the following table. The standard's
-1,024-symbol preamble covers 13 bins. At the benches' noise levels the blink
-is usually detected earlier, in a neighbouring bin.
+The standard's 1,024-symbol preamble covers 13 bins. At the benches' noise
+levels the blink is usually detected earlier, in a neighbouring bin.
+``python3 model/spec_checks.py --bins 2 128-136 --bins 13 612-620`` also
+writes ``BINS`` to 2 and to 13 and starts the blink k symbols after a block
+at its bin begins. With 13 bins a 619-symbol and a 620-symbol preamble are
+received in all 44 alignments at one word per core cycle, and 612 to 618
+symbols are each lost in two to four of them. At the front end's rate every
+length from 614 to 620 symbols is received in all 44 alignments, and 613
+symbols are lost in one. With two bins every length tried from 134 symbols
+up is received in all 44 alignments at one word per core cycle, and every
+one from 129 symbols up at the front end's rate.
+
+The shortest preambles P_B are given in the following table.
 
 =====  =====  ====  ====  ====  ====  ====  ====  =====
 Bins   1      2     3     5     7     9     11    13
 =====  =====  ====  ====  ====  ====  ====  ====  =====
-P_B    129    189   233   321   409   497   585   673
+P_B    132    189   233   321   409   497   585   673
 =====  =====  ====  ====  ====  ====  ====  ====  =====
 
 7.3 Window pass and first path

@@ -75,6 +75,8 @@ release-2 (eco 3)           2613997     ECO          -0.16     -0.19      +0.10 
 ci-7                        6e87a90     CI           n/a       n/a        n/a        n/a          n/a    51.6% util.   ci-7
 release-2 (eco 5)           5c19364     ECO          +0.32     0.00       +0.10      n/a          0      n/a           release-2
 release-2                   5c19364     sign-off     +0.325    0.000      +0.092     0 (GRT)      clean  56.9% util.   release-2
+function-11                 cf92f1b     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-11
+ci-8                        3f511f9     CI           n/a       n/a        n/a        n/a          n/a    52.7% util.   ci-8
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

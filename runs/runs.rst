@@ -77,6 +77,12 @@ release-2 (eco 5)           5c19364     ECO          +0.32     0.00       +0.10 
 release-2                   5c19364     sign-off     +0.325    0.000      +0.092     0 (GRT)      clean  56.9% util.   release-2
 function-11                 cf92f1b     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-11
 ci-8                        3f511f9     CI           n/a       n/a        n/a        n/a          n/a    52.7% util.   ci-8
+release-3 (place)           cd72b69     placement    -0.765    -6.687     -0.655     n/a          n/a    54.6% util.   release-3
+release-3 (cts)             cd72b69     clock tree   +0.30     0.000      +0.03      n/a          n/a    n/a           release-3
+release-3 (grt)             cd72b69     glob. route  -0.545    -2.2       +0.032     0 (GRT)      n/a    n/a           release-3
+release-3 (route)           cd72b69     det. route   +0.409    n/a        -0.010     n/a          0      n/a           release-3
+release-3 (eco 3)           cd72b69     ECO          +0.41     0.00       +0.10      n/a          0      n/a           release-3
+release-3                   3f511f9     sign-off     +0.405    0.000      +0.087     0 (GRT)      clean  58.5% util.   release-3
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

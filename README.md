@@ -5,151 +5,167 @@ front end's sample bus at 99.84 MHz, acquires each tag blink on its preamble
 over a carrier offset of up to 20 ppm, timestamps the first path to 1/128
 chip, demodulates and decodes the payload (Viterbi and Reed-Solomon), and
 queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
-115 MHz: 89,200 logic cells by sign-off's size count (runs/release-2), eight
+115 MHz: 92,997 logic cells by sign-off's size count (runs/release-3), eight
 two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
 88-lead QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip of release 1.1 (runs/release-2, commit 5c19364), Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of release 1.2 (runs/release-3, commit cd72b69's flow and RTL), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
 **Status: not signed off, with only a sign-off item against the command
-itself open.** Release 1.1 is commit 5c19364: the second RTL freeze
-(69bf26e), unchanged, laid out again with clock gates on the registers that
-idle under an enable, spare cells, and a global route that reads the long
-nets as extraction does. Its release run (runs/release-2) built it from a
-fresh clone and an empty build folder to a filled GDS with its seal ring;
-three faults of the new fourth ECO round were fixed and pulled into the run
-on the way, and a fifth round was added (runs/release-2). Sign-off read
-27 checks passed, the top-layer 'tool:' item open (below) and its record
-check failed on the four figures that the gating moved from release 1.0's
-record: power, synthesized cells, timed and excepted endpoints. Those
-figures were read and explained in the run record, and a second sign-off
-run on the same layout with `--record` wrote them into `runs/signoff.csv`
-and read SIGNOFF OPEN, with the top-layer item the only one open
-(runs/release-2). Setup, hold, slew, capacitance and fanout are met in both modes
-at every corner, and LVS, DRC with density and fill, antennas, gate-level
-simulation and equivalence pass, and every own check passed on the same
-layout.
+itself open.** Release 1.2 is commit 3f511f9: release 1.1's
+design with six defects repaired, laid out again from its RTL. Its release
+run (runs/release-3) built it from a fresh clone and an empty build folder
+to a filled GDS with its seal ring, with no step repeated or marked up to
+date by hand. Sign-off read SIGNOFF OPEN: 27 checks passed and the
+top-layer 'tool:' item was the only one open (below). Setup, hold, slew, capacitance
+and fanout are met in both modes at every corner, and LVS, DRC with density
+and fill, antennas, gate-level simulation and equivalence pass, and every
+own check passed on the same layout. The run wrote the figures that the
+repairs moved into `runs/signoff.csv` (`--record`), and runs/release-3
+compares them with release 1.1's.
 
-Release 1.0 is commit 7e73c77, the same RTL with its flow. Its release run
-(runs/release-1) read SIGNOFF OPEN with the same one open item, and a second
-build from a fresh clone (runs/signoff-8) gave the same verdict and figures.
-Release 1.0 is rebuilt from its commit with `git checkout 7e73c77` and
-`make signoff` in a fresh clone, as runs/release-1 and runs/signoff-8 did.
+Release 1.1 (commit 5c19364, runs/release-2) and release 1.0 (commit
+7e73c77, runs/release-1) are rebuilt from their commits with `make signoff`
+in a fresh clone. Release 1.1 added clock gates on the registers that idle
+under an enable (124.43 mW against 1.0's 141.37 mW on the workload), spare
+cells in every band, and a global route that reads the long nets as
+extraction does (runs/release-2).
 
-What release 1.1 changed:
+What release 1.2 repaired, each with a bench test that fails on release
+1.1's RTL and passes on 1.2's (runs/release-3, runs/function-11):
 
-- `make gating-analysis` measures each enable's activity on the workload
-  and selects 181 enables with 4,066 flops, for a predicted net saving of
-  14.68 mW, 10.4% of release 1.0's workload power (runs/gating-1,
-  specification 9.1). Synthesis gates them with 199 `sg13g2_slgcp_1` cells
-  whose test enable is on `scan_en`, and the tree script copies each gate
-  for at most four of its registers in place of a leaf buffer (1,365 copies).
-  Sign-off measured 124.43 mW on the workload against release 1.0's
-  141.37 mW, a saving of 16.94 mW (12.0%), of which 4.33 mW in the clock
-  network (36.43 against 40.76 mW).
-- 146 spare groups (NAND, NOR, inverter, multiplexer, buffer and scan flop)
-  stand in every logic band and join the scan chains (integration notes,
-  section 12).
-- The global route's repair reads layer RC fitted to an extracted test
-  block (`make route-rc-fit`), `scan_en` is buffered as a tree by location
-  after the clock tree (`flow/scan_enable_tree.tcl`), and the ECO moves
-  detour buffers back to their pins' box. The raw detailed route read
-  -0.374 ns of functional setup with 17 nets over a limit, against release
-  1.0's -2.911 ns and 142 nets: better, but short of the aim of about
-  0.3 ns with no net over a limit.
-- The ECO routes the clock tree's double-width nets again in every round,
-  because the router wrote them back open, checks every extraction for open
-  nets (`flow/spef_opens.py`). A fourth round repairs setup on the third
-  round's wires and copies a clock buffer over the fanout limit, and a
-  fifth resizes the weak buffers that are slow on the fourth round's wires.
+- An SPI transfer cut by `rst_n` went on as a new command. The SPI transfer
+  flops now leave reset only on a fall of `spi_cs_n` after it has been high
+  (specification section 3), through an arm flag on the scan chain, and
+  `func.sdc` bounds `rst_n` to them by 8 ns.
+- Carrier tracking overwrote a host write or a carrier measurement with a
+  pair from before it. A pair is now skipped when F changed at any time
+  from its first chip to the end of its pass (specification 4.3).
+- A 20 ppm tag detected at the far end of a 13-bin search gave false frames
+  and could be lost. The carrier measurement takes the turn of its 2-symbol
+  phase from the limit around the host's `CARRIER`, and the first search
+  after a bin fix starts at the detected lag (4.8.3, 4.8.5).
+- A lag move just before the SFD put the data on a finger without the path.
+  The finger references and the SFD taps now follow each move (4.4).
+- False SFDs from searches that did not run over a settled preamble lost
+  clean blinks. The SFD is decided only after eight mostly positive
+  preamble values, and a settled search is restarted only by a peak more
+  than 1.5 times its own (4.4). The search needs three preamble symbols,
+  so P_1 is 132 symbols (7.2).
+- CI passed a misspelled supply pattern and an illegal macro. The CI lane
+  now runs the macro and supply sections of the placement checks on the
+  globally placed database (`make check-place-gp`), with damaged copies
+  that must fail them.
 
-![Units and macros of release 1.1 (runs/release-2), drawn from its final database without the grid](runs/units.png)
+![Units and macros of release 1.2 (runs/release-3), drawn from its final database without the grid](runs/units.png)
 
-The following table gives every target and figure of both releases, each
-from its release run unless another run is named (records in `runs/`).
+The following table gives every target and figure of releases 1.1 and
+1.2, each from its release run unless another run is named (records in
+`runs/`).
 
-| Target | Limit | 1.0 (release-1, 7e73c77) | 1.1 (release-2, 6e87a90) |
+| Target | Limit | 1.1 (release-2, 6e87a90) | 1.2 (release-3, 3f511f9) |
 |---|---|---|---|
-| Sample words per core cycle, sustained | 1.0 | 1.0000 (test=workload) | 1.0000 in every bench case |
+| Sample words per core cycle, sustained | 1.0 | 1.0000 in every bench case | 1.0000 in every bench case |
 | Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles, worst bench case (test=long_short) | 2,554 cycles, worst bench case |
 | Blinks lost in the workload | 0 | 0 | 0 |
-| Bank read latency, every port to every bank | 7 cycles | 7 cycles (function-7, aaba514) | same RTL and bench |
-| Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks (function-7, aaba514) | same RTL and bench |
-| Coverage, lines and branches | 90%, 90% | 98.26%, 96.47% (98.4%, 96.7% in function-10) | 98.44%, 96.74% |
-| Mutants caught, all and control | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) (96.7% in function-10) | 96.7% (29 of 30), 95% (19 of 20); survivors 4 and 111 |
-| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 96,272 | 89,200 |
-| Placed cells | none | 120,204 | 113,013, of them 1,168 spares |
-| Utilization at the floorplan, placed, final | 52% (band 50 to 54%) at the floorplan | 52.20%, 54.22%, 57.20% | 51.25%, 53.32%, 56.90% |
-| Power on the workload, typical corner | none | 141.37 mW | 124.43 mW |
-| of it clock, SRAMs | none | 40.76 mW, 32.32 mW | 36.43 mW, 32.30 mW |
-| Setup, extracted, slow corner at maximum RC | 0 ns | +0.306 ns `func`, +0.819 ns `shift` | +0.325 ns `func`, +0.548 ns `shift` |
-| Hold, every corner | 0 ns | +0.093 ns at fast in both modes | +0.101 ns `func`, +0.092 ns `shift`, at fast |
+| Bank read latency, every port to every bank | 7 cycles | 7 cycles (function-7, aaba514) | same bank pool RTL and bench |
+| Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks (function-7, aaba514) | as 1.1, and a 20 ppm tag first detected at bin -6 of 13 (test=search, case far_bin) |
+| Coverage, lines and branches | 90%, 90% | 98.44%, 96.74% | 98.49%, 96.93% |
+| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 95% (19 of 20); survivors 4 and 111 | 86.7% (26 of 30), 95% (19 of 20); survivors 4, 6, 7, 31 and 111 |
+| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 89,200 | 92,997 |
+| Placed cells | none | 113,013, of them 1,168 spares | 119,008, of them 1,168 spares |
+| Utilization at the floorplan, placed, final | 52% (band 50 to 54%) at the floorplan | 51.25%, 53.32%, 56.90% | 52.37%, 54.60%, 58.46% |
+| Power on the workload, typical corner | none | 124.43 mW | 126.88 mW |
+| of it clock, SRAMs | none | 36.43 mW, 32.30 mW | 37.48 mW, 32.32 mW |
+| Setup, extracted, slow corner at maximum RC | 0 ns | +0.325 ns `func`, +0.548 ns `shift` | +0.405 ns `func`, +0.542 ns `shift` |
+| Hold, every corner | 0 ns | +0.101 ns `func`, +0.092 ns `shift`, at fast | +0.100 ns `func`, +0.087 ns `shift`, at fast |
 | Slew, capacitance, fanout | Liberty and SDC limits | met in both modes | met in both modes |
-| `core_clk` insertion delay, slow / typ / fast | about 2.5 ns at slow | 2.431 / 1.575 / 1.071 ns | 2.457 / 1.593 / 1.086 ns |
-| `core_clk` skew, SRAM pins included (own script) | 0.6 ns | 0.371 ns slow, 0.164 ns fast | 0.404 ns slow, 0.168 ns fast |
-| Clock skew and clock slew by sign-off | none; 150 ps slew | 0.758 ns, 45 ps | 0.759 ns, 127 ps |
-| Wire length, vias | none | 8.13 m, 876,314 | 8.01 m, 835,813 |
-| Static IR drop, VDD | 3% | 0.76% | 0.69% |
-| Grid current within the LEF's DC limits (own script) | 1.0 of the limit | 0.535 | 0.410, on a VDD Metal1 rail |
-| Bank slack, request and return (own script) | 0 ns | setup +0.309 ns, hold +0.093 ns | setup +0.325 ns, hold +0.101 ns; farthest bank 4 at 1,934 um |
-| Global route, repair's setup estimate | none | +0.111 ns (backend-5) | -0.833 ns |
-| Raw detailed route, func setup, nets over a limit | none | -2.911 ns, 142 nets | -0.374 ns, 17 nets |
-| ECO rounds, time, touched nets | none | 3 rounds, 90 min, 7,116 nets | 5 rounds, 105 min, 5,794 nets |
+| `core_clk` insertion delay, slow / typ / fast | about 2.5 ns at slow | 2.457 / 1.593 / 1.086 ns | 2.453 / 1.589 / 1.082 ns |
+| `core_clk` skew, SRAM pins included (own script) | 0.6 ns | 0.404 ns slow, 0.168 ns fast | 0.397 ns slow, 0.165 ns fast |
+| Clock skew and clock slew by sign-off | none; 150 ps slew | 0.759 ns, 127 ps | 0.762 ns, 127 ps |
+| Wire length, vias | none | 8.01 m, 835,813 | 8.00 m, 866,169 |
+| Static IR drop, VDD | 3% | 0.69% | 0.69% |
+| Grid current within the LEF's DC limits (own script) | 1.0 of the limit | 0.410, on a VDD Metal1 rail | 0.407, on a VDD Metal1 rail |
+| Bank slack, request and return (own script) | 0 ns | setup +0.325 ns, hold +0.101 ns; farthest bank 4 at 1,934 um | setup +0.496 ns, hold +0.100 ns; farthest bank 4 at 1,940 um |
+| Global route, repair's setup estimate | none | -0.833 ns | -0.545 ns |
+| Raw detailed route, func setup, nets over a limit | none | -0.374 ns, 17 nets | +0.409 ns, 9 nets |
+| ECO rounds, time, touched nets | none | 5 rounds, 105 min, 5,794 nets | 5 rounds, 85 min, 6,019 nets; rounds 4 and 5 found their input clean |
 | Routing rules, opens, shorts, antennas | none | none; top-layer item (below) | none; top-layer item (below) |
 | LVS | clean | clean | clean |
 | DRC and density with seal ring and fill | clean | clean on the main, density and well decks | clean on the main, density and well decks |
-| Scan flush of the final netlist (own script) | 4 chains | 4 chains, 14,399 flops, no mismatch | 4 chains, 14,545 flops with the 146 spares, no mismatch |
-| Spare cells | about 1% | none | 1,168 cells in 146 groups, 1.03% of the placed cells |
-| Run time: make signoff, of it sign-off | none | 14,638 s (4 h 04 min), 2,543 s | 18,315 s (5 h 05 min, 37 min of it stopped between tries), 2,880 s |
+| Scan flush of the final netlist (own script) | 4 chains | 4 chains, 14,545 flops with the 146 spares, no mismatch | 4 chains, 14,974 flops with the 146 spares, no mismatch |
+| Spare cells | about 1% | 1,168 cells in 146 groups, 1.03% of the placed cells | 1,168 cells in 146 groups, 0.98% of the placed cells |
+| Run time: flow to GDS, sign-off | none | 18,315 s for make signoff (5 h 05 min, 37 min of it stopped between tries), of it sign-off 2,880 s | 12,039 s for make gds (3 h 21 min), sign-off 3,702 s |
 
 The open rows of `signoff/pending` are:
 
 - `lanyard_rx:routing:top_layer`, 'tool:': 45 items, the signal bond pads
   (`bondpad_70x70`), whose pins the kit draws on TopMetal2 only, counted as
   ports above Metal5. `scripts/measure/top_layer.py` found no net wired on
-  TopMetal1 or TopMetal2 in the final DEF of runs/release-1 and of
-  runs/release-2 (`make measure-top-layer`). Sign-off 1.6d counted them
-  again in runs/signoff-8 and runs/release-2.
+  TopMetal1 or TopMetal2 in the final DEF of runs/release-1,
+  runs/release-2 and runs/release-3 (`make measure-top-layer`). Sign-off
+  1.6d counted them again in runs/signoff-8, runs/release-2 and
+  runs/release-3.
 
 `tb/pending` does not exist: the bench has no open row.
 
-Beyond those rows, the following are known and not closed:
+Beyond that row, the following are known and not closed:
 
-- Mutants 4 (`burst_valid` never reset) and 111 (`phr_bits` also shifted at
-  PHR symbol 0) survive sign-off's draw. `make mutant-proof` proves both
-  equivalent to the original module from reset for all input sequences
-  (runs/mutants-proof-1), on copies made by hand from the draw's
-  description, with undefined reads taken as 0 in both copies.
+- Sign-off's draw leaves mutants 4 (`burst_valid` never reset), 6
+  (`strength_q[15]` stuck at 0 in the peak comparison), 7 (one bit of the
+  preceding values stuck at 1), 31 (a constant bit of the data reference
+  shift) and, among the control mutants, 111 (`phr_bits` also shifted at PHR
+  symbol 0). `make mutant-proof` proves 4 and 111 equivalent to the
+  original from reset, on copies made by hand from the draw's description
+  (run again on release 1.2's RTL). 6, 7 and 31 are not proved: a peak
+  magnitude never reaches bit 15 by the word widths, the stuck bit moves
+  the preamble sum by about 128 a symbol against values of 0.85 to 13
+  million, and the reference magnitudes that the constant acts on did not
+  occur in six model cases. This is reasoning, not a tool's result.
 - The proofs' probe found two reads that can leave their range in the RTL:
   `demod_burst` indexes the three search windows with a two-bit finger, and
   `demod_writer` selects `group[32*emit_word +: 32]`. Neither is shown to
   be reachable or unreachable.
-- The gating prediction exceeds its 7 mW threshold by only 0.47 mW if no
-  credit is taken for the leaf buffers that the copies replace (7.47 mW
-  against 14.68 mW with it). Sign-off measured 16.94 mW (runs/release-2).
-- The raw detailed route of release 1.1 missed the aim of about 0.3 ns from
-  closure with no net over a limit (-0.374 ns, 17 nets), and five ECO
-  rounds closed it. The fanout repair of the ECO puts `sg13g2_buf_1` on
-  long routed nets, which its placement estimate reads as fast; the fifth
-  round resizes those it finds slow on the extracted wires. The placement
-  repair leaves detour buffers, which the ECO moves only on paths below its
-  margin.
-- The router wrote the clock trunk's double-width nets back open in an ECO
-  round, with no message; every round routes them again, and every
-  extraction is checked for open nets.
-- In release-2's fourth round the shift-mode `repair_design` crashed twice
-  in OpenROAD's delay calculation; the round now leaves the shift pass out
-  when the shift mode meets at its input, and sign-off times the result.
-  The release run's rounds before each fix were marked up to date by hand
-  after the fix was pulled, so a fresh build of 5c19364 has not been run
-  from start to end.
-- The stock tree of `spi_sclk` gave two level-1 buffers 16 sinks against a
-  fanout limit of 8; only the fourth ECO round's buffer copies bring them
-  within it. The clock gate copies raise the worst clock slew to 127 ps
-  against 150 ps.
-- One of the 46,131 compare points of sign-off's RTL check
-  (`u_core.u_demod.u_timing.product[32]`) rests on 20,000 random cycles
-  rather than a proof (runs/release-1, runs/signoff-8, runs/release-2).
+- If `spi_cs_n` falls in the same instant as `rst_n` rises, the transfer
+  works only if the release of `rst_n` reaches the arm flag first; if not,
+  it is dropped with no access and MISO low. The bench drives both edges in
+  one instant, and timing cannot check it because `rst_n` has no clock.
+- A search held after a bin fix does not time out while `CTRL.rx_en` is
+  clear (interface section 3), found by reading the RTL. The model has no
+  way to clear `rx_en`.
+- Without noise, a 0 Hz timestamp can fall on a correlation echo of the
+  quantized samples, 2.5 to 4.7 chips early, at a few delays and phases
+  (`make align-levels`, specification 4.8.7). Noise of 0.05 LSB rms removes
+  it. The first-path rule is unchanged.
+- The model writes a tracking update at the end of the pass, and the RTL up
+  to 64 cycles later, so a measurement in those cycles is kept by the RTL
+  and rejected by the model. The model counts the search's return to its
+  bins with the `BINS` value at the release, the RTL only when the bin was
+  fixed, and the model applies a re-anchor to the symbol in progress, the
+  RTL at the next symbol end. No case hits these.
+- With two bins, preambles of 145 to 180 symbols (below P_2 = 189) fail in
+  one alignment in the model, as in release 1.1's model; the cause is not
+  found.
+- The first search after a bin fix starts at the detected lag, so the data
+  can lie up to 1.2 chips off if the SFD comes before the first detection
+  after the fix. Noisy far-bin blinks and the low-signal claim behind the
+  rule for a rejected measurement (specification 4.8.3) are not tested.
+- Two bench cases depart from the inputs that showed their defects:
+  `restart_late` sends one blink with complex noise where the defect was
+  seen with six blinks and noise on I only, and `restart_late` and
+  `tail_search` reorder path gains so that the case's owner is clear. On
+  release 1.1 `tail_search` shows the false SFD as a dropped frame rather
+  than a false report.
+- CI's new supply check compares supply types, so a supply pin on the wrong
+  net of the same type passes it. The power-grid check runs only in `make
+  place`: in its floorplanning mode, the only one that works before
+  legalization, it did not fail with every top-layer VDD strap removed.
+- The clock-gate list (`flow/gating/enables.txt`) is release 1.1's
+  analysis. It still names every gated register, and the registers that the
+  repairs added are not gated; `make gating-analysis` was not run again.
+- One of the compare points of sign-off's RTL check
+  (`u_core.u_demod.u_timing.product[32]`) rests on random cycles rather
+  than a proof in release 1.1's sign-off run.
 - The kit's extra rule decks have not been run, and there is no timing model
   of the `shift` mode and no power model among the hand-off views.
 
@@ -169,7 +185,10 @@ of its normalization, which was the last setup path of runs/signoff-4. Four
 rounds of register stages then took its placement from -5.04 ns to
 -0.221 ns of setup at the slow corner (runs/place-6, runs/place-7). A
 later RTL change needs a reason from a report, a review finding or a failing
-test.
+test. Release 1.2 changes the frozen RTL only by the repairs of commits
+bbcb58e to cd72b69, each with a failing bench test (runs/release-3), which
+took the logic from 89,200 to 92,997 cells and the flops from 14,399 to
+14,828.
 
 The outline at the frozen RTL is derived for 52% utilization of the core by
 cells and macros at the first outline's core width (`flow/floorplan.py`,
@@ -211,6 +230,7 @@ packages and runs `make ci`.
 | `make gating-analysis` | enable activity on the workload and the gated-enable list `flow/gating/enables.txt` (`gating-selftest` for its bad inputs) |
 | `make measure-enable-slack` | setup at slow and hold at fast of the enables into the clock gates, on a placed or clocked database |
 | `make measure-spares` | the spare-cell table by kind and band |
+| `make align-levels` | the 20 ppm against 0 Hz timestamp sweep by chip amplitude at the quantizer (specification 4.8.7), about 11 minutes on three processes |
 | `make mutant-proof` | sequential equivalence proofs of mutant survivors 4 and 111, with a failing case of each kind |
 | `make route-rc-fit` | the layer RC of `flow/route_rc.tcl`, fitted on a routed and extracted test block |
 
@@ -256,7 +276,10 @@ its shift pass out when the shift mode meets at its input. The fifth round
 only resizes each `sg13g2_buf_1` or `sg13g2_buf_2` on a path below the setup
 margin whose output slew exceeds 0.5 ns on the extracted wires to
 `sg13g2_buf_8`. The report of the final wires is `eco_report.log` among the
-flow's reports, and `FLOW_ECO=0` leaves the rounds out.
+flow's reports, and `FLOW_ECO=0` leaves the rounds out. In release 1.2's run
+the fourth and fifth rounds found their input clean and passed it on
+unchanged (runs/release-3); their repairs acted in release 1.1's run of
+commit 5c19364 (runs/release-2).
 
 The sign-off configuration leaves out the kit's extra rule decks
 (`[decks] extra_rules = false`), as a release run of a design over 10,000

@@ -13,16 +13,15 @@ registers and reports over SPI on the north side. The function, floorplan
 and clocking are given in the specification (``doc/specification.rst``), and
 the pins, SPI protocol and registers in ``doc/interface.rst``.
 
-The chip is not signed off. Release 1.1 (commit 5c19364) read SIGNOFF FAIL
-in runs/release-2 on its record check alone, whose figures the gating moved
-(section 13), and SIGNOFF OPEN, with only the top-layer 'tool:' row of
-section 13 open, when run again with ``--record``. It is the RTL of release 1.0 (commit 7e73c77, runs/release-1),
-unchanged, with clock gates on the registers that idle under an enable,
-spare cells (section 12) and a new layout. The figures of this document come
-from runs/release-2 unless another run is named; a figure that release-2 did
-not read out is release 1.0's and names its run. The pad table
-(``doc/pad_table.rst``) and the bank slack table (``doc/bank_slack.rst``)
-are generated from runs/release-2.
+The chip is not signed off. Release 1.2 (commit 3f511f9, whose RTL and flow
+are those of cd72b69) read SIGNOFF OPEN in runs/release-3, with only the
+top-layer 'tool:' row of section 13 open. It is the design of release 1.1 (commit
+5c19364, runs/release-2), which has clock gates on the registers that idle
+under an enable and spare cells (section 12), with six defects of its RTL
+repaired and a new layout. The figures of this document come from runs/release-3
+unless another run is named, and a figure that release-3 did not read out
+names the earlier run that did. The pad table (``doc/pad_table.rst``) and the
+bank slack table (``doc/bank_slack.rst``) are generated from runs/release-3.
 
 2 Package and Bonding
 =====================
@@ -30,7 +29,7 @@ are generated from runs/release-2.
 Each pad cell is 80 um wide and 180 um deep, and its 70 um bond pad is
 placed outside it, between the pad cell and the seal ring. The pads of each
 side are counted in the following table, which is read from the pad table of
-runs/release-2. The pitch is that of the pad centres.
+runs/release-3. The pitch is that of the pad centres.
 
 =====  ======  ===  ===  =====  =====  =====  ======
 Side   Signal  VDD  VSS  IOVDD  IOVSS  Total  Pitch
@@ -43,8 +42,8 @@ east   3       3    3    2      2      13     143 um
 
 The bond and pad table (``doc/pad_table.rst``) lists every pad with its cell,
 side, order, pad and bond pad centres, direction and supply. It is generated
-from the final database of runs/release-2 by ``make doc-tables
-DOC_RUN=release-2``, whose ``scripts/measure/pad_table.py`` also fails when
+from the final database of runs/release-3 by ``make doc-tables
+DOC_RUN=release-3``, whose ``scripts/measure/pad_table.py`` also fails when
 the south row leaves the specification's order or a pad count differs
 (specification section 8.3).
 
@@ -76,12 +75,12 @@ figures of the grid are given in the following table.
 =====================================  ==================================  =====  ======================================
 Figure                                 Value                               Limit  Run
 =====================================  ==================================  =====  ======================================
-Power on the workload, typical corner  124.43 mW, of which 36.43 mW clock  none   release-2
-Power of the SRAMs and pads            32.30 mW and 0.167 mW               none   release-2
-VDD current at 124.43 mW               about 104 mA, 8.6 mA a pad          none   derived from release-2
-Static IR drop, VDD                    0.69% (8.269 mV)                    3%     release-2
-Static IR drop, VSS, release 1.0       0.64% (7.69 mV)                     3%     signoff-8
-Grid current density, worst segment    0.410 of the LEF limit              1.0    release-2, make measure-grid-current
+Power on the workload, typical corner  126.88 mW, of which 37.48 mW clock  none   release-3
+Power of the SRAMs and pads            32.32 mW and 0.165 mW               none   release-3
+VDD current at 126.88 mW               about 106 mA, 8.8 mA a pad          none   derived from release-3
+Static IR drop, VDD                    0.69% (8.288 mV)                    3%     release-3
+Static IR drop, VSS                    0.58% (7.01 mV)                     3%     release-3
+Grid current density, worst segment    0.407 of the LEF limit              1.0    release-3, make measure-grid-current
 =====================================  ==================================  =====  ======================================
 
 The worst segment is a VDD rail on Metal1. The IR drop is static, with ideal
@@ -101,25 +100,25 @@ registers in the ``func`` mode are given in the following table.
 ============  =====  ====================================  =========  =============================
 Clock         Side   Source                                Period     Latency, slow / typ / fast
 ============  =====  ====================================  =========  =============================
-``core_clk``  north  board clock                           8.695 ns   2.457 / 1.593 / 1.086 ns
-``smp_clk``   south  RF front end, sent with the samples   10.016 ns  1.446 / 0.921 / 0.618 ns
-``spi_sclk``  north  SPI host                              40 ns min  1.480 / 0.933 / 0.614 ns
+``core_clk``  north  board clock                           8.695 ns   2.453 / 1.589 / 1.082 ns
+``smp_clk``   south  RF front end, sent with the samples   10.016 ns  1.490 / 0.948 / 0.636 ns
+``spi_sclk``  north  SPI host                              40 ns min  1.638 / 1.033 / 0.686 ns
 ============  =====  ====================================  =========  =============================
 
 The latencies are sign-off's mean clock arrival at the registers
-(runs/release-2). Both constraint files set a clock uncertainty of 0.26 ns
+(runs/release-3). Both constraint files set a clock uncertainty of 0.26 ns
 for setup and 0.05 ns for hold and derate every delay by 5%. Board clock
 jitter beyond the setup uncertainty is not covered by the timing.
 
-The ``core_clk`` skew over every sink, SRAM clock pins included, is 0.404 ns
-at the slow corner (2.268 to 2.672 ns, the SRAM pins 2.365 to 2.547 ns) and
-0.168 ns at the fast corner (1.006 to 1.174 ns), against the specification's
-0.6 ns (``make measure-clock-skew`` on runs/release-2). Sign-off's report gives a
-clock skew figure of 0.759 ns, which it holds to no limit, and its clock
+The ``core_clk`` skew over every sink, SRAM clock pins included, is 0.397 ns
+at the slow corner (2.266 to 2.664 ns, the SRAM pins 2.342 to 2.543 ns) and
+0.165 ns at the fast corner (1.004 to 1.169 ns), against the specification's
+0.6 ns (``make measure-clock-skew`` on runs/release-3). Sign-off's report gives a
+clock skew figure of 0.762 ns, which it holds to no limit, and its clock
 check passed with a worst clock slew of 127 ps against 150 ps (45 ps in
 release 1.0, before the clock gate copies). In the
 ``shift`` mode ``core_clk`` runs at 40 ns and clocks every flop, so ``smp_clk`` and ``spi_sclk`` are not used, and its
-latency is 2.449 / 1.587 / 1.082 ns.
+latency is 2.447 / 1.585 / 1.079 ns.
 
 5 Resets and Power-Up
 =====================
@@ -136,10 +135,10 @@ The functional constraints bound ``rst_n`` from its pad to the reset
 synchronizers within one core period and to the SPI transfer flops within
 8 ns, the time from a fall of ``spi_cs_n`` to the first SCLK edge, and do not
 time its hold. Recovery and removal of the synchronized resets are met at
-every corner. The worst recovery slack is +1.937 ns at slow, behind the core
-domain's synchronizer, and the worst removal slack +0.309 ns at fast, from
-``spi_cs_n`` to the MISO flop (runs/signoff-8, release 1.0; not read out in
-runs/release-2, whose slack check passed at every corner).
+every corner. The worst recovery slack is +1.510 ns at slow, behind the core
+domain's synchronizer, and the worst removal slack +0.249 ns at fast, from
+``spi_cs_n`` to the SPI arm flag (``u_core.u_host.u_spi.u_armed``), in the
+``func`` mode (runs/release-3).
 
 The specification sets no order between the supplies and no shortest
 ``rst_n`` pulse. The sequence that follows from the reset structure is:
@@ -198,9 +197,9 @@ words and SPI bridge toggles of the two clock crossings, and the held command
 and read data of the bridge. The functional file also disables the scan data
 check of the scan flops and the ``core_clk`` input of the two clock
 multiplexers, because neither is used with ``test_mode`` low. Each exception
-has its reason beside it in the file. Sign-off counts 22 in the two files,
+has its reason beside it in the file. Sign-off counts 23 in the two files,
 case analysis included, and found none without a reason and none that
-matches no path (runs/release-2).
+matches no path (runs/release-3).
 
 7 SPI Access
 ============
@@ -224,8 +223,8 @@ Read data on MISO                             from the falling edge after the 16
 MOSI is sampled on the rising edge and MISO changes on the falling edge. A
 read carries eight dummy cycles after its command, which cover the bridge's
 round trip at 25 MHz. Every SPI path meets setup and hold in ``func`` at
-every corner, and the 49 SPI port registers are clocked within 0.715 ns of
-their mean clock arrival at slow, against 1.2 ns (runs/release-2).
+every corner, and the 50 SPI port registers are clocked within 0.729 ns of
+their mean clock arrival at slow, against 1.2 ns (runs/release-3).
 
 8 Interrupt
 ===========
@@ -236,9 +235,9 @@ falls when the host has read the last committed word (interface section 4).
 It is launched by ``core_clk`` and is asynchronous to the host, which must
 synchronize it. Its clock-to-output budget is 12 ns from the ``core_clk``
 pad, which is met at every corner into 10 pF. Sign-off gives the worst
-output setup slack at the slow corner, +3.271 ns on ``spi_miso``, so ``irq``
-has at least that much, and its hold slack is +2.534 ns at the fast corner
-(runs/signoff-8, release 1.0; not read out in runs/release-2).
+output setup slack at the slow corner, +3.101 ns on ``spi_miso``, so ``irq``
+has at least that much, and its hold slack is +2.702 ns at the fast corner
+(runs/release-3).
 
 9 Test Mode and Scan
 ====================
@@ -250,32 +249,32 @@ a delay chain (specification sections 3 and 10). ``scan_en`` selects shift
 or capture. ``test_mode`` changes only while ``spi_cs_n`` is high. In
 function the scan outputs are held low by ``scan_en``.
 
-Every flop is a scan flop: the 14,399 flops of the RTL and the 146 spare
-flops (section 12), 14,545 in all, on four chains that are listed in the
+Every flop is a scan flop: the 14,828 flops of the RTL and the 146 spare
+flops (section 12), 14,974 in all, on four chains that are listed in the
 following table.
 
 =====  ===============  ==================  =====  ============
 Chain  Scan input       Scan output (side)  Flops  Shift cycles
 =====  ===============  ==================  =====  ============
-0      ``smp_data[0]``  scan_out[0] (west)  3,636  3,636
-1      ``smp_data[1]``  scan_out[1] (east)  3,636  3,636
-2      ``smp_data[2]``  scan_out[2] (east)  3,636  3,635
-3      ``smp_data[3]``  scan_out[3] (east)  3,637  3,637
+0      ``smp_data[0]``  scan_out[0] (west)  3,743  3,743
+1      ``smp_data[1]``  scan_out[1] (east)  3,744  3,744
+2      ``smp_data[2]``  scan_out[2] (east)  3,743  3,742
+3      ``smp_data[3]``  scan_out[3] (east)  3,744  3,744
 =====  ===============  ==================  =====  ============
 
 Chain 2 shifts one cycle fewer than it has flops. Its head is the
 falling-edge MISO flop (``u_core.u_host.u_spi.spi_miso``), which takes the
 scan input half a cycle after the rising edge, so a bit reaches
-``scan_out[2]`` after 3,635 rising edges. The figures come from the scan
-flush of the final netlist of runs/release-2 (``make own-checks``), which
+``scan_out[2]`` after 3,742 rising edges. The figures come from the scan
+flush of the final netlist of runs/release-3 (``make own-checks``), which
 traced the four chains and shifted 200 bits more than each chain's shift
 cycles through it with no mismatch.
 
 The tester drives every input, ``rst_n`` included, within 10 ns of a
 ``core_clk`` edge and reads every output 10 ns before the next one. It
 releases ``rst_n`` at most 10 ns after an edge and holds it high through
-shift and capture. Shift-mode setup is met with +0.548 ns at the slow corner
-and hold with +0.092 ns at the fast corner (runs/release-2).
+shift and capture. Shift-mode setup is met with +0.542 ns at the slow corner
+and hold with +0.087 ns at the fast corner (runs/release-3).
 
 10 Bank Access Timing
 =====================
@@ -286,13 +285,13 @@ cycle however far the bank stands from the crossbar. The per-bank slack
 table (``doc/bank_slack.rst``) gives the worst request and return slack of
 each bank, setup and hold, at the slow and fast corners, with the distance
 of each bank from the crossbar. It is generated by ``make doc-tables
-DOC_RUN=release-2`` with the final database and sign-off's extraction of
-runs/release-2, in the ``func`` mode.
+DOC_RUN=release-3`` with the final database and sign-off's extraction of
+runs/release-3, in the ``func`` mode.
 
-Every bank meets setup and hold. The worst setup slack is +0.325 ns on the
-return of bank 0 at the slow corner, and the worst hold slack +0.101 ns on
-the request of bank 7 at the fast corner. Bank 4 is the farthest, 1,934 um
-from the crossbar registers, and its worst setup slack is +0.605 ns.
+Every bank meets setup and hold. The worst setup slack is +0.496 ns on the
+return of bank 4 at the slow corner, and the worst hold slack +0.100 ns on
+the request of bank 4 at the fast corner. Bank 4 is also the farthest,
+1,940 um from the crossbar registers.
 
 11 Hand-off Views
 =================
@@ -306,20 +305,20 @@ view, fails when one of them is missing or empty, and lists their SHA-256
 sums in ``views.txt``. No view is committed.
 
 The views are listed in the following table, with the size that the rule
-wrote on the layout of runs/release-2.
+wrote on the layout of runs/release-3.
 
 ====================  ============================  ===================  ========
 File                  View                          Corner or mode       Size
 ====================  ============================  ===================  ========
-lanyard_rx.gds        layout, seal ring and fill    none                 276.6 MB
+lanyard_rx.gds        layout, seal ring and fill    none                 280.9 MB
 lanyard_rx.lef        abstract                      none                 29 kB
-lanyard_rx.v          final netlist                 none                 15.3 MB
+lanyard_rx.v          final netlist                 none                 15.9 MB
 lanyard_rx_slow.lib   timing model                  slow, ``func``       26 kB
 lanyard_rx_typ.lib    timing model                  typical, ``func``    26 kB
 lanyard_rx_fast.lib   timing model                  fast, ``func``       26 kB
-lanyard_rx_slow.spef  parasitics                    slow, maximum RC     125.3 MB
-lanyard_rx_typ.spef   parasitics                    typical, nominal RC  125.3 MB
-lanyard_rx_fast.spef  parasitics                    fast, minimum RC     125.3 MB
+lanyard_rx_slow.spef  parasitics                    slow, maximum RC     129.5 MB
+lanyard_rx_typ.spef   parasitics                    typical, nominal RC  129.5 MB
+lanyard_rx_fast.spef  parasitics                    fast, minimum RC     129.5 MB
 lanyard_rx.func.sdc   constraints                   ``func``             9 kB
 lanyard_rx.shift.sdc  constraints                   ``shift``            3 kB
 ====================  ============================  ===================  ========
@@ -349,8 +348,8 @@ timing take their -55 C view. Each view leaves out the following:
   starts at the pin.
 * The parasitics are extracted with the rules file and via resistances of
   sign-off, and the slow and fast files scale the capacitance by 1.12 and
-  0.88. On the layout of runs/signoff-8 all three files equal sign-off's
-  apart from their date line; this was not compared on release 1.1. Supply nets are not extracted, and coupling
+  0.88. On the layout of runs/release-3 all three files equal sign-off's
+  apart from their date line. Supply nets are not extracted, and coupling
   below 0.1 fF is grounded.
 * The constraint files are copies of ``constraints/``, with the board driver
   and load of section 6.
@@ -358,11 +357,11 @@ timing take their -55 C view. Each view leaves out the following:
 Each model is written in a session of its own with one corner loaded,
 because a session with several corners writes the slow corner's
 clock-to-output into every model. At the slow corner the session reads
-sign-off's worst slacks in ``func`` (setup +0.32 ns, hold +0.19 ns). At the
-typical and fast corners it reads setup +3.07 and +3.69 ns against
-sign-off's +2.965 and +3.598 ns, because the worst path there starts at an
-input whose board driver is left out, and hold +0.14 and +0.10 ns as
-sign-off does (runs/release-2).
+sign-off's worst slacks in ``func`` (setup +0.41 ns, hold +0.18 ns). At the
+typical and fast corners it reads setup +3.03 and +3.67 ns against
+sign-off's +2.922 and +3.583 ns, because the worst path there starts at an
+input whose board driver is left out, and hold +0.13 and +0.10 ns as
+sign-off does (runs/release-3).
 
 12 Spare Cells
 ==============
@@ -376,11 +375,11 @@ clear it before it reconnects one. The flops tie D low and the reset high,
 are clocked from ``core_clk`` as sinks of the tree and sit on the scan
 chains, so an ECO that uses one must also take it out of its chain or keep
 the chain's order. The following table is written from the layout by
-``make measure-spares``, here from the final database of runs/release-2.
+``make measure-spares``, here from the final database of runs/release-3.
 
 .. Generated by scripts/measure/spares.py (make measure-spares). Do not edit.
 
-The table counts the spare cells of ``6_final.odb``, the layout of runs/release-2, by kind in each logic band, from
+The table counts the spare cells of ``6_final.odb``, the layout of runs/release-3, by kind in each logic band, from
 south to north. Their share is taken of the placed standard cells without fill, decap,
 tap and end cells.
 
@@ -399,27 +398,23 @@ all                           304    608     256    1168
 area (um2)                    4688   9377    3948   18013
 ==========  ================  =====  ======  =====  =====
 
-The spares are 1,168 of 113,013 placed cells (1.03 %) and
-18,013 of 1,923,003 um2 of standard-cell area (0.94 %),
+The spares are 1,168 of 119,008 placed cells (0.98 %) and
+18,013 of 2,011,404 um2 of standard-cell area (0.90 %),
 which is 0.32 points of the core's utilization.
 
 13 Open Items
 =============
 
-The release run's sign-off failed its record check, which compares the
-main figures with ``runs/signoff.csv``, on four figures that the clock
-gating moved from release 1.0's record: power (124.43 against 141.37 mW),
-synthesized cells (185,034 against 201,997), and timed and excepted
-endpoints (92,481 against 88,117, and 14,740 against 14,755). The figures
-were read and explained in runs/release-2, and a second sign-off run of the
-same layout with ``--record`` renewed the record file and read SIGNOFF OPEN.
+The sign-off of runs/release-3 was run with ``--record``, which wrote the
+17 figures of ``runs/signoff.csv`` anew from its layout, so its record check
+did not apply. It read SIGNOFF OPEN with 27 checks passed.
 
 The one open item of ``signoff/pending`` is given in the following table.
 
 =========  ==========  =====================================================================
 Item       Run         Figure
 =========  ==========  =====================================================================
-Top layer  release-2   'tool:' row, the 45 signal bond pads counted as ports above Metal5,
+Top layer  release-3   'tool:' row, the 45 signal bond pads counted as ports above Metal5,
                        with no routed net on TopMetal1 or TopMetal2
                        (``scripts/measure/top_layer.py``)
 =========  ==========  =====================================================================
@@ -429,10 +424,10 @@ The hand-off itself leaves the following open:
 * The kit's extra rule decks were not run on any GDS. A stricter copy of the
   kit's antenna deck, which counts a diode only on the layers that already
   join it, found no marker on the GDS of runs/signoff-8 (release 1.0); it
-  was not run on the GDS of release 1.1.
+  was not run on the GDS of release 1.1 or 1.2.
 * There is no timing model of the ``shift`` mode, and no power model.
 * The specification sets no supply order and no shortest ``rst_n`` pulse
   (section 5).
-* One of the 46,131 compare points of sign-off's RTL check
-  (``u_core.u_demod.u_timing.product[32]``) rests on 20,000 random cycles
-  rather than a proof.
+* One of the 14,874 register next states of sign-off's RTL check
+  (``u_core.u_demod.u_timing.product[32]``) rests on 64 random runs of
+  20,000 cycles rather than a proof (runs/release-3).

@@ -248,7 +248,12 @@ with its bad-input cases failing as expected:
 * top layer: no net with wiring on TopMetal1 or TopMetal2.
 
 ``make measure-spares`` counted 1,168 spare cells in 146 groups, 0.98% of
-the 119,008 placed cells. ``make handoff`` was started after sign-off.
+the 119,008 placed cells. ``make handoff`` (04:08 to 04:14 UTC) wrote its
+11 views; the GDS is 280.9 MB, the netlist 15.9 MB and each corner's SPEF
+129.5 MB, and the SPEF files equal sign-off's but for their date line. The
+model sessions, one a corner, read the worst ``func`` slacks setup
++0.41 / +3.03 / +3.67 ns and hold +0.18 / +0.13 / +0.10 ns at the slow,
+typical and fast corners.
 
 Not run
 -------

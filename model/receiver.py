@@ -38,6 +38,9 @@ TAP_LIMIT       = 3          # lag moves kept for the references and the SFD tap
 SETTLED_RUN     = 8          # positive values in a row that settle the search
 SFD_LEVEL       = 5          # 5 sum(s d) must exceed the preamble sum A
 SFD_SPREAD      = 4          # sum abs(d) must stay below 4 A
+ENERGY_SHIFT    = 3          # the symbol energy's running mean takes 1/8 of each step
+DETECT_SCALE    = 4 * 128    # 4 peak against DET_THRESH phase sum / 128
+NOISE_FLOOR     = 128        # the detection's noise level is at least 1
 SFD_LEAD        = 3          # preamble symbols searched before the SFD
 DATA_SHIFT_PHR  = 2
 DATA_SHIFT_PAY  = 4
@@ -105,6 +108,7 @@ class Detection:
     passed: bool = False
     bin: int = 0
     centre: int = 0
+    same: tuple = (0, 0)      # complex value at the previous full pass's peak lag
 
 
 @dataclass
@@ -359,6 +363,8 @@ class Receiver:
 
         self.held = False
         self.search_index = 0
+        self.pass_lag = 0               # peak lag of the last full pass
+        self.same_value = (0, 0)
         self.accumulators = [np.zeros((2, phy.SYMBOL_CHIPS), dtype=np.int64) for _ in range(2)]
         self.writing = [None, None]     # span of the block in progress in each accumulator
         self.opened_blocks = 0
@@ -544,12 +550,20 @@ class Receiver:
 
     def full_pass(self, acc):
         c_i, c_q = correlate(acc[0], acc[1])
+        # the tracking compares this block with the previous one at the
+        # previous block's peak lag, so that both phases are of one path
+        self.same_value = (int(c_i[self.pass_lag]), int(c_q[self.pass_lag]))
         mags = magnitude(c_i, c_q, self.variant)
         lag = int(np.argmax(mags))
         scale = 2 if self.variant.magnitude == "exact" else 1
-        noise = int(mags.sum()) // (512 * scale)
+        total = int(mags.sum())
+        noise = total // (512 * scale)
         peak = int(mags[lag])
-        detected = 4 * peak > self.registers.det_thresh * noise * scale
+        # the detection's noise level is that of the peak's own phase, taken
+        # exactly and at least 1, so that a few samples of a near-silent block
+        # do not pass
+        phase_total = int(mags[lag % phy.SPREAD::phy.SPREAD].sum())
+        detected = DETECT_SCALE * peak > self.registers.det_thresh * max(phase_total, NOISE_FLOOR * scale)
         return lag, peak, (int(c_i[lag]), int(c_q[lag])), noise, detected
 
     def window_pass(self, acc, lag):
@@ -566,13 +580,19 @@ class Receiver:
         taps = chip + phy.SPREAD * np.arange(phy.CODE_LENGTH)
         return (int(self.rotated_i[taps] @ phy.CODE), int(self.rotated_q[taps] @ phy.CODE))
 
+    def symbol_energy(self, chip):
+        """I^2 + Q^2 over the centre finger's code chips of one symbol."""
+        self.refresh()
+        taps = chip + phy.SPREAD * np.flatnonzero(phy.CODE)
+        return int(self.rotated_i[taps] @ self.rotated_i[taps] + self.rotated_q[taps] @ self.rotated_q[taps])
+
     def burst_sum(self, chip, length):
         self.refresh()
         span = slice(chip, chip + length)
         return int(self.rotated_i[span].sum()), int(self.rotated_q[span].sum())
 
     def new_search(self, detection, cycle):
-        search = {"values": [], "z": [], "moved_taps": [], "reference": [(0, 0)] * len(FINGERS),
+        search = {"values": [], "z": [], "energy": 0, "moved_taps": [], "reference": [(0, 0)] * len(FINGERS),
                   "measured": False, "run": 0, "age": None, "strength": peak_strength(detection)}
         self.anchor(search, detection, self.next_lag_chip(self.first_chip_at(cycle), detection.lag))
         return search
@@ -602,7 +622,7 @@ class Receiver:
         if difference > phy.SYMBOL_CHIPS // 2:
             difference -= phy.SYMBOL_CHIPS
         keep = {key: search[key] for key in ("values", "z", "moved_taps", "reference", "measured",
-                                             "hold", "run", "age")}
+                                             "hold", "run", "age", "energy")}
         before = chip
         self.anchor(search, detection, chip + difference)
         search.update(keep)
@@ -796,7 +816,8 @@ class Receiver:
                 lag, peak, value, noise, detected = self.full_pass(
                     self.read_accumulator(record["accumulator"], cycle))
                 detection = Detection(record["index"], cycle, lag, peak, value, noise, detected,
-                                      bin=record["bin"], centre=record["centre"])
+                                      bin=record["bin"], centre=record["centre"], same=self.same_value)
+                self.pass_lag = lag
                 record["detection"] = detection
                 last_pass = detection
                 self.trace.detections.append(detection)
@@ -868,6 +889,8 @@ class Receiver:
                 search["moved_taps"].append(0)
                 value = sum(z[0] * r_i + z[1] * r_q for z, (r_i, r_q) in zip(fingers, search["reference"]))
                 search["values"].append(value)
+                energy = self.symbol_energy(chip)
+                search["energy"] += (energy - search["energy"]) >> ENERGY_SHIFT
                 search["reference"] = [(r_i + ((z[0] - r_i) >> REFERENCE_SHIFT),
                                         r_q + ((z[1] - r_q) >> REFERENCE_SHIFT))
                                        for z, (r_i, r_q) in zip(fingers, search["reference"])]
@@ -884,7 +907,7 @@ class Receiver:
                 follow_lag(search, following - candidate)
                 search["next"] = following
                 values = search["values"]
-                found = len(values) >= phy.SFD_SYMBOLS and sfd_test(values)
+                found = len(values) >= phy.SFD_SYMBOLS and sfd_test(values, search["energy"])
                 if found:
                     decision = cycle + timing.sfd_cycles
                     report, frame_end = self.frame(search, decision, last_finished, last_pass)
@@ -992,8 +1015,9 @@ class Receiver:
         return chip + int(candidates[0])
 
     def track(self, first, second, cycle, frequency):
-        turns = math.atan2(second.value[1] * first.value[0] - second.value[0] * first.value[1],
-                           second.value[0] * first.value[0] + second.value[1] * first.value[1])
+        """Phase step of one path: the second block's value at the first's peak lag."""
+        turns = math.atan2(second.same[1] * first.value[0] - second.same[0] * first.value[1],
+                           second.same[0] * first.value[0] + second.same[1] * first.value[1])
         turns /= 2 * math.pi
         exact = turns * (1 << PHASE_BITS) / (self.block_symbols * phy.SYMBOL_CHIPS)
         if self.variant.tracking == "floor":
@@ -1180,9 +1204,10 @@ def settled(search):
     return search["age"] is not None and search["age"] <= phy.SFD_SYMBOLS
 
 
-def sfd_test(values):
-    """SFD on the last eight values after eight of a settled preamble; values
-    before the search's first count as 0."""
+def sfd_test(values, energy):
+    """SFD on the last eight values after eight of a settled preamble, whose
+    sum must exceed eight times the symbol energy; values before the search's
+    first count as 0."""
     recent = [0] * (2 * phy.SFD_SYMBOLS) + values[-2 * phy.SFD_SYMBOLS:]
     before = recent[-2 * phy.SFD_SYMBOLS:-phy.SFD_SYMBOLS]
     preamble = sum(before)
@@ -1191,7 +1216,7 @@ def sfd_test(values):
     matched = sum(s * d for s, d in zip(phy.SFD_SIGNS, last))
     total = sum(abs(d) for d in last)
     return (2 * matched > total and steady and total < SFD_SPREAD * preamble
-            and SFD_LEVEL * matched > preamble)
+            and SFD_LEVEL * matched > preamble and preamble > phy.SFD_SYMBOLS * energy)
 
 
 def phase_turns(in_phase, quadrature):

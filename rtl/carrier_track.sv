@@ -16,6 +16,8 @@ module carrier_track
   input  logic [8:0]  pass_lag,
   input  logic [23:0] pass_peak_i,
   input  logic [23:0] pass_peak_q,
+  input  logic [23:0] pass_same_i,
+  input  logic [23:0] pass_same_q,
   input  logic [23:0] pass_freq,
   input  logic        pass_steady,
   input  logic        pass_joined,
@@ -78,13 +80,14 @@ module carrier_track
     FOLD,
     NORMALIZE,
     ROTATE,
+    RELOAD,
     FINISH,
     SCALE_STEP,
     UPDATE
   } state_t;
 
   // --------------------------------------------------------------------------
-  // Peak phase by CORDIC
+  // Peak phases by CORDIC
   // --------------------------------------------------------------------------
 
   state_t                    state;
@@ -92,6 +95,8 @@ module carrier_track
   logic signed [25:0]        x;
   logic signed [25:0]        y;
   logic [21:0]               angle;
+  logic [21:0]               same_angle;
+  logic                      second_run;
   logic signed [25:0]        x_shifted;
   logic signed [25:0]        y_shifted;
   logic signed [25:0]        x_next;
@@ -151,6 +156,8 @@ module carrier_track
       x           <= 26'sd0;
       y           <= 26'sd0;
       angle       <= 22'd0;
+      same_angle  <= 22'd0;
+      second_run  <= 1'b0;
       prev_valid  <= 1'b0;
       prev_lag    <= 9'd0;
       prev_angle  <= 22'd0;
@@ -167,12 +174,15 @@ module carrier_track
       prev_valid <= 1'b0;
     end else begin
       case (state)
+        // The phase at the previous peak lag comes first, for the step of
+        // one path, then the phase of the own peak, for the next pair
         IDLE: begin
           step <= 5'd0;
           if (pass_done & pass_detect) begin
             state       <= FOLD;
-            x           <= 26'(signed'(pass_peak_i));
-            y           <= 26'(signed'(pass_peak_q));
+            second_run  <= 1'b0;
+            x           <= 26'(signed'(pass_same_i));
+            y           <= 26'(signed'(pass_same_q));
             this_lag    <= pass_lag;
             this_freq   <= pass_freq;
             this_steady <= pass_steady;
@@ -210,15 +220,23 @@ module carrier_track
           y     <= y_next;
           angle <= angle_next;
           if (step == 5'(ITERATIONS - 1)) begin
-            state <= FINISH;
+            state <= second_run ? FINISH : RELOAD;
           end
+        end
+        RELOAD: begin
+          state      <= FOLD;
+          step       <= 5'd0;
+          second_run <= 1'b1;
+          same_angle <= angle;
+          x          <= 26'(signed'(pass_peak_i));
+          y          <= 26'(signed'(pass_peak_q));
         end
         FINISH: begin
           prev_valid  <= 1'b1;
           prev_lag    <= this_lag;
           prev_angle  <= angle;
           prev_steady <= this_steady;
-          phase_step  <= signed'(angle - prev_angle);
+          phase_step  <= signed'(same_angle - prev_angle);
           scale_bits  <= SCALE_WORD;
           scaled      <= 23'sd0;
           step        <= 5'd0;

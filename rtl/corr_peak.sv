@@ -26,6 +26,8 @@ module corr_peak (
   output logic [8:0]  pass_lag,
   output logic [23:0] pass_peak_i,
   output logic [23:0] pass_peak_q,
+  output logic [23:0] pass_same_i,
+  output logic [23:0] pass_same_q,
   output logic [23:0] pass_noise,
 
   output logic        write_valid,
@@ -151,6 +153,9 @@ module corr_peak (
   logic [23:0] peak_i;
   logic [23:0] peak_q;
   logic [32:0] noise_sum;
+  logic [30:0] phase_sum [4];
+  logic [23:0] same_i;
+  logic [23:0] same_q;
   logic        pass_end;
 
   // Equal magnitudes keep the lowest lag, whatever the order of the pass
@@ -164,14 +169,17 @@ module corr_peak (
       peak_i    <= 24'd0;
       peak_q    <= 24'd0;
       noise_sum <= 33'd0;
+      phase_sum <= '{default: '0};
     end else if (soft_reset | start_full) begin
       peak      <= 24'd0;
       peak_lag  <= 9'd0;
       peak_i    <= 24'd0;
       peak_q    <= 24'd0;
       noise_sum <= 33'd0;
+      phase_sum <= '{default: '0};
     end else if (count) begin
       noise_sum <= noise_sum + {9'd0, magnitude};
+      phase_sum[index_mag[1:0]] <= phase_sum[index_mag[1:0]] + {7'd0, magnitude};
       if (better) begin
         peak     <= magnitude;
         peak_lag <= index_mag;
@@ -182,6 +190,22 @@ module corr_peak (
   end
 
   assign pass_end = valid_mag & !window_mode & last_mag;
+
+  // Value at the previous pass's peak lag
+  // The tracking takes the phase step of one path from it, because the
+  // peaks of two blocks can lie on different paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      same_i <= 24'd0;
+      same_q <= 24'd0;
+    end else if (soft_reset | start_full) begin
+      same_i <= 24'd0;
+      same_q <= 24'd0;
+    end else if (count && (index_mag == pass_lag)) begin
+      same_i <= value_i_mag;
+      same_q <= value_q_mag;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Window magnitudes
@@ -219,21 +243,28 @@ module corr_peak (
   // Sequential multiplier
   // --------------------------------------------------------------------------
 
-  // Shift and add over eight cycles: the detection level DET_THRESH x noise
-  // and the first-path level FP_THRESH x window peak, which is then / 32.
+  // Shift and add over eight cycles: the detection level DET_THRESH x the
+  // sum over the peak's phase, at least 128, and the first-path level
+  // FP_THRESH x window peak, which is then / 32. A near-silent block of a few
+  // samples raises a flat level over half the lags of one phase, which the
+  // sum over all 508 lags would leave far below its peak.
   logic        multiply;
   logic        multiply_threshold;
   logic [2:0]  multiply_step;
   logic [7:0]  multiplier;
-  logic [23:0] multiplicand;
-  logic [31:0] product;
+  logic [30:0] peak_phase_sum;
+  logic [32:0] noise_floor;
+  logic [32:0] multiplicand;
+  logic [40:0] product;
   logic        product_ready;
   logic        product_threshold;
   logic [24:0] first_path_level;
   logic [24:0] threshold_floor;
   logic [24:0] noise_level_twice;
 
-  assign multiplicand = multiply_threshold ? window_peak : noise_sum[32:9];
+  assign peak_phase_sum = phase_sum[peak_lag[1:0]];
+  assign noise_floor    = (peak_phase_sum[30:7] == 24'd0) ? 33'd128 : {2'd0, peak_phase_sum};
+  assign multiplicand   = multiply_threshold ? {9'd0, window_peak} : noise_floor;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,7 +272,7 @@ module corr_peak (
       multiply_threshold <= 1'b0;
       multiply_step      <= 3'd0;
       multiplier         <= 8'd0;
-      product            <= 32'd0;
+      product            <= 41'd0;
       product_ready      <= 1'b0;
       product_threshold  <= 1'b0;
     end else if (flush) begin
@@ -252,10 +283,10 @@ module corr_peak (
       multiply_threshold <= threshold_start;
       multiply_step      <= 3'd0;
       multiplier         <= threshold_start ? {3'd0, first_path_threshold} : detect_threshold;
-      product            <= 32'd0;
+      product            <= 41'd0;
       product_ready      <= 1'b0;
     end else if (multiply) begin
-      product       <= {product[30:0], 1'b0} + (multiplier[7] ? {8'd0, multiplicand} : 32'd0);
+      product       <= {product[39:0], 1'b0} + (multiplier[7] ? {8'd0, multiplicand} : 41'd0);
       multiplier    <= {multiplier[6:0], 1'b0};
       multiply_step <= multiply_step + 3'd1;
       if (multiply_step == 3'd7) begin
@@ -285,6 +316,8 @@ module corr_peak (
       pass_lag        <= 9'd0;
       pass_peak_i     <= 24'd0;
       pass_peak_q     <= 24'd0;
+      pass_same_i     <= 24'd0;
+      pass_same_q     <= 24'd0;
       pass_noise      <= 24'd0;
       threshold_valid <= 1'b0;
       threshold       <= 25'd0;
@@ -292,10 +325,12 @@ module corr_peak (
       pass_done       <= product_ready & !product_threshold & !flush;
       threshold_valid <= product_ready & product_threshold & !flush;
       if (product_ready & !product_threshold) begin
-        pass_detect <= {6'd0, peak, 2'b00} > product;
+        pass_detect <= {8'd0, peak, 9'd0} > product;
         pass_lag    <= peak_lag;
         pass_peak_i <= peak_i;
         pass_peak_q <= peak_q;
+        pass_same_i <= same_i;
+        pass_same_q <= same_q;
         pass_noise  <= noise_sum[32:9];
       end
       if (product_ready & product_threshold) begin

@@ -98,6 +98,8 @@ module corr_unit
   logic [8:0]  pass_lag;
   logic [23:0] pass_peak_i;
   logic [23:0] pass_peak_q;
+  logic [23:0] pass_same_i;
+  logic [23:0] pass_same_q;
   logic [23:0] pass_noise;
 
   logic        threshold_start;
@@ -220,6 +222,8 @@ module corr_unit
     .pass_lag             (pass_lag),
     .pass_peak_i          (pass_peak_i),
     .pass_peak_q          (pass_peak_q),
+    .pass_same_i          (pass_same_i),
+    .pass_same_q          (pass_same_q),
     .pass_noise           (pass_noise),
     .write_valid          (write_valid),
     .write_lag            (write_lag),
@@ -266,6 +270,8 @@ module corr_unit
     .pass_lag           (pass_lag),
     .pass_peak_i        (pass_peak_i),
     .pass_peak_q        (pass_peak_q),
+    .pass_same_i        (pass_same_i),
+    .pass_same_q        (pass_same_q),
     .pass_freq          (pass_freq),
     .pass_steady        (pass_steady),
     .pass_joined        (pass_joined),

@@ -48,6 +48,7 @@ module demod_search
   localparam int MEASURE_SYMBOLS = 16;
   localparam int VALUE_STEPS     = 6;
   localparam int MEASURE_STEPS   = 27;
+  localparam int ENERGY_SHIFT    = 3;
 
   typedef struct packed {
     logic signed [13:0] i;
@@ -79,6 +80,7 @@ module demod_search
   logic [1:0]                      lane_phase  [NUM_LANES];
   logic signed [7:0]               term_i [FINGERS];
   logic signed [7:0]               term_q [FINGERS];
+  logic [14:0]                     term_energy;
   logic                            take;
 
   // Code sign and use of chip (base + ahead) modulo 127 for a signed base
@@ -124,6 +126,22 @@ module demod_search
     high_used     = HIGH_USED[base_chip];
   end
 
+  // Energy of the centre finger's samples
+  function automatic logic [12:0] square(input logic signed [6:0] value);
+    logic [6:0] size;
+    size = value[6] ? 7'(-value) : 7'(value);
+    return 13'(size * size);
+  endfunction
+
+  always_comb begin
+    term_energy = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (lane_used[lane] && (lane_phase[lane] == 2'd1)) begin
+        term_energy = term_energy + 15'(square(stream.samples[lane].i)) + 15'(square(stream.samples[lane].q));
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < FINGERS; k++) begin
       term_i[k] = '0;
@@ -144,6 +162,7 @@ module demod_search
   logic                           s1_end;
   logic signed [7:0]              s1_term_i [FINGERS];
   logic signed [7:0]              s1_term_q [FINGERS];
+  logic [14:0]                    s1_energy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,6 +178,7 @@ module demod_search
     if (!rst_n) begin
       s1_start  <= 1'b0;
       s1_end    <= 1'b0;
+      s1_energy <= '0;
       for (int k = 0; k < FINGERS; k++) begin
         s1_term_i[k] <= '0;
         s1_term_q[k] <= '0;
@@ -166,6 +186,7 @@ module demod_search
     end else begin
       s1_start  <= word_start;
       s1_end    <= word_end;
+      s1_energy <= term_energy;
       s1_term_i <= term_i;
       s1_term_q <= term_q;
     end
@@ -224,6 +245,45 @@ module demod_search
       end else if (s1_valid) begin
         z <= z_sum;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Symbol energy and its running mean
+  // ==========================================================================
+
+  logic [19:0]        energy;
+  logic [19:0]        energy_sum;
+  logic [19:0]        energy_final;
+  logic [19:0]        energy_mean;
+  logic signed [20:0] energy_step;
+
+  assign energy_sum  = energy + 20'(s1_energy);
+  assign energy_step = (signed'({1'b0, energy_final}) - signed'({1'b0, energy_mean})) >>> ENERGY_SHIFT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy       <= '0;
+      energy_final <= '0;
+    end else begin
+      energy_final <= energy_sum;
+      if (s1_valid && s1_end) begin
+        energy <= '0;
+      end else if (s1_valid && s1_start) begin
+        energy <= 20'(s1_energy);
+      end else if (s1_valid) begin
+        energy <= energy_sum;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_mean <= '0;
+    end else if (clear) begin
+      energy_mean <= '0;
+    end else if (z_ready) begin
+      energy_mean <= 20'(signed'({1'b0, energy_mean}) + energy_step);
     end
   end
 
@@ -811,8 +871,8 @@ module demod_search
   assign magnitude_sum = {magnitude_high, magnitude_low};
   assign signed_sum    = {signed_high, signed_low};
 
-  // Found when 2 sum(s d) > sum |d|, sum |d| < 4A, 5 sum(s d) > A and
-  // 4A > 3M over a full history. The last carry and the comparison take a cycle each, so
+  // Found when 2 sum(s d) > sum |d|, sum |d| < 4A, 5 sum(s d) > A,
+  // 4A > 3M and A > 8E over a full history. The last carry and the comparison take a cycle each, so
   // the decision comes three cycles after the last test step.
   logic test_done;
   logic test_carry;
@@ -844,7 +904,8 @@ module demod_search
             && (signed'({signed_sum, 1'b0}) > magnitude_sum)
             && preamble_steady
             && (36'(magnitude_sum) < (36'(preamble_sum) <<< 2))
-            && ((36'(signed_sum) <<< 2) + 36'(signed_sum) > 36'(preamble_sum));
+            && ((36'(signed_sum) <<< 2) + 36'(signed_sum) > 36'(preamble_sum))
+            && (36'(preamble_sum) > signed'(36'({energy_mean, 3'b000})));
     end
   end
 

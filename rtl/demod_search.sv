@@ -80,7 +80,8 @@ module demod_search
   logic [1:0]                      lane_phase  [NUM_LANES];
   logic signed [7:0]               term_i [FINGERS];
   logic signed [7:0]               term_q [FINGERS];
-  logic [14:0]                     term_energy;
+  logic [6:0]                      term_size_i [NUM_LANES];
+  logic [6:0]                      term_size_q [NUM_LANES];
   logic                            take;
 
   // Code sign and use of chip (base + ahead) modulo 127 for a signed base
@@ -126,18 +127,14 @@ module demod_search
     high_used     = HIGH_USED[base_chip];
   end
 
-  // Energy of the centre finger's samples
-  function automatic logic [12:0] square(input logic signed [6:0] value);
-    logic [6:0] size;
-    size = value[6] ? 7'(-value) : 7'(value);
-    return 13'(size * size);
-  endfunction
-
+  // Sample sizes at the centre finger
   always_comb begin
-    term_energy = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
+      term_size_i[lane] = '0;
+      term_size_q[lane] = '0;
       if (lane_used[lane] && (lane_phase[lane] == 2'd1)) begin
-        term_energy = term_energy + 15'(square(stream.samples[lane].i)) + 15'(square(stream.samples[lane].q));
+        term_size_i[lane] = stream.samples[lane].i[6] ? 7'(-stream.samples[lane].i) : 7'(stream.samples[lane].i);
+        term_size_q[lane] = stream.samples[lane].q[6] ? 7'(-stream.samples[lane].q) : 7'(stream.samples[lane].q);
       end
     end
   end
@@ -162,7 +159,8 @@ module demod_search
   logic                           s1_end;
   logic signed [7:0]              s1_term_i [FINGERS];
   logic signed [7:0]              s1_term_q [FINGERS];
-  logic [14:0]                    s1_energy;
+  logic [6:0]                     s1_size_i [NUM_LANES];
+  logic [6:0]                     s1_size_q [NUM_LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,7 +176,10 @@ module demod_search
     if (!rst_n) begin
       s1_start  <= 1'b0;
       s1_end    <= 1'b0;
-      s1_energy <= '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        s1_size_i[lane] <= '0;
+        s1_size_q[lane] <= '0;
+      end
       for (int k = 0; k < FINGERS; k++) begin
         s1_term_i[k] <= '0;
         s1_term_q[k] <= '0;
@@ -186,7 +187,8 @@ module demod_search
     end else begin
       s1_start  <= word_start;
       s1_end    <= word_end;
-      s1_energy <= term_energy;
+      s1_size_i <= term_size_i;
+      s1_size_q <= term_size_q;
       s1_term_i <= term_i;
       s1_term_q <= term_q;
     end
@@ -252,13 +254,54 @@ module demod_search
   // Symbol energy and its running mean
   // ==========================================================================
 
-  logic [19:0]        energy;
-  logic [19:0]        energy_sum;
-  logic [19:0]        energy_final;
-  logic [19:0]        energy_mean;
-  logic signed [20:0] energy_step;
+  // One stage behind the symbol values, so that the squares and their sum
+  // take a cycle each. The mean is updated a cycle after z_ready.
+  logic                     s2_valid;
+  logic                     s2_start;
+  logic                     s2_end;
+  logic [13:0]              s2_power [NUM_LANES];
+  logic [16:0]              word_energy;
+  logic [19:0]              energy;
+  logic [19:0]              energy_sum;
+  logic [19:0]              energy_final;
+  logic [19:0]              energy_mean;
+  logic signed [20:0]       energy_step;
+  logic                     energy_ready;
 
-  assign energy_sum  = energy + 20'(s1_energy);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else if (clear) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_start <= 1'b0;
+      s2_end   <= 1'b0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        s2_power[lane] <= '0;
+      end
+    end else begin
+      s2_start <= s1_start;
+      s2_end   <= s1_end;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        s2_power[lane] <= 14'(s1_size_i[lane] * s1_size_i[lane]) + 14'(s1_size_q[lane] * s1_size_q[lane]);
+      end
+    end
+  end
+
+  always_comb begin
+    word_energy = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      word_energy = word_energy + 17'(s2_power[lane]);
+    end
+  end
+
+  assign energy_sum  = energy + 20'(word_energy);
   assign energy_step = (signed'({1'b0, energy_final}) - signed'({1'b0, energy_mean})) >>> ENERGY_SHIFT;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -267,13 +310,23 @@ module demod_search
       energy_final <= '0;
     end else begin
       energy_final <= energy_sum;
-      if (s1_valid && s1_end) begin
+      if (s2_valid && s2_end) begin
         energy <= '0;
-      end else if (s1_valid && s1_start) begin
-        energy <= 20'(s1_energy);
-      end else if (s1_valid) begin
+      end else if (s2_valid && s2_start) begin
+        energy <= 20'(word_energy);
+      end else if (s2_valid) begin
         energy <= energy_sum;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_ready <= 1'b0;
+    end else if (clear) begin
+      energy_ready <= 1'b0;
+    end else begin
+      energy_ready <= z_ready;
     end
   end
 
@@ -282,7 +335,7 @@ module demod_search
       energy_mean <= '0;
     end else if (clear) begin
       energy_mean <= '0;
-    end else if (z_ready) begin
+    end else if (energy_ready) begin
       energy_mean <= 20'(signed'({1'b0, energy_mean}) + energy_step);
     end
   end

@@ -304,10 +304,20 @@ puts the returns back into order. L = 16 gives 32 passes of 127 words.
 The magnitude of a complex value (I, Q) is
 max(abs(I), abs(Q)) + floor(min(abs(I), abs(Q))/2). Over the 508 lags the
 correlator keeps the peak (the largest magnitude, its lag and its complex
-value) and the noise level floor(sum/512), where sum is the sum of all
-magnitudes. A block is a detection when
-4 peak > ``DET_THRESH`` floor(sum/512). A detection is passed to the demodulator, and
-counted, unless the demodulator is busy with a frame.
+value), the noise level floor(sum/512), where sum is the sum of all
+magnitudes, and the sum P of the 127 magnitudes at the lags of the peak's
+phase (t mod 4). A block is a detection when
+
+  512 peak > ``DET_THRESH`` max(P, 128),
+
+that is, when 4 peak exceeds ``DET_THRESH`` times the noise level of the
+peak's own phase, P/128 taken exactly and at least 1. The phase's level is
+used because the lags of one phase are formed from disjoint samples. On a
+near-silent block only a few samples are not 0, and two of them in one
+phase raise a flat level over about half of that phase's lags, which is far
+above the level over all 508 lags but not above its own phase's. A
+detection is passed to the demodulator, and counted, unless the demodulator
+is busy with a frame.
 
 After the SFD (section 4.4) the correlator stops acquisition and makes a
 window pass over the last finished block: the 64 lags from t_peak - 59 to
@@ -337,9 +347,15 @@ Carrier tracking: after two consecutive detected blocks at lags within two
 of each other, with no change of the rotator frequency F from the first chip
 of the first block to the end of the pass of the second, ``CARRIER`` is set to
 F + round(2^24 delta / (508 S)), where F is the frequency at which both were
-accumulated and delta is the phase of h_k conj(h_(k-1)) in turns, in
-[-1/2, 1/2), from the full 24-bit peak values. The tracking's CORDIC
-arctangent resolves each peak's phase to 2^-22 turn in 20 steps.
+accumulated and delta is the phase of h'_k conj(h_(k-1)) in turns, in
+[-1/2, 1/2). Here h_(k-1) is the first block's peak value and h'_k is the
+second block's value at the same lag, the peak lag of the previous full
+pass, both as full 24-bit values. The two peaks can lie on different paths
+within two lags, whose phases are unrelated, while both values at one lag
+hold the same path. The drift of section 4.8.5 moves a path by at most 0.45
+chip from block to block, which changes its magnitude at that lag but not
+its phase. The tracking's CORDIC arctangent resolves each phase to 2^-22
+turn in 20 steps.
 A change of F is a host write,
 a bin change, a bin fix, a carrier measurement or an earlier tracking update.
 When the search returns to its bins after a bin fix, that bin change counts
@@ -347,7 +363,7 @@ from the SFD time-out or the end of the frame. Pairs that straddle a change
 are skipped, because an update lands late in the next block and the loop
 would otherwise oscillate. A written or measured value is therefore kept
 until a pair whose blocks and pass all follow it has been evaluated. The
-update is written up to 64 cycles after the end of the pass, and a change of
+update is written up to 109 cycles after the end of the pass, and a change of
 F from the end of the pass to the update's own cycle cancels it, so
 ``CARRIER`` keeps the host's or the receiver's new value. The host may write
 ``CARRIER`` at any time.
@@ -383,7 +399,17 @@ hold:
   preamble before it, as on a preamble that starts after silence or a
   frame's tail,
 * 5 sum(s[j] d_j) > A, so that the end of a preamble that no SFD follows is
-  not taken for one.
+  not taken for one,
+* A > 8 E, so that the preamble values are those of a path.
+
+E is the mean energy of a symbol at the centre finger, the sum of I^2 + Q^2
+of the 126 rotated samples that it correlates, kept as a running mean that
+starts at 0 with each search and is updated after every symbol by
+E = E + floor((e - E)/8) from the symbol's energy e. On a path, d is about
+|z_0|^2, up to 126 times the energy of the symbol. A lag without a path holds
+only the sidelobes of the preambles on air, whose values are consistent from
+symbol to symbol but far below the energy, whatever the noise level, because
+the noise adds to the energy and not to the sidelobes.
 
 The first value of every search is 0, because its references start at 0.
 No SFD is therefore found before the tenth value of a search, and a search
@@ -408,9 +434,10 @@ first detection on a block that holds only a few preamble symbols, still
 restarts it. The carrier measurement (section
 4.8.3) takes the first 16 symbols of each search. Those of a search begun on
 a frame's tail or in silence carry no preamble. Their products are small and
-of random phase, so that the measurement is not coherent, and the blink's own
-detection, at another lag, then restarts the search, which has not settled,
-with a new measurement. The demodulator gives up and
+of random phase, so that the measurement is not coherent. Such a search can
+settle on the sidelobes of the next blink's preamble, but takes no SFD from
+them by the energy condition, and it runs on a small peak, so the blink's own
+detection at another lag restarts it with a new measurement. The demodulator gives up and
 returns to idle when no SFD is found within 64 symbols of the latest
 detection, and counts this as an SFD time-out. It is busy, and takes no
 detection, from the SFD until its record is committed or dropped.
@@ -805,7 +832,7 @@ over a blink at 0 Hz. For a single path without noise, one bin and
 ``CARRIER`` preset, ``make align-levels`` gives the limits against the chip
 amplitude at the quantizer. Two alignments at 20 ppm agree within T_align
 from 1.0 LSB and within 120 units below. A blink at 20 ppm and at 0 Hz agree
-within T_align from 2.2 to 4.0 LSB, and within 121 units (0.95 chip) at
+within T_align at 0.6 LSB and from 2.2 to 4.0 LSB, and within 121 units (0.95 chip) at
 every level from 0.6 LSB, the lowest received, to 4.8 LSB. Every blink is
 received from 1.3 LSB. At a few delays and phases, almost all at 0 Hz, a
 timestamp is also taken on a correlation echo of the quantized samples, 2.5
@@ -947,10 +974,11 @@ At the benches' signal level a block that holds only a few preamble symbols
 is already detected, so the reference model receives shorter preambles.
 ``python3 model/spec_checks.py`` sends a 12-byte blink at 0 Hz over the
 workload's two paths at noise 0.5 in 44 alignments, k = 0 to 43 symbols after
-a block begins. Every length that it tries from 91 symbols up is received in
+a block begins. Every length that it tries from 92 symbols up is received in
 all 44 alignments at one word per core cycle, and every one from 85 symbols
-up at the front end's rate. A 90-symbol preamble is lost in one alignment at
-one word per core cycle, and an 84-symbol one in two at the front end's rate.
+up at the front end's rate. A 90-symbol and a 91-symbol preamble are each
+lost in one alignment at one word per core cycle, and an 84-symbol one in
+two at the front end's rate.
 
 With B bins the search returns to the blink's bin every B blocks. P_B assumes
 that the blink is detected in its own bin. In the worst case the blink starts just after the block of its bin begins, its bin
@@ -964,9 +992,9 @@ The standard's 1,024-symbol preamble covers 13 bins. At the benches' noise
 levels the blink is usually detected earlier, in a neighbouring bin.
 ``python3 model/spec_checks.py --bins 2 128-136 --bins 13 612-620`` also
 writes ``BINS`` to 2 and to 13 and starts the blink k symbols after a block
-at its bin begins. With 13 bins a 619-symbol and a 620-symbol preamble are
-received in all 44 alignments at one word per core cycle, and 612 to 618
-symbols are each lost in two to four of them. At the front end's rate every
+at its bin begins. With 13 bins a 620-symbol preamble is received in all 44
+alignments at one word per core cycle, and 612 to 619 symbols are each lost
+in one to four of them. At the front end's rate every
 length from 614 to 620 symbols is received in all 44 alignments, and 613
 symbols are lost in one. With two bins every length tried from 134 symbols
 up is received in all 44 alignments at one word per core cycle, and every

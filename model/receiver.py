@@ -564,6 +564,7 @@ class Receiver:
         # do not pass
         phase_total = int(mags[lag % phy.SPREAD::phy.SPREAD].sum())
         detected = DETECT_SCALE * peak > self.registers.det_thresh * max(phase_total, NOISE_FLOOR * scale)
+        self.pass_lag = lag
         return lag, peak, (int(c_i[lag]), int(c_q[lag])), noise, detected
 
     def window_pass(self, acc, lag):
@@ -817,7 +818,6 @@ class Receiver:
                     self.read_accumulator(record["accumulator"], cycle))
                 detection = Detection(record["index"], cycle, lag, peak, value, noise, detected,
                                       bin=record["bin"], centre=record["centre"], same=self.same_value)
-                self.pass_lag = lag
                 record["detection"] = detection
                 last_pass = detection
                 self.trace.detections.append(detection)

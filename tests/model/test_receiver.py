@@ -74,6 +74,40 @@ def test_first_path_at_window_start():
 
 
 # ----------------------------------------------------------------------------
+# Detection and SFD rules
+# ----------------------------------------------------------------------------
+
+def silence_words(sigma, seed, blocks=100):
+    chips = blocks * receiver.block_symbols(16) * SYMBOL
+    rng = np.random.default_rng(seed)
+    in_phase = np.clip(np.round(sigma * rng.standard_normal(chips)), -4, 3).astype(np.int64)
+    quadrature = np.clip(np.round(sigma * rng.standard_normal(chips)), -4, 3).astype(np.int64)
+    return channel.pack_words(in_phase, quadrature, [0])
+
+
+def test_near_silent_blocks_are_not_detected():
+    # with the level over all 508 lags these seeds gave two detections each
+    for sigma, seed in ((0.11, 110), (0.12, 120), (0.125, 125)):
+        model = receiver.Receiver(silence_words(sigma, seed))
+        model.run()
+        assert len(model.trace.detections) == 99
+        assert not any(detection.detected for detection in model.trace.detections)
+
+
+def sfd_values(scale):
+    preamble = [scale] * phy.SFD_SYMBOLS
+    window = [scale * sign for sign in phy.SFD_SIGNS]
+    return preamble + window
+
+
+def test_sfd_needs_values_above_the_symbol_energy():
+    values = sfd_values(1000)
+    assert receiver.sfd_test(values, 999)
+    assert not receiver.sfd_test(values, 1000)
+    assert not receiver.sfd_test(sfd_values(-1000), 0)
+
+
+# ----------------------------------------------------------------------------
 # Whole receiver
 # ----------------------------------------------------------------------------
 

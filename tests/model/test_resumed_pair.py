@@ -49,6 +49,6 @@ def test_blocks_two_and_three_give_the_bench_update():
     assert not passes[1][4]
 
     first = SimpleNamespace(value=passes[2][2])
-    second = SimpleNamespace(value=passes[3][2])
+    second = SimpleNamespace(value=passes[3][2], same=model.same_value)
     model.track(first, second, 0, model.carrier)
     assert model.carrier == TRACKED

@@ -402,14 +402,15 @@ hold:
   not taken for one,
 * A > 8 E, so that the preamble values are those of a path.
 
-E is the mean energy of a symbol at the centre finger, the sum of I^2 + Q^2
-of the 126 rotated samples that it correlates, kept as a running mean that
-starts at 0 with each search and is updated after every symbol by
-E = E + floor((e - E)/8) from the symbol's energy e. On a path, d is about
-|z_0|^2, up to 126 times the energy of the symbol. A lag without a path holds
-only the sidelobes of the preambles on air, whose values are consistent from
-symbol to symbol but far below the energy, whatever the noise level, because
-the noise adds to the energy and not to the sidelobes.
+E is the mean energy of a symbol at the three fingers. A symbol's energy e
+is the sum of I^2 + Q^2 over the 3 x 126 rotated samples that the fingers
+correlate, and 8E is kept exactly as a running sum that starts at 0 with
+each search and becomes 8E + e - floor(8E/8) after every symbol. On a path,
+d is about sum |z_k|^2, up to 126 times the energy of the path's samples. A
+lag without a path holds only noise and the sidelobes of the preambles on
+air, whose values are consistent from symbol to symbol but far below the
+energy, whatever the noise level, because the noise adds to the energy and
+not to the sidelobes.
 
 The first value of every search is 0, because its references start at 0.
 No SFD is therefore found before the tenth value of a search, and a search

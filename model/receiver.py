@@ -38,7 +38,7 @@ TAP_LIMIT       = 3          # lag moves kept for the references and the SFD tap
 SETTLED_RUN     = 8          # positive values in a row that settle the search
 SFD_LEVEL       = 5          # 5 sum(s d) must exceed the preamble sum A
 SFD_SPREAD      = 4          # sum abs(d) must stay below 4 A
-ENERGY_SHIFT    = 3          # the symbol energy's running mean takes 1/8 of each step
+ENERGY_SHIFT    = 3          # the symbol energy is kept as eight times its running mean
 DETECT_SCALE    = 4 * 128    # 4 peak against DET_THRESH phase sum / 128
 NOISE_FLOOR     = 128        # the detection's noise level is at least 1
 SFD_LEAD        = 3          # preamble symbols searched before the SFD
@@ -582,9 +582,9 @@ class Receiver:
         return (int(self.rotated_i[taps] @ phy.CODE), int(self.rotated_q[taps] @ phy.CODE))
 
     def symbol_energy(self, chip):
-        """I^2 + Q^2 over the centre finger's code chips of one symbol."""
+        """I^2 + Q^2 over the code chips of one symbol at the three fingers."""
         self.refresh()
-        taps = chip + phy.SPREAD * np.flatnonzero(phy.CODE)
+        taps = np.concatenate([chip + finger + phy.SPREAD * np.flatnonzero(phy.CODE) for finger in FINGERS])
         return int(self.rotated_i[taps] @ self.rotated_i[taps] + self.rotated_q[taps] @ self.rotated_q[taps])
 
     def burst_sum(self, chip, length):
@@ -890,7 +890,7 @@ class Receiver:
                 value = sum(z[0] * r_i + z[1] * r_q for z, (r_i, r_q) in zip(fingers, search["reference"]))
                 search["values"].append(value)
                 energy = self.symbol_energy(chip)
-                search["energy"] += (energy - search["energy"]) >> ENERGY_SHIFT
+                search["energy"] += energy - (search["energy"] >> ENERGY_SHIFT)
                 search["reference"] = [(r_i + ((z[0] - r_i) >> REFERENCE_SHIFT),
                                         r_q + ((z[1] - r_q) >> REFERENCE_SHIFT))
                                        for z, (r_i, r_q) in zip(fingers, search["reference"])]
@@ -1206,8 +1206,8 @@ def settled(search):
 
 def sfd_test(values, energy):
     """SFD on the last eight values after eight of a settled preamble, whose
-    sum must exceed eight times the symbol energy; values before the search's
-    first count as 0."""
+    sum must exceed eight times the mean symbol energy; values before the
+    search's first count as 0."""
     recent = [0] * (2 * phy.SFD_SYMBOLS) + values[-2 * phy.SFD_SYMBOLS:]
     before = recent[-2 * phy.SFD_SYMBOLS:-phy.SFD_SYMBOLS]
     preamble = sum(before)
@@ -1216,7 +1216,7 @@ def sfd_test(values, energy):
     matched = sum(s * d for s, d in zip(phy.SFD_SIGNS, last))
     total = sum(abs(d) for d in last)
     return (2 * matched > total and steady and total < SFD_SPREAD * preamble
-            and SFD_LEVEL * matched > preamble and preamble > phy.SFD_SYMBOLS * energy)
+            and SFD_LEVEL * matched > preamble and preamble > energy)
 
 
 def phase_turns(in_phase, quadrature):

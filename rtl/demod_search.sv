@@ -127,12 +127,12 @@ module demod_search
     high_used     = HIGH_USED[base_chip];
   end
 
-  // Sample sizes at the centre finger
+  // Sample sizes at the three fingers
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       term_size_i[lane] = '0;
       term_size_q[lane] = '0;
-      if (lane_used[lane] && (lane_phase[lane] == 2'd1)) begin
+      if (lane_used[lane]) begin
         term_size_i[lane] = stream.samples[lane].i[6] ? 7'(-stream.samples[lane].i) : 7'(stream.samples[lane].i);
         term_size_q[lane] = stream.samples[lane].q[6] ? 7'(-stream.samples[lane].q) : 7'(stream.samples[lane].q);
       end
@@ -255,17 +255,18 @@ module demod_search
   // ==========================================================================
 
   // One stage behind the symbol values, so that the squares and their sum
-  // take a cycle each. The mean is updated a cycle after z_ready.
+  // take a cycle each. The mean is kept as eight times its value, updated a
+  // cycle after z_ready, so that the energy of a near-silent search does not
+  // truncate to 0.
   logic                     s2_valid;
   logic                     s2_start;
   logic                     s2_end;
   logic [13:0]              s2_power [NUM_LANES];
   logic [16:0]              word_energy;
-  logic [19:0]              energy;
-  logic [19:0]              energy_sum;
-  logic [19:0]              energy_final;
-  logic [19:0]              energy_mean;
-  logic signed [20:0]       energy_step;
+  logic [21:0]              energy;
+  logic [21:0]              energy_sum;
+  logic [21:0]              energy_final;
+  logic [24:0]              energy_mean;
   logic                     energy_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -301,8 +302,7 @@ module demod_search
     end
   end
 
-  assign energy_sum  = energy + 20'(word_energy);
-  assign energy_step = (signed'({1'b0, energy_final}) - signed'({1'b0, energy_mean})) >>> ENERGY_SHIFT;
+  assign energy_sum = energy + 22'(word_energy);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,7 +313,7 @@ module demod_search
       if (s2_valid && s2_end) begin
         energy <= '0;
       end else if (s2_valid && s2_start) begin
-        energy <= 20'(word_energy);
+        energy <= 22'(word_energy);
       end else if (s2_valid) begin
         energy <= energy_sum;
       end
@@ -336,7 +336,7 @@ module demod_search
     end else if (clear) begin
       energy_mean <= '0;
     end else if (energy_ready) begin
-      energy_mean <= 20'(signed'({1'b0, energy_mean}) + energy_step);
+      energy_mean <= energy_mean + 25'(energy_final) - (energy_mean >> ENERGY_SHIFT);
     end
   end
 
@@ -925,7 +925,8 @@ module demod_search
   assign signed_sum    = {signed_high, signed_low};
 
   // Found when 2 sum(s d) > sum |d|, sum |d| < 4A, 5 sum(s d) > A,
-  // 4A > 3M and A > 8E over a full history. The last carry and the comparison take a cycle each, so
+  // 4A > 3M and A > 8E (energy_mean) over a full history. The last carry
+  // and the comparison take a cycle each, so
   // the decision comes three cycles after the last test step.
   logic test_done;
   logic test_carry;
@@ -958,7 +959,7 @@ module demod_search
             && preamble_steady
             && (36'(magnitude_sum) < (36'(preamble_sum) <<< 2))
             && ((36'(signed_sum) <<< 2) + 36'(signed_sum) > 36'(preamble_sum))
-            && (36'(preamble_sum) > signed'(36'({energy_mean, 3'b000})));
+            && (36'(preamble_sum) > signed'(36'(energy_mean)));
     end
   end
 

@@ -101,9 +101,10 @@ def sfd_values(scale):
 
 
 def test_sfd_needs_values_above_the_symbol_energy():
+    # the energy is kept as eight times its mean, against A = 8,000
     values = sfd_values(1000)
-    assert receiver.sfd_test(values, 999)
-    assert not receiver.sfd_test(values, 1000)
+    assert receiver.sfd_test(values, 7999)
+    assert not receiver.sfd_test(values, 8000)
     assert not receiver.sfd_test(sfd_values(-1000), 0)
 
 

@@ -162,6 +162,16 @@ the RTL gave the cases in the following table.
      - A detection one lag away from the SFD search's lag moved the window pass to the new lag while data_start_count kept the search's timing, so the timestamp was one chip early.
      - Fixed. The demodulator hands its search lag to the correlator with sfd_found, and the window is centred on it.
      - test=sync_mid (case redetect: detections at lags 302 and 303)
+   * - M4
+     - serious
+     - Near silence (noise of 0.11 to 0.125 steps rms, so nearly every sample is 0) passed detection, because floor(sum/512) of a block with a few nonzero samples is 1 while their flat level over half of one phase's lags reaches 14. A search begun there at a lag without a path settled on the next blink's preamble sidelobes, took a false SFD, and the blink was lost. Noise peaks also formed tracking pairs that moved ``CARRIER``.
+     - Fixed in the specification (sections 4.3 and 4.4). The detection compares 4 peak with ``DET_THRESH`` times the exact level of the peak's own phase, at least 1, and the SFD also needs the preamble sum A above 8 times the running mean of the symbol energy at the three fingers.
+     - test=sync_mid (cases silent_gap and silent_low, the latter with ``DET_THRESH`` at 8 so that searches begin in the gap), model tests test_near_silent_blocks_are_not_detected and test_sfd_needs_values_above_the_symbol_energy
+   * - M5
+     - moderate
+     - Two consecutive detected blocks can peak on different paths within two lags, and their phase difference, up to half a turn, was taken for a frequency. ``CARRIER`` moved to -375 for a 0 Hz blink, and the report's amplitudes and timestamp followed.
+     - Fixed in the specification (section 4.3). The phase step is taken from the second block's value at the first block's peak lag, so both phases are of one path.
+     - test=carrier (case track_paths), model test test_blocks_two_and_three_give_the_bench_update
 
 4 Layout Findings
 =================

@@ -65,9 +65,11 @@ as section 2.1 places them, with ``smp_sync`` in bit 30.
 The receiver follows sections 4.1 to 4.6 of the specification and applies
 every bit-level rule that they give: the rotator table and its five phase
 bits, 16-bit accumulator words, the magnitude max + min/2, the noise level as
-the magnitude sum divided by 512, the detection and first-path thresholds, the
+the magnitude sum divided by 512, the detection level over the peak's phase,
+the first-path threshold, the tracking's value at the previous peak lag, the
 interpolation fraction, the bin order, the bin fix, the carrier measurement,
-the finger references, the lag movement, the drift correction, the SFD test, the soft-value quantizer, the branch
+the finger references, the lag movement, the drift correction, the SFD test
+with its symbol energy, the soft-value quantizer, the branch
 metric, SECDED, the Reed-Solomon code and the report layout.
 
 Whether a blink is received depends on when blocks end, when passes finish
@@ -245,9 +247,9 @@ Each of the first-path amplitude, the peak amplitude and the noise level must
 lie within the amplitude tolerance, as a percentage of the expected value. The
 payload words are expected exactly.
 
-The cases track_write, far_bin, lag_move, restart_late and tail_search also
-hold ``sent.memh``, and the testbench checks them against that file alone.
-Its first word is a mask of the R0 bits that must match, and its second the
+The cases track_write, far_bin, lag_move, restart_late, tail_search,
+silent_gap and silent_low also hold ``sent.memh``, and the testbench checks them against
+that file alone. Its first word is a mask of the R0 bits that must match, and its second the
 timestamp tolerance in 1/128 chip. Each blink's report then follows as the
 specification requires it: R0 with the report length, the payload length and
 no flag set, the arrival of the first PHR chip on the first path as the
@@ -262,8 +264,8 @@ come from the model and are not read by the bench.
 Most cases use one of three two-path channels, given by delay in chips and
 gain magnitude. Channel A has a first path weaker than the second: 0.3 chip at 0.5
 and 2.6 chips at 1.0. Channel B has 0.2 chip at 1.0 and 3.7 chips at 0.45.
-Channel C has 0.4 chip at 1.0 and 2.9 chips at 0.5. The last six cases of
-the table use a single path at delay 0 or the channels D to F given with
+Channel C has 0.4 chip at 1.0 and 2.9 chips at 0.5. The last eight cases of
+the table use a single path at delay 0 or the channels D to H given with
 them below. Except in the cases from search_high on, every blink has a
 128-symbol preamble and the default registers (``DET_THRESH`` 0x18,
 ``FP_THRESH`` 8, ``CARRIER`` 0, ``BINS`` 1). The cases are listed in the
@@ -288,14 +290,17 @@ one_bin_weak   8,695     18,627   18,627   C        0.4      as one_bin at 0.8 o
 one_bin_round  8,695     18,627   18,627   C        0.4      as one_bin at +9,943 Hz
 tag_drift      8,695     40,445   40,445   B        0.4      one 12-byte blink twice at 20 ppm
 strong_peak    8,695     46,101   46,101   single   0.3      12 bytes at 0.3 of the gain, then 12
+track_paths    8,695     29,892   29,892   G        0        54 bytes, ``FP_THRESH`` 12
 track_write    8,695     47,685   47,685   single   0        12 bytes at +300 units, one bin
 far_bin        8,695     127,990  127,990  single   0        12 bytes at +4,362 units, 13 bins
 lag_move       8,695     27,711   27,711   single   0        12 bytes at +4,128 units, one bin
 restart_late   8,695     32,974   32,974   D        0.16     31 bytes, one bin
 tail_search    8,695     52,697   52,697   E, F     0        16 and 29 bytes, ``FP_THRESH`` 10
+silent_gap     8,695     49,978   49,978   H        0.033    20 and 33 bytes, 44,758 chips apart
+silent_low     8,695     49,289   49,289   H        0.034    as silent_gap, ``DET_THRESH`` 8
 =============  ========  =======  =======  =======  =======  ===================================
 
-The cases hold about 11.3 MB together. The errors and queue cases, which
+The cases hold about 12.1 MB together. The errors and queue cases, which
 inject errors at the transmitter (``Blink.phr_errors``,
 ``Blink.symbol_errors``), are described with the runs that use them in
 section 4. Except in noisy, every soft value of every
@@ -344,6 +349,29 @@ change a report. Notes on each case follow.
   weak blink is lost without a dropped frame, and ``EVENTS`` counts eight
   detections. A search kept on the weak blink takes its SFD under the strong
   preamble and drops that frame.
+* track_paths: channel G has three paths on the real axis, 6.79 chips at
+  0.631, 9.33 chips at 0.925 and 11.25 chips at -1.0. The 155-symbol preamble
+  starts at chip 21,381, 45 chips into symbol 42 of block 0, so that block
+  holds under two preamble symbols. It peaks at lag 54 on the path at 9.33
+  chips, and blocks 1 and 2 peak at lag 56 on the path at 11.25 chips, half a
+  turn from it. The tracking pair of blocks 0 and 1 must leave ``CARRIER`` at
+  0 (specification, section 4.3), and the SFD search stays at lag 54. The
+  model of release 1.2 takes the two peaks for one path, sets ``CARRIER`` to
+  +375 until the end of the frame at every setting of the sweep, and reports
+  first-path and peak amplitudes 32 to 35% below these. It takes the exact
+  half turn as +1/2, where the range [-1/2, 1/2) of section 4.3 gives -375.
+  With the third path at 11.79 chips no stimulus that was tried gave such a
+  pair (block 0 holding 1 to 14 preamble symbols at every second chip of the
+  symbol, and a 12-, 40- or 54-byte blink before it at gaps of up to 23,000
+  chips), because the paths of the other sign then lie three and five lags
+  from the strongest. Note that over channel G a search at lag 56, on the
+  strongest path, gives 416 of the 551 soft values the wrong sign (R0
+  0x120600b6) in the four alignments tried, and the blink of this case is
+  received only because its search runs at lag 54. The burst windows at lag
+  56 also sum most of the path 1.92 chips before it, of opposite sign, which
+  is the likely cause. It was not traced further. With the third path at
+  11.79 chips a search on the strongest path gives the 21 PHR values the
+  wrong sign (R0 0x12060036).
 * track_write: a single path at delay 0 with no noise (single), the tag's
   chip rate scaled with its offset of 300 units, and a 420-symbol preamble
   from chip 301, so that block 0 is the first detected block and the carrier
@@ -374,8 +402,35 @@ change a report. Notes on each case follow.
   ends. The strongest path of channel F comes first because the generator
   ties a report to its blink by a data start on a path within 5% of the
   strongest, and the correlation peak of this channel lies on the first. The block that holds the first blink's last payload bursts
-  passes the detection threshold after that frame, and the search that it
-  starts runs through the silence into the second preamble.
+  passed the detection threshold after that frame under the detection level
+  over all 508 lags, and the search that it started ran through the silence
+  into the second preamble. Under the level of the peak's phase (section
+  4.3) no block of the tail is detected, so the case no longer starts a
+  search on a frame's tail. It still checks both blinks as sent, and no
+  bench case now begins a search on a frame's tail.
+* silent_gap: a 20-byte blink over a single path at 0.8 from chip 3,185,
+  then 44,758 chips of near-silence before a 33-byte blink with a 144-symbol
+  preamble over channel H (0 chips at 1.0 and 6.26 chips at -0.927). The
+  noise is 0.115 sample steps rms after the AGC, so a silent block holds
+  fewer than one nonzero sample in each component. No silent block is
+  detected, and ``EVENTS`` counts the five detections of the two blinks and
+  no SFD time-out at every setting of the sweep. The detection rule of
+  release 1.2 passes the last silent block before the second blink at lag 1,
+  two lags from that blink's peak at lag 507. Its search is kept through the
+  blink's own detections and takes a false SFD on the sidelobes, so the frame
+  is dropped and the blink lost at all 50 settings of the sweep in the model
+  of release 1.2. The stimulus was chosen among 4,000 random ones with gaps
+  of 44,000 to 45,000 chips and noise of 0.11 to 0.125 steps as one that
+  loses the blink in that model at every setting.
+* silent_low: the blinks of silent_gap with seed 30023, a gap of 41,312
+  chips, noise of 0.12 steps rms after the AGC and ``DET_THRESH`` at 8, so
+  that blocks of the gap are detected and their searches run into the second
+  preamble at lags without a path. Only the SFD's energy condition (section
+  4.4) keeps them from a false frame. The model without that condition drops
+  a frame or loses the blink at all 50 settings of the sweep, and the model
+  with it at none. It was chosen among 240 random stimuli as one of two that
+  do so. The bench built from a copy of the RTL with the condition removed
+  by hand failed it (one frame dropped, ``BLINKS`` 0x00010002).
 * tag_drift: the same 12-byte blink sent twice by a tag at +129.8 kHz, with
   the second start 215 symbols after the first, so that the window blocks of
   the two lie about 20 symbols apart against the blink. ``CARRIER`` is programmed to 4,362, the
@@ -427,6 +482,13 @@ only for an RTL whose cycle counts are the nominal ones of section 1.3, and a
 bench failure on them at other cycle counts is not a design error. The
 number of reports, R0 and the payload words are still required to stay the
 same over the whole sweep.
+
+The sweep of track_paths is waived for one alternative alone. Every setting
+of the timing grid gives the nominal report exactly, and the noise level
+taken from the detection's pass moves R3's noise level by 94.6%, because the
+detected block 0 of this noiseless case has a noise level of 73 against
+1,363 for the last full pass, which section 4.3 of the specification
+reports.
 
 Near 20 ppm the tolerance of 32 units covers a cycle count that moves the
 window block by a few symbols: 0.05 chip of sub-chip phase, which the
@@ -580,10 +642,10 @@ was lost at each noise level in this run. Its cause was not examined, and it
 was not checked whether the earlier model lost it too. These stay in the
 table as misses.
 
-The tracking still reads about 9% low when the first detected block is
-partly filled (3,000 Hz gives 93 against 100.8, 12,000 Hz gives 371 against
-403.3), because that block's centre of weight is not S symbols from the next
-block's. The carrier measurement's dead band of 5.6 kHz leaves such errors to
+The tracking still reads up to about 9% low when the first detected block is
+partly filled (``model/spec_checks.py`` on the model of commit 5034861: 3,000 Hz
+gives 93 against 100.8, 4,000 Hz gives 123 against 134.4), because that
+block's centre of weight is not S symbols from the next block's. The carrier measurement's dead band of 5.6 kHz leaves such errors to
 later pairs.
 
 **Finding 3, section 4.3: the fraction at w = 0.** With f = 0 at w = 0, D is
@@ -904,18 +966,25 @@ sync_mid     sync_mid,       case period     second timestamp counted from a SYN
              redetect,                       (sync_mid); a detection during the SFD search at lag 303
              strong_peak,                    while the search runs at lag 302, which must only restart
              restart_late,                   the time-out (redetect, section 4.5); a settled search that
-             tail_search                     a peak 3.2 times its own must restart (strong_peak); a
-                                             search restarted at the other path inside the SFD
-                                             (restart_late) and a search
-                                             begun on a frame's tail (tail_search), each with every
+             tail_search,                    a peak 3.2 times its own must restart (strong_peak); a
+             silent_gap,                     search restarted at the other path inside the SFD
+             silent_low                      (restart_late), a frame's tail and a later blink
+                                             (tail_search), a blink after 44,758 chips of
+                                             near-silence, with ``EVENTS`` as in the model, five
+                                             detections and no SFD time-out (silent_gap), and the
+                                             same with ``DET_THRESH`` at 8, where searches begun in
+                                             the gap must take no SFD (silent_low), each with every
                                              blink reported as sent and no frame dropped (below)
-carrier      carrier,        case period     carrier offset of 1,200 Hz with tracking (carrier); +8 kHz
-             one_bin,                        in one bin, with the carrier measurement and tracking, and
-             one_bin_weak,                   ``BINS`` written as 0, which acts as 1 (one_bin), the same
-             one_bin_round,                  at 0.8 of the gain with ``BINS`` 1 (one_bin_weak), and at
-             tag_drift,                      +9,943 Hz (one_bin_round); in these four, ``CARRIER`` read
-             track_write,                    1,000 words before the blink's last payload word must hold
-             lag_move                        the model's tracked value within 4 LSB in carrier (40), and
+carrier      carrier,        case period     carrier offset of 1,200 Hz with tracking (carrier); a 0 Hz
+             track_paths,                    blink whose first two blocks peak on paths half a turn
+             one_bin,                        apart (track_paths); +8 kHz in one bin, with the carrier
+             one_bin_weak,                   measurement and tracking, and ``BINS`` written as 0, which
+             one_bin_round,                  acts as 1 (one_bin), the same at 0.8 of the gain with
+             tag_drift,                      ``BINS`` 1 (one_bin_weak), and at +9,943 Hz
+             track_write,                    (one_bin_round); in these five, ``CARRIER`` read 1,000
+             lag_move                        words before the blink's last payload word must hold the
+                                             model's tracked value within 4 LSB in carrier (40) and
+                                             track_paths (0), and
                                              in the other three exactly the value read after the carrier
                                              measurement, which must lie at 270 to 285 at word 11,634 in
                                              one_bin, 242 to 282 at word 11,634 in one_bin_weak, and
@@ -1101,10 +1170,12 @@ its timestamp must lie within 256 units (two chips) of that blink's
 first-path arrival. A report that matches no blink fails as a false frame,
 and a blink that is skipped or never reported fails. At the end
 ``RING_LEVEL`` must be 0 and ``BLINKS`` must count every blink with no frame
-dropped. ``EVENTS`` is printed but not checked. The mask is all ones in the
-cases without noise, and in restart_late it leaves out the correction counts
-(R0 bits 15-8 and 16). The timestamp bound only ties a report to its blink,
-since the first-path rule's bias of up to 186 units (specification, section
+dropped. ``EVENTS`` is printed but not checked, except in silent_gap, where
+it must then read the model's value (word e3), because the model gives the
+same five detections and no SFD time-out at every setting of the sweep. The
+mask is all ones in the cases without noise and in silent_gap, and in
+restart_late it leaves out the correction counts (R0 bits 15-8 and 16). The
+timestamp bound only ties a report to its blink, since the first-path rule's bias of up to 186 units (specification, section
 4.8.7) lies within it.
 
 In track_write the blocks start at word 0 and last 4,470.4 words at one word
@@ -1187,8 +1258,40 @@ carrier      track_write       pass    about 457   ``CARRIER`` 235 after the mea
 carrier      lag_move          pass    about 286   R0 0x0700000C with the payload sent
 search       far_bin           pass    1,165       one report, no frame dropped
 sync_mid     restart_late      pass    about 330   R0 0x0C00001F with the payload sent
-sync_mid     tail_search       pass    about 501   two reports, no frame dropped, one SFD time-out
+sync_mid     tail_search       pass    about 501   two reports, no frame dropped, no SFD time-out
 ===========  ================  ======  ==========  ==================================================
+
+The cases silent_gap, silent_low and track_paths were run on the RTL of
+release 1.2 (c0bb820) with this bench and these cases, and on the RTL of
+commit b670f94 with
+``signoff run signoff/lanyard_rx.toml --only bench -j 4``, which passed 17 of
+17 items with 25.0 s of simulation for the twelve runs (``rtl_simulation_s``)
+against the 40 s that the command aims at. The results are given in the
+following table. On release 1.2 the other ten runs passed, and sync_mid and
+carrier failed on these cases alone, with four and three errors.
+
+===========  ===========  ===========  ==================================================
+Run          Case         RTL          Outcome
+===========  ===========  ===========  ==================================================
+sync_mid     silent_gap   c0bb820      fail: blink 1 never reported, ``BLINKS``
+                                       0x00010001 (one frame dropped), ``EVENTS``
+                                       0x00000006 against 0x00000005
+sync_mid     silent_gap   b670f94      pass: both blinks reported as sent, ``EVENTS``
+                                       0x00000005
+sync_mid     silent_low   c0bb820      fail: both blinks reported, ``BLINKS`` 0x00010002
+                                       (one frame dropped)
+sync_mid     silent_low   b670f94      pass: both blinks reported as sent, no frame
+                                       dropped, ``EVENTS`` 0x00010007
+sync_mid     silent_low   b670f94,     fail: ``BLINKS`` 0x00010002 (one frame dropped)
+                          SFD energy
+                          condition
+                          removed
+carrier      track_paths  c0bb820      fail: ``CARRIER`` -375 in the payload against 0,
+                                       first-path amplitude 2,193 and peak 3,903
+                                       against 3,099 and 5,505
+carrier      track_paths  b670f94      pass: ``CARRIER`` 0 in the payload, report within
+                                       the tolerances
+===========  ===========  ===========  ==================================================
 
 The tracking pair across the carrier measurement is skipped, so
 ``CARRIER`` keeps the measured value to the end of the frame in one_bin,

@@ -382,6 +382,30 @@ def strong_peak():
                 f"blink at another lag")
 
 
+# Three paths on the real axis, the last two 1.92 chips apart and of opposite
+# sign. The blink starts 45 chips into symbol 42 of block 0, so that block
+# holds under two preamble symbols and peaks on the path at 9.33 chips (lag
+# 54), while the full blocks after it peak on the path at 11.25 chips (lag
+# 56). The two peak values lie half a turn apart, which the tracking pair of
+# blocks 0 and 1 must not take for a carrier step. Without noise the
+# detected block's noise level is a small fraction of the last full pass's.
+PAIR_PATHS      = [channel.Path(6.79, 0.631), channel.Path(9.33, 0.925), channel.Path(11.25, -1.0)]
+PAIR_START      = 42 * SYMBOL + 45
+PAIR_PREAMBLE   = 155
+PAIR_FP_THRESH  = 12
+PAIR_SEED       = 2601
+PAIR_WAIVER     = "noise level of the partly filled detected block, which the report does not use"
+
+
+def track_paths():
+    blink = channel.Blink(payload_bytes(PAIR_SEED, 54), PAIR_START, PAIR_PATHS, preamble_symbols=PAIR_PREAMBLE)
+    stream = channel.Stream(stream_words([blink]), [blink], [0], noise_sigma=0.0, seed=PAIR_SEED)
+    return Case("track_paths", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                f"one 54-byte blink over three paths whose first blocks peak on two of them, "
+                f"{PAIR_PREAMBLE}-symbol preamble, no noise",
+                registers=receiver.Registers(fp_thresh=PAIR_FP_THRESH), waived=PAIR_WAIVER)
+
+
 # ----------------------------------------------------------------------------
 # Cases checked against the sent blinks
 # ----------------------------------------------------------------------------
@@ -448,6 +472,33 @@ TAIL_FIRST_START   = 11465
 TAIL_GAP_CHIPS     = 45534
 TAIL_FP_THRESH     = 10
 
+# A 20-byte blink, then 44,758 chips of near-silence before a 33-byte blink
+# over two paths 6.26 chips apart of nearly equal and opposite gain. At
+# 0.115 sample steps rms after the AGC a silent block holds fewer than one
+# nonzero sample in each component, so its correlation peak is a few units.
+# With this noise seed the last silent block before the second blink peaks
+# at lag 1, two lags from the blink's peak at lag 507. A receiver that
+# detects that block keeps its search there through the blink's own
+# detections, takes a false SFD on the preamble's sidelobes and loses the
+# blink.
+SILENT_FIRST_PATHS = [channel.Path(0.0, 0.8)]
+SILENT_LOST_PATHS  = two_path(0.0, 1.0, 6.26, -0.927)
+SILENT_FIRST_START = 6 * SYMBOL + 137
+SILENT_GAP_CHIPS   = 44758
+SILENT_PREAMBLE    = 144
+SILENT_STEPS       = 0.115    # noise rms after the AGC, in sample steps
+SILENT_SEED        = 10623
+
+# The same blinks with DET_THRESH at 8, so that blocks of the gap are
+# detected and their searches run into the second preamble at lags without a
+# path. Only the SFD's energy condition keeps them from a false frame. With
+# it left out the model drops a frame or loses the blink at all 50 settings
+# of the sweep, and with it none.
+SILENT_LOW_GAP     = 41312
+SILENT_LOW_STEPS   = 0.12
+SILENT_LOW_SEED    = 30023
+SILENT_LOW_THRESH  = 8
+
 
 def track_write():
     blink = channel.Blink(payload_bytes(2201, 12), 301, [channel.Path(0.0, 1.0)],
@@ -499,12 +550,41 @@ def tail_search():
                 registers=receiver.Registers(fp_thresh=TAIL_FP_THRESH), waived=SENT_WAIVER)
 
 
+def agc_noise(blinks, steps):
+    """Noise sigma that leaves steps rms per component after the AGC."""
+    power = max(channel.preamble_power(blink) for blink in blinks)
+    return steps * math.sqrt(power / (channel.AGC_TARGET_RMS ** 2 - steps ** 2))
+
+
+def silent_blinks(name, seed, gap_chips, steps, registers):
+    first = channel.Blink(payload_bytes(seed + 1, 20), SILENT_FIRST_START, SILENT_FIRST_PATHS)
+    second = channel.Blink(payload_bytes(seed, 33), first.start_chip + first.chips + gap_chips,
+                           SILENT_LOST_PATHS, preamble_symbols=SILENT_PREAMBLE)
+    blinks = [first, second]
+    stream = channel.Stream(stream_words(blinks), blinks, [0], noise_sigma=agc_noise(blinks, steps), seed=seed)
+    return Case(name, CORE_PERIOD_PS, FULL_RATE, stream, [True, True], 300,
+                f"a 20-byte blink, {gap_chips} chips of near-silence, then a 33-byte blink over two "
+                f"paths, {steps} steps of noise, DET_THRESH {registers.det_thresh}",
+                registers=registers, waived=SENT_WAIVER)
+
+
+def silent_gap():
+    return silent_blinks("silent_gap", SILENT_SEED, SILENT_GAP_CHIPS, SILENT_STEPS, receiver.Registers())
+
+
+def silent_low():
+    return silent_blinks("silent_low", SILENT_LOW_SEED, SILENT_LOW_GAP, SILENT_LOW_STEPS,
+                         receiver.Registers(det_thresh=SILENT_LOW_THRESH))
+
+
 SENT_CASES = {
     "track_write":  SENT_CLEAN_MASK,
     "far_bin":      SENT_CLEAN_MASK,
     "lag_move":     SENT_CLEAN_MASK,
     "restart_late": SENT_NOISY_MASK,
     "tail_search":  SENT_CLEAN_MASK,
+    "silent_gap":   SENT_CLEAN_MASK,
+    "silent_low":   SENT_CLEAN_MASK,
 }
 
 
@@ -538,11 +618,14 @@ CASES = {
     "tag_drift":  tag_drift,
     "redetect":   redetect,
     "strong_peak": strong_peak,
+    "track_paths": track_paths,
     "track_write": track_write,
     "far_bin":    far_bin,
     "lag_move":   lag_move,
     "restart_late": restart_late,
     "tail_search": tail_search,
+    "silent_gap": silent_gap,
+    "silent_low": silent_low,
 }
 
 

@@ -1016,9 +1016,8 @@ class Receiver:
 
     def track(self, first, second, cycle, frequency):
         """Phase step of one path: the second block's value at the first's peak lag."""
-        turns = math.atan2(second.same[1] * first.value[0] - second.same[0] * first.value[1],
-                           second.same[0] * first.value[0] + second.same[1] * first.value[1])
-        turns /= 2 * math.pi
+        turns = phase_turns(second.same[0] * first.value[0] + second.same[1] * first.value[1],
+                            second.same[1] * first.value[0] - second.same[0] * first.value[1])
         exact = turns * (1 << PHASE_BITS) / (self.block_symbols * phy.SYMBOL_CHIPS)
         if self.variant.tracking == "floor":
             delta = math.floor(exact)

@@ -247,7 +247,8 @@ module corr_peak (
   // sum over the peak's phase, at least 128, and the first-path level
   // FP_THRESH x window peak, which is then / 32. A near-silent block of a few
   // samples raises a flat level over half the lags of one phase, which the
-  // sum over all 508 lags would leave far below its peak.
+  // sum over all 508 lags would leave far below its peak. The first step
+  // only loads the multiplicand, so the phase select stays off the adder.
   logic        multiply;
   logic        multiply_threshold;
   logic [2:0]  multiply_step;
@@ -255,6 +256,7 @@ module corr_peak (
   logic [30:0] peak_phase_sum;
   logic [32:0] noise_floor;
   logic [32:0] multiplicand;
+  logic [32:0] multiplicand_q;
   logic [40:0] product;
   logic        product_ready;
   logic        product_threshold;
@@ -272,6 +274,7 @@ module corr_peak (
       multiply_threshold <= 1'b0;
       multiply_step      <= 3'd0;
       multiplier         <= 8'd0;
+      multiplicand_q     <= 33'd0;
       product            <= 41'd0;
       product_ready      <= 1'b0;
       product_threshold  <= 1'b0;
@@ -286,7 +289,12 @@ module corr_peak (
       product            <= 41'd0;
       product_ready      <= 1'b0;
     end else if (multiply) begin
-      product       <= {product[39:0], 1'b0} + (multiplier[7] ? {8'd0, multiplicand} : 41'd0);
+      if (multiply_step == 3'd0) begin
+        multiplicand_q <= multiplicand;
+        product        <= multiplier[7] ? {8'd0, multiplicand} : 41'd0;
+      end else begin
+        product <= {product[39:0], 1'b0} + (multiplier[7] ? {8'd0, multiplicand_q} : 41'd0);
+      end
       multiplier    <= {multiplier[6:0], 1'b0};
       multiply_step <= multiply_step + 3'd1;
       if (multiply_step == 3'd7) begin

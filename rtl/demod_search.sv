@@ -254,28 +254,36 @@ module demod_search
   // Symbol energy and its running mean
   // ==========================================================================
 
-  // One stage behind the symbol values, so that the squares and their sum
-  // take a cycle each. The mean is kept as eight times its value, updated a
-  // cycle after z_ready, so that the energy of a near-silent search does not
-  // truncate to 0.
+  // Two stages behind the symbol values, so that the squares, their sum and
+  // the accumulation take a cycle each. The mean is kept as eight times its
+  // value, updated two cycles after z_ready, so that the energy of a
+  // near-silent search does not truncate to 0.
   logic                     s2_valid;
   logic                     s2_start;
   logic                     s2_end;
   logic [13:0]              s2_power [NUM_LANES];
+  logic                     s3_valid;
+  logic                     s3_start;
+  logic                     s3_end;
+  logic [16:0]              power_sum;
   logic [16:0]              word_energy;
   logic [21:0]              energy;
   logic [21:0]              energy_sum;
   logic [21:0]              energy_final;
   logic [24:0]              energy_mean;
+  logic                     energy_wait;
   logic                     energy_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
     end else if (clear) begin
       s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
     end
   end
 
@@ -296,9 +304,21 @@ module demod_search
   end
 
   always_comb begin
-    word_energy = '0;
+    power_sum = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      word_energy = word_energy + 17'(s2_power[lane]);
+      power_sum = power_sum + 17'(s2_power[lane]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_start    <= 1'b0;
+      s3_end      <= 1'b0;
+      word_energy <= '0;
+    end else begin
+      s3_start    <= s2_start;
+      s3_end      <= s2_end;
+      word_energy <= power_sum;
     end
   end
 
@@ -310,11 +330,11 @@ module demod_search
       energy_final <= '0;
     end else begin
       energy_final <= energy_sum;
-      if (s2_valid && s2_end) begin
+      if (s3_valid && s3_end) begin
         energy <= '0;
-      end else if (s2_valid && s2_start) begin
+      end else if (s3_valid && s3_start) begin
         energy <= 22'(word_energy);
-      end else if (s2_valid) begin
+      end else if (s3_valid) begin
         energy <= energy_sum;
       end
     end
@@ -322,11 +342,14 @@ module demod_search
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      energy_wait  <= 1'b0;
       energy_ready <= 1'b0;
     end else if (clear) begin
+      energy_wait  <= 1'b0;
       energy_ready <= 1'b0;
     end else begin
-      energy_ready <= z_ready;
+      energy_wait  <= z_ready;
+      energy_ready <= energy_wait;
     end
   end
 

@@ -31,31 +31,27 @@ under an enable (124.43 mW against 1.0's 141.37 mW on the workload), spare
 cells in every band, and a global route that reads the long nets as
 extraction does (runs/release-2).
 
-What release 1.2 repaired, each with a bench test that fails on release
-1.1's RTL and passes on 1.2's (runs/release-3, runs/function-11):
+What release 1.3 repaired, each with a bench test that fails on release
+1.2's RTL and passes on 1.3's (runs/release-4, runs/function-13):
 
-- An SPI transfer cut by `rst_n` went on as a new command. The SPI transfer
-  flops now leave reset only on a fall of `spi_cs_n` after it has been high
-  (specification section 3), through an arm flag on the scan chain, and
-  `func.sdc` bounds `rst_n` to them by 8 ns.
-- Carrier tracking overwrote a host write or a carrier measurement with a
-  pair from before it. A pair is now skipped when F changed at any time
-  from its first chip to the end of its pass (specification 4.3).
-- A 20 ppm tag detected at the far end of a 13-bin search gave false frames
-  and could be lost. The carrier measurement takes the turn of its 2-symbol
-  phase from the limit around the host's `CARRIER`, and the first search
-  after a bin fix starts at the detected lag (4.8.3, 4.8.5).
-- A lag move just before the SFD put the data on a finger without the path.
-  The finger references and the SFD taps now follow each move (4.4).
-- False SFDs from searches that did not run over a settled preamble lost
-  clean blinks. The SFD is decided only after eight mostly positive
-  preamble values, and a settled search is restarted only by a peak more
-  than 1.5 times its own (4.4). The search needs three preamble symbols,
-  so P_1 is 132 symbols (7.2).
-- CI passed a misspelled supply pattern and an illegal macro. The CI lane
-  now runs the macro and supply sections of the placement checks on the
-  globally placed database (`make check-place-gp`), with damaged copies
-  that must fail them.
+- A search begun on a near-silent block took a false SFD on the next
+  blink's preamble, which was lost. With noise of about 0.11 to 0.125
+  sample steps rms nearly every sample of silence is 0, and two nonzero
+  samples in one phase raised a flat level that passed 4 peak against
+  `DET_THRESH` floor(sum/512). The detection now takes the noise level of
+  the peak's own phase, exactly and at least 1 (specification 4.3), and the
+  SFD also needs the preamble sum above eight times the mean symbol energy
+  at the three fingers, which a lag without a path never reaches (4.4).
+  Tests: `silent_gap` and, with `DET_THRESH` at 8 so that searches begin in
+  the gap, `silent_low` (test=sync_mid).
+- A tracking pair whose two peaks lay on different paths set `CARRIER` from
+  the paths' phase difference, up to half a bin. The phase step is now taken
+  from the second block's value at the first block's peak lag, so both
+  phases are of one path (4.3). Test: `track_paths` (test=carrier).
+
+Release 1.2's six repairs (SPI cut by `rst_n`, tracking across a change of
+F, far-bin detection, lag moves before the SFD, false SFDs of unsettled
+searches, and CI's placement checks) are described in runs/release-3.
 
 ![Units and macros of release 1.2 (runs/release-3), drawn from its final database without the grid](runs/units.png)
 
@@ -138,7 +134,7 @@ Beyond that row, the following are known and not closed:
   (`make align-levels`, specification 4.8.7). Noise of 0.05 LSB rms removes
   it. The first-path rule is unchanged.
 - The model writes a tracking update at the end of the pass, and the RTL up
-  to 64 cycles later, so a measurement in those cycles is kept by the RTL
+  to 109 cycles later, so a measurement in those cycles is kept by the RTL
   and rejected by the model. The model counts the search's return to its
   bins with the `BINS` value at the release, the RTL only when the bin was
   fixed, and the model applies a re-anchor to the symbol in progress, the
@@ -150,19 +146,39 @@ Beyond that row, the following are known and not closed:
   can lie up to 1.2 chips off if the SFD comes before the first detection
   after the fix. Noisy far-bin blinks and the low-signal claim behind the
   rule for a rejected measurement (specification 4.8.3) are not tested.
-- Two bench cases depart from the inputs that showed their defects:
+- Four bench cases depart from the inputs that showed their defects:
   `restart_late` sends one blink with complex noise where the defect was
   seen with six blinks and noise on I only, and `restart_late` and
-  `tail_search` reorder path gains so that the case's owner is clear. On
-  release 1.1 `tail_search` shows the false SFD as a dropped frame rather
-  than a false report.
+  `tail_search` reorder path gains so that the case's owner is clear.
+  `silent_gap` sends one clean blink before the lost one, not five, and
+  `track_paths` moves the third path from 11.79 to 11.25 chips, because
+  the issue's channel forms no pair of blocks on two paths within two lags
+  in the model. On release 1.1 `tail_search` shows the false SFD as a
+  dropped frame rather than a false report.
+- Under the detection level of the peak's phase the frame tail of
+  `tail_search` is no longer detected, so no bench case now begins a search
+  on a frame's tail. The case still checks both blinks as sent.
+- A search begun on a noise detection two lags from a blink's path is kept
+  through the blink's own detections, which only restart its time-out, and
+  its fingers do not reach the path. In the model with release 1.2's
+  detection rule this lost blinks; with the new rule no block of silence
+  was detected in the model's runs, but a host that lowers `DET_THRESH`
+  far enough to detect silence can meet it. No test covers it.
+- A data symbol's burst window on a path with a path of opposite sign about
+  two chips earlier gives wrong soft values: over the channel of
+  `track_paths`, a search at lag 56 gave 416 of 551 soft values wrong in
+  the model, and over the issue's channel a search on its strongest path
+  gave all 21 PHR values wrong. `track_paths` is received because its
+  search runs at lag 54. The cause is reasoned, not traced.
+- The cases hold 12.5 MB against the model test's limit of 12 MiB.
 - CI's new supply check compares supply types, so a supply pin on the wrong
   net of the same type passes it. The power-grid check runs only in `make
   place`: in its floorplanning mode, the only one that works before
   legalization, it did not fail with every top-layer VDD strap removed.
 - The clock-gate list (`flow/gating/enables.txt`) is release 1.1's
   analysis. It still names every gated register, and the registers that the
-  repairs added are not gated; `make gating-analysis` was not run again.
+  repairs of releases 1.2 and 1.3 added are not gated; `make
+  gating-analysis` was not run again.
 - One of the compare points of sign-off's RTL check
   (`u_core.u_demod.u_timing.product[32]`) rests on random cycles rather
   than a proof in release 1.1's sign-off run.

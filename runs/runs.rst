@@ -84,6 +84,7 @@ release-3 (route)           cd72b69     det. route   +0.409    n/a        -0.010
 release-3 (eco 3)           cd72b69     ECO          +0.41     0.00       +0.10      n/a          0      n/a           release-3
 release-3                   3f511f9     sign-off     +0.405    0.000      +0.087     0 (GRT)      clean  58.5% util.   release-3
 function-12                 424b5cb     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-12
+function-13                 2824949     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-13
 ci-9                        2824949     CI           n/a       n/a        n/a        n/a          n/a    54.0% util.   ci-9
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 

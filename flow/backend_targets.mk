@@ -138,8 +138,17 @@ $(FLOW_RESULTS)/5_2_route_eco5.odb: $(FLOW_RESULTS)/5_2_route_eco4.odb
 	$(call eco_opens,$(ECO_DIR)/after,$(FLOW_LOGS)/5_2_eco_opens_after.log)
 	$(call eco_session,$@,,$(ECO_DIR)/after,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
 
+# The sixth round buffers the weak drivers that are still slow on the fifth
+# round's final wires (flow/eco_drivers.tcl, from their extraction in
+# after/), and the report then reads the wires that it leaves.
+$(FLOW_RESULTS)/5_2_route_eco6.odb: $(FLOW_RESULTS)/5_2_route_eco5.odb flow/eco_drivers.tcl
+	$(call eco_session,$<,$@,$(ECO_DIR)/after,$(BACKEND_CORES),eco_drivers.tcl,$(FLOW_LOGS)/5_2_eco6.log,25)
+	$(call eco_session,$@,,$(ECO_DIR)/final,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_final.log)
+	$(call eco_opens,$(ECO_DIR)/final,$(FLOW_LOGS)/5_2_eco_opens_final.log)
+	$(call eco_session,$@,,$(ECO_DIR)/final,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
+
 ifeq ($(FLOW_ECO),1)
-ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco5.odb
+ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco6.odb
 else
 ECO_RESULT = $(FLOW_RESULTS)/5_2_route_raw.odb
 endif

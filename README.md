@@ -11,18 +11,18 @@ two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
 
 ![Routed chip of release 1.2 (runs/release-3, commit cd72b69's flow and RTL), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
-**Status: not signed off, with only a sign-off item against the command
-itself open.** Release 1.2 is commit 3f511f9: release 1.1's
-design with six defects repaired, laid out again from its RTL. Its release
-run (runs/release-3) built it from a fresh clone and an empty build folder
-to a filled GDS with its seal ring, with no step repeated or marked up to
-date by hand. Sign-off read SIGNOFF OPEN: 27 checks passed and the
-top-layer 'tool:' item was the only one open (below). Setup, hold, slew, capacitance
-and fanout are met in both modes at every corner, and LVS, DRC with density
-and fill, antennas, gate-level simulation and equivalence pass, and every
-own check passed on the same layout. The run wrote the figures that the
-repairs moved into `runs/signoff.csv` (`--record`), and runs/release-3
-compares them with release 1.1's.
+**Status: not signed off.** The RTL of release 1.3 (commit 2824949)
+repairs two defects of release 1.2 (below), and its bench, coverage, mutant
+and CI runs pass (runs/function-13, runs/ci-9). Its layout has not yet
+been signed off: the release run from a fresh clone of 2824949 met
+detailed routing with 0 violations, and its first five ECO rounds left
+about -1.0 ns of functional setup on the carrier rotator's phase sum,
+which the sixth ECO round of commit f011910 addresses. The figures and
+picture below are those of release 1.2 (commit 3f511f9, runs/release-3),
+whose sign-off read SIGNOFF OPEN with only the top-layer 'tool:' item
+open: 27 checks passed, setup, hold, slew, capacitance and fanout were met
+in both modes at every corner, and LVS, DRC with density and fill,
+antennas, gate-level simulation and equivalence passed.
 
 Release 1.1 (commit 5c19364, runs/release-2) and release 1.0 (commit
 7e73c77, runs/release-1) are rebuilt from their commits with `make signoff`
@@ -204,7 +204,9 @@ later RTL change needs a reason from a report, a review finding or a failing
 test. Release 1.2 changes the frozen RTL only by the repairs of commits
 bbcb58e to cd72b69, each with a failing bench test (runs/release-3), which
 took the logic from 89,200 to 92,997 cells and the flops from 14,399 to
-14,828.
+14,828. Release 1.3 adds the repairs of commits 7ae6eb9, b670f94 and the
+register stages of 70fee66 and 2824949 that placement and the global
+route called for (runs/release-4).
 
 The outline at the frozen RTL is derived for 52% utilization of the core by
 cells and macros at the first outline's core width (`flow/floorplan.py`,
@@ -238,7 +240,7 @@ packages and runs `make ci`.
 | `make check-place-gp` | the macro and supply sections of the placement checks on the globally placed database, then damaged copies of it (a misspelled SRAM array supply, banks overlapping, outside the core, off the grids and not fixed) that must fail them |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
-| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, five ECO rounds and fill cells |
+| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, six ECO rounds and fill cells |
 | `make final`, `make gds` | final database and extraction, merged GDS with seal ring and fill, routed picture |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and constraints of both modes in `build/handoff`; fails when a view is missing |
 | `make own-checks` | four-state reset check, scan flush and measurements, each with its bad-input case |
@@ -275,7 +277,7 @@ sections, which need a legal placement or the resizer's netlist, run in
 `build/` holds every result and is never committed. A stage runs again when
 the content of its scripts or constraints changes. `core_clk`'s tree is
 built as a structure (`flow/clock_tree.tcl`, specification section 9).
-After detailed routing, up to five ECO rounds (`flow/eco.tcl`) repair
+After detailed routing, up to five ECO rounds of `flow/eco.tcl` repair
 setup, hold, slew, capacitance and clock-pin slew in both modes on wires
 extracted as sign-off extracts them (`flow/eco_extract.tcl`), and route the
 touched nets again. A net over its slew or capacitance limit, SRAM outputs
@@ -291,7 +293,10 @@ than the fanout limit a copy on its input net for half of them, and leaves
 its shift pass out when the shift mode meets at its input. The fifth round
 only resizes each `sg13g2_buf_1` or `sg13g2_buf_2` on a path below the setup
 margin whose output slew exceeds 0.5 ns on the extracted wires to
-`sg13g2_buf_8`. The report of the final wires is `eco_report.log` among the
+`sg13g2_buf_8`. A sixth round (`flow/eco_drivers.tcl`) gives every cell
+whose output lies on a path below the setup margin with more than 0.5 ns of
+slew on the fifth round's extracted wires an `sg13g2_buf_8` beside it for
+all its loads. The report of the final wires is `eco_report.log` among the
 flow's reports, and `FLOW_ECO=0` leaves the rounds out. In release 1.2's run
 the fourth and fifth rounds found their input clean and passed it on
 unchanged (runs/release-3); their repairs acted in release 1.1's run of

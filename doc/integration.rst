@@ -13,15 +13,16 @@ registers and reports over SPI on the north side. The function, floorplan
 and clocking are given in the specification (``doc/specification.rst``), and
 the pins, SPI protocol and registers in ``doc/interface.rst``.
 
-The chip is not signed off. Release 1.2 (commit 3f511f9, whose RTL and flow
-are those of cd72b69) read SIGNOFF OPEN in runs/release-3, with only the
-top-layer 'tool:' row of section 13 open. It is the design of release 1.1 (commit
-5c19364, runs/release-2), which has clock gates on the registers that idle
-under an enable and spare cells (section 12), with six defects of its RTL
-repaired and a new layout. The figures of this document come from runs/release-3
-unless another run is named, and a figure that release-3 did not read out
-names the earlier run that did. The pad table (``doc/pad_table.rst``) and the
-bank slack table (``doc/bank_slack.rst``) are generated from runs/release-3.
+The chip is not signed off. Release 1.3 (commit 2824949's RTL, laid out
+in runs/release-4) repairs two defects of release 1.2's acquisition and
+adds the symbol-energy and tracking registers of that repair; its ports,
+pads, floorplan, clocks and constraints are those of release 1.2. The
+figures of this document come from release 1.2 (commit 3f511f9,
+runs/release-3, SIGNOFF OPEN with only the top-layer 'tool:' row of
+section 13 open) unless another run is named. runs/release-4 gives release
+1.3's own figures and compares them with these. The pad table
+(``doc/pad_table.rst``) and the bank slack table (``doc/bank_slack.rst``)
+are generated from runs/release-3.
 
 2 Package and Bonding
 =====================

@@ -15,9 +15,12 @@ two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
 repairs two defects of release 1.2 (below), and its bench, coverage, mutant
 and CI runs pass (runs/function-13, runs/ci-9). Its layout has not yet
 been signed off: the release run from a fresh clone of 2824949 met
-detailed routing with 0 violations, and its first five ECO rounds left
-about -1.0 ns of functional setup on the carrier rotator's phase sum,
-which the sixth ECO round of commit f011910 addresses. The figures and
+detailed routing with 0 violations, its first five ECO rounds left
+-0.59 ns of functional setup on the carrier rotator's phase sum, and the
+sixth ECO round of commit f011910 brought the extracted wires to +0.08 ns
+of setup and +0.10 ns of hold in the functional mode (+0.86 and +0.07 ns
+in the shift mode). Sign-off of that layout had not ended at this
+commit. The figures and
 picture below are those of release 1.2 (commit 3f511f9, runs/release-3),
 whose sign-off read SIGNOFF OPEN with only the top-layer 'tool:' item
 open: 27 checks passed, setup, hold, slew, capacitance and fanout were met

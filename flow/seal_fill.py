@@ -155,6 +155,9 @@ insert(tiles(device_free, 5.0, 1.4, 5.8, 7.4, offset_y=5.0), 5, "GatPoly")
 # take bars along their tracks too, and their squares at the same pitch as
 # Metal2's, since the 800 um windows of the core band between the bank rows
 # fell short on both layers on the second freeze's GDS (runs/signoff-6).
+# The layers with bars take a second pass of squares in what the first one
+# leaves, since KLayout packs each polygon on one grid: Metal2's global
+# density read 34.98% without it on release 1.3's GDS (runs/release-4).
 def packed(free, width, height, pitch_x, pitch_y, number, name):
     template = design.create_cell("FILL_SHAPE")
     target = design.create_cell("FILL_PACKED")
@@ -191,7 +194,9 @@ def metal_fill(area, number, name, pitch=None, large=True, bars=None):
                     free = packed(free, width, length, width_pitch, length_pitch, number, name + label)
                 else:
                     free = packed(free, length, width, length_pitch, width_pitch, number, name + label)
-        packed(free, 1.0, 1.0, pitch, pitch, number, name + " small")
+        left = packed(free, 1.0, 1.0, pitch, pitch, number, name + " small")
+        if bars is not None:
+            packed(left, 1.0, 1.0, pitch, pitch, number, name + " small, second")
 
 
 metal_free = frame - block_outlines.sized(um(2.0))

@@ -86,6 +86,13 @@ release-3                   3f511f9     sign-off     +0.405    0.000      +0.087
 function-12                 424b5cb     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-12
 function-13                 2824949     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-13
 ci-9                        2824949     CI           n/a       n/a        n/a        n/a          n/a    54.0% util.   ci-9
+release-4 (place)           2824949     placement    -0.46     -4.32      -0.67      n/a          n/a    56.1% util.   release-4
+release-4 (cts)             2824949     clock tree   +0.19     0.000      n/a        n/a          n/a    n/a           release-4
+release-4 (grt)             2824949     glob. route  -1.050    -8.5       +0.031     0 (GRT)      n/a    n/a           release-4
+release-4 (route)           2824949     det. route   -0.984    n/a        +0.001     n/a          0      n/a           release-4
+release-4 (eco 5)           2824949     ECO          -0.59     -1.48      +0.10      n/a          0      n/a           release-4
+release-4 (eco 6)           f011910     ECO          +0.08     0.00       +0.10      n/a          0      n/a           release-4
+release-4                   f011910     sign-off     +0.079    0.000      +0.072     0 (GRT)      M2.j   60.1% util.   release-4
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -5,29 +5,32 @@ front end's sample bus at 99.84 MHz, acquires each tag blink on its preamble
 over a carrier offset of up to 20 ppm, timestamps the first path to 1/128
 chip, demodulates and decodes the payload (Viterbi and Reed-Solomon), and
 queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
-115 MHz: 92,997 logic cells by sign-off's size count (runs/release-3), eight
+115 MHz: 97,979 logic cells by sign-off's size count (runs/release-4), eight
 two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
 88-lead QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip of release 1.2 (runs/release-3, commit cd72b69's flow and RTL), Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of release 1.3 (runs/release-4, RTL of commit 2824949, flow of f011910), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
-**Status: not signed off.** The RTL of release 1.3 (commit 2824949)
-repairs two defects of release 1.2 (below), and its bench, coverage, mutant
-and CI runs pass (runs/function-13, runs/ci-9). Its layout has not yet
-been signed off: the release run from a fresh clone of 2824949 met
-detailed routing with 0 violations, its first five ECO rounds left
--0.59 ns of functional setup on the carrier rotator's phase sum, and the
-sixth ECO round of commit f011910 brought the extracted wires to +0.08 ns
-of setup and +0.10 ns of hold in the functional mode (+0.86 and +0.07 ns
-in the shift mode). Sign-off of that layout had not ended at this
-commit. The figures and
-picture below are those of release 1.2 (commit 3f511f9, runs/release-3),
-whose sign-off read SIGNOFF OPEN with only the top-layer 'tool:' item
-open: 27 checks passed, setup, hold, slew, capacitance and fanout were met
-in both modes at every corner, and LVS, DRC with density and fill,
-antennas, gate-level simulation and equivalence passed.
+**Status: not signed off; sign-off fails on one density rule.** Release
+1.3 is the RTL of commit 2824949, release 1.2's design with two defects
+repaired (below), laid out by `make gds` from a fresh clone and an empty
+build folder. Its five ECO rounds of `flow/eco.tcl` left -0.59 ns of
+functional setup on the carrier rotator's phase sum, and the sixth round
+added for it (`flow/eco_drivers.tcl`, commit f011910) closed it; the run
+was stopped once, in the final stage of the fifth round's database, to take
+that round in (runs/release-4). Sign-off of the result read SIGNOFF FAIL:
+26 checks passed, the top-layer 'tool:' item was open (below), and the drc
+check failed on M2.j, the global Metal2 density of the filled GDS, at
+34.98% against 35%. Setup (+0.079 ns), hold, slew, capacitance and fanout
+are met in both modes at every corner, and LVS, antennas, gate-level
+simulation, equivalence and the RTL check pass. Commit c14d3f6 adds a
+second pass of fill squares, which read 35.06% in a trial on the same
+merged GDS; that GDS has not passed sign-off's drc check in the records.
+The run wrote the moved figures into `runs/signoff.csv` (`--record`), and
+runs/release-4 compares them with release 1.2's.
 
-Release 1.1 (commit 5c19364, runs/release-2) and release 1.0 (commit
+Release 1.2 (commit 3f511f9, runs/release-3) read SIGNOFF OPEN with only
+the top-layer item open. Release 1.1 (commit 5c19364, runs/release-2) and release 1.0 (commit
 7e73c77, runs/release-1) are rebuilt from their commits with `make signoff`
 in a fresh clone. Release 1.1 added clock gates on the registers that idle
 under an enable (124.43 mW against 1.0's 141.37 mW on the workload), spare
@@ -56,45 +59,43 @@ Release 1.2's six repairs (SPI cut by `rst_n`, tracking across a change of
 F, far-bin detection, lag moves before the SFD, false SFDs of unsettled
 searches, and CI's placement checks) are described in runs/release-3.
 
-![Units and macros of release 1.2 (runs/release-3), drawn from its final database without the grid](runs/units.png)
+![Units and macros of release 1.3 (runs/release-4), drawn from its final database without the grid](runs/units.png)
 
-The following table gives every target and figure of releases 1.1 and
-1.2, each from its release run unless another run is named (records in
+The following table gives every target and figure of releases 1.2 and
+1.3, each from its release run unless another run is named (records in
 `runs/`).
 
-| Target | Limit | 1.1 (release-2, 6e87a90) | 1.2 (release-3, 3f511f9) |
+| Target | Limit | 1.2 (release-3, 3f511f9) | 1.3 (release-4, 2824949 and f011910) |
 |---|---|---|---|
 | Sample words per core cycle, sustained | 1.0 | 1.0000 in every bench case | 1.0000 in every bench case |
 | Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles, worst bench case (test=long_short) | 2,554 cycles, worst bench case |
 | Blinks lost in the workload | 0 | 0 | 0 |
 | Bank read latency, every port to every bank | 7 cycles | 7 cycles (function-7, aaba514) | same bank pool RTL and bench |
-| Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks (function-7, aaba514) | as 1.1, and a 20 ppm tag first detected at bin -6 of 13 (test=search, case far_bin) |
-| Coverage, lines and branches | 90%, 90% | 98.44%, 96.74% | 98.49%, 96.93% |
-| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 95% (19 of 20); survivors 4 and 111 | 86.7% (26 of 30), 95% (19 of 20); survivors 4, 6, 7, 31 and 111 |
-| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 89,200 | 92,997 |
-| Placed cells | none | 113,013, of them 1,168 spares | 119,008, of them 1,168 spares |
-| Utilization at the floorplan, placed, final | 52% (band 50 to 54%) at the floorplan | 51.25%, 53.32%, 56.90% | 52.37%, 54.60%, 58.46% |
-| Power on the workload, typical corner | none | 124.43 mW | 126.88 mW |
-| of it clock, SRAMs | none | 36.43 mW, 32.30 mW | 37.48 mW, 32.32 mW |
-| Setup, extracted, slow corner at maximum RC | 0 ns | +0.325 ns `func`, +0.548 ns `shift` | +0.405 ns `func`, +0.542 ns `shift` |
-| Hold, every corner | 0 ns | +0.101 ns `func`, +0.092 ns `shift`, at fast | +0.100 ns `func`, +0.087 ns `shift`, at fast |
+| Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks (function-7), and a 20 ppm tag first detected at bin -6 of 13 (case far_bin) | as 1.2 |
+| Coverage, lines and branches | 90%, 90% | 98.49%, 96.93% | 98.55%, 97.00% |
+| Mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 95% (19 of 20); survivors 4, 6, 7, 31 and 111 | 86.7% (26 of 30), 100% (20 of 20); survivors 4, 6, 7 and 31 |
+| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 92,997 | 97,979 |
+| Placed cells | none | 119,008, of them 1,168 spares | 125,116 |
+| Utilization at the floorplan, final | 52% (band 50 to 54%) at the floorplan | 52.37%, 58.46% | 53.67%, 60.08% |
+| Power on the workload, typical corner | none | 126.88 mW | 130.36 mW |
+| of it clock, SRAMs | none | 37.48 mW, 32.32 mW | 38.77 mW, 32.34 mW |
+| Setup, extracted, slow corner at maximum RC | 0 ns | +0.405 ns `func`, +0.542 ns `shift` | +0.079 ns `func`, +0.861 ns `shift` |
+| Hold, every corner | 0 ns | +0.100 ns `func`, +0.087 ns `shift`, at fast | +0.101 ns `func`, +0.072 ns `shift`, at fast |
 | Slew, capacitance, fanout | Liberty and SDC limits | met in both modes | met in both modes |
-| `core_clk` insertion delay, slow / typ / fast | about 2.5 ns at slow | 2.457 / 1.593 / 1.086 ns | 2.453 / 1.589 / 1.082 ns |
-| `core_clk` skew, SRAM pins included (own script) | 0.6 ns | 0.404 ns slow, 0.168 ns fast | 0.397 ns slow, 0.165 ns fast |
-| Clock skew and clock slew by sign-off | none; 150 ps slew | 0.759 ns, 127 ps | 0.762 ns, 127 ps |
-| Wire length, vias | none | 8.01 m, 835,813 | 8.00 m, 866,169 |
-| Static IR drop, VDD | 3% | 0.69% | 0.69% |
-| Grid current within the LEF's DC limits (own script) | 1.0 of the limit | 0.410, on a VDD Metal1 rail | 0.407, on a VDD Metal1 rail |
-| Bank slack, request and return (own script) | 0 ns | setup +0.325 ns, hold +0.101 ns; farthest bank 4 at 1,934 um | setup +0.496 ns, hold +0.100 ns; farthest bank 4 at 1,940 um |
-| Global route, repair's setup estimate | none | -0.833 ns | -0.545 ns |
-| Raw detailed route, func setup, nets over a limit | none | -0.374 ns, 17 nets | +0.409 ns, 9 nets |
-| ECO rounds, time, touched nets | none | 5 rounds, 105 min, 5,794 nets | 5 rounds, 85 min, 6,019 nets; rounds 4 and 5 found their input clean |
+| `core_clk` insertion delay, slow / typ / fast | about 2.5 ns at slow | 2.453 / 1.589 / 1.082 ns | 2.442 / 1.585 / 1.081 ns |
+| `core_clk` skew, SRAM pins included (own script) | 0.6 ns | 0.397 ns slow, 0.165 ns fast | 0.454 ns slow, 0.190 ns fast |
+| Clock skew and clock slew by sign-off | none; 150 ps slew | 0.762 ns, 127 ps | 0.811 ns, 140 ps |
+| Wire length, vias | none | 8.00 m, 866,169 | 8.23 m, 906,681 |
+| Static IR drop, VDD | 3% | 0.69% | 0.72% |
+| Grid current within the LEF's DC limits (own script) | 1.0 of the limit | 0.407, on a VDD Metal1 rail | 0.419, on a Metal1 rail |
+| Global route, repair's setup estimate | none | -0.545 ns | -1.050 ns |
+| Raw detailed route, func setup, nets over a limit | none | +0.409 ns, 9 nets | -0.984 ns, 14 nets |
+| ECO rounds, touched nets | none | 5 rounds, 6,019 nets; rounds 4 and 5 found their input clean | 6 rounds, 7,236 nets |
 | Routing rules, opens, shorts, antennas | none | none; top-layer item (below) | none; top-layer item (below) |
 | LVS | clean | clean | clean |
-| DRC and density with seal ring and fill | clean | clean on the main, density and well decks | clean on the main, density and well decks |
-| Scan flush of the final netlist (own script) | 4 chains | 4 chains, 14,545 flops with the 146 spares, no mismatch | 4 chains, 14,974 flops with the 146 spares, no mismatch |
-| Spare cells | about 1% | 1,168 cells in 146 groups, 1.03% of the placed cells | 1,168 cells in 146 groups, 0.98% of the placed cells |
-| Run time: flow to GDS, sign-off | none | 18,315 s for make signoff (5 h 05 min, 37 min of it stopped between tries), of it sign-off 2,880 s | 12,039 s for make gds (3 h 21 min), sign-off 3,702 s |
+| DRC and density with seal ring and fill | clean | clean on the main, density and well decks | M2.j: global Metal2 density 34.98% against 35%; fix in c14d3f6 not signed off |
+| Scan flush of the final netlist (own script) | 4 chains | 4 chains, 14,974 flops with the 146 spares, no mismatch | 4 chains, 15,492 flops with the 146 spares, no mismatch |
+| Run time: flow to GDS, sign-off | none | 12,039 s for make gds (3 h 21 min), sign-off 3,702 s | 3 h 58 min for make gds with one stop, sign-off 3,437 s |
 
 The open rows of `signoff/pending` are:
 
@@ -103,20 +104,26 @@ The open rows of `signoff/pending` are:
   ports above Metal5. `scripts/measure/top_layer.py` found no net wired on
   TopMetal1 or TopMetal2 in the final DEF of runs/release-1,
   runs/release-2 and runs/release-3 (`make measure-top-layer`). Sign-off
-  1.6d counted them again in runs/signoff-8, runs/release-2 and
-  runs/release-3.
+  1.6d counted them again in runs/signoff-8, runs/release-2,
+  runs/release-3 and runs/release-4.
 
 `tb/pending` does not exist: the bench has no open row.
 
-Beyond that row, the following are known and not closed:
+The drc check's M2.j item failed in runs/release-4 and has no pending row:
+the global Metal2 density of release 1.3's GDS is 34.98%, below the kit's
+35%. It is a defect of the layout's fill, not of the command, and commit
+c14d3f6's second pass of fill squares read 35.06% in a trial, without a
+sign-off run on its GDS.
+
+Beyond these, the following are known and not closed:
 
 - Sign-off's draw leaves mutants 4 (`burst_valid` never reset), 6
   (`strength_q[15]` stuck at 0 in the peak comparison), 7 (one bit of the
   preceding values stuck at 1), 31 (a constant bit of the data reference
-  shift) and, among the control mutants, 111 (`phr_bits` also shifted at PHR
-  symbol 0). `make mutant-proof` proves 4 and 111 equivalent to the
-  original from reset, on copies made by hand from the draw's description
-  (run again on release 1.2's RTL). 6, 7 and 31 are not proved: a peak
+  shift) and, in release 1.2's draw, the control mutant 111 (`phr_bits`
+  also shifted at PHR symbol 0). `make mutant-proof` proves 4 and 111
+  equivalent to the original from reset, on copies made by hand from the
+  draw's description (run again on release 1.3's RTL, runs/function-13). 6, 7 and 31 are not proved: a peak
   magnitude never reaches bit 15 by the word widths, the stuck bit moves
   the preamble sum by about 128 a symbol against values of 0.85 to 13
   million, and the reference magnitudes that the constant acts on did not
@@ -174,6 +181,14 @@ Beyond that row, the following are known and not closed:
   gave all 21 PHR values wrong. `track_paths` is received because its
   search runs at lag 54. The cause is reasoned, not traced.
 - The cases hold 12.5 MB against the model test's limit of 12 MiB.
+- Release 1.3's functional setup is +0.079 ns at the slow corner, closed
+  by the sixth ECO round on a carrier rotator path whose cells lie in two
+  groups about 400 um apart. Why the placer split the rotator's logic was
+  not traced, and no placement constraint keeps it together.
+- `flow/eco_drivers.tcl` repeats the set-up, snapshot and route steps of
+  `flow/eco.tcl` (found by `duplicates`), so that adding it did not run the
+  release's five rounds again. The two are not merged.
+- `make handoff` and `make gating-analysis` were not run on release 1.3.
 - CI's new supply check compares supply types, so a supply pin on the wrong
   net of the same type passes it. The power-grid check runs only in `make
   place`: in its floorplanning mode, the only one that works before

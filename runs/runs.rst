@@ -86,7 +86,7 @@ release-3                   3f511f9     sign-off     +0.405    0.000      +0.087
 function-12                 424b5cb     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-12
 function-13                 2824949     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-13
 ci-9                        2824949     CI           n/a       n/a        n/a        n/a          n/a    54.0% util.   ci-9
-release-4 (place)           2824949     placement    -0.46     -4.32      -0.67      n/a          n/a    56.1% util.   release-4
+release-4 (place)           2824949     placement    -0.46     -4.32      -0.653     n/a          n/a    56.1% util.   release-4
 release-4 (cts)             2824949     clock tree   +0.19     0.000      n/a        n/a          n/a    n/a           release-4
 release-4 (grt)             2824949     glob. route  -1.050    -8.5       +0.031     0 (GRT)      n/a    n/a           release-4
 release-4 (route)           2824949     det. route   -0.984    n/a        +0.001     n/a          0      n/a           release-4

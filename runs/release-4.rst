@@ -261,14 +261,24 @@ command's results, each with its bad-input cases failing as expected:
   15,346 flops of the RTL and the 146 spare flops), chain 2 headed by the
   falling-edge ``spi_miso`` flop, no mismatch.
 
-Of the measurements, these had ended when this record was written:
+``make -k measure measure-selftest`` ended with ``measure: all met`` and
+every bad input failing as expected (12:38 to 12:47 UTC):
 
 * utilization: 53.67% at the floorplan (band 50 to 54%), 56.05% placed and
   60.08% final;
 * ``core_clk`` skew on sign-off's parasitics, SRAM clock pins included:
   0.454 ns at the slow corner (2.267 to 2.721 ns) and 0.190 ns at the fast
   corner (1.013 to 1.203 ns), against 0.6 ns;
-* grid current: worst 0.419 of the LEF's limit, on a Metal1 rail.
+* grid current: worst 0.419 of the LEF's limit, on a VSS Metal1 rail;
+* bank slack: setup and hold met at both corners, worst +0.418 ns (return,
+  bank 4, slow) and +0.101 ns (request hold, banks 0 and 6, fast), farthest
+  bank 4 at 1,805 um from the crossbar;
+* pad ring: the 81 pads meet the specification's order and counts;
+* top layer: no net with wiring on TopMetal1 or TopMetal2.
+
+``make measure-spares`` counted 1,168 spare cells, 0.93% of the 125,116
+placed cells. ``doc/pad_table.rst`` and ``doc/bank_slack.rst`` were not
+generated again and stay at runs/release-3.
 
 Not run
 -------

@@ -75,7 +75,7 @@ The following table gives every target and figure of releases 1.2 and
 | Coverage, lines and branches | 90%, 90% | 98.49%, 96.93% | 98.55%, 97.00% |
 | Mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 95% (19 of 20); survivors 4, 6, 7, 31 and 111 | 86.7% (26 of 30), 100% (20 of 20); survivors 4, 6, 7 and 31 |
 | Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 92,997 | 97,979 |
-| Placed cells | none | 119,008, of them 1,168 spares | 125,116 |
+| Placed cells | none | 119,008, of them 1,168 spares | 125,116, of them 1,168 spares |
 | Utilization at the floorplan, final | 52% (band 50 to 54%) at the floorplan | 52.37%, 58.46% | 53.67%, 60.08% |
 | Power on the workload, typical corner | none | 126.88 mW | 130.36 mW |
 | of it clock, SRAMs | none | 37.48 mW, 32.32 mW | 38.77 mW, 32.34 mW |
@@ -91,6 +91,8 @@ The following table gives every target and figure of releases 1.2 and
 | Global route, repair's setup estimate | none | -0.545 ns | -1.050 ns |
 | Raw detailed route, func setup, nets over a limit | none | +0.409 ns, 9 nets | -0.984 ns, 14 nets |
 | ECO rounds, touched nets | none | 5 rounds, 6,019 nets; rounds 4 and 5 found their input clean | 6 rounds, 7,236 nets |
+| Bank slack, request and return (own script) | 0 ns | setup +0.496 ns, hold +0.100 ns; farthest bank 4 at 1,940 um | setup +0.418 ns, hold +0.101 ns; farthest bank 4 at 1,805 um |
+| Spare cells | about 1% | 1,168 cells in 146 groups, 0.98% of the placed cells | 1,168 cells in 146 groups, 0.93% of the placed cells |
 | Routing rules, opens, shorts, antennas | none | none; top-layer item (below) | none; top-layer item (below) |
 | LVS | clean | clean | clean |
 | DRC and density with seal ring and fill | clean | clean on the main, density and well decks | M2.j: global Metal2 density 34.98% against 35%; fix in c14d3f6 not signed off |

@@ -164,7 +164,7 @@ Beyond these, the following are known and not closed:
   `tail_search` reorder path gains so that the case's owner is clear.
   `silent_gap` sends one clean blink before the lost one, not five, and
   `track_paths` moves the third path from 11.79 to 11.25 chips, because
-  the issue's channel forms no pair of blocks on two paths within two lags
+  the reported channel forms no pair of blocks on two paths within two lags
   in the model. On release 1.1 `tail_search` shows the false SFD as a
   dropped frame rather than a false report.
 - Under the detection level of the peak's phase the frame tail of
@@ -179,7 +179,7 @@ Beyond these, the following are known and not closed:
 - A data symbol's burst window on a path with a path of opposite sign about
   two chips earlier gives wrong soft values: over the channel of
   `track_paths`, a search at lag 56 gave 416 of 551 soft values wrong in
-  the model, and over the issue's channel a search on its strongest path
+  the model, and over the reported channel a search on its strongest path
   gave all 21 PHR values wrong. `track_paths` is received because its
   search runs at lag 54. The cause is reasoned, not traced.
 - The cases hold 12.5 MB against the model test's limit of 12 MiB.

@@ -62,8 +62,17 @@ layout's other changes left 0.05 mm2 less room for Metal2 fill. Commit
 c14d3f6 adds a second pass of fill squares in what the first leaves on the
 layers with bars. A trial of the committed ``flow/seal_fill.py`` on this
 run's merged GDS placed 8,438 more Metal2 squares and read 35.06% by the
-same sum. That GDS has not been through sign-off's drc check in this
-record. Setup, hold, slew, capacitance and fanout are met in both modes at
+same sum. The clone was then brought to c14d3f6 and ``make gds`` run again
+(12:39 to 12:53 UTC); it remade only the filled GDS, with 8,438, 7,020 and
+4,269 more squares on Metal2, Metal3 and Metal4. Sign-off's drc check alone
+on that GDS, ``signoff run signoff/lanyard_rx.toml -j 12 --only drc --out
+build/signoff/drc_fill`` (12:53 to 13:12 UTC), read::
+
+  PASS  drc          3 of 3 items passed, 1402 s
+
+The fill change does not touch the wires, cells or netlist, so the other
+checks of the full run stand for the layout, but no single sign-off run
+covers the final GDS. Setup, hold, slew, capacitance and fanout are met in both modes at
 every corner, and LVS, antennas, gate-level simulation, equivalence and the
 RTL check pass.
 
@@ -283,9 +292,8 @@ generated again and stay at runs/release-3.
 Not run
 -------
 
-Sign-off's drc check on the GDS of commit c14d3f6, whose second pass of
-fill squares should lift Metal2's global density above 35% (35.06% in the
-trial); the kit's extra rule decks; the stricter antenna deck of the kit's
+A full sign-off run on the GDS of commit c14d3f6 (its drc check alone
+passed); the kit's extra rule decks; the stricter antenna deck of the kit's
 documentation; ``make gating-analysis`` on the new RTL, so the registers
 that releases 1.2 and 1.3 added are not gated; ``make handoff``; and
 ``make signoff`` as one command, since the flow, sign-off and the own

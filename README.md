@@ -11,22 +11,24 @@ two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
 
 ![Routed chip of release 1.3 (runs/release-4, RTL of commit 2824949, flow of f011910), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
-**Status: not signed off; sign-off fails on one density rule.** Release
-1.3 is the RTL of commit 2824949, release 1.2's design with two defects
-repaired (below), laid out by `make gds` from a fresh clone and an empty
-build folder. Its five ECO rounds of `flow/eco.tcl` left -0.59 ns of
-functional setup on the carrier rotator's phase sum, and the sixth round
-added for it (`flow/eco_drivers.tcl`, commit f011910) closed it; the run
-was stopped once, in the final stage of the fifth round's database, to take
-that round in (runs/release-4). Sign-off of the result read SIGNOFF FAIL:
-26 checks passed, the top-layer 'tool:' item was open (below), and the drc
-check failed on M2.j, the global Metal2 density of the filled GDS, at
-34.98% against 35%. Setup (+0.079 ns), hold, slew, capacitance and fanout
-are met in both modes at every corner, and LVS, antennas, gate-level
-simulation, equivalence and the RTL check pass. Commit c14d3f6 adds a
-second pass of fill squares, which read 35.06% in a trial on the same
-merged GDS; that GDS has not passed sign-off's drc check in the records.
-The run wrote the moved figures into `runs/signoff.csv` (`--record`), and
+**Status: not signed off, with only a sign-off item against the command
+itself open.** Release 1.3 is the RTL of commit 2824949, release 1.2's
+design with two defects repaired (below), laid out by `make gds` from a
+fresh clone and an empty build folder. Its five ECO rounds of
+`flow/eco.tcl` left -0.59 ns of functional setup on the carrier rotator's
+phase sum, and the sixth round added for it (`flow/eco_drivers.tcl`,
+commit f011910) closed it; the run was stopped once, in the final stage
+of the fifth round's database, to take that round in (runs/release-4).
+Full sign-off of that GDS read SIGNOFF FAIL: 26 checks passed, the
+top-layer 'tool:' item was open (below), and the drc check failed on M2.j,
+the global Metal2 density, at 34.98% against 35%. Commit c14d3f6 adds a
+second pass of fill squares; `make gds` then remade only the filled GDS,
+and sign-off's drc check on it alone (`--only drc`) read PASS (3 of 3 items, main, density and well decks, 1,402 s).
+Setup (+0.079 ns), hold, slew, capacitance and fanout are met in both
+modes at every corner, and LVS, antennas, gate-level simulation,
+equivalence and the RTL check pass on the layout, whose wires the fill
+change does not touch. No single sign-off run covers the final GDS. The
+full run wrote the moved figures into `runs/signoff.csv` (`--record`), and
 runs/release-4 compares them with release 1.2's.
 
 Release 1.2 (commit 3f511f9, runs/release-3) read SIGNOFF OPEN with only
@@ -95,7 +97,7 @@ The following table gives every target and figure of releases 1.2 and
 | Spare cells | about 1% | 1,168 cells in 146 groups, 0.98% of the placed cells | 1,168 cells in 146 groups, 0.93% of the placed cells |
 | Routing rules, opens, shorts, antennas | none | none; top-layer item (below) | none; top-layer item (below) |
 | LVS | clean | clean | clean |
-| DRC and density with seal ring and fill | clean | clean on the main, density and well decks | M2.j: global Metal2 density 34.98% against 35%; fix in c14d3f6 not signed off |
+| DRC and density with seal ring and fill | clean | clean on the main, density and well decks | clean on the main, density and well decks after c14d3f6's fill (drc check alone); 34.98% Metal2 density before it |
 | Scan flush of the final netlist (own script) | 4 chains | 4 chains, 14,974 flops with the 146 spares, no mismatch | 4 chains, 15,492 flops with the 146 spares, no mismatch |
 | Run time: flow to GDS, sign-off | none | 12,039 s for make gds (3 h 21 min), sign-off 3,702 s | 3 h 58 min for make gds with one stop, sign-off 3,437 s |
 
@@ -111,11 +113,9 @@ The open rows of `signoff/pending` are:
 
 `tb/pending` does not exist: the bench has no open row.
 
-The drc check's M2.j item failed in runs/release-4 and has no pending row:
-the global Metal2 density of release 1.3's GDS is 34.98%, below the kit's
-35%. It is a defect of the layout's fill, not of the command, and commit
-c14d3f6's second pass of fill squares read 35.06% in a trial, without a
-sign-off run on its GDS.
+The drc check's M2.j item failed in the full sign-off run of
+runs/release-4 at 34.98% of global Metal2 density, and passed in the drc
+check of the GDS remade with c14d3f6's fill. It has no pending row.
 
 Beyond these, the following are known and not closed:
 

@@ -419,14 +419,24 @@ settled while one of its last nine values of d ends a run of at least eight
 positive values, which holds over the SFD that follows a preamble.
 
 A detection that arrives while the search runs is passed and counted too. At
-a lag within two of L it only restarts the time-out, so that the values,
-references and timing already formed are kept. The first such detection
-after a bin fix also sets L and the timing again from its own block (section
-4.8.5). At another lag it restarts the search with the new lag, its own
-timing and references at 0, unless the search is settled and the new peak is
-no more than 1.5 times the peak that the search runs on, in which case it
-only restarts the time-out. The search runs on the peak of the detection
-that started it, or of the latest detection near its lag. Peaks are compared
+a lag within one of L, where the fingers reach its path, it only restarts
+the time-out, so that the values, references and timing already formed are
+kept. L follows the tag's drift (section 4.8.5), so the detections of the
+path that a search runs on stay within one lag of it. A detection two lags
+from L is treated the same way only while the search holds a path of its
+own, that is while the preamble sum A of its latest SFD test exceeds 8E, or
+while the search waits for its first pass after a bin fix. The first
+detection within two of L after a bin fix also sets L and the timing again
+from its own block (section 4.8.5), which brings its path within the
+fingers' reach. Any other detection is at another lag. It restarts the
+search with the new lag, its own timing and references at 0, unless the
+search is settled and the new peak is no more than 1.5 times the peak that
+the search runs on, in which case it only restarts the time-out. A search
+begun on noise or on a frame's tail therefore never keeps its lag against
+the detections of a path that its fingers do not reach, unless it has
+settled and that path's peak is at most 1.5 times the one it runs on. The search runs on the peak of the
+detection that started it, or of the latest detection that only restarted
+its time-out at a lag within one, or two as above. Peaks are compared
 as magnitudes (section 4.3) of the upper 16 bits of the 24-bit peak values. A
 blink over two paths of nearly equal strength therefore keeps the search on
 the path that it settled on, even when the detected lag alternates between
@@ -438,7 +448,7 @@ a frame's tail or in silence carry no preamble. Their products are small and
 of random phase, so that the measurement is not coherent. Such a search can
 settle on the sidelobes of the next blink's preamble, but takes no SFD from
 them by the energy condition, and it runs on a small peak, so the blink's own
-detection at another lag restarts it with a new measurement. The demodulator gives up and
+detection two or more lags away restarts it with a new measurement. The demodulator gives up and
 returns to idle when no SFD is found within 64 symbols of the latest
 detection, and counts this as an SFD time-out. It is busy, and takes no
 detection, from the SFD until its record is committed or dropped.

@@ -499,6 +499,17 @@ SILENT_LOW_STEPS   = 0.12
 SILENT_LOW_SEED    = 30023
 SILENT_LOW_THRESH  = 8
 
+# Noise of 0.3 sample steps rms with DET_THRESH at 8, so that block 0, noise
+# alone, is detected and starts a search at a random lag. The 12-byte blink
+# starts in block 1 with its one path two lags above that lag, beyond the
+# fingers of the noise search. Its detections must move the search to the
+# path, or the blink is lost.
+NOISE_LAG_SEED     = 50002
+NOISE_LAG_START    = 23743
+NOISE_LAG_STEPS    = 0.3
+NOISE_LAG_THRESH   = 8
+NOISE_LAG_APART    = 2
+
 
 def track_write():
     blink = channel.Blink(payload_bytes(2201, 12), 301, [channel.Path(0.0, 1.0)],
@@ -577,6 +588,21 @@ def silent_low():
                          receiver.Registers(det_thresh=SILENT_LOW_THRESH))
 
 
+def noise_lag():
+    blink = channel.Blink(payload_bytes(NOISE_LAG_SEED, 12), NOISE_LAG_START, [channel.Path(0.0, 1.0)])
+    stream = channel.Stream(stream_words([blink]), [blink], [0],
+                            noise_sigma=agc_noise([blink], NOISE_LAG_STEPS), seed=NOISE_LAG_SEED)
+    case = Case("noise_lag", CORE_PERIOD_PS, FULL_RATE, stream, [True], 300,
+                f"noise at DET_THRESH {NOISE_LAG_THRESH} starts a search {NOISE_LAG_APART} lags from "
+                f"the path of the 12-byte blink that follows",
+                registers=receiver.Registers(det_thresh=NOISE_LAG_THRESH), waived=SENT_WAIVER)
+    _, trace = run(case, case_words(case))
+    lags = [detection.lag for detection in trace.detections if detection.passed]
+    if len(lags) < 2 or receiver.circular_distance(lags[0], lags[1]) != NOISE_LAG_APART:
+        raise RuntimeError(f"noise_lag: detected lags {lags[:2]} are not {NOISE_LAG_APART} apart")
+    return case
+
+
 SENT_CASES = {
     "track_write":  SENT_CLEAN_MASK,
     "far_bin":      SENT_CLEAN_MASK,
@@ -585,6 +611,7 @@ SENT_CASES = {
     "tail_search":  SENT_CLEAN_MASK,
     "silent_gap":   SENT_CLEAN_MASK,
     "silent_low":   SENT_CLEAN_MASK,
+    "noise_lag":    SENT_CLEAN_MASK,
 }
 
 
@@ -626,6 +653,7 @@ CASES = {
     "tail_search": tail_search,
     "silent_gap": silent_gap,
     "silent_low": silent_low,
+    "noise_lag":  noise_lag,
 }
 
 

@@ -821,8 +821,7 @@ class Receiver:
                 record["detection"] = detection
                 last_pass = detection
                 self.trace.detections.append(detection)
-                if (detected and demod == "search"
-                        and circular_distance(search["lag"], lag) <= 2):
+                if detected and demod == "search" and near_search(search, lag):
                     detection.passed = True
                     search["timeout_base"] = len(search["values"])
                     search["strength"] = peak_strength(detection)
@@ -1201,6 +1200,22 @@ def peak_strength(detection):
 def settled(search):
     """Eight positive values in a row, taken at most eight values ago."""
     return search["age"] is not None and search["age"] <= phy.SFD_SYMBOLS
+
+
+def holds_path(search):
+    """The energy condition of the SFD test on the latest values."""
+    recent = [0] * (2 * phy.SFD_SYMBOLS) + search["values"][-2 * phy.SFD_SYMBOLS:]
+    return sum(recent[-2 * phy.SFD_SYMBOLS:-phy.SFD_SYMBOLS]) > search["energy"]
+
+
+def near_search(search, lag):
+    """A detection that only restarts the search's time-out.
+
+    Within one lag the fingers reach its path. Two lags away they do not,
+    unless the first pass after a bin fix anchors the lag again, or the
+    search holds a path of its own."""
+    distance = circular_distance(search["lag"], lag)
+    return distance <= 1 or (distance == 2 and (search.get("hold") or holds_path(search)))
 
 
 def sfd_test(values, energy):

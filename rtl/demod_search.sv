@@ -27,6 +27,7 @@ module demod_search
   output logic               decision,
   output logic               found,
   output logic               settled,
+  output logic               path_held,
   output logic [1:0]         finger,
   output logic signed [3:0]  reference_i,
   output logic signed [3:0]  reference_q,
@@ -983,6 +984,17 @@ module demod_search
             && (36'(magnitude_sum) < (36'(preamble_sum) <<< 2))
             && ((36'(signed_sum) <<< 2) + 36'(signed_sum) > 36'(preamble_sum))
             && (36'(preamble_sum) > signed'(36'(energy_mean)));
+    end
+  end
+
+  // The energy condition alone, for a detection two lags from the search
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_held <= 1'b0;
+    end else if (clear) begin
+      path_held <= 1'b0;
+    end else if (test_compare) begin
+      path_held <= 36'(preamble_sum) > signed'(36'(energy_mean));
     end
   end
 

@@ -90,6 +90,7 @@ module demod_unit
   logic        pass_done_q;
   logic        pass_done_hit;
   logic        lag_near_q;
+  logic        lag_close_q;
 
   logic gclk;
   logic gate_enable;
@@ -131,6 +132,7 @@ module demod_unit
   logic              decision;
   logic              found;
   logic              settled;
+  logic              path_held;
   logic [1:0]        finger;
   logic [4:0]        search_count;
   logic signed [3:0] reference_i;
@@ -502,6 +504,7 @@ module demod_unit
     .decision      (decision),
     .found         (found),
     .settled       (settled),
+    .path_held     (path_held),
     .finger        (finger),
     .reference_i   (reference_i),
     .reference_q   (reference_q),
@@ -750,17 +753,21 @@ module demod_unit
   // Control
   // ==========================================================================
 
-  // A detection during the search at a lag within two of the search's lag
-  // restarts the time-out and keeps the symbols found so far. At another lag
-  // it restarts the search, unless the search has settled on a preamble and
-  // the new peak is at most 1.5 times the peak that the search runs on, in
-  // which case it only restarts the time-out. An SFD decision in the same
-  // cycle wins, and the detection is then ignored. After a bin fix the
-  // search does not time out until the first pass of a block taken after the
-  // fix, and the first detection near the lag from that pass anchors the lag
-  // again.
+  // A detection during the search at a lag within one of the search's lag,
+  // where the fingers reach, restarts the time-out and keeps the symbols
+  // found so far. Two lags away it does the same only while the search holds
+  // a path by the SFD's energy condition, or after a bin fix, where the first
+  // detection from a block taken after the fix anchors the lag again. At
+  // another lag it restarts the search, unless the search has settled on a
+  // preamble and the new peak is at most 1.5 times the peak that the search
+  // runs on, in which case it only restarts the time-out. An SFD decision in
+  // the same cycle wins, and the detection is then ignored. After a bin fix
+  // the search does not time out until the first pass of a block taken after
+  // the fix.
   logic [8:0] lag_distance;
   logic       lag_near;
+  logic       lag_close;
+  logic       lag_keep;
   logic [6:0] searched;
   logic       sfd_drop;
   logic       search_detect;
@@ -775,10 +782,12 @@ module demod_unit
 
   assign lag_distance     = (detect_lag_q >= search_lag) ? detect_lag_q - search_lag : 9'(10'(SYMBOL_CHIPS) + 10'(detect_lag_q) - 10'(search_lag));
   assign lag_near         = (lag_distance <= 9'd2) || (lag_distance >= 9'(SYMBOL_CHIPS - 2));
+  assign lag_close        = (lag_distance <= 9'd1) || (lag_distance >= 9'(SYMBOL_CHIPS - 1));
+  assign lag_keep         = lag_close_q | (lag_near_q & (hold | path_held));
   assign sfd_accept       = (state == SEARCH) & decision & found & sfd_fits;
   assign sfd_drop         = (state == SEARCH) & decision & found & ~sfd_fits;
   assign search_detect    = (state == SEARCH) & detect_hit & ~(decision & found);
-  assign restart          = search_detect & ~lag_near_q & (~settled | stronger_q);
+  assign restart          = search_detect & ~lag_keep & (~settled | stronger_q);
   assign hold_release     = (state == SEARCH) & hold & pass_done_hit & ~(decision & found);
   assign reanchor_request = search_detect & lag_near_q & hold;
   assign timeout          = (state == SEARCH) & decision & ~found & ~detect_hit & ~hold & (searched == 7'(SFD_TIMEOUT));
@@ -804,7 +813,7 @@ module demod_unit
         strength_q <= detect_strength;
       end
       stronger_q <= 19'({strength_q, 1'b0}) > 19'(search_strength) + 19'({search_strength, 1'b0});
-      if (start || (search_detect && lag_near_q)) begin
+      if (start || (search_detect && lag_keep)) begin
         search_strength <= strength_q;
       end
     end
@@ -821,6 +830,7 @@ module demod_unit
       pass_done_q   <= 1'b0;
       pass_done_hit <= 1'b0;
       lag_near_q    <= 1'b0;
+      lag_close_q   <= 1'b0;
     end else if (soft_reset) begin
       detect_q      <= 1'b0;
       detect_hit    <= 1'b0;
@@ -833,6 +843,7 @@ module demod_unit
       pass_done_q   <= pass_done;
       pass_done_hit <= pass_done_q;
       lag_near_q    <= lag_near;
+      lag_close_q   <= lag_close;
       if (detect) begin
         detect_lag_q  <= detect_lag;
         block_first_q <= detect_block_first;

@@ -45,9 +45,10 @@ def test_case_files_are_consistent(name):
     assert samples[0] >> 30 & 1
 
 
+# Size budget of the committed cases
 def test_case_folder_size():
     total = sum(path.stat().st_size for path in CASE_FOLDER.glob("*/*.memh"))
-    assert total < 12 * 1024 * 1024
+    assert total < 13 * 1024 * 1024
 
 
 # ----------------------------------------------------------------------------

@@ -172,6 +172,11 @@ the RTL gave the cases in the following table.
      - Two consecutive detected blocks can peak on different paths within two lags, and their phase difference, up to half a turn, was taken for a frequency. ``CARRIER`` moved to -375 for a 0 Hz blink, and the report's amplitudes and timestamp followed.
      - Fixed in the specification (section 4.3). The phase step is taken from the second block's value at the first block's peak lag, so both phases are of one path.
      - test=carrier (case track_paths), model test test_blocks_two_and_three_give_the_bench_update
+   * - M6
+     - serious
+     - With ``DET_THRESH`` at 8, a block of noise 0.3 steps rms was detected and started a search at its lag. The next blink's path lay two lags away, so each of its detections only restarted the search's time-out, while the fingers at L - 1 to L + 1 held noise and sidelobes. No SFD was found there and the blink was lost.
+     - Fixed in the specification (section 4.4). Only a detection within one lag of L restarts the time-out alone. Two lags away it does so while the search holds a path by the SFD's energy condition, or waits for its first pass after a bin fix, which anchors the lag again. Otherwise it is a detection at another lag.
+     - test=sync_mid (case noise_lag), test=carrier (case track_paths, a search on a path kept against detections two lags away), model test test_two_lags_keep_only_a_search_that_holds_a_path
 
 4 Layout Findings
 =================

@@ -298,6 +298,7 @@ restart_late   8,695     32,974   32,974   D        0.16     31 bytes, one bin
 tail_search    8,695     52,697   52,697   E, F     0        16 and 29 bytes, ``FP_THRESH`` 10
 silent_gap     8,695     49,978   49,978   H        0.033    20 and 33 bytes, 44,758 chips apart
 silent_low     8,695     49,289   49,289   H        0.034    as silent_gap, ``DET_THRESH`` 8
+noise_lag      8,695     22,706   22,706   single   0.063    12 bytes after noise, ``DET_THRESH`` 8
 =============  ========  =======  =======  =======  =======  ===================================
 
 The cases hold about 12.1 MB together. The errors and queue cases, which
@@ -431,6 +432,19 @@ change a report. Notes on each case follow.
   with it at none. It was chosen among 240 random stimuli as one of two that
   do so. The bench built from a copy of the RTL with the condition removed
   by hand failed it (one frame dropped, ``BLINKS`` 0x00010002).
+* noise_lag: noise of 0.3 sample steps rms after the AGC with seed 50002
+  and ``DET_THRESH`` at 8, so that block 0, which holds noise alone, is
+  detected at lag 373 and starts a search there. A 12-byte blink with a
+  128-symbol preamble over a single path at gain 1.0 (4.75 steps after the
+  AGC, limited to -4 to 3) starts at chip 23,743, so that its detections in
+  blocks 1 and 2 lie at lag 375, two lags from the search and beyond its
+  fingers. The search holds no path, so the blink's first detection restarts
+  it at lag 375 (section 4.4). The generator requires the first two passed
+  detections to lie exactly two lags apart. The model with the rule of
+  release 1.3, in which every detection within two lags only restarts the
+  time-out, kept the search at lag 373 and lost the blink. The seed was the
+  second of two tried, with the blink's start moved until its lag lay two
+  above the noise search's.
 * tag_drift: the same 12-byte blink sent twice by a tag at +129.8 kHz, with
   the second start 215 symbols after the first, so that the window blocks of
   the two lie about 20 symbols apart against the blink. ``CARRIER`` is programmed to 4,362, the
@@ -968,13 +982,17 @@ sync_mid     sync_mid,       case period     second timestamp counted from a SYN
              restart_late,                   the time-out (redetect, section 4.5); a settled search that
              tail_search,                    a peak 3.2 times its own must restart (strong_peak); a
              silent_gap,                     search restarted at the other path inside the SFD
-             silent_low                      (restart_late), a frame's tail and a later blink
+             silent_low,                     (restart_late), a frame's tail and a later blink
+             noise_lag
                                              (tail_search), a blink after 44,758 chips of
                                              near-silence, with ``EVENTS`` as in the model, five
                                              detections and no SFD time-out (silent_gap), and the
                                              same with ``DET_THRESH`` at 8, where searches begun in
-                                             the gap must take no SFD (silent_low), each with every
-                                             blink reported as sent and no frame dropped (below)
+                                             the gap must take no SFD (silent_low), a search begun
+                                             on noise two lags from the blink that follows, which
+                                             its detections must restart (noise_lag), each with
+                                             every blink reported as sent and no frame dropped
+                                             (below)
 carrier      carrier,        case period     carrier offset of 1,200 Hz with tracking (carrier); a 0 Hz
              track_paths,                    blink whose first two blocks peak on paths half a turn
              one_bin,                        apart (track_paths); +8 kHz in one bin, with the carrier
@@ -1291,6 +1309,20 @@ carrier      track_paths  c0bb820      fail: ``CARRIER`` -375 in the payload aga
                                        against 3,099 and 5,505
 carrier      track_paths  b670f94      pass: ``CARRIER`` 0 in the payload, report within
                                        the tolerances
+===========  ===========  ===========  ==================================================
+
+The case noise_lag was run in the same way on the RTL of release 1.3
+(3bb733d) with this bench, and on the RTL of commit cedfec2, which passed 17
+of 17 items with 26.2 s of simulation for the twelve runs. The other eleven
+runs passed on both.
+
+===========  ===========  ===========  ==================================================
+Run          Case         RTL          Outcome
+===========  ===========  ===========  ==================================================
+sync_mid     noise_lag    3bb733d      fail: blink 0 never reported, ``BLINKS``
+                                       0x00000000, ``EVENTS`` 0x00000005
+sync_mid     noise_lag    cedfec2      pass: the blink reported as sent, ``EVENTS``
+                                       0x00000003
 ===========  ===========  ===========  ==================================================
 
 The tracking pair across the carrier measurement is skipped, so
@@ -1620,11 +1652,13 @@ gives its reason.
   takes one transfer per ``test_mode`` window, because only ``spi_cs_n``
   clears its bit counter, and shift_mode spends it on ``MEM_ADDR``. The part
   of R3 that concerns the soft reset is left to the scan flush simulation.
-* A detection during the SFD search at a lag within two of the search's lag,
-  but not equal to it, is covered by redetect in the sync_mid run (section
-  4.5), at one lag from the search lag only. No case holds such a detection
-  two lags away, and none was made for the first near detection after a bin
-  fix, which sets the lag and timing again (specification, section 4.8.5).
+* A detection during the SFD search at a lag one from the search's lag is
+  covered by redetect in the sync_mid run (section 4.5). Two lags away, a
+  search that holds no path is restarted in noise_lag (sync_mid), and one
+  that holds a path is kept in track_paths (carrier), whose search at lag 54
+  takes detections at lag 56. No case was made for the first near detection
+  after a bin fix, which sets the lag and timing again (specification,
+  section 4.8.5).
   The case shows the two emulated faults only because its second pass ends
   inside the SFD, which needs a 121-symbol preamble, shorter than the 128
   symbols of the other cases and the 132 of section 7.2 of the specification.

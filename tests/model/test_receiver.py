@@ -108,6 +108,21 @@ def test_sfd_needs_values_above_the_symbol_energy():
     assert not receiver.sfd_test(sfd_values(-1000), 0)
 
 
+def test_two_lags_keep_only_a_search_that_holds_a_path():
+    # A = 8,000 over the eight values before the window
+    search = {"lag": 507, "values": [1000] * 16, "energy": 8000, "hold": False}
+    assert receiver.near_search(search, 0)
+    assert not receiver.near_search(search, 1)
+    search["energy"] = 7999
+    assert receiver.near_search(search, 1)
+    assert receiver.near_search(search, 505)
+    assert not receiver.near_search(search, 2)
+    search["energy"] = 8000
+    search["hold"] = True
+    assert receiver.near_search(search, 1)
+    assert not receiver.near_search(search, 2)
+
+
 # ----------------------------------------------------------------------------
 # Whole receiver
 # ----------------------------------------------------------------------------

@@ -94,6 +94,7 @@ release-4 (eco 5)           2824949     ECO          -0.59     -1.48      +0.10 
 release-4 (eco 6)           f011910     ECO          +0.08     0.00       +0.10      n/a          0      n/a           release-4
 release-4                   f011910     sign-off     +0.079    0.000      +0.072     0 (GRT)      M2.j   60.1% util.   release-4
 release-4 (drc)             c14d3f6     sign-off     n/a       n/a        n/a        n/a          clean  n/a           release-4
+function-14                 cedfec2     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-14
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -158,7 +158,7 @@ Beyond these, the following are known and not closed:
   can lie up to 1.2 chips off if the SFD comes before the first detection
   after the fix. Noisy far-bin blinks and the low-signal claim behind the
   rule for a rejected measurement (specification 4.8.3) are not tested.
-- Four bench cases depart from the inputs that showed their defects:
+- Five bench cases depart from the inputs that showed their defects:
   `restart_late` sends one blink with complex noise where the defect was
   seen with six blinks and noise on I only, and `restart_late` and
   `tail_search` reorder path gains so that the case's owner is clear.
@@ -166,23 +166,21 @@ Beyond these, the following are known and not closed:
   `track_paths` moves the third path from 11.79 to 11.25 chips, because
   the reported channel forms no pair of blocks on two paths within two lags
   in the model. On release 1.1 `tail_search` shows the false SFD as a
-  dropped frame rather than a false report.
+  dropped frame rather than a false report. `noise_lag` sends one block of
+  noise before a 12-byte blink with a 128-symbol preamble, where the defect
+  was seen after six blocks of noise with a 52-byte blink and a 173-symbol
+  preamble, and it does not write `DET_THRESH` back after the blink.
 - Under the detection level of the peak's phase the frame tail of
   `tail_search` is no longer detected, so no bench case now begins a search
   on a frame's tail. The case still checks both blinks as sent.
-- A search begun on a noise detection two lags from a blink's path is kept
-  through the blink's own detections, which only restart its time-out, and
-  its fingers do not reach the path. In the model with release 1.2's
-  detection rule this lost blinks; with the new rule no block of silence
-  was detected in the model's runs, but a host that lowers `DET_THRESH`
-  far enough to detect silence can meet it. No test covers it.
 - A data symbol's burst window on a path with a path of opposite sign about
   two chips earlier gives wrong soft values: over the channel of
   `track_paths`, a search at lag 56 gave 416 of 551 soft values wrong in
   the model, and over the reported channel a search on its strongest path
   gave all 21 PHR values wrong. `track_paths` is received because its
   search runs at lag 54. The cause is reasoned, not traced.
-- The cases hold 12.5 MB against the model test's limit of 12 MiB.
+- The cases hold 12.7 MB against the model test's budget of 13 MiB, raised
+  from 12 MiB for noise_lag.
 - Release 1.3's functional setup is +0.079 ns at the slow corner, closed
   by the sixth ECO round on a carrier rotator path whose cells lie in two
   groups about 400 um apart. Why the placer split the rotator's logic was

@@ -478,9 +478,8 @@ TAIL_FP_THRESH     = 10
 # nonzero sample in each component, so its correlation peak is a few units.
 # With this noise seed the last silent block before the second blink peaks
 # at lag 1, two lags from the blink's peak at lag 507. A receiver that
-# detects that block keeps its search there through the blink's own
-# detections, takes a false SFD on the preamble's sidelobes and loses the
-# blink.
+# detects that block starts a search there, which must take no SFD from the
+# preamble's sidelobes and must give way to the blink's own detections.
 SILENT_FIRST_PATHS = [channel.Path(0.0, 0.8)]
 SILENT_LOST_PATHS  = two_path(0.0, 1.0, 6.26, -0.927)
 SILENT_FIRST_START = 6 * SYMBOL + 137

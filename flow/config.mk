@@ -76,6 +76,12 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY         = 0.55
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
+
+# The routability mode inflates cells round after round, and the spread
+# puts units on both sides of a bank row. Their nets cross the row beside
+# its ends and overflow into the pad ring in the global route. Without the
+# mode the units stay compact.
+export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN     = 0.03
 
 include $(PROJECT_ROOT)/flow/backend.mk

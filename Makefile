@@ -35,8 +35,9 @@ include scripts/route_rc.mk
 # routability passes (GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0). Its
 # checks read the floorplan, pad ring, supplies, macros, cell area, scan
 # chains, constraints and taps, which neither pass nor the legalization
-# after them decides. `make place` and every backend run keep both passes
-# and all the placement checks.
+# after them decides. `make place` and every backend run keep the timing
+# pass and all the placement checks. No placement runs the routability
+# pass (flow/config.mk).
 CI_DIR   = build/ci
 CI_STEPS = function model-test place-gp check-place-gp early targets
 

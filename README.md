@@ -253,7 +253,7 @@ packages and runs `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants and the model tests, side by side with the flow through global placement (without its timing and routability passes), its macro and supply checks, early sign-off, floorplan and scan targets |
+| `make ci` | the test command: function checks with coverage and mutants and the model tests, side by side with the flow through global placement (without its timing pass), its macro and supply checks, early sign-off, floorplan and scan targets |
 | `make place-gp` | synthesis, floorplan and global placement with the spares and stitched chains, without the resizing, legalization and placement checks of `make place` |
 | `make check-place-gp` | the macro and supply sections of the placement checks on the globally placed database, then damaged copies of it (a misspelled SRAM array supply, banks overlapping, outside the core, off the grids and not fixed) that must fail them |
 | `make cases` | regenerates the test cases from the reference model |

@@ -406,7 +406,7 @@ E is the mean energy of a symbol at the three fingers. A symbol's energy e
 is the sum of I^2 + Q^2 over the 3 x 126 rotated samples that the fingers
 correlate, and 8E is kept exactly as a running sum that starts at 0 with
 each search and becomes 8E + e - floor(8E/8) after every symbol. On a path,
-d is about sum |z_k|^2, up to 126 times the energy of the path's samples. A
+d is about the sum of abs(z_k)^2, up to 126 times the energy of the path's samples. A
 lag without a path holds only noise and the sidelobes of the preambles on
 air, whose values are consistent from symbol to symbol but far below the
 energy, whatever the noise level, because the noise adds to the energy and

@@ -147,8 +147,18 @@ $(FLOW_RESULTS)/5_2_route_eco6.odb: $(FLOW_RESULTS)/5_2_route_eco5.odb flow/eco_
 	$(call eco_opens,$(ECO_DIR)/final,$(FLOW_LOGS)/5_2_eco_opens_final.log)
 	$(call eco_session,$@,,$(ECO_DIR)/final,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
 
+# The seventh round takes out the runs of small buffers that the earlier
+# rounds left in one spot on late paths whose min paths have ample hold
+# slack (flow/eco_unchain.tcl, from the sixth round's extraction in
+# final/), and the report then reads the wires that it leaves.
+$(FLOW_RESULTS)/5_2_route_eco7.odb: $(FLOW_RESULTS)/5_2_route_eco6.odb flow/eco_unchain.tcl
+	$(call eco_session,$<,$@,$(ECO_DIR)/final,$(BACKEND_CORES),eco_unchain.tcl,$(FLOW_LOGS)/5_2_eco7.log,25)
+	$(call eco_session,$@,,$(ECO_DIR)/unchained,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_unchained.log)
+	$(call eco_opens,$(ECO_DIR)/unchained,$(FLOW_LOGS)/5_2_eco_opens_unchained.log)
+	$(call eco_session,$@,,$(ECO_DIR)/unchained,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
+
 ifeq ($(FLOW_ECO),1)
-ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco6.odb
+ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco7.odb
 else
 ECO_RESULT = $(FLOW_RESULTS)/5_2_route_raw.odb
 endif

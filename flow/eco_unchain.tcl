@@ -55,9 +55,9 @@ foreach inst [$block getInsts] {
 # The repair of the ECO rounds can leave a run of single-load buffers in one
 # spot on a late path (21 sg13g2_buf_1 in series ahead of a symbol energy
 # term register in runs/release-5, 2.8 ns at the slow corner), while the
-# min paths through it keep more than 1.7 ns of hold slack. A small buffer
-# on a path below the setup margin, with one load within 30 um of it and
-# its driver as close, is removed while the min slack through it exceeds
+# min paths through it keep more than 1.7 ns of hold slack. Such a run can
+# wander over some 70 um. A small buffer on a path below the setup margin,
+# with one load within 100 um of it and its driver as close, is removed while the min slack through it exceeds
 # the hold margin by 0.2 ns, several times the delay of such a buffer at the
 # fast corner. The slack is read again after each removal.
 proc eco_near { a b limit } {
@@ -88,7 +88,7 @@ proc eco_run_buffer { cell margin hold_margin } {
   if { [llength $loads] != 1 || [llength $drivers] != 1 } { return 0 }
   set load_inst [sta::sta_to_db_inst [get_cells -of_objects $loads]]
   set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
-  if { ![eco_near $db_inst $load_inst 30] || ![eco_near $db_inst $driver_inst 30] } { return 0 }
+  if { ![eco_near $db_inst $load_inst 100] || ![eco_near $db_inst $driver_inst 100] } { return 0 }
   return 1
 }
 

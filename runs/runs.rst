@@ -95,6 +95,12 @@ release-4 (eco 6)           f011910     ECO          +0.08     0.00       +0.10 
 release-4                   f011910     sign-off     +0.079    0.000      +0.072     0 (GRT)      M2.j   60.1% util.   release-4
 release-4 (drc)             c14d3f6     sign-off     n/a       n/a        n/a        n/a          clean  n/a           release-4
 function-14                 cedfec2     RTL          n/a       n/a        n/a        n/a          n/a    n/a           function-14
+release-5 (start 1, place)  cedfec2     placement    -0.633    -30.842    -0.655     n/a          n/a    HPWL 7.71 m   release-5
+release-5 (start 1, grt)    cedfec2     glob. route  n/a       n/a        n/a        2,055 (GRT)  n/a    n/a           release-5
+release-5 (1.25)\*\*\*\*    0dd2839     placement    -0.280    -0.834     -0.673     n/a          n/a    HPWL 7.05 m   release-5
+release-5 (place)           9561fcc     placement    -0.010    -0.010     -0.661     n/a          n/a    HPWL 6.68 m   release-5
+release-5 (cts)             9561fcc     clock tree   +0.28     0.000      n/a        n/a          n/a    n/a           release-5
+release-5 (grt)             9561fcc     glob. route  -0.936    -20.3      +0.031     0 (GRT)      n/a    n/a           release-5
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.
@@ -107,3 +113,6 @@ adds the record.
 
 \+ The flow lane only, with the ``Makefile`` and ``flow/flow.mk`` of
 the commit that adds the record.
+
+\*\*\*\* With ``-routability_target_rc_metric 1.25`` added to the placer's
+arguments in ``flow/config.mk``; that setting was not kept.

@@ -9,59 +9,42 @@ queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
 two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
 88-lead QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip of release 1.3 (runs/release-4, RTL of commit 2824949, flow of f011910), Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of release 1.4 (runs/release-5, commit 9561fcc), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
-**Status: not signed off, with only a sign-off item against the command
-itself open.** Release 1.3 is the RTL of commit 2824949, release 1.2's
-design with two defects repaired (below), laid out by `make gds` from a
-fresh clone and an empty build folder. Its five ECO rounds of
-`flow/eco.tcl` left -0.59 ns of functional setup on the carrier rotator's
-phase sum, and the sixth round added for it (`flow/eco_drivers.tcl`,
-commit f011910) closed it; the run was stopped once, in the final stage
-of the fifth round's database, to take that round in (runs/release-4).
-Full sign-off of that GDS read SIGNOFF FAIL: 26 checks passed, the
-top-layer 'tool:' item was open (below), and the drc check failed on M2.j,
-the global Metal2 density, at 34.98% against 35%. Commit c14d3f6 adds a
-second pass of fill squares; `make gds` then remade only the filled GDS,
-and sign-off's drc check on it alone (`--only drc`) read PASS (3 of 3 items, main, density and well decks, 1,402 s).
-Setup (+0.079 ns), hold, slew, capacitance and fanout are met in both
-modes at every corner, and LVS, antennas, gate-level simulation,
-equivalence and the RTL check pass on the layout, whose wires the fill
-change does not touch. No single sign-off run covers the final GDS. The
-full run wrote the moved figures into `runs/signoff.csv` (`--record`), and
-runs/release-4 compares them with release 1.2's.
+**Status: STATUS_LINE** Release 1.4 is the RTL of commit cedfec2, release
+1.3's design with one defect repaired (below), laid out with the flow of
+commit 9561fcc by `make gds` from a fresh clone and an empty build folder,
+and judged by one full sign-off run of its final GDS (runs/release-5).
+VERDICT_SENTENCES
 
-Release 1.2 (commit 3f511f9, runs/release-3) read SIGNOFF OPEN with only
-the top-layer item open. Release 1.1 (commit 5c19364, runs/release-2) and release 1.0 (commit
-7e73c77, runs/release-1) are rebuilt from their commits with `make signoff`
-in a fresh clone. Release 1.1 added clock gates on the registers that idle
-under an enable (124.43 mW against 1.0's 141.37 mW on the workload), spare
-cells in every band, and a global route that reads the long nets as
-extraction does (runs/release-2).
+Release 1.3 (commits 2824949 and c14d3f6, runs/release-4) had no single
+sign-off run of its final GDS. Release 1.2 (commit 3f511f9, runs/release-3)
+read SIGNOFF OPEN with only the top-layer item open. Release 1.1 (commit
+5c19364, runs/release-2) and release 1.0 (commit 7e73c77, runs/release-1)
+are rebuilt from their commits with `make signoff` in a fresh clone.
 
-What release 1.3 repaired, each with a bench test that fails on release
-1.2's RTL and passes on 1.3's (runs/release-4, runs/function-13):
+What release 1.4 repaired, with a bench test that fails on release 1.3's
+RTL and passes on 1.4's (runs/function-14):
 
-- A search begun on a near-silent block took a false SFD on the next
-  blink's preamble, which was lost. With noise of about 0.11 to 0.125
-  sample steps rms nearly every sample of silence is 0, and two nonzero
-  samples in one phase raised a flat level that passed 4 peak against
-  `DET_THRESH` floor(sum/512). The detection now takes the noise level of
-  the peak's own phase, exactly and at least 1 (specification 4.3), and the
-  SFD also needs the preamble sum above eight times the mean symbol energy
-  at the three fingers, which a lag without a path never reaches (4.4).
-  Tests: `silent_gap` and, with `DET_THRESH` at 8 so that searches begin in
-  the gap, `silent_low` (test=sync_mid).
-- A tracking pair whose two peaks lay on different paths set `CARRIER` from
-  the paths' phase difference, up to half a bin. The phase step is now taken
-  from the second block's value at the first block's peak lag, so both
-  phases are of one path (4.3). Test: `track_paths` (test=carrier).
+- A search begun where no path lies, on noise detected at a lowered
+  `DET_THRESH` or on a frame's tail, kept its lag through the detections
+  of the next blink when that blink's path lay two lags away, beyond the
+  fingers at L - 1 to L + 1, and the blink was lost. A detection two lags
+  from the search now only restarts the time-out while the search holds a
+  path by the SFD's energy condition (A > 8E), or waits for its first pass
+  after a bin fix, which anchors the lag again. Otherwise it counts as a
+  detection at another lag (specification 4.4). Test: `noise_lag`
+  (test=sync_mid).
 
-Release 1.2's six repairs (SPI cut by `rst_n`, tracking across a change of
-F, far-bin detection, lag moves before the SFD, false SFDs of unsettled
-searches, and CI's placement checks) are described in runs/release-3.
+The layout of release 1.4 places without the placer's routability pass
+(`flow/config.mk`). With it, the placement of the new netlist spread the
+demodulator and the correlator across the bank rows, and the global route
+overflowed into the pad ring beside the rows (runs/release-5).
 
-![Units and macros of release 1.3 (runs/release-4), drawn from its final database without the grid](runs/units.png)
+The repairs of releases 1.2 and 1.3 are described in runs/release-3 and
+runs/release-4.
+
+![Units and macros of release 1.4 (runs/release-5), drawn from its final database without the grid](runs/units.png)
 
 The following table gives every target and figure of releases 1.2 and
 1.3, each from its release run unless another run is named (records in
@@ -185,6 +168,9 @@ Beyond these, the following are known and not closed:
   by the sixth ECO round on a carrier rotator path whose cells lie in two
   groups about 400 um apart. Why the placer split the rotator's logic was
   not traced, and no placement constraint keeps it together.
+- `flow/eco_unchain.tcl` repeats the set-up, snapshot and route steps of
+  `flow/eco_drivers.tcl`. Why the repair of `flow/eco.tcl` builds runs of
+  buffers in one spot on release 1.4's late paths was not traced.
 - `flow/eco_drivers.tcl` repeats the set-up, snapshot and route steps of
   `flow/eco.tcl` (found by `duplicates`), so that adding it did not run the
   release's five rounds again. The two are not merged.
@@ -258,7 +244,7 @@ packages and runs `make ci`.
 | `make check-place-gp` | the macro and supply sections of the placement checks on the globally placed database, then damaged copies of it (a misspelled SRAM array supply, banks overlapping, outside the core, off the grids and not fixed) that must fail them |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
-| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, six ECO rounds and fill cells |
+| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, seven ECO rounds and fill cells |
 | `make final`, `make gds` | final database and extraction, merged GDS with seal ring and fill, routed picture |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and constraints of both modes in `build/handoff`; fails when a view is missing |
 | `make own-checks` | four-state reset check, scan flush and measurements, each with its bad-input case |
@@ -314,8 +300,14 @@ margin whose output slew exceeds 0.5 ns on the extracted wires to
 `sg13g2_buf_8`. A sixth round (`flow/eco_drivers.tcl`) gives every cell
 whose output lies on a path below the setup margin with more than 0.5 ns of
 slew on the fifth round's extracted wires an `sg13g2_buf_8` beside it for
-all its loads. The report of the final wires is `eco_report.log` among the
-flow's reports, and `FLOW_ECO=0` leaves the rounds out. In release 1.2's run
+all its loads. A seventh round (`flow/eco_unchain.tcl`) takes out each
+`sg13g2_buf_1` or `sg13g2_buf_2` on a path below the setup margin that has
+one load, lies within 100 um of its load and its driver, and keeps a min
+slack above the hold margin plus 0.2 ns, on the sixth round's extracted
+wires. On release 1.4's layout each round of `flow/eco.tcl` left its
+successor a worse input, through runs of up to 21 such buffers in one spot
+on the late paths (runs/release-5). The report of the final wires is
+`eco_report.log` among the flow's reports, and `FLOW_ECO=0` leaves the rounds out. In release 1.2's run
 the fourth and fifth rounds found their input clean and passed it on
 unchanged (runs/release-3); their repairs acted in release 1.1's run of
 commit 5c19364 (runs/release-2).

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_unchain.tcl : buffer runs removed from late paths
+# eco_unchain.tcl : buffer runs off late paths, weak buffers sized up
 # ==============================================================================
 
 # This round runs after eco_drivers.tcl and repeats its set-up and route
@@ -153,6 +153,37 @@ foreach net $merged_nets {
   }
 }
 puts "eco: [llength $merged_nets] merged nets for the router"
+
+# ------------------------------------------------------------------------------
+# Weak buffers on late paths
+# ------------------------------------------------------------------------------
+
+# Without the runs, the late paths of runs/release-5 still passed through
+# sg13g2_buf_1 cells that drive 0.07 pF at 0.46 ns of slew, below the
+# fifth round's limit of 0.5 ns. Every sg13g2_buf_1 or sg13g2_buf_2 on a
+# path below the setup margin whose output slew exceeds 0.35 ns becomes an
+# sg13g2_buf_8, as in the fifth round.
+proc eco_upsize_weak { slew_limit margin } {
+  set count 0
+  foreach cell [get_cells -quiet -filter "ref_name=~sg13g2_buf_*"] {
+    if { [get_property $cell ref_name] ni {sg13g2_buf_1 sg13g2_buf_2} } { continue }
+    if { [[sta::sta_to_db_inst $cell] isDoNotTouch] } { continue }
+    set out_pin [get_pins -quiet -of_objects $cell -filter "direction==output"]
+    if { [llength $out_pin] != 1 } { continue }
+    set slack [get_property $out_pin slack_max]
+    if { $slack eq "INF" || $slack eq "" || $slack >= $margin } { continue }
+    set slew [expr {max([get_property $out_pin slew_max_rise], [get_property $out_pin slew_max_fall])}]
+    if { $slew <= $slew_limit } { continue }
+    puts "eco: [get_full_name $cell] ([get_property $cell ref_name]) at [format %.3f $slew] ns of slew, slack [format %.3f $slack] ns, to sg13g2_buf_8"
+    replace_cell $cell sg13g2_buf_8
+    incr count
+  }
+  puts "eco: $count weak buffers resized"
+  report_worst_slack -max
+  return $count
+}
+
+eco_upsize_weak 0.35 $::env(ECO_SETUP_MARGIN)
 
 # ------------------------------------------------------------------------------
 # Placement of the new buffers

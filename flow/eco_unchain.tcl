@@ -161,8 +161,10 @@ puts "eco: [llength $merged_nets] merged nets for the router"
 # Without the runs, the late paths of runs/release-5 still passed through
 # sg13g2_buf_1 cells that drive 0.07 pF at 0.46 ns of slew, below the
 # fifth round's limit of 0.5 ns. Every sg13g2_buf_1 or sg13g2_buf_2 on a
-# path below the setup margin whose output slew exceeds 0.35 ns becomes an
-# sg13g2_buf_8, as in the fifth round.
+# path below twice the setup margin whose output slew exceeds 0.35 ns
+# becomes an sg13g2_buf_8, as in the fifth round. Twice the margin, since
+# the merged nets are timed on the placement's estimate here, which read
+# 0.3 ns more than their extraction on those paths.
 proc eco_upsize_weak { slew_limit margin } {
   set count 0
   foreach cell [get_cells -quiet -filter "ref_name=~sg13g2_buf_*"] {
@@ -183,7 +185,7 @@ proc eco_upsize_weak { slew_limit margin } {
   return $count
 }
 
-eco_upsize_weak 0.35 $::env(ECO_SETUP_MARGIN)
+eco_upsize_weak 0.35 [expr {2 * $::env(ECO_SETUP_MARGIN)}]
 
 # ------------------------------------------------------------------------------
 # Placement of the new buffers

@@ -305,7 +305,8 @@ all its loads. A seventh round (`flow/eco_unchain.tcl`) takes out each
 one load, lies within 100 um of its load and its driver, and keeps a min
 slack above the hold margin plus 0.2 ns, on the sixth round's extracted
 wires, and then sizes up to `sg13g2_buf_8` each `sg13g2_buf_1` or
-`sg13g2_buf_2` on a path below the setup margin above 0.35 ns of slew. On release 1.4's layout each round of `flow/eco.tcl` left its
+`sg13g2_buf_2` on a path below twice the setup margin above 0.35 ns of
+slew. On release 1.4's layout each round of `flow/eco.tcl` left its
 successor a worse input, through runs of up to 21 such buffers in one spot
 on the late paths (runs/release-5). The report of the final wires is
 `eco_report.log` among the flow's reports, and `FLOW_ECO=0` leaves the rounds out. In release 1.2's run

@@ -101,6 +101,10 @@ release-5 (1.25)\*\*\*\*    0dd2839     placement    -0.280    -0.834     -0.673
 release-5 (place)           9561fcc     placement    -0.010    -0.010     -0.661     n/a          n/a    HPWL 6.68 m   release-5
 release-5 (cts)             9561fcc     clock tree   +0.28     0.000      n/a        n/a          n/a    n/a           release-5
 release-5 (grt)             9561fcc     glob. route  -0.936    -20.3      +0.031     0 (GRT)      n/a    n/a           release-5
+release-5 (route)           9561fcc     det. route   -0.506    n/a        -0.032     n/a          0      n/a           release-5
+release-5 (eco 6)           9561fcc     ECO          -2.36     -49.73     +0.10      n/a          0      n/a           release-5
+release-5 (eco 7)           46bb88a     ECO          -0.06     -0.14      +0.10      n/a          0      n/a           release-5
+release-5                   46bb88a     sign-off     -0.057    n/a        +0.098     0 (GRT)      clean  60.1% util.   release-5
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -5,20 +5,32 @@ front end's sample bus at 99.84 MHz, acquires each tag blink on its preamble
 over a carrier offset of up to 20 ppm, timestamps the first path to 1/128
 chip, demodulates and decodes the payload (Viterbi and Reed-Solomon), and
 queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
-115 MHz: 97,979 logic cells by sign-off's size count (runs/release-4), eight
+115 MHz: 98,089 logic cells by sign-off's size count (runs/release-5), eight
 two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
 88-lead QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip of release 1.4 (runs/release-5, commit 9561fcc), Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of release 1.4 (runs/release-5, commit 46bb88a), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
-**Status: STATUS_LINE** Release 1.4 is the RTL of commit cedfec2, release
-1.3's design with one defect repaired (below), laid out with the flow of
-commit 9561fcc by `make gds` from a fresh clone and an empty build folder,
-and judged by one full sign-off run of its final GDS (runs/release-5).
-VERDICT_SENTENCES
+**Status: not signed off. One full sign-off run of the final GDS read
+SIGNOFF FAIL on 57 ps of functional setup, with the top-layer item against
+the command itself open.** Release 1.4 is the RTL of commit cedfec2,
+release 1.3's design with one defect repaired (below), laid out with the
+flow of commit 46bb88a by `make gds` from a fresh clone and an empty build
+folder, and judged by one full sign-off run of its final GDS
+(runs/release-5). That run passed 26 checks, among them drc, LVS,
+antennas, gate-level simulation, equivalence, the RTL check, hold,
+electrical limits and IR drop. The slack check failed on one item:
+`setup/func/slow_1p08V_125C` at -0.057 ns, from the symbol energy's lane
+registers into its term register `s1_term_q[23]`, with typical and fast
+corners and the `shift` mode met. The routing check's top-layer item is
+open on its 'tool:' row (below). `make gds` was stopped four times in its
+final stages to take in a seventh ECO round and its changes, because the
+six rounds of the flow left -2.36 ns (runs/release-5). The run wrote its
+moved figures into `runs/signoff.csv` (`--record`), and runs/release-5
+compares them with release 1.3's.
 
-Release 1.3 (commits 2824949 and c14d3f6, runs/release-4) had no single
-sign-off run of its final GDS. Release 1.2 (commit 3f511f9, runs/release-3)
+Release 1.3 (commits 2824949 and c14d3f6, runs/release-4) read SIGNOFF
+FAIL on Metal2 density, and its refilled GDS passed the drc check alone. Release 1.2 (commit 3f511f9, runs/release-3)
 read SIGNOFF OPEN with only the top-layer item open. Release 1.1 (commit
 5c19364, runs/release-2) and release 1.0 (commit 7e73c77, runs/release-1)
 are rebuilt from their commits with `make signoff` in a fresh clone.
@@ -46,43 +58,43 @@ runs/release-4.
 
 ![Units and macros of release 1.4 (runs/release-5), drawn from its final database without the grid](runs/units.png)
 
-The following table gives every target and figure of releases 1.2 and
-1.3, each from its release run unless another run is named (records in
+The following table gives every target and figure of releases 1.3 and
+1.4, each from its release run unless another run is named (records in
 `runs/`).
 
-| Target | Limit | 1.2 (release-3, 3f511f9) | 1.3 (release-4, 2824949 and f011910) |
+| Target | Limit | 1.3 (release-4, 2824949 and f011910) | 1.4 (release-5, cedfec2 and 46bb88a) |
 |---|---|---|---|
 | Sample words per core cycle, sustained | 1.0 | 1.0000 in every bench case | 1.0000 in every bench case |
-| Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles, worst bench case (test=long_short) | 2,554 cycles, worst bench case |
+| Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles, worst bench case | 2,554 cycles, worst bench case |
 | Blinks lost in the workload | 0 | 0 | 0 |
 | Bank read latency, every port to every bank | 7 cycles | 7 cycles (function-7, aaba514) | same bank pool RTL and bench |
-| Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks (function-7), and a 20 ppm tag first detected at bin -6 of 13 (case far_bin) | as 1.2 |
-| Coverage, lines and branches | 90%, 90% | 98.49%, 96.93% | 98.55%, 97.00% |
-| Mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 95% (19 of 20); survivors 4, 6, 7, 31 and 111 | 86.7% (26 of 30), 100% (20 of 20); survivors 4, 6, 7 and 31 |
-| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 92,997 | 97,979 |
-| Placed cells | none | 119,008, of them 1,168 spares | 125,116, of them 1,168 spares |
-| Utilization at the floorplan, final | 52% (band 50 to 54%) at the floorplan | 52.37%, 58.46% | 53.67%, 60.08% |
-| Power on the workload, typical corner | none | 126.88 mW | 130.36 mW |
-| of it clock, SRAMs | none | 37.48 mW, 32.32 mW | 38.77 mW, 32.34 mW |
-| Setup, extracted, slow corner at maximum RC | 0 ns | +0.405 ns `func`, +0.542 ns `shift` | +0.079 ns `func`, +0.861 ns `shift` |
-| Hold, every corner | 0 ns | +0.100 ns `func`, +0.087 ns `shift`, at fast | +0.101 ns `func`, +0.072 ns `shift`, at fast |
+| Carrier offset received, 13 bins | +-129.8 kHz | +130 kHz and -100 kHz with 12- and 127-byte blinks (function-7), and a 20 ppm tag first detected at bin -6 of 13 (case far_bin) | as 1.3 |
+| Coverage, lines and branches | 90%, 90% | 98.55%, 97.00% | 98.56%, 97.01% |
+| Mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 100% (20 of 20); survivors 4, 6, 7 and 31 | 86.7% (26 of 30), 100% (20 of 20); survivors 4, 6, 7 and 31 |
+| Logic cells by sign-off's size count | 99,000 (1.5 x 66,000) | 97,979 | 98,089 |
+| Placed cells | none | 125,116, of them 1,168 spares | 125,521, of them 1,168 spares |
+| Utilization at the floorplan, final | 52% (band 50 to 54%) at the floorplan | 53.67%, 60.08% | 53.70%, 60.10% |
+| Power on the workload, typical corner | none | 130.36 mW | 131.71 mW |
+| of it clock, SRAMs | none | 38.77 mW, 32.34 mW | 39.82 mW, 32.34 mW |
+| Setup, extracted, slow corner at maximum RC | 0 ns | +0.079 ns `func`, +0.861 ns `shift` | -0.057 ns `func` (fails), +1.017 ns `shift` |
+| Hold, every corner | 0 ns | +0.101 ns `func`, +0.072 ns `shift`, at fast | +0.100 ns `func`, +0.098 ns `shift`, at fast |
 | Slew, capacitance, fanout | Liberty and SDC limits | met in both modes | met in both modes |
-| `core_clk` insertion delay, slow / typ / fast | about 2.5 ns at slow | 2.453 / 1.589 / 1.082 ns | 2.442 / 1.585 / 1.081 ns |
-| `core_clk` skew, SRAM pins included (own script) | 0.6 ns | 0.397 ns slow, 0.165 ns fast | 0.454 ns slow, 0.190 ns fast |
-| Clock skew and clock slew by sign-off | none; 150 ps slew | 0.762 ns, 127 ps | 0.811 ns, 140 ps |
-| Wire length, vias | none | 8.00 m, 866,169 | 8.23 m, 906,681 |
-| Static IR drop, VDD | 3% | 0.69% | 0.72% |
-| Grid current within the LEF's DC limits (own script) | 1.0 of the limit | 0.407, on a VDD Metal1 rail | 0.419, on a Metal1 rail |
-| Global route, repair's setup estimate | none | -0.545 ns | -1.050 ns |
-| Raw detailed route, func setup, nets over a limit | none | +0.409 ns, 9 nets | -0.984 ns, 14 nets |
-| ECO rounds, touched nets | none | 5 rounds, 6,019 nets; rounds 4 and 5 found their input clean | 6 rounds, 7,236 nets |
-| Bank slack, request and return (own script) | 0 ns | setup +0.496 ns, hold +0.100 ns; farthest bank 4 at 1,940 um | setup +0.418 ns, hold +0.101 ns; farthest bank 4 at 1,805 um |
-| Spare cells | about 1% | 1,168 cells in 146 groups, 0.98% of the placed cells | 1,168 cells in 146 groups, 0.93% of the placed cells |
+| `core_clk` insertion delay, slow / typ / fast | about 2.5 ns at slow | 2.442 / 1.585 / 1.081 ns | 2.457 / 1.593 / 1.085 ns |
+| `core_clk` skew, SRAM pins included (own script) | 0.6 ns | 0.454 ns slow, 0.190 ns fast | 0.449 ns slow, 0.192 ns fast |
+| Clock skew and clock slew by sign-off | none; 150 ps slew | 0.811 ns, 140 ps | 0.760 ns, 132 ps |
+| Wire length, vias | none | 8.23 m, 906,681 | 8.34 m, 922,658 |
+| Static IR drop, VDD | 3% | 0.72% | 0.74% |
+| Grid current within the LEF's DC limits (own script) | 1.0 of the limit | 0.419, on a Metal1 rail | 0.559, on a VSS Metal1 rail |
+| Global route, repair's setup estimate | none | -1.050 ns | -0.936 ns |
+| Raw detailed route, func setup, nets over a limit | none | -0.984 ns, 14 nets | -0.506 ns, 26 nets |
+| ECO rounds, touched nets | none | 6 rounds, 7,236 nets | 7 rounds, 10,758 nets; rounds 1 to 6 left -2.36 ns |
+| Bank slack, request and return (own script) | 0 ns | setup +0.418 ns, hold +0.101 ns; farthest bank 4 at 1,805 um | setup +0.309 ns, hold +0.101 ns; farthest bank 0 at 2,015 um |
+| Spare cells | about 1% | 1,168 cells in 146 groups, 0.93% of the placed cells | 1,168 cells in 146 groups, 0.93% of the placed cells |
 | Routing rules, opens, shorts, antennas | none | none; top-layer item (below) | none; top-layer item (below) |
 | LVS | clean | clean | clean |
-| DRC and density with seal ring and fill | clean | clean on the main, density and well decks | clean on the main, density and well decks after c14d3f6's fill (drc check alone); 34.98% Metal2 density before it |
-| Scan flush of the final netlist (own script) | 4 chains | 4 chains, 14,974 flops with the 146 spares, no mismatch | 4 chains, 15,492 flops with the 146 spares, no mismatch |
-| Run time: flow to GDS, sign-off | none | 12,039 s for make gds (3 h 21 min), sign-off 3,702 s | 3 h 58 min for make gds with one stop, sign-off 3,437 s |
+| DRC and density with seal ring and fill | clean | clean on the main, density and well decks after c14d3f6's fill (drc check alone); 34.98% Metal2 density before it | clean on the main, density and well decks |
+| Scan flush of the final netlist (own script) | 4 chains | 4 chains, 15,492 flops with the 146 spares, no mismatch | 4 chains, 15,494 flops with the 146 spares, no mismatch |
+| Run time: flow to GDS, sign-off | none | 3 h 58 min for make gds with one stop, sign-off 3,437 s | 4 h 24 min for make gds with four stops, sign-off 3,062 s |
 
 The open rows of `signoff/pending` are:
 
@@ -90,15 +102,12 @@ The open rows of `signoff/pending` are:
   (`bondpad_70x70`), whose pins the kit draws on TopMetal2 only, counted as
   ports above Metal5. `scripts/measure/top_layer.py` found no net wired on
   TopMetal1 or TopMetal2 in the final DEF of runs/release-1,
-  runs/release-2 and runs/release-3 (`make measure-top-layer`). Sign-off
-  1.6d counted them again in runs/signoff-8, runs/release-2,
-  runs/release-3 and runs/release-4.
+  runs/release-2, runs/release-3 and runs/release-5 (`make
+  measure-top-layer`). Sign-off 1.6d counted them again in runs/signoff-8
+  and runs/release-2 to runs/release-5.
 
 `tb/pending` does not exist: the bench has no open row.
 
-The drc check's M2.j item failed in the full sign-off run of
-runs/release-4 at 34.98% of global Metal2 density, and passed in the drc
-check of the GDS remade with c14d3f6's fill. It has no pending row.
 
 Beyond these, the following are known and not closed:
 
@@ -108,7 +117,8 @@ Beyond these, the following are known and not closed:
   shift) and, in release 1.2's draw, the control mutant 111 (`phr_bits`
   also shifted at PHR symbol 0). `make mutant-proof` proves 4 and 111
   equivalent to the original from reset, on copies made by hand from the
-  draw's description (run again on release 1.3's RTL, runs/function-13). 6, 7 and 31 are not proved: a peak
+  draw's description (run on release 1.3's RTL, runs/function-13, and not
+  again on 1.4's, whose `demod_burst.sv` is unchanged). 6, 7 and 31 are not proved: a peak
   magnitude never reaches bit 15 by the word widths, the stuck bit moves
   the preamble sum by about 128 a symbol against values of 0.85 to 13
   million, and the reference magnitudes that the constant acts on did not
@@ -164,17 +174,17 @@ Beyond these, the following are known and not closed:
   search runs at lag 54. The cause is reasoned, not traced.
 - The cases hold 12.7 MB against the model test's budget of 13 MiB, raised
   from 12 MiB for noise_lag.
-- Release 1.3's functional setup is +0.079 ns at the slow corner, closed
-  by the sixth ECO round on a carrier rotator path whose cells lie in two
-  groups about 400 um apart. Why the placer split the rotator's logic was
-  not traced, and no placement constraint keeps it together.
+- Release 1.4's functional setup misses by 0.057 ns at the slow corner on
+  three of the symbol energy's term registers (`s1_term_q`), whose paths
+  pass through a `sg13g2_buf_1` at 0.46 ns of slew that the seventh ECO
+  round did not size up (runs/release-5). No later round was run.
 - `flow/eco_unchain.tcl` repeats the set-up, snapshot and route steps of
   `flow/eco_drivers.tcl`. Why the repair of `flow/eco.tcl` builds runs of
   buffers in one spot on release 1.4's late paths was not traced.
 - `flow/eco_drivers.tcl` repeats the set-up, snapshot and route steps of
   `flow/eco.tcl` (found by `duplicates`), so that adding it did not run the
   release's five rounds again. The two are not merged.
-- `make handoff` and `make gating-analysis` were not run on release 1.3.
+- `make gating-analysis` was not run on releases 1.3 and 1.4.
 - CI's new supply check compares supply types, so a supply pin on the wrong
   net of the same type passes it. The power-grid check runs only in `make
   place`: in its floorplanning mode, the only one that works before
@@ -279,7 +289,10 @@ sections, which need a legal placement or the resizer's netlist, run in
 `make place` alone.
 
 `build/` holds every result and is never committed. A stage runs again when
-the content of its scripts or constraints changes. `core_clk`'s tree is
+the content of its scripts or constraints changes. Global placement runs
+its timing pass and not its routability pass, whose inflation spread the
+units of release 1.4 across the bank rows (`flow/config.mk`,
+runs/release-5). `core_clk`'s tree is
 built as a structure (`flow/clock_tree.tcl`, specification section 9).
 After detailed routing, up to five ECO rounds of `flow/eco.tcl` repair
 setup, hold, slew, capacitance and clock-pin slew in both modes on wires

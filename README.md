@@ -220,7 +220,8 @@ bbcb58e to cd72b69, each with a failing bench test (runs/release-3), which
 took the logic from 89,200 to 92,997 cells and the flops from 14,399 to
 14,828. Release 1.3 adds the repairs of commits 7ae6eb9, b670f94 and the
 register stages of 70fee66 and 2824949 that placement and the global
-route called for (runs/release-4).
+route called for (runs/release-4). Release 1.4 adds the two-lag rule of
+commit cedfec2, with its failing bench test (runs/function-14).
 
 The outline at the frozen RTL is derived for 52% utilization of the core by
 cells and macros at the first outline's core width (`flow/floorplan.py`,

@@ -74,7 +74,8 @@ early: place-gp
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 targets: place-gp
-	$(PYTHON) scripts/check_targets.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk
+	$(PYTHON) scripts/check_targets.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --config flow/config.mk
 	bash tests/cases/check_targets/expect_fail.sh
 
 # The macro and supply sections of the placement checks need no legal

@@ -183,7 +183,8 @@ def corners_of(box):
 # Utilization
 # ----------------------------------------------------------------------------
 
-def check_utilization(block, misses):
+# Cells and macros over the core area, in percent.
+def utilization(block):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
     if core_area <= 0:
@@ -193,10 +194,17 @@ def check_utilization(block, misses):
         master = inst.getMaster()
         if master.isBlock() or (master.isCore() and not master.isFiller()):
             used += master.getWidth() * master.getHeight()
-    percent = 100.0 * used / core_area
+    return 100.0 * used / core_area
+
+
+# The band holds the starting utilization, which the specification measures
+# at the floorplan, before timing repair adds buffers and resizes cells. The
+# placed figure is reported beside it.
+def check_utilization(floorplan, misses):
+    percent = utilization(floorplan)
     low, high = UTILIZATION_BAND
     if not low <= percent <= high:
-        misses.append(f"utilization: {percent:.2f}% of the core, outside {low:g} to {high:g}%")
+        misses.append(f"utilization: {percent:.2f}% of the core at the floorplan, outside {low:g} to {high:g}%")
     return percent
 
 
@@ -531,6 +539,8 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb", help="placed database")
     source.add_argument("--def", dest="def_file", help="placed DEF, read with the kit's LEFs")
+    parser.add_argument("--floorplan", required=True,
+                        help="database (.odb) or DEF of the floorplan, for the starting utilization")
     parser.add_argument("--config", action="append", default=[],
                         help="the flow's make settings, in the order make reads them (repeatable)")
     arguments = parser.parse_args()
@@ -540,7 +550,8 @@ def main():
     try:
         settings = read_settings(configs)
         block = read_design(arguments.odb or arguments.def_file)
-        utilization = check_utilization(block, misses)
+        starting = check_utilization(read_design(arguments.floorplan), misses)
+        placed = utilization(block)
         check_macros(block, misses)
         check_pads(block, misses)
         lengths = check_scan(block, misses)
@@ -552,7 +563,8 @@ def main():
     for miss in misses:
         print(f"MISS {miss}")
     chains = " ".join(str(lengths.get(chain, 0)) for chain in range(SCAN_CHAINS))
-    print(f"check_targets: utilization {utilization:.2f}%, chains {chains}, {len(misses)} misses")
+    print(f"check_targets: utilization {starting:.2f}% at the floorplan, {placed:.2f}% placed, "
+          f"chains {chains}, {len(misses)} misses")
     return 1 if misses else 0
 
 

@@ -5,7 +5,8 @@
 
 here=$(dirname "$0")
 output=$(python3 scripts/check_targets.py \
-    --def "$here/bad_floorplan.def" --config "$here/bad_settings.mk" 2>&1)
+    --def "$here/bad_floorplan.def" --floorplan "$here/bad_floorplan.def" \
+    --config "$here/bad_settings.mk" 2>&1)
 status=$?
 
 if [ "$status" -ne 1 ]; then

@@ -157,8 +157,17 @@ $(FLOW_RESULTS)/5_2_route_eco7.odb: $(FLOW_RESULTS)/5_2_route_eco6.odb flow/eco_
 	$(call eco_opens,$(ECO_DIR)/unchained,$(FLOW_LOGS)/5_2_eco_opens_unchained.log)
 	$(call eco_session,$@,,$(ECO_DIR)/unchained,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
 
+# The eighth round sizes up the cells of the paths still below 0.15 ns of
+# setup slack on the seventh round's wires (flow/eco_sizeup.tcl, from their
+# extraction in unchained/), and adds no buffer.
+$(FLOW_RESULTS)/5_2_route_eco8.odb: $(FLOW_RESULTS)/5_2_route_eco7.odb flow/eco_sizeup.tcl flow/eco_common.tcl
+	$(call eco_session,$<,$@,$(ECO_DIR)/unchained,$(BACKEND_CORES),eco_sizeup.tcl,$(FLOW_LOGS)/5_2_eco8.log,25,ECO_SIZEUP_MARGIN=0.15)
+	$(call eco_session,$@,,$(ECO_DIR)/sized,1,eco_extract.tcl,$(FLOW_LOGS)/5_2_eco_extract_sized.log)
+	$(call eco_opens,$(ECO_DIR)/sized,$(FLOW_LOGS)/5_2_eco_opens_sized.log)
+	$(call eco_session,$@,,$(ECO_DIR)/sized,$(BACKEND_CORES),eco_report.tcl,$(FLOW_REPORTS)/eco_report.log)
+
 ifeq ($(FLOW_ECO),1)
-ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco7.odb
+ECO_RESULT = $(FLOW_RESULTS)/5_2_route_eco8.odb
 else
 ECO_RESULT = $(FLOW_RESULTS)/5_2_route_raw.odb
 endif

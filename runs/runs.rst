@@ -105,6 +105,9 @@ release-5 (route)           9561fcc     det. route   -0.506    n/a        -0.032
 release-5 (eco 6)           9561fcc     ECO          -2.36     -49.73     +0.10      n/a          0      n/a           release-5
 release-5 (eco 7)           46bb88a     ECO          -0.06     -0.14      +0.10      n/a          0      n/a           release-5
 release-5                   46bb88a     sign-off     -0.057    n/a        +0.098     0 (GRT)      clean  60.1% util.   release-5
+ci-10                       046ec3e     CI           n/a       n/a        n/a        n/a          n/a    53.7% util.   ci-10
+release-6 (eco 8)           046ec3e     ECO          +0.09     0.000      +0.10      n/a          0      n/a           release-6
+release-6                   046ec3e     sign-off     +0.094    n/a        +0.098     0 (GRT)      clean  60.1% util.   release-6
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -5,29 +5,26 @@ front end's sample bus at 99.84 MHz, acquires each tag blink on its preamble
 over a carrier offset of up to 20 ppm, timestamps the first path to 1/128
 chip, demodulates and decodes the payload (Viterbi and Reed-Solomon), and
 queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
-115 MHz: 98,089 logic cells by sign-off's size count (runs/release-5), eight
+115 MHz: 98,089 logic cells by sign-off's size count (runs/release-6), eight
 two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
 88-lead QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip of release 1.4 (runs/release-5, commit 46bb88a), Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of release 1.4 (runs/release-6, commit 046ec3e), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
 **Status: not signed off. One full sign-off run of the final GDS read
-SIGNOFF FAIL on 57 ps of functional setup, with the top-layer item against
-the command itself open.** Release 1.4 is the RTL of commit cedfec2,
-release 1.3's design with one defect repaired (below), laid out with the
-flow of commit 46bb88a by `make gds` from a fresh clone and an empty build
-folder, and judged by one full sign-off run of its final GDS
-(runs/release-5). That run passed 26 checks, among them drc, LVS,
-antennas, gate-level simulation, equivalence, the RTL check, hold,
-electrical limits and IR drop. The slack check failed on one item:
-`setup/func/slow_1p08V_125C` at -0.057 ns, from the symbol energy's lane
-registers into its term register `s1_term_q[23]`, with typical and fast
-corners and the `shift` mode met. The routing check's top-layer item is
-open on its 'tool:' row (below). `make gds` was stopped four times in its
-final stages to take in a seventh ECO round and its changes, because the
-six rounds of the flow left -2.36 ns (runs/release-5). The run wrote its
-moved figures into `runs/signoff.csv` (`--record`), and runs/release-5
-compares them with release 1.3's.
+SIGNOFF OPEN: every check passed but the routing check's top-layer item,
+which is open against the command itself.** Release 1.4 is the RTL of
+commit cedfec2, release 1.3's design with one defect repaired (below),
+laid out with the flow of commit 46bb88a by `make gds` from a fresh clone
+and an empty build folder (runs/release-5), and then taken through an
+eighth ECO round and the final stages again with the flow of commit
+046ec3e (runs/release-6). One full sign-off run of that final GDS
+(runs/release-6) passed 27 checks, among them slack (functional setup
++0.094 ns at the slow corner, hold +0.098 ns), drc, LVS, antennas,
+gate-level simulation, equivalence, the RTL check, electrical limits and
+IR drop. The routing check's top-layer item is open on its 'tool:' row
+(below). The run wrote its moved figures into `runs/signoff.csv`
+(`--record`).
 
 Release 1.3 (commits 2824949 and c14d3f6, runs/release-4) read SIGNOFF
 FAIL on Metal2 density, and its refilled GDS passed the drc check alone. Release 1.2 (commit 3f511f9, runs/release-3)
@@ -56,13 +53,14 @@ overflowed into the pad ring beside the rows (runs/release-5).
 The repairs of releases 1.2 and 1.3 are described in runs/release-3 and
 runs/release-4.
 
-![Units and macros of release 1.4 (runs/release-5), drawn from its final database without the grid](runs/units.png)
+![Units and macros of release 1.4 (runs/release-6), drawn from its final database without the grid](runs/units.png)
 
 The following table gives every target and figure of releases 1.3 and
 1.4, each from its release run unless another run is named (records in
-`runs/`).
+`runs/`). Release 1.4's figures are those of its final layout and sign-off
+run (runs/release-6) unless runs/release-5 is named.
 
-| Target | Limit | 1.3 (release-4, 2824949 and f011910) | 1.4 (release-5, cedfec2 and 46bb88a) |
+| Target | Limit | 1.3 (release-4, 2824949 and f011910) | 1.4 (release-6, cedfec2 and 046ec3e) |
 |---|---|---|---|
 | Sample words per core cycle, sustained | 1.0 | 1.0000 in every bench case | 1.0000 in every bench case |
 | Report latency after the last payload symbol | 12,000 cycles | 2,554 cycles, worst bench case | 2,554 cycles, worst bench case |
@@ -76,25 +74,25 @@ The following table gives every target and figure of releases 1.3 and
 | Utilization at the floorplan, final | 52% (band 50 to 54%) at the floorplan | 53.67%, 60.08% | 53.70%, 60.10% |
 | Power on the workload, typical corner | none | 130.36 mW | 131.71 mW |
 | of it clock, SRAMs | none | 38.77 mW, 32.34 mW | 39.82 mW, 32.34 mW |
-| Setup, extracted, slow corner at maximum RC | 0 ns | +0.079 ns `func`, +0.861 ns `shift` | -0.057 ns `func` (fails), +1.017 ns `shift` |
+| Setup, extracted, slow corner at maximum RC | 0 ns | +0.079 ns `func`, +0.861 ns `shift` | +0.094 ns `func`, +1.017 ns `shift` |
 | Hold, every corner | 0 ns | +0.101 ns `func`, +0.072 ns `shift`, at fast | +0.100 ns `func`, +0.098 ns `shift`, at fast |
 | Slew, capacitance, fanout | Liberty and SDC limits | met in both modes | met in both modes |
 | `core_clk` insertion delay, slow / typ / fast | about 2.5 ns at slow | 2.442 / 1.585 / 1.081 ns | 2.457 / 1.593 / 1.085 ns |
 | `core_clk` skew, SRAM pins included (own script) | 0.6 ns | 0.454 ns slow, 0.190 ns fast | 0.449 ns slow, 0.192 ns fast |
 | Clock skew and clock slew by sign-off | none; 150 ps slew | 0.811 ns, 140 ps | 0.760 ns, 132 ps |
-| Wire length, vias | none | 8.23 m, 906,681 | 8.34 m, 922,658 |
+| Wire length, vias | none | 8.23 m, 906,681 | 8.34 m, 922,665 |
 | Static IR drop, VDD | 3% | 0.72% | 0.74% |
 | Grid current within the LEF's DC limits (own script) | 1.0 of the limit | 0.419, on a Metal1 rail | 0.559, on a VSS Metal1 rail |
-| Global route, repair's setup estimate | none | -1.050 ns | -0.936 ns |
-| Raw detailed route, func setup, nets over a limit | none | -0.984 ns, 14 nets | -0.506 ns, 26 nets |
-| ECO rounds, touched nets | none | 6 rounds, 7,236 nets | 7 rounds, 10,758 nets; rounds 1 to 6 left -2.36 ns |
-| Bank slack, request and return (own script) | 0 ns | setup +0.418 ns, hold +0.101 ns; farthest bank 4 at 1,805 um | setup +0.309 ns, hold +0.101 ns; farthest bank 0 at 2,015 um |
+| Global route, repair's setup estimate | none | -1.050 ns | -0.936 ns (release-5) |
+| Raw detailed route, func setup, nets over a limit | none | -0.984 ns, 14 nets | -0.506 ns, 26 nets (release-5) |
+| ECO rounds, touched nets | none | 6 rounds, 7,236 nets | 8 rounds, 10,856 nets; rounds 1 to 6 left -2.36 ns, round 7 -0.06 ns (release-5), round 8 +0.09 ns |
+| Bank slack, request and return (own script) | 0 ns | setup +0.418 ns, hold +0.101 ns; farthest bank 4 at 1,805 um | setup +0.301 ns, hold +0.101 ns; farthest bank 0 at 2,015 um |
 | Spare cells | about 1% | 1,168 cells in 146 groups, 0.93% of the placed cells | 1,168 cells in 146 groups, 0.93% of the placed cells |
 | Routing rules, opens, shorts, antennas | none | none; top-layer item (below) | none; top-layer item (below) |
 | LVS | clean | clean | clean |
 | DRC and density with seal ring and fill | clean | clean on the main, density and well decks after c14d3f6's fill (drc check alone); 34.98% Metal2 density before it | clean on the main, density and well decks |
 | Scan flush of the final netlist (own script) | 4 chains | 4 chains, 15,492 flops with the 146 spares, no mismatch | 4 chains, 15,494 flops with the 146 spares, no mismatch |
-| Run time: flow to GDS, sign-off | none | 3 h 58 min for make gds with one stop, sign-off 3,437 s | 4 h 24 min for make gds with four stops, sign-off 3,062 s |
+| Run time: flow to GDS, sign-off | none | 3 h 58 min for make gds with one stop, sign-off 3,437 s | 4 h 24 min for make gds with four stops (release-5), then 10 min for round 8 with its extraction and report and 14 min for the final stages; sign-off 3,009 s |
 
 The open rows of `signoff/pending` are:
 
@@ -102,9 +100,9 @@ The open rows of `signoff/pending` are:
   (`bondpad_70x70`), whose pins the kit draws on TopMetal2 only, counted as
   ports above Metal5. `scripts/measure/top_layer.py` found no net wired on
   TopMetal1 or TopMetal2 in the final DEF of runs/release-1,
-  runs/release-2, runs/release-3 and runs/release-5 (`make
-  measure-top-layer`). Sign-off 1.6d counted them again in runs/signoff-8
-  and runs/release-2 to runs/release-5.
+  runs/release-2, runs/release-3, runs/release-5 and runs/release-6
+  (`make measure-top-layer`). Sign-off 1.6d counted them again in
+  runs/signoff-8 and runs/release-2 to runs/release-6.
 
 `tb/pending` does not exist: the bench has no open row.
 
@@ -117,8 +115,7 @@ Beyond these, the following are known and not closed:
   shift) and, in release 1.2's draw, the control mutant 111 (`phr_bits`
   also shifted at PHR symbol 0). `make mutant-proof` proves 4 and 111
   equivalent to the original from reset, on copies made by hand from the
-  draw's description (run on release 1.3's RTL, runs/function-13, and not
-  again on 1.4's, whose `demod_burst.sv` is unchanged). 6, 7 and 31 are not proved: a peak
+  draw's description (run again on release 1.4's RTL, runs/release-6). 6, 7 and 31 are not proved: a peak
   magnitude never reaches bit 15 by the word widths, the stuck bit moves
   the preamble sum by about 128 a symbol against values of 0.85 to 13
   million, and the reference magnitudes that the constant acts on did not
@@ -174,25 +171,26 @@ Beyond these, the following are known and not closed:
   search runs at lag 54. The cause is reasoned, not traced.
 - The cases hold 12.7 MB against the model test's budget of 13 MiB, raised
   from 12 MiB for noise_lag.
-- Release 1.4's functional setup misses by 0.057 ns at the slow corner on
-  three of the symbol energy's term registers (`s1_term_q`), whose paths
-  pass through a `sg13g2_buf_1` at 0.46 ns of slew that the seventh ECO
-  round did not size up (runs/release-5). No later round was run.
 - `flow/eco_unchain.tcl` repeats the set-up, snapshot and route steps of
-  `flow/eco_drivers.tcl`. Why the repair of `flow/eco.tcl` builds runs of
+  `flow/eco_drivers.tcl`. The eighth round takes them as procedures from
+  `flow/eco_common.tcl`; the earlier scripts keep their copies, since a
+  change to them would run their rounds again. Why the repair of `flow/eco.tcl` builds runs of
   buffers in one spot on release 1.4's late paths was not traced.
 - `flow/eco_drivers.tcl` repeats the set-up, snapshot and route steps of
   `flow/eco.tcl` (found by `duplicates`), so that adding it did not run the
   release's five rounds again. The two are not merged.
-- `make gating-analysis` was not run on releases 1.3 and 1.4.
 - CI's new supply check compares supply types, so a supply pin on the wrong
   net of the same type passes it. The power-grid check runs only in `make
   place`: in its floorplanning mode, the only one that works before
   legalization, it did not fail with every top-layer VDD strap removed.
 - The clock-gate list (`flow/gating/enables.txt`) is release 1.1's
-  analysis. It still names every gated register, and the registers that the
-  repairs of releases 1.2 and 1.3 added are not gated; `make
-  gating-analysis` was not run again.
+  analysis, and the layout gates by it. `make gating-analysis` on release
+  1.4's RTL (runs/release-6) keeps every line of that list and adds 404
+  lines for 22 registers, `u_carrier.bins_fixed` and `u_search.preceding`
+  among them, which are not gated now: 195 enables, 4,797 flops and a predicted
+  saving of 17.33 mW, against 181 enables, 4,066 flops and 14.68 mW
+  when the list was made (runs/gating-1). The list was not updated, since that
+  changes the netlist of the laid-out release.
 - One of the compare points of sign-off's RTL check
   (`u_core.u_demod.u_timing.product[32]`) rests on random cycles rather
   than a proof in release 1.1's sign-off run.
@@ -255,7 +253,7 @@ packages and runs `make ci`.
 | `make check-place-gp` | the macro and supply sections of the placement checks on the globally placed database, then damaged copies of it (a misspelled SRAM array supply, banks overlapping, outside the core, off the grids and not fixed) that must fail them |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and global placement |
-| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, seven ECO rounds and fill cells |
+| `make cts`, `make grt`, `make route` | clock trees with timing repair in both modes, global route, detailed route, eight ECO rounds and fill cells |
 | `make final`, `make gds` | final database and extraction, merged GDS with seal ring and fill, routed picture |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist and constraints of both modes in `build/handoff`; fails when a view is missing |
 | `make own-checks` | four-state reset check, scan flush and measurements, each with its bad-input case |
@@ -320,7 +318,10 @@ one load, lies within 100 um of its load and its driver, and keeps a min
 slack above the hold margin plus 0.2 ns, on the sixth round's extracted
 wires, and then sizes up to `sg13g2_buf_8` each `sg13g2_buf_1` or
 `sg13g2_buf_2` on a path below twice the setup margin above 0.35 ns of
-slew. On release 1.4's layout each round of `flow/eco.tcl` left its
+slew. An eighth round (`flow/eco_sizeup.tcl`) sizes up the cells of every
+path below 0.15 ns of setup slack on the seventh round's extracted wires,
+with `repair_timing` allowed no move but sizing up, so that it adds no
+buffer and the wires keep their extracted parasitics. On release 1.4's layout each round of `flow/eco.tcl` left its
 successor a worse input, through runs of up to 21 such buffers in one spot
 on the late paths (runs/release-5). The report of the final wires is
 `eco_report.log` among the flow's reports, and `FLOW_ECO=0` leaves the rounds out. In release 1.2's run

@@ -40,3 +40,8 @@ flow    early            63        SIGNOFF PARTIAL, 3 passed (sdc, constrained,
 flow    targets          14        utilization 53.70% at the floorplan, 54.02%
                                    placed, chains 3,873 to 3,874 flops, 0 misses
 ======  ===============  ========  ================================================
+
+The same ``.ci/run`` on commit 0d3eccf, which adds only documents, run
+records and generated tables to 046ec3e, in another fresh clone with an
+empty ``HOME`` on an otherwise idle machine, also ended with ``ci: 6
+passed, 0 failed`` and exit status 0, after 554 s.

@@ -72,7 +72,7 @@ $(FLOORPLAN_DIR)/floorplan.mk: $(FLOW_REPORTS)/synth_stat.txt flow/floorplan.py
 $(FLOW_REPORTS)/synth_stat.txt: synth
 
 floorplan: synth $(FLOORPLAN_DIR)/floorplan.mk
-	$(call restart_if_changed,$(FLOW_RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_DIR)/floorplan.mk flow/keep.tcl flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl)
+	$(call restart_if_changed,$(FLOW_RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_DIR)/floorplan.mk flow/keep.tcl flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pad.tcl flow/pdn.tcl)
 	$(ORFS) floorplan
 
 # ------------------------------------------------------------------------------

@@ -21,8 +21,11 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 define_pdn_grid -name {core_grid} -voltage_domains {CORE} -pins {TopMetal1 TopMetal2}
 
+# The ring's lines are 10 um wide. On TopMetal2 VDD and VSS keep 5 um apart,
+# the kit's recommended space beside a line wider than 5 um over a run of
+# more than 50 um (TM2.bR); TopMetal1 has no such rule and keeps 4 um.
 add_pdn_ring -grid {core_grid} -layers {TopMetal1 TopMetal2} \
-  -widths {10.0} -spacings {4.0} -core_offsets {6.0} -connect_to_pads
+  -widths {10.0 10.0} -spacings {4.0 5.0} -core_offsets {6.0 6.0} -connect_to_pads
 
 add_pdn_stripe -grid {core_grid} -layer {Metal1} -width {0.44} -followpins \
   -extend_to_core_ring

@@ -422,6 +422,10 @@ Top layer  release-3   'tool:' row, the 45 signal bond pads counted as ports abo
 
 The hand-off itself leaves the following open:
 
+* The kit's recommended rule TM2.bR is held by ``make measure-wide-space``
+  on the final GDS, not by sign-off: the kit's deck, which sign-off's drc
+  check runs, finds no marker of that rule on KLayout 0.30.8 even on two
+  separate 10 um lines 4 um apart.
 * The kit's extra rule decks were not run on any GDS. A stricter copy of the
   kit's antenna deck, which counts a diode only on the layers that already
   join it, found no marker on the GDS of runs/signoff-8 (release 1.0); it

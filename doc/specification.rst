@@ -1348,7 +1348,10 @@ unless the copy's own clock net already has the fanout limit's 8 loads.
 --------------
 
 The core supply enters through 12 VDD and 12 VSS pads into a core ring of
-10 um TopMetal1 and TopMetal2. Straps of 4 um at a 75.6 um pitch run on both
+10 um TopMetal1 and TopMetal2 lines. The VDD and VSS lines lie 4 um apart on
+TopMetal1, and 5 um apart on TopMetal2, whose recommended rule TM2.bR asks
+5 um beside a line wider than 5 um over a run of more than 50 um. Straps of
+4 um at a 75.6 um pitch run on both
 top metals, Metal1 follows the cell rows, and Metal5 straps of 3 um at a
 36 um pitch cross each SRAM's Metal4 supply pins. Signals route on Metal2 to
 Metal5.

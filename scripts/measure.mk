@@ -72,14 +72,14 @@ MEASURE_TIMER_ENV = SDC_FILES="$(MEASURE_SDC)" RC_FILE=$(MEASURE_RC)
 
 .PHONY: measure measure-selftest measure-utilization measure-clock-skew \
         measure-grid-current measure-enable-slack measure-bank-slack measure-bank-timing measure-pad-table measure-top-layer \
-        measure-unit-cells measure-spares doc-tables
+        measure-unit-cells measure-spares measure-wide-space doc-tables
 
 # ------------------------------------------------------------------------------
 # Measurements
 # ------------------------------------------------------------------------------
 
 MEASURE_STEPS = measure-utilization measure-clock-skew measure-grid-current \
-               measure-bank-slack measure-pad-table measure-top-layer
+               measure-bank-slack measure-pad-table measure-top-layer measure-wide-space
 
 # Every measurement runs, and the target fails if any of them failed.
 measure:
@@ -167,6 +167,13 @@ measure-spares:
 # read here.
 measure-top-layer:
 	$(PYTHON) $(MEASURE)/top_layer.py --def $(MEASURE_RESULTS)/6_final.def --out $(MEASURE_BUILD)/top_layer.csv
+
+# The kit's rule TM2.bR finds no pair in its own deck on this KLayout, so the
+# space beside the wide TopMetal2 lines of the final GDS is measured here.
+MEASURE_GDS ?= $(MEASURE_RESULTS)/6_final.gds
+
+measure-wide-space:
+	$(PYTHON_EXE) $(MEASURE)/wide_space.py --gds $(MEASURE_GDS) --out $(MEASURE_BUILD)/wide_space.csv
 
 # ------------------------------------------------------------------------------
 # Generated tables of the documents
@@ -258,6 +265,8 @@ measure-selftest:
 	  $(MEASURE_OPENROAD) $(MEASURE)/bank_slack.tcl,no register matches)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/bank_slack.py --timing $(MEASURE_CASES)/bank_slack_negative.tsv \
 	  --out $(MEASURE_BUILD)/selftest/bank_slack.csv,MISSED bank 1 return setup -0.120 ns)
+	$(call expect_failure,$(PYTHON_EXE) $(MEASURE)/wide_space.py --boxes $(MEASURE_CASES)/wide_space/ring_4um.txt \
+	  --out $(MEASURE_BUILD)/selftest/wide_space.csv,MISSED TM2.bR at (1920.00$(comma) 352.44): 4.00 um)
 	$(call expect_failure,$(PYTHON) $(MEASURE)/pad_table.py --def $(MEASURE_CASES)/pad_ring_swapped.def \
 	  --lef $(MEASURE_LEFS) --out $(MEASURE_BUILD)/selftest/pad_table.csv,south row position 1 holds smp_data[1])
 	@mkdir -p $(MEASURE_BUILD)/selftest

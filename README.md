@@ -196,6 +196,13 @@ Beyond these, the following are known and not closed:
   than a proof in release 1.1's sign-off run.
 - The kit's extra rule decks have not been run, and there is no timing model
   of the `shift` mode and no power model among the hand-off views.
+- The kit's recommended rule TM2.bR (5 um beside a TopMetal2 line wider
+  than 5 um over a parallel run of more than 50 um) is run by its deck in
+  sign-off's drc check, but on KLayout 0.30.8 that deck finds no marker even
+  on two separate 10 um lines 4 um apart. `make measure-wide-space` measures
+  the rule on the final GDS in its place (`scripts/measure/wide_space.py`).
+  It is not a sign-off check, and no other recommended rule of the kit's
+  deck was tried on such an input.
 
 The locked size limit of 66,000 cells is a ceiling at twice the
 requirements' first estimate of 33,000. The carrier revision took the logic
@@ -261,6 +268,7 @@ packages and runs `make ci`.
 | `make gating-analysis` | enable activity on the workload and the gated-enable list `flow/gating/enables.txt` (`gating-selftest` for its bad inputs) |
 | `make measure-enable-slack` | setup at slow and hold at fast of the enables into the clock gates, on a placed or clocked database |
 | `make measure-spares` | the spare-cell table by kind and band |
+| `make measure-wide-space` | the space beside TopMetal2 lines wider than 5 um on the final GDS, the kit's rule TM2.bR |
 | `make align-levels` | the 20 ppm against 0 Hz timestamp sweep by chip amplitude at the quantizer (specification 4.8.7), about 11 minutes on three processes |
 | `make mutant-proof` | sequential equivalence proofs of mutant survivors 4 and 111, with a failing case of each kind |
 | `make route-rc-fit` | the layer RC of `flow/route_rc.tcl`, fitted on a routed and extracted test block |

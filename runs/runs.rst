@@ -109,6 +109,7 @@ ci-10                       046ec3e     CI           n/a       n/a        n/a   
 release-6 (eco 8)           046ec3e     ECO          +0.09     0.000      +0.10      n/a          0      n/a           release-6
 release-6                   046ec3e     sign-off     +0.094    n/a        +0.098     0 (GRT)      clean  60.1% util.   release-6
 ci-11                       3a6c701     CI           n/a       n/a        n/a        n/a          n/a    53.7% util.   ci-11
+release-7                   7f49f66     sign-off     +0.094    n/a        +0.098     0 (GRT)      clean  60.1% util.   release-7
 ==========================  ==========  ===========  ========  =========  =========  ===========  =====  ============  =============
 
 \* The frozen RTL with the bench of the commit that adds the record.

@@ -9,22 +9,26 @@ queues reports that a host reads over SPI. It is built flat in IHP SG13G2 at
 two-port 512x32 banks, two 256x32 report memories and an 81-pad ring in an
 88-lead QFN, on a die of 3,840 by 2,570 um.
 
-![Routed chip of release 1.4 (runs/release-6, commit 046ec3e), Metal2 to TopMetal2, fill left out](runs/routed.png)
+![Routed chip of release 1.4 (runs/release-7, commit 7f49f66), Metal2 to TopMetal2, fill left out](runs/routed.png)
 
 **Status: not signed off. One full sign-off run of the final GDS read
 SIGNOFF OPEN: every check passed but the routing check's top-layer item,
 which is open against the command itself.** Release 1.4 is the RTL of
-commit cedfec2, release 1.3's design with one defect repaired (below),
-laid out with the flow of commit 46bb88a by `make gds` from a fresh clone
-and an empty build folder (runs/release-5), and then taken through an
-eighth ECO round and the final stages again with the flow of commit
-046ec3e (runs/release-6). One full sign-off run of that final GDS
-(runs/release-6) passed 27 checks, among them slack (functional setup
+commit cedfec2, release 1.3's design with one defect repaired (below). Its
+layout is built with the flow of commit 7f49f66 by `make synth`, `make
+floorplan` and `make gds` in one piece from an empty build folder
+(runs/release-7), whose core ring keeps its TopMetal2 lines 5 um apart
+(the kit's recommended rule TM2.bR; `make measure-wide-space` found no
+marker on the final GDS). One full sign-off run of that final GDS
+(runs/release-7) passed 28 checks, among them slack (functional setup
 +0.094 ns at the slow corner, hold +0.098 ns), drc, LVS, antennas,
 gate-level simulation, equivalence, the RTL check, electrical limits and
 IR drop. The routing check's top-layer item is open on its 'tool:' row
 (below). The run wrote its moved figures into `runs/signoff.csv`
-(`--record`).
+(`--record`), which left it unchanged. The layout of runs/release-6 (flow of
+commit 046ec3e) had its ring lines 4 um apart on TopMetal2; every figure
+that the flow printed up to its eighth ECO round, and every recorded
+figure of sign-off, is the same in both runs.
 
 Release 1.3 (commits 2824949 and c14d3f6, runs/release-4) read SIGNOFF
 FAIL on Metal2 density, and its refilled GDS passed the drc check alone. Release 1.2 (commit 3f511f9, runs/release-3)
@@ -53,12 +57,14 @@ overflowed into the pad ring beside the rows (runs/release-5).
 The repairs of releases 1.2 and 1.3 are described in runs/release-3 and
 runs/release-4.
 
-![Units and macros of release 1.4 (runs/release-6), drawn from its final database without the grid](runs/units.png)
+![Units and macros of release 1.4 (runs/release-7), drawn from its final database without the grid](runs/units.png)
 
 The following table gives every target and figure of releases 1.3 and
 1.4, each from its release run unless another run is named (records in
 `runs/`). Release 1.4's figures are those of its final layout and sign-off
-run (runs/release-6) unless runs/release-5 is named.
+run (runs/release-6) unless runs/release-5 is named. The rebuild of
+runs/release-7 read the same figures in sign-off's record and the own
+checks, with 28 checks passed and a run time given in the last row.
 
 | Target | Limit | 1.3 (release-4, 2824949 and f011910) | 1.4 (release-6, cedfec2 and 046ec3e) |
 |---|---|---|---|
@@ -92,7 +98,7 @@ run (runs/release-6) unless runs/release-5 is named.
 | LVS | clean | clean | clean |
 | DRC and density with seal ring and fill | clean | clean on the main, density and well decks after c14d3f6's fill (drc check alone); 34.98% Metal2 density before it | clean on the main, density and well decks |
 | Scan flush of the final netlist (own script) | 4 chains | 4 chains, 15,492 flops with the 146 spares, no mismatch | 4 chains, 15,494 flops with the 146 spares, no mismatch |
-| Run time: flow to GDS, sign-off | none | 3 h 58 min for make gds with one stop, sign-off 3,437 s | 4 h 24 min for make gds with four stops (release-5), then 10 min for round 8 with its extraction and report and 14 min for the final stages; sign-off 3,009 s |
+| Run time: flow to GDS, sign-off | none | 3 h 58 min for make gds with one stop, sign-off 3,437 s | 4 h 24 min for make gds with four stops (release-5), then 10 min for round 8 with its extraction and report and 14 min for the final stages; sign-off 3,009 s. Rebuild (release-7): 5 h 22 min from synthesis to GDS in one piece, sign-off about 3,880 s at 14 jobs |
 
 The open rows of `signoff/pending` are:
 
@@ -100,9 +106,9 @@ The open rows of `signoff/pending` are:
   (`bondpad_70x70`), whose pins the kit draws on TopMetal2 only, counted as
   ports above Metal5. `scripts/measure/top_layer.py` found no net wired on
   TopMetal1 or TopMetal2 in the final DEF of runs/release-1,
-  runs/release-2, runs/release-3, runs/release-5 and runs/release-6
-  (`make measure-top-layer`). Sign-off 1.6d counted them again in
-  runs/signoff-8 and runs/release-2 to runs/release-6.
+  runs/release-2, runs/release-3, runs/release-5, runs/release-6 and
+  runs/release-7 (`make measure-top-layer`). Sign-off 1.6d counted them
+  again in runs/signoff-8 and runs/release-2 to runs/release-7.
 
 `tb/pending` does not exist: the bench has no open row.
 
